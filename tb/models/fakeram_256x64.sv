@@ -1,0 +1,26 @@
+module fakeram_256x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:255];
+
+  // a read during a write returns the old word; read data is all ones after a disabled cycle,
+  // like the kit model's unknown value, so that logic relying on a held read fails
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+    else begin
+      rd_out <= '1;
+    end
+  end
+
+endmodule
