@@ -1,0 +1,256 @@
+module collector_inputs (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_mode,
+
+  input  logic [7:0]        res_valid,
+  input  logic [255:0]      res_value,
+  input  logic [95:0]       res_row,
+  input  logic [15:0]       res_kind,
+  output logic [7:0]        res_ready,
+
+  input  logic [2:0]        base_window,
+  input  logic [1:0]        finished_allowed,
+  input  logic              join_allowed,
+
+  output logic [1:0]        finished_valid,
+  output logic [1:0][11:0]  finished_row,
+  output logic [1:0][31:0]  finished_value,
+  output logic              head_valid,
+  output logic [11:0]       head_row,
+  output logic [31:0]       head_value,
+  output logic              tail_valid,
+  output logic [11:0]       tail_row,
+  output logic [31:0]       tail_value
+);
+
+  localparam logic [1:0] KIND_FINISHED = 2'd1;
+  localparam logic [1:0] KIND_TAIL = 2'd2;
+  localparam logic [1:0] KIND_HEAD = 2'd3;
+
+  logic reset;
+
+  assign reset = !rst_n;
+
+  // skid entries, two per tile
+  logic [7:0][1:0][31:0] entry_value;
+  logic [7:0][1:0][11:0] entry_row;
+  logic [7:0][1:0][1:0]  entry_kind;
+  logic [7:0][1:0]       entry_clk;
+  logic [7:0][1:0]       entry_write;
+  logic [7:0][1:0]       count;
+  logic [7:0]            write_pointer;
+  logic [7:0]            read_pointer;
+  logic [7:0]            push;
+  logic [7:0]            grant;
+
+  assign push = res_valid & res_ready;
+
+  for (genvar t = 0; t < 8; t++) begin : g_tile
+    for (genvar e = 0; e < 2; e++) begin : g_entry
+      assign entry_write[t][e] = push[t] && (write_pointer[t] == e);
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(entry_write[t][e]),
+        .test_enable(test_mode),
+        .gated_clk(entry_clk[t][e])
+      );
+
+      always_ff @(posedge entry_clk[t][e]) begin
+        entry_value[t][e] <= res_value[32*t +: 32];
+        entry_row[t][e] <= res_row[12*t +: 12];
+        entry_kind[t][e] <= res_kind[2*t +: 2];
+      end
+    end
+
+    logic [1:0] count_next;
+
+    assign count_next = count[t] + {1'b0, push[t]} - {1'b0, grant[t]};
+
+    // ready for the next cycle whenever one entry stays free after this cycle's traffic
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count[t] <= '0;
+        write_pointer[t] <= 1'b0;
+        read_pointer[t] <= 1'b0;
+        res_ready[t] <= 1'b0;
+      end else begin
+        count[t] <= count_next;
+        write_pointer[t] <= write_pointer[t] ^ push[t];
+        read_pointer[t] <= read_pointer[t] ^ grant[t];
+        res_ready[t] <= (count_next != 2'd2);
+      end
+    end
+  end
+
+  // queue heads
+  logic [7:0][31:0] top_value;
+  logic [7:0][11:0] top_row;
+  logic [7:0][1:0]  top_kind;
+  logic [7:0]       top_valid;
+  logic [7:0]       window_ok;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      top_value[t] = entry_value[t][read_pointer[t]];
+      top_row[t] = entry_row[t][read_pointer[t]];
+      top_kind[t] = entry_kind[t][read_pointer[t]];
+      top_valid[t] = (count[t] != 2'd0);
+      window_ok[t] = ((top_row[t][11:9] - base_window) < 3'd2);
+    end
+  end
+
+  // round-robin pick of up to three
+  logic [2:0]      pointer;
+  logic [7:0]      pick_finished_0;
+  logic [7:0]      pick_finished_1;
+  logic [7:0]      pick_head;
+  logic [7:0]      pick_tail;
+  logic [2:0]      pointer_next;
+
+  always_comb begin
+    int unsigned taken;
+    int unsigned finished;
+    logic        head_taken;
+    logic        tail_taken;
+    logic [2:0]  tile;
+
+    taken = 0;
+    finished = 0;
+    head_taken = 1'b0;
+    tail_taken = 1'b0;
+    pick_finished_0 = '0;
+    pick_finished_1 = '0;
+    pick_head = '0;
+    pick_tail = '0;
+    pointer_next = pointer;
+
+    for (int i = 0; i < 8; i++) begin
+      tile = pointer + 3'(i);
+      if (top_valid[tile] && window_ok[tile] && taken < 3) begin
+        if (top_kind[tile] == KIND_FINISHED && finished < int'(finished_allowed)) begin
+          if (finished == 0) begin
+            pick_finished_0[tile] = 1'b1;
+          end else begin
+            pick_finished_1[tile] = 1'b1;
+          end
+          finished = finished + 1;
+          taken = taken + 1;
+          pointer_next = tile + 3'd1;
+        end else if (top_kind[tile] == KIND_HEAD && join_allowed && !head_taken) begin
+          pick_head[tile] = 1'b1;
+          head_taken = 1'b1;
+          taken = taken + 1;
+          pointer_next = tile + 3'd1;
+        end else if (top_kind[tile] == KIND_TAIL && join_allowed && !tail_taken) begin
+          pick_tail[tile] = 1'b1;
+          tail_taken = 1'b1;
+          taken = taken + 1;
+          pointer_next = tile + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+    end else begin
+      pointer <= pointer_next;
+    end
+  end
+
+  // accepted messages
+  logic [1:0][11:0] finished_row_next;
+  logic [1:0][31:0] finished_value_next;
+  logic [11:0]      head_row_next;
+  logic [31:0]      head_value_next;
+  logic [11:0]      tail_row_next;
+  logic [31:0]      tail_value_next;
+
+  always_comb begin
+    finished_row_next = '0;
+    finished_value_next = '0;
+    head_row_next = '0;
+    head_value_next = '0;
+    tail_row_next = '0;
+    tail_value_next = '0;
+    for (int t = 0; t < 8; t++) begin
+      finished_row_next[0] |= {12{pick_finished_0[t]}} & top_row[t];
+      finished_value_next[0] |= {32{pick_finished_0[t]}} & top_value[t];
+      finished_row_next[1] |= {12{pick_finished_1[t]}} & top_row[t];
+      finished_value_next[1] |= {32{pick_finished_1[t]}} & top_value[t];
+      head_row_next |= {12{pick_head[t]}} & top_row[t];
+      head_value_next |= {32{pick_head[t]}} & top_value[t];
+      tail_row_next |= {12{pick_tail[t]}} & top_row[t];
+      tail_value_next |= {32{pick_tail[t]}} & top_value[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      finished_valid <= '0;
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      finished_valid <= {|pick_finished_1, |pick_finished_0};
+      head_valid <= |pick_head;
+      tail_valid <= |pick_tail;
+    end
+  end
+
+  // message payload
+  logic [3:0] slot_clk;
+
+  clock_gate u_gate_finished_0 (
+    .clk(clk),
+    .enable(|pick_finished_0),
+    .test_enable(test_mode),
+    .gated_clk(slot_clk[0])
+  );
+
+  clock_gate u_gate_finished_1 (
+    .clk(clk),
+    .enable(|pick_finished_1),
+    .test_enable(test_mode),
+    .gated_clk(slot_clk[1])
+  );
+
+  clock_gate u_gate_head (
+    .clk(clk),
+    .enable(|pick_head),
+    .test_enable(test_mode),
+    .gated_clk(slot_clk[2])
+  );
+
+  clock_gate u_gate_tail (
+    .clk(clk),
+    .enable(|pick_tail),
+    .test_enable(test_mode),
+    .gated_clk(slot_clk[3])
+  );
+
+  always_ff @(posedge slot_clk[0]) begin
+    finished_row[0] <= finished_row_next[0];
+    finished_value[0] <= finished_value_next[0];
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    finished_row[1] <= finished_row_next[1];
+    finished_value[1] <= finished_value_next[1];
+  end
+
+  always_ff @(posedge slot_clk[2]) begin
+    head_row <= head_row_next;
+    head_value <= head_value_next;
+  end
+
+  always_ff @(posedge slot_clk[3]) begin
+    tail_row <= tail_row_next;
+    tail_value <= tail_value_next;
+  end
+
+endmodule

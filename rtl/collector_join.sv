@@ -1,0 +1,227 @@
+module collector_join #(
+  parameter int ENTRIES = 64
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        head_valid,
+  input  logic [11:0] head_row,
+  input  logic [31:0] head_value,
+  input  logic        tail_valid,
+  input  logic [11:0] tail_row,
+  input  logic [31:0] tail_value,
+
+  output logic        join_allowed,
+  output logic        sum_due,
+  output logic        joined_valid,
+  output logic [11:0] joined_row,
+  output logic [31:0] joined_value
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int QUEUE_DEPTH = 4;
+
+  logic reset;
+
+  assign reset = !rst_n;
+
+  // join buffer
+  logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0]        entry_head;
+  logic [ENTRIES-1:0][11:0]  entry_row;
+  logic [ENTRIES-1:0][31:0]  entry_value;
+
+  // partner search
+  logic [ENTRIES-1:0] head_match;
+  logic [ENTRIES-1:0] tail_match;
+  logic [31:0]        head_partner;
+  logic [31:0]        tail_partner;
+
+  always_comb begin
+    head_partner = '0;
+    tail_partner = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_match[i] = head_valid && entry_valid[i] && !entry_head[i] && (entry_row[i] == head_row);
+      tail_match[i] = tail_valid && entry_valid[i] && entry_head[i] && (entry_row[i] == tail_row);
+      head_partner |= {32{head_match[i]}} & entry_value[i];
+      tail_partner |= {32{tail_match[i]}} & entry_value[i];
+    end
+  end
+
+  logic same_row;
+  logic head_joins;
+  logic tail_joins;
+  logic head_stores;
+  logic tail_stores;
+
+  assign same_row = head_valid && tail_valid && (head_row == tail_row);
+  assign head_joins = head_valid && (same_row || (|head_match));
+  assign tail_joins = tail_valid && !same_row && (|tail_match);
+  assign head_stores = head_valid && !head_joins;
+  assign tail_stores = tail_valid && !same_row && !tail_joins;
+
+  // two free entries
+  logic [ENTRIES-1:0] first_free;
+  logic [ENTRIES-1:0] second_free;
+
+  always_comb begin
+    logic found_first;
+    logic found_second;
+    found_first = 1'b0;
+    found_second = 1'b0;
+    first_free = '0;
+    second_free = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!entry_valid[i]) begin
+        if (!found_first) begin
+          first_free[i] = 1'b1;
+          found_first = 1'b1;
+        end else if (!found_second) begin
+          second_free[i] = 1'b1;
+          found_second = 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [ENTRIES-1:0] store_head;
+  logic [ENTRIES-1:0] store_tail;
+
+  assign store_head = head_stores ? first_free : '0;
+  assign store_tail = tail_stores ? (head_stores ? second_free : first_free) : '0;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(store_head[i] | store_tail[i]),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_head[i] <= store_head[i];
+      entry_row[i] <= store_head[i] ? head_row : tail_row;
+      entry_value[i] <= store_head[i] ? head_value : tail_value;
+    end
+  end
+
+  logic [INDEX_BITS:0] free_count;
+  logic [INDEX_BITS:0] free_count_next;
+
+  assign free_count_next = free_count
+                         - (INDEX_BITS+1)'(head_stores) - (INDEX_BITS+1)'(tail_stores)
+                         + (INDEX_BITS+1)'(head_joins && !same_row) + (INDEX_BITS+1)'(tail_joins);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+      free_count <= (INDEX_BITS+1)'(ENTRIES);
+    end else begin
+      entry_valid <= (entry_valid & ~head_match & ~tail_match)
+                   | store_head | store_tail;
+      free_count <= free_count_next;
+    end
+  end
+
+  // join queue
+  logic [QUEUE_DEPTH-1:0][31:0] queue_head;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_tail;
+  logic [QUEUE_DEPTH-1:0][11:0] queue_row;
+  logic [1:0]                   queue_write;
+  logic [1:0]                   queue_read;
+  logic [2:0]                   queue_count;
+  logic [2:0]                   queue_count_next;
+  logic                         queue_pop;
+  logic [1:0]                   queue_push;
+
+  assign queue_pop = (queue_count != 3'd0);
+  assign queue_push = 2'(head_joins) + 2'(tail_joins);
+  assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
+    logic first_here;
+    logic second_here;
+    logic queue_clk;
+
+    assign first_here = (queue_push != 2'd0) && (queue_write == 2'(q));
+    assign second_here = (queue_push == 2'd2) && (queue_write + 2'd1 == 2'(q));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(first_here | second_here),
+      .test_enable(test_mode),
+      .gated_clk(queue_clk)
+    );
+
+    // a head join goes first when both join in one cycle
+    always_ff @(posedge queue_clk) begin
+      if (first_here && head_joins) begin
+        queue_head[q] <= head_value;
+        queue_tail[q] <= same_row ? tail_value : head_partner;
+        queue_row[q] <= head_row;
+      end else begin
+        queue_head[q] <= tail_partner;
+        queue_tail[q] <= tail_value;
+        queue_row[q] <= tail_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      join_allowed <= 1'b0;
+    end else begin
+      queue_write <= queue_write + queue_push;
+      queue_read <= queue_read + 2'(queue_pop);
+      queue_count <= queue_count_next;
+      join_allowed <= (queue_count_next <= 3'd1) && (free_count_next >= (INDEX_BITS+1)'(4));
+    end
+  end
+
+  // adder and its row tags
+  logic [2:0]       issue_history;
+  logic [2:0][11:0] row_pipe;
+
+  fp32_add u_adder (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .in_valid(queue_pop),
+    .a(queue_head[queue_read]),
+    .b(queue_tail[queue_read]),
+    .out_valid(joined_valid),
+    .sum(joined_value)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_history <= '0;
+    end else begin
+      issue_history <= {issue_history[1:0], queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_pipe <= {row_pipe[1:0], queue_row[queue_read]};
+  end
+
+  assign joined_row = row_pipe[2];
+  assign sum_due = issue_history[1];
+
+  // the arbiter relies on the adder's fixed latency to leave room for the joined row
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (joined_valid == issue_history[2]);
+      assert (!(head_stores && free_count == '0));
+      assert (!(tail_stores && free_count <= (INDEX_BITS+1)'(head_stores)));
+      assert (queue_count_next <= 3'(QUEUE_DEPTH));
+    end
+  end
+
+endmodule

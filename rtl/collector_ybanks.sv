@@ -1,0 +1,232 @@
+module collector_ybanks (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_mode,
+
+  input  logic             job_start,
+  input  logic [15:0]      job_windows,
+  input  logic [8:0]       job_last_words,
+
+  input  logic [1:0]       word_valid,
+  input  logic [1:0][10:0] word_pair,
+  input  logic [1:0][63:0] word_data,
+  output logic             word_allowed,
+
+  output logic [15:0]      drain_window,
+  output logic             beat_valid,
+  output logic [255:0]     beat_data,
+  input  logic             beat_taken,
+  input  logic             beat_waiting
+);
+
+  localparam int DEPTH = 6;
+
+  logic reset;
+
+  assign reset = !rst_n;
+
+  // word queue
+  logic [DEPTH-1:0][10:0] queue_pair;
+  logic [DEPTH-1:0][63:0] queue_data;
+  logic [2:0]             queue_write;
+  logic [2:0]             queue_read;
+  logic [2:0]             queue_count;
+  logic [2:0]             queue_count_next;
+  logic [1:0]             queue_push;
+  logic                   queue_pop;
+  logic [2:0]             second_write;
+
+  assign queue_push = 2'(word_valid[0]) + 2'(word_valid[1]);
+  assign queue_pop = (queue_count != 3'd0);
+  assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
+  assign second_write = (queue_write == 3'(DEPTH-1)) ? 3'd0 : queue_write + 3'd1;
+
+  for (genvar q = 0; q < DEPTH; q++) begin : g_queue
+    logic first_here;
+    logic second_here;
+    logic queue_clk;
+
+    assign first_here = (queue_push != 2'd0) && (queue_write == 3'(q));
+    assign second_here = (queue_push == 2'd2) && (second_write == 3'(q));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(first_here | second_here),
+      .test_enable(test_mode),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (first_here && word_valid[0]) begin
+        queue_pair[q] <= word_pair[0];
+        queue_data[q] <= word_data[0];
+      end else begin
+        queue_pair[q] <= word_pair[1];
+        queue_data[q] <= word_data[1];
+      end
+    end
+  end
+
+  function automatic logic [2:0] advance(input logic [2:0] pointer, input logic [1:0] step);
+    logic [3:0] sum;
+    sum = 4'(pointer) + 4'(step);
+    advance = (sum >= 4'(DEPTH)) ? 3'(sum - 4'(DEPTH)) : 3'(sum);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
+      word_allowed <= 1'b0;
+    end else begin
+      queue_write <= advance(queue_write, queue_push);
+      queue_read <= advance(queue_read, 2'(queue_pop));
+      queue_count <= queue_count_next;
+      word_allowed <= (queue_count_next <= 3'(DEPTH - 4));
+    end
+  end
+
+  logic [10:0] write_pair;
+  logic [63:0] write_data;
+  logic [1:0]  bank_write;
+
+  assign write_pair = queue_pair[queue_read];
+  assign write_data = queue_data[queue_read];
+  assign bank_write[0] = queue_pop && !write_pair[8];
+  assign bank_write[1] = queue_pop && write_pair[8];
+
+  // drain position
+  logic [7:0]   drain_word;
+  logic         drain_bank;
+  logic         drain_active;
+  logic         last_window;
+  logic         window_end;
+  logic         job_end;
+  logic [1:0][255:0] complete;
+  logic         drain_read;
+  logic         assembled;
+
+  assign drain_bank = drain_window[0];
+  assign drain_active = (drain_window != job_windows);
+  assign last_window = (drain_window == job_windows - 16'd1);
+  assign window_end = last_window ? (9'(drain_word) == job_last_words - 9'd1) : (drain_word == 8'hff);
+  assign job_end = last_window && window_end;
+
+  // a write owns its bank; a new beat starts only once the previous one can leave
+  assign drain_read = drain_active
+                   && complete[drain_bank][drain_word]
+                   && !bank_write[drain_bank]
+                   && ((drain_word[1:0] != 2'd0) || (!beat_waiting && !assembled));
+
+  always_ff @(posedge clk) begin
+    if (reset || job_start) begin
+      drain_window <= '0;
+      drain_word <= '0;
+    end else if (drain_read) begin
+      if (window_end) begin
+        drain_window <= drain_window + 16'd1;
+        drain_word <= '0;
+      end else begin
+        drain_word <= drain_word + 8'd1;
+      end
+    end
+  end
+
+  // completion maps
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      complete <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < 256; w++) begin
+          if (bank_write[b] && write_pair[7:0] == 8'(w)) begin
+            complete[b][w] <= 1'b1;
+          end else if (drain_read && drain_bank == 1'(b) && drain_word == 8'(w)) begin
+            complete[b][w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // y banks
+  logic [1:0][63:0] read_data;
+  logic [1:0]       bank_read;
+
+  assign bank_read[0] = drain_read && !drain_bank;
+  assign bank_read[1] = drain_read && drain_bank;
+
+  sram_256x64 u_ybank_0 (
+    .clk(clk),
+    .enable(bank_write[0] | bank_read[0]),
+    .write(bank_write[0]),
+    .address(bank_write[0] ? write_pair[7:0] : drain_word),
+    .write_data(write_data),
+    .read_data(read_data[0])
+  );
+
+  sram_256x64 u_ybank_1 (
+    .clk(clk),
+    .enable(bank_write[1] | bank_read[1]),
+    .write(bank_write[1]),
+    .address(bank_write[1] ? write_pair[7:0] : drain_word),
+    .write_data(write_data),
+    .read_data(read_data[1])
+  );
+
+  // beat assembly
+  logic       landing;
+  logic [1:0] landing_slot;
+  logic       landing_bank;
+  logic       landing_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      landing <= 1'b0;
+      assembled <= 1'b0;
+    end else begin
+      landing <= drain_read;
+      if (landing && (landing_slot == 2'd3 || landing_last)) begin
+        assembled <= 1'b1;
+      end else if (beat_taken) begin
+        assembled <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_read) begin
+      landing_slot <= drain_word[1:0];
+      landing_bank <= drain_bank;
+      landing_last <= job_end;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(landing && landing_slot == 2'(s)),
+      .test_enable(test_mode),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      beat_data[64*s +: 64] <= read_data[landing_bank];
+    end
+  end
+
+  assign beat_valid = assembled;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (queue_count_next <= 3'(DEPTH));
+      assert (!(bank_write[0] && complete[0][write_pair[7:0]]));
+      assert (!(bank_write[1] && complete[1][write_pair[7:0]]));
+      assert (!(beat_taken && !assembled));
+    end
+  end
+
+endmodule
