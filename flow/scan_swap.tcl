@@ -1,0 +1,35 @@
+# every plain flop becomes the scan flop of the same drive and flavour; SDFH has the same
+# D, CLK and QN pins, so the data path is unchanged and only SE and SI are added
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_enable_port connect $scan_enable
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavour]} continue
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  if {$scan_master eq "NULL"} {
+    flow_fail "no scan twin for $master_name"
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan: $swapped flops swapped"

@@ -1,0 +1,10 @@
+source flow/read_design.tcl
+read_db $::env(IN_DB)
+read_constraints constraints/spmv_tile.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name spmv_tile_$corner -cell_name spmv_tile $::env(OUT_LIB)
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+}
