@@ -37,7 +37,8 @@ module feeder (
   output logic         feeder_column_error,
   output logic         feeder_response_error,
   output logic [3:0]   feeder_nonzero_count_inc,
-  output logic         feeder_stall
+  output logic         feeder_stall,
+  output logic         feeder_busy
 );
 
   // unit clock gate
@@ -60,6 +61,8 @@ module feeder (
       root_enable <= job_start || start || read_busy || unpack_busy || dealer_busy;
     end
   end
+
+  assign feeder_busy = root_enable;
 
   clock_gate u_root_gate (
     .clk(clk),

@@ -18,6 +18,7 @@ module job_control (
   input  logic        feeder_stall,
   input  logic [3:0]  gather_replay_inc,
   input  logic        collector_done,
+  input  logic        feeder_busy,
   output logic        job_start,
   output logic [39:0] job_x_load_addr,
   output logic [8:0]  job_x_load_beats,
@@ -40,6 +41,8 @@ module job_control (
   logic start_seen;
   logic start_edge;
   logic job_end;
+  logic rows_done;
+  logic start_settling;
   logic done_second;
   logic capture_clock;
   logic count_clock;
@@ -51,7 +54,9 @@ module job_control (
   end
 
   assign start_edge = cfg_start && !start_seen && rst_n && !core_busy;
-  assign job_end = collector_done && core_busy;
+  // an empty job's rows are done before its x load is, so the job also waits for the feeder,
+  // whose busy flag rises only in the second cycle after job_start
+  assign job_end = core_busy && (collector_done || rows_done) && !feeder_busy && !job_start && !start_settling;
 
   // job capture
   clock_gate u_capture_gate (
@@ -94,12 +99,21 @@ module job_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_start <= 1'b0;
+      start_settling <= 1'b0;
+      rows_done <= 1'b0;
       core_busy <= 1'b0;
       core_done <= 1'b0;
       done_second <= 1'b0;
     end
     else begin
       job_start <= start_edge;
+      start_settling <= job_start;
+      if (start_edge || job_end) begin
+        rows_done <= 1'b0;
+      end
+      else if (collector_done && core_busy) begin
+        rows_done <= 1'b1;
+      end
       if (start_edge) begin
         core_busy <= 1'b1;
       end

@@ -174,6 +174,7 @@ module spmv_cluster (
   logic        feeder_response_error;
   logic [3:0]  feeder_nonzero_count_inc;
   logic        feeder_stall;
+  logic        feeder_busy;
   logic [3:0]  gather_replay_inc;
   logic        collector_done;
   logic        collector_response_error;
@@ -214,6 +215,7 @@ module spmv_cluster (
     .feeder_stall(feeder_stall),
     .gather_replay_inc(gather_replay_inc),
     .collector_done(collector_done),
+    .feeder_busy(feeder_busy),
     .collector_response_error(collector_response_error)
   );
 
@@ -284,7 +286,8 @@ module spmv_cluster (
     .feeder_column_error(feeder_column_error),
     .feeder_response_error(feeder_response_error),
     .feeder_nonzero_count_inc(feeder_nonzero_count_inc),
-    .feeder_stall(feeder_stall)
+    .feeder_stall(feeder_stall),
+    .feeder_busy(feeder_busy)
   );
 
   gather u_gather (

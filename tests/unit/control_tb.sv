@@ -71,6 +71,7 @@ module control_tb;
   logic        feeder_stall = 1'b0;
   logic [3:0]  gather_replay_inc = 4'd0;
   logic        collector_done = 1'b0;
+  logic        feeder_busy = 1'b0;
   logic        job_start;
   logic [39:0] job_x_load_addr;
   logic [8:0]  job_x_load_beats;
