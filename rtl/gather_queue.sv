@@ -113,8 +113,8 @@ module gather_queue (
   end
 
   // the tile holds eight credits, so a request never meets a full queue
-  full_queue_write : assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 3'd7 && !pop));
+  full_queue_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 3'd7 && !pop));
 
-  grant_without_head : assert property (@(posedge clk) disable iff (!rst_n) !(grant && !head_valid));
+  grant_without_head : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant && !head_valid));
 
 endmodule
