@@ -144,11 +144,18 @@ module collector_write (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_axi_wlast <= 1'b0;
+    end else if (data_load) begin
+      wr_axi_wlast <= (burst_left == 5'd0) ? (data_length == 5'd1) : (burst_left == 5'd1);
+    end
+  end
+
   // rows past the job's row count keep their memory
   always_ff @(posedge clk) begin
     if (data_load) begin
       wr_axi_wdata <= beat_data;
-      wr_axi_wlast <= (burst_left == 5'd0) ? (data_length == 5'd1) : (burst_left == 5'd1);
       if (last_beat && job_last_rows != 3'd0) begin
         for (int r = 0; r < 8; r++) begin
           wr_axi_wstrb[4*r +: 4] <= {4{3'(r) < job_last_rows}};
