@@ -1,0 +1,184 @@
+VERIFY_DIR := build/verify
+
+# netlists and layouts under check; the routed ones can be given on the command line
+TILE_CHECK_NETLIST ?= $(TILE_DIR)/placed.v
+TILE_CHECK_DEF ?= $(TILE_DIR)/placed.def
+TOP_CHECK_NETLIST ?= $(TOP_DIR)/placed.v
+TOP_CHECK_DEF ?= $(TOP_DIR)/placed.def
+TOP_CHECK_TILE_VIEWS ?= $(if $(TILE_VIEW_DIR),$(TILE_VIEW_DIR),$(TILE_DIR))
+
+.PHONY: verify verify-selftest unit tile-eqcheck top-eqcheck reset-xcheck gather-latency vt-share gated-flops \
+        utilization scan-chains tile-scan-sim power-ratio
+
+verify: unit tile-eqcheck top-eqcheck reset-xcheck gather-latency vt-share gated-flops utilization scan-chains \
+        tile-scan-sim power-ratio
+	@echo "verify: all checks passed"
+
+# unit benches
+
+# one run a line: the bench (tests/unit/NAME.f, top NAME_tb), then its plusargs
+define UNIT_RUNS
+fp_unit
+tile_unit +case=tests/cases/tile_unit/mixed
+tile_unit +case=tests/cases/tile_unit/mixed +replay=60 +ready=30
+tile_unit +case=tests/cases/tile_unit/rate_short +rate
+tile_unit +case=tests/cases/tile_unit/rate_long +rate
+gather
+gather_latency
+control
+collector +test=sizes
+collector +test=big
+collector +test=random
+collector +test=stall
+collector +test=throughput
+collector +test=reset
+endef
+
+UNIT_DIR := $(VERIFY_DIR)/unit
+
+$(VERIFY_DIR)/%/:
+	@mkdir -p $@
+
+$(UNIT_DIR)/runs.txt: FORCE | $(UNIT_DIR)/
+	$(file > $@,$(UNIT_RUNS))
+	@sed 's/^/feeder /' tests/unit/feeder_runs.txt >> $@
+
+unit: $(UNIT_DIR)/runs.txt
+	@rm -f $(UNIT_DIR)/*.log $(UNIT_DIR)/*.stderr
+	@for list in tests/unit/*.f; do \
+	  bench=$$(basename $$list .f); \
+	  grep -q "^$$bench\( \|$$\)" $(UNIT_DIR)/runs.txt || { echo "unit: $$list has no run"; exit 1; }; \
+	done
+	@grep -v '^[[:space:]]*$$' $(UNIT_DIR)/runs.txt | nl -w3 -s' ' | \
+	 xargs -P $(NUM_THREADS) -L 1 sh -c 'bench=$$1; shift; tools/run_bench.sh $(UNIT_DIR)/$${bench}_$$0.log tests/unit/$$bench.f $${bench}_tb "$$@"' \
+	 > $(UNIT_DIR)/summary.txt; \
+	 status=$$?; sort $(UNIT_DIR)/summary.txt; \
+	 echo "unit: $$(grep -c '^PASS' $(UNIT_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(UNIT_DIR)/summary.txt) failed"; \
+	 test $$status -eq 0 && ! grep -q '^FAIL' $(UNIT_DIR)/summary.txt
+
+# gather latency from the tile's request register to its FMA operand register, limit 7 cycles
+gather-latency:
+	@tools/run_bench.sh $(VERIFY_DIR)/gather_latency/run.log tests/unit/gather_latency.f gather_latency_tb; \
+	 status=$$?; grep -h "^FIGURE\|latency" $(VERIFY_DIR)/gather_latency/run.log | tail -n 2; exit $$status
+
+# top from an all-unknown start: no control output unknown after both resets of 16 core cycles.
+# Assertions are off because their disable conditions are unknown before the reset arrives.
+RESET_FILES := $(VERIFY_DIR)/reset_xcheck/files.f
+
+$(RESET_FILES): design.json FORCE | $(VERIFY_DIR)/reset_xcheck/
+	@{ printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	   echo tests/reset/reset_xcheck_tb.sv; } > $@
+
+reset-xcheck: $(RESET_FILES)
+	@tools/run_bench.sh $(VERIFY_DIR)/reset_xcheck/run.log $(RESET_FILES) reset_xcheck_tb --no-assert; \
+	 status=$$?; grep -h "unknown" $(VERIFY_DIR)/reset_xcheck/run.log; exit $$status
+
+# equivalence of the placed netlists with the RTL, scan held off
+
+tile-eqcheck: $(TILE_CHECK_NETLIST) $(TILE_DIR)/synth.v
+	@EQ_TOP=spmv_tile EQ_DIR=$(VERIFY_DIR)/tile_eqcheck EQ_NETLIST=$(TILE_CHECK_NETLIST) EQ_FLOW_SYNTH=$(TILE_DIR)/synth.v \
+	 EQ_FILES="$(TILE_RTL)" EQ_BLACKBOXES= EQ_MACRO_LIBS= EQ_SDC=constraints/spmv_tile.sdc EQ_CLOCKS=core_clk \
+	 EQ_BUDGET=900 SYNTH_EFFORT=$(SYNTH_EFFORT) tools/eqcheck.sh
+
+# the top's own logic, with the tile as a black box compared at its pins
+top-eqcheck: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
+	@EQ_TOP=spmv_cluster EQ_DIR=$(VERIFY_DIR)/top_eqcheck EQ_NETLIST=$(TOP_CHECK_NETLIST) EQ_FLOW_SYNTH=$(TOP_DIR)/synth.v \
+	 EQ_FILES="$(TOP_RTL)" EQ_BLACKBOXES=spmv_tile EQ_MACRO_LIBS=$(TOP_CHECK_TILE_VIEWS)/spmv_tile_slow.lib \
+	 EQ_SDC=constraints/spmv_cluster.sdc EQ_CLOCKS="core_clk cfg_clk" EQ_BUDGET=1800 SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	 tools/eqcheck.sh
+
+# scan shift through both tile chains, in the placed or routed netlist with the kit's cell models
+
+SCAN_DIR := $(VERIFY_DIR)/tile_scan
+
+tile-scan-sim: $(TILE_CHECK_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.plusargs
+	@python3 scripts/cell_models.py $(SCAN_DIR)/cells.v
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(TILE_CHECK_NETLIST) tests/scan/tile_scan_tb.sv > $(SCAN_DIR)/files.f
+	@python3 scripts/scan_chains.py $(TILE_CHECK_NETLIST) --chains 2 --plusargs $(SCAN_DIR)/chains.plusargs; structure=$$?; \
+	 test -f $(SCAN_DIR)/chains.plusargs || exit 1; \
+	 tools/run_bench.sh $(SCAN_DIR)/run.log $(SCAN_DIR)/files.f tile_scan_tb -nospecify $$(cat $(SCAN_DIR)/chains.plusargs); \
+	 shifted=$$?; grep -h "^chain" $(SCAN_DIR)/run.log; test $$structure -eq 0 -a $$shifted -eq 0
+
+# chains and clock-gate test enables of both levels; the top's chains 16 to 19 are its own
+scan-chains: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@python3 scripts/scan_chains.py $(TILE_CHECK_NETLIST) --chains 2; tile=$$?; \
+	 python3 scripts/scan_chains.py $(TOP_CHECK_NETLIST) --chains 4 --first 16; top=$$?; \
+	 test $$tile -eq 0 -a $$top -eq 0
+
+# targets that the sign-off command does not measure
+
+vt-share: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@python3 scripts/vt_share.py $(TILE_CHECK_NETLIST); tile=$$?; \
+	 python3 scripts/vt_share.py $(TOP_CHECK_NETLIST); top=$$?; \
+	 test $$tile -eq 0 -a $$top -eq 0
+
+gated-flops: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	@python3 scripts/gated_flops.py $(TILE_CHECK_NETLIST) --level spmv_tile; tile=$$?; \
+	 python3 scripts/gated_flops.py $(TOP_CHECK_NETLIST) --level spmv_cluster; top=$$?; \
+	 test $$tile -eq 0 -a $$top -eq 0
+
+utilization: $(TILE_CHECK_DEF) $(TOP_CHECK_DEF)
+	@python3 scripts/utilization.py $(TILE_CHECK_DEF) --synth $(TILE_DIR)/synth.v --level spmv_tile --target 58; tile=$$?; \
+	 python3 scripts/utilization.py $(TOP_CHECK_DEF) --synth $(TOP_DIR)/synth.v --level spmv_cluster --target 53 \
+	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --lef $(TOP_CHECK_TILE_VIEWS)/spmv_tile.lef; top=$$?; \
+	 test $$tile -eq 0 -a $$top -eq 0
+
+# standard-cell power of the sign-off runs at full load, two tiles and idle
+POWER_FULL ?= build/signoff/spmv_cluster-workload
+POWER_PARTIAL ?= build/signoff/spmv_cluster-partial
+POWER_IDLE ?= build/signoff/spmv_cluster-idle
+
+power-ratio:
+	@python3 scripts/power_ratio.py --full $(POWER_FULL) --partial $(POWER_PARTIAL) --idle $(POWER_IDLE)
+
+# every check above on a bad input, each of which must fail
+
+SELFTEST_DIR := $(VERIFY_DIR)/selftest
+# $(call expect_fail,NAME,COMMAND)
+expect_fail = if ( $(2) ) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest $(1): the check passed a bad input"; failed=1; \
+  else echo "selftest $(1): failed as it must: $$(grep -h 'FAIL\|over\|unknown in\|cannot\|no ' $(SELFTEST_DIR)/$(1).log | tail -n 1)"; fi;
+
+verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(RESET_FILES)
+	@rm -rf $(SELFTEST_DIR)
+	@mkdir -p $(SELFTEST_DIR)/fp_vectors $(SELFTEST_DIR)/power/full $(SELFTEST_DIR)/power/partial $(SELFTEST_DIR)/power/idle
+	@cp tests/cases/fp_vectors/*.hex $(SELFTEST_DIR)/fp_vectors/
+	@sed -i '1s/........$$/12345678/' $(SELFTEST_DIR)/fp_vectors/fma.hex
+	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(SELFTEST_DIR)/reset/cfg_regs.sv \
+	  --find "    if (!rst_n) begin\n      cfg_axi_bvalid <= 1'b0;\n" --replace "    if (!rst_n) begin\n" \
+	  --file-list $(RESET_FILES) --file-list-out $(SELFTEST_DIR)/reset.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/spmv_tile.sv $(SELFTEST_DIR)/latency/spmv_tile.sv \
+	  --find "    .gat_rsp_valid(gat_rsp_valid),\n    .gat_rsp_data(gat_rsp_data)," \
+	  --replace "    .gat_rsp_valid(response_valid_late[1]),\n    .gat_rsp_data(response_data_late[1])," \
+	  --file-list tests/unit/gather_latency.f --file-list-out $(SELFTEST_DIR)/latency.f > /dev/null
+	@python3 scripts/edit_copy.py $(SELFTEST_DIR)/latency/spmv_tile.sv $(SELFTEST_DIR)/latency/spmv_tile.sv --find "  tile_gather #(" \
+	  --replace "  logic [1:0] response_valid_late;\n  logic [31:0] response_data_late [2];\n\n  always_ff @(posedge core_clk) begin\n    response_valid_late <= {response_valid_late[0], gat_rsp_valid};\n    response_data_late[0] <= gat_rsp_data;\n    response_data_late[1] <= response_data_late[0];\n  end\n\n  tile_gather #(" > /dev/null
+	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_and_to_or.v
+	@awk '/^ SDFH/ {count++} count == 1000 && /\.SE\(/ && !done {sub(/\.SE\([^)]*\)/, ".SE(str_valid)"); done = 1} {print}' \
+	  $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_scan_enable_cut.v
+	@awk '/^ SDFH/ {count++} count == 1000 && /\.SI\(/ && !done {sub(/\.SI\([^)]*\)/, ".SI(str_valid)"); done = 1} {print}' \
+	  $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_chain_cut.v
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_all_slvt.v
+	@sed 's/ICGx1_ASAP7_75t_R/BUFx2_ASAP7_75t_R/; s/\.GCLK(/.Y(/' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_gates_as_buffers.v
+	@awk '/^ROW / {rows++; if (rows > 100) next} {print}' $(TILE_CHECK_DEF) > $(SELFTEST_DIR)/tile_half_rows.def
+	@echo '{"figures": {"power_mw": 10.0, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/full/report.json
+	@echo '{"figures": {"power_mw": 5.0, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/partial/report.json
+	@echo '{"figures": {"power_mw": 1.5, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/idle/report.json
+	@failed=0; \
+	 $(call expect_fail,unit,tools/run_bench.sh $(SELFTEST_DIR)/unit_run.log tests/unit/fp_unit.f fp_unit_tb +vectors=$(SELFTEST_DIR)/fp_vectors) \
+	 $(call expect_fail,reset-xcheck,tools/run_bench.sh $(SELFTEST_DIR)/reset_run.log $(SELFTEST_DIR)/reset.f reset_xcheck_tb --no-assert; status=$$?; grep -q "cfg_axi_bvalid unknown" $(SELFTEST_DIR)/reset_run.log || exit 0; exit $$status) \
+	 $(call expect_fail,gather-latency,tools/run_bench.sh $(SELFTEST_DIR)/latency_run.log $(SELFTEST_DIR)/latency.f gather_latency_tb) \
+	 $(call expect_fail,vt-share,python3 scripts/vt_share.py $(SELFTEST_DIR)/tile_all_slvt.v) \
+	 $(call expect_fail,vt-share-missing,python3 scripts/vt_share.py $(SELFTEST_DIR)/missing.v) \
+	 $(call expect_fail,gated-flops,python3 scripts/gated_flops.py $(SELFTEST_DIR)/tile_gates_as_buffers.v) \
+	 $(call expect_fail,utilization,python3 scripts/utilization.py $(SELFTEST_DIR)/tile_half_rows.def --synth $(TILE_DIR)/synth.v --level spmv_tile --target 58) \
+	 $(call expect_fail,utilization-missing,python3 scripts/utilization.py $(SELFTEST_DIR)/missing.def --synth $(TILE_DIR)/synth.v --level spmv_tile --target 58) \
+	 $(call expect_fail,power-ratio,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/partial --idle $(SELFTEST_DIR)/power/idle) \
+	 $(call expect_fail,power-ratio-missing,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/missing --idle $(SELFTEST_DIR)/power/idle) \
+	 $(call expect_fail,scan-chains,python3 scripts/scan_chains.py $(SELFTEST_DIR)/tile_chain_cut.v --chains 2 > $(SELFTEST_DIR)/chains_run.log; status=$$?; cat $(SELFTEST_DIR)/chains_run.log; grep -q "reaches 0 scan inputs" $(SELFTEST_DIR)/chains_run.log || exit 0; exit $$status) \
+	 $(call expect_fail,tile-scan-sim,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-scan-sim TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_scan_enable_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan) \
+	 $(call expect_fail,tile-eqcheck,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-eqcheck TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
+	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
