@@ -50,6 +50,7 @@ module feeder (
   logic read_busy;
   logic unpack_busy;
   logic dealer_busy;
+  logic defer_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,7 +59,7 @@ module feeder (
     end
     else begin
       start <= job_start;
-      root_enable <= job_start || start || read_busy || unpack_busy || dealer_busy;
+      root_enable <= job_start || start || read_busy || unpack_busy || dealer_busy || defer_valid;
     end
   end
 
@@ -143,15 +144,74 @@ module feeder (
   logic         write_b;
   logic [7:0]   address_a [4];
   logic [7:0]   address_b [4];
+  logic [7:0]   write_address_a;
+  logic [7:0]   write_address_b;
+  logic [511:0] write_data_a;
+  logic [511:0] write_data_b;
+
+  // deferred row
+  // The dealer keeps reading, and a row for the set that it reads waits here for a cycle.
+  // Only a new row behind a waiting one that the dealer still blocks freezes the dealer.
+  logic [511:0] defer_data;
+  logic [9:0]   stored_pointer;
+  logic [1:0]   read_sets;
+  logic         defer_store;
+  logic         row_store;
+  logic         must_store;
 
   always_comb begin
-    write_a = write && !write_pointer[0];
-    write_b = write && write_pointer[0];
+    read_sets = '0;
+    for (int i = 0; i < 4; i++) begin
+      read_sets[read_set[i]] = read_sets[read_set[i]] || read[i];
+    end
+    must_store = defer_valid && write;
+    defer_store = defer_valid && !read_sets[stored_pointer[0]];
+    row_store = write && !read_sets[write_pointer[0]] && (!defer_valid || defer_store);
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (!rst_n || start) begin
+      defer_valid <= 1'b0;
+      stored_pointer <= '0;
+    end
+    else begin
+      defer_valid <= (defer_valid && !defer_store) || (write && !row_store);
+      stored_pointer <= stored_pointer + 10'(defer_store) + 10'(row_store);
+    end
+  end
+
+  logic defer_clk;
+
+  clock_gate u_defer_gate (
+    .clk(unit_clk),
+    .enable((write && !row_store) || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(defer_clk)
+  );
+
+  always_ff @(posedge defer_clk) begin
+    defer_data <= write_data;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst_n) begin
+      assert (!(must_store && !defer_store)) else $error("stream row arrived behind a deferred row that could not be stored");
+    end
+  end
+
+  // a waiting row and a new row never share a set
+  always_comb begin
+    write_a = (defer_store && !stored_pointer[0]) || (row_store && !write_pointer[0]);
+    write_b = (defer_store && stored_pointer[0]) || (row_store && write_pointer[0]);
+    write_address_a = (defer_valid && !stored_pointer[0]) ? stored_pointer[8:1] : write_pointer[8:1];
+    write_address_b = (defer_valid && stored_pointer[0]) ? stored_pointer[8:1] : write_pointer[8:1];
+    write_data_a = (defer_valid && !stored_pointer[0]) ? defer_data : write_data;
+    write_data_b = (defer_valid && stored_pointer[0]) ? defer_data : write_data;
     for (int i = 0; i < 4; i++) begin
       enable_a[i] = write_a || (read[i] && !read_set[i]);
       enable_b[i] = write_b || (read[i] && read_set[i]);
-      address_a[i] = write_a ? write_pointer[8:1] : read_address[8 * i +: 8];
-      address_b[i] = write_b ? write_pointer[8:1] : read_address[8 * i +: 8];
+      address_a[i] = write_a ? write_address_a : read_address[8 * i +: 8];
+      address_b[i] = write_b ? write_address_b : read_address[8 * i +: 8];
     end
   end
 
@@ -160,7 +220,7 @@ module feeder (
     .enable(enable_a[0]),
     .write(write_a),
     .address(address_a[0]),
-    .write_data(write_data[127:0]),
+    .write_data(write_data_a[127:0]),
     .read_data(read_data_a[127:0])
   );
 
@@ -169,7 +229,7 @@ module feeder (
     .enable(enable_a[1]),
     .write(write_a),
     .address(address_a[1]),
-    .write_data(write_data[255:128]),
+    .write_data(write_data_a[255:128]),
     .read_data(read_data_a[255:128])
   );
 
@@ -178,7 +238,7 @@ module feeder (
     .enable(enable_a[2]),
     .write(write_a),
     .address(address_a[2]),
-    .write_data(write_data[383:256]),
+    .write_data(write_data_a[383:256]),
     .read_data(read_data_a[383:256])
   );
 
@@ -187,7 +247,7 @@ module feeder (
     .enable(enable_a[3]),
     .write(write_a),
     .address(address_a[3]),
-    .write_data(write_data[511:384]),
+    .write_data(write_data_a[511:384]),
     .read_data(read_data_a[511:384])
   );
 
@@ -196,7 +256,7 @@ module feeder (
     .enable(enable_b[0]),
     .write(write_b),
     .address(address_b[0]),
-    .write_data(write_data[127:0]),
+    .write_data(write_data_b[127:0]),
     .read_data(read_data_b[127:0])
   );
 
@@ -205,7 +265,7 @@ module feeder (
     .enable(enable_b[1]),
     .write(write_b),
     .address(address_b[1]),
-    .write_data(write_data[255:128]),
+    .write_data(write_data_b[255:128]),
     .read_data(read_data_b[255:128])
   );
 
@@ -214,7 +274,7 @@ module feeder (
     .enable(enable_b[2]),
     .write(write_b),
     .address(address_b[2]),
-    .write_data(write_data[383:256]),
+    .write_data(write_data_b[383:256]),
     .read_data(read_data_b[383:256])
   );
 
@@ -223,7 +283,7 @@ module feeder (
     .enable(enable_b[3]),
     .write(write_b),
     .address(address_b[3]),
-    .write_data(write_data[511:384]),
+    .write_data(write_data_b[511:384]),
     .read_data(read_data_b[511:384])
   );
 
@@ -237,8 +297,8 @@ module feeder (
     .test_mode(test_mode),
     .start(start),
     .tile_count(job_tile_count),
-    .write_pointer(write_pointer),
-    .write(write),
+    .write_pointer(stored_pointer),
+    .write(must_store),
     .read(read),
     .read_set(read_set),
     .read_address(read_address),

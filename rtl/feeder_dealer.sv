@@ -75,7 +75,7 @@ module feeder_dealer (
       request_row[i] = mode_eight ? macro_pointer[i] : issue_pointer[8:0];
     end
 
-    // the unpacker always writes, so a read of the set that it writes waits a cycle
+    // a row that must be stored in this cycle takes its set, and a read of that set waits a cycle
     conflict = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (write && request[i] && request_row[i][0] == write_pointer[0]) begin

@@ -135,7 +135,36 @@ module tile_accumulator #(
     .out_tag(fma_out_context)
   );
 
+  // fma tags ahead of the write-back
+  logic [2:0]             fma_stage_valid;
+  logic [INDEX_WIDTH-1:0] fma_stage_context [3];
+
+  always_ff @(posedge root_clk) begin
+    if (reset) begin
+      fma_stage_valid <= '0;
+    end else begin
+      fma_stage_valid <= {fma_stage_valid[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    fma_stage_context[0] <= target_context;
+    for (int k = 1; k < 3; k++) begin
+      fma_stage_context[k] <= fma_stage_context[k-1];
+    end
+  end
+
+  // contexts written in this cycle and two cycles ahead, and busy ones not written in the next
+  logic [CONTEXTS-1:0]    context_written;
+  logic [CONTEXTS-1:0]    context_released;
+  logic [CONTEXTS-1:0]    context_landing;
+  logic [CONTEXTS-1:0]    context_acquired;
+  logic [CONTEXTS-1:0]    context_waiting;
+  logic                   fold_writeback;
+  logic [INDEX_WIDTH-1:0] writeback_context;
+
   // fold candidates
+  // A fold is chosen a cycle before its operands are written and takes them from the write-back.
   logic [CONTEXTS-1:0]    fold_candidate;
   logic                   fold_found;
   logic [INDEX_WIDTH-1:0] fold_select;
@@ -143,20 +172,32 @@ module tile_accumulator #(
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       fold_candidate[i] = part_valid[i] && part_closed[i] && part_next[i] < part_phases[i]
-                          && !context_busy[part_context[i][0]]
-                          && !context_busy[part_context[i][part_next[i]]];
+                          && !context_waiting[part_context[i][0]]
+                          && !context_waiting[part_context[i][part_next[i]]];
     end
   end
 
+  // oldest part first, counted from the head
+  logic                   fold_found_upper;
+  logic [INDEX_WIDTH-1:0] fold_select_upper;
+  logic [INDEX_WIDTH-1:0] fold_select_lower;
+
   always_comb begin
     fold_found = 1'b0;
-    fold_select = '0;
+    fold_found_upper = 1'b0;
+    fold_select_upper = '0;
+    fold_select_lower = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
       if (fold_candidate[i]) begin
         fold_found = 1'b1;
-        fold_select = INDEX_WIDTH'(i);
+        fold_select_lower = INDEX_WIDTH'(i);
+        if (INDEX_WIDTH'(i) >= head) begin
+          fold_found_upper = 1'b1;
+          fold_select_upper = INDEX_WIDTH'(i);
+        end
       end
     end
+    fold_select = fold_found_upper ? fold_select_upper : fold_select_lower;
   end
 
   // fold request register
@@ -165,6 +206,9 @@ module tile_accumulator #(
   logic [INDEX_WIDTH-1:0] fold_phase_context;
   logic                   fold_taken;
   logic                   fold_load;
+  logic [31:0]            fold_sum_value;
+  logic [31:0]            fold_phase_value;
+  logic [31:0]            head_value;
 
   assign fold_load = (!fold_valid || fold_taken) && fold_found;
 
@@ -186,7 +230,7 @@ module tile_accumulator #(
   assign carry_available = !carry_empty || link_valid;
   assign carry_value = carry_empty ? link_value : carry_head;
   assign final_issue = part_valid[head] && part_closed[head] && part_next[head] == part_phases[head]
-                       && !context_busy[head_context]
+                       && !(context_busy[head_context] && !context_released[head_context])
                        && (!part_carry_in[head] || carry_available)
                        && (part_dest[head] == DEST_LINK || result_reserved < 4'(RESULT_DEPTH));
   assign final_to_result = final_issue && part_dest[head] != DEST_LINK;
@@ -218,9 +262,19 @@ module tile_accumulator #(
   logic        adder_out_valid;
   logic [31:0] adder_sum;
 
+  // operands written in this cycle come from the write-back
+  assign fold_sum_value = fma_out_valid && fma_out_context == fold_sum_context ? fma_result
+                          : fold_writeback && writeback_context == fold_sum_context ? adder_sum
+                          : context_value[fold_sum_context];
+  assign fold_phase_value = fma_out_valid && fma_out_context == fold_phase_context ? fma_result
+                            : context_value[fold_phase_context];
+  assign head_value = fma_out_valid && fma_out_context == head_context ? fma_result
+                      : fold_writeback && writeback_context == head_context ? adder_sum
+                      : context_value[head_context];
+
   assign adder_valid = final_issue || fold_taken;
-  assign adder_a = final_issue ? (part_carry_in[head] ? carry_value : NEGATIVE_ZERO) : context_value[fold_sum_context];
-  assign adder_b = final_issue ? context_value[head_context] : context_value[fold_phase_context];
+  assign adder_a = final_issue ? (part_carry_in[head] ? carry_value : NEGATIVE_ZERO) : fold_sum_value;
+  assign adder_b = final_issue ? head_value : fold_phase_value;
 
   fp32_add u_adder (
     .clk(root_clk),
@@ -287,6 +341,29 @@ module tile_accumulator #(
     end
   end
 
+  // context write-backs
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      context_written[i] = (fma_out_valid && fma_out_context == INDEX_WIDTH'(i))
+                           || (fold_writeback && writeback_context == INDEX_WIDTH'(i));
+      context_landing[i] = (fma_stage_valid[2] && fma_stage_context[2] == INDEX_WIDTH'(i))
+                           || (tag_fold[0] && tag_context[0] == INDEX_WIDTH'(i));
+      context_acquired[i] = (issue && target_context == INDEX_WIDTH'(i))
+                            || (fold_load && part_context[fold_select][0] == INDEX_WIDTH'(i));
+      // a fold chosen on a landing sum already owns the context
+      context_released[i] = context_written[i] && !(fold_valid && fold_sum_context == INDEX_WIDTH'(i));
+    end
+  end
+
+  // busy contexts that are not written within the next cycle
+  always_ff @(posedge root_clk) begin
+    if (reset) begin
+      context_waiting <= '0;
+    end else begin
+      context_waiting <= context_acquired | (context_waiting & ~context_landing);
+    end
+  end
+
   // link output straight from the adder's last register
   assign east_out_valid = tag_east[2];
   assign west_out_valid = tag_west[2];
@@ -315,9 +392,8 @@ module tile_accumulator #(
   );
 
   // control state
-  logic fold_writeback;
-
   assign fold_writeback = tag_fold[2];
+  assign writeback_context = tag_context[2];
 
   always_ff @(posedge root_clk) begin
     if (reset) begin
@@ -333,6 +409,13 @@ module tile_accumulator #(
       fold_valid <= 1'b0;
       result_reserved <= '0;
     end else begin
+      // write-backs first, so a fold chosen on a landing result keeps its sum busy
+      for (int i = 0; i < CONTEXTS; i++) begin
+        if (context_released[i]) begin
+          context_busy[i] <= 1'b0;
+        end
+      end
+
       // fma issue
       if (issue) begin
         context_busy[target_context] <= 1'b1;
@@ -349,11 +432,6 @@ module tile_accumulator #(
         open_wrapped <= !new_part && (open_wrapped || phase == 3'd5);
       end
 
-      // fma write-back
-      if (fma_out_valid) begin
-        context_busy[fma_out_context] <= 1'b0;
-      end
-
       // fold selection
       if (fold_load) begin
         context_busy[part_context[fold_select][0]] <= 1'b1;
@@ -367,11 +445,6 @@ module tile_accumulator #(
       // fold entry frees the phase it read
       if (fold_taken) begin
         context_free[fold_phase_context] <= 1'b1;
-      end
-
-      // fold write-back
-      if (fold_writeback) begin
-        context_busy[tag_context[2]] <= 1'b0;
       end
 
       // final pass frees the part
@@ -458,6 +531,8 @@ module tile_accumulator #(
       assert (!(fma_out_valid && fold_writeback && fma_out_context == tag_context[2])) else $error("two writes to one context");
       assert (!(issue && new_part && part_valid[tail])) else $error("part table overflow");
       assert (adder_out_valid == (tag_fold[2] | tag_result[2] | tag_east[2] | tag_west[2])) else $error("adder tags out of step");
+      assert (fma_out_valid == $past(fma_stage_valid[2], 2)) else $error("fma tags out of step");
+      assert (!fma_out_valid || fma_out_context == $past(fma_stage_context[2], 2)) else $error("fma tags out of step");
     end
   end
 
