@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. Rows R1 to R8 come from the review of the first plan and R9 to R13 from
+the review of the revised plan. Later rows record faults that the protocol models, the
+RTL's own checks and the runs found. Each row gives the failing case, its severity, the
+fix now in the specification and the RTL, or the reason for none, and the test that
+covers it. Bench runs and unit benches are those of the verification plan in the
+specification. A fault without a test says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Rows were reduced from both ends toward a middle tile, which then needed two
+       merge-adder passes a row. Rows of four at slots 0 and 4, or rows of eight, asked
+       for two passes a cycle on one adder, and the dealer fell to about four nonzeros a
+       cycle.
+     - high
+     - Runs are reduced in chain order only, so each tile makes one carry pass a row. A
+       row that crosses a wave boundary becomes a head run and a tail run, joined once in
+       the collector, at most once a wave.
+     - rows, workload figure, ``chain.m``
+   * - R2
+     - A context was held from dealing until the carry arrived, 21 to 29 cycles for rows
+       of eight, so 16 contexts allowed about six nonzeros a cycle and 8 about three.
+     - high
+     - The dealer skews its reads by h a lane so that a carry meets its part, and
+       contexts are taken at FMA issue. The minimum for full rate is derived (15, for
+       parts of seven records). C = 25 from the measured workload figure.
+     - workload figure at C = 25, rows (rows of eight at slot 0), ``chain.m``
+   * - R3
+     - Whole stream-buffer sets swapped only when full, so the NoC read latency L was
+       exposed every 256 beats, 256 / (256 + L), 72% at L = 100.
+     - high
+     - Buffer rows alternate between the two sets, space is reserved per burst and freed
+       row by row, and dealing starts at the first row.
+     - workload, with reads answered after at least 100 cycles
+   * - R4
+     - A four-entry replay queue was shorter than its five-cycle credit loop, so a tile
+       could send only 0.8 requests a cycle without any conflict.
+     - high
+     - Eight entries a tile, three cycles of slack over the loop.
+     - ``gather`` unit bench (full rate without conflicts), ``gather.m``
+   * - R5
+     - The last, partial y window was never drained, and an odd last row waited for a
+       partner forever, so most jobs never ended.
+     - high
+     - At ROW_COUNT a lone last row is written with an empty half, the partial window
+       drains, and strobes protect memory past the last row.
+     - sizes (one record, one row, 513 and 1,001 rows), memory past the last row checked
+       in every job, ``chain.m`` (lone last row)
+   * - R6
+     - A window could not drain until its slowest row finished, while the window after
+       next needed the same single-port bank, about 8% lost at rows of four.
+     - medium
+     - Each bank drains in order from its completion map as soon as the leading words are
+       complete, and a late row's write takes the port before a drain read. The RTL
+       takes rows of window n+2 only after window n has drained completely, which still
+       costs time when a window's last rows finish late.
+     - workload figure. Long rows at window ends are not yet covered. The ``collector``
+       throughput run fails on this and is listed as a miss.
+   * - R7
+     - Synchronous reset never reached flops behind closed clock gates, so credit counters
+       and interrupt registers kept power-up values and the first job hung.
+     - high
+     - The registered reset opens every clock gate. The minimum lengths (16 core, 8 cfg
+       cycles) cover the synchronizer, the distribution registers and the gate-enable
+       register.
+     - four-state simulation after reset, core_reset, cfg_reset, both_reset. Gate-level
+       runs from random and all-ones states are not yet covered.
+   * - R8
+     - A core reset alone in mid-job left read beats and owed write beats on the NoC, and
+       a configuration reset alone changed a running job's registers.
+     - medium
+     - ``core_rst_n`` also resets the NoC side. The core captures the job registers at
+       START, and a configuration reset leaves a running job alone.
+     - core_reset, cfg_reset, both_reset (mid-traffic, minimum length, first-cycle
+       access), ``control`` unit bench
+   * - R9
+     - A row with no nonzeros had no encoding, so ROW_COUNT and the row tags could not
+       agree with the matrix.
+     - high
+     - Empty-row record: valid 0 and row-end 1. It takes a lane, makes no gather, and its
+       result is +0. Padding keeps row-end 0.
+     - rows (empty rows at every lane), the model's empty-row test, ``chain.m``
+   * - R10
+     - The 32-entry join buffer could fill with later tails while a head was held behind a
+       write stall, and the heads were then refused, a deadlock. The pending-pair buffer
+       had the same fault.
+     - high
+     - A completing part or row takes no new entry, the last free entry is kept for the
+       oldest row not yet received, and J and PP are 64. The RTL has the sizes but not the
+       rules (R17).
+     - ``collector`` stall run (5,000-cycle write stall with joins), ``chain.m`` seeded
+       faults 3 and 6
+   * - R11
+     - Fixed 16-beat bursts could cross a 4 KB boundary and read past the end of the
+       record or x data.
+     - medium
+     - Read and write bursts end at the 4 KB boundary or at the last needed beat. Base
+       addresses are 64-byte (matrix, x) and 32-byte (y) aligned.
+     - sizes (bursts across 4 KB), the testbench's NoC slaves, ``collector`` sizes run
+   * - R12
+     - A carry reaching a tile whose root clock was off was lost, and its row never
+       finished.
+     - high
+     - Link input registers, the stream input register and the root gate's enable
+       register are clocked ahead of the root gate, and a held carry or record counts as
+       work.
+     - not yet covered
+   * - R13
+     - The flush of subnormal results was ambiguous at 2^-126, where a result below it
+       can round up to it.
+     - medium
+     - The flush is decided on the exact result before rounding, so 2^-126 - 2^-150
+       gives zero.
+     - special, ``fp_unit`` unit bench, the model's tests on both sides of 2^-126
+   * - R14
+     - A HEAD and a TAIL of one row shown in one cycle were each given a join entry, and
+       the joined row then reached a full pending-pair buffer (chain model).
+     - high
+     - A HEAD and a TAIL of one row taken together form one join without an entry.
+     - ``chain.m``, ``collector`` random run (heads from four cycles before to 32 after
+       their tails)
+   * - R15
+     - Pending-pair entries were counted per row. Two y words with one row each filled a
+       two-entry buffer while their partners were refused (chain model).
+     - high
+     - Entries per y word. A row that completes a word takes no new entry and is taken
+       whatever the occupancy. The RTL keys entries by word but admits a completing row
+       only above its threshold (R17).
+     - ``chain.m`` seeded fault 4
+   * - R16
+     - With no entry kept for the oldest row, rows that finish early in lane 0 filled a
+       one-entry buffer ahead of the older pair in lanes 1 and 2 (chain model).
+     - high
+     - The last free entry of each buffer is kept for the oldest row not yet received.
+       Open in the RTL (R17).
+     - ``make model`` with one-entry buffers, ``chain.m`` seeded fault 6
+   * - R17
+     - The RTL collector takes every message only while 4 join entries and 16
+       pending-pair entries stay free, and has no kept entry. Rows of one record in lane 0
+       paired with rows of seven in lanes 1 to 7, with tile 1's gathers held for about 22
+       waves, leave about 50 words waiting for their odd rows. The pending-pair buffer
+       then admits nothing, the odd rows that would complete the words are refused, and
+       the job never ends.
+     - high
+     - open
+     - not yet covered
+   * - R18
+     - The chain model overflowed a small carry buffer. With rows of two in lanes 0 and 1
+       alternating with empty rows, and tile 1's gathers answered late, tile 0 sent three
+       carries before tile 1's first part was ready.
+     - high
+     - The carry queue is sized from the bound in the specification (52 entries against
+       47), and the tile asserts that it never overflows.
+     - ``tile_unit`` runs with random gather replays (queue peak reported). The directed
+       case is not yet covered.
+   * - R19
+     - Roles written into every record of a part could not be known, because the
+       unpacker sees one beat ahead and a long row's end lies further on.
+     - high
+     - ``carry_in`` and ``dest`` are valid only on the record with ``part_end``, and the
+       tile takes a part's roles from it.
+     - rows (rows of 16 and of 60 to 300), sizes (one row of two runs), ``feeder`` and
+       ``tile_unit`` unit benches
+   * - R20
+     - The first workload run gave 6,611 nonzeros per thousand cycles against 7,600, at
+       C = 16. The merge adder sat idle while the oldest part waited for its folds and
+       held its contexts, and set conflicts froze the dealer.
+     - high
+     - Folds go to the oldest part first, are chosen a cycle early and take their operands
+       from the write-back, and a final pass may enter as its sum is written. A row that
+       meets the dealer's set waits in a row register. C = 25 gives 7,708.
+     - workload figure
+   * - R21
+     - A job with no rows ended before its x load had been read, with a read burst still
+       outstanding.
+     - medium
+     - The job also waits for the feeder to be idle.
+     - sizes (empty job), ``control`` unit bench
+   * - R22
+     - ``wr_axi_wlast`` was unknown after reset, because it was loaded only with beat
+       data.
+     - medium
+     - ``wr_axi_wlast`` is reset with the other control outputs.
+     - four-state simulation after reset
+   * - R23
+     - The clock gates that synthesis infers (about 800 a tile) have their test enable
+       tied low, so their flops get no clock in shift mode.
+     - high
+     - open. The test enable of every gate must be driven by ``test_mode``.
+     - scan chain check of both levels, tile shift simulation

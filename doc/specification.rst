@@ -1,0 +1,815 @@
+olesno-spmv specification
+=========================
+
+The cluster computes y = A x for one column block of a sparse matrix that is read as a
+stream of CSR nonzero records. Eight identical tiles multiply and accumulate, a central
+gather unit serves them entries of the x block, and a collector writes finished rows back
+over the NoC. The design is hardened in ASAP7 at 850 MHz in two levels: the tile
+``spmv_tile``, placed eight times as ``u_tile_0`` to ``u_tile_7``, and the top
+``spmv_cluster``, which holds the feeder, the gather, the collector, the configuration
+block, 18 SRAMs and the tiles. Ports, registers and the ordering rules seen at the ports
+are given in the interface specification. Notes for chip integration are in the
+integration notes.
+
+Function and data flow
+----------------------
+
+Software writes the job registers over AXI4-Lite and sets START. The core captures the
+job registers into its own flops at the core clock edge that sees the start pulse, so a
+job always runs on its own copy. A job has three phases:
+
+#. The x load. X_LOAD_BEATS beats (at most 256) are read from X_BASE + 4 x COLUMN_BASE.
+   Beat k is written to word k of all eight x banks at once. A value of 0 keeps the x
+   banks of the previous job.
+#. Dealing. ceil(RECORD_COUNT / 8) record beats are read from MATRIX_BASE, unpacked into
+   the stream buffers and dealt to the active tiles. Dealing starts only after the last
+   x load beat has been written.
+#. Collection. Finished rows are paired into y words, written into the y banks and
+   drained to Y_BASE + 4 x row.
+
+The job ends when every row below ROW_COUNT has been written, every B response has been
+received and the feeder is idle. The feeder condition matters only for a job without rows,
+which therefore ends after its x load and not before.
+
+The feeder's read master issues INCR bursts of 64-byte beats with one ID and reserves
+stream-buffer space before each read, so ``rd_axi_rready`` stays high outside reset. The
+unpacker holds one beat back to see the next, numbers rows by counting row-end flags, and
+writes the row tag and the reduction roles into each slot's spare bits. It writes each
+beat into one row of four 256x128 macros (two slots per macro). The 512 buffer rows
+alternate between two sets of four macros, even rows in set A and odd rows in set B.
+
+The dealer reads at most one set in a cycle, and at full rate it reads set A and set B in
+alternate cycles. The dealer has priority on the macros. A row that the unpacker finishes
+in a cycle in which the dealer reads that row's set waits one cycle in a row register,
+and is written in the next cycle while the dealer reads the other set. A waiting row and the unpacker's
+next row always belong to different sets, so both can be written in one cycle. The dealer
+waits a cycle only when the next row arrives while the waiting row's set is still being
+read.
+
+A buffer row is one wave of eight records. The dealer reads macro i of a row 2h = 8
+cycles after macro i-1 and passes the odd slot of each macro through four more registers,
+so lane j of a wave reaches its tile j x h cycles after lane 0, which is when the carry
+from lane j-1 arrives. The dealer stalls every lane together, its skew registers
+included, when any active tile has no stream credit left, so the skew between lanes is
+kept through a stall. TILE_COUNT selects 1, 2 or 8 active tiles. With fewer tiles the
+dealer reads the four macros of a row at once and hands the row's records to the active
+tiles in chain order over eight or four cycles, lane 1's records passing the same four
+registers.
+
+Each tile sends one gather request per record that needs x. The tile keeps the record's
+value in its operand queue until x returns, so only the 12-bit column crosses the spine.
+Records are issued to the FMA in arrival order. A tile accumulates its part of a row with
+fused multiply-add over P = 6 phase contexts and merges the phases on its merge adder.
+Parts are then reduced along the chain (see the reduction order), and finished rows, head
+carries and tail carries leave on the tile's result port.
+
+Record format
+-------------
+
+A slot is 64 bits. A beat of 512 bits carries slots 0 to 7, slot j at bits
+[64j+63:64j].
+
+============ ========= ==================================================================
+bits         field     meaning
+============ ========= ==================================================================
+[31:0]       value     FP32 matrix value
+[47:32]      column    column offset from COLUMN_BASE
+[48]         row-end   last record of its row
+[49]         valid     slot holds a record
+[63:50]      zero      written as 0, ignored on read
+============ ========= ==================================================================
+
+========= ======= ===============================================================
+valid     row-end slot
+========= ======= ===============================================================
+1         0 or 1  nonzero record, dealt, counted in NONZERO_COUNT
+0         1       empty-row record: a row with no nonzeros, result +0
+0         0       padding, only in the last beat beyond RECORD_COUNT, never dealt
+========= ======= ===============================================================
+
+An empty-row record counts as a row, takes a lane like any record, makes no gather
+request, and its part is +0 (0x00000000). A column offset of 4096 or more sets
+STATUS.COLUMN_ERROR, and the record is processed with x = 0x7fc00000 and no gather
+request, so its row reads as NaN. Rows are numbered from 0 by counting row-end flags, and
+the records of one row are consecutive slots. The outcome of a stream whose last valid
+slot lacks the row-end flag, or whose row-end count differs from ROW_COUNT, is undefined.
+
+Arithmetic
+----------
+
+The FMA (a x b + c) and the adder (a + b) are bit-exact to the following rules, applied
+in this order:
+
+#. A subnormal operand is read as a zero of the same sign.
+#. A NaN operand, inf x 0, or inf - inf gives 0x7fc00000.
+#. The exact result R is formed without rounding.
+#. R = +inf or -inf (from an infinite operand) gives that infinity.
+#. R = 0 exactly gives -0 only if both summands are zeros of sign minus, otherwise +0
+   (the IEEE rule for round to nearest).
+#. 0 < \|R\| < 2^-126 gives a zero with the sign of R. The flush is decided on the exact
+   R before rounding, so 2^-126 - 2^-150 gives zero even though it would round to 2^-126.
+#. Otherwise R is rounded to nearest, ties to even, to 24 significant bits. Overflow
+   gives the infinity of R's sign.
+
+Phase contexts, carries and the collector's join all start from -0, which is the identity
+of the adder for every value including +0 and -0.
+
+Reduction order
+---------------
+
+The reduction order is fixed by the slot positions alone, so the reference model and the
+RTL give the same bits. Let W be the number of active tiles (1, 2 or 8) and number every
+dealt slot of the job n = 0, 1, 2, ... Slot n goes to lane (n mod W) in wave (n div W),
+and lane j is tile j.
+
+For a row in slots a to b let s = lane(a), e = lane(b), wa = wave(a) and wb = wave(b).
+
+Part
+   The part of lane j is the row's records in lane j in slot order, numbered
+   k = 0, 1, 2, ... Record k is accumulated into phase k mod 6 by phase = fma(value, x,
+   phase), every phase starting at -0. The part is ph0 + ph1 + ph2 + ..., a left fold on
+   the adder over the phases that received a record. The part of an empty-row record is
+   +0.
+Runs
+   If wa = wb, or e = W-1, the row has one run over lanes s..e (wa = wb) or 0..e.
+   Otherwise it has a tail run over lanes 0..e and a head run over lanes h0..W-1, where
+   h0 = e+1 if wb - wa >= 2 and h0 = max(s, e+1) if wb - wa = 1.
+Run sum
+   The carry starts as the part of the run's first lane. Each later lane j forms
+   carry = carry + part(j), carry first.
+Result
+   A one-run row's y is the carry at its last lane. A two-run row's y is head + tail,
+   formed in the collector with the head first.
+
+The unpacker marks the last record of the row in each lane with ``part_end`` and writes
+the roles of lane j's part into that record only. On every other record ``carry_in`` and
+``dest`` are 0, and the tile takes a part's roles from its last record. The unpacker sees
+one beat ahead, which is not enough to know where a long row ends while its earlier waves
+are unpacked.
+
+============== ====== =============================================================
+field          width  value
+============== ====== =============================================================
+``part_end``   1      last record of the row in this lane
+``carry_in``   1      1 if lane j is not the first lane of its run
+``dest``       2      0 LINK: pass the carry to lane j+1
+                      1 FINISHED: y, sent on the result port
+                      2 TAIL: tail carry, sent on the result port
+                      3 HEAD: head carry from lane W-1, sent on the result port
+============== ====== =============================================================
+
+Every wave boundary is crossed by at most one row, so at most one row a wave needs the
+collector's join. Every tile makes exactly one merge-adder pass per part for the carry
+(an identity add of -0 where carry_in is 0), plus one pass per extra phase.
+
+Examples with W = 8:
+
+================================= ============== ====================================
+slots of the row                  runs           result
+================================= ============== ====================================
+0..3 (s 0, e 3, one wave)         0..3           FINISHED from tile 3
+6..9 (s 6, e 1, wb - wa = 1)      6..7 and 0..1  HEAD from 7, TAIL from 1, y = H + T
+5..20 (wb - wa = 2, e 4)          5..7 and 0..4  HEAD from 7 (lanes 5..7), TAIL from 4
+4..15 (e 7)                       0..7           FINISHED from tile 7
+================================= ============== ====================================
+
+In the third example lanes 5 to 7 also hold records of wave 1, which belong to their
+parts, so h0 = e+1 = 5 covers every lane exactly once.
+
+Tile
+----
+
+A record passes the tile's stores in the order of the table. The link input register, the
+stream input register and the register of the root gate's enable are clocked ahead of the
+tile's root clock gate.
+
+===================== ======== ==========================================================
+store                 entries  contents
+===================== ======== ==========================================================
+stream input register 1        the record on ``str_*``
+stream queue          8        records in arrival order (S = 8, one per stream credit)
+operand queue         8        records from their gather request to their FMA issue
+                               (O = 8)
+x queue               8        gather responses not yet used, bypassed when empty
+contexts              C = 25   phase sums of open parts
+part table            C = 25   parts from their first FMA issue to their final pass
+carry queue           52       carries that arrived before their part was ready
+result queue          6        results for the result port, the oldest driving ``res_*``
+link input register   1        the carry on the chain-side link input
+===================== ======== ==========================================================
+
+Records move from the stream queue into the operand queue one a cycle in arrival order,
+and a record that needs x sends its gather request as it moves. The tile returns one
+``str_credit`` pulse for every record that leaves the stream queue. Records issue to the
+FMA from the head of the operand queue in record order, once their x has arrived and a
+context is free. An empty-row record issues as 0 x 0 + 0, which gives its part of +0.
+
+The FMA (``fp32_fma``) has five stages. Consecutive records of one part rotate over P = 6
+phases, so a phase is issued again six cycles after its previous record at the earliest,
+one cycle after that record's result was written, and a record never waits for its own
+phase. A context is taken when the first record of a phase issues.
+
+The merge adder (``fp32_add``, three stages, one issue a cycle) makes two kinds of pass.
+A fold adds phase k (k = 1 to 5) of a closed part into its phase 0, in phase order, and
+frees phase k's context. The final pass adds the incoming carry and the part (carry
+first, or -0 where ``carry_in`` is 0), frees phase 0's context and the part's table entry,
+and sends the sum to the link output or the result queue. Final passes are made strictly
+in part order, so carries on the link and results on the result port leave in row order.
+Folds go to the oldest part that has one ready. A fold is chosen a cycle before its
+operands are written and takes them from the write-back, a final pass may enter in the
+cycle its sum is written, and a final pass has priority over a fold. A final pass to the
+result port is made only while fewer than six results are held in the adder and the
+result queue, so the adder never stalls.
+
+A part waits for its carry when the carry is late, and a carry waits in the carry queue
+when its part is late. The hop latency h, from a carry entering tile j's link input
+register to the carry entering tile j+1's link input register, is 4 cycles when the part
+is ready: the final pass issues in the cycle the carry is in the link input register, the
+adder takes three stages, and its output register drives the link output.
+
+A record or carry that reaches a sleeping tile is held in the registers ahead of the root
+gate, and a held record, carry, context, gather response or result counts as work that
+opens the gate.
+
+Main sizes and margins
+----------------------
+
+Gather latency
+~~~~~~~~~~~~~~
+
+Counted in core cycles from the tile's request register, without a bank conflict:
+
+====== ========================================================= =====================
+cycle  stage                                                     main delay (estimate)
+====== ========================================================= =====================
+0      request register at the tile's spine edge                 clock to output
+1      replay-queue input register in the spine                  wire up to 330 um,
+                                                                 about 165 ps
+2      arbitration and request crossbar into the SRAM inputs     8:1 arbiter, 8:1 mux
+3      SRAM read, half select, response crossbar into the        218 ps x 1.1 = 240 ps
+       response register                                         plus about 150 ps
+4      response wire to the tile's input register                wire up to 330 um
+5      isolation mux and FMA operand register                    inside the tile
+====== ========================================================= =====================
+
+The operand reaches the FMA six cycles after the request register, against the limit of
+seven. The spare cycle is kept for a repeater register on the longest tile routes. If the
+floorplan needs it, it is added at cycle 1 or cycle 4, and the replay queue's credit loop
+grows by one cycle, which the eight entries still cover.
+
+Replay queue and its credit loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile spends a credit when a request enters its request register (edge 0). The request
+is in the replay-queue input register at edge 1 and at the queue head at edge 2. A grant
+pops it at edge 3, when the spine's credit register pulses. The pulse is in the tile's
+credit input register at edge 4, and the tile can issue a new request on that credit at
+edge 5. A credit therefore returns five cycles after it was spent, and a tile issuing one
+request a cycle needs five credits. Eight entries leave three cycles of slack, so a tile
+can lose its arbitration three times in a row before it stops issuing. A four-entry queue
+would limit a tile to 0.8 requests a cycle without any conflict.
+
+Without a conflict a record spends six cycles in the operand queue, from its request to
+its FMA issue, so O = 8 keeps a tile at one record a cycle with two entries to spare.
+Under bank conflicts the operand queue and the eight gather credits limit the tile
+together.
+
+Stream credits
+~~~~~~~~~~~~~~
+
+The dealer spends a tile's credit when it loads the tile's ``str_`` register. The record
+is in the tile's stream input register one edge later and in its stream queue one edge
+after that, and it can leave the queue in that cycle. The credit pulse is registered in
+the tile and again in the dealer, and the dealer's stall register looks at the count that
+each cycle leaves. A credit therefore returns six cycles after it was spent, and eight
+credits (S = 8) leave two cycles of slack for a tile that holds its queue head, for
+example while a gather is replayed.
+
+Contexts
+~~~~~~~~
+
+A part of k records that issue one a cycle holds its contexts for the cycles in the table,
+counted from the issue of each phase's first record to the cycle its context is freed.
+The folds run one after the other on the three-stage adder, because each adds into phase
+0, and the first waits until both phase 0 and phase 1 are written.
+
+======== ============== ================================
+records  context-cycles contexts at one record a cycle
+======== ============== ================================
+1        6              6
+2        16             8
+6        72             12
+7        102            14.6
+8        108            13.5
+13       138            10.6
+======== ============== ================================
+
+A part of seven records is the worst case, because its phase 0 takes the seventh record
+and holds up every fold until five cycles after that record issues. A carry that arrives
+up to three cycles after its part is ready holds phase 0 for three more cycles. The
+minimum for full rate is therefore 105 / 7 = 15 contexts.
+
+The table assumes that every pass enters the adder as soon as its operands are written.
+In the workload, rows of four to twelve nonzeros give parts of one or two records, every
+record costs one adder pass, and the adder is busy about 95% of the cycles at the goal. A
+pass then waits for the adder, a final pass waits in part order behind an older part
+whose carry is late, and a late final pass makes the next tile's carry late in turn.
+Contexts are therefore held longer than the table gives. The workload figure measured
+with the present tile (bench run 01) is:
+
+==== ========================
+C    ``nnz_per_kcycle``
+==== ========================
+16   7,332
+24   7,683
+25   7,708
+==== ========================
+
+C is 25, which meets the goal of 7,600 and gives 22,651 synthesized cells, the count
+nearest the planned 23,000. The RTL accepts CONTEXTS from 8 to 32. Values below 15 cost
+throughput on parts of six to eight records.
+
+Carry buffer
+~~~~~~~~~~~~
+
+Carries arrive on the link without back-pressure and in row order. A carry is held while
+its part has not reached its final pass. Every held carry belongs to a distinct row whose
+part in this tile is in one of: the dealer's skew stage between lanes j-1 and j (h waves
+plus two register stages), the stream input register and queue (S), the operand queue
+(O), or the part table (C). The queue therefore needs at most
+h + 2 + S + O + C = 4 + 2 + 8 + 8 + 25 = 47 entries. It has C + O + S + 11 = 52, and the
+tile asserts that it never overflows. The chain model found the overflow of a smaller
+buffer: with rows of two records in lanes 0 and 1 alternating with empty rows, and tile
+1's gathers answered late for five cycles, tile 0 sends three carries before tile 1's
+first part is ready.
+
+Collector
+~~~~~~~~~
+
+Each tile's result port feeds a two-entry input buffer in the collector. ``res_ready`` is
+registered, and is 1 for the next cycle while the buffer will keep a free entry after the
+present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
+grants up to three messages a cycle, round-robin from the tile after the last one granted:
+at most two FINISHED rows, one HEAD and one TAIL. A message is granted only if its row lies
+in the window being drained or in the next one.
+
+HEADs and TAILs enter the join buffer (J = 64 entries), which is searched by row tag. A
+HEAD or TAIL whose other part is in the buffer, or a HEAD and a TAIL of one row granted
+together, completes a join without a new entry. Any other takes an entry. Completed joins
+wait in a four-entry queue and enter the join adder (``fp32_add``, head + tail) one a
+cycle. HEADs and TAILs are granted only while at least four join entries will be free,
+the join queue holds at most one join and the pending-pair buffer admits rows.
+
+FINISHED rows and joined rows enter the pending-pair buffer (PP = 64 entries, one y word
+each), which is searched by y word. A row whose word has an entry, or whose partner is
+taken in the same cycle, completes the word without a new entry. Any other row takes an
+entry. If ROW_COUNT is odd, the last row completes its word with a zero partner half.
+Complete words go to the y banks through a six-entry word queue. The pending-pair buffer
+admits rows while at least 16 entries will be free. FINISHED rows are granted only then,
+and only while the word queue holds at most two words. Only one is granted in a cycle
+whose grants reach the pending-pair buffer together with a joined row.
+
+Deadlock freedom
+~~~~~~~~~~~~~~~~
+
+Deadlock freedom must not rest on the buffer sizes. Two rules give it:
+
+* A message that completes a join or a y word needs no new entry, and is taken whatever
+  the occupancy of the buffers.
+* The last free entry of each buffer is kept for the oldest row whose result has not yet
+  reached the collector (the lowest row number that is neither written nor held in the
+  pending-pair buffer or the join adder). That row can always enter, its other part or
+  partner needs no new entry, and tiles send results in row order, so that row is never
+  held behind a younger one.
+
+The chain model completes every job with one-entry buffers under these rules and
+deadlocks without either. The RTL does not yet follow them. It grants every message only
+above the thresholds of four free join entries and 16 free pending-pair entries, so that
+it relies on the bounds below, and the pending-pair bound is above the 48 entries that its
+threshold admits. The design review lists the fault as open.
+
+The chain model found three rules of the collector. A HEAD and a TAIL of one row shown in
+one cycle were each given a join entry, the second completed the join without a
+pending-pair entry, and the joined row arrived at a full buffer. Two y words with one row
+each filled a two-entry buffer while their partners were refused, because a completing
+row was treated as needing an entry. Rows that finish early in lane 0 filled a one-entry
+buffer ahead of the older pair in lanes 1 and 2, because no entry was kept for the oldest
+row. The RTL takes a HEAD and TAIL of one row as one join, and gives a completing row no
+new entry, but admits it only above the threshold.
+
+Join and pending-pair bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail normally arrives first, by up to 7h = 28 cycles (tail from lane 0, head from lane
+7). At most one join is opened a wave, so the skew alone leaves at most 28 joins open. One
+tile can lag the others further, because the dealer keeps dealing until that tile's
+stream queue is full: a tile whose gathers are held lags by up to S + O + 6 (FMA and
+issue) = 22 waves. The head's path also passes the join adder (3 cycles) and the tile's
+result queue. That gives at most 28 + 22 + 3 + 1 = 54 open joins, within the 60 that the
+join threshold admits.
+
+A y word waits for its second row while that row is still in the chain. Partners finish
+up to 7h = 28 cycles apart (one in lane 0, the other in lane 7), a joined row trails its
+partner by the join adder's 3 cycles, and a lagging tile adds up to 22 waves. That gives
+28 + 3 + 22 + 1 = 54 waiting words, and more when a stalled tile also holds results in its
+result queue and input buffer. The collector asserts that neither buffer overflows.
+
+Y windows and the drain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows 512n to 512n+511 form window n and go to y bank n mod 2, word (row mod 512) / 2.
+Window n+2 reuses window n's bank, so a row of window n+2 waits in its tile's input buffer
+and result queue until window n has drained completely. Tiles send in row order, so an
+older row is never held behind it.
+
+Each bank keeps a completion map with one bit a word. The drain reads the window being
+drained in word order, one word a cycle as soon as the next word is complete, and packs
+four words into a 256-bit beat for the write master. A word's write into a bank takes the
+port before a drain read in the same cycle. Waiting for the whole window n to drain costs
+time when the last rows of a window finish late. The collector's own throughput test
+shows it on misaligned rows of four with joins.
+
+Clocks and resets
+-----------------
+
+============= ============ ========== ======================================================
+clock         func         shift      domain
+============= ============ ========== ======================================================
+``core_clk``  1.176 ns     10 ns      tiles, feeder, gather, collector, job control
+``cfg_clk``   2.352 ns     10 ns      AXI4-Lite slave, configuration registers
+============= ============ ========== ======================================================
+
+``cfg_clk`` has its rising edges on every second rising edge of ``core_clk``. Both come
+from one source through the chip's divider, so they are timed together and the crossing
+between them has no synchronizer. Uncertainty is 30 ps for setup and 8 ps for hold.
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asserted asynchronously at the pins.
+Each passes a ``sync_2ff`` in its own domain (no reset on the synchronizer flops), is held
+inactive while ``test_mode`` is 1, and is then distributed through a register. The spine
+units of the core take that register's output, and each tile takes a second register of
+its own, which drives its ``core_rst_n`` port. All other flops use synchronous reset. Only
+control state is reset (valid bits, pointers, counters, state machines, credits,
+configuration), not data registers. Every clock gate is open while its domain's
+registered reset is active.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The core reset reaches its last flop within seven cycles of the pin: up to three edges in
+the synchronizer (an assertion just after an edge), the distribution register, the
+per-tile register, the tile's root gate-enable register, and the capture edge of the
+gated flop. ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles, which is
+more than twice that depth, so that every pipeline, credit counter and AXI4 handshake is
+held in reset for at least eight cycles after it is first cleared, and gives the NoC
+router on the other side the same length.
+
+The cfg reset reaches its last flop within six ``cfg_clk`` cycles (three in the
+synchronizer, one distribution register, one gate-enable register, the capture edge).
+``cfg_rst_n`` must stay low for at least 8 ``cfg_clk`` cycles.
+What a reset clears
+~~~~~~~~~~~~~~~~~~~
+
+================================ ======================================================
+reset                            outcome
+================================ ======================================================
+``core_rst_n`` alone             Every core unit and every tile returns to idle and a
+                                 running job is aborted. The NoC AXI4 ports go idle
+                                 (``rd_axi_arvalid``, ``wr_axi_awvalid``,
+                                 ``wr_axi_wvalid`` low, ``rd_axi_rready`` and
+                                 ``wr_axi_bready`` low). If a job was busy, the cfg
+                                 domain sets STATUS.ABORT and IRQ_STATUS bit 0 when it
+                                 sees the core reset. STATUS.DONE is not set by an
+                                 abort. Configuration registers keep their values.
+``cfg_rst_n`` alone              Configuration registers, STATUS and IRQ_STATUS take
+                                 their reset values and the AXI4-Lite port goes idle. A
+                                 running job continues on its captured registers. Its
+                                 end sets DONE and IRQ_STATUS if ``cfg_rst_n`` is
+                                 inactive by then. An end inside the cfg reset is lost,
+                                 and STATUS.BUSY reads 0 afterwards.
+both together                    Each domain clears as above. STATUS and IRQ_STATUS read
+                                 0 afterwards, because an abort seen while the cfg domain
+                                 is in reset is lost like a normal end.
+================================ ======================================================
+
+No port accepts a transfer while the logic behind it is in reset. ``cfg_axi_awready``,
+``cfg_axi_wready``, ``cfg_axi_arready``, ``cfg_axi_bvalid`` and ``cfg_axi_rvalid`` are 0
+while the cfg domain is in reset. ``rd_axi_arvalid``, ``rd_axi_rready``,
+``wr_axi_awvalid``, ``wr_axi_wvalid`` and ``wr_axi_bready`` are 0 while the core is in
+reset. A START written while the core is in reset is ignored. The core reports its reset
+to the cfg domain through a register after the distribution register, so a START is
+accepted only after the spine units have left reset, and the job's first cycle comes
+after the tiles' own register has been released.
+
+Modes
+-----
+
+In ``func`` mode both clocks run at their functional periods. In ``shift`` mode
+``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, every clock gate is forced
+open through its test enable, and both reset synchronizers are bypassed, so the scan
+chains see neither a gated clock nor an internal reset.
+
+Power management
+----------------
+
+Every pipeline stage is clock-gated by its own valid bit, and each tile has one gate at
+its clock root whose enable is "any work in the tile" (a held record, carry, context,
+gather response or result). Enables and isolation controls are registered a cycle early,
+because they fan out across the tile. The FMA's first stage takes its operands through
+isolation muxes that hold them when no record issues. An idle tile therefore goes quiet
+between records, whatever TILE_COUNT says, and inactive tiles stay gated for the whole
+job. At least 92% of flops sit behind a clock gate.
+
+Clock gates are instantiated in the RTL through ``clock_gate``, and synthesis adds about
+800 more in each tile for registers that share a load enable. The test enable of every
+gate, instantiated or inferred, must be driven by ``test_mode``, so that every gate is
+open in shift mode and every gated flop shifts.
+
+The power figures come from three workloads on the final netlists with their own
+activity: full load with eight tiles streaming, partial load with TILE_COUNT = 2, and idle
+with both clocks running and no job. Standard-cell power at partial load must be at most
+38%, and at idle at most 12%, of the full-load figure.
+
+Memories
+--------
+
+============================== ================= ===== ==========================
+instances                      macro             count use
+============================== ================= ===== ==========================
+``u_stream_a_0..3``,           256x128           8     stream buffer sets A and B
+``u_stream_b_0..3``            (16.72 x 84 um)
+``u_xbank_0..7``               256x64            8     x block banks
+                               (16.72 x 42 um)
+``u_ybank_0..1``               256x64            2     y banks
+============================== ================= ===== ==========================
+
+Every macro is reached through ``sram_256x128`` or ``sram_256x64``. The macros are single
+port: read data is valid only in the cycle after an enabled read, and a read returns the
+word from before a write in the same cycle. They have a typical timing view only, so their
+arcs carry a 10% derate, and every figure here that rests on them (the 240 ps read in the
+gather stage, the macro power for IR analysis, the top's timing into and out of the
+macros) is an estimate.
+
+Column c of the x block lives in bank c[2:0], word c[11:4], half c[3] (bits [31:0] for
+half 0). An x load beat k writes word k of every bank, bank b taking {entry 16k+8+b,
+entry 16k+b}. Each bank has a round-robin arbiter over the eight replay-queue heads that
+target it. Every head that asks for the winner's word is granted with it and served by the
+same read. Losers retry in the next cycle, and the pointer moves past the winner.
+
+
+Floorplan
+---------
+
+Both levels are sized from their synthesized cell area. The core and die figures below
+were measured at the first placement of each level (runs place_01 and place_02), which
+predate C = 25 and the feeder's row register.
+
+============================ ======================= ==================================
+item                         planned                 measured
+============================ ======================= ==================================
+tile cells                   about 23,000            22,651 (synthesis at C = 25)
+tile core                    87 x 55 um at 58%       91.8 x 57.5 um at 57.8% (place_01)
+top cells of its own         about 18,000            about 58,600, of which the
+                                                     collector about 37,000 (place_02)
+top die                      about 404 x 274 um      407.5 x 330.2 um at 53% (place_02)
+============================ ======================= ==================================
+
+The top is far from its planned size. It holds more than three times the planned cells of
+its own, most of them in the collector, whose join and pending-pair buffers are searched
+in parallel. The die is 56 um taller than planned, and the spine is 210.6 um high instead
+of 154 um. The present netlists (C = 25, and the feeder's 512-bit row register) have not
+yet been through a recorded placement. Their floorplan stage gives a tile core of
+102.8 x 64.3 um and a top core of 449.6 x 342.4 um.
+
+Tile
+~~~~
+
+The tile is logic only, at 58% starting utilization and an aspect of 1.6:1 with the long
+edge horizontal. The south edge faces the spine and carries, from west to east, the
+stream group (``str_``), the gather group (``gat_``), the clock with ``core_rst_n``,
+``scan_*``, ``test_mode`` and ``tile_id`` at the middle of the edge, and the result group
+(``res_``), each in front of the unit that uses it. The link pins (``east_``, ``west_``,
+45 pins each way) sit on the east and west edges on M4. The pin of ``east_out_X`` stands at
+the height of ``west_in_X`` and the pin of ``east_in_X`` at that of ``west_out_X``, so
+that the links of neighbouring tiles cross the channel straight in both rows. Signal
+routing uses M2 to M5, with M1 only for pin access. The supply pins are M6 straps.
+
+Top
+~~~
+
+The core width is that of a row of four tiles with 10 um channels and 2 um at each end.
+The height follows from 53% utilization over standard cells, SRAMs and tiles, and the
+spine is what remains between the two tile rows. It must hold the 86 um band of SRAMs and
+a logic channel of at least 30 um on either side for the tile ports.
+
+The north row is placed as drawn (R0), tiles 0 to 3 from west to east. The south row is
+mirrored about the spine's axis (MX), tiles 4 to 7 from east to west, so every tile faces
+the spine with its south edge and a mirrored tile keeps its east edge on the east. The
+chain runs 0 to 3, then from tile 3's east edge to tile 4's east edge around the spine's
+east end, then 4 to 7. The channels between tiles carry only the links and hold no rows.
+
+The 25 x 25 um keep-out for the die's process and thermal monitor is centred at 5/6 of
+the core width from the west and a quarter of the spine's height above its centre line.
+It holds no cells and no routing below M6. The gather is centred on the keep-out, with
+its eight x banks in four columns of two, two columns on each side, and its crossbars in
+the gap around the keep-out. The other macros follow to the west in the order of the data
+flow:
+
+================================ =========================================================
+macros                           placement
+================================ =========================================================
+``u_xbank_0`` to ``u_xbank_3``   two columns west of the keep-out, MY
+``u_xbank_4`` to ``u_xbank_7``   two columns east of the keep-out, R0
+``u_stream_a_k``,                four facing pairs west of the gather, a MY and b R0,
+``u_stream_b_k``                 with a 12 um gap for the unpacker and dealer between
+                                 them
+``u_ybank_0``, ``u_ybank_1``     one column west of the stream buffers, pins west to the
+                                 collector and write master
+================================ =========================================================
+
+The port registers, the configuration block and the write master sit at the west end.
+All NoC and AXI4-Lite ports are on the west edge within the spine's height. Top signal
+routing uses M2 to M7, and the power mesh uses M8 and M9.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is hardened alone, so its ports get input and output delays that leave the
+spine's part of each path outside. The budget is the same for every data port of the
+tile, counted from the mean arrival of the tile's clock: an input arrives 40% of the period
+(470 ps) after the clock edge, and an output must leave within 40% of the period, so that
+60% (706 ps) is left to the spine. In shift mode the same shares of the 10 ns period
+apply.
+
+The spine's part of the longest paths is estimated with a repeated M5 to M7 wire in ASAP7
+at 5 ps per 10 um, 70 ps clock to output of a spine register at SS, 60 ps of clock skew
+between the tile's root and the spine's leaves, and 30 ps of setup uncertainty. The
+estimates hold until flat timing on the routed top replaces them.
+
+========================================= ============================================ ========
+ports                                     spine part at the longest wire               budget
+========================================= ============================================ ========
+``str_*``, ``gat_rsp_*``,                 70 + 165 (330 um) + 60 = 295 ps              470 ps
+``gat_req_credit``, ``res_ready``,
+``core_rst_n``, ``tile_id``
+``gat_req_*``, ``res_*``, ``str_credit``  165 + 30 (input logic) + 20 + 60 = 275 ps     706 ps
+``east_in_*``, ``west_in_*``              70 + 87 (3 to 4 link, 174 um) + 60 = 217 ps   470 ps
+``east_out_*``, ``west_out_*``            87 + 20 + 60 = 167 ps                        706 ps
+========================================= ============================================ ========
+
+The longest spine part is 295 ps, or 25% of the period, so the 40% input budget leaves
+175 ps of margin for the spine, and the output budget leaves over 400 ps. Inside the tile
+an input has 1,176 - 470 - 30 = 676 ps to its first register, and an output 440 ps from
+the clock edge. Every tile output comes straight from a register and every input goes to a
+register after at most the logic of a queue write, so both fit with margin. The larger
+top measured at place_02, and that of the present netlists, lengthen the longest wires by
+less than 100 um, or 50 ps, which the margin covers. ``tile_id`` is tied at the top and needs no exception.
+
+Power grid and IR drop
+----------------------
+
+Each rail may drop 3% in all, shared as 2.2% at the top and 0.8% in the tile. The top
+mesh on M8 and M9 is fed at the die's bumps, taken as 16 um pads at a 50 um pitch for each
+rail and modelled as source points on the M9 straps under each pad. M7 straps reach the
+cell rails, the tiles' M6 pins and the SRAMs' M4 pins. For IR analysis each 256x64 macro
+is taken at 3.5 mW and each 256x128 at 6 mW at full rate (83 mW for the 18 macros, an
+estimate). The tile's 0.8% is met by its own rails on M1 and M2, straps on M5 and M6,
+checked with the tile's full-load activity.
+
+Test
+----
+
+Scan is full, with the ASAP7 scan flop SDFH. Its QN output inverts the chain, so a
+chain's output is its input inverted once for each flop along it, and the shift test
+expects the parity of each chain's length. Each tile has two chains (``scan_in[1:0]``,
+``scan_out[1:0]`` of the tile), split into a west and an east half of equal count. At the
+top, tile t's chain k is bit 2t+k of ``scan_in`` and ``scan_out``. The top's own flops
+form four chains: bit 16 holds the flops of ``cfg_clk``, and bits 17 to 19 those of
+``core_clk`` in three strips of equal count. Chains never end on a synchronizer's first
+stage and are stitched by location after the first global placement. For ``tile_id`` < 4
+the tile's chains enter on its west side and leave on its east side, otherwise the
+reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
+
+================ ======================== ==========================================
+chains           planned flops a chain    measured
+================ ======================== ==========================================
+tile, 2          about 1,500 to 2,000     2,574 each (tile run 01, C = 16)
+top, 4           about 1,500 to 2,000     361 (``cfg_clk``), 4,690, 4,690 and 4,688
+                                          (place_02)
+================ ======================== ==========================================
+
+The top's core chains hold far more than planned because the top has more than three
+times the planned cells. The present netlists give 4,864 flops in each of them at the
+floorplan stage.
+
+Verification plan
+-----------------
+
+The reference model computes every case bit-exactly from this specification and writes
+the test cases. The self-checking top-level testbench is written from this specification
+by a different author than the RTL and checks the design only at its ports. Each run
+prints ``BENCH PASS`` as its last line when every check held. Every job checks y bit for
+bit, memory past the last row, STATUS, the interrupt and the counters.
+
+=================== ==========================================================================
+run                 content
+=================== ==========================================================================
+workload            64,001 nonzeros in rows of four or more, slot j on a column congruent to
+                    j modulo 8, NoC reads answered after at least 100 cycles, REPLAY_COUNT
+                    0, figure ``FIGURE nnz_per_kcycle`` (goal 7,600)
+partial             TILE_COUNT = 2, activity for the partial-load power figure
+idle                register reset values, then clocks running with no job, activity for
+                    the idle power figure
+rows                rows of 4 aligned and misaligned, 5, 8, 16, 9 to 15 and 60 to 300,
+                    empty rows at every lane, TILE_COUNT = 1 and 2
+conflicts           every request on one bank, on one word of one bank, and mixed waves,
+                    REPLAY_COUNT above 0 where forced
+special             NaN, infinity, subnormals, signed zero, the flush limit, overflow,
+                    column errors
+sizes               register masks and strobes, one record, one row of two runs, 513 rows
+                    (a lone last row), 1,001 rows, an empty job, bursts across 4 KB, x
+                    reuse and clamp, a polled job, a second START in mid-job
+backpressure        random AW, W and B back-pressure, reads with gaps, read and write error
+                    responses
+core_reset          core reset of 16 cycles in mid-traffic, ABORT and the interrupt, an
+                    access and START in the first cycle after, START during a core reset
+cfg_reset           cfg reset of 8 cycles in mid-job, reset values, an access in the first
+                    cycle after, a job's end inside a cfg reset
+both_reset          power-up reset at the minimum length, both resets in mid-job, each
+                    reset at 14 points of a START
+=================== ==========================================================================
+
+Unit benches in ``tests/unit/`` check the units against the model and against rules that
+the top-level ports cannot show:
+
+=================== ==========================================================================
+bench               content
+=================== ==========================================================================
+``fp_unit``         ``fp32_fma`` and ``fp32_add`` against the model's vectors
+``tile_unit``       eight tiles with their links against the model, with random gather
+                    replays and result back-pressure, the carry queue's peak, the hop
+                    latency, and one record a cycle on short and on long rows
+``gather``          conflicts, merged words, full rate without conflicts, x loads between
+                    requests
+``gather_latency``  request register to FMA operand register, limit 7 cycles
+``control``         registers, job capture, counters, interrupt, and each reset alone and
+                    together
+``feeder``          unpacking, roles and dealing for 1, 2 and 8 tiles, slow and gapped
+                    reads, response errors, a reset in mid-job
+``collector``       window sizes and 4 KB crossings, random joins, a 5,000-cycle write
+                    stall, two rows a cycle, a reset in mid-job
+=================== ==========================================================================
+
+Directed arithmetic cases include exact results of 2^-126 - 2^-150 (flushed to zero),
+2^-126 exactly (kept), a result that rounds up to 2^-126 from below (flushed, because the
+flush is decided before rounding), subnormal operands of both signs, +0 + -0, -0 + -0,
+inf - inf, inf x 0, overflow to infinity, and ties to even. The model's own unit tests
+check these cases and the reduction order on every row shape.
+
+A four-state simulation of the top from an all-unknown state checks that no control
+output is unknown after both resets of minimum length, and a shift simulation of the
+tile's netlist passes data through both chains.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models in ``model/murphi/`` check the two protocols of the design at the
+smallest size at which requests collide (``make model``). The README beside them lists
+what each leaves out.
+
+================== ===================================================================
+model              checks
+================== ===================================================================
+``gather.m``       one read per bank a cycle and one word per read, every response
+                   answering its own request, responses in request order per tile,
+                   replay queue and credit counter never overflowing, a queue head
+                   waiting at most 2 (T - 1) + 1 cycles, no deadlock
+``chain.m``        every carry meeting the part of its own row from the previous lane,
+                   head and tail runs meeting, every row written exactly once with every
+                   record, no buffer overflow, no work left at a job's end, no deadlock
+================== ===================================================================
+
+Each model also carries seeded faults (``MUTANT``), and ``make model`` requires every
+one to be reported:
+
+================== ================================================================
+fault              reported as
+================== ================================================================
+gather 1           different words of one bank granted together
+gather 2           half select ignored, wrong entry returned
+gather 3           one extra credit, credit counter overflow
+gather 4           round-robin pointer never moves, a head starves
+gather 5           a losing head swapped with the entry behind it, wrong order
+chain 1            tail taken into a full join buffer
+chain 2            result pass over a full result register, deadlock
+chain 3            room for a result of any kind required before ``res_ready``, deadlock
+chain 4            a row that completes a y word given a new entry, deadlock
+chain 5            no window rule, deadlock
+chain 6            no kept entry, with one-entry buffers, deadlock
+================== ================================================================
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Line, toggle and FSM coverage is collected over all bench runs. Mutants are run on the
+RTL from the first version whose bench passes, and a surviving mutant leads to a better
+test, not to a waiver.

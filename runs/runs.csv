@@ -1,0 +1,10 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+place_01,2026-12-25,spmv_tile,placement,51.2,0,,0,,,first placement at 850 MHz with scan flops; 57.8% start 67.9% placed
+place_02,2026-12-25,spmv_cluster,placement,46.6,0,,0,,,first top placement; 58.6k synthesized cells; die 407.5 x 330.2 um
+bench_01,2026-12-25,spmv_cluster,rtl bench,,,,,,,workload 6611 nnz/kcycle at C=16; 7708 at C=25 after tile and dealer changes
+tile_01,2026-12-25,spmv_tile,signoff,51.5,0,7.8,0,134515,3724.5,timing passed; GDS had flipped cells off their sites; bench lacked SRAM models
+tile_02,2026-12-25,spmv_tile,signoff,51.5,0,7.8,0,1,3724.5,LVS power IR pass; one V0.M1.AUX.3 marker from router M1 patches
+tile_03,2026-12-25,spmv_tile,signoff,46.6,0,10.2,0,0,3747.0,route on M2-M5; ECO added 289 hold buffers; timing layout decks pass
+tile_04,2026-12-25,spmv_tile,drc,46.6,0,10.2,0,0,3747.0,second DRC window draw clean; tree slew and skew aims moved to CTS_ARGS
+top_01,2026-12-25,spmv_cluster,eco,10.5,0,9.6,0,0,14262.4,first tree and route (117805 cells); SRAM clocks hung on mean-arrival leaves; GDS merge stopped on the SRAMs' missing layout
+top_02,2026-12-25,spmv_cluster,cts,-22.6,-118.1,10.0,,,,trial: cfg_clk tree delayed 392 ps to meet core_clk; x load address adder then misses setup; left out
