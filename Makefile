@@ -1,0 +1,58 @@
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+.DEFAULT_GOAL := help
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top model
+
+help:
+	@echo "make ci          checks run on every landing (about 20 minutes)"
+	@echo "make model-test  reference model and case tests"
+	@echo "make unit        unit benches of the tile, gather, feeder, collector and control"
+	@echo "make tile-place  tile through placement; make top-place for the top"
+	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
+	@echo "make model       protocol models (outside CI)"
+
+include tools/flow.mk
+include tools/verify.mk
+include model/murphi/model.mk
+
+# reference model and cases
+
+model-test:
+	python3 -m unittest discover -s model
+
+cases:
+	python3 model/make_cases.py
+
+# sign-off checks on the sources
+
+function-ci:
+	signoff run signoff/spmv_cluster.toml --only lock,design,bench,mutants --out build/ci/cluster-function -j $(NUM_THREADS)
+
+tile-function-ci:
+	signoff run signoff/spmv_tile.toml --only lock,design --out build/ci/tile-function
+
+early-ci: tile-place top-synth
+	signoff run signoff/spmv_tile.toml --early build/spmv_tile/placed.def --out build/ci/tile-early
+	signoff run signoff/spmv_cluster.toml --early build/spmv_cluster/synth.v --out build/ci/cluster-early
+
+ci: model-test unit function-ci tile-function-ci tile-place tile-check tile-eqcheck early-ci
+	@echo "ci: all steps passed"
+
+# every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
+
+SIGNOFF_THREADS ?= 8
+TILE_FINAL_NETLIST := build/spmv_tile/final/spmv_tile.v
+TILE_FINAL_DEF := build/spmv_tile/final/spmv_tile.def
+TOP_FINAL_NETLIST := build/spmv_cluster/final/spmv_cluster.v
+TOP_FINAL_DEF := build/spmv_cluster/final/spmv_cluster.def
+
+signoff-tile: tile-all
+	signoff run signoff/spmv_tile.toml -j $(SIGNOFF_THREADS)
+
+signoff-top: top-all signoff-tile
+	signoff run signoff/spmv_cluster.toml -j $(SIGNOFF_THREADS)
+
+signoff: signoff-tile signoff-top
+	$(MAKE) -k verify TILE_CHECK_NETLIST=$(TILE_FINAL_NETLIST) TILE_CHECK_DEF=$(TILE_FINAL_DEF) \
+	  TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) TOP_CHECK_DEF=$(TOP_FINAL_DEF)

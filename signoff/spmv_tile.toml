@@ -1,0 +1,38 @@
+include = "signoff/spmv_tile.limits.toml"
+design = "designs/spmv_tile.json"
+
+[files]
+synth = "build/spmv_tile/synth.v"
+def = "build/spmv_tile/final/spmv_tile.def"
+gds = "build/spmv_tile/final/spmv_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spmv_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/spmv_tile.sdc"]
+
+# budgets of constraints/spmv_tile.sdc, shares of the core clock period
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the two chains are stitched by location after the first placement"
+
+# the bench of the cluster, which tests the tile in place, needs the SRAMs' models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
