@@ -395,9 +395,51 @@ def small_cases():
                "first job after a reset, full x load", stream.slots, random_x(rng))
 
 
+def stall_cases():
+    # Rows of three in lanes 1 to 3 pair with rows of five from lane 4 into the next wave, so
+    # every wave needs a join and every y word waits for its joined row. Lanes 6 and 7 share
+    # bank 7, which holds back the heads while the tails and the first rows run ahead.
+    rng = random.Random(6005)
+
+    def late_heads(rng, slot):
+        lane = slot % 8
+        return 8 * rng.randrange(512) + (7 if lane >= 6 else lane)
+
+    stream = Stream(rng, column=late_heads)
+    stream.row(1)
+    for pair in range(700):
+        if pair % 48 == 47:
+            stream.row(rng.randint(40, 90))
+            stream.row(rng.randint(1, 12))
+            while len(stream.slots) % 8 != 1:
+                stream.row(1)
+        stream.rows([3, 5])
+    yield Case("backpressure_joins", "backpressure",
+               "held write channel over three y windows, a join every wave, late heads",
+               stream.slots, random_x(rng))
+
+    # Rows of two from every odd lane, with the odd lanes all on bank 1 and the even lanes on
+    # banks of their own. The even tiles finish their parts long before the carries from the
+    # odd tiles arrive, and they are left idle waiting for them when the stream ends.
+    rng = random.Random(3004)
+
+    def odd_lanes_shared(rng, slot):
+        lane = slot % 8
+        return 8 * rng.randrange(512) + (1 if lane % 2 else lane)
+
+    stream = Stream(rng, column=odd_lanes_shared)
+    stream.row(1)
+    while len(stream.slots) < 8 * 60 or len(stream.slots) % 8 != 7:
+        stream.row(2)
+    yield Case("conflicts_late_carry", "conflicts",
+               "carries from tiles held by conflicts reaching idle tiles, rows of two across tiles",
+               stream.slots, random_x(rng))
+
+
 def all_cases():
     cases = []
-    for group in (workload_cases, rows_cases, conflict_cases, special_cases, sizes_cases, small_cases):
+    for group in (workload_cases, rows_cases, conflict_cases, special_cases, sizes_cases, small_cases,
+                  stall_cases):
         cases.extend(group())
 
     for index, case in enumerate(cases):

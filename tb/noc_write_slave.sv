@@ -7,6 +7,8 @@ module noc_write_slave (
   input  int unsigned  data_stall_percent,
   input  int unsigned  response_latency,
   input  int unsigned  response_delay,
+  input  int unsigned  hold_period_beats,
+  input  int unsigned  hold_cycles,
   input  longint       y_start,
   input  longint       y_end,
   input  int           error_burst,
@@ -40,12 +42,15 @@ module noc_write_slave (
   logic [1:0]   response_code [$];
   longint       last_due;
   int           beat;
+  int           beats_since_hold;
+  int unsigned  hold_left;
 
   // counts and beat log since the last clear_log
   int           burst_count;
   int           completed_bursts;
   int           response_count;
   int           words_written;
+  int           hold_count;
   longint       log_cycle [$];
   realtime      log_time [$];
   longint       log_address [$];
@@ -59,6 +64,9 @@ module noc_write_slave (
     completed_bursts = 0;
     response_count = 0;
     words_written = 0;
+    hold_count = 0;
+    beats_since_hold = 0;
+    hold_left = 0;
     awready = 1'b0;
     wready = 1'b0;
     bvalid = 1'b0;
@@ -75,6 +83,9 @@ module noc_write_slave (
     completed_bursts = 0;
     response_count = 0;
     words_written = 0;
+    hold_count = 0;
+    beats_since_hold = 0;
+    hold_left = 0;
     log_cycle.delete();
     log_time.delete();
     log_address.delete();
@@ -204,6 +215,8 @@ module noc_write_slave (
       response_code.delete();
       beat = 0;
       last_due = 0;
+      beats_since_hold = 0;
+      hold_left = 0;
     end
     else begin
 
@@ -218,8 +231,27 @@ module noc_write_slave (
         data_cycle_queue.push_back(cycle);
         data_time_queue.push_back($realtime);
       end
-      awready <= ($urandom_range(99, 0) >= address_stall_percent);
-      wready <= ($urandom_range(99, 0) >= data_stall_percent);
+
+      // long holds of both channels after every hold_period_beats W beats
+      if (wvalid && wready) begin
+        beats_since_hold++;
+      end
+      if (hold_left > 0) begin
+        hold_left--;
+      end
+      else if (hold_period_beats > 0 && beats_since_hold >= int'(hold_period_beats)) begin
+        beats_since_hold = 0;
+        hold_left = hold_cycles;
+        hold_count++;
+      end
+      if (hold_left > 0) begin
+        awready <= 1'b0;
+        wready <= 1'b0;
+      end
+      else begin
+        awready <= ($urandom_range(99, 0) >= address_stall_percent);
+        wready <= ($urandom_range(99, 0) >= data_stall_percent);
+      end
       match_beats();
 
       // response channel

@@ -116,6 +116,8 @@ module spmv_cluster_tb;
   int unsigned write_data_stall_percent;
   int unsigned write_response_latency;
   int unsigned write_response_delay;
+  int unsigned write_hold_period_beats;
+  int unsigned write_hold_cycles;
   int          read_error_beat;
   int          write_error_burst;
   longint      x_region_start;
@@ -266,6 +268,8 @@ module spmv_cluster_tb;
     .data_stall_percent(write_data_stall_percent),
     .response_latency(write_response_latency),
     .response_delay(write_response_delay),
+    .hold_period_beats(write_hold_period_beats),
+    .hold_cycles(write_hold_cycles),
     .y_start(y_region_start),
     .y_end(y_region_end),
     .error_burst(write_error_burst),
@@ -638,6 +642,9 @@ module spmv_cluster_tb;
     if (read_extra_latency > 0 || write_address_stall_percent > 0) begin
       limit = 4 * limit;
     end
+    if (write_hold_period_beats > 0) begin
+      limit += longint'(write_hold_cycles) * (longint'(row_count) / (8 * longint'(write_hold_period_beats)) + 2);
+    end
     return limit;
   endfunction
 
@@ -985,6 +992,8 @@ module spmv_cluster_tb;
     write_data_stall_percent = 0;
     write_response_latency = 0;
     write_response_delay = 0;
+    write_hold_period_beats = 0;
+    write_hold_cycles = 0;
     read_error_beat = -1;
     write_error_burst = -1;
   endtask
@@ -1081,6 +1090,7 @@ module spmv_cluster_tb;
     run_case("conflicts_one_bank", 1);
     run_case("conflicts_same_word");
     run_case("conflicts_mixed", 1);
+    run_case("conflicts_late_carry", 1);
   endtask
 
   task automatic run_special();
@@ -1144,6 +1154,16 @@ module spmv_cluster_tb;
     write_error_burst = 0;
     run_case("backpressure_tile2", -1, 1'b0, RESPONSE_ERROR);
     write_error_burst = -1;
+
+    // write channel held for long stretches while the tiles run ahead into the third window
+    quiet_noc();
+    write_hold_period_beats = 48;
+    write_hold_cycles = 2500;
+    run_case("backpressure_joins", 1);
+    if (u_write_slave.hold_count < 3) begin
+      fail($sformatf("write channel held %0d times, expected at least 3", u_write_slave.hold_count));
+    end
+    write_hold_period_beats = 0;
   endtask
 
   task automatic run_core_reset();
