@@ -27,7 +27,7 @@ cases:
 # sign-off checks on the sources
 
 function-ci:
-	signoff run signoff/spmv_cluster.toml --only lock,design,bench,mutants --out build/ci/cluster-function -j $(NUM_THREADS)
+	signoff run signoff/spmv_cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster-function -j $(NUM_THREADS)
 
 tile-function-ci:
 	signoff run signoff/spmv_tile.toml --only lock,design --out build/ci/tile-function
