@@ -76,12 +76,17 @@ module collector #(
 
   // result ports
   logic [15:0]      drain_window;
-  logic [1:0]       finished_allowed;
-  logic             join_allowed;
-  logic             join_ready;
+  logic [10:0]      oldest_pair;
+  logic [1:0]       finished_lanes;
+  logic             queue_open;
+  logic             join_open;
   logic             pair_allowed;
   logic             word_allowed;
   logic             sum_due;
+  logic             probe_valid;
+  logic [11:0]      probe_row;
+  logic             pair_probe_hit;
+  logic             join_probe_hit;
   logic [1:0]       finished_valid;
   logic [1:0][11:0] finished_row;
   logic [1:0][31:0] finished_value;
@@ -93,8 +98,7 @@ module collector #(
   logic [31:0]      tail_value;
 
   // a joined row due next cycle takes one of the two pairing lanes
-  assign finished_allowed = (pair_allowed && word_allowed) ? (sum_due ? 2'd1 : 2'd2) : 2'd0;
-  assign join_allowed = join_ready && pair_allowed;
+  assign finished_lanes = word_allowed ? (sum_due ? 2'd1 : 2'd2) : 2'd0;
 
   collector_inputs u_inputs (
     .clk(job_clk),
@@ -106,8 +110,15 @@ module collector #(
     .res_kind(res_kind),
     .res_ready(res_ready),
     .base_window(drain_window[2:0]),
-    .finished_allowed(finished_allowed),
-    .join_allowed(join_allowed),
+    .oldest_pair(oldest_pair),
+    .finished_lanes(finished_lanes),
+    .pair_open(pair_allowed),
+    .queue_open(queue_open),
+    .join_open(join_open),
+    .probe_valid(probe_valid),
+    .probe_row(probe_row),
+    .pair_probe_hit(pair_probe_hit),
+    .join_probe_hit(join_probe_hit),
     .finished_valid(finished_valid),
     .finished_row(finished_row),
     .finished_value(finished_value),
@@ -136,7 +147,11 @@ module collector #(
     .tail_valid(tail_valid),
     .tail_row(tail_row),
     .tail_value(tail_value),
-    .join_allowed(join_ready),
+    .probe_valid(probe_valid),
+    .probe_row(probe_row),
+    .probe_hit(join_probe_hit),
+    .queue_open(queue_open),
+    .join_open(join_open),
     .sum_due(sum_due),
     .joined_valid(joined_valid),
     .joined_row(joined_row),
@@ -167,6 +182,9 @@ module collector #(
     .row_valid(row_valid),
     .row(row),
     .row_value(row_value),
+    .probe_valid(probe_valid),
+    .probe_row(probe_row),
+    .probe_hit(pair_probe_hit),
     .pair_allowed(pair_allowed),
     .word_valid(word_valid),
     .word_pair(word_pair),
@@ -191,6 +209,7 @@ module collector #(
     .word_data(word_data),
     .word_allowed(word_allowed),
     .drain_window(drain_window),
+    .oldest_pair(oldest_pair),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_taken(beat_taken),

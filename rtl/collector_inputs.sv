@@ -10,8 +10,16 @@ module collector_inputs (
   output logic [7:0]        res_ready,
 
   input  logic [2:0]        base_window,
-  input  logic [1:0]        finished_allowed,
-  input  logic              join_allowed,
+  input  logic [10:0]       oldest_pair,
+  input  logic [1:0]        finished_lanes,
+  input  logic              pair_open,
+  input  logic              queue_open,
+  input  logic              join_open,
+
+  output logic              probe_valid,
+  output logic [11:0]       probe_row,
+  input  logic              pair_probe_hit,
+  input  logic              join_probe_hit,
 
   output logic [1:0]        finished_valid,
   output logic [1:0][11:0]  finished_row,
@@ -84,11 +92,27 @@ module collector_inputs (
     end
   end
 
+  // entries of the oldest unwritten y word, a cycle late and never set for a fresh entry
+  logic [7:0][1:0] entry_oldest;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_oldest <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        for (int e = 0; e < 2; e++) begin
+          entry_oldest[t][e] <= !entry_write[t][e] && (entry_row[t][e][11:1] == oldest_pair);
+        end
+      end
+    end
+  end
+
   // queue heads
   logic [7:0][31:0] top_value;
   logic [7:0][11:0] top_row;
   logic [7:0][1:0]  top_kind;
   logic [7:0]       top_valid;
+  logic [7:0]       top_oldest;
   logic [7:0]       window_ok;
 
   always_comb begin
@@ -97,7 +121,72 @@ module collector_inputs (
       top_row[t] = entry_row[t][read_pointer[t]];
       top_kind[t] = entry_kind[t][read_pointer[t]];
       top_valid[t] = (count[t] != 2'd0);
+      top_oldest[t] = entry_oldest[t][read_pointer[t]];
       window_ok[t] = ((top_row[t][11:9] - base_window) < 3'd2);
+    end
+  end
+
+  // partner search for one head a cycle while a buffer admits by threshold only
+  logic       probing;
+  logic [2:0] probe_pointer;
+  logic [2:0] probe_tile;
+  logic       probe_clk;
+
+  assign probing = !(pair_open && join_open);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      probe_pointer <= '0;
+      probe_valid <= 1'b0;
+    end else begin
+      probe_valid <= probing && top_valid[probe_pointer] && !grant[probe_pointer];
+      if (probing) begin
+        probe_pointer <= probe_pointer + 3'd1;
+      end
+    end
+  end
+
+  clock_gate u_gate_probe (
+    .clk(clk),
+    .enable(probing),
+    .test_enable(test_mode),
+    .gated_clk(probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
+    probe_row <= top_row[probe_pointer];
+    probe_tile <= probe_pointer;
+  end
+
+  // a found partner holds until its head is granted, because only that head completes it
+  logic [7:0] pair_partner;
+  logic [7:0] join_partner;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pair_partner <= '0;
+      join_partner <= '0;
+    end else begin
+      for (int t = 0; t < 8; t++) begin
+        if (grant[t]) begin
+          pair_partner[t] <= 1'b0;
+          join_partner[t] <= 1'b0;
+        end else if (probe_valid && probe_tile == 3'(t)) begin
+          pair_partner[t] <= pair_partner[t] | pair_probe_hit;
+          join_partner[t] <= join_partner[t] | join_probe_hit;
+        end
+      end
+    end
+  end
+
+  // a head that completes a word or a join, or belongs to the oldest word, passes the thresholds
+  logic [7:0] pair_ok;
+  logic [7:0] join_ok;
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      pair_ok[t] = pair_open || top_oldest[t] || pair_partner[t];
+      join_ok[t] = queue_open && pair_ok[t] && (join_open || top_oldest[t] || join_partner[t]);
     end
   end
 
@@ -129,7 +218,7 @@ module collector_inputs (
     for (int i = 0; i < 8; i++) begin
       tile = pointer + 3'(i);
       if (top_valid[tile] && window_ok[tile] && taken < 3) begin
-        if (top_kind[tile] == KIND_FINISHED && finished < int'(finished_allowed)) begin
+        if (top_kind[tile] == KIND_FINISHED && pair_ok[tile] && finished < int'(finished_lanes)) begin
           if (finished == 0) begin
             pick_finished_0[tile] = 1'b1;
           end else begin
@@ -138,12 +227,12 @@ module collector_inputs (
           finished = finished + 1;
           taken = taken + 1;
           pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_HEAD && join_allowed && !head_taken) begin
+        end else if (top_kind[tile] == KIND_HEAD && join_ok[tile] && !head_taken) begin
           pick_head[tile] = 1'b1;
           head_taken = 1'b1;
           taken = taken + 1;
           pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_TAIL && join_allowed && !tail_taken) begin
+        end else if (top_kind[tile] == KIND_TAIL && join_ok[tile] && !tail_taken) begin
           pick_tail[tile] = 1'b1;
           tail_taken = 1'b1;
           taken = taken + 1;

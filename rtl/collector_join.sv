@@ -1,5 +1,6 @@
 module collector_join #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 64,
+  parameter int RESERVE = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +13,12 @@ module collector_join #(
   input  logic [11:0] tail_row,
   input  logic [31:0] tail_value,
 
-  output logic        join_allowed,
+  input  logic        probe_valid,
+  input  logic [11:0] probe_row,
+  output logic        probe_hit,
+
+  output logic        queue_open,
+  output logic        join_open,
   output logic        sum_due,
   output logic        joined_valid,
   output logic [11:0] joined_row,
@@ -32,22 +38,30 @@ module collector_join #(
   logic [ENTRIES-1:0][11:0]  entry_row;
   logic [ENTRIES-1:0][31:0]  entry_value;
 
-  // partner search
+  // partner search, the head's port searching for the probe while no head arrives
+  logic [11:0]        head_key;
+  logic [ENTRIES-1:0] head_found;
   logic [ENTRIES-1:0] head_match;
   logic [ENTRIES-1:0] tail_match;
   logic [31:0]        head_partner;
   logic [31:0]        tail_partner;
 
+  assign head_key = head_valid ? head_row : probe_row;
+
   always_comb begin
     head_partner = '0;
     tail_partner = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_match[i] = head_valid && entry_valid[i] && !entry_head[i] && (entry_row[i] == head_row);
+      head_found[i] = entry_valid[i] && (entry_row[i] == head_key);
+      head_match[i] = head_valid && head_found[i] && !entry_head[i];
       tail_match[i] = tail_valid && entry_valid[i] && entry_head[i] && (entry_row[i] == tail_row);
       head_partner |= {32{head_match[i]}} & entry_value[i];
       tail_partner |= {32{tail_match[i]}} & entry_value[i];
     end
   end
+
+  // any entry of the probe's row is the other part of that row
+  assign probe_hit = probe_valid && !head_valid && (|head_found);
 
   logic same_row;
   logic head_joins;
@@ -175,12 +189,15 @@ module collector_join #(
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
-      join_allowed <= 1'b0;
+      queue_open <= 1'b0;
+      join_open <= 1'b0;
     end else begin
       queue_write <= queue_write + queue_push;
       queue_read <= queue_read + 2'(queue_pop);
       queue_count <= queue_count_next;
-      join_allowed <= (queue_count_next <= 3'd1) && (free_count_next >= (INDEX_BITS+1)'(4));
+      queue_open <= (queue_count_next <= 3'd1);
+      // grants in flight take at most four entries, so two stay for the rows of the oldest word
+      join_open <= (free_count_next >= (INDEX_BITS+1)'(RESERVE));
     end
   end
 

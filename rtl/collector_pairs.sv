@@ -12,6 +12,10 @@ module collector_pairs #(
   input  logic [1:0][11:0] row,
   input  logic [1:0][31:0] row_value,
 
+  input  logic             probe_valid,
+  input  logic [11:0]      probe_row,
+  output logic             probe_hit,
+
   output logic             pair_allowed,
   output logic [1:0]       word_valid,
   output logic [1:0][10:0] word_pair,
@@ -29,23 +33,32 @@ module collector_pairs #(
   logic [ENTRIES-1:0][10:0] entry_pair;
   logic [ENTRIES-1:0][31:0] entry_value;
 
+  logic [1:0][10:0]        key;
+  logic [1:0][ENTRIES-1:0] found;
   logic [1:0][ENTRIES-1:0] match;
   logic [1:0][31:0]        partner;
   logic [1:0]              hit;
   logic [1:0]              lone;
   logic                    same_pair;
 
+  // lane 0 searches for the probe while it carries no row
+  assign key[0] = row_valid[0] ? row[0][11:1] : probe_row[11:1];
+  assign key[1] = row[1][11:1];
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       partner[k] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        match[k][i] = row_valid[k] && entry_valid[i] && (entry_pair[i] == row[k][11:1]);
+        found[k][i] = entry_valid[i] && (entry_pair[i] == key[k]);
+        match[k][i] = row_valid[k] && found[k][i];
         partner[k] |= {32{match[k][i]}} & entry_value[i];
       end
       hit[k] = |match[k];
       lone[k] = row_valid[k] && (row[k] == last_row) && !last_row[0];
     end
   end
+
+  assign probe_hit = probe_valid && !row_valid[0] && (|found[0]);
 
   assign same_pair = (&row_valid) && (row[0][11:1] == row[1][11:1]);
 

@@ -13,6 +13,7 @@ module collector_ybanks (
   output logic             word_allowed,
 
   output logic [15:0]      drain_window,
+  output logic [10:0]      oldest_pair,
   output logic             beat_valid,
   output logic [255:0]     beat_data,
   input  logic             beat_taken,
@@ -150,6 +151,38 @@ module collector_ybanks (
     end
   end
 
+  // oldest word not yet written, never behind the drain and at most one window ahead of it
+  logic [7:0] oldest_word;
+  logic [2:0] oldest_window;
+  logic       oldest_ahead;
+  logic       oldest_written;
+  logic       oldest_crosses;
+  logic       drain_crosses;
+
+  assign oldest_written = complete[oldest_window[0]][oldest_word] && !(oldest_ahead && oldest_word == 8'hff);
+  assign oldest_crosses = oldest_written && (oldest_word == 8'hff);
+  assign drain_crosses = drain_read && window_end;
+
+  always_ff @(posedge clk) begin
+    if (reset || job_start) begin
+      oldest_word <= '0;
+      oldest_window <= '0;
+      oldest_ahead <= 1'b0;
+    end else begin
+      if (oldest_written) begin
+        oldest_word <= oldest_word + 8'd1;
+      end
+      if (oldest_crosses) begin
+        oldest_window <= oldest_window + 3'd1;
+      end
+      if (oldest_crosses != drain_crosses) begin
+        oldest_ahead <= oldest_crosses;
+      end
+    end
+  end
+
+  assign oldest_pair = {oldest_window, oldest_word};
+
   // y banks
   logic [1:0][63:0] read_data;
   logic [1:0]       bank_read;
@@ -226,6 +259,7 @@ module collector_ybanks (
       assert (!(bank_write[0] && complete[0][write_pair[7:0]]));
       assert (!(bank_write[1] && complete[1][write_pair[7:0]]));
       assert (!(beat_taken && !assembled));
+      assert (!(drain_read && {drain_window[2:0], drain_word} == oldest_pair && !oldest_written));
     end
   end
 

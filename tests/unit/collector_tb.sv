@@ -164,6 +164,10 @@ module collector_tb;
   int     error_burst = -1;
   bit     aligned_rows_of_four = 0;
   bit     misaligned_rows_of_four = 0;
+  int     late_delay = 0;
+  bit     late_odd_rows = 0;
+  bit     late_joins = 0;
+  longint job_limit = 200000;
 
   // rows enter the tiles in order, as long as no tile holds more than tile_hold results,
   // like a dealer that stalls on a full tile
@@ -189,6 +193,36 @@ module collector_tb;
     end
     for (int r = 0; r < rows; r++) begin
       entry.earliest = start + (longint'(r) * 2) / rows_per_cycle_x2;
+      // late rows: odd rows (or every row) finish late_delay cycles after the rest, in order
+      if (late_delay > 0) begin
+        bit late;
+        late = late_odd_rows ? (r % 2 == 1) : 1'b1;
+        entry.message[0].row = r;
+        entry.message[0].release_cycle = 0;
+        if (late_joins && late) begin
+          head_integer = int'($urandom_range(200000)) - 100000;
+          tail_integer = int'($urandom_range(200000)) - 100000;
+          expected[r] = float_of(head_integer + tail_integer);
+          entry.count = 2;
+          entry.tile[0] = 3;
+          entry.message[0].kind = 2'd2;
+          entry.message[0].value = float_of(tail_integer);
+          entry.tile[1] = 7;
+          entry.message[1].row = r;
+          entry.message[1].kind = 2'd3;
+          entry.message[1].value = float_of(head_integer);
+          entry.message[1].release_cycle = late_delay;
+        end else begin
+          expected[r] = $urandom();
+          entry.count = 1;
+          entry.tile[0] = late ? 7 : 0;
+          entry.message[0].kind = 2'd1;
+          entry.message[0].value = expected[r];
+          entry.message[0].release_cycle = late ? late_delay : 0;
+        end
+        rows_waiting.push_back(entry);
+        continue;
+      end
       if (aligned_rows_of_four ? 0 : misaligned_rows_of_four ? (r % 2 == 0) : ($urandom_range(999) < int'(join_share * 1000.0))) begin
         head_integer = int'($urandom_range(200000)) - 100000;
         tail_integer = int'($urandom_range(200000)) - 100000;
@@ -387,6 +421,19 @@ module collector_tb;
   // checks
   int done_pulses = 0;
   int error_pulses = 0;
+  int pair_free_least = 64;
+  int join_free_least = 64;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (int'(dut.u_pairs.free_count) < pair_free_least) begin
+        pair_free_least = int'(dut.u_pairs.free_count);
+      end
+      if (int'(dut.u_join.free_count) < join_free_least) begin
+        join_free_least = int'(dut.u_join.free_count);
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && collector_done) begin
@@ -414,6 +461,8 @@ module collector_tb;
       memory[a] = FILL ^ 8'(a);
     end
     first_done = done_pulses;
+    pair_free_least = 64;
+    join_free_least = 64;
     @(posedge clk);
     start = cycle + 4;
     build_job(rows, start);
@@ -422,7 +471,7 @@ module collector_tb;
     job_row_count <= 24'(rows);
     @(posedge clk);
     job_start <= 1'b0;
-    limit = cycle + 200000 + longint'(stall_cycles);
+    limit = cycle + job_limit + longint'(stall_cycles);
     while (done_pulses == first_done && cycle < limit) begin
       @(posedge clk);
     end
@@ -468,7 +517,8 @@ module collector_tb;
       end
     end
     last_job_cycles = cycle - start;
-    $display("job of %0d rows at %h: %0d cycles", rows, base, cycle - start);
+    $display("job of %0d rows at %h: %0d cycles, least free entries %0d join %0d pair", rows, base, cycle - start,
+      join_free_least, pair_free_least);
   endtask
 
   task automatic reset_dut();
@@ -476,6 +526,26 @@ module collector_tb;
     repeat (16) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+  endtask
+
+  // a reset between jobs, so that a job left hanging does not spoil the next
+  task automatic restart();
+    rst_n <= 1'b0;
+    for (int t = 0; t < 8; t++) begin
+      queue[t].delete();
+    end
+    rows_waiting.delete();
+    res_valid <= '0;
+    address_queue.delete();
+    data_queue.delete();
+    strobe_queue.delete();
+    last_queue.delete();
+    response_due.delete();
+    repeat (16) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (2) @(posedge clk);
+    bursts_accepted = 0;
+    responses_sent = 0;
   endtask
 
   function automatic longint random_base();
@@ -538,6 +608,34 @@ module collector_tb;
         run_job(8192, 40'h20_0000);
         if (last_job_cycles > 4096 + 400) begin
           fail($sformatf("two rows a cycle not sustained: %0d cycles", last_job_cycles));
+        end
+      end
+      "late": begin
+        // more waiting y words and open joins than the thresholds admit, completed only by late rows
+        job_limit = 30000;
+        rows_per_cycle_x2 = 4;
+        late_delay = 60;
+        late_odd_rows = 1;
+        run_job(4096, 40'h4_0000);
+        if (pair_free_least >= 16) begin
+          fail($sformatf("pending-pair buffer kept %0d entries free", pair_free_least));
+        end
+        restart();
+        rows_per_cycle_x2 = 2;
+        late_delay = 72;
+        late_odd_rows = 0;
+        late_joins = 1;
+        run_job(2048, 40'h6_0fe0);
+        if (join_free_least >= 6) begin
+          fail($sformatf("join buffer kept %0d entries free", join_free_least));
+        end
+        // words completed by joined rows, whose heads need the pending-pair rules too
+        restart();
+        rows_per_cycle_x2 = 4;
+        late_odd_rows = 1;
+        run_job(4095, 40'h8_0020);
+        if (pair_free_least >= 16) begin
+          fail($sformatf("pending-pair buffer kept %0d entries free", pair_free_least));
         end
       end
       "reset": begin
