@@ -32,6 +32,7 @@ collector +test=random
 collector +test=stall
 collector +test=throughput
 collector +test=reset
+collector +test=late
 endef
 
 UNIT_DIR := $(VERIFY_DIR)/unit
