@@ -6,6 +6,8 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 SIGNOFF ?= signoff
 LAYOUT = $(LAYPNR) -threads $(NUM_THREADS) -exit
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 TILE_DIR := build/spmv_tile
 TOP_DIR := build/spmv_cluster
@@ -21,6 +23,7 @@ CORNERS := slow typical fast
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-synth tile-floorplan tile-place tile-early-def tile-early tile-abstract tile-check \
+        tile-cts tile-route tile-eco tile-final tile-gds tile-views tile-picture tile-all \
         top-synth top-floorplan top-place top-early-def top-early top-check
 
 # A stage reruns only when the hash of its inputs' contents and settings changes.
@@ -62,18 +65,22 @@ $(TILE_DIR)/placed.odb: $(TILE_DIR)/place.inputs
 	@python3 scripts/vt_share.py $(TILE_DIR)/placed.v
 $(TILE_DIR)/placed.def $(TILE_DIR)/placed.v: $(TILE_DIR)/placed.odb
 
-# abstract for the top: one LEF, and one timing view per corner, each in a session of its own
+# abstracts for the top: one LEF, and one timing view per corner, each in a session of its own
+# and without the clock port's driver; $(call write_views,DB,SPEF,DIR)
+define write_views
+@for corner in $(CORNERS); do \
+  IN_DB=$(1) IN_SPEF=$(2) CORNER=$$corner OUT_LIB=$(3)/spmv_tile_$$corner.lib OUT_LEF=$(3)/spmv_tile.lef \
+  MACRO_LEFS= MACRO_SLOW_LIBS= SDC_NO_DRIVER=1 SDC_TEST_CONTROLS=free \
+  $(call run_logged,$(3)/abstract_$$corner.log,$(LAYOUT) flow/tile_abstract.tcl) || exit 1; \
+done
+@touch $@
+endef
+
+# the placed tile's views serve the top until the routed tile exists
 $(eval $(call stage_inputs,$(TILE_DIR)/abstract.inputs,$(TILE_DIR)/placed.odb $(LAYOUT_COMMON) flow/tile_abstract.tcl constraints/spmv_tile.sdc,))
 $(TILE_DIR)/abstract.stamp: $(TILE_DIR)/abstract.inputs
-	@echo "abstract of spmv_tile"
-	@for corner in $(CORNERS); do \
-	  IN_DB=$(TILE_DIR)/placed.odb CORNER=$$corner OUT_LIB=$(TILE_DIR)/spmv_tile_$$corner.lib OUT_LEF=$(TILE_DIR)/spmv_tile.lef \
-	  MACRO_LEFS= MACRO_SLOW_LIBS= SDC_NO_DRIVER=1 SDC_TEST_CONTROLS=free \
-	  $(call run_logged,$(TILE_DIR)/abstract_$$corner.log,$(LAYOUT) flow/tile_abstract.tcl) || exit 1; \
-	done
-	@touch $@
-TILE_VIEW_FILES := $(TILE_DIR)/spmv_tile.lef $(foreach corner,$(CORNERS),$(TILE_DIR)/spmv_tile_$(corner).lib)
-$(TILE_VIEW_FILES): $(TILE_DIR)/abstract.stamp
+	@echo "abstract of the placed spmv_tile"
+	$(call write_views,$(TILE_DIR)/placed.odb,,$(TILE_DIR))
 
 tile-synth: $(TILE_DIR)/synth.v
 tile-floorplan: $(TILE_DIR)/floorplan.odb
@@ -90,15 +97,103 @@ tile-check: $(TILE_DIR)/placed.odb
 	 $(call run_logged,$(TILE_DIR)/check.log,$(LAYOUT) scripts/check_floorplan.tcl)
 	@grep -h "^floorplan" $(TILE_DIR)/check.log
 
-# top, with the tile as a hardened macro
+# back end of the tile: clock tree, routing, ECO and final views, timed at the slow and fast corners
 
-TILE_VIEWS := MACRO_LEFS=$(TILE_DIR)/spmv_tile.lef MACRO_SLOW_LIBS=$(TILE_DIR)/spmv_tile_slow.lib
+TILE_FINAL := $(TILE_DIR)/final
+REPAIR_CORNERS := TIMING_CORNERS="slow fast"
+TILE_ENV := MACRO_LEFS= MACRO_SLOW_LIBS= SDC_TEST_CONTROLS=free
+
+# laypnr's tree builder: a clock-pin slew of 50 ps at SS keeps the typical corner under its
+# 60 ps limit, and skew is bounded, or the builder spends it on timing; 40 ps keeps the port
+# registers near the mean arrival that the port budgets count from. set_max_transition
+# -clock_path in the session makes it aim at 38.5 ps instead, with 2.5 times the buffers.
+TILE_CTS_ARGS := -max_slew 50 -max_skew 40
+
+$(eval $(call stage_inputs,$(TILE_DIR)/cts.inputs,$(TILE_DIR)/placed.odb $(LAYOUT_COMMON) flow/tile_cts.tcl constraints/spmv_tile.sdc,$(TILE_CTS_ARGS)))
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/cts.inputs
+	@echo "clock tree of spmv_tile"
+	@IN_DB=$(TILE_DIR)/placed.odb OUT_DB=$@ $(TILE_ENV) $(REPAIR_CORNERS) CTS_ARGS="$(TILE_CTS_ARGS)" \
+	 $(call run_logged,$(TILE_DIR)/cts.log,$(LAYOUT) flow/tile_cts.tcl)
+	@grep -h "CTS-0901" $(TILE_DIR)/cts.log
+	@grep -h "^worst slack\|^tns" $(TILE_DIR)/cts.log | tail -n 3
+
+$(eval $(call stage_inputs,$(TILE_DIR)/route.inputs,$(TILE_DIR)/cts.odb $(LAYOUT_COMMON) flow/tile_route.tcl constraints/spmv_tile.sdc,))
+$(TILE_DIR)/routed.odb: $(TILE_DIR)/route.inputs
+	@echo "routing of spmv_tile"
+	@IN_DB=$(TILE_DIR)/cts.odb OUT_DB=$@ $(TILE_ENV) $(REPAIR_CORNERS) \
+	 $(call run_logged,$(TILE_DIR)/route.log,$(LAYOUT) flow/tile_route.tcl)
+	@grep -h "GRT-9010\|^worst slack\|^tns\|DRT-0199\|^antenna" $(TILE_DIR)/route.log | tail -n 6
+
+$(eval $(call stage_inputs,$(TILE_DIR)/eco.inputs,$(TILE_DIR)/routed.odb $(LAYOUT_COMMON) flow/tile_eco.tcl constraints/spmv_tile.sdc,))
+$(TILE_DIR)/eco.odb: $(TILE_DIR)/eco.inputs
+	@echo "ECO of spmv_tile"
+	@IN_DB=$(TILE_DIR)/routed.odb OUT_DB=$@ $(TILE_ENV) $(REPAIR_CORNERS) \
+	 $(call run_logged,$(TILE_DIR)/eco.log,$(LAYOUT) flow/tile_eco.tcl)
+	@grep -h "^eco:" $(TILE_DIR)/eco.log
+
+# database, DEF, netlist, SDC and one SPEF per corner
+$(eval $(call stage_inputs,$(TILE_DIR)/final.inputs,$(TILE_DIR)/eco.odb $(LAYOUT_COMMON) flow/tile_final.tcl constraints/spmv_tile.sdc,))
+$(TILE_FINAL)/spmv_tile.odb: $(TILE_DIR)/final.inputs
+	@echo "final views of spmv_tile"
+	@mkdir -p $(TILE_FINAL)
+	@IN_DB=$(TILE_DIR)/eco.odb OUT_DIR=$(TILE_FINAL) $(TILE_ENV) TIMING_CORNERS="slow typical fast" \
+	 $(call run_logged,$(TILE_DIR)/final.log,$(LAYOUT) flow/tile_final.tcl)
+	@grep -h "^final:\|^worst slack\|^tns" $(TILE_DIR)/final.log
+	@python3 scripts/vt_share.py $(TILE_FINAL)/spmv_tile.v
+TILE_FINAL_FILES := $(addprefix $(TILE_FINAL)/spmv_tile,.def .v .sdc $(foreach corner,$(CORNERS),_$(corner).spef))
+$(TILE_FINAL_FILES): $(TILE_FINAL)/spmv_tile.odb
+
+# GDS: the routed DEF streamed with the platform's layer map, cells from the kit's layouts
+TILE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(eval $(call stage_inputs,$(TILE_DIR)/gds.inputs,$(TILE_FINAL)/spmv_tile.def flow/merge_gds.py,$(TILE_LEFS) $(TILE_CELL_GDS)))
+$(TILE_FINAL)/spmv_tile.gds: $(TILE_DIR)/gds.inputs
+	@echo "GDS of spmv_tile"
+	@$(call run_logged,$(TILE_DIR)/gds.log,$(PYTHON_EXE) flow/merge_gds.py --def $(TILE_FINAL)/spmv_tile.def --top spmv_tile \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TILE_LEFS)) \
+	  $(addprefix --gds ,$(TILE_CELL_GDS)) --out $@)
+	@grep -h "^merge:" $(TILE_DIR)/gds.log
+
+# hand-off abstract of the routed tile
+$(eval $(call stage_inputs,$(TILE_FINAL)/views.inputs,$(TILE_FINAL)/spmv_tile.odb $(TILE_FINAL)/spmv_tile_slow.spef $(LAYOUT_COMMON) flow/tile_abstract.tcl constraints/spmv_tile.sdc,))
+$(TILE_FINAL)/views.stamp: $(TILE_FINAL)/views.inputs
+	@echo "abstract of the routed spmv_tile"
+	$(call write_views,$(TILE_FINAL)/spmv_tile.odb,$(TILE_FINAL)/spmv_tile_slow.spef,$(TILE_FINAL))
+
+# layout picture, drawn by openroad, since laypnr draws none
+$(eval $(call stage_inputs,$(TILE_DIR)/picture.inputs,$(TILE_FINAL)/spmv_tile.def flow/tile_picture.tcl,))
+doc/images/spmv_tile.png: $(TILE_DIR)/picture.inputs
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen IN_DEF=$(TILE_FINAL)/spmv_tile.def OUT_IMAGE=$@ \
+	 $(call run_logged,$(TILE_DIR)/picture.log,$(OPENROAD) -no_init -exit flow/tile_picture.tcl)
+
+tile-cts: $(TILE_DIR)/cts.odb
+tile-route: $(TILE_DIR)/routed.odb
+tile-eco: $(TILE_DIR)/eco.odb
+tile-final: $(TILE_FINAL)/spmv_tile.odb
+tile-gds: $(TILE_FINAL)/spmv_tile.gds
+tile-views: $(TILE_FINAL)/views.stamp
+tile-picture: doc/images/spmv_tile.png
+tile-all: tile-gds tile-views
+
+# top, with the tile as a hardened macro: the routed tile's views once they exist
+ABSTRACT_SOURCE ?= $(if $(wildcard $(TILE_FINAL)/spmv_tile.odb),final,placed)
+ifeq ($(ABSTRACT_SOURCE),final)
+TILE_VIEW_DIR := $(TILE_FINAL)
+TILE_VIEW_STAMP := $(TILE_FINAL)/views.stamp
+else
+TILE_VIEW_DIR := $(TILE_DIR)
+TILE_VIEW_STAMP := $(TILE_DIR)/abstract.stamp
+endif
+TILE_VIEW_FILES := $(TILE_VIEW_DIR)/spmv_tile.lef $(foreach corner,$(CORNERS),$(TILE_VIEW_DIR)/spmv_tile_$(corner).lib)
+$(TILE_VIEW_FILES): $(TILE_VIEW_STAMP)
+TILE_VIEWS := MACRO_LEFS=$(TILE_VIEW_DIR)/spmv_tile.lef MACRO_SLOW_LIBS=$(TILE_VIEW_DIR)/spmv_tile_slow.lib
 
 $(eval $(call stage_inputs,$(TOP_DIR)/synth.inputs,$(TOP_RTL) $(TILE_VIEW_FILES) tools/synth.tcl flow/platform.tcl constraints/spmv_cluster.sdc,$(SYNTH_EFFORT)))
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	@echo "synthesis of spmv_cluster"
 	@SYNTH_TOP=spmv_cluster SYNTH_OUT=$(TOP_DIR) SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=spmv_tile \
-	 SYNTH_MACRO_LIBS=$(TILE_DIR)/spmv_tile_slow.lib SYNTH_SDC=constraints/spmv_cluster.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	 SYNTH_MACRO_LIBS=$(TILE_VIEW_DIR)/spmv_tile_slow.lib SYNTH_SDC=constraints/spmv_cluster.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	 $(call run_logged,$(TOP_DIR)/synth.log,$(GATESYN) tools/synth.tcl)
 	@grep -h "FLOW-040" $(TOP_DIR)/synth.log || true
 	@python3 scripts/vt_share.py $@
@@ -132,3 +227,72 @@ top-check: $(TOP_DIR)/placed.odb
 	@LEVEL=spmv_cluster IN_DB=$< $(TILE_VIEWS) \
 	 $(call run_logged,$(TOP_DIR)/check.log,$(LAYOUT) scripts/check_floorplan.tcl)
 	@grep -h "^floorplan" $(TOP_DIR)/check.log
+
+# back end of the top: clock tree, routing, ECO and final views, timed at the slow and fast
+# corners with the tile's view of each corner
+
+TOP_FINAL := $(TOP_DIR)/final
+TOP_COMMON := $(LAYOUT_COMMON) flow/top_read.tcl constraints/spmv_cluster.sdc $(TILE_VIEW_FILES)
+TOP_ENV := MACRO_LEFS=$(TILE_VIEW_DIR)/spmv_tile.lef MACRO_SLOW_LIBS= TILE_VIEW_DIR=$(TILE_VIEW_DIR) SDC_TEST_CONTROLS=held
+
+.PHONY: top-cts top-route top-eco top-final top-gds top-picture top-all
+
+$(eval $(call stage_inputs,$(TOP_DIR)/cts.inputs,$(TOP_DIR)/placed.odb $(TOP_COMMON) flow/top_cts.tcl,))
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
+	@echo "clock tree of spmv_cluster"
+	@IN_DB=$(TOP_DIR)/placed.odb OUT_DB=$@ $(TOP_ENV) $(REPAIR_CORNERS) \
+	 $(call run_logged,$(TOP_DIR)/cts.log,$(LAYOUT) flow/top_cts.tcl)
+	@grep -h "^worst slack\|^tns" $(TOP_DIR)/cts.log | tail -n 3
+
+$(eval $(call stage_inputs,$(TOP_DIR)/route.inputs,$(TOP_DIR)/cts.odb $(TOP_COMMON) flow/top_route.tcl,))
+$(TOP_DIR)/routed.odb: $(TOP_DIR)/route.inputs
+	@echo "routing of spmv_cluster"
+	@IN_DB=$(TOP_DIR)/cts.odb OUT_DB=$@ $(TOP_ENV) $(REPAIR_CORNERS) \
+	 $(call run_logged,$(TOP_DIR)/route.log,$(LAYOUT) flow/top_route.tcl)
+	@grep -h "GRT-9010\|^worst slack\|^tns\|DRT-0199\|^antenna" $(TOP_DIR)/route.log | tail -n 6
+
+$(eval $(call stage_inputs,$(TOP_DIR)/eco.inputs,$(TOP_DIR)/routed.odb $(TOP_COMMON) flow/top_eco.tcl,))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
+	@echo "ECO of spmv_cluster"
+	@IN_DB=$(TOP_DIR)/routed.odb OUT_DB=$@ $(TOP_ENV) $(REPAIR_CORNERS) \
+	 $(call run_logged,$(TOP_DIR)/eco.log,$(LAYOUT) flow/top_eco.tcl)
+	@grep -h "^eco:" $(TOP_DIR)/eco.log
+
+# database, DEF, netlist and one SPEF per corner
+$(eval $(call stage_inputs,$(TOP_DIR)/final.inputs,$(TOP_DIR)/eco.odb $(TOP_COMMON) flow/top_final.tcl,))
+$(TOP_FINAL)/spmv_cluster.odb: $(TOP_DIR)/final.inputs
+	@echo "final views of spmv_cluster"
+	@mkdir -p $(TOP_FINAL)
+	@IN_DB=$(TOP_DIR)/eco.odb OUT_DIR=$(TOP_FINAL) $(TOP_ENV) TIMING_CORNERS="slow typical fast" \
+	 $(call run_logged,$(TOP_DIR)/final.log,$(LAYOUT) flow/top_final.tcl)
+	@grep -h "^final:\|^worst slack\|^tns" $(TOP_DIR)/final.log
+	@python3 scripts/vt_share.py $(TOP_FINAL)/spmv_cluster.v
+TOP_FINAL_FILES := $(addprefix $(TOP_FINAL)/spmv_cluster,.def .v $(foreach corner,$(CORNERS),_$(corner).spef))
+$(TOP_FINAL_FILES): $(TOP_FINAL)/spmv_cluster.odb
+
+# GDS: kit cells, the tile's own GDS, and the SRAMs as empty cells, since the platform
+# ships no layout for them
+TOP_LEFS := $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_FINAL)/spmv_tile.lef
+TOP_GDS_INPUTS := $(TILE_FINAL)/spmv_tile.gds $(TILE_CELL_GDS)
+$(eval $(call stage_inputs,$(TOP_DIR)/gds.inputs,$(TOP_FINAL)/spmv_cluster.def $(TILE_FINAL)/spmv_tile.gds $(TILE_FINAL)/spmv_tile.lef flow/top_merge_gds.py,$(TOP_LEFS) $(TILE_CELL_GDS)))
+$(TOP_FINAL)/spmv_cluster.gds: $(TOP_DIR)/gds.inputs
+	@echo "GDS of spmv_cluster"
+	@$(call run_logged,$(TOP_DIR)/gds.log,$(PYTHON_EXE) flow/top_merge_gds.py --def $(TOP_FINAL)/spmv_cluster.def --top spmv_cluster \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_LEFS)) \
+	  $(addprefix --gds ,$(TOP_GDS_INPUTS)) --abstract 'fakeram_*' --out $@)
+	@grep -h "^merge:" $(TOP_DIR)/gds.log
+
+# layout picture, drawn by openroad, since laypnr draws none
+$(eval $(call stage_inputs,$(TOP_DIR)/picture.inputs,$(TOP_FINAL)/spmv_cluster.def $(TILE_FINAL)/spmv_tile.lef flow/top_picture.tcl,))
+doc/images/spmv_cluster.png: $(TOP_DIR)/picture.inputs
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen IN_DEF=$(TOP_FINAL)/spmv_cluster.def TILE_LEF=$(TILE_FINAL)/spmv_tile.lef OUT_IMAGE=$@ \
+	 $(call run_logged,$(TOP_DIR)/picture.log,$(OPENROAD) -no_init -exit flow/top_picture.tcl)
+
+top-cts: $(TOP_DIR)/cts.odb
+top-route: $(TOP_DIR)/routed.odb
+top-eco: $(TOP_DIR)/eco.odb
+top-final: $(TOP_FINAL)/spmv_cluster.odb
+top-gds: $(TOP_FINAL)/spmv_cluster.gds
+top-picture: doc/images/spmv_cluster.png
+top-all: top-gds top-picture
