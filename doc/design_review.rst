@@ -97,10 +97,9 @@ specification. A fault without a test says so.
        had the same fault.
      - high
      - A completing part or row takes no new entry, the last free entry is kept for the
-       oldest row not yet received, and J and PP are 64. The RTL has the sizes but not the
-       rules (R17).
-     - ``collector`` stall run (5,000-cycle write stall with joins), ``chain.m`` seeded
-       faults 3 and 6
+       oldest row not yet received, and J and PP are 64.
+     - backpressure run (``backpressure_joins``: 2,500-cycle write stalls with a join every
+       wave), ``collector`` stall and late runs, ``chain.m`` seeded faults 3 and 6
    * - R11
      - Fixed 16-beat bursts could cross a 4 KB boundary and read past the end of the
        record or x data.
@@ -115,7 +114,9 @@ specification. A fault without a test says so.
      - Link input registers, the stream input register and the root gate's enable
        register are clocked ahead of the root gate, and a held carry or record counts as
        work.
-     - not yet covered
+     - conflicts run (``conflicts_late_carry``: carries reach tiles that finished their
+       parts 40 cycles earlier). A probe saw no carry reach a tile whose root gate was
+       closed, so the closed-gate path itself is not shown by any run.
    * - R13
      - The flush of subnormal results was ambiguous at 2^-126, where a result below it
        can round up to it.
@@ -135,26 +136,25 @@ specification. A fault without a test says so.
        two-entry buffer while their partners were refused (chain model).
      - high
      - Entries per y word. A row that completes a word takes no new entry and is taken
-       whatever the occupancy. The RTL keys entries by word but admits a completing row
-       only above its threshold (R17).
+       whatever the occupancy. The RTL keys entries by word and admits such a row whatever
+       the occupancy (R17).
      - ``chain.m`` seeded fault 4
    * - R16
      - With no entry kept for the oldest row, rows that finish early in lane 0 filled a
        one-entry buffer ahead of the older pair in lanes 1 and 2 (chain model).
      - high
-     - The last free entry of each buffer is kept for the oldest row not yet received.
-       Open in the RTL (R17).
+     - Room in each buffer is kept for the oldest y word not yet written (R17).
      - ``make model`` with one-entry buffers, ``chain.m`` seeded fault 6
    * - R17
-     - The RTL collector takes every message only while 4 join entries and 16
-       pending-pair entries stay free, and has no kept entry. Rows of one record in lane 0
-       paired with rows of seven in lanes 1 to 7, with tile 1's gathers held for about 22
-       waves, leave about 50 words waiting for their odd rows. The pending-pair buffer
-       then admits nothing, the odd rows that would complete the words are refused, and
-       the job never ends.
+     - The RTL collector took every message only while 4 join entries and 16
+       pending-pair entries stayed free, and kept no entry. Words waiting for late odd
+       rows could fill the pending-pair buffer, the rows that would complete them were
+       then refused, and the job never ended.
      - high
-     - open
-     - not yet covered
+     - The collector tracks the oldest unwritten y word, always admits its rows and any
+       message whose partner waits, and keeps two join entries for it.
+     - ``collector`` late run (odd rows and heads up to 72 cycles late: three jobs that
+       hang on the old RTL and pass on the new)
    * - R18
      - The chain model overflowed a small carry buffer. With rows of two in lanes 0 and 1
        alternating with empty rows, and tile 1's gathers answered late, tile 0 sent three

@@ -357,7 +357,7 @@ HEADs and TAILs enter the join buffer (J = 64 entries), which is searched by row
 HEAD or TAIL whose other part is in the buffer, or a HEAD and a TAIL of one row granted
 together, completes a join without a new entry. Any other takes an entry. Completed joins
 wait in a four-entry queue and enter the join adder (``fp32_add``, head + tail) one a
-cycle. HEADs and TAILs are granted only while at least four join entries will be free,
+cycle. HEADs and TAILs are granted only while at least six join entries will be free,
 the join queue holds at most one join and the pending-pair buffer admits rows.
 
 FINISHED rows and joined rows enter the pending-pair buffer (PP = 64 entries, one y word
@@ -383,10 +383,32 @@ Deadlock freedom must not rest on the buffer sizes. Two rules give it:
   held behind a younger one.
 
 The chain model completes every job with one-entry buffers under these rules and
-deadlocks without either. The RTL does not yet follow them. It grants every message only
-above the thresholds of four free join entries and 16 free pending-pair entries, so that
-it relies on the bounds below, and the pending-pair bound is above the 48 entries that its
-threshold admits. The design review lists the fault as open.
+deadlocks without either. The RTL keeps them in this form:
+
+* The collector tracks the oldest y word not yet written to a bank. It moves on one word
+  a cycle while that word's completion bit is set, starts at the drain position of each
+  job, and never falls behind the drain.
+* Rows of the oldest word, and HEADs and TAILs of its rows, are admitted whatever the
+  occupancy. So is a row whose y word already has an entry, and a HEAD or TAIL whose
+  other part is waiting. The collector learns the last two by a probe that searches one
+  tile's head message a cycle on a search port left idle, and holds the answer until that
+  message is granted.
+* Other messages are admitted while at least 16 pending-pair entries and 6 join entries
+  will be free. At most 13 pending-pair entries and 4 join entries can be owed to
+  messages already granted but not yet stored, so at least two entries of each buffer
+  are left for the oldest word, which needs at most one pending-pair entry and two join
+  entries.
+
+The oldest row not yet received, R, reaches the heads of its tiles' input buffers,
+because tiles send in row order and every older row has been taken. Its word is the
+oldest unwritten word, because every older word either is written or has both rows in
+flight and completes without admission. R's first part therefore takes a kept entry, and
+its partner or other part needs none, so R is received and, by induction, every row is.
+Room is kept for the oldest word rather than the oldest row because a two-run row 2W+1
+could otherwise take the last join entry ahead of row 2W. The in-flight counts of 13 and 4
+are argued from the grant and store pipeline and checked by the buffers' overflow
+assertions in simulation. Above the thresholds the collector runs at about half rate,
+so a case near the bound below is slowed, not stopped.
 
 The chain model found three rules of the collector. A HEAD and a TAIL of one row shown in
 one cycle were each given a join entry, the second completed the join without a
@@ -394,8 +416,8 @@ pending-pair entry, and the joined row arrived at a full buffer. Two y words wit
 each filled a two-entry buffer while their partners were refused, because a completing
 row was treated as needing an entry. Rows that finish early in lane 0 filled a one-entry
 buffer ahead of the older pair in lanes 1 and 2, because no entry was kept for the oldest
-row. The RTL takes a HEAD and TAIL of one row as one join, and gives a completing row no
-new entry, but admits it only above the threshold.
+row. The RTL follows all three. The chain model was not updated to the oldest-word form
+of the kept entry.
 
 Join and pending-pair bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
