@@ -33,3 +33,42 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped"
+
+# synthesis ties the test enable of the clock gates it infers; shift mode needs every
+# gate open, so each such pin moves to test_mode and a tie cell left without loads goes
+set test_mode_net [[$block findBTerm test_mode] getNet]
+if {$test_mode_net eq "NULL"} {
+  flow_fail "test_mode drives nothing, so clock gates can't be opened for shift"
+}
+set gates_opened 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || $net eq $test_mode_net} continue
+  set tied 0
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} continue
+  $test_pin disconnect
+  $test_pin connect $test_mode_net
+  incr gates_opened
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+      incr ties_removed
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan: $gates_opened clock-gate test enables moved to test_mode, $ties_removed tie cells removed"
