@@ -69,7 +69,7 @@ python3 scripts/remove_ports.py "$EQ_NETLIST" "$work/in/netlist.v" --top "$EQ_TO
     # glitches and crossings between the two clocks are left to timing and the crossing check
     echo "control_rule: off"
   fi
-  echo "constants: {scan_en: 0}"
+  echo "constants: {scan_en: 0, test_mode: 0}"
   echo "report_json: 'report.json'"
   echo "log_file: 'eqcheck.log'"
   echo "threads: ${NUM_THREADS:-4}"
