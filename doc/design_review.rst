@@ -197,5 +197,6 @@ specification. A fault without a test says so.
      - The clock gates that synthesis infers (about 800 a tile) have their test enable
        tied low, so their flops get no clock in shift mode.
      - high
-     - open. The test enable of every gate must be driven by ``test_mode``.
-     - scan chain check of both levels, tile shift simulation
+     - The floorplan stage moves every tied test pin of a clock gate to ``test_mode``.
+     - scan chain check of both levels (every gate takes ``test_mode``), tile shift
+       simulation (both chains, no mismatch)

@@ -542,9 +542,10 @@ between records, whatever TILE_COUNT says, and inactive tiles stay gated for the
 job. At least 92% of flops sit behind a clock gate.
 
 Clock gates are instantiated in the RTL through ``clock_gate``, and synthesis adds about
-800 more in each tile for registers that share a load enable. The test enable of every
-gate, instantiated or inferred, must be driven by ``test_mode``, so that every gate is
-open in shift mode and every gated flop shifts.
+1,000 more in each tile for registers that share a load enable. The test enable of every
+gate, instantiated or inferred, is driven by ``test_mode``, so that every gate is open in
+shift mode and every gated flop shifts. Synthesis ties the test pin of the gates it
+infers, and the floorplan stage moves each such pin to ``test_mode``.
 
 The power figures come from three workloads on the final netlists with their own
 activity: full load with eight tiles streaming, partial load with TILE_COUNT = 2, and idle
