@@ -10,3 +10,5 @@ top_01,2026-12-25,spmv_cluster,eco,10.5,0,9.6,0,0,14262.4,first tree and route (
 top_02,2026-12-25,spmv_cluster,cts,-22.6,-118.1,10.0,,,,trial: cfg_clk tree delayed 392 ps to meet core_clk; x load address adder then misses setup; left out
 tile_05,2026-12-25,spmv_tile,signoff,49.8,0,9.1,0,0,4691.6,RTL with 25 contexts; whole flow rerun; timing layout decks pass
 top_03,2026-12-25,spmv_cluster,signoff,29.2,0,7.5,0,0,15142.5,re-floorplanned for the 103.9 x 65.3 um tile; sign-off SS setup and FF hold positive; router rules check 25 M2 markers; rest of the run pending
+tile_06,2026-12-25,spmv_tile,drc,49.8,0,9.1,0,0,4691.6,second DRC window draw on the 25-context tile clean
+tile_07,2026-12-25,spmv_tile,signoff,39.0,0,8.3,0,0,4640.0,clock-gate test enables on test_mode; ECO found nothing; timing layout decks pass
