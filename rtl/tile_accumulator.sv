@@ -56,7 +56,7 @@ module tile_accumulator #(
   assign record_needs_x = !record_xnan && !record_empty;
 
   // context file and part table
-  logic [31:0]            context_value [CONTEXTS];
+  logic [CONTEXTS-1:0][31:0] context_value;
   logic [CONTEXTS-1:0]    context_busy;
   logic [CONTEXTS-1:0]    context_free;
   logic [CONTEXTS-1:0]    part_valid;
@@ -292,9 +292,9 @@ module tile_accumulator #(
   logic [2:0]             tag_result;
   logic [2:0]             tag_east;
   logic [2:0]             tag_west;
-  logic [INDEX_WIDTH-1:0] tag_context [3];
-  logic [11:0]            tag_row [3];
-  logic [1:0]             tag_kind [3];
+  logic [2:0][INDEX_WIDTH-1:0] tag_context;
+  logic [2:0][11:0]       tag_row;
+  logic [2:0][1:0]        tag_kind;
   logic [2:0]             tag_clk;
 
   always_ff @(posedge root_clk) begin

@@ -19,7 +19,7 @@ module tile_fifo #(
   logic                     reset;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic [DEPTH-1:0]         entry_clk;
 
   assign reset = !rst_n;

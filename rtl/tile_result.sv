@@ -19,7 +19,7 @@ module tile_result #(
   // Entry 0 drives the port, so the queue shifts toward it on each transfer.
   logic             reset;
   logic [DEPTH-1:0] valid;
-  logic [45:0]      entry [DEPTH];
+  logic [DEPTH-1:0][45:0] entry;
   logic [DEPTH-1:0] entry_clk;
   logic             transfer;
   logic [DEPTH-1:0] valid_after_pop;
