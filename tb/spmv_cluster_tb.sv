@@ -1420,6 +1420,9 @@ module spmv_cluster_tb;
 
   // main sequence
   initial begin
+    // the design's own assertions hold only once its reset has acted, and a random start
+    // state breaks them before that, so they are off until the power-up reset is over
+    $assertoff(0, dut);
     core_clk = 1'b0;
     cfg_clk = 1'b0;
     core_rst_n = 1'b0;
@@ -1459,6 +1462,7 @@ module spmv_cluster_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     wait_core_cycles(16);
+    $asserton(0, dut);
     @(posedge cfg_clk);
 
     case (test_name)
