@@ -63,7 +63,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=rows",
+      "+test=conflicts",
+      "+test=special",
+      "+test=sizes",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_reset"
     ],
     "timescale": "1ns/1ps"
   },
