@@ -293,6 +293,9 @@ def special_cases():
         [(0x4B800000, 0), (0x3F800000, 15)],
         [(0x3F800000, 0), (0x33800000, 0)],
         [(0x3F800000, 0), (0x33800001, 0)],
+        [(0x40A00000, 0), (0x00000000, 0)],
+        [(0xC0400000, 0), (0x80000000, 0)],
+        [(0x3FC00000, 0), (0x00000000, 0), (0x3F800000, 0)],
     ]
     for entries in rows:
         stream.row(len(entries), column=None, values=[value for value, _ in entries])
