@@ -1171,8 +1171,11 @@ module spmv_cluster_tb;
     logic [31:0] irq_status;
     bit started;
 
-    // minimum core reset in mid-traffic, checked from the configuration side while it lasts
+    // minimum core reset in mid-traffic, checked from the configuration side while it lasts;
+    // the write channel is held so that results wait in the tiles and the collector
     prepare_job("reset_job");
+    write_hold_period_beats = 4;
+    write_hold_cycles = 400;
     start_job();
     wait_for_traffic(loaded_x_beats + matrix_beat_count / 2, 1);
     $display("core reset in mid-traffic after %0d read and %0d write beats",
@@ -1188,6 +1191,8 @@ module spmv_cluster_tb;
         end
       end
     join
+    write_hold_period_beats = 0;
+    write_hold_cycles = 0;
 
     // an access and a START in the first cycle after the reset
     clear_logs();
