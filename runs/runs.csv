@@ -12,3 +12,4 @@ tile_05,2026-12-25,spmv_tile,signoff,49.8,0,9.1,0,0,4691.6,RTL with 25 contexts;
 top_03,2026-12-25,spmv_cluster,signoff,29.2,0,7.5,0,0,15142.5,re-floorplanned for the 103.9 x 65.3 um tile; sign-off SS setup and FF hold positive; router rules check 25 M2 markers; rest of the run pending
 tile_06,2026-12-25,spmv_tile,drc,49.8,0,9.1,0,0,4691.6,second DRC window draw on the 25-context tile clean
 tile_07,2026-12-25,spmv_tile,signoff,39.0,0,8.3,0,0,4640.0,clock-gate test enables on test_mode; ECO found nothing; timing layout decks pass
+tile_08,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,whole sign-off run SIGNOFF PASS after packed arrays, listed unread inputs, all bench runs for the tile

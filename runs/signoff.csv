@@ -1,0 +1,17 @@
+name,figure,value
+spmv_tile,bench_activity_from_ns,901
+spmv_tile,bench_activity_to_ns,10656
+spmv_tile,bench_cycles,8732
+spmv_tile,bench_nnz_per_kcycle,7708
+spmv_tile,cell_area_um2,4637.2
+spmv_tile,core_area_um2,6606.96
+spmv_tile,die_area_um2,6788.56
+spmv_tile,excepted_endpoints,0
+spmv_tile,exceptions,2
+spmv_tile,hold_slack_ns,0.008336
+spmv_tile,period_ns,1.176
+spmv_tile,power_mw,6.81815
+spmv_tile,setup_slack_ns,0.057059
+spmv_tile,synth_cells,22657
+spmv_tile,timed_endpoints,28020
+spmv_tile,wire_length_um,172609
