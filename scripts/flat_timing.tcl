@@ -1,0 +1,373 @@
+source flow/platform.tcl
+
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set out_dir $::env(OUT_DIR)
+set unannotated_limit $::env(UNANNOTATED_LIMIT)
+array set corner_label {slow SS typical TT fast FF}
+set label "$mode $corner_label($corner)"
+set started [clock seconds]
+set failures {}
+file mkdir $out_dir
+set summary [open $out_dir/summary.txt w]
+
+proc note {text} {
+  puts "flat: $text"
+  puts $::summary $text
+}
+
+proc fail {text} {
+  lappend ::failures $text
+  note "FAIL $text"
+}
+
+proc finish {} {
+  if {[llength $::failures]} {
+    note "$::label: FAIL, [llength $::failures] faults, [expr {[clock seconds] - $::started}] s"
+    close $::summary
+    exit 1
+  }
+  note "$::label: PASS, [expr {[clock seconds] - $::started}] s"
+  close $::summary
+  exit 0
+}
+
+# inputs, which must stay unchanged while they are read
+set inputs [dict create \
+  top_netlist $::env(TOP_NETLIST) tile_netlist $::env(TILE_NETLIST) \
+  top_spef $::env(TOP_SPEF) tile_spef $::env(TILE_SPEF) sdc $::env(FLAT_SDC)]
+dict for {key path} $inputs {
+  if {![file isfile $path]} {
+    fail "missing $key $path"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+proc stamps {} {
+  lmap path [dict values $::inputs] { list $path [file mtime $path] [file size $path] }
+}
+set input_stamps [stamps]
+
+# libraries of one corner
+# The kit's clock gate has a condition on one of its falling arcs that stops the clock
+# through a gate held open by its test enable, so the sequential libraries are read from a
+# copy without it, as the sign-off timer reads them.
+set liberty_dir $out_dir/liberty
+file mkdir $liberty_dir
+foreach lib [concat [corner_libs $corner] $sram_libs] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$mended == 0} {
+      fail "no clock gate condition found in $lib"
+    }
+    set lib $liberty_dir/[file tail $lib]
+    set handle [open $lib w]
+    puts -nonewline $handle $text
+    close $handle
+  }
+  read_liberty $lib
+}
+
+# both levels' netlists, the tile linked as a module into every copy
+read_verilog [dict get $inputs tile_netlist]
+read_verilog [dict get $inputs top_netlist]
+link_design spmv_cluster
+set tiles {}
+foreach cell [get_cells u_tile_*] {
+  if {[regexp {^u_tile_\d+$} [get_full_name $cell]]} {
+    lappend tiles [get_full_name $cell]
+  }
+}
+set tiles [lsort -dictionary $tiles]
+if {[llength $tiles] != 8} {
+  fail "found [llength $tiles] tile instances, not 8"
+}
+foreach tile $tiles {
+  if {![get_property [get_cells $tile] is_hierarchical]} {
+    fail "$tile is linked as a leaf cell, not as the tile's netlist"
+  }
+}
+note "$label: [llength [get_cells -hierarchical *]] instances, tiles [join $tiles { }]"
+
+# parasitics of the top, then of each tile copy
+read_spef [dict get $inputs top_spef]
+foreach tile $tiles {
+  read_spef -path $tile [dict get $inputs tile_spef]
+}
+note "$label: parasitics read after [expr {[clock seconds] - $started}] s"
+
+# constraints of the top, with the clock tree built
+set ::clock_tree_built 1
+source [dict get $inputs sdc]
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+foreach clock [all_clocks] {
+  note "$label: clock [get_full_name $clock] period [format %.1f [get_property $clock period]] ps"
+}
+foreach name [lsort [array names ::clock_arrival::chosen]] {
+  note "$label: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
+
+# every net with a load must carry parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "cannot parse report_parasitic_annotation"
+  finish
+}
+set handle [open $out_dir/annotation.rpt w]
+puts $handle $annotation
+close $handle
+array set unannotated_in {}
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string match Found* $line]} continue
+  set level top
+  regexp {^(u_tile_\d+)/} $line -> level
+  incr unannotated_in($level)
+}
+set where [join [lmap level [lsort -dictionary [array names unannotated_in]] { string cat $level " " $unannotated_in($level) }] ", "]
+note "$label: $unannotated unannotated and $partial partially unannotated drivers ($where), limit $unannotated_limit"
+if {$unannotated + $partial > $unannotated_limit} {
+  fail "[expr {$unannotated + $partial}] drivers without parasitics, over the limit of $unannotated_limit"
+  finish
+}
+
+# register groups: each tile copy, and the spine
+set spine_registers {}
+foreach register [all_registers] {
+  if {[regexp {^(u_tile_\d+)/} [get_full_name $register] -> tile]} {
+    lappend tile_registers($tile) $register
+  } else {
+    lappend spine_registers $register
+  }
+}
+set tile_inputs {}
+set tile_outputs {}
+foreach tile $tiles {
+  lappend tile_inputs {*}[get_pins $tile/* -filter "direction == input"]
+  lappend tile_outputs {*}[get_pins $tile/* -filter "direction == output"]
+}
+note "$label: [llength $spine_registers] spine registers, [llength $tile_registers([lindex $tiles 0])] in each tile"
+
+
+# The place of a path's start or end: a tile copy, the spine, or a port.
+proc place {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_tile_\d+)/} $name -> tile]} {
+    return $tile
+  }
+  if {[string first / $name] < 0} {
+    return port
+  }
+  return spine
+}
+
+# worst path of each group and side: {slack start end}, and the path in full
+set groups {overall ports tile_to_spine spine_to_tile tile_to_tile inside_tile}
+array set worst {}
+array set worst_path {}
+sta::set_report_path_format full_clock_expanded
+proc keep {group path_end} {
+  set side [expr {[regexp {hold|removal} [$path_end check_role]] ? "hold" : "setup"}]
+  set slack [expr {[$path_end slack] * 1e12}]
+  if {[info exists ::worst($group,$side)] && $slack >= [lindex $::worst($group,$side) 0]} return
+  set ::worst($group,$side) [list $slack [get_full_name [get_property $path_end startpoint]] [get_full_name [$path_end pin]]]
+  sta::redirect_string_begin
+  sta::report_path_end $path_end
+  set ::worst_path($group,$side) [sta::redirect_string_end]
+}
+
+# Each filtered search costs a full propagation at this size, so setup and hold are found
+# together, and every endpoint's worst path is sorted into its group afterwards.
+foreach path_end [find_timing_paths -path_delay min_max -group_path_count 1 -sort_by_slack] {
+  keep overall $path_end
+}
+
+# through the tiles' outputs, to the spine or to the next tile of the chain
+foreach path_end [find_timing_paths -path_delay min_max -through $tile_outputs \
+                    -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+  set from [place [get_property $path_end startpoint]]
+  set to [place [$path_end pin]]
+  if {[string match u_tile_* $from] && $to eq "spine"} {
+    keep tile_to_spine $path_end
+  } elseif {[string match u_tile_* $from] && [string match u_tile_* $to]} {
+    keep tile_to_tile $path_end
+  }
+}
+note "$label: paths out of the tiles searched after [expr {[clock seconds] - $started}] s"
+
+foreach path_end [find_timing_paths -path_delay min_max -from $spine_registers -through $tile_inputs \
+                    -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+  keep spine_to_tile $path_end
+}
+note "$label: paths into the tiles searched after [expr {[clock seconds] - $started}] s"
+
+# at the top's ports, whose budgets count from the clock arrival at one register
+foreach path_end [find_timing_paths -path_delay min_max -from [all_inputs] -group_path_count 1 -sort_by_slack] {
+  keep ports $path_end
+}
+foreach path_end [find_timing_paths -path_delay min_max -to [all_outputs] -group_path_count 1 -sort_by_slack] {
+  keep ports $path_end
+}
+note "$label: paths at the ports searched after [expr {[clock seconds] - $started}] s"
+
+# Inside the tiles, an endpoint whose worst path comes over a link from the previous tile
+# hides its paths from its own tile. Where such an endpoint is worse than the worst path
+# found inside, its own tile is searched again for it alone.
+array set hidden {}
+foreach path_end [find_timing_paths -path_delay min_max -from [concat {*}[lmap tile $tiles { set tile_registers($tile) }]] \
+                    -to [concat {*}[lmap tile $tiles { set tile_registers($tile) }]] \
+                    -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+  set from [place [get_property $path_end startpoint]]
+  set to [place [$path_end pin]]
+  if {$from eq $to} {
+    keep inside_tile $path_end
+  } else {
+    set side [expr {[regexp {hold|removal} [$path_end check_role]] ? "hold" : "setup"}]
+    lappend hidden($to) [list [$path_end pin] $side [expr {[$path_end slack] * 1e12}]]
+  }
+}
+foreach tile [array names hidden] {
+  set pins {}
+  foreach entry $hidden($tile) {
+    lassign $entry pin side slack
+    if {![info exists worst(inside_tile,$side)] || $slack < [lindex $worst(inside_tile,$side) 0]} {
+      lappend pins $pin
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} continue
+  note "$label: $tile searched again for [llength $pins] endpoints behind its link"
+  foreach path_end [find_timing_paths -path_delay min_max -from $tile_registers($tile) -to $pins \
+                      -group_path_count 10000000 -endpoint_path_count 1 -sort_by_slack] {
+    keep inside_tile $path_end
+  }
+}
+note "$label: paths inside the tiles searched after [expr {[clock seconds] - $started}] s"
+
+# The group of a path in a level's own run, by the names of its start and end: a tile is
+# a macro there, whose pins start and end the paths that cross its boundary.
+proc own_group {start end} {
+  set from [expr {[regexp {^u_tile_\d+/} $start] ? "tile" : [string first / $start] < 0 ? "port" : "register"}]
+  set to [expr {[regexp {^u_tile_\d+/} $end] ? "tile" : [string first / $end] < 0 ? "port" : "register"}]
+  if {"port" in [list $from $to]} {
+    return ports
+  }
+  switch -- $from,$to {
+    tile,register { return tile_to_spine }
+    register,tile { return spine_to_tile }
+    tile,tile { return tile_to_tile }
+    register,register { return $::own_inside }
+  }
+  return other
+}
+
+# own runs of both levels: the sign-off timing where it exists, else the flow's final report
+array set reference {}
+foreach {level variable log_variable} {top TOP_REFERENCE TOP_FLOW_LOG tile TILE_REFERENCE TILE_FLOW_LOG} {
+  set table $::env($variable)/$mode/$corner_label($corner)/sta.tsv
+  set flow_log $::env($log_variable)
+  set own_inside [expr {$level eq "tile" ? "inside_tile" : "spine"}]
+  # a table older than the netlist belongs to an earlier layout and is left aside
+  set stale [expr {[file isfile $table] && [file mtime $table] < [file mtime [dict get $inputs ${level}_netlist]]}]
+  if {$stale} {
+    note "$label: $table is older than the $level's netlist"
+  } elseif {[file isfile $table] && [catch {exec tail -n 1 $table} last] == 0 && $last ne "end"} {
+    note "$label: $table is not complete"
+    set stale 1
+  }
+  if {[file isfile $table] && !$stale} {
+    set source $table
+    set handle [open $table]
+    while {[gets $handle line] >= 0} {
+      set fields [split $line \t]
+      if {[lindex $fields 0] ne "slack"} continue
+      lassign $fields - path_delay - - slack end start
+      set side [expr {$path_delay eq "max" ? "setup" : "hold"}]
+      set slack [expr {$slack * 1000.0}]
+      foreach group [list overall [own_group $start $end]] {
+        if {![info exists reference($level,$group,$side)] || $slack < [lindex $reference($level,$group,$side) 0]} {
+          set reference($level,$group,$side) [list $slack $start $end]
+        }
+      }
+    }
+    close $handle
+    if {![info exists reference($level,overall,setup)] || ![info exists reference($level,overall,hold)]} {
+      fail "no setup or hold slack in $table"
+    }
+  } elseif {[file isfile $flow_log]} {
+    set source "$flow_log, every corner of the flow together"
+    set handle [open $flow_log]
+    set text [read $handle]
+    close $handle
+    foreach {side path_delay} {setup max hold min} {
+      if {[regexp "worst slack $path_delay (\[-0-9.]+)" $text -> slack]} {
+        set reference($level,overall,$side) [list $slack {} {}]
+      }
+    }
+    if {![info exists reference($level,overall,setup)] || ![info exists reference($level,overall,hold)]} {
+      fail "no worst slack in $flow_log"
+    }
+  } else {
+    set source none
+    fail "no own run of the $level: neither $table nor $flow_log"
+  }
+  note "$label: own run of the $level from $source"
+}
+
+# figures, limits and comparison
+foreach group $groups {
+  foreach side {setup hold} {
+    if {![info exists worst($group,$side)]} {
+      note "$label: $side $group: no path"
+      continue
+    }
+    lassign $worst($group,$side) slack start end
+    note [format "%s: %s %s %.1f ps from %s to %s" $label $side $group $slack $start $end]
+    if {$slack < 0} {
+      fail [format "%s slack %.1f ps in %s, from %s to %s" $side $slack $group $start $end]
+    }
+  }
+}
+proc figure {table key} {
+  upvar #0 $table values
+  if {![info exists values($key)]} {
+    return -
+  }
+  format %.1f [lindex $values($key) 0]
+}
+set row "%-14s %10s %10s %10s %10s %10s %10s"
+note [format "$label: table $row" group "flat setup" "top setup" "tile setup" "flat hold" "top hold" "tile hold"]
+foreach group $groups {
+  set cells {}
+  foreach side {setup hold} {
+    lappend cells [figure worst $group,$side] [figure reference top,$group,$side] [figure reference tile,$group,$side]
+  }
+  note [format "$label: table $row" $group {*}$cells]
+}
+foreach key [lsort [array names reference]] {
+  lassign $reference($key) slack start end
+  if {$start ne "" && [lindex [split $key ,] 1] in $groups} {
+    note [format "%s: own run, %s %.1f ps from %s to %s" $label [string map {, " "} $key] $slack $start $end]
+  }
+}
+
+set report [open $out_dir/paths.rpt w]
+foreach key [lsort [array names worst_path]] {
+  puts $report "[string map {, " "} $key]\n$worst_path($key)"
+}
+close $report
+
+if {[stamps] ne $input_stamps} {
+  fail "an input changed during the run"
+}
+finish
