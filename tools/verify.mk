@@ -183,3 +183,78 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,tile-scan-sim,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-scan-sim TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_scan_enable_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan) \
 	 $(call expect_fail,tile-eqcheck,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-eqcheck TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
 	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
+
+# flat timing of the top with every tile copy linked from the tile's netlist and parasitics,
+# one session for each mode and corner, compared with each level's own run
+
+FLAT_DIR := build/flat
+FLAT_THREADS ?= 4
+FLAT_TOP_REFERENCE ?= build/signoff/spmv_cluster/timing
+FLAT_TILE_REFERENCE ?= build/signoff/spmv_tile/timing
+FLAT_UNANNOTATED_LIMIT ?= 200
+FLAT_SDC ?= constraints/spmv_cluster.sdc
+FLAT_TILE_SPEF ?= $(TILE_DIR)/final/spmv_tile_CORNER.spef
+FLAT_RUNS ?= func:slow func:fast shift:slow shift:fast
+STA ?= sta
+
+# $(call flat_session,MODE,CORNER,OUT_DIR)
+flat_session = SIGNOFF_MODE=$(1) CORNER=$(2) OUT_DIR=$(3) FLAT_SDC=$(FLAT_SDC) \
+  TOP_NETLIST=$(TOP_DIR)/final/spmv_cluster.v TILE_NETLIST=$(TILE_DIR)/final/spmv_tile.v \
+  TOP_SPEF=$(TOP_DIR)/final/spmv_cluster_$(2).spef TILE_SPEF=$(subst CORNER,$(2),$(FLAT_TILE_SPEF)) \
+  TOP_REFERENCE=$(FLAT_TOP_REFERENCE) TILE_REFERENCE=$(FLAT_TILE_REFERENCE) \
+  TOP_FLOW_LOG=$(TOP_DIR)/final.log TILE_FLOW_LOG=$(TILE_DIR)/final.log UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+  $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(3)/sta.log 2>&1
+
+.PHONY: flat-timing flat-timing-selftest
+
+# each session leaves its status in status.txt, so that every mode and corner is reported
+# before the target fails; make -j 2 runs two sessions side by side
+FLAT_SESSIONS := $(subst :,_,$(FLAT_RUNS))
+
+flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@cat $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt) > $(FLAT_DIR)/summary.txt
+	@grep -h ": table " $(FLAT_DIR)/summary.txt
+	@failed=0; \
+	 for session in $(FLAT_SESSIONS); do \
+	   grep -q "^0$$" $(FLAT_DIR)/$$session/status.txt || { echo "flat-timing: $$session failed"; failed=1; }; \
+	 done; \
+	 test $$failed -eq 0 && echo "flat-timing: every mode and corner passed"
+
+flat-session-%:
+	@rm -rf $(FLAT_DIR)/$*
+	@mkdir -p $(FLAT_DIR)/$*
+	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	 $(call flat_session,$$mode,$$corner,$(FLAT_DIR)/$*); echo $$? > $(FLAT_DIR)/$*/status.txt; \
+	 grep -h "^flat:" $(FLAT_DIR)/$*/sta.log | grep -v ": table " \
+	  || tail -n 5 $(FLAT_DIR)/$*/sta.log; \
+	 touch $(FLAT_DIR)/$*/summary.txt
+
+# flat timing on bad inputs, each of which must fail for its own reason: a missing tile SPEF,
+# a tile SPEF with half of its nets left out, and a core clock period cut to 1,000 ps,
+# the last two side by side with two threads each
+FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
+
+flat-timing-selftest:
+	@rm -rf $(FLAT_SELFTEST_DIR)
+	@mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/half_spef $(FLAT_SELFTEST_DIR)/period_cut
+	@awk '/^\*D_NET/ {nets++} {lines[NR] = $$0} END {for (n = 1; n <= NR; n++) {if (lines[n] ~ /^\*D_NET/) kept++; if (kept <= nets / 2) print lines[n]}}' \
+	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/spmv_tile_slow.spef
+	@sed 's/^set core_period 1176$$/set core_period 1000/' $(FLAT_SDC) > $(FLAT_SELFTEST_DIR)/period_cut.sdc
+	@grep -q "^set core_period 1000$$" $(FLAT_SELFTEST_DIR)/period_cut.sdc
+	@failed=0; \
+	 check() { \
+	   if grep -q "^0$$" $(FLAT_SELFTEST_DIR)/$$1/status.txt; then echo "selftest flat-timing $$1: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$2" $(FLAT_SELFTEST_DIR)/$$1/sta.log; then echo "selftest flat-timing $$1: failed as it must: $$(grep -h "FAIL.*$$2" $(FLAT_SELFTEST_DIR)/$$1/sta.log | head -n 1)"; \
+	   else echo "selftest flat-timing $$1: failed for another reason"; tail -n 3 $(FLAT_SELFTEST_DIR)/$$1/sta.log; failed=1; fi; \
+	 }; \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/missing \
+	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/absent.spef > /dev/null & \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/half_spef FLAT_THREADS=2 \
+	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/spmv_tile_CORNER.spef > /dev/null & \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/period_cut FLAT_THREADS=2 \
+	  FLAT_SDC=$(FLAT_SELFTEST_DIR)/period_cut.sdc > /dev/null & \
+	 wait; \
+	 check missing/func_slow "missing tile_spef"; \
+	 check half_spef/func_slow "without parasitics"; \
+	 check period_cut/func_slow "setup slack"; \
+	 test $$failed -eq 0 && echo "flat-timing-selftest: every bad input failed"
