@@ -56,3 +56,4 @@ signoff-top: top-all signoff-tile
 signoff: signoff-tile signoff-top
 	$(MAKE) -k verify TILE_CHECK_NETLIST=$(TILE_FINAL_NETLIST) TILE_CHECK_DEF=$(TILE_FINAL_DEF) \
 	  TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) TOP_CHECK_DEF=$(TOP_FINAL_DEF)
+	$(MAKE) -j 2 flat-timing FLAT_THREADS=$(shell expr $(SIGNOFF_THREADS) / 2)
