@@ -582,26 +582,28 @@ same read. Losers retry in the next cycle, and the pointer moves past the winner
 Floorplan
 ---------
 
-Both levels are sized from their synthesized cell area. The core and die figures below
-were measured at the first placement of each level (runs place_01 and place_02), which
-predate C = 25 and the feeder's row register.
+Both levels are sized from their synthesized cell area. The RTL is frozen at commit
+e0ca6bc, and the outlines below come from the frozen netlists: the tile's core holds its
+3,830 um2 of synthesized cells at 58%, and the top's core holds its standard cells, the 18
+SRAMs and the eight tiles at 53%. The figures were measured at tile run 08 and top run 05.
 
 ============================ ======================= ==================================
-item                         planned                 measured
+item                         planned                 frozen netlist
 ============================ ======================= ==================================
-tile cells                   about 23,000            22,651 (synthesis at C = 25)
-tile core                    87 x 55 um at 58%       91.8 x 57.5 um at 57.8% (place_01)
-top cells of its own         about 18,000            about 58,600, of which the
-                                                     collector about 37,000 (place_02)
-top die                      about 404 x 274 um      407.5 x 330.2 um at 53% (place_02)
+tile cells                   about 23,000            22,657 synthesized
+tile core                    87 x 55 um at 58%       102.8 x 64.3 um (6,607 um2)
+tile die                                             103.9 x 65.3 um (6,789 um2)
+top cells of its own         about 18,000            about 61,000 synthesized, of
+                                                     which the collector about 37,000
+top core                     about 404 x 274 um      449.6 x 342.6 um (154,000 um2)
+top die                                              451.8 x 344.8 um (155,800 um2)
 ============================ ======================= ==================================
 
 The top is far from its planned size. It holds more than three times the planned cells of
 its own, most of them in the collector, whose join and pending-pair buffers are searched
-in parallel. The die is 56 um taller than planned, and the spine is 210.6 um high instead
-of 154 um. The present netlists (C = 25, and the feeder's 512-bit row register) have not
-yet been through a recorded placement. Their floorplan stage gives a tile core of
-102.8 x 64.3 um and a top core of 449.6 x 342.4 um.
+in parallel, and the tile is larger than planned because it holds 25 contexts. The die is
+71 um taller than planned, with a spine of about 211 um instead of 154 um. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Tile
 ~~~~
@@ -715,14 +717,12 @@ reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
 ================ ======================== ==========================================
 chains           planned flops a chain    measured
 ================ ======================== ==========================================
-tile, 2          about 1,500 to 2,000     2,574 each (tile run 01, C = 16)
-top, 4           about 1,500 to 2,000     361 (``cfg_clk``), 4,690, 4,690 and 4,688
-                                          (place_02)
+tile, 2          about 1,500 to 2,000     3,186 and 3,185 (tile run 08)
+top, 4           about 1,500 to 2,000     361 (``cfg_clk``), 4,886, 4,886 and 4,884
+                                          (top run 05)
 ================ ======================== ==========================================
 
-The top's core chains hold far more than planned because the top has more than three
-times the planned cells. The present netlists give 4,864 flops in each of them at the
-floorplan stage.
+The chains hold more than planned because both levels hold more flops than planned.
 
 Verification plan
 -----------------
