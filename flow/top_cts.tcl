@@ -91,12 +91,16 @@ foreach pin [get_pins u_tile_*/core_clk] {
   puts "cts: [get_full_name $pin] at [late_arrival [get_full_name $pin]] ps"
 }
 
-# each SRAM hangs on a leaf of its own clock's register tree near its pin, the one whose
-# arrival lies nearest the mean of that tree's leaves, so that its address and read paths
-# see the same skew as the flops around it
+# each SRAM gets a clock buffer of its own at its pin, fed from the net above a leaf of its
+# clock's register tree near it, the leaf whose arrival lies nearest the mean of that tree's
+# leaves, so that its address and read paths see the same skew as the flops around it. The
+# buffer is the leaf's own master, so it stands in for a sibling of that leaf; hung straight on
+# a leaf, the 25 fF clock pin and its wire took the leaf's slew to 121 ps at TT.
 set reach [ord::microns_to_dbu 60.0]
 set cost_per_um 1.0
+set cost_per_sibling 15.0
 array set leaf_arrival {}
+array set siblings {}
 foreach entry $sram_clocks {
   lassign $entry inst net
   set root [$net getName]
@@ -110,7 +114,9 @@ foreach entry $sram_clocks {
       set arrival [late_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       if {$arrival eq ""} continue
       set leaf_arrival([$leaf getName]) $arrival
-      lappend leaves($root) $leaf
+      if {[regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        lappend leaves($root) $leaf
+      }
       if {$drives_flops} {
         lappend arrivals $arrival
       }
@@ -128,14 +134,18 @@ foreach entry $sram_clocks {
   set nearest {}
   set nearest_distance {}
   foreach leaf $leaves($root) {
-    lassign [[[leaf_driver $leaf] getInst] getLocation] x y
+    set leaf_buffer [[leaf_driver $leaf] getInst]
+    lassign [$leaf_buffer getLocation] x y
     set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
     if {$nearest_distance eq "" || $distance < $nearest_distance} {
       set nearest $leaf
       set nearest_distance $distance
     }
     if {$distance > $reach} continue
-    set cost [expr {abs($leaf_arrival([$leaf getName]) - $target($root)) + $cost_per_um * [ord::dbu_to_microns $distance]}]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set shared [expr {[info exists siblings([$parent getName])] ? $siblings([$parent getName]) : 0}]
+    set cost [expr {abs($leaf_arrival([$leaf getName]) - $target($root)) + $cost_per_um * [ord::dbu_to_microns $distance] \
+      + $cost_per_sibling * $shared}]
     if {$best_cost eq "" || $cost < $best_cost} {
       set best $leaf
       set best_cost $cost
@@ -144,9 +154,30 @@ foreach entry $sram_clocks {
   if {$best eq ""} {
     set best $nearest
   }
-  $clock_pin connect $best
-  puts [format "cts: %s on %s, leaf at %.1f ps, mean %.1f ps" [$inst getName] [$best getName] \
-    $leaf_arrival([$best getName]) $target($root)]
+  if {$best eq ""} {
+    flow_fail "no buffered leaf below $root for [$inst getName]"
+  }
+
+  # the buffer stands just outside the macro's pin edge, and legalization takes it to a row
+  set leaf_buffer [[leaf_driver $best] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  incr siblings([$parent getName])
+  $clock_pin connect $parent
+  set macro_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set buffer_x [expr {[ord::dbu_to_microns [$macro_box xMin]] - 3.0}]
+  } else {
+    set buffer_x [expr {[ord::dbu_to_microns [$macro_box xMax]] + 3.0}]
+  }
+  set name [string map {. _} [$inst getName]]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+    -load_pins [get_pins [$inst getName]/clk] -location [list $buffer_x [ord::dbu_to_microns $pin_y]] \
+    -buffer_name clkbuf_$name -net_name clknet_$name]
+  [[$inst findITerm clk] getNet] setSigType CLOCK
+  puts [format "cts: %s from %s beside %s, leaf at %.1f ps, mean %.1f ps" [$inst getName] [$parent getName] \
+    [$best getName] $leaf_arrival([$best getName]) $target($root)]
 }
 
 # port budgets follow the built tree
@@ -161,6 +192,10 @@ report_worst_slack -min
 
 # the tiles' clock pins arrive early by the insertion delay inside the tile
 report_clock_latency -include_internal_latency
+foreach entry $sram_clocks {
+  set pin_name "[[lindex $entry 0] getName]/clk"
+  puts "cts: $pin_name at [late_arrival $pin_name] ps"
+}
 
 # repair at the slow and fast corners; the SRAMs' hold needs a few buffers at every input
 repair_design

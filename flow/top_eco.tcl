@@ -39,13 +39,12 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+filler_placement $fill_masters
 check_placement
+global_connect
 global_route -end_incremental
 detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 puts "antenna violations: [check_antennas -report_file $out_dir/eco_antenna.rpt]"
-filler_placement [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-check_placement
-global_connect
 check_supplies
 write_db $::env(OUT_DB)
 

@@ -10,7 +10,7 @@ check_supplies
 # database, layout and netlist before extraction, which drops the router's patches
 write_db $out.odb
 write_def $out.def
-write_verilog -remove_cells [lmap vt $vt_flavours { string cat FILLER*_ASAP7_75t_$vt }] $out.v
+write_verilog -remove_cells [concat {*}[lmap vt $vt_flavours { list FILLER*_ASAP7_75t_$vt DECAP*_ASAP7_75t_$vt }]] $out.v
 
 # the kit has one set of extraction rules, so every corner's file holds the same parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -27,7 +27,7 @@ set macro_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$master getName]]} continue
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

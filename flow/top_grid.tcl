@@ -12,8 +12,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+# M8 and M9 straps stay under the 2 um maximum width, so the mesh is made dense instead: at
+# 1.6 um on a 25 um pitch it took 2.5 of the 3.6% drop with bumps over the whole die
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

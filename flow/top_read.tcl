@@ -12,3 +12,12 @@ if {[llength $timing_corners] > 1} {
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
+
+# fill masters, of every flavour, since a filler must match the implant of its neighbours;
+# the filler placement takes the widest that fits each gap first
+set fill_masters {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach vt $vt_flavours {
+    lappend fill_masters ${size}_ASAP7_75t_$vt
+  }
+}

@@ -28,14 +28,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# every row filled, taps stay; the decap cells carry M1 inside, so they go in before
+# detailed routing, which then keeps its pin access clear of them
+filler_placement $fill_masters
+check_placement
+global_connect
+
 # detailed route on M2 to M7; M1 is left to pin access, since router wires on M1 widen
 # the cells' M1 over their V0 cuts (V0.M1.AUX.3)
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 puts "antenna violations: [check_antennas -report_file $out_dir/antenna.rpt]"
-
-# every row filled, taps stay; each flavour's implant needs fillers of its own
-filler_placement [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-check_placement
-global_connect
 check_supplies
 write_db $::env(OUT_DB)

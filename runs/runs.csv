@@ -13,3 +13,7 @@ top_03,2026-12-25,spmv_cluster,signoff,29.2,0,7.5,0,0,15142.5,re-floorplanned fo
 tile_06,2026-12-25,spmv_tile,drc,49.8,0,9.1,0,0,4691.6,second DRC window draw on the 25-context tile clean
 tile_07,2026-12-25,spmv_tile,signoff,39.0,0,8.3,0,0,4640.0,clock-gate test enables on test_mode; ECO found nothing; timing layout decks pass
 tile_08,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,whole sign-off run SIGNOFF PASS after packed arrays, listed unread inputs, all bench runs for the tile
+flat_01,2026-12-25,spmv_cluster,flat timing,15.4,0,5.7,,,,eight routed tiles linked with their SPEF; func and shift at SS and FF pass; inside-tile setup 11.4 ps below the tile alone; port hold 3.3 ps below the top run
+top_04,2026-12-25,spmv_cluster,signoff,31.9,0,9.2,0,,14919.7,rebuilt on the collector fix; fill widest first with decaps (247k instances against 1.84M); router rules clean; IR 9.3% and clock slew 121 ps fail
+top_05,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,,14678.5,M8 and M9 mesh at 8 um pitch and bumps over the whole die (IR 1.23%); own clock buffer per SRAM (slew 34.8 ps); timing and layout pass
+top_06,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,9720,14678.5,whole run started; size and structure fail; DRC shows V6.S and decap GCUT markers in 35 of 322 windows; power of the top's cells 32.88/13.96/1.28 mW (partial 42.4% fail)
