@@ -198,7 +198,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	@grep -h "FLOW-040" $(TOP_DIR)/synth.log || true
 	@python3 scripts/vt_share.py $@
 
-$(eval $(call stage_inputs,$(TOP_DIR)/floorplan.inputs,$(TOP_DIR)/synth.v $(TILE_VIEW_FILES) $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pins.tcl flow/scan_swap.tcl constraints/spmv_cluster.sdc,))
+$(eval $(call stage_inputs,$(TOP_DIR)/floorplan.inputs,$(TOP_DIR)/synth.v $(TILE_VIEW_FILES) $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pins.tcl flow/top_grid.tcl flow/scan_swap.tcl constraints/spmv_cluster.sdc,))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	@echo "floorplan of spmv_cluster"
 	@NETLIST=$(TOP_DIR)/synth.v OUT_DB=$@ $(TILE_VIEWS) SDC_TEST_CONTROLS=free \
