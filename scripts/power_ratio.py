@@ -14,6 +14,11 @@ parser.add_argument("--idle", required=True)
 parser.add_argument("--max-idle", type=float, default=12.0, help="largest idle share of full load in percent")
 parser.add_argument("--max-partial", type=float, default=38.0, help="largest partial-load share of full load in percent")
 parser.add_argument("--with-macros", action="store_true", help="count macro power as well, for a level whose blocks are macros")
+parser.add_argument("--tile-full", help="the tile's own run at full load; with the next two, the tiles' cells join the figures")
+parser.add_argument("--tile-partial", help="the tile's own run of an active tile at partial load")
+parser.add_argument("--tile-idle", help="the tile's own run at idle, which also stands for the idle tiles at partial load")
+parser.add_argument("--tiles", type=int, default=8, help="tiles in the cluster")
+parser.add_argument("--active-partial", type=int, default=2, help="tiles that stream at partial load")
 arguments = parser.parse_args()
 
 
@@ -65,10 +70,24 @@ def standard_cell_power(path):
     return from_report_power(path)
 
 
+tile_runs = [arguments.tile_full, arguments.tile_partial, arguments.tile_idle]
+if any(tile_runs) and not all(tile_runs):
+    print("power ratio: FAIL (give all three tile runs or none)")
+    sys.exit(1)
 try:
     full = standard_cell_power(arguments.full)
     partial = standard_cell_power(arguments.partial)
     idle = standard_cell_power(arguments.idle)
+    if all(tile_runs):
+        tile_full, tile_partial, tile_idle = (standard_cell_power(run) for run in tile_runs)
+        print(f"power ratio: top's own cells full {full:.3f} mW, partial {partial:.3f} mW, idle {idle:.3f} mW "
+              f"(partial/full {100.0 * partial / full:.1f}%, idle/full {100.0 * idle / full:.1f}%)")
+        print(f"power ratio: one tile full {tile_full:.3f} mW, active at partial load {tile_partial:.3f} mW, "
+              f"idle {tile_idle:.3f} mW")
+        idle_partial = arguments.tiles - arguments.active_partial
+        full += arguments.tiles * tile_full
+        partial += arguments.active_partial * tile_partial + idle_partial * tile_idle
+        idle += arguments.tiles * tile_idle
 except PowerError as error:
     print(f"power ratio: FAIL ({error})")
     sys.exit(1)
