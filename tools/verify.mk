@@ -129,12 +129,18 @@ utilization: $(TILE_CHECK_DEF) $(TOP_CHECK_DEF)
 	 test $$tile -eq 0 -a $$top -eq 0
 
 # standard-cell power of the sign-off runs at full load, two tiles and idle
-POWER_FULL ?= build/signoff/spmv_cluster-workload
-POWER_PARTIAL ?= build/signoff/spmv_cluster-partial
-POWER_IDLE ?= build/signoff/spmv_cluster-idle
+POWER_FULL ?= build/signoff/power-full
+POWER_PARTIAL ?= build/signoff/power-partial
+POWER_IDLE ?= build/signoff/power-idle
 
+TILE_POWER_FULL ?= build/signoff/tile-power-workload
+TILE_POWER_PARTIAL ?= build/signoff/tile-power-partial
+TILE_POWER_IDLE ?= build/signoff/tile-power-idle
+
+# the cluster's standard cells are the top's own and the eight tiles', each tile from its own runs
 power-ratio:
-	@python3 scripts/power_ratio.py --full $(POWER_FULL) --partial $(POWER_PARTIAL) --idle $(POWER_IDLE)
+	@python3 scripts/power_ratio.py --full $(POWER_FULL) --partial $(POWER_PARTIAL) --idle $(POWER_IDLE) \
+	  --tile-full $(TILE_POWER_FULL) --tile-partial $(TILE_POWER_PARTIAL) --tile-idle $(TILE_POWER_IDLE)
 
 # every check above on a bad input, each of which must fail
 
