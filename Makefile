@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top model
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top power-loads model
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -53,7 +53,16 @@ signoff-tile: tile-all
 signoff-top: top-all signoff-tile
 	signoff run signoff/spmv_cluster.toml -j $(SIGNOFF_THREADS)
 
-signoff: signoff-tile signoff-top
+# power of each level with the activity of the full, partial and idle runs
+power-loads: signoff-top
+	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=workload --out build/signoff/power-full -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=partial --out build/signoff/power-partial -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=idle --out build/signoff/power-idle -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=workload --out build/signoff/tile-power-workload -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=partial --out build/signoff/tile-power-partial -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=idle --out build/signoff/tile-power-idle -j $(SIGNOFF_THREADS)
+
+signoff: signoff-tile signoff-top power-loads
 	$(MAKE) -k verify TILE_CHECK_NETLIST=$(TILE_FINAL_NETLIST) TILE_CHECK_DEF=$(TILE_FINAL_DEF) \
 	  TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) TOP_CHECK_DEF=$(TOP_FINAL_DEF)
 	$(MAKE) -j 2 flat-timing FLAT_THREADS=$(shell expr $(SIGNOFF_THREADS) / 2)

@@ -1,6 +1,9 @@
 include = "signoff/spmv_tile.limits.toml"
 design = "designs/spmv_tile.json"
 
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/spmv_tile/synth.v"
 def = "build/spmv_tile/final/spmv_tile.def"
@@ -41,3 +44,9 @@ model = ["tb/models/fakeram_256x128.sv"]
 what = "unread_input"
 names = ["east_in_row", "west_in_row", "tile_id[0]", "tile_id[1]"]
 reason = "carries arrive in row order and meet their parts in that order, so the row tag on the link is not needed to pair them; only tile_id[2] chooses the chain's input edge"
+
+# the bench run that gives the tile's activity, and its steady-state window
+[power]
+workload = "$power_run"
+from_ns = "activity_from_ns"
+to_ns = "activity_to_ns"
