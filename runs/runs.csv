@@ -17,3 +17,5 @@ flat_01,2026-12-25,spmv_cluster,flat timing,15.4,0,5.7,,,,eight routed tiles lin
 top_04,2026-12-25,spmv_cluster,signoff,31.9,0,9.2,0,,14919.7,rebuilt on the collector fix; fill widest first with decaps (247k instances against 1.84M); router rules clean; IR 9.3% and clock slew 121 ps fail
 top_05,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,,14678.5,M8 and M9 mesh at 8 um pitch and bumps over the whole die (IR 1.23%); own clock buffer per SRAM (slew 34.8 ps); timing and layout pass
 top_06,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,9720,14678.5,whole run started; size and structure fail; DRC shows V6.S and decap GCUT markers in 35 of 322 windows; power of the top's cells 32.88/13.96/1.28 mW (partial 42.4% fail)
+top_07,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,64887,14678.5,whole sign-off run: 27 passed; size and drc open (V6.S.1-2-3 at grid vias); record written by a second run
+power_01,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells: idle 2.3% and two tiles 32.3% of 92.5 mW full load; top's own cells alone 42.4%
