@@ -7,10 +7,18 @@ TOP_CHECK_NETLIST ?= $(TOP_DIR)/placed.v
 TOP_CHECK_DEF ?= $(TOP_DIR)/placed.def
 TOP_CHECK_TILE_VIEWS ?= $(if $(TILE_VIEW_DIR),$(TILE_VIEW_DIR),$(TILE_DIR))
 
-.PHONY: verify verify-selftest unit tile-eqcheck top-eqcheck reset-xcheck gather-latency vt-share gated-flops \
+.PHONY: tools-present verify verify-selftest unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops \
         utilization scan-chains tile-scan-sim power-ratio
 
-verify: unit tile-eqcheck top-eqcheck reset-xcheck gather-latency vt-share gated-flops utilization scan-chains \
+# the tools that the flow and the checks call, each on the path
+tools-present:
+	@missing=0; \
+	 for tool in gatesyn laypnr poppy eqcheck; do \
+	   command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	 done; \
+	 test $$missing -eq 0
+
+verify: unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains \
         tile-scan-sim power-ratio
 	@echo "verify: all checks passed"
 
@@ -77,13 +85,13 @@ reset-xcheck: $(RESET_FILES)
 
 # equivalence of the placed netlists with the RTL, scan held off
 
-tile-eqcheck: $(TILE_CHECK_NETLIST) $(TILE_DIR)/synth.v
+tile-equiv: $(TILE_CHECK_NETLIST) $(TILE_DIR)/synth.v
 	@EQ_TOP=spmv_tile EQ_DIR=$(VERIFY_DIR)/tile_eqcheck EQ_NETLIST=$(TILE_CHECK_NETLIST) EQ_FLOW_SYNTH=$(TILE_DIR)/synth.v \
 	 EQ_FILES="$(TILE_RTL)" EQ_BLACKBOXES= EQ_MACRO_LIBS= EQ_SDC=constraints/spmv_tile.sdc EQ_CLOCKS=core_clk \
 	 EQ_BUDGET=900 SYNTH_EFFORT=$(SYNTH_EFFORT) tools/eqcheck.sh
 
 # the top's own logic, with the tile as a black box compared at its pins
-top-eqcheck: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
+top-equiv: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
 	@EQ_TOP=spmv_cluster EQ_DIR=$(VERIFY_DIR)/top_eqcheck EQ_NETLIST=$(TOP_CHECK_NETLIST) EQ_FLOW_SYNTH=$(TOP_DIR)/synth.v \
 	 EQ_FILES="$(TOP_RTL)" EQ_BLACKBOXES=spmv_tile EQ_MACRO_LIBS=$(TOP_CHECK_TILE_VIEWS)/spmv_tile_slow.lib \
 	 EQ_SDC=constraints/spmv_cluster.sdc EQ_CLOCKS="core_clk cfg_clk" EQ_BUDGET=1800 SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -187,7 +195,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,power-ratio-missing,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/missing --idle $(SELFTEST_DIR)/power/idle) \
 	 $(call expect_fail,scan-chains,python3 scripts/scan_chains.py $(SELFTEST_DIR)/tile_chain_cut.v --chains 2 > $(SELFTEST_DIR)/chains_run.log; status=$$?; cat $(SELFTEST_DIR)/chains_run.log; grep -q "reaches 0 scan inputs" $(SELFTEST_DIR)/chains_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,tile-scan-sim,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-scan-sim TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_scan_enable_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan) \
-	 $(call expect_fail,tile-eqcheck,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-eqcheck TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
+	 $(call expect_fail,tile-equiv,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-equiv TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
 	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
 
 # flat timing of the top with every tile copy linked from the tile's netlist and parasitics,
