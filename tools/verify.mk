@@ -18,7 +18,7 @@ tools-present:
 	 done; \
 	 test $$missing -eq 0
 
-verify: unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains \
+verify: unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains top-scan-sim \
         tile-scan-sim power-ratio
 	@echo "verify: all checks passed"
 
@@ -272,3 +272,147 @@ flat-timing-selftest:
 	 check half_spef/func_slow "without parasitics"; \
 	 check period_cut/func_slow "setup slack"; \
 	 test $$failed -eq 0 && echo "flat-timing-selftest: every bad input failed"
+
+# scan shift through all twenty chains of the top, with the eight tiles from their own netlist
+# and behavioural SRAMs; the tile chains' lengths come from the tile netlist, and the top's
+# buffers and inverters between its ports and each tile's pins add to their inversions
+
+.PHONY: top-scan-sim top-scan-sim-selftest
+
+TOP_SCAN_DIR := $(VERIFY_DIR)/top_scan
+TOP_SCAN_THREADS ?= 4
+TOP_SCAN_TIMEOUT ?= 1800
+
+define TOP_SCAN_PATHS
+import re
+import sys
+
+sys.path.insert(0, "scripts")
+from netlist import NetlistError, default_lefs, read_instances, read_output_pins
+
+top_netlist, tile_plusargs, output = sys.argv[1:4]
+tile = {}
+for word in open(tile_plusargs).read().split():
+    name, value = word.lstrip("+").split("=")
+    tile[name] = int(value)
+
+try:
+    outputs = read_output_pins(default_lefs())
+    instances = read_instances(top_netlist)
+except NetlistError as error:
+    sys.exit(f"top scan paths: FAIL ({error})")
+
+loads = {}
+driver = {}
+tile_inputs = {}
+tile_outputs = {}
+for master, name, pins in instances:
+    if master == "spmv_tile":
+        for port, found in (("scan_in", tile_inputs), ("scan_out", tile_outputs)):
+            nets = [net.strip() for net in pins.get(port, "").strip("{}").split(",")]
+            for bit, net in enumerate(reversed(nets)):
+                found.setdefault(net, []).append((name, bit))
+        continue
+    for pin, net in pins.items():
+        if pin in outputs.get(master, ()):
+            driver[net] = (master, pins)
+        else:
+            loads.setdefault(net, []).append((master, pins))
+
+def stage(master):
+    if re.match(r"^(BUF|HB\d|CKBUF)", master):
+        return 0
+    if re.match(r"^(INV|CKINV)", master):
+        return 1
+    return None
+
+def forward(net):
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, inversions = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        found += [(name, bit, inversions) for name, bit in tile_inputs.get(net, [])]
+        for master, pins in loads.get(net, []):
+            if stage(master) is not None:
+                pending += [(pins[pin], inversions + stage(master)) for pin in outputs[master] if pin in pins]
+    return found
+
+def backward(net):
+    inversions = 0
+    seen = set()
+    while net not in tile_outputs:
+        if net in seen or net not in driver or stage(driver[net][0]) is None:
+            return []
+        master, pins = driver[net]
+        seen.add(net)
+        inversions += stage(master)
+        net = [pins[pin] for pin in pins if pin not in outputs[master]][0]
+    return [(name, bit, inversions) for name, bit in tile_outputs[net]]
+
+failed = False
+words = []
+for chain in range(16):
+    expected = (f"u_tile_{chain // 2}", chain % 2)
+    entry = forward(f"scan_in[{chain}]")
+    leave = backward(f"scan_out[{chain}]")
+    if len(entry) != 1 or len(leave) != 1 or entry[0][:2] != expected or leave[0][:2] != expected:
+        print(f"top scan paths: FAIL (chain {chain} enters {entry} and leaves {leave}, not {expected[0]} chain {expected[1]})")
+        failed = True
+        continue
+    length = tile[f"length{expected[1]}"]
+    invert = (tile[f"invert{expected[1]}"] + entry[0][2] + leave[0][2]) % 2
+    print(f"top scan paths: chain {chain} through {expected[0]} chain {expected[1]}: {length} flops, "
+          f"{entry[0][2]} and {leave[0][2]} inversions at the top")
+    words.append(f"+length{chain}={length} +invert{chain}={invert}")
+
+if failed:
+    sys.exit(1)
+with open(output, "w") as plusargs:
+    plusargs.write(" ".join(words) + "\n")
+endef
+
+top-scan-sim: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST) | $(TOP_SCAN_DIR)/
+	@rm -f $(TOP_SCAN_DIR)/*.plusargs $(TOP_SCAN_DIR)/run.log
+	$(file > $(TOP_SCAN_DIR)/top_scan_paths.py,$(TOP_SCAN_PATHS))
+	@python3 scripts/cell_models.py $(TOP_SCAN_DIR)/cells.v
+	@printf '%s\n' $(TOP_SCAN_DIR)/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+	  $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST) tests/scan/top_scan_tb.sv > $(TOP_SCAN_DIR)/files.f
+	@python3 scripts/scan_chains.py $(TILE_CHECK_NETLIST) --chains 2 --plusargs $(TOP_SCAN_DIR)/tile.plusargs; tile=$$?; \
+	 python3 scripts/scan_chains.py $(TOP_CHECK_NETLIST) --chains 4 --first 16 --plusargs $(TOP_SCAN_DIR)/top.plusargs; top=$$?; \
+	 test -f $(TOP_SCAN_DIR)/tile.plusargs -a -f $(TOP_SCAN_DIR)/top.plusargs || exit 1; \
+	 python3 $(TOP_SCAN_DIR)/top_scan_paths.py $(TOP_CHECK_NETLIST) $(TOP_SCAN_DIR)/tile.plusargs \
+	  $(TOP_SCAN_DIR)/paths.plusargs || exit 1; \
+	 BENCH_TIMEOUT=$(TOP_SCAN_TIMEOUT) tools/run_bench.sh $(TOP_SCAN_DIR)/run.log $(TOP_SCAN_DIR)/files.f top_scan_tb \
+	  -nospecify --threads $(TOP_SCAN_THREADS) --build-threads $(TOP_SCAN_THREADS) \
+	  $$(cat $(TOP_SCAN_DIR)/paths.plusargs $(TOP_SCAN_DIR)/top.plusargs); \
+	 shifted=$$?; grep -h "^chain" $(TOP_SCAN_DIR)/run.log; test $$tile -eq 0 -a $$top -eq 0 -a $$shifted -eq 0
+
+# the shift on two bad netlists, which must fail in simulation: one scan enable of the top's own
+# flops tied low, and one of the tile's cut as in verify-selftest
+TOP_SCAN_SELFTEST_DIR := $(TOP_SCAN_DIR)/selftest
+
+top-scan-sim-selftest: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
+	@rm -rf $(TOP_SCAN_SELFTEST_DIR)
+	@mkdir -p $(TOP_SCAN_SELFTEST_DIR)
+	@awk '/^ SDFH/ {count++} count == 1000 && /\.SE\(/ && !done {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); done = 1} {print}' \
+	  $(TOP_CHECK_NETLIST) > $(TOP_SCAN_SELFTEST_DIR)/top_scan_enable_cut.v
+	@awk '/^ SDFH/ {count++} count == 1000 && /\.SE\(/ && !done {sub(/\.SE\([^)]*\)/, ".SE(str_valid)"); done = 1} {print}' \
+	  $(TILE_CHECK_NETLIST) > $(TOP_SCAN_SELFTEST_DIR)/tile_scan_enable_cut.v
+	@! cmp -s $(TOP_CHECK_NETLIST) $(TOP_SCAN_SELFTEST_DIR)/top_scan_enable_cut.v
+	@! cmp -s $(TILE_CHECK_NETLIST) $(TOP_SCAN_SELFTEST_DIR)/tile_scan_enable_cut.v
+	@failed=0; \
+	 for cut in top tile; do \
+	   if [ $$cut = top ]; then netlists="TOP_CHECK_NETLIST=$(TOP_SCAN_SELFTEST_DIR)/top_scan_enable_cut.v TILE_CHECK_NETLIST=$(TILE_CHECK_NETLIST)"; \
+	   else netlists="TOP_CHECK_NETLIST=$(TOP_CHECK_NETLIST) TILE_CHECK_NETLIST=$(TOP_SCAN_SELFTEST_DIR)/tile_scan_enable_cut.v"; fi; \
+	   if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory top-scan-sim $$netlists \
+	        TOP_SCAN_DIR=$(TOP_SCAN_SELFTEST_DIR)/$$cut > $(TOP_SCAN_SELFTEST_DIR)/$$cut.log 2>&1; then \
+	     echo "selftest top-scan-sim $$cut: the check passed a bad input"; failed=1; \
+	   elif grep -q "^chain .* [1-9][0-9]* mismatches" $(TOP_SCAN_SELFTEST_DIR)/$$cut/run.log; then \
+	     echo "selftest top-scan-sim $$cut: failed in simulation as it must: $$(grep -h '^chain .* [1-9][0-9]* mismatches' $(TOP_SCAN_SELFTEST_DIR)/$$cut/run.log | tr '\n' ' ')"; \
+	   else echo "selftest top-scan-sim $$cut: failed for another reason"; tail -n 3 $(TOP_SCAN_SELFTEST_DIR)/$$cut.log; failed=1; fi; \
+	 done; \
+	 test $$failed -eq 0 && echo "top-scan-sim-selftest: every bad input failed"
