@@ -1,4 +1,21 @@
 name,figure,value
+spmv_cluster,bench_activity_from_ns,901
+spmv_cluster,bench_activity_to_ns,10656
+spmv_cluster,bench_cycles,8732
+spmv_cluster,bench_nnz_per_kcycle,7708
+spmv_cluster,cell_area_um2,14678.5
+spmv_cluster,core_area_um2,95293.6
+spmv_cluster,die_area_um2,155886
+spmv_cluster,excepted_endpoints,8
+spmv_cluster,exceptions,4
+spmv_cluster,hold_slack_ns,0.008961
+spmv_cluster,max_delays_ns,11.176
+spmv_cluster,period_ns,1.176
+spmv_cluster,power_mw,214.642
+spmv_cluster,setup_slack_ns,0.036467
+spmv_cluster,synth_cells,61428
+spmv_cluster,timed_endpoints,67736
+spmv_cluster,wire_length_um,1.14904e+06
 spmv_tile,bench_activity_from_ns,901
 spmv_tile,bench_activity_to_ns,10656
 spmv_tile,bench_cycles,8732
