@@ -17,7 +17,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 2.2 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# V6 cuts stand 45 nm apart at least; the default arrays put them 34 nm apart (top run 07)
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # the default via arrays break the cut spacing between M8 and M9
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
@@ -28,6 +29,6 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: their M4 supply straps meet the M7 straps through a via stack
 define_pdn_grid -name srams -macro -cells {fakeram_256x64 fakeram_256x128} -voltage_domains CORE -halo 2.0
-add_pdn_connect -grid srams -layers {M4 M7}
+add_pdn_connect -grid srams -layers {M4 M7} -cut_pitch {0.08 0.08}
 
 pdngen
