@@ -708,9 +708,12 @@ chain's output is its input inverted once for each flop along it, and the shift 
 expects the parity of each chain's length. Each tile has two chains (``scan_in[1:0]``,
 ``scan_out[1:0]`` of the tile), split into a west and an east half of equal count. At the
 top, tile t's chain k is bit 2t+k of ``scan_in`` and ``scan_out``. The top's own flops
-form four chains: bit 16 holds the flops of ``cfg_clk``, and bits 17 to 19 those of
-``core_clk`` in three strips of equal count. Chains never end on a synchronizer's first
-stage and are stitched by location after the first global placement. For ``tile_id`` < 4
+form four chains of equal length, bits 16 to 19: the flops of ``core_clk`` are split
+into four strips by x, and the flops of ``cfg_clk`` close the chain of the strip nearest
+to them. Shift data crosses from ``core_clk`` to ``cfg_clk`` flops only, since the
+``cfg_clk`` tree ends about 400 ps earlier than the ``core_clk`` tree and the capture
+edge then comes first, which adds to the hold margin. Chains never end on a
+synchronizer's first stage and are stitched by location after the first global placement. For ``tile_id`` < 4
 the tile's chains enter on its west side and leave on its east side, otherwise the
 reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
 
@@ -718,8 +721,8 @@ reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
 chains           planned flops a chain    measured
 ================ ======================== ==========================================
 tile, 2          about 1,500 to 2,000     3,186 and 3,185 (tile run 08)
-top, 4           about 1,500 to 2,000     361 (``cfg_clk``), 4,886, 4,886 and 4,884
-                                          (top run 05)
+top, 4           about 1,500 to 2,000     3,763 each, the ``cfg_clk`` flops in one
+                                          of them (top run 08)
 ================ ======================== ==========================================
 
 The chains hold more than planned because both levels hold more flops than planned.

@@ -27,6 +27,26 @@ proc split_by_x {flops count} {
   return $strips
 }
 
+# splits flops into strips of the given counts, west to east
+proc split_by_counts {flops counts} {
+  set sorted [lsort -command {apply {{a b} { expr {[inst_x $a] - [inst_x $b]} }}} $flops]
+  set strips {}
+  set first 0
+  foreach count $counts {
+    lappend strips [lrange $sorted $first [expr {$first + $count - 1}]]
+    incr first $count
+  }
+  return $strips
+}
+
+proc mean_x {flops} {
+  set sum 0.0
+  foreach inst $flops {
+    set sum [expr {$sum + [inst_x $inst]}]
+  }
+  return [expr {$sum / max(1, [llength $flops])}]
+}
+
 # orders flops in bands from south to north, alternating the direction in each band
 proc order_serpentine {flops band_height eastward} {
   set band_dbu [ord::microns_to_dbu $band_height]

@@ -33,7 +33,11 @@ proc clock_source {inst} {
   return ""
 }
 
-# four chains of the top's own flops: the configuration clock's, and the core clock's in three strips
+# four chains of equal length of the top's own flops. The core clock's flops are split into
+# four strips by x, and the configuration clock's flops close the strip nearest to them, so
+# that their shorter chain is shared out. The configuration tree's leaves are about 400 ps
+# earlier than the core tree's (top run 02), so shift data crosses only from core to
+# configuration flops, where the capture edge comes first and hold has that margin.
 source flow/scan_stitch.tcl
 set band 5.4
 set cfg_flops {}
@@ -45,9 +49,40 @@ foreach inst [scan_flops] {
     lappend core_flops $inst
   }
 }
-set chains [list [order_serpentine $cfg_flops $band 1]]
-foreach strip [split_by_x $core_flops 3] {
-  lappend chains [order_serpentine $strip $band 1]
+set chain_count 4
+set total [expr {[llength $cfg_flops] + [llength $core_flops]}]
+set length [expr {int(ceil($total / double($chain_count)))}]
+set cfg_x [mean_x $cfg_flops]
+set sorted_x [lsort -integer [lmap inst $core_flops { inst_x $inst }]]
+set below 0
+foreach x $sorted_x {
+  if {$x < $cfg_x} {
+    incr below
+  }
+}
+set cfg_strip [expr {min($chain_count - 1, $below * $chain_count / max(1, [llength $core_flops]))}]
+set counts {}
+set assigned 0
+for {set i 0} {$i < $chain_count} {incr i} {
+  if {$i == $chain_count - 1} {
+    lappend counts [expr {[llength $core_flops] - $assigned}]
+  } elseif {$i == $cfg_strip} {
+    lappend counts [expr {$length - [llength $cfg_flops]}]
+  } else {
+    lappend counts $length
+  }
+  incr assigned [lindex $counts end]
+}
+puts "scan: [llength $cfg_flops] cfg_clk flops close the chain of strip $cfg_strip of [llength $counts]"
+set chains {}
+set index 0
+foreach strip [split_by_counts $core_flops $counts] {
+  set chain [order_serpentine $strip $band 1]
+  if {$index == $cfg_strip} {
+    lappend chain {*}[order_serpentine $cfg_flops $band 1]
+  }
+  lappend chains $chain
+  incr index
 }
 
 # a chain must not end on a synchronizer's first stage, whose output shift data would
