@@ -16,7 +16,10 @@ Function and data flow
 
 Software writes the job registers over AXI4-Lite and sets START. The core captures the
 job registers into its own flops at the core clock edge that sees the start pulse, so a
-job always runs on its own copy. A job has three phases:
+job always runs on its own copy. The x load address X_BASE + 4 x COLUMN_BASE is added in
+the ``cfg_clk`` cycle after a write to X_BASE_LO, X_BASE_HI or COLUMN_BASE and held in a
+register, which the core captures. A write's response comes no earlier than that cycle,
+so the sum is ready before any later write can set START. A job has three phases:
 
 #. The x load. X_LOAD_BEATS beats (at most 256) are read from X_BASE + 4 x COLUMN_BASE.
    Beat k is written to word k of all eight x banks at once. A value of 0 keeps the x
@@ -603,7 +606,16 @@ The top is far from its planned size. It holds more than three times the planned
 its own, most of them in the collector, whose join and pending-pair buffers are searched
 in parallel, and the tile is larger than planned because it holds 25 contexts. The die is
 71 um taller than planned, with a spine of about 211 um instead of 154 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. Changes after the
+freeze:
+
+* The x load address was added from the configuration registers in the ``core_clk``
+  cycle that captures the job, a 40-bit ripple-carry path from ``cfg_clk`` flops whose
+  tree ends about 260 ps earlier at SS. Its short bits needed hold buffers at the same
+  endpoints as its long carry path, and the top's final timing missed setup by 13.5 ps at
+  ``job_x_load_addr[39]`` after the scan chains were rebalanced. The sum is now added in
+  the configuration block in the ``cfg_clk`` cycle after a base register is written, and
+  the core captures a register (34 flops and one clock gate more).
 
 Tile
 ~~~~

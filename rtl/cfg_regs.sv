@@ -23,11 +23,10 @@ module cfg_regs #(
   output logic [1:0]  cfg_axi_rresp,
   output logic        cfg_irq,
   output logic [39:0] cfg_matrix_base,
-  output logic [39:0] cfg_x_base,
+  output logic [39:0] cfg_x_load_base,
   output logic [39:0] cfg_y_base,
   output logic [31:0] cfg_record_count,
   output logic [23:0] cfg_row_count,
-  output logic [31:0] cfg_column_base,
   output logic [8:0]  cfg_x_load_beats,
   output logic [3:0]  cfg_tile_count,
   output logic        cfg_start,
@@ -92,6 +91,9 @@ module cfg_regs #(
   logic [31:5] y_base_low;
   logic [7:0]  y_base_high;
   logic [31:4] column_base;
+  logic        base_written;
+  logic        sum_clock;
+  logic [39:6] x_load_base;
   logic        irq_enable;
   logic        irq_status;
   logic        status_done;
@@ -249,9 +251,36 @@ module cfg_regs #(
   end
 
   assign cfg_matrix_base = {matrix_base_high, matrix_base_low, 6'd0};
-  assign cfg_x_base = {x_base_high, x_base_low, 6'd0};
   assign cfg_y_base = {y_base_high, y_base_low, 5'd0};
-  assign cfg_column_base = {column_base, 4'd0};
+
+  // x load address of the next job, X_BASE + 4 x COLUMN_BASE, added in the cycle after a
+  // write to either, so that the job capture in core_clk takes a register and not the adder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_written <= 1'b0;
+    end
+    else begin
+      base_written <= write_fire && (write_word == X_BASE_LO || write_word == X_BASE_HI || write_word == COLUMN_BASE);
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(base_written || !rst_n),
+    .test_enable(test_mode),
+    .gated_clk(sum_clock)
+  );
+
+  always_ff @(posedge sum_clock) begin
+    if (!rst_n) begin
+      x_load_base <= '0;
+    end
+    else begin
+      x_load_base <= {x_base_high, x_base_low} + {6'd0, column_base};
+    end
+  end
+
+  assign cfg_x_load_base = {x_load_base, 6'd0};
 
   // core status, read without a synchronizer: cfg_clk is core_clk divided by two with aligned
   // edges, so these paths are timed as one-cycle paths of core_clk

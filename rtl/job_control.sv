@@ -3,11 +3,10 @@ module job_control (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [39:0] cfg_matrix_base,
-  input  logic [39:0] cfg_x_base,
+  input  logic [39:0] cfg_x_load_base,
   input  logic [39:0] cfg_y_base,
   input  logic [31:0] cfg_record_count,
   input  logic [23:0] cfg_row_count,
-  input  logic [31:0] cfg_column_base,
   input  logic [8:0]  cfg_x_load_beats,
   input  logic [3:0]  cfg_tile_count,
   input  logic        cfg_start,
@@ -67,7 +66,7 @@ module job_control (
   );
 
   always_ff @(posedge capture_clock) begin
-    job_x_load_addr <= cfg_x_base + {6'd0, cfg_column_base, 2'd0};
+    job_x_load_addr <= cfg_x_load_base;
     job_matrix_base <= cfg_matrix_base;
     job_y_base <= cfg_y_base;
   end

@@ -98,11 +98,10 @@ module spmv_cluster (
 
   // configuration and job control
   logic [39:0] cfg_matrix_base;
-  logic [39:0] cfg_x_base;
+  logic [39:0] cfg_x_load_base;
   logic [39:0] cfg_y_base;
   logic [31:0] cfg_record_count;
   logic [23:0] cfg_row_count;
-  logic [31:0] cfg_column_base;
   logic [8:0]  cfg_x_load_beats;
   logic [3:0]  cfg_tile_count;
   logic        cfg_start;
@@ -142,11 +141,10 @@ module spmv_cluster (
     .cfg_axi_rresp(cfg_axi_rresp),
     .cfg_irq(cfg_irq),
     .cfg_matrix_base(cfg_matrix_base),
-    .cfg_x_base(cfg_x_base),
+    .cfg_x_load_base(cfg_x_load_base),
     .cfg_y_base(cfg_y_base),
     .cfg_record_count(cfg_record_count),
     .cfg_row_count(cfg_row_count),
-    .cfg_column_base(cfg_column_base),
     .cfg_x_load_beats(cfg_x_load_beats),
     .cfg_tile_count(cfg_tile_count),
     .cfg_start(cfg_start),
@@ -184,11 +182,10 @@ module spmv_cluster (
     .rst_n(core_rst_n_spine),
     .test_mode(test_mode),
     .cfg_matrix_base(cfg_matrix_base),
-    .cfg_x_base(cfg_x_base),
+    .cfg_x_load_base(cfg_x_load_base),
     .cfg_y_base(cfg_y_base),
     .cfg_record_count(cfg_record_count),
     .cfg_row_count(cfg_row_count),
-    .cfg_column_base(cfg_column_base),
     .cfg_x_load_beats(cfg_x_load_beats),
     .cfg_tile_count(cfg_tile_count),
     .cfg_start(cfg_start),
