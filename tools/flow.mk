@@ -154,10 +154,20 @@ $(TILE_FINAL)/spmv_tile.gds: $(TILE_DIR)/gds.inputs
 	  $(addprefix --gds ,$(TILE_CELL_GDS)) --out $@)
 	@grep -h "^merge:" $(TILE_DIR)/gds.log
 
-# hand-off abstract of the routed tile
-$(eval $(call stage_inputs,$(TILE_FINAL)/views.inputs,$(TILE_FINAL)/spmv_tile.odb $(TILE_FINAL)/spmv_tile_slow.spef $(LAYOUT_COMMON) flow/tile_abstract.tcl constraints/spmv_tile.sdc,))
+# hand-off constraints of a level, one file a mode; $(call write_mode_sdcs,LEVEL,DB,DIR,ENV)
+MODES := func shift
+define write_mode_sdcs
+@for mode in $(MODES); do \
+  LEVEL=$(1) IN_DB=$(2) SIGNOFF_MODE=$$mode OUT_SDC=$(3)/$(1)_$$mode.sdc $(4) \
+  $(call run_logged,$(3)/sdc_$$mode.log,$(LAYOUT) flow/write_mode_sdc.tcl) || exit 1; \
+done
+endef
+
+# hand-off abstract of the routed tile, and its constraints by mode
+$(eval $(call stage_inputs,$(TILE_FINAL)/views.inputs,$(TILE_FINAL)/spmv_tile.odb $(TILE_FINAL)/spmv_tile_slow.spef $(LAYOUT_COMMON) flow/tile_abstract.tcl flow/write_mode_sdc.tcl constraints/spmv_tile.sdc,))
 $(TILE_FINAL)/views.stamp: $(TILE_FINAL)/views.inputs
 	@echo "abstract of the routed spmv_tile"
+	$(call write_mode_sdcs,spmv_tile,$(TILE_FINAL)/spmv_tile.odb,$(TILE_FINAL),MACRO_LEFS= MACRO_SLOW_LIBS= SDC_TEST_CONTROLS=held)
 	$(call write_views,$(TILE_FINAL)/spmv_tile.odb,$(TILE_FINAL)/spmv_tile_slow.spef,$(TILE_FINAL))
 
 # layout picture, drawn by openroad, since laypnr draws none
@@ -235,7 +245,7 @@ TOP_FINAL := $(TOP_DIR)/final
 TOP_COMMON := $(LAYOUT_COMMON) flow/top_read.tcl constraints/spmv_cluster.sdc $(TILE_VIEW_FILES)
 TOP_ENV := MACRO_LEFS=$(TILE_VIEW_DIR)/spmv_tile.lef MACRO_SLOW_LIBS= TILE_VIEW_DIR=$(TILE_VIEW_DIR) SDC_TEST_CONTROLS=held
 
-.PHONY: top-cts top-route top-eco top-final top-gds top-picture top-all
+.PHONY: top-cts top-route top-eco top-final top-gds top-views top-picture top-all
 
 $(eval $(call stage_inputs,$(TOP_DIR)/cts.inputs,$(TOP_DIR)/placed.odb $(TOP_COMMON) flow/top_cts.tcl,))
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.inputs
@@ -282,6 +292,15 @@ $(TOP_FINAL)/spmv_cluster.gds: $(TOP_DIR)/gds.inputs
 	  $(addprefix --gds ,$(TOP_GDS_INPUTS)) --abstract 'fakeram_*' --out $@)
 	@grep -h "^merge:" $(TOP_DIR)/gds.log
 
+# hand-off abstract of the routed top, and its constraints by mode
+$(eval $(call stage_inputs,$(TOP_FINAL)/views.inputs,$(TOP_FINAL)/spmv_cluster.odb $(TOP_COMMON) flow/top_abstract.tcl flow/write_mode_sdc.tcl,))
+$(TOP_FINAL)/views.stamp: $(TOP_FINAL)/views.inputs
+	@echo "abstract of the routed spmv_cluster"
+	@IN_DB=$(TOP_FINAL)/spmv_cluster.odb OUT_LEF=$(TOP_FINAL)/spmv_cluster.lef $(TOP_ENV) \
+	 $(call run_logged,$(TOP_FINAL)/abstract.log,$(LAYOUT) flow/top_abstract.tcl)
+	$(call write_mode_sdcs,spmv_cluster,$(TOP_FINAL)/spmv_cluster.odb,$(TOP_FINAL),$(TOP_ENV))
+	@touch $@
+
 # layout picture, drawn by openroad, since laypnr draws none
 $(eval $(call stage_inputs,$(TOP_DIR)/picture.inputs,$(TOP_FINAL)/spmv_cluster.def $(TILE_FINAL)/spmv_tile.lef flow/top_picture.tcl,))
 doc/images/spmv_cluster.png: $(TOP_DIR)/picture.inputs
@@ -295,4 +314,5 @@ top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_FINAL)/spmv_cluster.odb
 top-gds: $(TOP_FINAL)/spmv_cluster.gds
 top-picture: doc/images/spmv_cluster.png
-top-all: top-gds top-picture
+top-views: $(TOP_FINAL)/views.stamp
+top-all: top-gds top-views top-picture
