@@ -115,8 +115,11 @@ specification. A fault without a test says so.
        register are clocked ahead of the root gate, and a held carry or record counts as
        work.
      - conflicts run (``conflicts_late_carry``: carries reach tiles that finished their
-       parts 40 cycles earlier). A probe saw no carry reach a tile whose root gate was
-       closed, so the closed-gate path itself is not shown by any run.
+       parts 40 cycles earlier); tile unit runs in which lane 1 lags its skew by 12 cycles
+       and lane 6 by 20, so that the first carry reaches a tile whose root gate is closed
+       (counted by the bench, and required) and every row still finishes. With the link
+       inputs taken out of the root gate's enable, both lagging runs fail and the existing
+       runs pass.
    * - R13
      - The flush of subnormal results was ambiguous at 2^-126, where a result below it
        can round up to it.

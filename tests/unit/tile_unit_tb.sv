@@ -119,6 +119,8 @@ module tile_unit_tb;
   bit rate_mode;
   int replay_percent;
   int ready_percent;
+  int lag_lane;
+  int lag;
 
   // bench state, all updated on the falling edge
   int cycle;
@@ -139,6 +141,7 @@ module tile_unit_tb;
   int hop_minimum;
   int hop_at_four;
   int carry_peak;
+  int closed_gate_carries;
   logic [LANES-1:0] root_enable;
   int carry_count [LANES];
 
@@ -149,7 +152,9 @@ module tile_unit_tb;
 
   function automatic bit lane_sends(int lane, int time_now, output int slot);
     int wave;
-    wave = time_now - lane * SKEW;
+    // a lagging lane sends its records lag cycles after its skew, so the carries from the
+    // previous lane reach it before its own parts, at first while its root gate is closed
+    wave = time_now - lane * SKEW - (lane == lag_lane ? lag : 0);
     slot = wave * LANES + lane;
     return wave >= 0 && wave < wave_count && slot < slot_count;
   endfunction
@@ -199,7 +204,7 @@ module tile_unit_tb;
       end
       if (stall) begin
         stall_cycles++;
-      end else if (dealer_time < wave_count + LANES * SKEW) begin
+      end else if (dealer_time < wave_count + LANES * SKEW + lag) begin
         dealer_time++;
       end
       if (any_send && first_send_cycle < 0) begin
@@ -261,6 +266,9 @@ module tile_unit_tb;
         arriving = t < 4 ? west_in_valid[t] : east_in_valid[t];
         row = t < 4 ? int'(west_in_row[t]) : int'(east_in_row[t]);
         if (arriving) begin
+          if (!root_enable[t]) begin
+            closed_gate_carries++;
+          end
           carry_arrival[row * LANES + t] = cycle;
           if (carry_arrival.exists(row * LANES + t - 1)) begin
             int hop;
@@ -329,6 +337,12 @@ module tile_unit_tb;
     if (!$value$plusargs("ready=%d", ready_percent)) begin
       ready_percent = 70;
     end
+    if (!$value$plusargs("lag_lane=%d", lag_lane)) begin
+      lag_lane = -1;
+    end
+    if (!$value$plusargs("lag=%d", lag)) begin
+      lag = 0;
+    end
     $readmemh({folder, "/count.hex"}, counts);
     slot_count = counts[0];
     row_count = counts[1];
@@ -362,6 +376,11 @@ module tile_unit_tb;
              stall_cycles);
     $display("hops %0d, shortest %0d cycles, %0d of them 4 cycles", hop_count, hop_minimum, hop_at_four);
     $display("largest carry queue occupancy %0d", carry_peak);
+    $display("carries that reached a tile whose root gate was closed %0d", closed_gate_carries);
+    if (lag_lane >= 0 && closed_gate_carries == 0) begin
+      errors++;
+      $display("no carry reached a closed root gate with lane %0d lagging %0d cycles", lag_lane, lag);
+    end
     if (root_enable != '0) begin
       errors++;
       $display("root clock gate still open after the tiles drained: %b", root_enable);
