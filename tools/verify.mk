@@ -31,6 +31,8 @@ tile_unit +case=tests/cases/tile_unit/mixed
 tile_unit +case=tests/cases/tile_unit/mixed +replay=60 +ready=30
 tile_unit +case=tests/cases/tile_unit/rate_short +rate
 tile_unit +case=tests/cases/tile_unit/rate_long +rate
+tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=1 +lag=12
+tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=6 +lag=20
 gather
 gather_latency
 control
