@@ -40,7 +40,10 @@ if {$test_controls eq "held"} {
 
 # drivers and loads
 set driver_cell BUFx2_ASAP7_75t_R
-set_driving_cell -lib_cell $driver_cell -pin Y [all_inputs]
+# the timing views of each corner are written without them, since the cell is the slow one's
+if {![info exists ::env(SDC_NO_DRIVER)] || !$::env(SDC_NO_DRIVER)} {
+  set_driving_cell -lib_cell $driver_cell -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # port budgets against the mean clock arrival
