@@ -292,12 +292,15 @@ $(TOP_FINAL)/spmv_cluster.gds: $(TOP_DIR)/gds.inputs
 	  $(addprefix --gds ,$(TOP_GDS_INPUTS)) --abstract 'fakeram_*' --out $@)
 	@grep -h "^merge:" $(TOP_DIR)/gds.log
 
-# hand-off abstract of the routed top, and its constraints by mode
-$(eval $(call stage_inputs,$(TOP_FINAL)/views.inputs,$(TOP_FINAL)/spmv_cluster.odb $(TOP_COMMON) flow/top_abstract.tcl flow/write_mode_sdc.tcl,))
+# hand-off abstract and timing views of the routed top, and its constraints by mode
+$(eval $(call stage_inputs,$(TOP_FINAL)/views.inputs,$(TOP_FINAL)/spmv_cluster.odb $(foreach corner,$(CORNERS),$(TOP_FINAL)/spmv_cluster_$(corner).spef) $(TOP_COMMON) flow/top_abstract.tcl flow/write_mode_sdc.tcl,))
 $(TOP_FINAL)/views.stamp: $(TOP_FINAL)/views.inputs
 	@echo "abstract of the routed spmv_cluster"
-	@IN_DB=$(TOP_FINAL)/spmv_cluster.odb OUT_LEF=$(TOP_FINAL)/spmv_cluster.lef $(TOP_ENV) \
-	 $(call run_logged,$(TOP_FINAL)/abstract.log,$(LAYOUT) flow/top_abstract.tcl)
+	@for corner in $(CORNERS); do \
+	  IN_DB=$(TOP_FINAL)/spmv_cluster.odb IN_SPEF=$(TOP_FINAL)/spmv_cluster_$$corner.spef CORNER=$$corner \
+	  OUT_LIB=$(TOP_FINAL)/spmv_cluster_$$corner.lib OUT_LEF=$(TOP_FINAL)/spmv_cluster.lef $(TOP_ENV) SDC_NO_DRIVER=1 \
+	  $(call run_logged,$(TOP_FINAL)/abstract_$$corner.log,$(LAYOUT) flow/top_abstract.tcl) || exit 1; \
+	done
 	$(call write_mode_sdcs,spmv_cluster,$(TOP_FINAL)/spmv_cluster.odb,$(TOP_FINAL),$(TOP_ENV))
 	@touch $@
 
