@@ -439,10 +439,23 @@ def stall_cases():
                stream.slots, random_x(rng))
 
 
+def mixed_rows_cases():
+    # Short and long rows drawn at random from one list, so a tile's parts of many phases
+    # meet pauses in the stream while they are still open, and its part entries all take
+    # such parts. Added after the other cases so that their base addresses stay as they were.
+    rng = random.Random(7001)
+    stream = Stream(rng)
+    lengths = [1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 16, 17, 24, 40, 49, 56]
+    for row in range(160):
+        stream.row(rng.choice(lengths))
+    yield Case("rows_mixed", "rows", "160 rows of 1 to 56 drawn at random, random columns",
+               stream.slots, random_x(rng))
+
+
 def all_cases():
     cases = []
     for group in (workload_cases, rows_cases, conflict_cases, special_cases, sizes_cases, small_cases,
-                  stall_cases):
+                  stall_cases, mixed_rows_cases):
         cases.extend(group())
 
     for index, case in enumerate(cases):

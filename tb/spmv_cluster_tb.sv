@@ -1084,6 +1084,7 @@ module spmv_cluster_tb;
     run_case("rows_empty");
     run_case("rows_tile1");
     run_case("rows_tile2");
+    run_case("rows_mixed");
   endtask
 
   task automatic run_conflicts();
