@@ -110,18 +110,31 @@ other edges.
 Hand-off views
 --------------
 
+``make top-all`` and ``make tile-all`` write every view from the committed sources, into
+``build/spmv_cluster/final/`` and ``build/spmv_tile/final/``:
+
 ============================ ==================================================================
-view                         contents
+view                         files
 ============================ ==================================================================
-GDS                          ``spmv_cluster`` with the eight tiles merged in, and ``spmv_tile``
-LEF                          abstract of ``spmv_cluster`` and of ``spmv_tile``
-Liberty                      ``spmv_tile`` at each corner (slow, fast), and ``spmv_cluster``
-                             timing models from the same flow
-netlist                      Verilog of both levels, scan stitched
-SPEF                         both levels at each extraction corner
-SDC                          ``func`` and ``shift`` constraints of both levels
-power reports                full, partial (two tiles) and idle load with their activity files
+GDS                          ``spmv_cluster.gds`` with the eight tiles merged in (the SRAMs as
+                             empty cells), ``spmv_tile.gds``
+LEF                          ``spmv_cluster.lef`` and ``spmv_tile.lef``, abstracts with pins
+                             and blockages of every used layer
+Liberty                      ``spmv_cluster_CORNER.lib`` and ``spmv_tile_CORNER.lib`` for the
+                             slow, typical and fast corners, each corner written in a session
+                             of its own, from the extracted wires, without the ports' driving
+                             cells
+netlist                      ``spmv_cluster.v`` and ``spmv_tile.v``, scan stitched, filler cells
+                             left out
+SPEF                         ``spmv_cluster_CORNER.spef`` and ``spmv_tile_CORNER.spef``; the kit
+                             has one set of extraction rules, so the three hold the same values
+SDC                          ``spmv_cluster_func.sdc``, ``spmv_cluster_shift.sdc``,
+                             ``spmv_tile_func.sdc`` and ``spmv_tile_shift.sdc``, written from
+                             the final databases with every query resolved
 ============================ ==================================================================
+
+The power figures at full load, two tiles and idle come from ``make power-loads`` and are
+recorded in ``runs/``.
 
 Figures that rest on the SRAM macros' typical-only timing view (the 10% derate) are
 estimates and are marked so in the sign-off records.
