@@ -441,14 +441,22 @@ def stall_cases():
 
 def mixed_rows_cases():
     # Short and long rows drawn at random from one list, so a tile's parts of many phases
-    # meet pauses in the stream while they are still open, and its part entries all take
-    # such parts. Added after the other cases so that their base addresses stay as they were.
+    # meet pauses in the stream while they are still open, and each of its 25 part entries
+    # takes such parts about 40 times. Added after the other cases so that their base addresses stay as they were.
+    # One row in twenty is empty and one record in about 300 has a column beyond the x block,
+    # whose x is NaN without a gather, so parts also meet records that finish early.
     rng = random.Random(7001)
-    stream = Stream(rng)
+
+    def rare_column_error(rng, slot):
+        if rng.random() < 0.003:
+            return rng.randrange(model.X_ENTRIES, 1 << 16)
+        return any_column(rng, slot)
+
+    stream = Stream(rng, column=rare_column_error)
     lengths = [1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 13, 16, 17, 24, 40, 49, 56]
-    for row in range(160):
-        stream.row(rng.choice(lengths))
-    yield Case("rows_mixed", "rows", "160 rows of 1 to 56 drawn at random, random columns",
+    for row in range(1500):
+        stream.row(0 if rng.random() < 0.05 else rng.choice(lengths))
+    yield Case("rows_mixed", "rows", "1,500 rows of 0 to 56 drawn at random, random columns, rare column errors",
                stream.slots, random_x(rng))
 
 
