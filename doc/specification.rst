@@ -758,7 +758,8 @@ partial             TILE_COUNT = 2, activity for the partial-load power figure
 idle                register reset values, then clocks running with no job, activity for
                     the idle power figure
 rows                rows of 4 aligned and misaligned, 5, 8, 16, 9 to 15 and 60 to 300,
-                    empty rows at every lane, TILE_COUNT = 1 and 2
+                    empty rows at every lane, TILE_COUNT = 1 and 2, and 1,500 rows of 0
+                    to 56 drawn at random with rare column errors
 conflicts           every request on one bank, on one word of one bank, and mixed waves,
                     REPLAY_COUNT above 0 where forced
 special             NaN, infinity, subnormals, signed zero, the flush limit, overflow,
@@ -785,7 +786,8 @@ bench               content
 ``fp_unit``         ``fp32_fma`` and ``fp32_add`` against the model's vectors
 ``tile_unit``       eight tiles with their links against the model, with random gather
                     replays and result back-pressure, the carry queue's peak, the hop
-                    latency, and one record a cycle on short and on long rows
+                    latency, one record a cycle on short and on long rows, and one lane
+                    held back so that carries reach a tile whose root gate is closed
 ``gather``          conflicts, merged words, full rate without conflicts, x loads between
                     requests
 ``gather_latency``  request register to FMA operand register, limit 7 cycles
@@ -851,3 +853,32 @@ Coverage and mutants
 Line, toggle and FSM coverage is collected over all bench runs. Mutants are run on the
 RTL from the first version whose bench passes, and a surviving mutant leads to a better
 test, not to a waiver.
+
+The sign-off command's draw of 150 mutants at the top left seven survivors at top run 08.
+One was answered with a better test, one is a gap of the tests, and five change no output
+of the design, which the command could not prove within its time on a design of this
+size:
+
+======== ================================================= ================================
+mutant   change                                            status
+======== ================================================= ================================
+105      tile 3, part entry 20 taken as a fold candidate   caught since the rows run's
+         before its part is closed                         1,500-row case (rows_mixed)
+15       no clock at the gate of the collector's join      not caught: no run fills the
+         entry 55                                          join buffer to its 56th entry,
+                                                           the lowest free entry being
+                                                           taken first
+11       a gather bank's read enable held on               changes no output: the read
+                                                           data is used only when granted
+18       tile 7's root gate enable held on                 changes no output, only power
+28       a stream buffer's SRAM enable held on             changes no output: reads that
+                                                           no output uses
+102      tile 0's carry pop inverted                       changes no output: tile 0 heads
+                                                           the chain and never receives a
+                                                           carry, so its carry queue is
+                                                           unused
+109      reset value of the x load address's write flag    changes no output: the extra
+         set to 1                                          update after reset adds the
+                                                           reset values, 0 + 0
+======== ================================================= ================================
+
