@@ -19,3 +19,6 @@ top_05,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,,14678.5,M8 and M9 mesh at 8
 top_06,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,9720,14678.5,whole run started; size and structure fail; DRC shows V6.S and decap GCUT markers in 35 of 322 windows; power of the top's cells 32.88/13.96/1.28 mW (partial 42.4% fail)
 top_07,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,64887,14678.5,whole sign-off run: 27 passed; size and drc open (V6.S.1-2-3 at grid vias); record written by a second run
 power_01,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells: idle 2.3% and two tiles 32.3% of 92.5 mW full load; top's own cells alone 42.4%
+top_08,2026-12-25,spmv_cluster,signoff,27.0,0,10.2,0,0,14603.3,V6 cut pitch 80 nm (0 V6.S markers); chains 3763 each; x load address added in cfg_regs after the freeze; FAIL: levels (tile run stale) and drc pending row to remove; size open
+flat_02,2026-12-25,spmv_cluster,flat timing,19.5,0,8.5,,,,top of run 08 with eight routed tiles; func and shift at SS and FF pass; worst setup now in the collector's write address
+tile_09,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,tile unchanged, run again after the top's RTL and bench changes; SIGNOFF PASS; power 7.45 mW on the workload run
