@@ -22,3 +22,5 @@ power_01,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells: idle 2.3% a
 top_08,2026-12-25,spmv_cluster,signoff,27.0,0,10.2,0,0,14603.3,V6 cut pitch 80 nm (0 V6.S markers); chains 3763 each; x load address added in cfg_regs after the freeze; FAIL: levels (tile run stale) and drc pending row to remove; size open
 flat_02,2026-12-25,spmv_cluster,flat timing,19.5,0,8.5,,,,top of run 08 with eight routed tiles; func and shift at SS and FF pass; worst setup now in the collector's write address
 tile_09,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,tile unchanged, run again after the top's RTL and bench changes; SIGNOFF PASS; power 7.45 mW on the workload run
+top_09,2026-12-25,spmv_cluster,signoff,27.0,0,10.2,0,0,14603.3,whole sign-off run SIGNOFF OPEN: 28 passed; size open (61335 cells); drc clean in two draws of 322 windows; mutant 105 caught by rows_mixed
+power_02,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells on top run 09 and tile run 09: idle 2.1% and two tiles 31.9% of 91.96 mW full load
