@@ -864,10 +864,14 @@ mutant   change                                            status
 ======== ================================================= ================================
 105      tile 3, part entry 20 taken as a fold candidate   caught since the rows run's
          before its part is closed                         1,500-row case (rows_mixed)
-15       no clock at the gate of the collector's join      not caught: no run fills the
-         entry 55                                          join buffer to its 56th entry,
-                                                           the lowest free entry being
-                                                           taken first
+15       no clock at the gate of the collector's join      not caught: the lowest free
+         entry 55                                          entry is taken first, so entry
+                                                           55 needs 56 open joins, above
+                                                           the bound of 54 argued under
+                                                           the join and pending-pair
+                                                           bounds; no run reaches it, and
+                                                           the bound is argued, not
+                                                           proved
 11       a gather bank's read enable held on               changes no output: the read
                                                            data is used only when granted
 18       tile 7's root gate enable held on                 changes no output, only power
