@@ -585,29 +585,34 @@ same read. Losers retry in the next cycle, and the pointer moves past the winner
 Floorplan
 ---------
 
-Both levels are sized from their synthesized cell area. The RTL is frozen at commit
-e0ca6bc, and the outlines below come from the frozen netlists: the tile's core holds its
-3,830 um2 of synthesized cells at 58%, and the top's core holds its standard cells, the 18
-SRAMs and the eight tiles at 53%. The figures were measured at tile run 08 and top run 05.
+Both outlines are frozen at the RTL freeze (commit e0ca6bc). They were sized from the
+frozen netlists, the tile's core holding its 3,830 um2 of synthesized cells at 58% and the
+top's core holding its standard cells, the 18 SRAMs and the eight tiles at 53%. The
+floorplan scripts take the frozen die and core as fixed inputs, so a later change moves
+the utilization and not the outline. The die areas are goals of at most 6,800 um2 and
+156,000 um2.
 
 ============================ ======================= ==================================
-item                         planned                 frozen netlist
+item                         planned at the start    frozen
 ============================ ======================= ==================================
 tile cells                   about 23,000            22,657 synthesized
-tile core                    87 x 55 um at 58%       102.8 x 64.3 um (6,607 um2)
-tile die                                             103.9 x 65.3 um (6,789 um2)
-top cells of its own         about 18,000            about 61,000 synthesized, of
+tile core                    87 x 55 um at 58%       102.816 x 64.260 um (6,607 um2)
+tile die                                             103.896 x 65.340 um (6,789 um2)
+top cells of its own         about 18,000            about 61,500 synthesized, of
                                                      which the collector about 37,000
-top core                     about 404 x 274 um      449.6 x 342.6 um (154,000 um2)
-top die                                              451.8 x 344.8 um (155,800 um2)
+top core                     about 404 x 274 um      449.604 x 342.900 um (154,169 um2)
+top die                                              451.764 x 345.060 um (155,886 um2)
 ============================ ======================= ==================================
 
-The top is far from its planned size. It holds more than three times the planned cells of
-its own, most of them in the collector, whose join and pending-pair buffers are searched
-in parallel, and the tile is larger than planned because it holds 25 contexts. The die is
-71 um taller than planned, with a spine of about 211 um instead of 154 um. Later RTL
-changes need a reason from a report, a review or a failing test. Changes after the
-freeze:
+The planned size of the top's own logic is corrected to about 61,500 cells, the figure of
+the frozen netlist. The first estimate of 18,000 left out the collector's join and
+pending-pair buffers, 64 entries each, which are searched in parallel by row tag and by y
+word and take about 37,000 cells. The tile is larger than planned because it holds 25
+contexts. The die is 71 um taller than planned, with a spine of about 211 um instead of
+154 um.
+
+RTL changes after the freeze need a reason from a report, a review or a failing test.
+Changes after the freeze:
 
 * The x load address was added from the configuration registers in the ``core_clk``
   cycle that captures the job, a 40-bit ripple-carry path from ``cfg_clk`` flops whose

@@ -1,8 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 18,000 cells of its own
-cells = 36000
+# planned size about 61,500 cells of its own, as synthesized from the frozen RTL
+# (the first estimate of about 18,000 left out the collector's searched buffers)
+cells = 123000
 
 # the 3% per rail is shared with spmv_tile (0.8%)
 [limits]
@@ -66,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_nnz_per_kcycle"
 min = 7600
+
+# outline at RTL freeze: standard cells, SRAMs and tiles at 53% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 156000

@@ -22,3 +22,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 58% utilization, aspect 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 6800
