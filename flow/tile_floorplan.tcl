@@ -4,31 +4,27 @@ link_design spmv_tile
 read_constraints constraints/spmv_tile.sdc
 source $platform_dir/setRC.tcl
 
-# core from the synthesized cell area, long edge horizontal
-set utilization 0.58
-set aspect 1.6
-set site_width 0.054
-set row_height 0.270
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-set core_height [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_width [expr {$core_height * $aspect}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# outline frozen at RTL freeze (58% of the frozen netlist's cell area, aspect 1.6), long edge horizontal
+set core_width 102.816
+set core_height 64.260
 
 # the margin keeps the edge rows clear of the pins and holds the ring of endcaps
-set margin [expr {2 * $row_height}]
+set margin 0.540
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
 odb::dbDoubleProperty_create [ord::get_db_block] starting_utilization [expr {$cell_area / ($core_width * $core_height)}]
-puts [format "tile core %.2f x %.2f um for %.0f um2 of cells" $core_width $core_height $cell_area]
+puts [format "tile core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 # routing inside the tile stays below the M6 supply straps
 set_routing_layers -signal M2-M5 -clock M2-M5

@@ -24,35 +24,36 @@ proc macro_named {pattern} {
   flow_fail "no macro matches $pattern"
 }
 
-# core width from two rows of four tiles, height from the utilization
-set utilization 0.53
+# outline frozen at RTL freeze: two rows of four tiles wide, and 53% of the frozen netlist's
+# cells, SRAMs and tiles high
 set site_width 0.054
 set row_height 0.270
+set core_width 449.604
+set core_height 342.900
 set tile_master [$db findMaster spmv_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 set channel 10.0
 set edge_gap 2.0
-set core_width [expr {ceil((4 * $tile_width + 3 * $channel + 2 * $edge_gap) / $site_width) * $site_width}]
+if {4 * $tile_width + 3 * $channel + 2 * $edge_gap > $core_width} {
+  flow_fail "four tiles and their channels do not fit in the frozen core width"
+}
+
+# the spine needs the 84 um stream buffers and a logic channel of 30 um on either side
+set logic_channel 30.0
+set sram_band 86.0
+set spine_height [expr {$core_height - 2 * $tile_height}]
+if {$spine_height < $sram_band + 2 * $logic_channel} {
+  flow_fail "the frozen core leaves a spine of $spine_height um"
+}
 
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core_height [expr {ceil($cell_area / $utilization / $core_width / $row_height) * $row_height}]
-
-# the spine needs the 84 um stream buffers and a logic channel of 30 um on either side
-set logic_channel 30.0
-set sram_band 86.0
-set spine_height [expr {$core_height - 2 * $tile_height}]
-set spine_needed [expr {$sram_band + 2 * $logic_channel}]
-if {$spine_height < $spine_needed} {
-  set core_height [expr {ceil((2 * $tile_height + $spine_needed) / $row_height) * $row_height}]
-  set spine_height [expr {$core_height - 2 * $tile_height}]
-}
 odb::dbDoubleProperty_create $block starting_utilization [expr {$cell_area / ($core_width * $core_height)}]
-puts [format "top core %.2f x %.2f um, spine %.1f um, starting utilization %.1f%%" \
+puts [format "top core %.3f x %.3f um, spine %.1f um, starting utilization %.1f%%" \
   $core_width $core_height $spine_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 set margin [expr {4 * $row_height}]
@@ -136,13 +137,6 @@ foreach inst [$block getInsts] {
   }
 }
 check_macros {R0 MX MY}
-
-# keep-out: no cells, and no wires below M6
-lassign [lmap value $keepout { ord::microns_to_dbu $value }] x0 y0 x1 y1
-odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-foreach layer {M1 M2 M3 M4 M5} {
-  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $x0 $y0 $x1 $y1
-}
 
 # rows stop short of a box, so that neither taps nor rails enter it
 proc cut_rows {box gap} {

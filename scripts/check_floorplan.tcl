@@ -25,6 +25,7 @@ proc box_um {box} {
 
 # settings of each level
 if {$level eq "spmv_tile"} {
+  set frozen_die {103.896 65.340}
   set start_utilization 58
   set placed_utilization_limit 75
   set top_routing_layer M5
@@ -35,6 +36,7 @@ if {$level eq "spmv_tile"} {
     east_* E west_* W
   }
 } elseif {$level eq "spmv_cluster"} {
+  set frozen_die {451.764 345.060}
   set start_utilization 53
   set placed_utilization_limit 70
   set top_routing_layer M7
@@ -50,6 +52,14 @@ set core [$block getCoreArea]
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+
+# outline frozen at RTL freeze
+lassign $frozen_die frozen_width frozen_height
+if {abs($die_x1 - $die_x0 - $frozen_width) > 0.001 || abs($die_y1 - $die_y0 - $frozen_height) > 0.001} {
+  fail [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $frozen_width $frozen_height]
+} else {
+  pass [format "die %.3f x %.3f um (%.0f um2), as frozen" $frozen_width $frozen_height [expr {$frozen_width * $frozen_height}]]
+}
 
 # utilization
 set property [odb::dbDoubleProperty_find $block starting_utilization]
@@ -266,16 +276,17 @@ if {$level eq "spmv_cluster"} {
   }
 
   # keep-out: a placement blockage of 25 x 25 um with routing blockages below M6
-  set keepout ""
+  set keepouts {}
   foreach blockage [$block getBlockages] {
     lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
     if {abs($x1 - $x0 - 25) < 0.5 && abs($y1 - $y0 - 25) < 0.5 && ![$blockage isSoft]} {
-      set keepout [list $x0 $y0 $x1 $y1]
+      lappend keepouts [list $x0 $y0 $x1 $y1]
     }
   }
-  if {$keepout eq ""} {
-    fail "no 25 x 25 um placement blockage for the keep-out"
+  if {[llength $keepouts] != 1} {
+    fail "[llength $keepouts] placement blockages of 25 x 25 um, expected exactly one keep-out"
   } else {
+    set keepout [lindex $keepouts 0]
     lassign $keepout x0 y0 x1 y1
     set wanted_x [expr {$core_x0 + 5.0 / 6.0 * ($core_x1 - $core_x0)}]
     if {abs(($x0 + $x1) / 2 - $wanted_x) > 1.0} {
@@ -302,7 +313,11 @@ if {$level eq "spmv_cluster"} {
     if {[llength $missing]} {
       fail "keep-out has no routing blockage on $missing"
     }
-    if {!$inside && ![llength $missing]} {
+    set repeated [lmap layer [lsort -unique $covered] { if {[llength [lsearch -all $covered $layer]] == 1} continue; set layer }]
+    if {[llength $repeated]} {
+      fail "keep-out has more than one routing blockage on $repeated"
+    }
+    if {!$inside && ![llength $missing] && ![llength $repeated]} {
       pass [format "keep-out at (%.1f, %.1f) empty and blocked on M1 to M5" $x0 $y0]
     }
   }
