@@ -184,7 +184,7 @@ tile-final: $(TILE_FINAL)/spmv_tile.odb
 tile-gds: $(TILE_FINAL)/spmv_tile.gds
 tile-views: $(TILE_FINAL)/views.stamp
 tile-picture: doc/images/spmv_tile.png
-tile-all: tile-gds tile-views
+tile-all: tile-gds tile-views tile-picture
 
 # top, with the tile as a hardened macro: the routed tile's views once they exist
 ABSTRACT_SOURCE ?= $(if $(wildcard $(TILE_FINAL)/spmv_tile.odb),final,placed)
@@ -309,6 +309,7 @@ $(eval $(call stage_inputs,$(TOP_DIR)/picture.inputs,$(TOP_FINAL)/spmv_cluster.d
 doc/images/spmv_cluster.png: $(TOP_DIR)/picture.inputs
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen IN_DEF=$(TOP_FINAL)/spmv_cluster.def TILE_LEF=$(TILE_FINAL)/spmv_tile.lef OUT_IMAGE=$@ \
+	 OUT_ROUTED=doc/images/spmv_cluster_routed.png \
 	 $(call run_logged,$(TOP_DIR)/picture.log,$(OPENROAD) -no_init -exit flow/top_picture.tcl)
 
 top-cts: $(TOP_DIR)/cts.odb
