@@ -10,6 +10,7 @@ help:
 	@echo "make unit        unit benches of the tile, gather, feeder, collector and control"
 	@echo "make tile-place  tile through placement; make top-place for the top"
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
+	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
 	@echo "make model       protocol models (outside CI)"
 
 include tools/flow.mk
@@ -66,3 +67,32 @@ signoff: signoff-tile signoff-top power-loads
 	$(MAKE) -k verify TILE_CHECK_NETLIST=$(TILE_FINAL_NETLIST) TILE_CHECK_DEF=$(TILE_FINAL_DEF) \
 	  TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) TOP_CHECK_DEF=$(TOP_FINAL_DEF)
 	$(MAKE) -j 2 flat-timing FLAT_THREADS=$(shell expr $(SIGNOFF_THREADS) / 2)
+
+# further DRC draws of the top on the final GDS, and the share of the die's windows that the
+# sign-off run's draw and these cover together
+DRC_SEEDS ?= 1 2 3 4 5 6
+DRC_THREADS ?= 4
+DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
+DRC_TARGET ?= 75
+
+.PHONY: top-drc-draws drc-coverage drc-coverage-selftest
+
+top-drc-draws: $(foreach seed,$(DRC_SEEDS),top-drc-seed-$(seed))
+
+top-drc-seed-%:
+	signoff run signoff/spmv_cluster.toml --only drc --seed $* --out build/signoff/top-drc-seed$* -j $(DRC_THREADS)
+
+drc-coverage:
+	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_RUNS) --target $(DRC_TARGET)
+
+# a draw whose report names another GDS must fail
+drc-coverage-selftest:
+	@rm -rf build/verify/drc_selftest
+	@mkdir -p build/verify/drc_selftest/other
+	@sed 's/"\([0-9a-f]\{12\}\)\([0-9a-f]\{52\}\)"/"000000000000\2"/' $(firstword $(DRC_RUNS))/report.json > build/verify/drc_selftest/other/report.json
+	@ln -s $(abspath $(firstword $(DRC_RUNS)))/drc build/verify/drc_selftest/other/drc
+	@if $(PYTHON_EXE) scripts/drc_coverage.py $(firstword $(DRC_RUNS)) build/verify/drc_selftest/other --target 0 > build/verify/drc_selftest/run.log 2>&1; then \
+	   echo "selftest drc-coverage: passed a draw of another GDS"; exit 1; \
+	 elif grep -q "checked another GDS" build/verify/drc_selftest/run.log; then \
+	   echo "selftest drc-coverage: failed as it must: $$(tail -n 1 build/verify/drc_selftest/run.log)"; \
+	 else echo "selftest drc-coverage: failed for another reason"; cat build/verify/drc_selftest/run.log; exit 1; fi
