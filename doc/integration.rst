@@ -1,11 +1,41 @@
 olesno-spmv integration notes
 =============================
 
-``spmv_cluster`` is one hard macro with eight ``spmv_tile`` macros inside it. At its
-first placement the block was 407.5 x 330.2 um, and the present netlists give a larger
-one (see the floorplan in the specification). The die carries 24 of them. It talks to the
-NoC through one AXI4 read master and one AXI4 write master, is configured through one
-AXI4-Lite slave, and raises one level interrupt.
+``spmv_cluster`` is one hard macro of 451.764 x 345.060 um with eight ``spmv_tile`` hard
+macros of 103.896 x 65.340 um inside it. The die carries 24 of them. Each talks to the NoC
+through one AXI4 read master and one AXI4 write master, is configured through one AXI4-Lite
+slave, and raises one level interrupt. The outline is frozen, and every table below that
+is marked as generated is written from the final databases by ``make integration-tables``.
+
+Outline and keep-out
+--------------------
+
+The top's core is the width of a row of four tiles with their channels, and its height
+holds the top's cells, the 18 SRAMs and the eight tiles at 53% utilization. The tiles
+stand in two rows of four, the north row as drawn (R0) and the south row mirrored (MX),
+with the spine between them. The die's margin around the core is 1.08 um at the top and
+0.54 um in the tile.
+
+A 25 x 25 um area is kept free for the die's process and thermal monitor. It is centred
+at 5/6 of the core width from the core's west edge and a quarter of the spine's height
+above the spine's centre line, which puts it over the gather between its east and west x
+banks. The block places no cells there and its routing obstructions cover M1 to M5, so
+the monitor and its wiring may use M1 to M5 inside the area. The block's own signal
+routing on M6 and M7 and its supply straps on M7 to M9 may pass over it.
+
+.. include:: generated/outline.rst
+
+Pins
+----
+
+All NoC and AXI4-Lite pins, the interrupt, the clocks, the resets and the scan pins are on
+the west edge of the top on M4 and M6, within the height of the spine. No signal pins are
+on the other edges. The supply pins are the M9 straps of the top's mesh. The tile's stream,
+gather and result pins, its clock, reset and test pins are on its south edge on M5, facing
+the spine, and its link pins are on its east and west edges on M4, at matching heights so
+that neighbouring tiles connect straight across the channel.
+
+.. include:: generated/pins.rst
 
 Clocks
 ------
@@ -23,6 +53,47 @@ synchronous clock tree. The block times the two as one family and has no synchro
 between them, so they must not be driven from unrelated sources. Uncertainty in the
 block's constraints is 30 ps for setup and 8 ps for hold in both modes.
 
+Port timing budgets
+-------------------
+
+The budgets count from the mean clock arrival at the block's registers, not from the
+clock edge at the block's clock pin. The block's constraints give every input and output
+delay against a reference register of its clock whose arrival is closest to the mean
+arrival of all the registers of that clock. An arrival is taken on the rising edge,
+midway between the early and the late arrival, and the SRAMs, the tiles and the clock
+gates are left out of the mean. An input with a budget of 500 ps must therefore be stable
+500 ps after the clock edge reaches the block's registers, which is the edge at the clock
+pin plus the mean insertion delay of the table below. The chip's tree must deliver the
+clock to the router's registers with that insertion delay in mind.
+
+================================ ========== ========= ========= ==========================
+ports                            clock      input     output    drive and load
+================================ ========== ========= ========= ==========================
+``rd_axi_*``, ``wr_axi_*``       core_clk   500 ps    500 ps    BUFx2 driver, 10 fF load
+``cfg_axi_*``, ``cfg_irq``       cfg_clk    1,000 ps  1,000 ps  BUFx2 driver, 10 fF load
+``scan_in``, ``scan_out``,       core_clk   2.0 ns    2.0 ns    BUFx2 driver, 10 fF load
+``scan_en``, ``test_mode``       (shift)
+================================ ========== ========= ========= ==========================
+
+Every NoC and AXI4-Lite input goes straight into a register and every output comes
+straight from one, so the 500 ps and 1,000 ps budgets leave the block 646 ps and 1,322 ps
+for its side of each path after uncertainty. The router is one hop away, and its own
+registers must meet the block's budgets without a further pipeline stage. ``cfg_irq`` is
+a registered level in ``cfg_clk`` and may be synchronized by the interrupt controller if
+that runs on another clock.
+
+The generated table gives, for each clock and corner, the clock arrival at the port
+registers (the first register behind a budgeted input and the last one ahead of a
+budgeted output), the mean over all registers that the budgets count from, and the
+arrival at the reference register. Each corner was timed in a session of its own, on the
+final database with that corner's SPEF. The hand-off SDC names one reference register for
+each clock, chosen when it was written; its arrival is given in the last column and stays
+within a few ps of the mean at every corner. For the tile, the budgeted ports are the
+stream, gather, result and link ports and ``core_rst_n``, with 40% of the period outside
+on inputs and 60% on outputs.
+
+.. include:: generated/clock_arrival.rst
+
 Resets
 ------
 
@@ -39,32 +110,15 @@ reset          minimum length                   clears
                                                 running job goes on
 ============== ================================ ==========================================
 
-``core_rst_n`` is also the reset of the NoC side of both AXI4 interfaces, and ``cfg_rst_n``
-that of the AXI4-Lite master, so each partner must be reset with the matching signal.
+The core reset reaches its last flop within seven ``core_clk`` cycles of the pin, through
+the synchronizer, the distribution register, each tile's own register and the gate-enable
+register, and the cfg reset within six ``cfg_clk`` cycles. The minimum lengths hold every
+pipeline, credit counter and handshake in reset for several cycles after it is first
+cleared. ``core_rst_n`` is also the reset of the NoC side of both AXI4 interfaces, and
+``cfg_rst_n`` that of the AXI4-Lite master, so each partner must be reset with the
+matching signal. No port accepts a transfer while the logic behind it is in reset.
 Deassertion is synchronized inside the block, and the first transfer may follow on the
 first cycle its port allows.
-
-Port timing budgets
--------------------
-
-The budgets are given as the share of the clock period used outside the block, measured
-from the clock edge at the block's clock pin.
-
-================================ ========== ========= ========= ==========================
-ports                            clock      input     output    drive and load
-================================ ========== ========= ========= ==========================
-``rd_axi_*``, ``wr_axi_*``       core_clk   500 ps    500 ps    BUFx2 driver, 10 fF load
-``cfg_axi_*``, ``cfg_irq``       cfg_clk    1,000 ps  1,000 ps  BUFx2 driver, 10 fF load
-``scan_in``, ``scan_out``,       core_clk   2.0 ns    2.0 ns    BUFx2 driver, 10 fF load
-``scan_en``, ``test_mode``       (shift)
-================================ ========== ========= ========= ==========================
-
-Every NoC and AXI4-Lite input goes straight into a register and every output comes
-straight from one, so the 500 ps and 1,000 ps budgets leave the block 646 ps and 1,322 ps
-for its side of each path after uncertainty. The router is one hop away, and its own
-registers must meet the block's budgets without a further pipeline stage.
-``cfg_irq`` is a registered level in ``cfg_clk`` and may be synchronized by the interrupt
-controller if that runs on another clock.
 
 Scan and modes
 --------------
@@ -73,68 +127,111 @@ The block has two modes. In ``func`` both clocks run at speed and ``test_mode`` 
 ``scan_en`` are 0. In ``shift`` both are 1, both clocks run at 10 ns (100 MHz), every clock
 gate is forced open and both reset synchronizers are bypassed, so the chip's test
 controller owns the resets. ``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains:
-bits 2t and 2t+1 are tile t's two chains and bits 16 to 19 the top's own four. Bit 16
-holds the few hundred flops of ``cfg_clk``. The other chains are long, about 2,600 flops
-in each tile chain and about 4,700 to 4,900 in each of the top's ``core_clk`` chains, as
-measured in the specification. The chains use the ASAP7 SDFH flop, whose inverting output
-makes each chain's output the input inverted once per flop, so the tester's expected data
-must follow each chain's length. ``scan_en`` fans out to every flop and is buffered inside the
-block. Capture at speed is not part of this block's modes.
+bits 2t and 2t+1 are tile t's two chains and bits 16 to 19 the top's own four. The top's
+own flops of ``core_clk`` are split into four chains of equal length by position, and the
+flops of ``cfg_clk`` close the chain nearest to them. The chains use the ASAP7 SDFH flop,
+whose inverting output makes each chain's output its input inverted once per flop and once
+per inverter on the way, so the tester's expected data must follow the last column of the
+generated table. ``scan_en`` fans out to every flop and is buffered inside the block.
+Capture at speed is not part of this block's modes.
+
+.. include:: generated/scan_chains.rst
 
 Power
 -----
 
-The block's supply pins are on M8 and M9 at the top level, as a mesh of straps that the
-die's grid connects to from above. The block was analysed with bumps of 16 um at a 50 um
-pitch for each rail, and its static IR drop must stay within 2.2% of the supply at the
-top and 0.8% in each tile, 3% in all. The chip's grid above the block must add no more drop
-than its own budget allows. Nothing in the block routes on M8 or M9 except the power mesh.
+The top's supply pins are the VDD and VSS straps of its M9 mesh, 1.8 um wide on an 8 um
+pitch for each rail, which the die's bumps feed from above. M8 straps of the same width
+and pitch cross them, and M7 straps reach the cell rails on M1 and M2, the tiles' M6
+supply pins and the SRAMs' M4 pins through via stacks. Nothing in the block routes a
+signal on M8 or M9. The tile's supply pins are its M6 straps, on a 5.4 um pitch for each
+rail.
 
-Keep-out for the process and thermal monitor
---------------------------------------------
+.. include:: generated/supply.rst
 
-A 25 x 25 um area is kept free for the die's process and thermal monitor. It is centred
-at 5/6 of the core width from the core's west edge and a quarter of the spine's height
-above the spine's centre line. At the first placement that was 338.8 um from the die's
-west edge and about 53 um above the centre line of the 210.6 um spine. The block places no
-cells there and routes nothing below M6 over it, so the monitor and its wiring may use M1
-to M5 inside the area.
+The grid was analysed with bumps of 16 um at a 50 um pitch for each rail over the whole
+die, each modelled as source points on the M9 straps of its rail under the pad.
+Each rail may drop 3% in all, shared as 2.2% at the top and 0.8% in each tile, because the
+drops of the two levels add. The 3% assumes an ideal supply at the bumps, so drop in the
+package and in any grid of the chip above M9 comes on top and is the chip's to budget. For
+IR analysis each 256x64 SRAM is taken at 3.5 mW and each 256x128 at 6 mW at full rate
+(83 mW for the 18 macros). That share is assumed, not measured, so the top's IR drop is an
+estimate.
 
-Pins
-----
+Power at three loads
+~~~~~~~~~~~~~~~~~~~~
 
-All NoC and AXI4-Lite pins, the interrupt, the clocks, the resets and the scan pins are on
-the west edge of the block on M4 and M6, within the height of the spine. No pins are on the
-other edges.
+The power figures come from the whole cluster at the typical corner: the top's final
+netlist with the eight tiles' final netlists and parasitics in place, each load with the
+activity of its own bench run. Full load streams with all eight tiles, the partial load
+streams with two tiles (TILE_COUNT = 2), and idle keeps both clocks running with no job.
+Standard-cell power at the partial load must be at most 38%, and at idle at most 12%, of
+the full-load figure. The table is to be filled from the flat power of the closing run;
+until then, the figures recorded in ``runs/`` are sums of the levels, each measured alone.
+
+**To be filled from the closing run's flat power (mW, typical corner):**
+
+========================================= ============ ============ ============
+figure                                    full load    two tiles    idle
+========================================= ============ ============ ============
+standard cells, clock tree left out
+clock tree (buffers, gates, clock pins)
+SRAMs (estimate)
+total
+standard cells, share of full load        100%
+limit of that share                                    38%          12%
+========================================= ============ ============ ============
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view only, which serves at every corner with a 10%
+derate on its arcs, and their power tables are the kit's placeholders. These figures rest
+on them and are estimates:
+
+* the top's setup and hold slack on paths into and out of the SRAMs, including the
+  gather's SRAM read stage,
+* the top's Liberty views wherever their arcs pass an SRAM,
+* the SRAM rows of the power table and the totals that include them,
+* the top's static IR drop, which takes the assumed SRAM power above.
+
+The clock arrival tables and the standard-cell shares leave the SRAMs out and do not rest
+on them.
 
 Hand-off views
 --------------
 
-``make top-all`` and ``make tile-all`` write every view from the committed sources, into
-``build/spmv_cluster/final/`` and ``build/spmv_tile/final/``:
+``make handoff`` builds the hand-off folder ``build/handoff/`` from the committed sources
+and the final databases. It runs the flow of both levels as far as their sources require
+(nothing, when the final databases are current), the generated tables and the flat power
+runs, and fails when any view is missing.
 
 ============================ ==================================================================
-view                         files
+folder or file               contents
 ============================ ==================================================================
-GDS                          ``spmv_cluster.gds`` with the eight tiles merged in (the SRAMs as
-                             empty cells), ``spmv_tile.gds``
-LEF                          ``spmv_cluster.lef`` and ``spmv_tile.lef``, abstracts with pins
-                             and blockages of every used layer
-Liberty                      ``spmv_cluster_CORNER.lib`` and ``spmv_tile_CORNER.lib`` for the
-                             slow, typical and fast corners, each corner written in a session
-                             of its own, from the extracted wires, without the ports' driving
-                             cells
-netlist                      ``spmv_cluster.v`` and ``spmv_tile.v``, scan stitched, filler cells
-                             left out
-SPEF                         ``spmv_cluster_CORNER.spef`` and ``spmv_tile_CORNER.spef``; the kit
-                             has one set of extraction rules, so the three hold the same values
-SDC                          ``spmv_cluster_func.sdc``, ``spmv_cluster_shift.sdc``,
-                             ``spmv_tile_func.sdc`` and ``spmv_tile_shift.sdc``, written from
-                             the final databases with every query resolved
+``spmv_cluster/``,           ``LEVEL.gds``: the top with the eight tiles' layout merged in, and
+``spmv_tile/``               the tile. The SRAMs appear in the top as empty cells of the kit's
+                             abstracts (``fakeram_256x64``, ``fakeram_256x128``), since the
+                             kit ships no layout for them.
+\                            ``LEVEL.lef``: abstracts with pins and blockages of every used
+                             layer
+\                            ``LEVEL_CORNER.lib`` for the slow, typical and fast corners,
+                             each written in a session of its own from the extracted wires,
+                             without the ports' driving cells
+\                            ``LEVEL.v``: the final netlist, scan stitched, filler and decap
+                             cells left out
+\                            ``LEVEL_CORNER.spef``: the kit has one set of extraction rules, so
+                             the three corners hold the same values
+\                            ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``: written from the final
+                             databases with every query resolved
+``power/LOAD/``              ``power.rpt``, the activity file and ``run.txt`` (the bench run,
+                             its time window and commit) of the full, partial and idle loads
+``doc/``                     these notes and their generated tables
+``NOTES.txt``                what the folder holds and what rests on estimates
+``MANIFEST.tsv``             every file with its size, SHA-256 and the commit it was built
+                             from, and whether the sources differed from that commit
 ============================ ==================================================================
 
-The power figures at full load, two tiles and idle come from ``make power-loads`` and are
-recorded in ``runs/``.
-
-Figures that rest on the SRAM macros' typical-only timing view (the 10% derate) are
-estimates and are marked so in the sign-off records.
+The hand-off checks each Liberty view for its corner's name, voltage and temperature, and
+its session's log for the cell libraries and tile views of that corner alone, and fails
+on any mismatch. ``make integration-tables`` rewrites the generated tables alone.

@@ -320,3 +320,100 @@ top-gds: $(TOP_FINAL)/spmv_cluster.gds
 top-picture: doc/images/spmv_cluster.png
 top-views: $(TOP_FINAL)/views.stamp
 top-all: top-gds top-views top-picture
+
+# hand-off: integration tables from the final databases, then every view, the flat power
+# runs and the notes copied into build/handoff with a manifest
+
+INTEGRATION_DIR := build/integration
+HANDOFF_DIR := build/handoff
+FLAT_POWER_DIR ?= build/power/flat
+# the target that writes FLAT_POWER_DIR; empty takes the folder as it stands
+HANDOFF_POWER ?= flat-power
+INTEGRATION_TILE_ENV := MACRO_LEFS= MACRO_SLOW_LIBS= SDC_TEST_CONTROLS=held
+INTEGRATION_TOP_ENV := $(TOP_ENV)
+
+.PHONY: integration-tables handoff handoff-selftest
+
+$(INTEGRATION_DIR)/spmv_tile_outline.tsv: $(TILE_FINAL)/spmv_tile.odb flow/integration_layout.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	@LEVEL=spmv_tile IN_DB=$< OUT_DIR=$(@D) $(INTEGRATION_TILE_ENV) \
+	 $(call run_logged,$(@D)/spmv_tile_layout.log,$(LAYOUT) flow/integration_layout.tcl)
+
+$(INTEGRATION_DIR)/spmv_cluster_outline.tsv: $(TOP_FINAL)/spmv_cluster.odb flow/integration_layout.tcl $(TOP_COMMON)
+	@mkdir -p $(@D)
+	@LEVEL=spmv_cluster IN_DB=$< OUT_DIR=$(@D) $(INTEGRATION_TOP_ENV) \
+	 $(call run_logged,$(@D)/spmv_cluster_layout.log,$(LAYOUT) flow/integration_layout.tcl)
+
+# clock arrival at one corner a session, on that corner's parasitics
+$(INTEGRATION_DIR)/spmv_tile_%_arrival.tsv: $(TILE_FINAL)/spmv_tile.odb $(TILE_FINAL)/spmv_tile_%.spef flow/integration_clocks.tcl \
+    constraints/spmv_tile.sdc $(LAYOUT_COMMON)
+	@mkdir -p $(@D)
+	@LEVEL=spmv_tile IN_DB=$< IN_SPEF=$(TILE_FINAL)/spmv_tile_$*.spef CORNER=$* OUT_DIR=$(@D) $(INTEGRATION_TILE_ENV) \
+	 $(call run_logged,$(@D)/spmv_tile_$*_clocks.log,$(LAYOUT) flow/integration_clocks.tcl)
+
+$(INTEGRATION_DIR)/spmv_cluster_%_arrival.tsv: $(TOP_FINAL)/spmv_cluster.odb $(TOP_FINAL)/spmv_cluster_%.spef \
+    flow/integration_clocks.tcl $(TOP_COMMON)
+	@mkdir -p $(@D)
+	@LEVEL=spmv_cluster IN_DB=$< IN_SPEF=$(TOP_FINAL)/spmv_cluster_$*.spef CORNER=$* OUT_DIR=$(@D) $(INTEGRATION_TOP_ENV) \
+	 $(call run_logged,$(@D)/spmv_cluster_$*_clocks.log,$(LAYOUT) flow/integration_clocks.tcl)
+
+INTEGRATION_TABLES := $(foreach level,spmv_tile spmv_cluster,$(INTEGRATION_DIR)/$(level)_outline.tsv \
+  $(foreach corner,$(CORNERS),$(INTEGRATION_DIR)/$(level)_$(corner)_arrival.tsv))
+
+integration-tables: $(INTEGRATION_TABLES) $(TILE_FINAL)/spmv_tile.v $(TOP_FINAL)/spmv_cluster.v $(TILE_FINAL)/views.stamp \
+    $(TOP_FINAL)/views.stamp
+	@python3 scripts/integration_tables.py --tables $(INTEGRATION_DIR) --out doc/generated \
+	  --tile-netlist $(TILE_FINAL)/spmv_tile.v --top-netlist $(TOP_FINAL)/spmv_cluster.v \
+	  --tile-sdc $(TILE_FINAL)/spmv_tile_func.sdc --top-sdc $(TOP_FINAL)/spmv_cluster_func.sdc
+
+handoff: tile-gds tile-views top-gds top-views integration-tables $(HANDOFF_POWER)
+	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(FLAT_POWER_DIR) \
+	  --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
+
+# the hand-off on bad inputs, each of which must fail for its own reason: a missing SPEF,
+# a typical Liberty view that is the slow one, a load without activity, a missing clock
+# table and a tile SPEF without its clock nets
+HANDOFF_SELFTEST_DIR := build/handoff_selftest
+
+handoff-selftest: $(INTEGRATION_TABLES)
+	@rm -rf $(HANDOFF_SELFTEST_DIR)
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)/missing_spef $(HANDOFF_SELFTEST_DIR)/wrong_corner $(HANDOFF_SELFTEST_DIR)/tables
+	@for folder in missing_spef wrong_corner; do \
+	  for file in $(TILE_FINAL)/*; do ln -s $(abspath $(TILE_FINAL))/$$(basename $$file) $(HANDOFF_SELFTEST_DIR)/$$folder/; done; \
+	done
+	@rm $(HANDOFF_SELFTEST_DIR)/missing_spef/spmv_tile_typical.spef
+	@rm $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
+	@cp $(TILE_FINAL)/spmv_tile_slow.lib $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
+	@for load in full partial idle; do \
+	  mkdir -p $(HANDOFF_SELFTEST_DIR)/power/$$load; \
+	  echo "selftest report" > $(HANDOFF_SELFTEST_DIR)/power/$$load/power.rpt; \
+	  echo "selftest run" > $(HANDOFF_SELFTEST_DIR)/power/$$load/run.txt; \
+	  test $$load = idle || echo '$$comment selftest $$end' > $(HANDOFF_SELFTEST_DIR)/power/$$load/activity.vcd; \
+	done
+	@cp $(INTEGRATION_DIR)/*.tsv $(HANDOFF_SELFTEST_DIR)/tables/
+	@rm $(HANDOFF_SELFTEST_DIR)/tables/spmv_cluster_fast_arrival.tsv
+	@awk 'FNR == NR {if ($$2 ~ /^clknet_/) clock[$$1] = 1; next} /^\*D_NET/ {skip = ($$2 in clock)} !skip {print} /^\*END/ {skip = 0}' \
+	  $(TILE_FINAL)/spmv_tile_slow.spef $(TILE_FINAL)/spmv_tile_slow.spef > $(HANDOFF_SELFTEST_DIR)/no_clock_nets.spef
+	@failed=0; \
+	 check() { \
+	   name=$$1; reason=$$2; shift 2; \
+	   if "$$@" > $(HANDOFF_SELFTEST_DIR)/$$name.log 2>&1; then echo "selftest handoff $$name: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$reason" $(HANDOFF_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest handoff $$name: failed as it must: $$(grep -h "FAIL.*$$reason" $(HANDOFF_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest handoff $$name: failed for another reason"; tail -n 3 $(HANDOFF_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	   test ! -e $(HANDOFF_SELFTEST_DIR)/out || { echo "selftest handoff $$name: wrote a folder"; failed=1; }; \
+	 }; \
+	 check missing_spef "missing or empty view" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(HANDOFF_SELFTEST_DIR)/missing_spef --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	 check wrong_corner "names library spmv_tile_slow" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(HANDOFF_SELFTEST_DIR)/wrong_corner --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	 check no_activity "no activity file" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	 check missing_table "missing .*spmv_cluster_fast_arrival" python3 scripts/integration_tables.py \
+	   --tables $(HANDOFF_SELFTEST_DIR)/tables --out $(HANDOFF_SELFTEST_DIR)/generated \
+	   --tile-netlist $(TILE_FINAL)/spmv_tile.v --top-netlist $(TOP_FINAL)/spmv_cluster.v \
+	   --tile-sdc $(TILE_FINAL)/spmv_tile_func.sdc --top-sdc $(TOP_FINAL)/spmv_cluster_func.sdc; \
+	 check no_clock_nets "clock net driven by" env LEVEL=spmv_tile IN_DB=$(TILE_FINAL)/spmv_tile.odb \
+	   IN_SPEF=$(HANDOFF_SELFTEST_DIR)/no_clock_nets.spef CORNER=slow OUT_DIR=$(HANDOFF_SELFTEST_DIR) $(INTEGRATION_TILE_ENV) \
+	   $(LAYOUT) flow/integration_clocks.tcl; \
+	 test $$failed -eq 0 && echo "handoff-selftest: every bad input failed"
