@@ -11,6 +11,7 @@ help:
 	@echo "make tile-place  tile through placement; make top-place for the top"
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
 	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
+	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
 	@echo "make model       protocol models (outside CI)"
 
 include tools/flow.mk

@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CORNERS = {"slow": ("SS", 0.63, 100.0), "typical": ("TT", 0.70, 25.0), "fast": ("FF", 0.77, 0.0)}
+MODES = {"func": "1176", "shift": "10000"}
+LOADS = ("full", "partial", "idle")
+ACTIVITY = ("*.vcd", "*.vcd.gz", "*.saif", "*.saif.gz")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--out", required=True, help="hand-off folder, written afresh")
+parser.add_argument("--tile", required=True, help="final folder of spmv_tile")
+parser.add_argument("--top", required=True, help="final folder of spmv_cluster")
+parser.add_argument("--power", required=True, help="folder of the flat power runs, one sub-folder a load")
+parser.add_argument("--doc", action="append", default=[], help="documents copied into doc/")
+arguments = parser.parse_args()
+
+problems = []
+
+
+def fail(message):
+    problems.append(message)
+    print(f"handoff: FAIL ({message})")
+
+
+def read_head(path, size=4096):
+    with open(path, errors="replace") as file:
+        return file.read(size)
+
+
+# views of each level, checked before anything is copied
+
+def level_views(level, folder):
+    views = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    views += [f"{level}_{corner}.spef" for corner in CORNERS]
+    views += [f"{level}_{corner}.lib" for corner in CORNERS]
+    views += [f"{level}_{mode}.sdc" for mode in MODES]
+    found = []
+    for view in views:
+        path = os.path.join(folder, view)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"missing or empty view {path}")
+        else:
+            found.append(path)
+    return found
+
+
+def check_liberty(level, folder):
+    """Each corner's view names its corner and was written in a session that loaded that corner alone."""
+    for corner, (code, voltage, temperature) in CORNERS.items():
+        path = os.path.join(folder, f"{level}_{corner}.lib")
+        log = os.path.join(folder, f"abstract_{corner}.log")
+        if not os.path.isfile(path):
+            continue
+        head = read_head(path)
+        name = re.search(r"library\s*\(\s*(\S+?)\s*\)", head)
+        if not name or name.group(1) != f"{level}_{corner}":
+            fail(f"{path} names library {name.group(1) if name else 'none'}")
+        nominal = re.search(r"nom_voltage\s*:\s*([\d.]+)", head), re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", head)
+        if not all(nominal) or abs(float(nominal[0].group(1)) - voltage) > 1e-6 or abs(float(nominal[1].group(1)) - temperature) > 1e-6:
+            fail(f"{path} is not at {voltage} V and {temperature} C")
+        if not os.path.isfile(log):
+            fail(f"no session log {log} for the {corner} view")
+            continue
+        text = read_text(log)
+        codes = set(re.findall(r"_(SS|TT|FF)_nldm", text))
+        if codes != {code}:
+            fail(f"{log} loaded the cell libraries of {sorted(codes) or 'no corner'}, not {code} alone")
+        tiles = set(re.findall(r"spmv_tile_(slow|typical|fast)\.lib", text))
+        if level != "spmv_tile" and tiles != {corner}:
+            fail(f"{log} loaded the tile views of {sorted(tiles) or 'no corner'}, not {corner} alone")
+    digests = {corner: digest(os.path.join(folder, f"{level}_{corner}.lib")) for corner in CORNERS
+               if os.path.isfile(os.path.join(folder, f"{level}_{corner}.lib"))}
+    if len(set(digests.values())) != len(digests):
+        fail(f"{level} has two corners with the same Liberty view")
+
+
+def read_text(path):
+    with open(path, errors="replace") as file:
+        return file.read()
+
+
+def check_netlist(path):
+    if os.path.isfile(path) and not re.search(r"^\s*SDFH\w*\s", read_text(path), re.MULTILINE):
+        fail(f"{path} holds no scan flops, so it is not the stitched netlist")
+
+
+def check_sdc(level, folder):
+    for mode, period in MODES.items():
+        path = os.path.join(folder, f"{level}_{mode}.sdc")
+        if os.path.isfile(path) and not re.search(rf"create_clock .*-period {period}(\.0+)? .*core_clk", read_text(path)):
+            fail(f"{path} does not clock core_clk at {period} ps as the {mode} mode does")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 23), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+sources = {}
+for level, folder in (("spmv_tile", arguments.tile), ("spmv_cluster", arguments.top)):
+    sources[level] = level_views(level, folder)
+    check_liberty(level, folder)
+    check_netlist(os.path.join(folder, f"{level}.v"))
+    check_sdc(level, folder)
+
+# power at three loads: the report, the activity and the run's record
+power_files = {}
+for load in LOADS:
+    folder = os.path.join(arguments.power, load)
+    files = [os.path.join(folder, name) for name in ("power.rpt", "run.txt")]
+    activity = sorted(path for pattern in ACTIVITY for path in glob.glob(os.path.join(folder, pattern)))
+    for path in files:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            fail(f"missing or empty {path}")
+    if not activity:
+        fail(f"no activity file in {folder}")
+    power_files[load] = [path for path in files if os.path.isfile(path)] + activity
+summary = os.path.join(arguments.power, "summary.txt")
+
+for path in arguments.doc:
+    if not os.path.isfile(path):
+        fail(f"missing document {path}")
+
+if problems:
+    print(f"handoff: FAIL ({len(problems)} problems, no hand-off folder written)")
+    sys.exit(1)
+
+# commit of the sources, and whether they differ from it
+head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=all"], capture_output=True, text=True)
+if head.returncode or status.returncode:
+    print("handoff: FAIL (git cannot name the commit of the sources)")
+    sys.exit(1)
+commit = head.stdout.strip()
+changed = [line for line in status.stdout.splitlines() if line.strip()]
+dirty = "yes" if changed else "no"
+
+# copy into a fresh folder, hashing on the way
+staging = arguments.out.rstrip("/") + ".new"
+shutil.rmtree(staging, ignore_errors=True)
+rows = []
+
+
+def place(path, target):
+    destination = os.path.join(staging, target)
+    os.makedirs(os.path.dirname(destination), exist_ok=True)
+    sha = hashlib.sha256()
+    with open(path, "rb") as source, open(destination, "wb") as copy:
+        for block in iter(lambda: source.read(1 << 23), b""):
+            sha.update(block)
+            copy.write(block)
+    rows.append((target, os.path.getsize(destination), sha.hexdigest()))
+
+
+for level, paths in sources.items():
+    for path in paths:
+        place(path, os.path.join(level, os.path.basename(path)))
+for load, paths in power_files.items():
+    for path in paths:
+        place(path, os.path.join("power", load, os.path.basename(path)))
+if os.path.isfile(summary):
+    place(summary, os.path.join("power", "summary.txt"))
+for path in arguments.doc:
+    place(path, os.path.join("doc", os.path.relpath(path, "doc") if path.startswith("doc/") else os.path.basename(path)))
+
+notes = f"""Hand-off views of spmv_cluster and spmv_tile
+
+Built by make handoff from commit {commit} (sources changed against it: {dirty}).
+The stages are redone only when the contents of their inputs change, so with an unchanged
+tree the views are those of this commit's sources.
+
+spmv_tile/ and spmv_cluster/ hold each level's GDS, abstract LEF, final scan-stitched
+netlist (filler cells left out), SPEF at the slow, typical and fast corners, Liberty timing
+view at the same corners and SDC for the func and shift modes.
+
+The top's GDS contains the eight tiles' own layout. The SRAMs fakeram_256x64 and
+fakeram_256x128 appear in it as empty cells of those names, placed where the top's DEF puts
+them, because the kit gives them only as LEF abstracts (outline, pins and obstructions) and
+ships no layout for them. The integrator must put the memories' layout into those cells.
+
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+parasitics. Each Liberty view was written in a session that loaded its own corner alone,
+without the ports' driving cells. The SRAMs have a typical timing view only, used at every
+corner with a 10% derate, so every figure that rests on them is an estimate. Their power in
+the power reports comes from the kit's placeholder tables, not from a characterized memory.
+
+power/full, power/partial and power/idle hold the flat power report, the activity file and
+the record of the bench run of each load (all eight tiles streaming, two tiles streaming,
+clocks running with no job).
+
+doc/ holds the integration notes and their generated tables. MANIFEST.tsv lists every file
+with its size in bytes and SHA-256.
+"""
+place_notes = os.path.join(staging, "NOTES.txt")
+with open(place_notes, "w") as file:
+    file.write(notes)
+rows.append(("NOTES.txt", os.path.getsize(place_notes), digest(place_notes)))
+
+with open(os.path.join(staging, "MANIFEST.tsv"), "w") as manifest:
+    manifest.write(f"# commit {commit}\n# changed against the commit: {dirty}")
+    manifest.write(f" ({len(changed)} paths)\n" if changed else "\n")
+    manifest.write("path\tbytes\tsha256\tcommit\n")
+    for target, size, sha in sorted(rows):
+        manifest.write(f"{target}\t{size}\t{sha}\t{commit}\n")
+
+shutil.rmtree(arguments.out, ignore_errors=True)
+os.rename(staging, arguments.out)
+total = sum(size for _, size, _ in rows)
+print(f"handoff: {len(rows)} files, {total / 1e6:.1f} MB, in {arguments.out} from commit {commit[:12]}"
+      f"{' with changed sources' if changed else ''} PASS")
