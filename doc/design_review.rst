@@ -34,8 +34,10 @@ specification. A fault without a test says so.
      - high
      - The dealer skews its reads by h a lane so that a carry meets its part, and
        contexts are taken at FMA issue. The minimum for full rate is derived (15, for
-       parts of seven records). C = 25 from the measured workload figure.
-     - workload figure at C = 25, rows (rows of eight at slot 0), ``chain.m``
+       parts of seven records). C = 27 from the bound on parts waiting behind a long
+       part's folds, derived in the specification.
+     - workload figure at C = 27, rows (rows of eight at slot 0), ``chain.m``, tile unit
+       run ``rate_long``
    * - R3
      - Whole stream-buffer sets swapped only when full, so the NoC read latency L was
        exposed every 256 beats, 256 / (256 + L), 72% at L = 100.
@@ -182,7 +184,8 @@ specification. A fault without a test says so.
      - high
      - Folds go to the oldest part first, are chosen a cycle early and take their operands
        from the write-back, and a final pass may enter as its sum is written. A row that
-       meets the dealer's set waits in a row register. C = 25 gives 7,708.
+       meets the dealer's set waits in a row register. The last fold of the oldest part
+       without a carry is its final pass. C = 27 gives 7,743.
      - workload figure
    * - R21
      - A job with no rows ended before its x load had been read, with a read burst still

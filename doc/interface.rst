@@ -155,7 +155,7 @@ addr  name           access fields
 0x044 NONZERO_COUNT  R      valid nonzero records dealt
 0x048 REPLAY_COUNT   R      gather request-cycles lost to bank arbitration
 0x04C STALL_COUNT    R      cycles the dealer held a ready wave for lack of stream credit
-0x050 CONTEXTS       R      the tile's CONTEXTS parameter (25)
+0x050 CONTEXTS       R      the tile's CONTEXTS parameter (27)
 ===== ============== ====== ===================================================================
 
 Counters are cleared by an accepted START and hold their values after the job. REPLAY_COUNT

@@ -194,9 +194,9 @@ stream queue          8        records in arrival order (S = 8, one per stream c
 operand queue         8        records from their gather request to their FMA issue
                                (O = 8)
 x queue               8        gather responses not yet used, bypassed when empty
-contexts              C = 25   phase sums of open parts
-part table            C = 25   parts from their first FMA issue to their final pass
-carry queue           52       carries that arrived before their part was ready
+contexts              C = 27   phase sums of open parts
+part table            C = 27   parts from their first FMA issue to their final pass
+carry queue           54       carries that arrived before their part was ready
 result queue          6        results for the result port, the oldest driving ``res_*``
 link input register   1        the carry on the chain-side link input
 ===================== ======== ==========================================================
@@ -215,9 +215,14 @@ phase. A context is taken when the first record of a phase issues.
 The merge adder (``fp32_add``, three stages, one issue a cycle) makes two kinds of pass.
 A fold adds phase k (k = 1 to 5) of a closed part into its phase 0, in phase order, and
 frees phase k's context. The final pass adds the incoming carry and the part (carry
-first, or -0 where ``carry_in`` is 0), frees phase 0's context and the part's table entry,
-and sends the sum to the link output or the result queue. Final passes are made strictly
-in part order, so carries on the link and results on the result port leave in row order.
+first), frees phase 0's context and the part's table entry, and sends the sum to the link
+output or the result queue. A part whose ``carry_in`` is 0 has no carry to add. If its
+last fold is chosen while it is the oldest part, that fold is its final pass, which frees
+both contexts and sends the sum on, so the part takes one pass per phase. Otherwise, and
+for a part of one phase, the final pass adds -0 to phase 0. Both give the same bits,
+because the part is already an adder or FMA result and -0 is the adder's identity. Final
+passes are made strictly in part order, so carries on the link and results on the result
+port leave in row order.
 Folds go to the oldest part that has one ready. A fold is chosen a cycle before its
 operands are written and takes them from the write-back, a final pass may enter in the
 cycle its sum is written, and a final pass has priority over a fold. A final pass to the
@@ -312,25 +317,60 @@ and holds up every fold until five cycles after that record issues. A carry that
 up to three cycles after its part is ready holds phase 0 for three more cycles. The
 minimum for full rate is therefore 105 / 7 = 15 contexts.
 
-The table assumes that every pass enters the adder as soon as its operands are written.
-In the workload, rows of four to twelve nonzeros give parts of one or two records, every
-record costs one adder pass, and the adder is busy about 95% of the cycles at the goal. A
-pass then waits for the adder, a final pass waits in part order behind an older part
-whose carry is late, and a late final pass makes the next tile's carry late in turn.
-Contexts are therefore held longer than the table gives. The workload figure measured
-with the present tile (bench run 01) is:
+The table assumes that every pass enters the adder as soon as its operands are written,
+and that the parts in a tile are of one length. In the workload, rows of four to twelve
+nonzeros give parts of one or two records, every record costs one adder pass, and the
+adder is busy about 95% of the cycles at the goal. A pass then waits for the adder, a
+final pass waits in part order behind an older part whose carry is late, and a late final
+pass makes the next tile's carry late in turn. Contexts are therefore held longer than the
+table gives.
 
-==== ========================
-C    ``nnz_per_kcycle``
-==== ========================
-16   7,332
-24   7,683
-25   7,708
-==== ========================
+The largest demand comes from long rows among short ones. A row of 48 or 49 nonzeros
+gives every tile a part of six or seven records, and the short rows around it give parts
+of one or two. A part of seven records with an incoming carry reaches its final pass L =
+20 cycles after its last record issues: its phase 0 takes that record and is written 5
+cycles later, and its five folds follow one another at the adder's 3 cycles. Every record
+that issues in those 20 cycles takes a context, and each part behind the long one keeps
+its context until its own final pass. A part of up to six records takes one adder pass
+per record, so at one record a cycle the adder has no spare cycle, and the queue of
+waiting parts stays about L long until the stream pauses. The next long part then has its
+six phases open while the queue is full, so the tile holds up to L + P + 1 = 20 + 6 + 1 =
+27 contexts, one for each waiting part, the P phases of the next long part and phase 0 of
+the part at the head. A shortage of one or two contexts for a few cycles is taken up by
+the operand queue and the stream credits, and a longer one stalls the dealer.
 
-C is 25, which meets the goal of 7,600 and gives 22,651 synthesized cells, the count
-nearest the planned 23,000. The RTL accepts CONTEXTS from 8 to 32. Values below 15 cost
-throughput on parts of six to eight records.
+With C = 25 this bound was exceeded in the tile unit bench's ``rate_long`` run (rows of 4
+to 9, 16, 17, 48 and 49 nonzeros at one wave a cycle), and the dealer stalled for 3
+cycles in 1,506 waves. In the cycles before each stall, tiles held their operand queue
+head for lack of a context, with all 25 contexts taken and 13 to 19 parts in the part
+table. At tile 4's context shortages the oldest part was a six-phase part at the end of
+its folds, with 15 to 17 younger parts behind it, most of them of one or two records. The
+carry queues held at most 6 carries, and the part table never filled.
+
+Tile 0 starts every tail run and has no carry to add, so the merged final pass takes
+about a tenth of its passes away (1,502 to 1,367 in ``rate_long``) and about one percent
+of the other tiles' passes. Without it, tile 0 was loaded like the others and the chain
+needed 29 contexts in the streams below. Stall cycles of the dealer in ``rate_long`` and
+in six longer streams of the same mix (23,000 to 24,600 records each) were:
+
+==== ================ ==================== ====================
+C    merged final     ``rate_long``        longer streams
+==== ================ ==================== ====================
+25   no               3                    9 to 22
+27   no               0                    0 to 5
+29   no               0                    0
+25   yes              0                    3 to 10
+26   yes              0                    0 to 2
+27   yes              0                    0
+==== ================ ==================== ====================
+
+With 32 contexts and the merged final pass, the largest number a tile held in one of
+these streams was 27 to 31. C is 27, which meets the bound and gives 24,338 synthesized
+cells (4,069 um2, 61.6% of the frozen tile core). The workload figure at C = 27 is 7,743
+``nnz_per_kcycle``. Earlier tiles without the merged final pass gave 7,332 at C = 16,
+7,683 at C = 24 and 7,708 at C = 25 (bench run 01). The RTL accepts CONTEXTS from 8 to
+32. Values below 27 can stall the dealer on long rows among short ones, and values below
+15 cost throughput on parts of six to eight records alone.
 
 Carry buffer
 ~~~~~~~~~~~~
@@ -340,7 +380,7 @@ its part has not reached its final pass. Every held carry belongs to a distinct 
 part in this tile is in one of: the dealer's skew stage between lanes j-1 and j (h waves
 plus two register stages), the stream input register and queue (S), the operand queue
 (O), or the part table (C). The queue therefore needs at most
-h + 2 + S + O + C = 4 + 2 + 8 + 8 + 25 = 47 entries. It has C + O + S + 11 = 52, and the
+h + 2 + S + O + C = 4 + 2 + 8 + 8 + 27 = 49 entries. It has C + O + S + 11 = 54, and the
 tile asserts that it never overflows. The chain model found the overflow of a smaller
 buffer: with rows of two records in lanes 0 and 1 alternating with empty rows, and tile
 1's gathers answered late for five cycles, tile 0 sends three carries before tile 1's
@@ -621,6 +661,11 @@ Changes after the freeze:
   ``job_x_load_addr[39]`` after the scan chains were rebalanced. The sum is now added in
   the configuration block in the ``cfg_clk`` cycle after a base register is written, and
   the core captures a register (34 flops and one clock gate more).
+* The tile unit bench's ``rate_long`` run stalled the dealer for 3 cycles in 1,506 waves,
+  because parts waiting behind a long part's folds took all 25 contexts (see Contexts).
+  C is now 27, the bound derived there, and the last fold of the oldest part without a
+  carry is its final pass. The tile grew from 22,657 to 24,338 synthesized cells, and the
+  frozen tile core is 61.6% full instead of 58%.
 
 Tile
 ~~~~

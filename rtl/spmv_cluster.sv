@@ -61,7 +61,7 @@ module spmv_cluster (
 
   localparam int TILES = 8;
   // must equal the tile's own CONTEXTS, which the top never overrides
-  localparam int CONTEXTS = 25;
+  localparam int CONTEXTS = 27;
 
   // reset synchronizers, bypassed in test mode
   logic core_rst_synced;

@@ -202,6 +202,8 @@ module tile_accumulator #(
 
   // fold request register
   logic                   fold_valid;
+  logic                   fold_final;
+  logic                   final_merged;
   logic [INDEX_WIDTH-1:0] fold_sum_context;
   logic [INDEX_WIDTH-1:0] fold_phase_context;
   logic                   fold_taken;
@@ -210,7 +212,14 @@ module tile_accumulator #(
   logic [31:0]            fold_phase_value;
   logic [31:0]            head_value;
 
-  assign fold_load = (!fold_valid || fold_taken) && fold_found;
+  assign fold_load = (!fold_valid || fold_taken || final_merged) && fold_found;
+
+  // The last fold of the oldest part, where that part has no carry to add, is made its final
+  // pass, which saves the pass that would add -0. A last fold chosen while its part is younger
+  // stays a fold, and the part's final pass adds -0.
+  logic head_merges;
+
+  assign head_merges = !part_carry_in[head] && part_next[head] == part_phases[head] - 3'd1;
 
   // final pass of the oldest part
   logic [INDEX_WIDTH-1:0] head_context;
@@ -221,6 +230,8 @@ module tile_accumulator #(
   logic                   carry_available;
   logic [31:0]            carry_value;
   logic [3:0]             result_reserved;
+  logic                   head_ready;
+  logic                   final_plain;
   logic                   final_issue;
   logic                   final_to_result;
   logic                   carry_pop;
@@ -229,12 +240,15 @@ module tile_accumulator #(
   assign head_context = part_context[head][0];
   assign carry_available = !carry_empty || link_valid;
   assign carry_value = carry_empty ? link_value : carry_head;
-  assign final_issue = part_valid[head] && part_closed[head] && part_next[head] == part_phases[head]
+  assign head_ready = part_dest[head] == DEST_LINK || result_reserved < 4'(RESULT_DEPTH);
+  assign final_plain = part_valid[head] && part_closed[head] && part_next[head] == part_phases[head]
                        && !(context_busy[head_context] && !context_released[head_context])
                        && (!part_carry_in[head] || carry_available)
-                       && (part_dest[head] == DEST_LINK || result_reserved < 4'(RESULT_DEPTH));
+                       && head_ready;
+  assign final_merged = fold_valid && fold_final && head_ready;
+  assign final_issue = final_plain || final_merged;
   assign final_to_result = final_issue && part_dest[head] != DEST_LINK;
-  assign fold_taken = fold_valid && !final_issue;
+  assign fold_taken = fold_valid && !fold_final && !final_plain;
   assign carry_pop = final_issue && part_carry_in[head] && !carry_empty;
   assign carry_push = link_valid && !(final_issue && part_carry_in[head] && carry_empty);
 
@@ -273,8 +287,8 @@ module tile_accumulator #(
                       : context_value[head_context];
 
   assign adder_valid = final_issue || fold_taken;
-  assign adder_a = final_issue ? (part_carry_in[head] ? carry_value : NEGATIVE_ZERO) : fold_sum_value;
-  assign adder_b = final_issue ? head_value : fold_phase_value;
+  assign adder_a = final_plain ? (part_carry_in[head] ? carry_value : NEGATIVE_ZERO) : fold_sum_value;
+  assign adder_b = final_plain ? head_value : fold_phase_value;
 
   fp32_add u_adder (
     .clk(root_clk),
@@ -347,7 +361,8 @@ module tile_accumulator #(
       context_written[i] = (fma_out_valid && fma_out_context == INDEX_WIDTH'(i))
                            || (fold_writeback && writeback_context == INDEX_WIDTH'(i));
       context_landing[i] = (fma_stage_valid[2] && fma_stage_context[2] == INDEX_WIDTH'(i))
-                           || (tag_fold[0] && tag_context[0] == INDEX_WIDTH'(i));
+                           || (tag_fold[0] && tag_context[0] == INDEX_WIDTH'(i))
+                           || (final_merged && fold_sum_context == INDEX_WIDTH'(i));
       context_acquired[i] = (issue && target_context == INDEX_WIDTH'(i))
                             || (fold_load && part_context[fold_select][0] == INDEX_WIDTH'(i));
       // a fold chosen on a landing sum already owns the context
@@ -407,6 +422,7 @@ module tile_accumulator #(
       open_phase <= '0;
       open_wrapped <= 1'b0;
       fold_valid <= 1'b0;
+      fold_final <= 1'b0;
       result_reserved <= '0;
     end else begin
       // write-backs first, so a fold chosen on a landing result keeps its sum busy
@@ -432,18 +448,25 @@ module tile_accumulator #(
         open_wrapped <= !new_part && (open_wrapped || phase == 3'd5);
       end
 
+      // a merged final pass writes no sum back, so phase 0 is released here
+      if (final_merged) begin
+        context_busy[fold_sum_context] <= 1'b0;
+      end
+
       // fold selection
       if (fold_load) begin
         context_busy[part_context[fold_select][0]] <= 1'b1;
       end
       if (fold_load) begin
         fold_valid <= 1'b1;
-      end else if (fold_taken) begin
+        fold_final <= head_merges && fold_select == head;
+      end else if (fold_taken || final_merged) begin
         fold_valid <= 1'b0;
+        fold_final <= 1'b0;
       end
 
       // fold entry frees the phase it read
-      if (fold_taken) begin
+      if (fold_taken || final_merged) begin
         context_free[fold_phase_context] <= 1'b1;
       end
 

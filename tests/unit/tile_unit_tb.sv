@@ -144,10 +144,31 @@ module tile_unit_tb;
   int closed_gate_carries;
   logic [LANES-1:0] root_enable;
   int carry_count [LANES];
+  int stream_count [LANES];
+  int operand_count [LANES];
+  int x_count [LANES];
+  int contexts_taken [LANES];
+  int parts_held [LANES];
+  int results_held [LANES];
+  logic [LANES-1:0] issue_held;
+  logic [LANES-1:0] context_short;
+  logic [LANES-1:0] fold_busy;
+  logic [LANES-1:0] final_ready;
+  bit trace;
 
   for (genvar t = 0; t < LANES; t++) begin : g_probe
     assign root_enable[t] = g_tile[t].u_tile.root_enable;
     assign carry_count[t] = int'(g_tile[t].u_tile.u_accumulator.carry_count);
+    assign stream_count[t] = int'(g_tile[t].u_tile.u_stream.queue_count);
+    assign operand_count[t] = int'(g_tile[t].u_tile.u_gather.operand_count);
+    assign x_count[t] = int'(g_tile[t].u_tile.u_gather.x_count);
+    assign contexts_taken[t] = $countones(~g_tile[t].u_tile.u_accumulator.context_free);
+    assign parts_held[t] = $countones(g_tile[t].u_tile.u_accumulator.part_valid);
+    assign results_held[t] = int'(g_tile[t].u_tile.u_accumulator.result_reserved);
+    assign issue_held[t] = g_tile[t].u_tile.u_accumulator.operand_valid && !g_tile[t].u_tile.u_accumulator.issue;
+    assign context_short[t] = g_tile[t].u_tile.u_accumulator.needs_context && !g_tile[t].u_tile.u_accumulator.free_found;
+    assign fold_busy[t] = g_tile[t].u_tile.u_accumulator.fold_valid;
+    assign final_ready[t] = g_tile[t].u_tile.u_accumulator.final_issue;
   end
 
   function automatic bit lane_sends(int lane, int time_now, output int slot);
@@ -259,6 +280,17 @@ module tile_unit_tb;
         end
       end
 
+      // occupancy of every tile that holds its operand queue head, and at dealer stalls
+      if (trace) begin
+        for (int t = 0; t < LANES; t++) begin
+          if (issue_held[t] || stall) begin
+            $display("TRACE cycle %0d tile %0d stall %0d stream %0d operand %0d x %0d contexts %0d parts %0d carries %0d results %0d held %0d context_short %0d fold %0d final %0d",
+                     cycle, t, stall, stream_count[t], operand_count[t], x_count[t], contexts_taken[t], parts_held[t],
+                     carry_count[t], results_held[t], issue_held[t], context_short[t], fold_busy[t], final_ready[t]);
+          end
+        end
+      end
+
       // hop latency from carry arrivals at each tile's chain input
       for (int t = 1; t < LANES; t++) begin
         bit arriving;
@@ -331,6 +363,7 @@ module tile_unit_tb;
       folder = "tests/cases/tile_unit/mixed";
     end
     rate_mode = $test$plusargs("rate");
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("replay=%d", replay_percent)) begin
       replay_percent = 20;
     end
