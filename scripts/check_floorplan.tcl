@@ -65,10 +65,11 @@ if {abs($die_x1 - $die_x0 - $frozen_width) > 0.001 || abs($die_y1 - $die_y0 - $f
 set property [odb::dbDoubleProperty_find $block starting_utilization]
 if {$property eq "NULL"} {
   fail "the floorplan did not record its starting utilization"
-} elseif {abs(100 * [$property getValue] - $start_utilization) > 1.0} {
-  fail [format "starting utilization %.1f%%, expected %d%%" [expr {100 * [$property getValue]}] $start_utilization]
+} elseif {100 * [$property getValue] < $start_utilization - 1.0 || 100 * [$property getValue] > $placed_utilization_limit} {
+  fail [format "starting utilization %.1f%% of the frozen core, outside %d to %d%%" [expr {100 * [$property getValue]}] \
+    [expr {$start_utilization - 1}] $placed_utilization_limit]
 } else {
-  pass [format "starting utilization %.1f%%" [expr {100 * [$property getValue]}]]
+  pass [format "starting utilization %.1f%% of the frozen core (%d%% at the freeze)" [expr {100 * [$property getValue]}] $start_utilization]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {

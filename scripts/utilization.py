@@ -13,8 +13,11 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file", help="placed or final DEF of the level")
 parser.add_argument("--synth", required=True, help="synthesized netlist, for the starting figure")
 parser.add_argument("--level", required=True)
-parser.add_argument("--target", type=float, required=True, help="starting utilization in percent")
-parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance of the starting figure from the target, in points")
+parser.add_argument("--target", type=float, required=True, help="starting utilization at the RTL freeze, in percent")
+parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="frozen die in um")
+parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="frozen core in um")
+parser.add_argument("--limit", type=float, required=True, help="highest starting utilization that the frozen core may hold, in percent")
+parser.add_argument("--tolerance", type=float, default=1.0, help="allowed shortfall of the starting figure below the target, in points")
 parser.add_argument("--lef", action="append", default=[], help="LEF files of macros and blocks, besides the standard cells")
 arguments = parser.parse_args()
 
@@ -91,9 +94,13 @@ def read_def(path):
         y_low = min(y_low, y)
         x_high = max(x_high, x + width * dbu)
         y_high = max(y_high, y + height * dbu)
-    core_area = (x_high - x_low) * (y_high - y_low) / dbu / dbu
-    size = ((x_high - x_low) / dbu, (y_high - y_low) / dbu)
-    return core_area, size, [master for _, master, _ in components]
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.MULTILINE)
+    if not die:
+        fail(f"no DIEAREA in {path}")
+    die_x0, die_y0, die_x1, die_y1 = map(int, die.groups())
+    die_size = ((die_x1 - die_x0) / dbu, (die_y1 - die_y0) / dbu)
+    rows_size = ((x_high - x_low) / dbu, (y_high - y_low) / dbu)
+    return die_size, rows_size, [master for _, master, _ in components]
 
 
 def read_sites(paths):
@@ -136,15 +143,28 @@ site_sizes = read_sites([tech_lef] + cell_lefs)
 sizes = read_sizes(cell_lefs + arguments.lef)
 block_masters = set(read_sizes(arguments.lef))
 
-core_area, core_size, placed_masters = read_def(arguments.def_file)
+die_size, rows_size, placed_masters = read_def(arguments.def_file)
+core_area = arguments.core[0] * arguments.core[1]
 try:
     synthesized_masters = [master for master, _, _ in read_instances(arguments.synth)]
 except NetlistError as error:
     fail(str(error))
 
+# the outline is frozen, so a change of the netlist after the freeze moves the starting figure
 starting = 100.0 * cell_area(synthesized_masters, arguments.synth) / core_area
 current = 100.0 * cell_area(placed_masters, arguments.def_file) / core_area
-verdict = "PASS" if abs(starting - arguments.target) <= arguments.tolerance else "FAIL"
-print(f"utilization {arguments.level}: core {core_size[0]:.1f} x {core_size[1]:.1f} um, "
-      f"starting {starting:.1f}% (target {arguments.target:.0f}%), current {current:.1f}% {verdict}")
-sys.exit(0 if verdict == "PASS" else 1)
+problems = []
+if abs(die_size[0] - arguments.die[0]) > 0.001 or abs(die_size[1] - arguments.die[1]) > 0.001:
+    problems.append(f"die {die_size[0]:.3f} x {die_size[1]:.3f} um is not the frozen {arguments.die[0]:.3f} x {arguments.die[1]:.3f} um")
+# rows stop short of the core edge where macros or channels leave them out, never beyond it
+if rows_size[0] > arguments.core[0] + 0.001 or rows_size[1] > arguments.core[1] + 0.001:
+    problems.append(f"rows span {rows_size[0]:.3f} x {rows_size[1]:.3f} um, more than the frozen core")
+if starting < arguments.target - arguments.tolerance:
+    problems.append(f"starting figure more than {arguments.tolerance:.0f} point below the target")
+if starting > arguments.limit:
+    problems.append(f"starting figure above {arguments.limit:.0f}%")
+verdict = "FAIL (" + ", ".join(problems) + ")" if problems else "PASS"
+print(f"utilization {arguments.level}: frozen core {arguments.core[0]:.3f} x {arguments.core[1]:.3f} um, "
+      f"starting {starting:.1f}% ({arguments.target:.0f}% at the freeze, {starting - arguments.target:+.1f} points), "
+      f"current {current:.1f}% {verdict}")
+sys.exit(0 if not problems else 1)
