@@ -131,9 +131,13 @@ gated-flops: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	 python3 scripts/gated_flops.py $(TOP_CHECK_NETLIST) --level spmv_cluster; top=$$?; \
 	 test $$tile -eq 0 -a $$top -eq 0
 
+# starting utilization at the freeze, the frozen outline and the highest figure its core may hold
+TILE_UTILIZATION := --target 58 --die 103.896 65.340 --core 102.816 64.260 --limit 75
+TOP_UTILIZATION := --target 53 --die 451.764 345.060 --core 449.604 342.900 --limit 70
+
 utilization: $(TILE_CHECK_DEF) $(TOP_CHECK_DEF)
-	@python3 scripts/utilization.py $(TILE_CHECK_DEF) --synth $(TILE_DIR)/synth.v --level spmv_tile --target 58; tile=$$?; \
-	 python3 scripts/utilization.py $(TOP_CHECK_DEF) --synth $(TOP_DIR)/synth.v --level spmv_cluster --target 53 \
+	@python3 scripts/utilization.py $(TILE_CHECK_DEF) --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION); tile=$$?; \
+	 python3 scripts/utilization.py $(TOP_CHECK_DEF) --synth $(TOP_DIR)/synth.v --level spmv_cluster $(TOP_UTILIZATION) \
 	  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 	  --lef $(TOP_CHECK_TILE_VIEWS)/spmv_tile.lef; top=$$?; \
 	 test $$tile -eq 0 -a $$top -eq 0
@@ -180,7 +184,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	  $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_chain_cut.v
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_all_slvt.v
 	@sed 's/ICGx1_ASAP7_75t_R/BUFx2_ASAP7_75t_R/; s/\.GCLK(/.Y(/' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_gates_as_buffers.v
-	@awk '/^ROW / {rows++; if (rows > 100) next} {print}' $(TILE_CHECK_DEF) > $(SELFTEST_DIR)/tile_half_rows.def
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 110000 65340 ) ;/' $(TILE_CHECK_DEF) > $(SELFTEST_DIR)/tile_wide_die.def
 	@echo '{"figures": {"power_mw": 10.0, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/full/report.json
 	@echo '{"figures": {"power_mw": 5.0, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/partial/report.json
 	@echo '{"figures": {"power_mw": 1.5, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/idle/report.json
@@ -191,8 +195,8 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,vt-share,python3 scripts/vt_share.py $(SELFTEST_DIR)/tile_all_slvt.v) \
 	 $(call expect_fail,vt-share-missing,python3 scripts/vt_share.py $(SELFTEST_DIR)/missing.v) \
 	 $(call expect_fail,gated-flops,python3 scripts/gated_flops.py $(SELFTEST_DIR)/tile_gates_as_buffers.v) \
-	 $(call expect_fail,utilization,python3 scripts/utilization.py $(SELFTEST_DIR)/tile_half_rows.def --synth $(TILE_DIR)/synth.v --level spmv_tile --target 58) \
-	 $(call expect_fail,utilization-missing,python3 scripts/utilization.py $(SELFTEST_DIR)/missing.def --synth $(TILE_DIR)/synth.v --level spmv_tile --target 58) \
+	 $(call expect_fail,utilization,python3 scripts/utilization.py $(SELFTEST_DIR)/tile_wide_die.def --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION)) \
+	 $(call expect_fail,utilization-missing,python3 scripts/utilization.py $(SELFTEST_DIR)/missing.def --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION)) \
 	 $(call expect_fail,power-ratio,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/partial --idle $(SELFTEST_DIR)/power/idle) \
 	 $(call expect_fail,power-ratio-missing,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/missing --idle $(SELFTEST_DIR)/power/idle) \
 	 $(call expect_fail,scan-chains,python3 scripts/scan_chains.py $(SELFTEST_DIR)/tile_chain_cut.v --chains 2 > $(SELFTEST_DIR)/chains_run.log; status=$$?; cat $(SELFTEST_DIR)/chains_run.log; grep -q "reaches 0 scan inputs" $(SELFTEST_DIR)/chains_run.log || exit 0; exit $$status) \
