@@ -142,19 +142,24 @@ utilization: $(TILE_CHECK_DEF) $(TOP_CHECK_DEF)
 	  --lef $(TOP_CHECK_TILE_VIEWS)/spmv_tile.lef; top=$$?; \
 	 test $$tile -eq 0 -a $$top -eq 0
 
-# standard-cell power of the sign-off runs at full load, two tiles and idle
-POWER_FULL ?= build/signoff/power-full
+# the levels' own sign-off runs at full load, two tiles and idle, whose sum is compared with
+# the flat figures
+POWER_FULL ?= build/signoff/spmv_cluster
 POWER_PARTIAL ?= build/signoff/power-partial
 POWER_IDLE ?= build/signoff/power-idle
 
-TILE_POWER_FULL ?= build/signoff/tile-power-workload
+TILE_POWER_FULL ?= build/signoff/spmv_tile
 TILE_POWER_PARTIAL ?= build/signoff/tile-power-partial
 TILE_POWER_IDLE ?= build/signoff/tile-power-idle
 
-# the cluster's standard cells are the top's own and the eight tiles', each tile from its own runs
+# the cluster's standard-cell power from the flat reports, a load measured first where its report
+# is missing; a report from an earlier layout is taken as it stands
 power-ratio:
-	@python3 scripts/power_ratio.py --full $(POWER_FULL) --partial $(POWER_PARTIAL) --idle $(POWER_IDLE) \
-	  --tile-full $(TILE_POWER_FULL) --tile-partial $(TILE_POWER_PARTIAL) --tile-idle $(TILE_POWER_IDLE)
+	@for load in $(FLAT_POWER_LOADS); do \
+	   test -f $(FLAT_POWER_DIR)/$$load/power.rpt || \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-power-load-$$load; \
+	 done; \
+	 $(power_ratio_command)
 
 # every check above on a bad input, each of which must fail
 
@@ -185,9 +190,15 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_all_slvt.v
 	@sed 's/ICGx1_ASAP7_75t_R/BUFx2_ASAP7_75t_R/; s/\.GCLK(/.Y(/' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_gates_as_buffers.v
 	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 110000 65340 ) ;/' $(TILE_CHECK_DEF) > $(SELFTEST_DIR)/tile_wide_die.def
-	@echo '{"figures": {"power_mw": 10.0, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/full/report.json
-	@echo '{"figures": {"power_mw": 5.0, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/partial/report.json
-	@echo '{"figures": {"power_mw": 1.5, "macro_power_mw": 1.0}}' > $(SELFTEST_DIR)/power/idle/report.json
+	@for load in full partial idle; do \
+	   echo '{"figures": {"power_mw": 10.0, "macro_power_mw": 1.0, "pad_power_mw": 0.0}}' > $(SELFTEST_DIR)/power/$$load/report.json; \
+	 done
+	@printf 'split\nstandard_cells_mw 8\nclock_tree_mw 2\nsram_mw 1\npad_mw 0\ntotal_mw 11\nend split\nlevels\ntop_mw 2\n$(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile)_mw 1\n)end levels\n' \
+	  > $(SELFTEST_DIR)/power/full/power.rpt
+	@printf 'split\nstandard_cells_mw 4\nclock_tree_mw 1\nsram_mw 1\npad_mw 0\ntotal_mw 6\nend split\nlevels\ntop_mw 1\n$(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile)_mw 0.5\n)end levels\n' \
+	  > $(SELFTEST_DIR)/power/partial/power.rpt
+	@printf 'split\nstandard_cells_mw 1\nclock_tree_mw 0.5\nsram_mw 1\npad_mw 0\ntotal_mw 2.5\nend split\nlevels\ntop_mw 0.7\n$(foreach tile,0 1 2 3 4 5 6 7,u_tile_$(tile)_mw 0.1\n)end levels\n' \
+	  > $(SELFTEST_DIR)/power/idle/power.rpt
 	@failed=0; \
 	 $(call expect_fail,unit,tools/run_bench.sh $(SELFTEST_DIR)/unit_run.log tests/unit/fp_unit.f fp_unit_tb +vectors=$(SELFTEST_DIR)/fp_vectors) \
 	 $(call expect_fail,reset-xcheck,tools/run_bench.sh $(SELFTEST_DIR)/reset_run.log $(SELFTEST_DIR)/reset.f reset_xcheck_tb --no-assert; status=$$?; grep -q "cfg_axi_bvalid unknown" $(SELFTEST_DIR)/reset_run.log || exit 0; exit $$status) \
@@ -197,8 +208,8 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,gated-flops,python3 scripts/gated_flops.py $(SELFTEST_DIR)/tile_gates_as_buffers.v) \
 	 $(call expect_fail,utilization,python3 scripts/utilization.py $(SELFTEST_DIR)/tile_wide_die.def --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION)) \
 	 $(call expect_fail,utilization-missing,python3 scripts/utilization.py $(SELFTEST_DIR)/missing.def --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION)) \
-	 $(call expect_fail,power-ratio,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/partial --idle $(SELFTEST_DIR)/power/idle) \
-	 $(call expect_fail,power-ratio-missing,python3 scripts/power_ratio.py --full $(SELFTEST_DIR)/power/full --partial $(SELFTEST_DIR)/power/missing --idle $(SELFTEST_DIR)/power/idle) \
+	 $(call expect_fail,power-ratio,python3 scripts/power_ratio.py $(foreach load,full partial idle,--$(load) $(SELFTEST_DIR)/power/$(load) --levels-$(load) $(SELFTEST_DIR)/power/$(load) --tile-$(load) $(SELFTEST_DIR)/power/$(load))) \
+	 $(call expect_fail,power-ratio-missing,python3 scripts/power_ratio.py $(foreach load,full partial idle,--$(load) $(SELFTEST_DIR)/power/$(subst partial,missing,$(load)) --levels-$(load) $(SELFTEST_DIR)/power/$(load) --tile-$(load) $(SELFTEST_DIR)/power/$(load))) \
 	 $(call expect_fail,scan-chains,python3 scripts/scan_chains.py $(SELFTEST_DIR)/tile_chain_cut.v --chains 2 > $(SELFTEST_DIR)/chains_run.log; status=$$?; cat $(SELFTEST_DIR)/chains_run.log; grep -q "reaches 0 scan inputs" $(SELFTEST_DIR)/chains_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,tile-scan-sim,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-scan-sim TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_scan_enable_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan) \
 	 $(call expect_fail,tile-equiv,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-equiv TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
@@ -278,6 +289,149 @@ flat-timing-selftest:
 	 check half_spef/func_slow "without parasitics"; \
 	 check period_cut/func_slow "setup slack"; \
 	 test $$failed -eq 0 && echo "flat-timing-selftest: every bad input failed"
+
+# flat power of the whole cluster at full load, two tiles and idle: the top's final netlist with
+# every tile copy from the tile's final netlist, both levels' typical parasitics, and the activity
+# of a gate-level run of the cluster bench for each load
+
+.PHONY: flat-power flat-power-selftest
+
+FLAT_POWER_DIR := build/power/flat
+FLAT_POWER_THREADS ?= 6
+FLAT_POWER_TIMEOUT ?= 1800
+FLAT_POWER_LOADS := full partial idle
+FLAT_POWER_PINS_PCT ?= 1
+FLAT_POWER_DRIVERS_PCT ?= 0.1
+FLAT_POWER_TILE_SPEF ?= $(TILE_DIR)/final/spmv_tile_typical.spef
+FLAT_POWER_SCOPE := spmv_cluster_tb.dut
+FLAT_POWER_FILES := $(FLAT_POWER_DIR)/files.f
+flat_power_test_full := workload
+flat_power_test_partial := partial
+flat_power_test_idle := idle
+
+# the bench's own window: the steady state of a job, without its x load, first fill and last
+# drain, or the cycles without a job
+flat_power_window_full := from the first to the last y beat of the job
+flat_power_window_partial := from the first to the last y beat of the job
+flat_power_window_idle := the 2,000 core cycles without a job after the register checks
+
+# $(call flat_power_session,LOAD,ACTIVITY,OUT_DIR)
+flat_power_session = LOAD=$(1) ACTIVITY=$(2) OUT_DIR=$(3) ACTIVITY_SCOPE=$(FLAT_POWER_SCOPE) FLAT_SDC=$(FLAT_SDC) \
+  TOP_NETLIST=$(TOP_DIR)/final/spmv_cluster.v TILE_NETLIST=$(TILE_DIR)/final/spmv_tile.v \
+  TOP_SPEF=$(TOP_DIR)/final/spmv_cluster_typical.spef TILE_SPEF=$(FLAT_POWER_TILE_SPEF) \
+  UNANNOTATED_PINS_PCT=$(FLAT_POWER_PINS_PCT) UNANNOTATED_DRIVERS_PCT=$(FLAT_POWER_DRIVERS_PCT) \
+  $(LAYPNR) -no_init -no_splash -threads $(FLAT_POWER_THREADS) -exit scripts/flat_power.tcl > $(3)/power.log 2>&1
+
+# the final netlists are read as they stand, so that this never starts a layout run
+$(FLAT_POWER_FILES): design.json FORCE
+	@mkdir -p $(FLAT_POWER_DIR)
+	@for netlist in $(TILE_DIR)/final/spmv_tile.v $(TOP_DIR)/final/spmv_cluster.v; do \
+	   test -f $$netlist || { echo "flat power: FAIL (missing netlist $$netlist)"; exit 1; }; \
+	 done
+	@python3 scripts/cell_models.py $(FLAT_POWER_DIR)/cells.v > /dev/null
+	@{ printf '%s\n' $(FLAT_POWER_DIR)/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
+	     $(TILE_DIR)/final/spmv_tile.v $(TOP_DIR)/final/spmv_cluster.v; \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; } > $@
+
+# The simulator writes activity from a given time to the end of its run, and the window is
+# known only once the bench has printed it. Each load is therefore run twice with the same
+# seed: the whole run, which must pass and prints the window, then the same run stopped at
+# the window's end, which writes the activity and must print what the whole run printed.
+flat-power-load-%: $(FLAT_POWER_FILES)
+	@rm -rf $(FLAT_POWER_DIR)/$*
+	@mkdir -p $(FLAT_POWER_DIR)/$*
+	@load_dir=$(FLAT_POWER_DIR)/$*; test=$(flat_power_test_$*); seed=$${BENCH_SEED:-1}; \
+	 sim_options="-nospecify --threads $(FLAT_POWER_THREADS) --build-threads $(FLAT_POWER_THREADS) +test=$$test"; \
+	 run() { \
+	   test -n "$$test" || { echo "no bench run for the load $*"; return 1; }; \
+	   start=$$(date +%s); \
+	   BENCH_TIMEOUT=$(FLAT_POWER_TIMEOUT) BENCH_SEED=$$seed tools/run_bench.sh $$load_dir/bench.log $(FLAT_POWER_FILES) \
+	    spmv_cluster_tb $$sim_options || { echo "the bench run of $* failed"; return 1; }; \
+	   from=$$(sed -n 's/^FIGURE activity_from_ns //p' $$load_dir/bench.log); \
+	   to=$$(sed -n 's/^FIGURE activity_to_ns //p' $$load_dir/bench.log); \
+	   test $$(echo $$from | wc -w) -eq 1 -a $$(echo $$to | wc -w) -eq 1 || { echo "no single activity window in the bench run of $*"; return 1; }; \
+	   test $$to -gt $$from || { echo "empty activity window $$from to $$to ns"; return 1; }; \
+	   timeout $(FLAT_POWER_TIMEOUT) poppy sim -f $(FLAT_POWER_FILES) --top spmv_cluster_tb --seed $$seed $$sim_options \
+	    --activity $$load_dir/activity.saif --activity-scope $(FLAT_POWER_SCOPE) --activity-from $$((from * 1000)) \
+	    -timeout $$((to * 1000 + 1)) --status $$load_dir/activity.status --status-ended \
+	    > $$load_dir/activity.log 2> $$load_dir/activity.log.stderr; \
+	   grep -q "^timeout " $$load_dir/activity.status || { echo "the activity run of $* did not stop at $$to ns"; return 1; }; \
+	   head -n $$(wc -l < $$load_dir/activity.log) $$load_dir/bench.log | cmp -s - $$load_dir/activity.log \
+	    || { echo "the activity run of $* printed other lines than its bench run"; return 1; }; \
+	   duration=$$(sed -n 's/^(DURATION \([0-9]*\))$$/\1/p' $$load_dir/activity.saif); \
+	   test -n "$$duration" && test $$(( (to - from) * 1000 - duration )) -lt 1176 -a $$(( duration - (to - from) * 1000 )) -le 0 \
+	    || { echo "activity of $* over $$duration ps, not the window of $$(( (to - from) * 1000 )) ps"; return 1; }; \
+	   commit=$$(git rev-parse HEAD); git diff --quiet HEAD || commit="$$commit with local changes"; \
+	   { echo "load: $*"; \
+	     echo "bench run: spmv_cluster_tb +test=$$test, seed $$seed, gate level ($(TOP_DIR)/final/spmv_cluster.v with every tile from $(TILE_DIR)/final/spmv_tile.v, SRAMs from tb/models), BENCH PASS"; \
+	     echo "window: $$from ns to $$to ns, $(flat_power_window_$*), as the run printed it (FIGURE activity_from_ns and activity_to_ns)"; \
+	     echo "activity: activity.saif, scope $(FLAT_POWER_SCOPE), $$duration ps"; \
+	     echo "simulation: $$(( $$(date +%s) - start )) s for both runs"; \
+	     echo "commit: $$commit"; } > $$load_dir/run.txt; \
+	   $(call flat_power_session,$*,$$load_dir/activity.saif,$$load_dir); \
+	 }; \
+	 run > $$load_dir/run.log 2>&1; echo $$? > $$load_dir/status.txt; \
+	 sed 's/^/flat power: $*: /' $$load_dir/run.log; \
+	 grep -h "^flat power:" $$load_dir/power.log 2> /dev/null || true
+
+# the sum of levels from the sign-off runs is printed beside the flat figures
+power_ratio_command = python3 scripts/power_ratio.py \
+  --full $(FLAT_POWER_DIR)/full/power.rpt --partial $(FLAT_POWER_DIR)/partial/power.rpt --idle $(FLAT_POWER_DIR)/idle/power.rpt \
+  --levels-full $(POWER_FULL) --levels-partial $(POWER_PARTIAL) --levels-idle $(POWER_IDLE) \
+  --tile-full $(TILE_POWER_FULL) --tile-partial $(TILE_POWER_PARTIAL) --tile-idle $(TILE_POWER_IDLE)
+
+# one load after another, each with all the threads; make -j 3 runs them side by side
+flat-power: $(addprefix flat-power-load-,$(FLAT_POWER_LOADS))
+	@failed=0; \
+	 for load in $(FLAT_POWER_LOADS); do \
+	   grep -q "^0$$" $(FLAT_POWER_DIR)/$$load/status.txt || { echo "flat-power: $$load failed"; failed=1; }; \
+	 done; \
+	 $(power_ratio_command) > $(FLAT_POWER_DIR)/ratio.txt; ratio=$$?; \
+	 { for load in $(FLAT_POWER_LOADS); do cat $(FLAT_POWER_DIR)/$$load/run.txt $(FLAT_POWER_DIR)/$$load/summary.txt 2> /dev/null; echo; done; \
+	   cat $(FLAT_POWER_DIR)/ratio.txt; } > $(FLAT_POWER_DIR)/summary.txt; \
+	 cat $(FLAT_POWER_DIR)/ratio.txt; \
+	 test $$failed -eq 0 -a $$ratio -eq 0 && echo "flat-power: every load measured and every ratio within its limit"
+
+# flat power on bad inputs, each of which must fail for its own reason: the idle load's activity
+# given as full load, an activity file with every second net of the tiles left out, a missing
+# tile SPEF, a missing report and a report without its split; the three sessions run side by
+# side with a third of the threads each
+FLAT_POWER_SELFTEST_DIR := $(FLAT_POWER_DIR)/selftest
+
+flat-power-selftest:
+	@for load in $(FLAT_POWER_LOADS); do \
+	   test -f $(FLAT_POWER_DIR)/$$load/power.rpt -a -f $(FLAT_POWER_DIR)/$$load/activity.saif \
+	    || { echo "flat-power-selftest: no power report or activity of $$load, make flat-power first"; exit 1; }; \
+	 done
+	@rm -rf $(FLAT_POWER_SELFTEST_DIR)
+	@mkdir -p $(FLAT_POWER_SELFTEST_DIR)/swapped $(FLAT_POWER_SELFTEST_DIR)/half_activity $(FLAT_POWER_SELFTEST_DIR)/missing_spef
+	@awk '/^\(INSTANCE u_tile_[0-9]+$$/ {tile = 1} /^\(INSTANCE/ && !/u_tile_[0-9]+$$/ {tile = 0} \
+	      tile && /^\([^ ]+ \(T0/ && (lines++ % 2) {next} {print}' \
+	  $(FLAT_POWER_DIR)/full/activity.saif > $(FLAT_POWER_SELFTEST_DIR)/half_activity.saif
+	@! cmp -s $(FLAT_POWER_DIR)/full/activity.saif $(FLAT_POWER_SELFTEST_DIR)/half_activity.saif
+	@sed '/^split$$/,/^end split$$/d' $(FLAT_POWER_DIR)/full/power.rpt > $(FLAT_POWER_SELFTEST_DIR)/no_split.rpt
+	@failed=0; \
+	 check() { \
+	   if [ $$2 -eq 0 ]; then echo "selftest flat-power $$1: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$3" $$4; then echo "selftest flat-power $$1: failed as it must: $$(grep -h "FAIL.*$$3" $$4 | head -n 1)"; \
+	   else echo "selftest flat-power $$1: failed for another reason"; tail -n 3 $$4; failed=1; fi; \
+	 }; \
+	 threads=$$(( $(FLAT_POWER_THREADS) / 3 > 0 ? $(FLAT_POWER_THREADS) / 3 : 1 )); \
+	 ( $(subst -threads $(FLAT_POWER_THREADS),-threads $$threads,$(call flat_power_session,full,$(FLAT_POWER_DIR)/idle/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/swapped)) ) & \
+	 ( $(subst -threads $(FLAT_POWER_THREADS),-threads $$threads,$(call flat_power_session,full,$(FLAT_POWER_SELFTEST_DIR)/half_activity.saif,$(FLAT_POWER_SELFTEST_DIR)/half_activity)); \
+	   echo $$? > $(FLAT_POWER_SELFTEST_DIR)/half_activity/status.txt ) & \
+	 ( $(subst $(FLAT_POWER_TILE_SPEF),$(FLAT_POWER_SELFTEST_DIR)/absent.spef,$(subst -threads $(FLAT_POWER_THREADS),-threads $$threads,$(call flat_power_session,full,$(FLAT_POWER_DIR)/full/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/missing_spef))); \
+	   echo $$? > $(FLAT_POWER_SELFTEST_DIR)/missing_spef/status.txt ) & \
+	 wait; \
+	 $(subst $(FLAT_POWER_DIR)/full/power.rpt,$(FLAT_POWER_SELFTEST_DIR)/swapped/power.rpt,$(power_ratio_command)) \
+	  > $(FLAT_POWER_SELFTEST_DIR)/swapped/ratio.txt 2>&1; check swapped $$? "idle/full" $(FLAT_POWER_SELFTEST_DIR)/swapped/ratio.txt; \
+	 check half_activity $$(cat $(FLAT_POWER_SELFTEST_DIR)/half_activity/status.txt) "without activity" $(FLAT_POWER_SELFTEST_DIR)/half_activity/power.log; \
+	 check missing_spef $$(cat $(FLAT_POWER_SELFTEST_DIR)/missing_spef/status.txt) "missing tile_spef" $(FLAT_POWER_SELFTEST_DIR)/missing_spef/power.log; \
+	 $(subst $(FLAT_POWER_DIR)/partial/power.rpt,$(FLAT_POWER_SELFTEST_DIR)/absent.rpt,$(power_ratio_command)) \
+	  > $(FLAT_POWER_SELFTEST_DIR)/missing_report.txt 2>&1; check missing_report $$? "no power report" $(FLAT_POWER_SELFTEST_DIR)/missing_report.txt; \
+	 $(subst $(FLAT_POWER_DIR)/full/power.rpt,$(FLAT_POWER_SELFTEST_DIR)/no_split.rpt,$(power_ratio_command)) \
+	  > $(FLAT_POWER_SELFTEST_DIR)/no_split.txt 2>&1; check no_split $$? "no split section" $(FLAT_POWER_SELFTEST_DIR)/no_split.txt; \
+	 test $$failed -eq 0 && echo "flat-power-selftest: every bad input failed"
 
 # scan shift through all twenty chains of the top, with the eight tiles from their own netlist
 # and behavioural SRAMs; the tile chains' lengths come from the tile netlist, and the top's
