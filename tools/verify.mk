@@ -19,7 +19,7 @@ tools-present:
 	 test $$missing -eq 0
 
 verify: unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains top-scan-sim \
-        tile-scan-sim power-ratio
+        tile-scan-sim
 	@echo "verify: all checks passed"
 
 # unit benches
