@@ -2,7 +2,8 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top power-loads model
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top level-power \
+  signoff-timing-checks signoff-power-checks model handoff integration-tables
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -49,25 +50,39 @@ TILE_FINAL_DEF := build/spmv_tile/final/spmv_tile.def
 TOP_FINAL_NETLIST := build/spmv_cluster/final/spmv_cluster.v
 TOP_FINAL_DEF := build/spmv_cluster/final/spmv_cluster.def
 
+FINAL_CHECKS := TILE_CHECK_NETLIST=$(TILE_FINAL_NETLIST) TILE_CHECK_DEF=$(TILE_FINAL_DEF) \
+  TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) TOP_CHECK_DEF=$(TOP_FINAL_DEF)
+
+# the tile's sign-off runs beside the top's flow, which needs only the tile's views
 signoff-tile: tile-all
-	signoff run signoff/spmv_tile.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_tile.toml --record -j $(SIGNOFF_THREADS)
 
 signoff-top: top-all signoff-tile
-	signoff run signoff/spmv_cluster.toml -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_cluster.toml --record -j $(SIGNOFF_THREADS)
 
-# power of each level with the activity of the full, partial and idle runs
-power-loads: signoff-top
-	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=workload --out build/signoff/power-full -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=partial --out build/signoff/power-partial -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=idle --out build/signoff/power-idle -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_tile.toml --only power -D power_run=test=workload --out build/signoff/tile-power-workload -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_tile.toml --only power -D power_run=test=partial --out build/signoff/tile-power-partial -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_tile.toml --only power -D power_run=test=idle --out build/signoff/tile-power-idle -j $(SIGNOFF_THREADS)
+# power of each level alone at two tiles and idle, which the flat figures are compared with;
+# the full load is the main runs'
+level-power:
+	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=partial --out build/signoff/power-partial -j 4
+	signoff run signoff/spmv_cluster.toml --only power -D power_run=test=idle --out build/signoff/power-idle -j 4
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=partial --out build/signoff/tile-power-partial -j 4
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=idle --out build/signoff/tile-power-idle -j 4
 
-signoff: signoff-tile signoff-top power-loads
-	$(MAKE) -k verify TILE_CHECK_NETLIST=$(TILE_FINAL_NETLIST) TILE_CHECK_DEF=$(TILE_FINAL_DEF) \
-	  TOP_CHECK_NETLIST=$(TOP_FINAL_NETLIST) TOP_CHECK_DEF=$(TOP_FINAL_DEF)
-	$(MAKE) -j 2 flat-timing FLAT_THREADS=$(shell expr $(SIGNOFF_THREADS) / 2)
+# after the sign-off runs, two branches side by side: flat timing and the own checks of the
+# final netlists, and the levels' power with the flat power and its ratios
+signoff-timing-checks:
+	$(MAKE) -j 2 flat-timing FLAT_THREADS=3
+	$(MAKE) -k verify $(FINAL_CHECKS)
+
+signoff-power-checks: level-power
+	$(MAKE) flat-power FLAT_POWER_THREADS=4
+
+# the tile is built first in a make of its own, so that the top's make reads the routed
+# tile's views and not the placed tile's
+signoff:
+	$(MAKE) tile-all
+	$(MAKE) -j 2 signoff-top
+	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks
 
 # further DRC draws of the top on the final GDS, and the share of the die's windows that the
 # sign-off run's draw and these cover together
