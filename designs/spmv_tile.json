@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_reset"
+      "+test=both_reset",
+      "+test=windows"
     ],
     "timescale": "1ns/1ps"
   },

@@ -825,6 +825,8 @@ cfg_reset           cfg reset of 8 cycles in mid-job, reset values, an access in
                     cycle after, a job's end inside a cfg reset
 both_reset          power-up reset at the minimum length, both resets in mid-job, each
                     reset at 14 points of a START
+windows             rows of four with a join every wave at full rate over 2 and 16 y
+                    windows, the 14 added windows within one cycle a wave
 =================== ==========================================================================
 
 Unit benches in ``tests/unit/`` check the units against the model and against rules that

@@ -460,10 +460,27 @@ def mixed_rows_cases():
                stream.slots, random_x(rng))
 
 
+def window_cases():
+    # A row of six moves the rows of four that follow to start in lanes 6 and 2, so every
+    # wave holds a row finished in tile 5 and a row joined from a head in lanes 6 and 7 and a
+    # tail in lanes 0 and 1. That is three results a wave and one y word a cycle at full
+    # rate. The two jobs differ only in their count of y windows, so their fill and drain are
+    # the same and the difference in cycles is the cost of the added windows.
+    for windows, seed in ((2, 8001), (16, 8002)):
+        rng = random.Random(seed)
+        x_entries = random_x(rng, 8 * 16)
+        stream = Stream(rng, column=lambda rng, slot: 8 * rng.randrange(16) + slot % 8)
+        stream.row(6)
+        stream.rows([4] * (512 * windows - 1))
+        yield Case(f"windows_{windows}", "windows",
+                   f"rows of four with a join every wave at full rate, {windows} y windows",
+                   stream.slots, x_entries, x_load_beats=8)
+
+
 def all_cases():
     cases = []
     for group in (workload_cases, rows_cases, conflict_cases, special_cases, sizes_cases, small_cases,
-                  stall_cases, mixed_rows_cases):
+                  stall_cases, mixed_rows_cases, window_cases):
         cases.extend(group())
 
     for index, case in enumerate(cases):

@@ -1116,6 +1116,36 @@ module spmv_cluster_tb;
     run_case("sizes_x_clamp");
   endtask
 
+  // the longer job adds y windows of rows of four at one wave a cycle, and fill and drain are
+  // the same in both jobs, so the added windows may cost no more cycles than their waves
+  task automatic run_windows();
+    longint short_cycles;
+    longint short_waves;
+    int short_rows;
+    longint extra_cycles;
+    longint extra_waves;
+    logic [31:0] short_stalls;
+    logic [31:0] stalls;
+
+    run_case("windows_2", 0);
+    short_cycles = longint'(cycle_count);
+    short_waves = longint'(matrix_beat_count);
+    short_rows = row_count;
+    read_register(STALL_COUNT, short_stalls);
+
+    run_case("windows_16", 0);
+    extra_cycles = longint'(cycle_count) - short_cycles;
+    extra_waves = longint'(matrix_beat_count) - short_waves;
+    read_register(STALL_COUNT, stalls);
+
+    $display("windows: %0d added waves took %0d added cycles, %0d added dealer stall cycles",
+             extra_waves, extra_cycles, longint'(stalls) - longint'(short_stalls));
+    if (extra_cycles > extra_waves) begin
+      fail($sformatf("%0d added y windows took %0d cycles, %0d more than their %0d waves at one wave a cycle",
+                     (row_count - short_rows) / 512, extra_cycles, extra_cycles - extra_waves, extra_waves));
+    end
+  endtask
+
   // a second START in mid-job is ignored: the job ends once and nothing is read after it
   task automatic run_start_while_busy(string name);
     logic [31:0] status;
@@ -1483,6 +1513,7 @@ module spmv_cluster_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "both_reset": run_both_reset();
+      "windows": run_windows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
