@@ -3,7 +3,7 @@ export NUM_THREADS
 
 .DEFAULT_GOAL := help
 .PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top level-power \
-  signoff-timing-checks signoff-power-checks model handoff integration-tables
+  signoff-timing-checks signoff-power-checks model handoff integration-tables release
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
@@ -13,6 +13,7 @@ help:
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
 	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
 	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
+	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make model       protocol models (outside CI)"
 
 include tools/flow.mk
@@ -83,6 +84,11 @@ signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 2 signoff-top
 	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks
+
+# the release bars on the build that make signoff left, the tile first
+release:
+	signoff run signoff/spmv_tile.toml --release --out build/signoff/release-tile -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_cluster.toml --release --out build/signoff/release-top -j $(SIGNOFF_THREADS)
 
 # further DRC draws of the top on the final GDS, and the share of the die's windows that the
 # sign-off run's draw and these cover together
