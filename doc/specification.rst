@@ -938,3 +938,41 @@ mutant   change                                            status
                                                            reset values, 0 + 0
 ======== ================================================= ================================
 
+The tile's own draw of 150 mutants, on the tile with 27 contexts, left seven survivors in
+a development run before the closing run. One is answered with a better test, one is a
+gap that the cluster bench cannot reach, and five change no output. These verdicts come
+from reading the RTL and the netlist and from comparing the tile's ports in scratch
+benches, and none is proved:
+
+======== ================================================= ================================
+mutant   change                                            status
+======== ================================================= ================================
+92       free contexts 19 to 26 not counted while           caught since the rows run's
+         contexts 0 to 18 are taken                         ``rows_contexts`` case (68 stall
+                                                            cycles, none allowed)
+14       no reset at the clock gates of the tile's result   not caught: a result taken in
+         queue                                              the first reset cycle leaves
+                                                            entry 0 as it was, so the
+                                                            result differs only while
+                                                            ``res_valid`` is 0, which the
+                                                            collector never samples
+1        credit pulse left out of the stream's busy term    changes no output, only power:
+                                                            the pop before each pulse holds
+                                                            the root gate open already
+9        bound of a range check on a part's phase index     changes no output: the checked
+         raised from 0 to 1                                 value is always negative
+24       result queue entry 2's clock gate held open        changes no output, only power:
+                                                            the entry is read only when
+                                                            valid, and is loaded whenever
+                                                            it becomes valid
+106      a record that needs no x held for lack of gather   changes no output: credits
+         credit                                             reach 0 only with eight
+                                                            requests outstanding, whose
+                                                            records fill the operand queue
+110      an x-queue entry written at every edge of its own  changes no output: the gate
+         gate                                               opens only for that entry's
+                                                            push or in reset, and an entry
+                                                            is pushed again before it is
+                                                            read
+======== ================================================= ================================
+

@@ -477,10 +477,24 @@ def window_cases():
                    stream.slots, x_entries, x_load_beats=8)
 
 
+def context_cases():
+    # Long rows among short ones hold the most contexts in a tile: a part of six or seven
+    # records keeps its phases open while the short parts behind it wait for their final
+    # passes. Columns follow the lanes so that the gather never replays, and C contexts
+    # must then carry this mix without a dealer stall.
+    rng = random.Random(9001)
+    stream = Stream(rng, column=lane_column)
+    lengths = [4, 5, 6, 7, 8, 9, 16, 17, 48, 49]
+    while stream.nonzeros() < 12000:
+        stream.row(rng.choice(lengths))
+    yield Case("rows_contexts", "rows", "rows of 4 to 9, 16, 17, 48 and 49 at one wave a cycle, no dealer stall",
+               stream.slots, random_x(rng))
+
+
 def all_cases():
     cases = []
     for group in (workload_cases, rows_cases, conflict_cases, special_cases, sizes_cases, small_cases,
-                  stall_cases, mixed_rows_cases, window_cases):
+                  stall_cases, mixed_rows_cases, window_cases, context_cases):
         cases.extend(group())
 
     for index, case in enumerate(cases):

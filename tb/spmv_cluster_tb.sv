@@ -1075,6 +1075,8 @@ module spmv_cluster_tb;
   endtask
 
   task automatic run_rows();
+    logic [31:0] stalls;
+
     run_case("rows_aligned4");
     run_case("rows_misaligned4");
     run_case("rows_5");
@@ -1085,6 +1087,13 @@ module spmv_cluster_tb;
     run_case("rows_tile1");
     run_case("rows_tile2");
     run_case("rows_mixed");
+
+    // no dealer stall on long rows among short ones
+    run_case("rows_contexts", 0);
+    read_register(STALL_COUNT, stalls);
+    if (stalls != 0) begin
+      fail($sformatf("STALL_COUNT %0d on rows of 4 to 49 without bank conflicts, expected 0", stalls));
+    end
   endtask
 
   task automatic run_conflicts();
