@@ -64,11 +64,13 @@ specification. A fault without a test says so.
        next needed the same single-port bank, about 8% lost at rows of four.
      - medium
      - Each bank drains in order from its completion map as soon as the leading words are
-       complete, and a late row's write takes the port before a drain read. The RTL
-       takes rows of window n+2 only after window n has drained completely, which still
-       costs time when a window's last rows finish late.
-     - workload figure. Long rows at window ends are not yet covered. The ``collector``
-       throughput run fails on this and is listed as a miss.
+       complete, and a late row's write takes the port before a drain read. Rows of
+       window n+2 are taken during the last 20 words of window n's drain, the first
+       words of window n+1 are read early, and two beat buffers alternate. The join
+       queue, which had held joins back more than the windows did, takes up to three.
+     - workload figure, the bench's ``windows`` run (16 y windows within one cycle a
+       wave), the ``collector`` unit bench's throughput run. Long rows at window ends
+       are not covered.
    * - R7
      - Synchronous reset never reached flops behind closed clock gates, so credit counters
        and interrupt registers kept power-up values and the first job hung.

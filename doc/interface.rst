@@ -292,8 +292,9 @@ unpacker and dealer on one stream-buffer set     the dealer reads. The unpacker'
 late row's write against a drain read on one     the write takes the port, the drain read
 y bank                                           waits a cycle
 a row of window n+2 against window n still in    the row waits in the collector's input
-its bank                                         buffer and its tile until window n has
-                                                 drained completely
+its bank                                         buffer and its tile until the drain of
+                                                 window n has read the word 236 words
+                                                 beyond the row's own word
 two heads or two tails of different rows in one  one of each kind is taken a cycle,
 cycle                                            round-robin over the tiles, the other waits
 head and tail of one row in one cycle            taken together as one join

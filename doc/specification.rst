@@ -394,14 +394,21 @@ registered, and is 1 for the next cycle while the buffer will keep a free entry 
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
 grants up to three messages a cycle, round-robin from the tile after the last one granted:
 at most two FINISHED rows, one HEAD and one TAIL. A message is granted only if its row lies
-in the window being drained or in the next one.
+in the window being drained or in the next one, or in the window after that once the drain
+has freed the row's y word (see the y windows below).
 
 HEADs and TAILs enter the join buffer (J = 64 entries), which is searched by row tag. A
 HEAD or TAIL whose other part is in the buffer, or a HEAD and a TAIL of one row granted
 together, completes a join without a new entry. Any other takes an entry. Completed joins
-wait in a four-entry queue and enter the join adder (``fp32_add``, head + tail) one a
+wait in a five-entry queue and enter the join adder (``fp32_add``, head + tail) one a
 cycle. HEADs and TAILs are granted only while at least six join entries will be free,
-the join queue holds at most one join and the pending-pair buffer admits rows.
+the join queue holds at most three joins and the pending-pair buffer admits rows.
+
+The join queue's limit is registered, so two cycles of grants are in flight when it
+closes, and they add at most four joins while two leave for the adder. A limit of three
+therefore fills the five entries exactly. A lower limit leaves the adder idle for a cycle
+after a HEAD and a TAIL both complete joins in one cycle, and at two rows a cycle with
+joins the adder has no idle cycle to spare.
 
 FINISHED rows and joined rows enter the pending-pair buffer (PP = 64 entries, one y word
 each), which is searched by y word. A row whose word has an entry, or whose partner is
@@ -430,25 +437,28 @@ deadlocks without either. The RTL keeps them in this form:
 
 * The collector tracks the oldest y word not yet written to a bank. It moves on one word
   a cycle while that word's completion bit is set, starts at the drain position of each
-  job, and never falls behind the drain.
+  job, never falls behind the drain and is at most one window ahead of it.
 * Rows of the oldest word, and HEADs and TAILs of its rows, are admitted whatever the
   occupancy. So is a row whose y word already has an entry, and a HEAD or TAIL whose
   other part is waiting. The collector learns the last two by a probe that searches one
   tile's head message a cycle on a search port left idle, and holds the answer until that
   message is granted.
 * Other messages are admitted while at least 16 pending-pair entries and 6 join entries
-  will be free. At most 13 pending-pair entries and 4 join entries can be owed to
-  messages already granted but not yet stored, so at least two entries of each buffer
-  are left for the oldest word, which needs at most one pending-pair entry and two join
-  entries.
+  will be free. At most 15 pending-pair entries can be owed to messages already granted
+  but not yet stored (two FINISHED rows and a HEAD and a TAIL in the message registers,
+  three grants of the present cycle, five joins in the join queue and three in the
+  adder), and at most 4 join entries. At least one pending-pair entry and two join
+  entries are thus left for the oldest word, which needs no more than that.
 
 The oldest row not yet received, R, reaches the heads of its tiles' input buffers,
 because tiles send in row order and every older row has been taken. Its word is the
 oldest unwritten word, because every older word either is written or has both rows in
 flight and completes without admission. R's first part therefore takes a kept entry, and
 its partner or other part needs none, so R is received and, by induction, every row is.
+If R lies two windows ahead of the drain, every word of the two windows before it is
+written, so the drain reaches R's word without waiting for a row and R is then admitted.
 Room is kept for the oldest word rather than the oldest row because a two-run row 2W+1
-could otherwise take the last join entry ahead of row 2W. The in-flight counts of 13 and 4
+could otherwise take the last join entry ahead of row 2W. The in-flight counts of 15 and 4
 are argued from the grant and store pipeline and checked by the buffers' overflow
 assertions in simulation. Above the thresholds the collector runs at about half rate,
 so a case near the bound below is slowed, not stopped.
@@ -460,7 +470,8 @@ each filled a two-entry buffer while their partners were refused, because a comp
 row was treated as needing an entry. Rows that finish early in lane 0 filled a one-entry
 buffer ahead of the older pair in lanes 1 and 2, because no entry was kept for the oldest
 row. The RTL follows all three. The chain model was not updated to the oldest-word form
-of the kept entry.
+of the kept entry, to rows admitted two windows ahead of the drain, or to the drain's
+early reads.
 
 Join and pending-pair bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,24 +486,45 @@ join threshold admits.
 
 A y word waits for its second row while that row is still in the chain. Partners finish
 up to 7h = 28 cycles apart (one in lane 0, the other in lane 7), a joined row trails its
-partner by the join adder's 3 cycles, and a lagging tile adds up to 22 waves. That gives
-28 + 3 + 22 + 1 = 54 waiting words, and more when a stalled tile also holds results in its
-result queue and input buffer. The collector asserts that neither buffer overflows.
+partner by up to 7 cycles in the join queue (4) and the adder (3), and a lagging tile adds
+up to 22 waves. That gives 28 + 7 + 22 + 1 = 58 waiting words, and more when a stalled
+tile also holds results in its result queue and input buffer. The collector asserts that
+neither buffer overflows.
 
 Y windows and the drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows 512n to 512n+511 form window n and go to y bank n mod 2, word (row mod 512) / 2.
-Window n+2 reuses window n's bank, so a row of window n+2 waits in its tile's input buffer
-and result queue until window n has drained completely. Tiles send in row order, so an
-older row is never held behind it.
-
 Each bank keeps a completion map with one bit a word. The drain reads the window being
 drained in word order, one word a cycle as soon as the next word is complete, and packs
-four words into a 256-bit beat for the write master. A word's write into a bank takes the
-port before a drain read in the same cycle. Waiting for the whole window n to drain costs
-time when the last rows of a window finish late. The collector's own throughput test
-shows it on misaligned rows of four with joins.
+four words into a 256-bit beat. Two beat buffers are filled and sent in turn, so the drain
+goes on while the write master still holds the previous beat. A word's write into a bank
+takes the port before a drain read in the same cycle.
+
+Every y word is written once and read once, so at two rows a cycle both banks' ports are
+busy in every cycle, one taking the writes of window n+1 while the other is read for
+window n. A port cycle left idle is not made up later. Where the drain passes from one
+window to the next, the last rows of the new window are still being written into its
+bank, and the other bank waits for the rows of the window after next. Two rules keep the
+ports busy there:
+
+* Window n+2 reuses window n's bank. A row of window n+2 is admitted from the cycle after
+  the drain of window n has read the word 236 words beyond the row's own word, so rows of
+  window n+2 arrive during the last 20 words of that drain and only into words already
+  drained. The lead is bounded because their writes take the port before the drain. With
+  no bound, window n+2 would fill the bank while the drain of window n waits, and both
+  banks would run at half rate. The lead of 20 words is about the mean delay from a
+  joined row's grant to its word's write. A longer lead lets more writes land while the
+  drain still reads the bank, and a shorter one leaves the bank idle after the drain.
+* While the drain reads the last beat of window n, the first four words of window n+1
+  are read early from the other bank into the other beat buffer, in cycles in which that
+  bank takes no write, and only once the oldest unwritten word has passed them. The drain
+  of window n+1 then goes on after the words read early. No word is read early from the
+  last window when that window holds four words or fewer.
+
+Tiles send in row order, so a row that waits for its window never holds an older row
+behind it. With joins on misaligned rows of four, about seven cycles are still lost at
+each window change, against none with aligned rows.
 
 Clocks and resets
 -----------------
@@ -666,6 +698,14 @@ Changes after the freeze:
   C is now 27, the bound derived there, and the last fold of the oldest part without a
   carry is its final pass. The tile grew from 22,657 to 24,338 synthesized cells, and the
   frozen tile core is 61.6% full instead of 58%.
+* The collector's unit bench took 4,854 cycles against 4,496 for misaligned rows of four
+  with joins. Its cycle trace showed the join queue holding HEAD and TAIL grants back on
+  480 cycles, and the wait of window n+2 for the whole of window n's drain costing less.
+  The join queue now has five entries and takes joins while it holds up to three, rows of
+  window n+2 are taken during the last 20 words of window n's drain, the first words of
+  window n+1 are read early, and the drain fills two beat buffers in turn (see Y windows
+  and the drain). The run takes 4,464 cycles, and the top's own logic grew by about 500
+  cells.
 
 Tile
 ~~~~

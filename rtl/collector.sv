@@ -76,6 +76,7 @@ module collector #(
 
   // result ports
   logic [15:0]      drain_window;
+  logic [4:0]       freed_words;
   logic [10:0]      oldest_pair;
   logic [1:0]       finished_lanes;
   logic             queue_open;
@@ -110,6 +111,7 @@ module collector #(
     .res_kind(res_kind),
     .res_ready(res_ready),
     .base_window(drain_window[2:0]),
+    .freed_words(freed_words),
     .oldest_pair(oldest_pair),
     .finished_lanes(finished_lanes),
     .pair_open(pair_allowed),
@@ -195,7 +197,6 @@ module collector #(
   logic         beat_valid;
   logic [255:0] beat_data;
   logic         beat_taken;
-  logic         beat_waiting;
 
   collector_ybanks u_ybanks (
     .clk(job_clk),
@@ -209,11 +210,11 @@ module collector #(
     .word_data(word_data),
     .word_allowed(word_allowed),
     .drain_window(drain_window),
+    .freed_words(freed_words),
     .oldest_pair(oldest_pair),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
-    .beat_taken(beat_taken),
-    .beat_waiting(beat_waiting)
+    .beat_taken(beat_taken)
   );
 
   // write master
@@ -230,7 +231,6 @@ module collector #(
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_taken(beat_taken),
-    .beat_waiting(beat_waiting),
     .wr_axi_awvalid(wr_axi_awvalid),
     .wr_axi_awready(wr_axi_awready),
     .wr_axi_awaddr(wr_axi_awaddr),

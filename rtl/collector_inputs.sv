@@ -10,6 +10,7 @@ module collector_inputs (
   output logic [7:0]        res_ready,
 
   input  logic [2:0]        base_window,
+  input  logic [4:0]        freed_words,
   input  logic [10:0]       oldest_pair,
   input  logic [1:0]        finished_lanes,
   input  logic              pair_open,
@@ -114,6 +115,7 @@ module collector_inputs (
   logic [7:0]       top_valid;
   logic [7:0]       top_oldest;
   logic [7:0]       window_ok;
+  logic [7:0][2:0]  window_step;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -122,7 +124,8 @@ module collector_inputs (
       top_kind[t] = entry_kind[t][read_pointer[t]];
       top_valid[t] = (count[t] != 2'd0);
       top_oldest[t] = entry_oldest[t][read_pointer[t]];
-      window_ok[t] = ((top_row[t][11:9] - base_window) < 3'd2);
+      window_step[t] = top_row[t][11:9] - base_window;
+      window_ok[t] = (window_step[t] < 3'd2) || ((window_step[t] == 3'd2) && (top_row[t][8:1] < 8'(freed_words)));
     end
   end
 

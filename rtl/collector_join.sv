@@ -26,7 +26,8 @@ module collector_join #(
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 5;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic reset;
 
@@ -144,24 +145,32 @@ module collector_join #(
   logic [QUEUE_DEPTH-1:0][31:0] queue_head;
   logic [QUEUE_DEPTH-1:0][31:0] queue_tail;
   logic [QUEUE_DEPTH-1:0][11:0] queue_row;
-  logic [1:0]                   queue_write;
-  logic [1:0]                   queue_read;
-  logic [2:0]                   queue_count;
-  logic [2:0]                   queue_count_next;
+  logic [QUEUE_BITS-1:0]        queue_write;
+  logic [QUEUE_BITS-1:0]        queue_read;
+  logic [QUEUE_BITS-1:0]        queue_count;
+  logic [QUEUE_BITS-1:0]        queue_count_next;
   logic                         queue_pop;
   logic [1:0]                   queue_push;
+  logic [QUEUE_BITS-1:0]        second_write;
 
-  assign queue_pop = (queue_count != 3'd0);
+  function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] pointer, input logic [1:0] step);
+    logic [QUEUE_BITS:0] sum;
+    sum = (QUEUE_BITS+1)'(pointer) + (QUEUE_BITS+1)'(step);
+    advance = (sum >= (QUEUE_BITS+1)'(QUEUE_DEPTH)) ? QUEUE_BITS'(sum - (QUEUE_BITS+1)'(QUEUE_DEPTH)) : QUEUE_BITS'(sum);
+  endfunction
+
+  assign queue_pop = (queue_count != '0);
   assign queue_push = 2'(head_joins) + 2'(tail_joins);
-  assign queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
+  assign queue_count_next = queue_count + QUEUE_BITS'(queue_push) - QUEUE_BITS'(queue_pop);
+  assign second_write = advance(queue_write, 2'd1);
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
     logic first_here;
     logic second_here;
     logic queue_clk;
 
-    assign first_here = (queue_push != 2'd0) && (queue_write == 2'(q));
-    assign second_here = (queue_push == 2'd2) && (queue_write + 2'd1 == 2'(q));
+    assign first_here = (queue_push != 2'd0) && (queue_write == QUEUE_BITS'(q));
+    assign second_here = (queue_push == 2'd2) && (second_write == QUEUE_BITS'(q));
 
     clock_gate u_gate (
       .clk(clk),
@@ -192,10 +201,11 @@ module collector_join #(
       queue_open <= 1'b0;
       join_open <= 1'b0;
     end else begin
-      queue_write <= queue_write + queue_push;
-      queue_read <= queue_read + 2'(queue_pop);
+      queue_write <= advance(queue_write, queue_push);
+      queue_read <= advance(queue_read, 2'(queue_pop));
       queue_count <= queue_count_next;
-      queue_open <= (queue_count_next <= 3'd1);
+      // the two grant cycles in flight add up to four joins while two issue
+      queue_open <= (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - 2));
       // grants in flight take at most four entries, so two stay for the rows of the oldest word
       join_open <= (free_count_next >= (INDEX_BITS+1)'(RESERVE));
     end
@@ -237,7 +247,7 @@ module collector_join #(
       assert (joined_valid == issue_history[2]);
       assert (!(head_stores && free_count == '0));
       assert (!(tail_stores && free_count <= (INDEX_BITS+1)'(head_stores)));
-      assert (queue_count_next <= 3'(QUEUE_DEPTH));
+      assert (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH));
     end
   end
 

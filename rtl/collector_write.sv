@@ -10,7 +10,6 @@ module collector_write (
   input  logic         beat_valid,
   input  logic [255:0] beat_data,
   output logic         beat_taken,
-  output logic         beat_waiting,
 
   output logic         wr_axi_awvalid,
   input  logic         wr_axi_awready,
@@ -111,7 +110,6 @@ module collector_write (
   logic       last_beat;
   logic [4:0] data_length;
 
-  assign beat_waiting = wr_axi_wvalid;
   assign data_load = beat_valid && (!wr_axi_wvalid || wr_axi_wready);
   assign beat_taken = data_load;
   assign data_page_beat = base_page_beat + data_beat[6:0];

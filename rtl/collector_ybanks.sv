@@ -13,11 +13,11 @@ module collector_ybanks (
   output logic             word_allowed,
 
   output logic [15:0]      drain_window,
+  output logic [4:0]       freed_words,
   output logic [10:0]      oldest_pair,
   output logic             beat_valid,
   output logic [255:0]     beat_data,
-  input  logic             beat_taken,
-  input  logic             beat_waiting
+  input  logic             beat_taken
 );
 
   localparam int DEPTH = 6;
@@ -98,15 +98,21 @@ module collector_ybanks (
   assign bank_write[1] = queue_pop && write_pair[8];
 
   // drain position
-  logic [7:0]   drain_word;
-  logic         drain_bank;
-  logic         drain_active;
-  logic         last_window;
-  logic         window_end;
-  logic         job_end;
+  logic [7:0]        drain_word;
+  logic              drain_bank;
+  logic              drain_active;
+  logic              last_window;
+  logic              window_end;
+  logic              job_end;
   logic [1:0][255:0] complete;
-  logic         drain_read;
-  logic         assembled;
+  logic              drain_read;
+  logic [1:0]        occupied;
+  logic [1:0]        assembled;
+  logic              fill;
+  logic              send;
+  logic [2:0]        early_count;
+  logic [2:0]        early_count_next;
+  logic              early_read;
 
   assign drain_bank = drain_window[0];
   assign drain_active = (drain_window != job_windows);
@@ -114,12 +120,15 @@ module collector_ybanks (
   assign window_end = last_window ? (9'(drain_word) == job_last_words - 9'd1) : (drain_word == 8'hff);
   assign job_end = last_window && window_end;
 
-  // a write owns its bank; a new beat starts only once the previous one can leave
+  // a write owns its bank, and a new beat needs a free buffer
   assign drain_read = drain_active
                    && complete[drain_bank][drain_word]
                    && !bank_write[drain_bank]
-                   && ((drain_word[1:0] != 2'd0) || (!beat_waiting && !assembled));
+                   && ((drain_word[1:0] != 2'd0) || !occupied[fill]);
 
+  assign early_count_next = early_count + 3'(early_read);
+
+  // the next window continues after the words read early
   always_ff @(posedge clk) begin
     if (reset || job_start) begin
       drain_window <= '0;
@@ -127,27 +136,24 @@ module collector_ybanks (
     end else if (drain_read) begin
       if (window_end) begin
         drain_window <= drain_window + 16'd1;
-        drain_word <= '0;
+        drain_word <= 8'(early_count_next);
       end else begin
         drain_word <= drain_word + 8'd1;
       end
     end
   end
 
-  // completion maps
+  // words of the window after next that may be written
+  // A row two windows ahead may take its bank word only in the last 20 words of the drain, so
+  // that few of its writes, which take the port first, land while the drain still reads the bank.
+  // The count trails the drain by a cycle and clears as the drain leaves its window.
+  localparam logic [7:0] EARLY_START = 8'd236;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      complete <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        for (int w = 0; w < 256; w++) begin
-          if (bank_write[b] && write_pair[7:0] == 8'(w)) begin
-            complete[b][w] <= 1'b1;
-          end else if (drain_read && drain_bank == 1'(b) && drain_word == 8'(w)) begin
-            complete[b][w] <= 1'b0;
-          end
-        end
-      end
+    if (reset || job_start || (drain_read && window_end)) begin
+      freed_words <= '0;
+    end else if (drain_word > EARLY_START) begin
+      freed_words <= 5'(drain_word - EARLY_START);
     end
   end
 
@@ -183,18 +189,69 @@ module collector_ybanks (
 
   assign oldest_pair = {oldest_window, oldest_word};
 
+  // early reads of the next window's first beat
+  // While the drain reads the last beat of a window, the other bank is often idle because the
+  // next window's late rows are still being written. Its first four words, once the oldest word
+  // has passed them, are read into the other beat buffer, so the bank has fewer reads left when
+  // those late writes arrive.
+  logic early_open;
+
+  assign early_open = drain_active
+                   && (drain_word[7:2] == 6'h3f)
+                   && !last_window
+                   && !((drain_window == job_windows - 16'd2) && (job_last_words <= 9'd4))
+                   && oldest_ahead
+                   && (oldest_word > 8'(early_count));
+
+  assign early_read = early_open
+                   && (early_count != 3'd4)
+                   && !bank_write[!drain_bank]
+                   && ((early_count != 3'd0) || !occupied[!fill]);
+
+  always_ff @(posedge clk) begin
+    if (reset || job_start) begin
+      early_count <= '0;
+    end else if (drain_read && window_end) begin
+      early_count <= '0;
+    end else if (early_read) begin
+      early_count <= early_count_next;
+    end
+  end
+
+  // completion maps
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      complete <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < 256; w++) begin
+          if (bank_write[b] && write_pair[7:0] == 8'(w)) begin
+            complete[b][w] <= 1'b1;
+          end else if (drain_read && drain_bank == 1'(b) && drain_word == 8'(w)) begin
+            complete[b][w] <= 1'b0;
+          end else if (early_read && drain_bank != 1'(b) && 8'(early_count) == 8'(w)) begin
+            complete[b][w] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // y banks
   logic [1:0][63:0] read_data;
   logic [1:0]       bank_read;
+  logic [1:0][7:0]  read_word;
 
-  assign bank_read[0] = drain_read && !drain_bank;
-  assign bank_read[1] = drain_read && drain_bank;
+  assign bank_read[0] = drain_bank ? early_read : drain_read;
+  assign bank_read[1] = drain_bank ? drain_read : early_read;
+  assign read_word[0] = drain_bank ? 8'(early_count) : drain_word;
+  assign read_word[1] = drain_bank ? drain_word : 8'(early_count);
 
   sram_256x64 u_ybank_0 (
     .clk(clk),
     .enable(bank_write[0] | bank_read[0]),
     .write(bank_write[0]),
-    .address(bank_write[0] ? write_pair[7:0] : drain_word),
+    .address(bank_write[0] ? write_pair[7:0] : read_word[0]),
     .write_data(write_data),
     .read_data(read_data[0])
   );
@@ -203,28 +260,46 @@ module collector_ybanks (
     .clk(clk),
     .enable(bank_write[1] | bank_read[1]),
     .write(bank_write[1]),
-    .address(bank_write[1] ? write_pair[7:0] : drain_word),
+    .address(bank_write[1] ? write_pair[7:0] : read_word[1]),
     .write_data(write_data),
     .read_data(read_data[1])
   );
 
-  // beat assembly
-  logic       landing;
-  logic [1:0] landing_slot;
-  logic       landing_bank;
-  logic       landing_last;
+  // beat buffers, filled in turn and sent in turn
+  logic              landing;
+  logic [1:0]        landing_slot;
+  logic              landing_bank;
+  logic              landing_buffer;
+  logic              landing_last;
+  logic              early_landing;
+  logic [1:0]        early_landing_slot;
+  logic              early_landing_bank;
+  logic              early_landing_buffer;
+  logic [1:0]        landing_done;
+  logic [1:0][255:0] buffer_data;
+
+  // four words read early fill the other buffer, so the drain stays on this one
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill <= 1'b0;
+      send <= 1'b0;
+    end else begin
+      if (drain_read && (drain_word[1:0] == 2'd3 || job_end) && !(window_end && early_count_next == 3'd4)) begin
+        fill <= !fill;
+      end
+      if (beat_taken) begin
+        send <= !send;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       landing <= 1'b0;
-      assembled <= 1'b0;
+      early_landing <= 1'b0;
     end else begin
       landing <= drain_read;
-      if (landing && (landing_slot == 2'd3 || landing_last)) begin
-        assembled <= 1'b1;
-      end else if (beat_taken) begin
-        assembled <= 1'b0;
-      end
+      early_landing <= early_read;
     end
   end
 
@@ -232,34 +307,80 @@ module collector_ybanks (
     if (drain_read) begin
       landing_slot <= drain_word[1:0];
       landing_bank <= drain_bank;
+      landing_buffer <= fill;
       landing_last <= job_end;
     end
   end
 
-  for (genvar s = 0; s < 4; s++) begin : g_slot
-    logic slot_clk;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(landing && landing_slot == 2'(s)),
-      .test_enable(test_mode),
-      .gated_clk(slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      beat_data[64*s +: 64] <= read_data[landing_bank];
+  always_ff @(posedge clk) begin
+    if (early_read) begin
+      early_landing_slot <= early_count[1:0];
+      early_landing_bank <= !drain_bank;
+      early_landing_buffer <= !fill;
     end
   end
 
-  assign beat_valid = assembled;
+  for (genvar x = 0; x < 2; x++) begin : g_buffer
+    assign landing_done[x] = (landing && landing_buffer == 1'(x) && (landing_slot == 2'd3 || landing_last))
+                          || (early_landing && early_landing_buffer == 1'(x) && early_landing_slot == 2'd3);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        occupied[x] <= 1'b0;
+        assembled[x] <= 1'b0;
+      end else begin
+        if ((drain_read && fill == 1'(x)) || (early_read && fill != 1'(x))) begin
+          occupied[x] <= 1'b1;
+        end else if (beat_taken && send == 1'(x)) begin
+          occupied[x] <= 1'b0;
+        end
+        if (landing_done[x]) begin
+          assembled[x] <= 1'b1;
+        end else if (beat_taken && send == 1'(x)) begin
+          assembled[x] <= 1'b0;
+        end
+      end
+    end
+
+    // one landing at most reaches a buffer in a cycle
+    logic        drain_lands;
+    logic [63:0] landing_data;
+
+    assign drain_lands = landing && landing_buffer == 1'(x);
+    assign landing_data = read_data[drain_lands ? landing_bank : early_landing_bank];
+
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      logic drain_here;
+      logic early_here;
+      logic slot_clk;
+
+      assign drain_here = drain_lands && landing_slot == 2'(s);
+      assign early_here = early_landing && early_landing_buffer == 1'(x) && early_landing_slot == 2'(s);
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(drain_here | early_here),
+        .test_enable(test_mode),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        buffer_data[x][64*s +: 64] <= landing_data;
+      end
+    end
+  end
+
+  assign beat_valid = assembled[send];
+  assign beat_data = buffer_data[send];
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (queue_count_next <= 3'(DEPTH));
       assert (!(bank_write[0] && complete[0][write_pair[7:0]]));
       assert (!(bank_write[1] && complete[1][write_pair[7:0]]));
-      assert (!(beat_taken && !assembled));
+      assert (!(beat_taken && !assembled[send]));
       assert (!(drain_read && {drain_window[2:0], drain_word} == oldest_pair && !oldest_written));
+      assert (!(early_read && !complete[!drain_bank][early_count]));
     end
   end
 
