@@ -24,3 +24,7 @@ flat_02,2026-12-25,spmv_cluster,flat timing,19.5,0,8.5,,,,top of run 08 with eig
 tile_09,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,tile unchanged, run again after the top's RTL and bench changes; SIGNOFF PASS; power 7.45 mW on the workload run
 top_09,2026-12-25,spmv_cluster,signoff,27.0,0,10.2,0,0,14603.3,whole sign-off run SIGNOFF OPEN: 28 passed; size open (61335 cells); drc clean in two draws of 322 windows; mutant 105 caught by rows_mixed
 power_02,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells on top run 09 and tile run 09: idle 2.1% and two tiles 31.9% of 91.96 mW full load
+tile_10,2026-12-25,spmv_tile,signoff,38.6,0,9.6,0,0,4969.9,27 contexts and merged final pass; development run at ea58e4d; all checks pass but record (figures moved); 7 mutant survivors, 92 then caught by rows_contexts
+bench_02,2026-12-25,spmv_cluster,bench,,,,,,,windows run 3626 cycles against 3584 before the collector fix and 3584 after; collector unit throughput 4854 to 4464; workload 7746
+power_03,2026-12-25,spmv_cluster,power,,,,,,,flat power on the layouts of top run 09 and tile run 09: idle 2.0% and two tiles 29.8% of 97.3 mW (cells and clock tree); sum of levels 2.1% and 31.9%
+drc_01,2026-12-25,spmv_cluster,drc,,,,,0,,two draws of top run 09 cover 455 of 1610 windows (28.3%); the draws overlap in 189 windows
