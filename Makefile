@@ -12,6 +12,7 @@ help:
 	@echo "make tile-place  tile through placement; make top-place for the top"
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
 	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
+	@echo "make tile-drc-draws tile-drc-coverage  the same for the tile"
 	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
 	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make model       protocol models (outside CI)"
@@ -97,7 +98,7 @@ DRC_THREADS ?= 4
 DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
 DRC_TARGET ?= 75
 
-.PHONY: top-drc-draws drc-coverage drc-coverage-selftest
+.PHONY: top-drc-draws drc-coverage drc-coverage-selftest tile-drc-draws tile-drc-coverage
 
 top-drc-draws: $(foreach seed,$(DRC_SEEDS),top-drc-seed-$(seed))
 
@@ -106,6 +107,17 @@ top-drc-seed-%:
 
 drc-coverage:
 	$(PYTHON_EXE) scripts/drc_coverage.py $(DRC_RUNS) --target $(DRC_TARGET)
+
+# the same for the tile, whose 77 windows are drawn 36 at a time
+TILE_DRC_RUNS ?= build/signoff/spmv_tile $(foreach seed,$(DRC_SEEDS),build/signoff/tile-drc-seed$(seed))
+
+tile-drc-draws: $(foreach seed,$(DRC_SEEDS),tile-drc-seed-$(seed))
+
+tile-drc-seed-%:
+	signoff run signoff/spmv_tile.toml --only drc --seed $* --out build/signoff/tile-drc-seed$* -j $(DRC_THREADS)
+
+tile-drc-coverage:
+	$(PYTHON_EXE) scripts/drc_coverage.py $(TILE_DRC_RUNS) --target $(DRC_TARGET)
 
 # a draw whose report names another GDS must fail
 drc-coverage-selftest:
