@@ -166,21 +166,25 @@ netlist with the eight tiles' final netlists and parasitics in place, each load 
 activity of its own bench run. Full load streams with all eight tiles, the partial load
 streams with two tiles (TILE_COUNT = 2), and idle keeps both clocks running with no job.
 Standard-cell power at the partial load must be at most 38%, and at idle at most 12%, of
-the full-load figure. The table is to be filled from the flat power of the closing run;
-until then, the figures recorded in ``runs/`` are sums of the levels, each measured alone.
-
-**To be filled from the closing run's flat power (mW, typical corner):**
+the full-load figure. The figures below come from the flat power of the closing run (power
+run 04, commit 4d1dfc4), in mW at the typical corner; the hand-off folder holds each
+load's report, its activity file and the bench run and window that made it.
 
 ========================================= ============ ============ ============
 figure                                    full load    two tiles    idle
 ========================================= ============ ============ ============
-standard cells, clock tree left out
-clock tree (buffers, gates, clock pins)
-SRAMs (estimate)
-total
-standard cells, share of full load        100%
+standard cells, clock tree left out       75.77        20.58        0.51
+clock tree (buffers, gates, clock nets)   23.02        8.78         1.52
+standard cells with the clock tree        98.79        29.36        2.03
+SRAMs (estimate)                          44.24        43.82        20.62
+total                                     143.04       73.18        22.65
+share of full load, cells with the tree   100%         29.7%        2.1%
 limit of that share                                    38%          12%
 ========================================= ============ ============ ============
+
+The flat full load is 6.4% above the sum of the levels measured alone, because the
+tile's own run measures tile 0, which receives no carries. At idle the eight x banks'
+SRAM clocks keep running, about 18 mW of the SRAM figure in the kit's placeholder model.
 
 Estimates
 ---------

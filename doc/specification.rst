@@ -822,9 +822,10 @@ reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
 ================ ======================== ==========================================
 chains           planned flops a chain    measured
 ================ ======================== ==========================================
-tile, 2          about 1,500 to 2,000     3,186 and 3,185 (tile run 08)
-top, 4           about 1,500 to 2,000     3,763 each, the ``cfg_clk`` flops in one
-                                          of them (top run 08)
+tile, 2          about 1,500 to 2,000     3,306 each (tile run 11)
+top, 4           about 1,500 to 2,000     3,852, 3,852, 3,852 and 3,849, the
+                                          ``cfg_clk`` flops in one of them (top run
+                                          11)
 ================ ======================== ==========================================
 
 The chains hold more than planned because both levels hold more flops than planned.

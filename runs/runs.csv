@@ -28,3 +28,8 @@ tile_10,2026-12-25,spmv_tile,signoff,38.6,0,9.6,0,0,4969.9,27 contexts and merge
 bench_02,2026-12-25,spmv_cluster,bench,,,,,,,windows run 3626 cycles against 3584 before the collector fix and 3584 after; collector unit throughput 4854 to 4464; workload 7746
 power_03,2026-12-25,spmv_cluster,power,,,,,,,flat power on the layouts of top run 09 and tile run 09: idle 2.0% and two tiles 29.8% of 97.3 mW (cells and clock tree); sum of levels 2.1% and 31.9%
 drc_01,2026-12-25,spmv_cluster,drc,,,,,0,,two draws of top run 09 cover 455 of 1610 windows (28.3%); the draws overlap in 189 windows
+tile_11,2026-12-25,spmv_tile,signoff,38.6,0,9.6,0,0,4969.9,closing run (make signoff on a fresh clone of 4d1dfc4): SIGNOFF PASS 27 passed; release bars SIGNOFF PASS 28 passed; four more DRC draws: 72 of 77 windows
+top_11,2026-12-25,spmv_cluster,signoff,41.7,0,7.5,0,0,14832.3,closing run: SIGNOFF PASS 29 passed; size passes against the locked planned size of the frozen netlist; pending empty
+flat_03,2026-12-25,spmv_cluster,flat timing,31.2,0,7.5,,,,closing run: func and shift at SS and FF pass; 137 drivers without parasitics
+verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,closing run: unit 28 of 28, both equivalences, reset, gather 6 cycles, SLVT 8.6%/5.0%, gated 100.0%/99.1%, utilization 61.6%/53.1%, 20 chains shifted
+power_04,2026-12-25,spmv_cluster,power,,,,,,,closing run flat power: idle 2.1% and two tiles 29.7% of 98.8 mW (cells and clock tree); sum of levels 2.2% and 32.0%
