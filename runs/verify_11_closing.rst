@@ -28,3 +28,14 @@ The tile's starting utilization is 3.6 points above the 58% that sized its froze
 because the tile grew to 27 contexts after the freeze; the check holds the frozen outline
 and the placed limit. The top's flops that no gate drives are the 49 of ``core_clk`` and
 83 of ``cfg_clk`` clocked from the port.
+
+Every check was then fed its bad inputs on the same build, and each failed for its own
+reason (``make verify-selftest flat-power-selftest handoff-selftest drc-coverage-selftest
+flat-timing-selftest``). Some of the lines::
+
+  selftest utilization: failed as it must: ... FAIL (die 110.000 x 65.340 um is not the frozen 103.896 x 65.340 um)
+  selftest power-ratio: failed as it must: power ratio: FAIL (partial/full 50.0% over the limit of 38%)
+  selftest drc-coverage: failed as it must: drc coverage: FAIL (... checked another GDS ...)
+  selftest flat-timing period_cut/func_slow: failed as it must: flat: FAIL setup slack -979.1 ps in overall, ...
+  flat-power-selftest: every bad input failed
+  handoff-selftest: every bad input failed
