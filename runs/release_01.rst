@@ -20,6 +20,11 @@ and 91 minutes for the top beside other runs. The DRC deck ran on the same draw 
 windows as the closing run (36 of the tile's 77 and 322 of the top's 1,610).
 
 ``make handoff`` ran the flat power again and gave the figures of power run 04 to the
-last digit. Its manifest names commit 4d1dfc4 with changed sources: the sources that
-differ are the files that ``make signoff`` regenerates in the checkout (the pictures, the
-generated integration tables and ``runs/signoff.csv``), which later commits hold.
+last digit. Its manifest named commit 4d1dfc4 with changed sources, the files that ``make
+signoff`` regenerates in the checkout (the pictures, the generated integration tables and
+``runs/signoff.csv``), and its integration notes still lacked the power figures. The
+checkout was then moved to commit 209dd2c, which holds those files as the run wrote them
+and the filled notes, with no difference left in the tree, and the hand-off was written
+again from the same build, taking the power folders as they stood (``make handoff
+HANDOFF_POWER=``, 39 files, 893.6 MB, no layout stage redone). Its manifest names commit
+209dd2c with no changed source.
