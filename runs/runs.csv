@@ -34,4 +34,4 @@ flat_03,2026-12-25,spmv_cluster,flat timing,31.2,0,7.5,,,,closing run: func and 
 verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,closing run: unit 28 of 28, both equivalences, reset, gather 6 cycles, SLVT 8.6%/5.0%, gated 100.0%/99.1%, utilization 61.6%/53.1%, 20 chains shifted
 power_04,2026-12-25,spmv_cluster,power,,,,,,,closing run flat power: idle 2.1% and two tiles 29.7% of 98.8 mW (cells and clock tree); sum of levels 2.2% and 32.0%
 release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,release bars on the closing run's build: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed; make handoff 39 files
-drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 562 of 1610 windows (34.9%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker

@@ -37,5 +37,5 @@ Mutant survivors of 150          6            6
 ================================ ============ ============
 
 The six survivors of the top's draw are those of top run 09 (11, 15, 18, 28, 102, 109),
-listed in the specification. A further draw of the DRC windows (``--seed 1``) found no
-marker; the two draws cover 453 of the 1,610 windows (28.1%), see DRC run 02.
+listed in the specification. Four further draws of the DRC windows (seeds 1 to 4) found no
+marker; the five draws cover 706 of the 1,610 windows (43.9%), see DRC run 02.
