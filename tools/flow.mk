@@ -417,3 +417,74 @@ handoff-selftest: $(INTEGRATION_TABLES)
 	   IN_SPEF=$(HANDOFF_SELFTEST_DIR)/no_clock_nets.spef CORNER=slow OUT_DIR=$(HANDOFF_SELFTEST_DIR) $(INTEGRATION_TILE_ENV) \
 	   $(LAYOUT) flow/integration_clocks.tcl; \
 	 test $$failed -eq 0 && echo "handoff-selftest: every bad input failed"
+
+# cells and flops of each unit, from a second synthesis of each level with every module kept:
+# the working tree against an earlier commit, which is synthesized from its own tree and flow
+
+UNITS_DIR := build/units
+UNITS_BEFORE ?= 4d1dfc4
+UNITS_BEFORE_NAME ?= release 1.0
+UNITS_BEFORE_DIR := $(UNITS_DIR)/$(UNITS_BEFORE)
+UNITS_AFTER_DIR := $(UNITS_DIR)/tree
+
+.PHONY: unit-cells unit-cells-selftest
+
+# $(call unit_cells_run,ROOT,OUT,TILE_LIB): both levels kept by module, from ROOT's sources and flow
+define unit_cells_run
+@mkdir -p $(2)/spmv_tile $(2)/spmv_cluster
+@cd $(1) && SYNTH_TOP=spmv_tile SYNTH_OUT=$(abspath $(2))/spmv_tile \
+ SYNTH_FILES="$$(ls rtl/spmv_tile.sv rtl/fp32_*.sv rtl/tile_*.sv rtl/clock_gate.sv)" SYNTH_BLACKBOXES= SYNTH_MACRO_LIBS= \
+ SYNTH_SDC=constraints/spmv_tile.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+ $(call run_logged,$(abspath $(2))/spmv_tile/unit_cells.log,$(GATESYN) $(abspath tools/unit_cells.tcl))
+@cd $(1) && SYNTH_TOP=spmv_cluster SYNTH_OUT=$(abspath $(2))/spmv_cluster SYNTH_FILES="$$(ls rtl/*.sv)" \
+ SYNTH_BLACKBOXES=spmv_tile SYNTH_MACRO_LIBS=$(3) SYNTH_SDC=constraints/spmv_cluster.sdc SYNTH_EFFORT=$(SYNTH_EFFORT) \
+ $(call run_logged,$(abspath $(2))/spmv_cluster/unit_cells.log,$(GATESYN) $(abspath tools/unit_cells.tcl))
+@cp $(1)/build/spmv_tile/synth_cells.txt $(2)/spmv_tile/synth_cells.txt
+@cp $(1)/build/spmv_cluster/synth_cells.txt $(2)/spmv_cluster/synth_cells.txt
+endef
+
+# the earlier commit's own flow gives its tile view and its flat synthesis
+$(UNITS_BEFORE_DIR)/done: tools/unit_cells.tcl
+	@echo "unit cells of $(UNITS_BEFORE)"
+	@rm -rf $(UNITS_BEFORE_DIR)
+	@mkdir -p $(UNITS_BEFORE_DIR)/tree
+	@git archive $(UNITS_BEFORE) | tar -x -C $(UNITS_BEFORE_DIR)/tree
+	@$(call run_logged,$(UNITS_BEFORE_DIR)/synth.log,$(MAKE) --no-print-directory -C $(UNITS_BEFORE_DIR)/tree top-synth)
+	$(call unit_cells_run,$(UNITS_BEFORE_DIR)/tree,$(UNITS_BEFORE_DIR),build/spmv_tile/spmv_tile_slow.lib)
+	@touch $@
+
+$(eval $(call stage_inputs,$(UNITS_AFTER_DIR)/units.inputs,$(TOP_RTL) $(TILE_VIEW_FILES) tools/unit_cells.tcl flow/platform.tcl constraints/spmv_tile.sdc constraints/spmv_cluster.sdc,$(SYNTH_EFFORT)))
+$(UNITS_AFTER_DIR)/done: $(UNITS_AFTER_DIR)/units.inputs $(TILE_DIR)/synth.v $(TOP_DIR)/synth.v
+	@echo "unit cells of the working tree"
+	$(call unit_cells_run,.,$(UNITS_AFTER_DIR),$(TILE_VIEW_DIR)/spmv_tile_slow.lib)
+	@touch $@
+
+unit-cells: $(UNITS_BEFORE_DIR)/done $(UNITS_AFTER_DIR)/done
+	@python3 scripts/unit_cells.py --before $(UNITS_BEFORE_DIR) --before-name "$(UNITS_BEFORE_NAME) (commit $(UNITS_BEFORE))" \
+	  --after $(UNITS_AFTER_DIR) --after-name "the tree at commit $$(git rev-parse --short HEAD)$$(git status --porcelain -- rtl | grep -q . && echo ' with changes to rtl/')" \
+	  --out doc/generated/unit_cells.rst
+
+# the counting on bad reports: a line it does not know, and cell lines that do not add up
+UNITS_SELFTEST_DIR := $(UNITS_DIR)/selftest
+
+unit-cells-selftest: $(UNITS_AFTER_DIR)/done
+	@rm -rf $(UNITS_SELFTEST_DIR)
+	@for case in unparsed sum; do \
+	  mkdir -p $(UNITS_SELFTEST_DIR)/$$case; cp -r $(UNITS_AFTER_DIR)/spmv_tile $(UNITS_AFTER_DIR)/spmv_cluster $(UNITS_SELFTEST_DIR)/$$case/; \
+	done
+	@sed -i '/^=== collector_join ===/a\  selftest line the report never holds' $(UNITS_SELFTEST_DIR)/unparsed/spmv_cluster/unit_cells.txt
+	@awk '/^=== collector_pairs ===/ {found = 1} found && /DFFHQNx1_ASAP7_75t_R$$/ && !done {count = $$1 + 1; sub(/[0-9]+/, count); done = 1} {print}' \
+	  $(UNITS_AFTER_DIR)/spmv_cluster/unit_cells.txt > $(UNITS_SELFTEST_DIR)/sum/spmv_cluster/unit_cells.txt
+	@failed=0; \
+	 check() { \
+	   name=$$1; reason=$$2; \
+	   if python3 scripts/unit_cells.py --before $(UNITS_SELFTEST_DIR)/$$name --before-name selftest --after $(UNITS_AFTER_DIR) \
+	       --after-name selftest --out $(UNITS_SELFTEST_DIR)/$$name.rst > $(UNITS_SELFTEST_DIR)/$$name.log 2>&1; then \
+	     echo "selftest unit-cells $$name: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$reason" $(UNITS_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest unit-cells $$name: failed as it must: $$(grep -h "FAIL" $(UNITS_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest unit-cells $$name: failed for another reason"; cat $(UNITS_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	 }; \
+	 check unparsed "unparsed line"; \
+	 check sum "cell lines add to"; \
+	 test $$failed -eq 0 && echo "unit-cells-selftest: every bad input failed"
