@@ -24,19 +24,19 @@ proc macro_named {pattern} {
   flow_fail "no macro matches $pattern"
 }
 
-# outline frozen at RTL freeze: two rows of four tiles wide, and 53% of the frozen netlist's
-# cells, SRAMs and tiles high
+# outline derived from the synthesized netlist by scripts/top_outline.py: a row of four tiles
+# wide, and 53% of the cells, SRAMs and tiles high
+source flow/top_outline.tcl
 set site_width 0.054
 set row_height 0.270
-set core_width 449.604
-set core_height 342.900
 set tile_master [$db findMaster spmv_tile]
 set tile_width [um [$tile_master getWidth]]
 set tile_height [um [$tile_master getHeight]]
 set channel 10.0
 set edge_gap 2.0
-if {4 * $tile_width + 3 * $channel + 2 * $edge_gap > $core_width} {
-  flow_fail "four tiles and their channels do not fit in the frozen core width"
+set row_width [expr {4 * $tile_width + 3 * $channel + 2 * $edge_gap}]
+if {$row_width > $core_width || $core_width - $row_width >= $site_width} {
+  flow_fail "the outline's core width of $core_width um is not that of four tiles and their channels ($row_width um)"
 }
 
 # the spine needs the 84 um stream buffers and a logic channel of 30 um on either side
@@ -44,7 +44,7 @@ set logic_channel 30.0
 set sram_band 86.0
 set spine_height [expr {$core_height - 2 * $tile_height}]
 if {$spine_height < $sram_band + 2 * $logic_channel} {
-  flow_fail "the frozen core leaves a spine of $spine_height um"
+  flow_fail "the outline's core leaves a spine of $spine_height um"
 }
 
 set cell_area 0.0
@@ -56,7 +56,7 @@ odb::dbDoubleProperty_create $block starting_utilization [expr {$cell_area / ($c
 puts [format "top core %.3f x %.3f um, spine %.1f um, starting utilization %.1f%%" \
   $core_width $core_height $spine_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
-set margin [expr {4 * $row_height}]
+set margin $core_margin
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]
@@ -84,6 +84,10 @@ set spine_middle [expr {($spine_y0 + $spine_y1) / 2}]
 set keepout_size 25.0
 set keepout_x [expr {$core_x0 + 5.0 / 6.0 * $core_width}]
 set keepout_y [expr {$spine_middle + $spine_height / 4}]
+if {abs($keepout_x - $keepout_centre_x) > 0.001 || abs($keepout_y - $keepout_centre_y) > 0.001} {
+  flow_fail [format "keep-out centred at (%.3f, %.3f), the outline has it at (%.3f, %.3f)" \
+    $keepout_x $keepout_y $keepout_centre_x $keepout_centre_y]
+}
 set keepout [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
   [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
 

@@ -25,7 +25,8 @@ proc box_um {box} {
 
 # settings of each level
 if {$level eq "spmv_tile"} {
-  set frozen_die {103.896 65.340}
+  set outline_die {103.896 65.340}
+  set outline_kind frozen
   set start_utilization 58
   set placed_utilization_limit 75
   set top_routing_layer M5
@@ -36,7 +37,9 @@ if {$level eq "spmv_tile"} {
     east_* E west_* W
   }
 } elseif {$level eq "spmv_cluster"} {
-  set frozen_die {451.764 345.060}
+  source flow/top_outline.tcl
+  set outline_die [list $die_width $die_height]
+  set outline_kind derived
   set start_utilization 53
   set placed_utilization_limit 70
   set top_routing_layer M7
@@ -53,12 +56,14 @@ lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 lassign [box_um $core] core_x0 core_y0 core_x1 core_y1
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
-# outline frozen at RTL freeze
-lassign $frozen_die frozen_width frozen_height
-if {abs($die_x1 - $die_x0 - $frozen_width) > 0.001 || abs($die_y1 - $die_y0 - $frozen_height) > 0.001} {
-  fail [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $frozen_width $frozen_height]
+# the tile's outline frozen at RTL freeze, the top's derived again from its netlist
+lassign $outline_die outline_width outline_height
+if {abs($die_x1 - $die_x0 - $outline_width) > 0.001 || abs($die_y1 - $die_y0 - $outline_height) > 0.001} {
+  fail [format "die %.3f x %.3f um, not the %s %.3f x %.3f um" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    $outline_kind $outline_width $outline_height]
 } else {
-  pass [format "die %.3f x %.3f um (%.0f um2), as frozen" $frozen_width $frozen_height [expr {$frozen_width * $frozen_height}]]
+  pass [format "die %.3f x %.3f um (%.0f um2), as %s" $outline_width $outline_height [expr {$outline_width * $outline_height}] \
+    $outline_kind]
 }
 
 # utilization
@@ -66,10 +71,10 @@ set property [odb::dbDoubleProperty_find $block starting_utilization]
 if {$property eq "NULL"} {
   fail "the floorplan did not record its starting utilization"
 } elseif {100 * [$property getValue] < $start_utilization - 1.0 || 100 * [$property getValue] > $placed_utilization_limit} {
-  fail [format "starting utilization %.1f%% of the frozen core, outside %d to %d%%" [expr {100 * [$property getValue]}] \
+  fail [format "starting utilization %.1f%% of the $outline_kind core, outside %d to %d%%" [expr {100 * [$property getValue]}] \
     [expr {$start_utilization - 1}] $placed_utilization_limit]
 } else {
-  pass [format "starting utilization %.1f%% of the frozen core (%d%% at the freeze)" [expr {100 * [$property getValue]}] $start_utilization]
+  pass [format "starting utilization %.1f%% of the $outline_kind core (target %d%%)" [expr {100 * [$property getValue]}] $start_utilization]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -292,6 +297,22 @@ if {$level eq "spmv_cluster"} {
     set wanted_x [expr {$core_x0 + 5.0 / 6.0 * ($core_x1 - $core_x0)}]
     if {abs(($x0 + $x1) / 2 - $wanted_x) > 1.0} {
       fail [format "keep-out centred at x %.1f, not %.1f" [expr {($x0 + $x1) / 2}] $wanted_x]
+    }
+    set spine_y0 $core_y0
+    set spine_y1 $core_y1
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "spmv_tile"} continue
+      lassign [box_um [$inst getBBox]] a0 b0 a1 b1
+      if {[$inst getOrient] eq "MX"} {
+        set spine_y0 [expr {max($spine_y0, $b1)}]
+      } else {
+        set spine_y1 [expr {min($spine_y1, $b0)}]
+      }
+    }
+    set wanted_y [expr {($spine_y0 + $spine_y1) / 2 + ($spine_y1 - $spine_y0) / 4}]
+    if {abs(($y0 + $y1) / 2 - $wanted_y) > 1.0} {
+      fail [format "keep-out centred at y %.1f, not %.1f, a quarter of the spine above its centre line" \
+        [expr {($y0 + $y1) / 2}] $wanted_y]
     }
     set inside 0
     foreach inst [$block getInsts] {
