@@ -24,7 +24,7 @@ CORNERS := slow typical fast
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-synth tile-floorplan tile-place tile-early-def tile-early tile-abstract tile-check \
         tile-cts tile-route tile-eco tile-final tile-gds tile-views tile-picture tile-all \
-        top-synth top-floorplan top-place top-early-def top-early top-check
+        top-synth top-outline top-outline-selftest top-floorplan top-place top-early-def top-early top-check
 
 # A stage reruns only when the hash of its inputs' contents and settings changes.
 # $(call stage_inputs,STAMP,FILES,SETTINGS)
@@ -208,7 +208,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.inputs
 	@grep -h "FLOW-040" $(TOP_DIR)/synth.log || true
 	@python3 scripts/vt_share.py $@
 
-$(eval $(call stage_inputs,$(TOP_DIR)/floorplan.inputs,$(TOP_DIR)/synth.v $(TILE_VIEW_FILES) $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_pins.tcl flow/top_grid.tcl flow/scan_swap.tcl constraints/spmv_cluster.sdc,))
+$(eval $(call stage_inputs,$(TOP_DIR)/floorplan.inputs,$(TOP_DIR)/synth.v $(TILE_VIEW_FILES) $(LAYOUT_COMMON) flow/top_floorplan.tcl flow/top_outline.tcl flow/top_pins.tcl flow/top_grid.tcl flow/scan_swap.tcl constraints/spmv_cluster.sdc,))
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	@echo "floorplan of spmv_cluster"
 	@NETLIST=$(TOP_DIR)/synth.v OUT_DB=$@ $(TILE_VIEWS) SDC_TEST_CONTROLS=free \
@@ -223,6 +223,24 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.inputs
 	@grep -h "^worst slack\|^tns" $(TOP_DIR)/place.log
 	@python3 scripts/vt_share.py $(TOP_DIR)/placed.v
 $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v: $(TOP_DIR)/placed.odb
+
+# the top's outline, derived again from the synthesized netlist and committed; the floorplan reads it
+TOP_OUTLINE_ARGS = --netlist $(TOP_DIR)/synth.v --lef $(TILE_VIEW_DIR)/spmv_tile.lef \
+  --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  --limits signoff/spmv_cluster.limits.toml
+
+top-outline: $(TOP_DIR)/synth.v $(TILE_VIEW_FILES)
+	@python3 scripts/top_outline.py $(TOP_OUTLINE_ARGS) --out flow/top_outline.tcl
+
+# a tile of 20 um leaves a spine below the SRAM band and its two logic channels
+top-outline-selftest: $(TOP_DIR)/synth.v $(TILE_VIEW_FILES)
+	@mkdir -p $(TOP_DIR)/outline_selftest
+	@sed 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 20.0 ;/' $(TILE_VIEW_DIR)/spmv_tile.lef > $(TOP_DIR)/outline_selftest/spmv_tile.lef
+	@if python3 scripts/top_outline.py $(TOP_OUTLINE_ARGS) --lef $(TOP_DIR)/outline_selftest/spmv_tile.lef \
+	    > $(TOP_DIR)/outline_selftest/run.log 2>&1; then echo "selftest top-outline: passed a bad input"; exit 1; \
+	 elif grep -q "FAIL.*spine of" $(TOP_DIR)/outline_selftest/run.log; then \
+	   echo "selftest top-outline: failed as it must: $$(grep -h FAIL $(TOP_DIR)/outline_selftest/run.log)"; \
+	 else echo "selftest top-outline: failed for another reason"; cat $(TOP_DIR)/outline_selftest/run.log; exit 1; fi
 
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/floorplan.odb

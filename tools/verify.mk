@@ -131,9 +131,12 @@ gated-flops: $(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	 python3 scripts/gated_flops.py $(TOP_CHECK_NETLIST) --level spmv_cluster; top=$$?; \
 	 test $$tile -eq 0 -a $$top -eq 0
 
-# starting utilization at the freeze, the frozen outline and the highest figure its core may hold
+# starting utilization at the freeze, the outline and the highest figure its core may hold: the
+# tile's frozen, the top's derived again from its netlist (make top-outline)
+outline_value = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' flow/top_outline.tcl)
 TILE_UTILIZATION := --target 58 --die 103.896 65.340 --core 102.816 64.260 --limit 75
-TOP_UTILIZATION := --target 53 --die 451.764 345.060 --core 449.604 342.900 --limit 70
+TOP_UTILIZATION := --target 53 --die $(call outline_value,die_width) $(call outline_value,die_height) \
+  --core $(call outline_value,core_width) $(call outline_value,core_height) --limit 70
 
 utilization: $(TILE_CHECK_DEF) $(TOP_CHECK_DEF)
 	@python3 scripts/utilization.py $(TILE_CHECK_DEF) --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION); tile=$$?; \
