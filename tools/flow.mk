@@ -24,7 +24,7 @@ CORNERS := slow typical fast
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-synth tile-floorplan tile-place tile-early-def tile-early tile-abstract tile-check \
         tile-cts tile-route tile-eco tile-final tile-gds tile-views tile-picture tile-all \
-        top-synth top-outline top-outline-selftest top-floorplan top-place top-early-def top-early top-check
+        top-synth top-outline top-outline-selftest bump-sources top-floorplan top-place top-early-def top-early top-check
 
 # A stage reruns only when the hash of its inputs' contents and settings changes.
 # $(call stage_inputs,STAMP,FILES,SETTINGS)
@@ -251,10 +251,17 @@ top-early: $(TOP_DIR)/placed.def
 	@test -f signoff/spmv_cluster.toml || { echo "signoff/spmv_cluster.toml is missing"; exit 1; }
 	$(SIGNOFF) run signoff/spmv_cluster.toml --early $<
 
+# supply sources of the IR analysis at the die's bumps, from the outline and the M9 straps
+BUMP_ARGS := --outline flow/top_outline.tcl --grid flow/top_grid.tcl --out signoff/spmv_cluster.bumps.toml
+
+bump-sources:
+	@python3 scripts/bump_sources.py $(BUMP_ARGS)
+
 top-check: $(TOP_DIR)/placed.odb
 	@LEVEL=spmv_cluster IN_DB=$< $(TILE_VIEWS) \
 	 $(call run_logged,$(TOP_DIR)/check.log,$(LAYOUT) scripts/check_floorplan.tcl)
 	@grep -h "^floorplan" $(TOP_DIR)/check.log
+	@python3 scripts/bump_sources.py $(BUMP_ARGS) --check --def $(TOP_DIR)/placed.def
 
 # back end of the top: clock tree, routing, ECO and final views, timed at the slow and fast
 # corners with the tile's view of each corner
