@@ -1,11 +1,13 @@
 olesno-spmv integration notes
 =============================
 
-``spmv_cluster`` is one hard macro of 451.764 x 345.060 um with eight ``spmv_tile`` hard
-macros of 103.896 x 65.340 um inside it. The die carries 24 of them. Each talks to the NoC
-through one AXI4 read master and one AXI4 write master, is configured through one AXI4-Lite
-slave, and raises one level interrupt. The outline is frozen, and every table below that
-is marked as generated is written from the final databases by ``make integration-tables``.
+``spmv_cluster`` is one hard macro with eight ``spmv_tile`` hard macros of 103.896 x
+65.340 um inside it. The die carries 24 of them. Each talks to the NoC through one AXI4
+read master and one AXI4 write master, is configured through one AXI4-Lite slave, and
+raises one level interrupt. The tile's outline is frozen, and the top's is derived from
+its synthesized netlist (see the specification's floorplan section). Every table below
+that is marked as generated is written from the final databases by ``make
+integration-tables``, the outlines among them.
 
 Outline and keep-out
 --------------------
@@ -150,7 +152,9 @@ rail.
 .. include:: generated/supply.rst
 
 The grid was analysed with bumps of 16 um at a 50 um pitch for each rail over the whole
-die, each modelled as source points on the M9 straps of its rail under the pad.
+core, each modelled as three source points on each of the two M9 straps of its rail
+nearest its centre. VDD pads are centred at (9.28 + 50i, 25 + 50j) um and VSS pads at
+(31.08 + 50i, 50 + 50j) um in the top's die coordinates.
 Each rail may drop 3% in all, shared as 2.2% at the top and 0.8% in each tile, because the
 drops of the two levels add. The 3% assumes an ideal supply at the bumps, so drop in the
 package and in any grid of the chip above M9 comes on top and is the chip's to budget. For

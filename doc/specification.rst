@@ -657,12 +657,18 @@ same read. Losers retry in the next cycle, and the pointer moves past the winner
 Floorplan
 ---------
 
-Both outlines are frozen at the RTL freeze (commit e0ca6bc). They were sized from the
-frozen netlists, the tile's core holding its 3,830 um2 of synthesized cells at 58% and the
-top's core holding its standard cells, the 18 SRAMs and the eight tiles at 53%. The
-floorplan scripts take the frozen die and core as fixed inputs, so a later change moves
-the utilization and not the outline. The die areas are goals of at most 6,800 um2 and
-156,000 um2.
+Both outlines were frozen at the RTL freeze (commit e0ca6bc), sized from the frozen
+netlists: the tile's core holds its 3,830 um2 of synthesized cells at 58%, and the top's
+core its standard cells, the 18 SRAMs and the eight tiles at 53%. The tile's outline stays
+frozen. The top's outline is derived again from its synthesized netlist for release 1.1,
+by the same rules, because a smaller collector would leave the frozen core below 53%. The
+core width is that of four tiles with three 10 um channels and 2 um at each end, rounded
+up to the 0.054 um site. The core height is the fewest 0.270 um rows that hold the
+standard cells, the SRAMs (LEF area) and the tiles (LEF area) at 53% or less, and the
+spine, the core height less two tile heights, must be at least 146 um. The derived
+outline is committed and the floorplan reads it, so a later change of the netlist moves
+the utilization until the outline is derived again. The die areas are goals of at most
+6,800 um2 and 156,000 um2.
 
 ============================ ======================= ==================================
 item                         planned at the start    frozen
@@ -675,6 +681,22 @@ top cells of its own         about 18,000            about 61,500 synthesized, o
 top core                     about 404 x 274 um      449.604 x 342.900 um (154,169 um2)
 top die                                              451.764 x 345.060 um (155,886 um2)
 ============================ ======================= ==================================
+
+The derivation on the netlist of release 1.0 (61,796 cells of 9,249 um2, 18,258 um2 of
+SRAMs and 54,309 um2 of tiles) gives the outline below. It is 0.54 um taller than the
+frozen one, because the top's netlist grew after the freeze (see the changes below), and
+its die is 130 um2 over the goal. The recovered collector is expected to take the die to about
+151,000 um2.
+
+============================ ========================================================
+item                         derived from the netlist of release 1.0
+============================ ========================================================
+top core                     449.604 x 343.440 um (154,412 um2), 52.99% at the start
+top die                      451.764 x 345.600 um (156,130 um2)
+spine                        212.76 um
+keep-out                     (363.250, 213.355) to (388.250, 238.355) um in die
+                             coordinates
+============================ ========================================================
 
 The planned size of the top's own logic is corrected to about 61,500 cells, the figure of
 the frozen netlist. The first estimate of 18,000 left out the collector's join and
@@ -796,7 +818,9 @@ Power grid and IR drop
 
 Each rail may drop 3% in all, shared as 2.2% at the top and 0.8% in the tile. The top
 mesh on M8 and M9 is fed at the die's bumps, taken as 16 um pads at a 50 um pitch for each
-rail and modelled as source points on the M9 straps under each pad. M7 straps reach the
+rail and modelled as source points on the M9 straps under each pad. The source points are
+generated from the outline and the M9 strap rule, so they follow the outline when it is
+derived again. M7 straps reach the
 cell rails, the tiles' M6 pins and the SRAMs' M4 pins. For IR analysis each 256x64 macro
 is taken at 3.5 mW and each 256x128 at 6 mW at full rate (83 mW for the 18 macros, an
 estimate). The tile's 0.8% is met by its own rails on M1 and M2, straps on M5 and M6,
