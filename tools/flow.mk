@@ -24,7 +24,7 @@ CORNERS := slow typical fast
 .DELETE_ON_ERROR:
 .PHONY: FORCE tile-synth tile-floorplan tile-place tile-early-def tile-early tile-abstract tile-check \
         tile-cts tile-route tile-eco tile-final tile-gds tile-views tile-picture tile-all \
-        top-synth top-outline top-outline-selftest bump-sources top-floorplan top-place top-early-def top-early top-check
+        top-synth top-outline outline-selftest bump-sources top-floorplan top-place top-early-def top-early top-check
 
 # A stage reruns only when the hash of its inputs' contents and settings changes.
 # $(call stage_inputs,STAMP,FILES,SETTINGS)
@@ -233,7 +233,7 @@ top-outline: $(TOP_DIR)/synth.v $(TILE_VIEW_FILES)
 	@python3 scripts/top_outline.py $(TOP_OUTLINE_ARGS) --out flow/top_outline.tcl
 
 # a tile of 20 um leaves a spine below the SRAM band and its two logic channels
-top-outline-selftest: $(TOP_DIR)/synth.v $(TILE_VIEW_FILES)
+outline-selftest: $(TOP_DIR)/synth.v $(TILE_VIEW_FILES)
 	@mkdir -p $(TOP_DIR)/outline_selftest
 	@sed 's/^  SIZE \([0-9.]*\) BY [0-9.]* ;/  SIZE \1 BY 20.0 ;/' $(TILE_VIEW_DIR)/spmv_tile.lef > $(TOP_DIR)/outline_selftest/spmv_tile.lef
 	@if python3 scripts/top_outline.py $(TOP_OUTLINE_ARGS) --lef $(TOP_DIR)/outline_selftest/spmv_tile.lef \
