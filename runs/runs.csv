@@ -35,3 +35,4 @@ verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,closing run: unit 28 of 28, b
 power_04,2026-12-25,spmv_cluster,power,,,,,,,closing run flat power: idle 2.1% and two tiles 29.7% of 98.8 mW (cells and clock tree); sum of levels 2.2% and 32.0%
 release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,release bars on the closing run's build: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed; make handoff 39 files
 drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+top_12,2026-12-25,spmv_cluster,routing,44.8,0,10.7,0,0,,release 1.0 RTL in the outline derived from its netlist: die 156130 um2 (130 over the goal); grid and ir only: IR 1.25/1.43% with generated bump sources
