@@ -14,9 +14,9 @@ parser.add_argument("def_file", help="placed or final DEF of the level")
 parser.add_argument("--synth", required=True, help="synthesized netlist, for the starting figure")
 parser.add_argument("--level", required=True)
 parser.add_argument("--target", type=float, required=True, help="starting utilization at the RTL freeze, in percent")
-parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="frozen die in um")
-parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="frozen core in um")
-parser.add_argument("--limit", type=float, required=True, help="highest starting utilization that the frozen core may hold, in percent")
+parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="die of the outline in um")
+parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="core of the outline in um")
+parser.add_argument("--limit", type=float, required=True, help="highest starting utilization that the core may hold, in percent")
 parser.add_argument("--tolerance", type=float, default=1.0, help="allowed shortfall of the starting figure below the target, in points")
 parser.add_argument("--lef", action="append", default=[], help="LEF files of macros and blocks, besides the standard cells")
 arguments = parser.parse_args()
@@ -150,21 +150,21 @@ try:
 except NetlistError as error:
     fail(str(error))
 
-# the outline is frozen, so a change of the netlist after the freeze moves the starting figure
+# the outline is fixed until it is derived again, so a change of the netlist moves the starting figure
 starting = 100.0 * cell_area(synthesized_masters, arguments.synth) / core_area
 current = 100.0 * cell_area(placed_masters, arguments.def_file) / core_area
 problems = []
 if abs(die_size[0] - arguments.die[0]) > 0.001 or abs(die_size[1] - arguments.die[1]) > 0.001:
-    problems.append(f"die {die_size[0]:.3f} x {die_size[1]:.3f} um is not the frozen {arguments.die[0]:.3f} x {arguments.die[1]:.3f} um")
+    problems.append(f"die {die_size[0]:.3f} x {die_size[1]:.3f} um is not the outline's {arguments.die[0]:.3f} x {arguments.die[1]:.3f} um")
 # rows stop short of the core edge where macros or channels leave them out, never beyond it
 if rows_size[0] > arguments.core[0] + 0.001 or rows_size[1] > arguments.core[1] + 0.001:
-    problems.append(f"rows span {rows_size[0]:.3f} x {rows_size[1]:.3f} um, more than the frozen core")
+    problems.append(f"rows span {rows_size[0]:.3f} x {rows_size[1]:.3f} um, more than the outline's core")
 if starting < arguments.target - arguments.tolerance:
     problems.append(f"starting figure more than {arguments.tolerance:.0f} point below the target")
 if starting > arguments.limit:
     problems.append(f"starting figure above {arguments.limit:.0f}%")
 verdict = "FAIL (" + ", ".join(problems) + ")" if problems else "PASS"
-print(f"utilization {arguments.level}: frozen core {arguments.core[0]:.3f} x {arguments.core[1]:.3f} um, "
-      f"starting {starting:.1f}% ({arguments.target:.0f}% at the freeze, {starting - arguments.target:+.1f} points), "
+print(f"utilization {arguments.level}: core {arguments.core[0]:.3f} x {arguments.core[1]:.3f} um, "
+      f"starting {starting:.1f}% (target {arguments.target:.0f}%, {starting - arguments.target:+.1f} points), "
       f"current {current:.1f}% {verdict}")
 sys.exit(0 if not problems else 1)
