@@ -9,7 +9,9 @@ const
   CONTEXTS : 2;
   CARRY_DEPTH : 3;
   JOIN_DEPTH : 2;
-  PAIR_DEPTH : 2;
+  JOIN_KEPT : 2;
+  PAIR_SPAN : 1;
+  JOIN_SPAN : 2 * PAIR_SPAN;
   ACCEPTS : 2;
   PAIRS : (ROWS + 1) / 2;
   MUTANT : 0;
@@ -35,7 +37,7 @@ type
   context_count_t : 0..CONTEXTS;
   carry_count_t : 0..CARRY_DEPTH;
   join_index_t : 0..JOIN_DEPTH-1;
-  pair_index_t : 0..PAIR_DEPTH-1;
+  pair_index_t : 0..PAIR_SPAN-1;
   plan_code_t : 0..PLANS-1;
 
   slot_info_t : record
@@ -89,7 +91,7 @@ type
     count : count_t;
   end;
 
-  -- one y word waiting for its second row
+  -- one y word waiting for its second row, at index pair mod PAIR_SPAN
   word_entry_t : record
     valid : boolean;
     pair : pair_t;
@@ -307,22 +309,12 @@ begin
   return free;
 end;
 
-function pair_free(var x : state_t) : 0..PAIR_DEPTH;
-var
-  free : 0..PAIR_DEPTH;
-begin
-  free := 0;
-  for k : pair_index_t do
-    if !x.pair[k].valid then free := free + 1; endif;
-  endfor;
-  return free;
-end;
-
+-- entries are searched by the row's tag, its row number mod JOIN_SPAN
 function join_partner(var x : state_t; r : result_t) : boolean;
 begin
   for k : join_index_t do
     if x.join[k].valid then
-      if x.join[k].sum.row = r.sum.row then return true; endif;
+      if x.join[k].sum.row % JOIN_SPAN = r.sum.row % JOIN_SPAN then return true; endif;
     endif;
   endfor;
   return false;
@@ -341,109 +333,68 @@ begin
   return false;
 end;
 
--- a finished row of the same y word shown by another tile and already given ready
-function row_partner_granted(var x : state_t; var y : state_t; r : result_t) : boolean;
-begin
-  for j : lane_t do
-    if x.tile[j].ready & y.tile[j].result.valid then
-      if y.tile[j].result.kind = FINISHED & y.tile[j].result.sum.row / 2 = r.sum.row / 2 then
-        return true;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function row_received(var x : state_t; r : row_t) : boolean;
-begin
-  if x.written[r] then return true; endif;
-  if x.join_adder.valid then
-    if x.join_adder.row = r then return true; endif;
-  endif;
-  for k : pair_index_t do
-    if x.pair[k].valid then
-      if x.pair[k].half[r % 2].valid then
-        if x.pair[k].half[r % 2].row = r then return true; endif;
-      endif;
-    endif;
-  endfor;
-  return false;
-end;
-
--- the oldest row whose result has not yet reached the collector
-function oldest_row(var x : state_t) : row_t;
+-- the oldest y word not yet written to its bank
+function oldest_word(var x : state_t) : pair_count_t;
 var
-  oldest : row_t;
-  found : boolean;
+  oldest : pair_count_t;
 begin
-  found := false;
-  oldest := ROWS - 1;
-  for r : row_t do
-    if !found & !row_received(x, r) then
-      oldest := r;
-      found := true;
+  oldest := PAIRS;
+  for q : pair_t do
+    if oldest = PAIRS then
+      if !x.written[2 * q] then
+        oldest := q;
+      elsif 2 * q + 1 < ROWS then
+        if !x.written[2 * q + 1] then oldest := q; endif;
+      endif;
     endif;
   endfor;
   return oldest;
 end;
 
--- entries a row may still take: the last free entry is kept for the oldest row not yet received
-function spare(free : 0..PAIR_DEPTH+JOIN_DEPTH; row : row_t; oldest : row_t; pair : boolean) : 0..PAIR_DEPTH+JOIN_DEPTH;
+-- a row is admitted only within PAIR_SPAN words of the oldest unwritten word
+function in_span(var x : state_t; row : row_t) : boolean;
 begin
-  if MUTANT = 6 then
-    return free;
-  elsif pair & row / 2 = oldest / 2 then
-    return free;
-  elsif !pair & row = oldest then
-    return free;
-  elsif free = 0 then
-    return 0;
+  if MUTANT = 7 then
+    return true;
   else
-    return free - 1;
+    return row / 2 < oldest_word(x) + PAIR_SPAN;
   endif;
 end;
 
-function pair_entry_exists(var x : state_t; row : row_t) : boolean;
+-- join entries a row may still take: the last JOIN_KEPT free entries are kept for the oldest unwritten word
+function spare(free : 0..JOIN_DEPTH; row : row_t; oldest : pair_count_t) : 0..JOIN_DEPTH;
 begin
-  for k : pair_index_t do
-    if x.pair[k].valid then
-      if x.pair[k].pair = row / 2 then return true; endif;
-    endif;
-  endfor;
-  return false;
+  if MUTANT = 9 & free < JOIN_DEPTH then
+    return 0;
+  elsif MUTANT = 6 then
+    return free;
+  elsif row / 2 = oldest then
+    return free;
+  elsif free <= JOIN_KEPT then
+    return 0;
+  else
+    return free - JOIN_KEPT;
+  endif;
 end;
 
 procedure store_pair(var x : state_t; row : row_t; count : count_t);
 var
-  done : boolean;
+  k : pair_index_t;
 begin
-  done := false;
-  for k : pair_index_t do
-    if !done & x.pair[k].valid then
-      if x.pair[k].pair = row / 2 then
-        if x.pair[k].half[row % 2].valid then
-          error "row result arrives twice";
-        endif;
-        x.pair[k].half[row % 2].valid := true;
-        x.pair[k].half[row % 2].row := row;
-        x.pair[k].half[row % 2].count := count;
-        done := true;
-      endif;
+  k := (row / 2) % PAIR_SPAN;
+  if x.pair[k].valid then
+    if x.pair[k].pair != row / 2 then
+      error "row result meets another word at its pending-pair index";
     endif;
-  endfor;
-  for k : pair_index_t do
-    if !done & !x.pair[k].valid then
-      x.pair[k].valid := true;
-      x.pair[k].pair := row / 2;
-      x.pair[k].half[row % 2].valid := true;
-      x.pair[k].half[row % 2].row := row;
-      x.pair[k].half[row % 2].count := count;
-      done := true;
+    if x.pair[k].half[row % 2].valid then
+      error "row result arrives twice";
     endif;
-  endfor;
-  if !done then
-    error "row result arrives at a full pending-pair buffer";
   endif;
+  x.pair[k].valid := true;
+  x.pair[k].pair := row / 2;
+  x.pair[k].half[row % 2].valid := true;
+  x.pair[k].half[row % 2].row := row;
+  x.pair[k].half[row % 2].count := count;
 end;
 
 procedure check_row(row : row_t; count : count_t);
@@ -471,7 +422,6 @@ var
   granted : 0..LANES;
   joins : 0..1;
   join_need : 0..LANES;
-  pair_need : 0..LANES+1;
   t : lane_t;
   r : result_t;
   rows_here : 0..2;
@@ -654,8 +604,11 @@ begin
         matched := false;
         for k : join_index_t do
           if n.join[k].valid & !matched then
-            if n.join[k].sum.row = r.sum.row then
+            if n.join[k].sum.row % JOIN_SPAN = r.sum.row % JOIN_SPAN then
               matched := true;
+              if n.join[k].sum.row != r.sum.row then
+                error "join tag matches the part of another row";
+              endif;
               if n.join[k].kind = r.kind then
                 error "two heads or two tails for one row";
               endif;
@@ -700,7 +653,7 @@ begin
       for q : pair_t do
         if q % 2 = b & !bank_written[b] then
           for k : pair_index_t do
-            if s.pair[k].valid & !bank_written[b] then
+            if s.pair[k].valid & !bank_written[b] & k = q % PAIR_SPAN then
               if s.pair[k].pair = q then
                 rows_here := 0;
                 for h : 0..1 do
@@ -748,10 +701,6 @@ begin
   granted := 0;
   joins := 0;
   join_need := 0;
-  pair_need := 0;
-  if n.join_adder.valid then
-    if !pair_entry_exists(n, n.join_adder.row) then pair_need := 1; endif;
-  endif;
   for j : lane_t do
     n.tile[j].ready := false;
   endfor;
@@ -759,36 +708,26 @@ begin
     t := (s.accept_pointer + k) % LANES;
     if s.tile[t].result.valid & !transfer[t] & granted < ACCEPTS then
       r := s.tile[t].result;
-      if r.sum.row / 2 >= n.drained + 2 & MUTANT != 5 then
+      if r.sum.row / 2 >= n.drained + 2 then
         -- its bank word still holds the window before: the row waits in the tile
+      elsif !in_span(n, r.sum.row) & (r.kind = FINISHED | MUTANT != 8) then
+        -- outside the span of the indexed pending-pair buffer and the join tags
       elsif r.kind = FINISHED then
-        if (pair_entry_exists(n, r.sum.row) | row_partner_granted(n, s, r)) & MUTANT != 4 then
-          n.tile[t].ready := true;
-        elsif pair_need < spare(pair_free(n), r.sum.row, oldest_row(n), true) then
-          pair_need := pair_need + 1;
-          n.tile[t].ready := true;
-        endif;
-      elsif (join_partner(n, r) | partner_granted(n, s, r)) & MUTANT != 3 then
-        if joins = 0 & (pair_entry_exists(n, r.sum.row) | row_partner_granted(n, s, r)) then
-          joins := 1;
-          n.tile[t].ready := true;
-        elsif joins = 0 & pair_need < spare(pair_free(n), r.sum.row, oldest_row(n), true) then
-          pair_need := pair_need + 1;
+        n.tile[t].ready := true;
+      elsif (join_partner(n, r) | partner_granted(n, s, r)) & MUTANT != 4 then
+        if joins = 0 then
           joins := 1;
           n.tile[t].ready := true;
         endif;
-      else
-        if MUTANT = 3 then
-          if join_need + JOIN_DEPTH - 1 < join_free(n) & pair_need < pair_free(n) & joins = 0 then
-            join_need := join_need + 1;
-            pair_need := pair_need + 1;
-            joins := 1;
-            n.tile[t].ready := true;
-          endif;
-        elsif join_need < spare(join_free(n), r.sum.row, oldest_row(n), false) | MUTANT = 1 then
+      elsif MUTANT = 3 then
+        if join_need + JOIN_DEPTH - 1 < join_free(n) & joins = 0 then
           join_need := join_need + 1;
+          joins := 1;
           n.tile[t].ready := true;
         endif;
+      elsif join_need < spare(join_free(n), r.sum.row, oldest_word(n)) | MUTANT = 1 then
+        join_need := join_need + 1;
+        n.tile[t].ready := true;
       endif;
       if n.tile[t].ready then
         granted := granted + 1;

@@ -4,14 +4,15 @@ MODEL_THREADS ?= 8
 MODEL_SECONDS ?= 300
 MODEL_NAMES := gather chain
 GATHER_MUTANTS := 1 2 3 4 5
-CHAIN_MUTANTS := 1 2 3 4 5
+CHAIN_MUTANTS := 2 3 4 7 8 9
+CHAIN_TIGHT_MUTANTS := 1
 
 .PHONY: model
 
-model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass) $(MODEL_BUILD)/chain_small.pass \
+model: $(MODEL_NAMES:%=$(MODEL_BUILD)/%.pass) $(MODEL_BUILD)/chain_kept.pass $(MODEL_BUILD)/chain_tight.pass \
        $(GATHER_MUTANTS:%=$(MODEL_BUILD)/gather_mutant_%.caught) \
        $(CHAIN_MUTANTS:%=$(MODEL_BUILD)/chain_mutant_%.caught) \
-       $(MODEL_BUILD)/chain_small_mutant_6.caught
+       $(CHAIN_TIGHT_MUTANTS:%=$(MODEL_BUILD)/chain_tight_mutant_%.caught)
 
 # rumur is an apt package and is not installed by this target
 $(MODEL_BUILD)/%.m: $(MODEL_SOURCE)/%.m
@@ -29,13 +30,20 @@ $(MODEL_BUILD)/chain_mutant_%.m: $(MODEL_SOURCE)/chain.m
 	sed 's/^  MUTANT : 0;/  MUTANT : $*;/' $< > $@
 	grep -q '^  MUTANT : $*;' $@
 
-# one-entry join and pending-pair buffers, where only the kept entry avoids a deadlock
-$(MODEL_BUILD)/chain_small.m: $(MODEL_SOURCE)/chain.m
+# a span of two words and a join buffer of three entries, two of them kept for the oldest word
+$(MODEL_BUILD)/chain_kept.m: $(MODEL_SOURCE)/chain.m
 	@mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  JOIN_DEPTH : 2;/  JOIN_DEPTH : 1;/' -e 's/^  PAIR_DEPTH : 2;/  PAIR_DEPTH : 1;/' $< > $@
-	grep -q '^  PAIR_DEPTH : 1;' $@
+	sed -e 's/^  PAIR_SPAN : 1;/  PAIR_SPAN : 2;/' -e 's/^  JOIN_DEPTH : 2;/  JOIN_DEPTH : 3;/' $< > $@
+	grep -q '^  PAIR_SPAN : 2;' $@
+	grep -q '^  JOIN_DEPTH : 3;' $@
 
-$(MODEL_BUILD)/chain_small_mutant_%.m: $(MODEL_BUILD)/chain_small.m
+# the same span with only the two kept join entries, so that rows of the next word wait
+$(MODEL_BUILD)/chain_tight.m: $(MODEL_SOURCE)/chain.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  PAIR_SPAN : 1;/  PAIR_SPAN : 2;/' $< > $@
+	grep -q '^  PAIR_SPAN : 2;' $@
+
+$(MODEL_BUILD)/chain_tight_mutant_%.m: $(MODEL_BUILD)/chain_tight.m
 	sed 's/^  MUTANT : 0;/  MUTANT : $*;/' $< > $@
 	grep -q '^  MUTANT : $*;' $@
 
