@@ -1,6 +1,6 @@
 module collector #(
-  parameter int JOIN_ENTRIES = 64,
-  parameter int PAIR_ENTRIES = 64
+  parameter int JOIN_ENTRIES = 48,
+  parameter int SPAN_WORDS = 64
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -81,12 +81,10 @@ module collector #(
   logic [1:0]       finished_lanes;
   logic             queue_open;
   logic             join_open;
-  logic             pair_allowed;
   logic             word_allowed;
   logic             sum_due;
   logic             probe_valid;
   logic [11:0]      probe_row;
-  logic             pair_probe_hit;
   logic             join_probe_hit;
   logic [1:0]       finished_valid;
   logic [1:0][11:0] finished_row;
@@ -101,7 +99,9 @@ module collector #(
   // a joined row due next cycle takes one of the two pairing lanes
   assign finished_lanes = word_allowed ? (sum_due ? 2'd1 : 2'd2) : 2'd0;
 
-  collector_inputs u_inputs (
+  collector_inputs #(
+    .SPAN_WORDS(SPAN_WORDS)
+  ) u_inputs (
     .clk(job_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
@@ -114,12 +114,10 @@ module collector #(
     .freed_words(freed_words),
     .oldest_pair(oldest_pair),
     .finished_lanes(finished_lanes),
-    .pair_open(pair_allowed),
     .queue_open(queue_open),
     .join_open(join_open),
     .probe_valid(probe_valid),
     .probe_row(probe_row),
-    .pair_probe_hit(pair_probe_hit),
     .join_probe_hit(join_probe_hit),
     .finished_valid(finished_valid),
     .finished_row(finished_row),
@@ -138,7 +136,8 @@ module collector #(
   logic [31:0] joined_value;
 
   collector_join #(
-    .ENTRIES(JOIN_ENTRIES)
+    .ENTRIES(JOIN_ENTRIES),
+    .TAG_BITS($clog2(2 * SPAN_WORDS))
   ) u_join (
     .clk(job_clk),
     .rst_n(rst_n),
@@ -166,7 +165,11 @@ module collector #(
   logic [1:0][31:0] row_value;
   logic [1:0]       word_valid;
   logic [1:0][10:0] word_pair;
-  logic [1:0][63:0] word_data;
+  logic [1:0][31:0] word_value;
+  logic [1:0]       word_odd;
+  logic [1:0]       word_stored;
+  logic [5:0]       stored_index;
+  logic [31:0]      stored_value;
 
   assign row_valid = {finished_valid[1] | joined_valid, finished_valid[0]};
   assign row[0] = finished_row[0];
@@ -175,22 +178,23 @@ module collector #(
   assign row_value[1] = joined_valid ? joined_value : finished_value[1];
 
   collector_pairs #(
-    .ENTRIES(PAIR_ENTRIES)
+    .WORDS(SPAN_WORDS)
   ) u_pairs (
     .clk(job_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .last_row(last_row),
+    .oldest_pair(oldest_pair),
     .row_valid(row_valid),
     .row(row),
     .row_value(row_value),
-    .probe_valid(probe_valid),
-    .probe_row(probe_row),
-    .probe_hit(pair_probe_hit),
-    .pair_allowed(pair_allowed),
     .word_valid(word_valid),
     .word_pair(word_pair),
-    .word_data(word_data)
+    .word_value(word_value),
+    .word_odd(word_odd),
+    .word_stored(word_stored),
+    .read_index(stored_index),
+    .read_value(stored_value)
   );
 
   // y banks and drain
@@ -207,8 +211,12 @@ module collector #(
     .job_last_words(job_last_words),
     .word_valid(word_valid),
     .word_pair(word_pair),
-    .word_data(word_data),
+    .word_value(word_value),
+    .word_odd(word_odd),
+    .word_stored(word_stored),
     .word_allowed(word_allowed),
+    .stored_index(stored_index),
+    .stored_value(stored_value),
     .drain_window(drain_window),
     .freed_words(freed_words),
     .oldest_pair(oldest_pair),

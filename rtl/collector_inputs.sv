@@ -1,4 +1,6 @@
-module collector_inputs (
+module collector_inputs #(
+  parameter int SPAN_WORDS = 64
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
@@ -13,13 +15,11 @@ module collector_inputs (
   input  logic [4:0]        freed_words,
   input  logic [10:0]       oldest_pair,
   input  logic [1:0]        finished_lanes,
-  input  logic              pair_open,
   input  logic              queue_open,
   input  logic              join_open,
 
   output logic              probe_valid,
   output logic [11:0]       probe_row,
-  input  logic              pair_probe_hit,
   input  logic              join_probe_hit,
 
   output logic [1:0]        finished_valid,
@@ -116,6 +116,8 @@ module collector_inputs (
   logic [7:0]       top_oldest;
   logic [7:0]       window_ok;
   logic [7:0][2:0]  window_step;
+  logic [7:0][10:0] span_step;
+  logic [7:0]       span_ok;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -126,23 +128,26 @@ module collector_inputs (
       top_oldest[t] = entry_oldest[t][read_pointer[t]];
       window_step[t] = top_row[t][11:9] - base_window;
       window_ok[t] = (window_step[t] < 3'd2) || ((window_step[t] == 3'd2) && (top_row[t][8:1] < 8'(freed_words)));
+      span_step[t] = top_row[t][11:1] - oldest_pair;
+      span_ok[t] = (span_step[t] < 11'(SPAN_WORDS));
     end
   end
 
-  // partner search for one head a cycle while a buffer admits by threshold only
+  // partner search for one head a cycle while the join buffer admits by threshold only
   logic       probing;
   logic [2:0] probe_pointer;
   logic [2:0] probe_tile;
   logic       probe_clk;
 
-  assign probing = !(pair_open && join_open);
+  assign probing = !join_open;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       probe_pointer <= '0;
       probe_valid <= 1'b0;
     end else begin
-      probe_valid <= probing && top_valid[probe_pointer] && !grant[probe_pointer];
+      // a head outside the span could match the tag of an older row
+      probe_valid <= probing && top_valid[probe_pointer] && span_ok[probe_pointer] && !grant[probe_pointer];
       if (probing) begin
         probe_pointer <= probe_pointer + 3'd1;
       end
@@ -162,34 +167,28 @@ module collector_inputs (
   end
 
   // a found partner holds until its head is granted, because only that head completes it
-  logic [7:0] pair_partner;
   logic [7:0] join_partner;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_partner <= '0;
       join_partner <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         if (grant[t]) begin
-          pair_partner[t] <= 1'b0;
           join_partner[t] <= 1'b0;
         end else if (probe_valid && probe_tile == 3'(t)) begin
-          pair_partner[t] <= pair_partner[t] | pair_probe_hit;
           join_partner[t] <= join_partner[t] | join_probe_hit;
         end
       end
     end
   end
 
-  // a head that completes a word or a join, or belongs to the oldest word, passes the thresholds
-  logic [7:0] pair_ok;
+  // a head that completes a join, or belongs to the oldest word, passes the join threshold
   logic [7:0] join_ok;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      pair_ok[t] = pair_open || top_oldest[t] || pair_partner[t];
-      join_ok[t] = queue_open && pair_ok[t] && (join_open || top_oldest[t] || join_partner[t]);
+      join_ok[t] = queue_open && (join_open || top_oldest[t] || join_partner[t]);
     end
   end
 
@@ -220,8 +219,8 @@ module collector_inputs (
 
     for (int i = 0; i < 8; i++) begin
       tile = pointer + 3'(i);
-      if (top_valid[tile] && window_ok[tile] && taken < 3) begin
-        if (top_kind[tile] == KIND_FINISHED && pair_ok[tile] && finished < int'(finished_lanes)) begin
+      if (top_valid[tile] && window_ok[tile] && span_ok[tile] && taken < 3) begin
+        if (top_kind[tile] == KIND_FINISHED && finished < int'(finished_lanes)) begin
           if (finished == 0) begin
             pick_finished_0[tile] = 1'b1;
           end else begin

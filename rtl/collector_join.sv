@@ -1,5 +1,6 @@
 module collector_join #(
-  parameter int ENTRIES = 64,
+  parameter int ENTRIES = 48,
+  parameter int TAG_BITS = 7,
   parameter int RESERVE = 6
 ) (
   input  logic        clk,
@@ -33,35 +34,29 @@ module collector_join #(
 
   assign reset = !rst_n;
 
-  // join buffer
-  logic [ENTRIES-1:0]        entry_valid;
-  logic [ENTRIES-1:0]        entry_head;
-  logic [ENTRIES-1:0][11:0]  entry_row;
-  logic [ENTRIES-1:0][31:0]  entry_value;
+  // join buffer, searched by the low row bits and read once, as its join issues
+  logic [ENTRIES-1:0]               entry_valid;
+  logic [ENTRIES-1:0]               entry_head;
+  logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag;
+  logic [ENTRIES-1:0][31:0]         entry_value;
 
   // partner search, the head's port searching for the probe while no head arrives
   logic [11:0]        head_key;
   logic [ENTRIES-1:0] head_found;
   logic [ENTRIES-1:0] head_match;
   logic [ENTRIES-1:0] tail_match;
-  logic [31:0]        head_partner;
-  logic [31:0]        tail_partner;
 
   assign head_key = head_valid ? head_row : probe_row;
 
   always_comb begin
-    head_partner = '0;
-    tail_partner = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      head_found[i] = entry_valid[i] && (entry_row[i] == head_key);
+      head_found[i] = entry_valid[i] && (entry_tag[i] == head_key[TAG_BITS-1:0]);
       head_match[i] = head_valid && head_found[i] && !entry_head[i];
-      tail_match[i] = tail_valid && entry_valid[i] && entry_head[i] && (entry_row[i] == tail_row);
-      head_partner |= {32{head_match[i]}} & entry_value[i];
-      tail_partner |= {32{tail_match[i]}} & entry_value[i];
+      tail_match[i] = tail_valid && entry_valid[i] && entry_head[i] && (entry_tag[i] == tail_row[TAG_BITS-1:0]);
     end
   end
 
-  // any entry of the probe's row is the other part of that row
+  // any entry with the probe's tag is the other part of that row
   assign probe_hit = probe_valid && !head_valid && (|head_found);
 
   logic same_row;
@@ -70,11 +65,12 @@ module collector_join #(
   logic head_stores;
   logic tail_stores;
 
+  // the tail of a row whose head comes in the same cycle is stored, so a join reads one entry
   assign same_row = head_valid && tail_valid && (head_row == tail_row);
   assign head_joins = head_valid && (same_row || (|head_match));
   assign tail_joins = tail_valid && !same_row && (|tail_match);
   assign head_stores = head_valid && !head_joins;
-  assign tail_stores = tail_valid && !same_row && !tail_joins;
+  assign tail_stores = tail_valid && !tail_joins;
 
   // two free entries
   logic [ENTRIES-1:0] first_free;
@@ -118,40 +114,39 @@ module collector_join #(
 
     always_ff @(posedge entry_clk) begin
       entry_head[i] <= store_head[i];
-      entry_row[i] <= store_head[i] ? head_row : tail_row;
+      entry_tag[i] <= store_head[i] ? head_row[TAG_BITS-1:0] : tail_row[TAG_BITS-1:0];
       entry_value[i] <= store_head[i] ? head_value : tail_value;
     end
   end
 
-  logic [INDEX_BITS:0] free_count;
-  logic [INDEX_BITS:0] free_count_next;
+  // entry numbers of the parts that wait in the buffer
+  logic [INDEX_BITS-1:0] head_partner;
+  logic [INDEX_BITS-1:0] tail_partner;
+  logic [INDEX_BITS-1:0] first_index;
 
-  assign free_count_next = free_count
-                         - (INDEX_BITS+1)'(head_stores) - (INDEX_BITS+1)'(tail_stores)
-                         + (INDEX_BITS+1)'(head_joins && !same_row) + (INDEX_BITS+1)'(tail_joins);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_valid <= '0;
-      free_count <= (INDEX_BITS+1)'(ENTRIES);
-    end else begin
-      entry_valid <= (entry_valid & ~head_match & ~tail_match)
-                   | store_head | store_tail;
-      free_count <= free_count_next;
+  always_comb begin
+    head_partner = '0;
+    tail_partner = '0;
+    first_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_partner |= {INDEX_BITS{head_match[i]}} & INDEX_BITS'(i);
+      tail_partner |= {INDEX_BITS{tail_match[i]}} & INDEX_BITS'(i);
+      first_index |= {INDEX_BITS{first_free[i]}} & INDEX_BITS'(i);
     end
   end
 
   // join queue
-  logic [QUEUE_DEPTH-1:0][31:0] queue_head;
-  logic [QUEUE_DEPTH-1:0][31:0] queue_tail;
-  logic [QUEUE_DEPTH-1:0][11:0] queue_row;
-  logic [QUEUE_BITS-1:0]        queue_write;
-  logic [QUEUE_BITS-1:0]        queue_read;
-  logic [QUEUE_BITS-1:0]        queue_count;
-  logic [QUEUE_BITS-1:0]        queue_count_next;
-  logic                         queue_pop;
-  logic [1:0]                   queue_push;
-  logic [QUEUE_BITS-1:0]        second_write;
+  logic [QUEUE_DEPTH-1:0][31:0]           queue_value;
+  logic [QUEUE_DEPTH-1:0][INDEX_BITS-1:0] queue_index;
+  logic [QUEUE_DEPTH-1:0]                 queue_head;
+  logic [QUEUE_DEPTH-1:0][11:0]           queue_row;
+  logic [QUEUE_BITS-1:0]                  queue_write;
+  logic [QUEUE_BITS-1:0]                  queue_read;
+  logic [QUEUE_BITS-1:0]                  queue_count;
+  logic [QUEUE_BITS-1:0]                  queue_count_next;
+  logic                                   queue_pop;
+  logic [1:0]                             queue_push;
+  logic [QUEUE_BITS-1:0]                  second_write;
 
   function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] pointer, input logic [1:0] step);
     logic [QUEUE_BITS:0] sum;
@@ -182,16 +177,48 @@ module collector_join #(
     // a head join goes first when both join in one cycle
     always_ff @(posedge queue_clk) begin
       if (first_here && head_joins) begin
-        queue_head[q] <= head_value;
-        queue_tail[q] <= same_row ? tail_value : head_partner;
+        queue_value[q] <= head_value;
+        queue_index[q] <= same_row ? first_index : head_partner;
+        queue_head[q] <= 1'b1;
         queue_row[q] <= head_row;
       end else begin
-        queue_head[q] <= tail_partner;
-        queue_tail[q] <= tail_value;
+        queue_value[q] <= tail_value;
+        queue_index[q] <= tail_partner;
+        queue_head[q] <= 1'b0;
         queue_row[q] <= tail_row;
       end
     end
   end
+
+  // an entry is freed as its join issues
+  logic [INDEX_BITS-1:0] issue_index;
+  logic [31:0]           issue_value;
+  logic [31:0]           stored_value;
+
+  assign issue_index = queue_index[queue_read];
+  assign issue_value = queue_value[queue_read];
+  assign stored_value = entry_value[issue_index];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (store_head[i] || store_tail[i]) begin
+          entry_valid[i] <= 1'b1;
+        end else if (queue_pop && issue_index == INDEX_BITS'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [INDEX_BITS:0] free_count;
+  logic [INDEX_BITS:0] free_count_next;
+
+  assign free_count_next = free_count
+                         - (INDEX_BITS+1)'(head_stores) - (INDEX_BITS+1)'(tail_stores)
+                         + (INDEX_BITS+1)'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -200,10 +227,12 @@ module collector_join #(
       queue_count <= '0;
       queue_open <= 1'b0;
       join_open <= 1'b0;
+      free_count <= (INDEX_BITS+1)'(ENTRIES);
     end else begin
       queue_write <= advance(queue_write, queue_push);
       queue_read <= advance(queue_read, 2'(queue_pop));
       queue_count <= queue_count_next;
+      free_count <= free_count_next;
       // the two grant cycles in flight add up to four joins while two issue
       queue_open <= (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - 2));
       // grants in flight take at most four entries, so two stay for the rows of the oldest word
@@ -220,8 +249,8 @@ module collector_join #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .in_valid(queue_pop),
-    .a(queue_head[queue_read]),
-    .b(queue_tail[queue_read]),
+    .a(queue_head[queue_read] ? issue_value : stored_value),
+    .b(queue_head[queue_read] ? stored_value : issue_value),
     .out_valid(joined_valid),
     .sum(joined_value)
   );
@@ -248,6 +277,8 @@ module collector_join #(
       assert (!(head_stores && free_count == '0));
       assert (!(tail_stores && free_count <= (INDEX_BITS+1)'(head_stores)));
       assert (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH));
+      assert (!(queue_pop && !entry_valid[issue_index]));
+      assert ($countones(head_match) <= 1 && $countones(tail_match) <= 1);
     end
   end
 

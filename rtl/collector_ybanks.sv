@@ -9,8 +9,13 @@ module collector_ybanks (
 
   input  logic [1:0]       word_valid,
   input  logic [1:0][10:0] word_pair,
-  input  logic [1:0][63:0] word_data,
+  input  logic [1:0][31:0] word_value,
+  input  logic [1:0]       word_odd,
+  input  logic [1:0]       word_stored,
   output logic             word_allowed,
+
+  output logic [5:0]       stored_index,
+  input  logic [31:0]      stored_value,
 
   output logic [15:0]      drain_window,
   output logic [4:0]       freed_words,
@@ -28,7 +33,9 @@ module collector_ybanks (
 
   // word queue
   logic [DEPTH-1:0][10:0] queue_pair;
-  logic [DEPTH-1:0][63:0] queue_data;
+  logic [DEPTH-1:0][31:0] queue_value;
+  logic [DEPTH-1:0]       queue_odd;
+  logic [DEPTH-1:0]       queue_stored;
   logic [2:0]             queue_write;
   logic [2:0]             queue_read;
   logic [2:0]             queue_count;
@@ -60,10 +67,14 @@ module collector_ybanks (
     always_ff @(posedge queue_clk) begin
       if (first_here && word_valid[0]) begin
         queue_pair[q] <= word_pair[0];
-        queue_data[q] <= word_data[0];
+        queue_value[q] <= word_value[0];
+        queue_odd[q] <= word_odd[0];
+        queue_stored[q] <= word_stored[0];
       end else begin
         queue_pair[q] <= word_pair[1];
-        queue_data[q] <= word_data[1];
+        queue_value[q] <= word_value[1];
+        queue_odd[q] <= word_odd[1];
+        queue_stored[q] <= word_stored[1];
       end
     end
   end
@@ -92,8 +103,15 @@ module collector_ybanks (
   logic [63:0] write_data;
   logic [1:0]  bank_write;
 
+  // the first row of the word is read from the pending-pair buffer as the word is written
+  logic [31:0] write_value;
+  logic [31:0] other_value;
+
   assign write_pair = queue_pair[queue_read];
-  assign write_data = queue_data[queue_read];
+  assign write_value = queue_value[queue_read];
+  assign stored_index = write_pair[5:0];
+  assign other_value = queue_stored[queue_read] ? stored_value : 32'd0;
+  assign write_data = queue_odd[queue_read] ? {write_value, other_value} : {other_value, write_value};
   assign bank_write[0] = queue_pop && !write_pair[8];
   assign bank_write[1] = queue_pop && write_pair[8];
 
