@@ -1,5 +1,6 @@
 module collector #(
-  parameter int JOIN_ENTRIES = 48,
+  parameter int JOIN_TAILS = 32,
+  parameter int JOIN_HEADS = 8,
   parameter int SPAN_WORDS = 64
 ) (
   input  logic         clk,
@@ -80,7 +81,8 @@ module collector #(
   logic [10:0]      oldest_pair;
   logic [1:0]       finished_lanes;
   logic             queue_open;
-  logic             join_open;
+  logic             head_open;
+  logic             tail_open;
   logic             word_allowed;
   logic             sum_due;
   logic             probe_valid;
@@ -115,7 +117,8 @@ module collector #(
     .oldest_pair(oldest_pair),
     .finished_lanes(finished_lanes),
     .queue_open(queue_open),
-    .join_open(join_open),
+    .head_open(head_open),
+    .tail_open(tail_open),
     .probe_valid(probe_valid),
     .probe_row(probe_row),
     .join_probe_hit(join_probe_hit),
@@ -136,7 +139,8 @@ module collector #(
   logic [31:0] joined_value;
 
   collector_join #(
-    .ENTRIES(JOIN_ENTRIES),
+    .TAIL_ENTRIES(JOIN_TAILS),
+    .HEAD_ENTRIES(JOIN_HEADS),
     .TAG_BITS($clog2(2 * SPAN_WORDS))
   ) u_join (
     .clk(job_clk),
@@ -152,7 +156,8 @@ module collector #(
     .probe_row(probe_row),
     .probe_hit(join_probe_hit),
     .queue_open(queue_open),
-    .join_open(join_open),
+    .head_open(head_open),
+    .tail_open(tail_open),
     .sum_due(sum_due),
     .joined_valid(joined_valid),
     .joined_row(joined_row),

@@ -16,7 +16,8 @@ module collector_inputs #(
   input  logic [10:0]       oldest_pair,
   input  logic [1:0]        finished_lanes,
   input  logic              queue_open,
-  input  logic              join_open,
+  input  logic              head_open,
+  input  logic              tail_open,
 
   output logic              probe_valid,
   output logic [11:0]       probe_row,
@@ -93,21 +94,6 @@ module collector_inputs #(
     end
   end
 
-  // entries of the oldest unwritten y word, a cycle late and never set for a fresh entry
-  logic [7:0][1:0] entry_oldest;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_oldest <= '0;
-    end else begin
-      for (int t = 0; t < 8; t++) begin
-        for (int e = 0; e < 2; e++) begin
-          entry_oldest[t][e] <= !entry_write[t][e] && (entry_row[t][e][11:1] == oldest_pair);
-        end
-      end
-    end
-  end
-
   // queue heads
   logic [7:0][31:0] top_value;
   logic [7:0][11:0] top_row;
@@ -125,11 +111,11 @@ module collector_inputs #(
       top_row[t] = entry_row[t][read_pointer[t]];
       top_kind[t] = entry_kind[t][read_pointer[t]];
       top_valid[t] = (count[t] != 2'd0);
-      top_oldest[t] = entry_oldest[t][read_pointer[t]];
       window_step[t] = top_row[t][11:9] - base_window;
       window_ok[t] = (window_step[t] < 3'd2) || ((window_step[t] == 3'd2) && (top_row[t][8:1] < 8'(freed_words)));
       span_step[t] = top_row[t][11:1] - oldest_pair;
       span_ok[t] = (span_step[t] < 11'(SPAN_WORDS));
+      top_oldest[t] = (span_step[t] == 11'd0);
     end
   end
 
@@ -139,7 +125,7 @@ module collector_inputs #(
   logic [2:0] probe_tile;
   logic       probe_clk;
 
-  assign probing = !join_open;
+  assign probing = !(head_open && tail_open);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -183,12 +169,14 @@ module collector_inputs #(
     end
   end
 
-  // a head that completes a join, or belongs to the oldest word, passes the join threshold
-  logic [7:0] join_ok;
+  // a head that completes a join, or belongs to the oldest word, passes the join thresholds
+  logic [7:0] head_ok;
+  logic [7:0] tail_ok;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      join_ok[t] = queue_open && (join_open || top_oldest[t] || join_partner[t]);
+      head_ok[t] = queue_open && (head_open || top_oldest[t] || join_partner[t]);
+      tail_ok[t] = queue_open && (tail_open || top_oldest[t] || join_partner[t]);
     end
   end
 
@@ -229,12 +217,12 @@ module collector_inputs #(
           finished = finished + 1;
           taken = taken + 1;
           pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_HEAD && join_ok[tile] && !head_taken) begin
+        end else if (top_kind[tile] == KIND_HEAD && head_ok[tile] && !head_taken) begin
           pick_head[tile] = 1'b1;
           head_taken = 1'b1;
           taken = taken + 1;
           pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_TAIL && join_ok[tile] && !tail_taken) begin
+        end else if (top_kind[tile] == KIND_TAIL && tail_ok[tile] && !tail_taken) begin
           pick_tail[tile] = 1'b1;
           tail_taken = 1'b1;
           taken = taken + 1;

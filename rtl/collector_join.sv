@@ -1,7 +1,8 @@
 module collector_join #(
-  parameter int ENTRIES = 48,
+  parameter int TAIL_ENTRIES = 32,
+  parameter int HEAD_ENTRIES = 8,
   parameter int TAG_BITS = 7,
-  parameter int RESERVE = 6
+  parameter int RESERVE = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,14 +20,18 @@ module collector_join #(
   output logic        probe_hit,
 
   output logic        queue_open,
-  output logic        join_open,
+  output logic        head_open,
+  output logic        tail_open,
   output logic        sum_due,
   output logic        joined_valid,
   output logic [11:0] joined_row,
   output logic [31:0] joined_value
 );
 
+  localparam int ENTRIES = TAIL_ENTRIES + HEAD_ENTRIES;
   localparam int INDEX_BITS = $clog2(ENTRIES);
+  localparam int TAIL_BITS = $clog2(TAIL_ENTRIES + 1);
+  localparam int HEAD_BITS = $clog2(HEAD_ENTRIES + 1);
   localparam int QUEUE_DEPTH = 5;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
@@ -34,30 +39,38 @@ module collector_join #(
 
   assign reset = !rst_n;
 
-  // join buffer, searched by the low row bits and read once, as its join issues
+  // waiting parts, tails in entries 0 to TAIL_ENTRIES-1 and heads above, read once as their join issues
   logic [ENTRIES-1:0]               entry_valid;
-  logic [ENTRIES-1:0]               entry_head;
   logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag;
   logic [ENTRIES-1:0][31:0]         entry_value;
 
-  // partner search, the head's port searching for the probe while no head arrives
+  // partner search, each port searching for the probe while it carries no message
   logic [11:0]        head_key;
-  logic [ENTRIES-1:0] head_found;
+  logic [11:0]        tail_key;
+  logic [ENTRIES-1:0] found;
   logic [ENTRIES-1:0] head_match;
   logic [ENTRIES-1:0] tail_match;
 
   assign head_key = head_valid ? head_row : probe_row;
+  assign tail_key = tail_valid ? tail_row : probe_row;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      head_found[i] = entry_valid[i] && (entry_tag[i] == head_key[TAG_BITS-1:0]);
-      head_match[i] = head_valid && head_found[i] && !entry_head[i];
-      tail_match[i] = tail_valid && entry_valid[i] && entry_head[i] && (entry_tag[i] == tail_row[TAG_BITS-1:0]);
+      if (i < TAIL_ENTRIES) begin
+        found[i] = entry_valid[i] && (entry_tag[i] == head_key[TAG_BITS-1:0]);
+        head_match[i] = head_valid && found[i];
+        tail_match[i] = 1'b0;
+      end else begin
+        found[i] = entry_valid[i] && (entry_tag[i] == tail_key[TAG_BITS-1:0]);
+        head_match[i] = 1'b0;
+        tail_match[i] = tail_valid && found[i];
+      end
     end
   end
 
-  // any entry with the probe's tag is the other part of that row
-  assign probe_hit = probe_valid && !head_valid && (|head_found);
+  // an entry with the probe's tag is the other part of that row
+  assign probe_hit = probe_valid
+                  && ((!head_valid && (|found[TAIL_ENTRIES-1:0])) || (!tail_valid && (|found[ENTRIES-1:TAIL_ENTRIES])));
 
   logic same_row;
   logic head_joins;
@@ -72,66 +85,68 @@ module collector_join #(
   assign head_stores = head_valid && !head_joins;
   assign tail_stores = tail_valid && !tail_joins;
 
-  // two free entries
-  logic [ENTRIES-1:0] first_free;
-  logic [ENTRIES-1:0] second_free;
+  // first free entry of each part
+  logic [ENTRIES-1:0]    store;
+  logic [INDEX_BITS-1:0] tail_free;
+  logic [INDEX_BITS-1:0] head_free;
 
   always_comb begin
-    logic found_first;
-    logic found_second;
-    found_first = 1'b0;
-    found_second = 1'b0;
-    first_free = '0;
-    second_free = '0;
+    logic tail_found;
+    logic head_found;
+    tail_found = 1'b0;
+    head_found = 1'b0;
+    tail_free = '0;
+    head_free = '0;
+    store = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (!entry_valid[i]) begin
-        if (!found_first) begin
-          first_free[i] = 1'b1;
-          found_first = 1'b1;
-        end else if (!found_second) begin
-          second_free[i] = 1'b1;
-          found_second = 1'b1;
+        if (i < TAIL_ENTRIES && !tail_found) begin
+          store[i] = tail_stores;
+          tail_free = INDEX_BITS'(i);
+          tail_found = 1'b1;
+        end
+        if (i >= TAIL_ENTRIES && !head_found) begin
+          store[i] = head_stores;
+          head_free = INDEX_BITS'(i);
+          head_found = 1'b1;
         end
       end
     end
   end
-
-  logic [ENTRIES-1:0] store_head;
-  logic [ENTRIES-1:0] store_tail;
-
-  assign store_head = head_stores ? first_free : '0;
-  assign store_tail = tail_stores ? (head_stores ? second_free : first_free) : '0;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic entry_clk;
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(store_head[i] | store_tail[i]),
+      .enable(store[i]),
       .test_enable(test_mode),
       .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      entry_head[i] <= store_head[i];
-      entry_tag[i] <= store_head[i] ? head_row[TAG_BITS-1:0] : tail_row[TAG_BITS-1:0];
-      entry_value[i] <= store_head[i] ? head_value : tail_value;
+    if (i < TAIL_ENTRIES) begin : g_tail
+      always_ff @(posedge entry_clk) begin
+        entry_tag[i] <= tail_row[TAG_BITS-1:0];
+        entry_value[i] <= tail_value;
+      end
+    end else begin : g_head
+      always_ff @(posedge entry_clk) begin
+        entry_tag[i] <= head_row[TAG_BITS-1:0];
+        entry_value[i] <= head_value;
+      end
     end
   end
 
-  // entry numbers of the parts that wait in the buffer
+  // entry numbers of the parts that wait
   logic [INDEX_BITS-1:0] head_partner;
   logic [INDEX_BITS-1:0] tail_partner;
-  logic [INDEX_BITS-1:0] first_index;
 
   always_comb begin
     head_partner = '0;
     tail_partner = '0;
-    first_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       head_partner |= {INDEX_BITS{head_match[i]}} & INDEX_BITS'(i);
       tail_partner |= {INDEX_BITS{tail_match[i]}} & INDEX_BITS'(i);
-      first_index |= {INDEX_BITS{first_free[i]}} & INDEX_BITS'(i);
     end
   end
 
@@ -178,7 +193,7 @@ module collector_join #(
     always_ff @(posedge queue_clk) begin
       if (first_here && head_joins) begin
         queue_value[q] <= head_value;
-        queue_index[q] <= same_row ? first_index : head_partner;
+        queue_index[q] <= same_row ? tail_free : head_partner;
         queue_head[q] <= 1'b1;
         queue_row[q] <= head_row;
       end else begin
@@ -190,21 +205,39 @@ module collector_join #(
     end
   end
 
-  // an entry is freed as its join issues
+  // issue: the waiting part is read into the operand register and its entry is freed
   logic [INDEX_BITS-1:0] issue_index;
   logic [31:0]           issue_value;
   logic [31:0]           stored_value;
+  logic                  issue_head;
+  logic                  issue_clk;
+  logic                  operand_valid;
+  logic [31:0]           operand_head;
+  logic [31:0]           operand_tail;
 
   assign issue_index = queue_index[queue_read];
   assign issue_value = queue_value[queue_read];
+  assign issue_head = queue_head[queue_read];
   assign stored_value = entry_value[issue_index];
+
+  clock_gate u_gate_issue (
+    .clk(clk),
+    .enable(queue_pop),
+    .test_enable(test_mode),
+    .gated_clk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    operand_head <= issue_head ? issue_value : stored_value;
+    operand_tail <= issue_head ? stored_value : issue_value;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (store_head[i] || store_tail[i]) begin
+        if (store[i]) begin
           entry_valid[i] <= 1'b1;
         end else if (queue_pop && issue_index == INDEX_BITS'(i)) begin
           entry_valid[i] <= 1'b0;
@@ -213,12 +246,17 @@ module collector_join #(
     end
   end
 
-  logic [INDEX_BITS:0] free_count;
-  logic [INDEX_BITS:0] free_count_next;
+  logic [TAIL_BITS-1:0] tail_free_count;
+  logic [TAIL_BITS-1:0] tail_free_count_next;
+  logic [HEAD_BITS-1:0] head_free_count;
+  logic [HEAD_BITS-1:0] head_free_count_next;
+  logic                 tail_freed;
+  logic                 head_freed;
 
-  assign free_count_next = free_count
-                         - (INDEX_BITS+1)'(head_stores) - (INDEX_BITS+1)'(tail_stores)
-                         + (INDEX_BITS+1)'(queue_pop);
+  assign tail_freed = queue_pop && (issue_index < INDEX_BITS'(TAIL_ENTRIES));
+  assign head_freed = queue_pop && !(issue_index < INDEX_BITS'(TAIL_ENTRIES));
+  assign tail_free_count_next = tail_free_count - TAIL_BITS'(tail_stores) + TAIL_BITS'(tail_freed);
+  assign head_free_count_next = head_free_count - HEAD_BITS'(head_stores) + HEAD_BITS'(head_freed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -226,31 +264,43 @@ module collector_join #(
       queue_read <= '0;
       queue_count <= '0;
       queue_open <= 1'b0;
-      join_open <= 1'b0;
-      free_count <= (INDEX_BITS+1)'(ENTRIES);
+      head_open <= 1'b0;
+      tail_open <= 1'b0;
+      tail_free_count <= TAIL_BITS'(TAIL_ENTRIES);
+      head_free_count <= HEAD_BITS'(HEAD_ENTRIES);
     end else begin
       queue_write <= advance(queue_write, queue_push);
       queue_read <= advance(queue_read, 2'(queue_pop));
       queue_count <= queue_count_next;
-      free_count <= free_count_next;
+      tail_free_count <= tail_free_count_next;
+      head_free_count <= head_free_count_next;
       // the two grant cycles in flight add up to four joins while two issue
       queue_open <= (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - 2));
-      // grants in flight take at most four entries, so two stay for the rows of the oldest word
-      join_open <= (free_count_next >= (INDEX_BITS+1)'(RESERVE));
+      // grants in flight take at most two entries of each part, so two stay for the rows of the oldest word
+      tail_open <= (tail_free_count_next >= TAIL_BITS'(RESERVE));
+      head_open <= (head_free_count_next >= HEAD_BITS'(RESERVE));
     end
   end
 
   // adder and its row tags
-  logic [2:0]       issue_history;
-  logic [2:0][11:0] row_pipe;
+  logic [3:0]       issue_history;
+  logic [3:0][11:0] row_pipe;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= queue_pop;
+    end
+  end
 
   fp32_add u_adder (
     .clk(clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
-    .in_valid(queue_pop),
-    .a(queue_head[queue_read] ? issue_value : stored_value),
-    .b(queue_head[queue_read] ? stored_value : issue_value),
+    .in_valid(operand_valid),
+    .a(operand_head),
+    .b(operand_tail),
     .out_valid(joined_valid),
     .sum(joined_value)
   );
@@ -259,23 +309,23 @@ module collector_join #(
     if (reset) begin
       issue_history <= '0;
     end else begin
-      issue_history <= {issue_history[1:0], queue_pop};
+      issue_history <= {issue_history[2:0], queue_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    row_pipe <= {row_pipe[1:0], queue_row[queue_read]};
+    row_pipe <= {row_pipe[2:0], queue_row[queue_read]};
   end
 
-  assign joined_row = row_pipe[2];
-  assign sum_due = issue_history[1];
+  assign joined_row = row_pipe[3];
+  assign sum_due = issue_history[2];
 
-  // the arbiter relies on the adder's fixed latency to leave room for the joined row
+  // the arbiter relies on the fixed latency from issue to the joined row to leave room for it
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (joined_valid == issue_history[2]);
-      assert (!(head_stores && free_count == '0));
-      assert (!(tail_stores && free_count <= (INDEX_BITS+1)'(head_stores)));
+      assert (joined_valid == issue_history[3]);
+      assert (!(tail_stores && tail_free_count == '0));
+      assert (!(head_stores && head_free_count == '0));
       assert (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH));
       assert (!(queue_pop && !entry_valid[issue_index]));
       assert ($countones(head_match) <= 1 && $countones(tail_match) <= 1);
