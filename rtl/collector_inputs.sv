@@ -102,8 +102,19 @@ module collector_inputs #(
   logic [7:0]       top_oldest;
   logic [7:0]       window_ok;
   logic [7:0][2:0]  window_step;
-  logic [7:0][10:0] span_step;
   logic [7:0]       span_ok;
+  logic [7:0]       same_block;
+
+  // the span of SPAN_WORDS words from the oldest word, split into blocks to keep the grant path short
+  localparam int SPAN_BITS = $clog2(SPAN_WORDS);
+
+  logic [10-SPAN_BITS:0] oldest_block;
+  logic [10-SPAN_BITS:0] next_block;
+  logic [SPAN_BITS-1:0]  oldest_offset;
+
+  assign oldest_block = oldest_pair[10:SPAN_BITS];
+  assign next_block = oldest_block + 1'b1;
+  assign oldest_offset = oldest_pair[SPAN_BITS-1:0];
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -113,9 +124,10 @@ module collector_inputs #(
       top_valid[t] = (count[t] != 2'd0);
       window_step[t] = top_row[t][11:9] - base_window;
       window_ok[t] = (window_step[t] < 3'd2) || ((window_step[t] == 3'd2) && (top_row[t][8:1] < 8'(freed_words)));
-      span_step[t] = top_row[t][11:1] - oldest_pair;
-      span_ok[t] = (span_step[t] < 11'(SPAN_WORDS));
-      top_oldest[t] = (span_step[t] == 11'd0);
+      same_block[t] = (top_row[t][11:SPAN_BITS+1] == oldest_block);
+      span_ok[t] = (same_block[t] && (top_row[t][SPAN_BITS:1] >= oldest_offset))
+                || ((top_row[t][11:SPAN_BITS+1] == next_block) && (top_row[t][SPAN_BITS:1] < oldest_offset));
+      top_oldest[t] = same_block[t] && (top_row[t][SPAN_BITS:1] == oldest_offset);
     end
   end
 

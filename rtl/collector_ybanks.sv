@@ -122,7 +122,7 @@ module collector_ybanks (
   logic              last_window;
   logic              window_end;
   logic              job_end;
-  logic [1:0][255:0] complete;
+  logic              drain_complete;
   logic              drain_read;
   logic [1:0]        occupied;
   logic [1:0]        assembled;
@@ -140,7 +140,7 @@ module collector_ybanks (
 
   // a write owns its bank, and a new beat needs a free buffer
   assign drain_read = drain_active
-                   && complete[drain_bank][drain_word]
+                   && drain_complete
                    && !bank_write[drain_bank]
                    && ((drain_word[1:0] != 2'd0) || !occupied[fill]);
 
@@ -176,14 +176,19 @@ module collector_ybanks (
   end
 
   // oldest word not yet written, never behind the drain and at most one window ahead of it
-  logic [7:0] oldest_word;
-  logic [2:0] oldest_window;
-  logic       oldest_ahead;
-  logic       oldest_written;
-  logic       oldest_crosses;
-  logic       drain_crosses;
+  logic [7:0]  oldest_word;
+  logic [2:0]  oldest_window;
+  logic        oldest_ahead;
+  logic        oldest_written;
+  logic        oldest_crosses;
+  logic        drain_crosses;
+  logic [63:0] written;
 
-  assign oldest_written = complete[oldest_window[0]][oldest_word] && !(oldest_ahead && oldest_word == 8'hff);
+  // every word below the oldest is written, and every word written lies within 64 words of it
+  assign oldest_written = written[oldest_word[5:0]] && !(oldest_ahead && oldest_word == 8'hff);
+  assign drain_complete = oldest_ahead
+                       || (drain_word < oldest_word)
+                       || ((drain_word == oldest_word) && oldest_written);
   assign oldest_crosses = oldest_written && (oldest_word == 8'hff);
   assign drain_crosses = drain_read && window_end;
 
@@ -236,20 +241,16 @@ module collector_ybanks (
     end
   end
 
-  // completion maps
+  // written words from the oldest on, by the low bits of the word
   always_ff @(posedge clk) begin
-    if (reset) begin
-      complete <= '0;
+    if (reset || job_start) begin
+      written <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        for (int w = 0; w < 256; w++) begin
-          if (bank_write[b] && write_pair[7:0] == 8'(w)) begin
-            complete[b][w] <= 1'b1;
-          end else if (drain_read && drain_bank == 1'(b) && drain_word == 8'(w)) begin
-            complete[b][w] <= 1'b0;
-          end else if (early_read && drain_bank != 1'(b) && 8'(early_count) == 8'(w)) begin
-            complete[b][w] <= 1'b0;
-          end
+      for (int w = 0; w < 64; w++) begin
+        if (queue_pop && write_pair[5:0] == 6'(w)) begin
+          written[w] <= 1'b1;
+        end else if (oldest_written && oldest_word[5:0] == 6'(w)) begin
+          written[w] <= 1'b0;
         end
       end
     end
@@ -394,11 +395,11 @@ module collector_ybanks (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (queue_count_next <= 3'(DEPTH));
-      assert (!(bank_write[0] && complete[0][write_pair[7:0]]));
-      assert (!(bank_write[1] && complete[1][write_pair[7:0]]));
+      assert (!(queue_pop && written[write_pair[5:0]]));
+      assert (!(queue_pop && 11'(write_pair - oldest_pair) >= 11'd64));
       assert (!(beat_taken && !assembled[send]));
       assert (!(drain_read && {drain_window[2:0], drain_word} == oldest_pair && !oldest_written));
-      assert (!(early_read && !complete[!drain_bank][early_count]));
+      assert (!(early_read && !(oldest_ahead && oldest_word > 8'(early_count))));
     end
   end
 

@@ -481,7 +481,7 @@ module collector_tb;
     if (done_pulses == first_done) begin
       fail($sformatf("job of %0d rows never ended", rows));
       $display("drain window %0d word %0d complete %b join free %0d pair free %0d words %0d aw %0d w %0d beats %0d sent %0d done %0d",
-        dut.drain_window, dut.u_ybanks.drain_word, dut.u_ybanks.complete[dut.drain_window[0]][dut.u_ybanks.drain_word],
+        dut.drain_window, dut.u_ybanks.drain_word, dut.u_ybanks.drain_complete,
         dut.u_join.tail_free_count, 64 - $countones(dut.u_pairs.entry_valid), dut.u_ybanks.queue_count, dut.u_write.address_beat, dut.u_write.data_beat,
         dut.job_beats, dut.u_write.bursts_sent, dut.u_write.bursts_done);
       for (int t = 0; t < 8; t++) begin
