@@ -393,16 +393,47 @@ Each tile's result port feeds a two-entry input buffer in the collector. ``res_r
 registered, and is 1 for the next cycle while the buffer will keep a free entry after the
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
 grants up to three messages a cycle, round-robin from the tile after the last one granted:
-at most two FINISHED rows, one HEAD and one TAIL. A message is granted only if its row lies
-in the window being drained or in the next one, or in the window after that once the drain
-has freed the row's y word (see the y windows below).
+at most two FINISHED rows, one HEAD and one TAIL. Granted messages wait one cycle in a
+message register for each grant slot.
 
-HEADs and TAILs enter the join buffer (J = 64 entries), which is searched by row tag. A
-HEAD or TAIL whose other part is in the buffer, or a HEAD and a TAIL of one row granted
-together, completes a join without a new entry. Any other takes an entry. Completed joins
-wait in a five-entry queue and enter the join adder (``fp32_add``, head + tail) one a
-cycle. HEADs and TAILs are granted only while at least six join entries will be free,
-the join queue holds at most three joins and the pending-pair buffer admits rows.
+Rows are measured against the oldest unwritten y word O, the lowest word of the job not
+yet written to its bank. Every message, of any kind, is granted only if both hold:
+
+* Window rule. Its row lies in the window being drained or in the next one, or in the
+  window after that once the drain has freed the row's y word (see the y windows below).
+* Span rule. Its y word w = row / 2 lies within the span of SPAN = 64 words from O, that is
+  (w - O) mod 2048 < 64, which is 128 rows. The span is derived under the join and
+  pending-pair bounds.
+
+FINISHED rows are granted only while the word queue holds at most two words, and only one
+is granted in a cycle whose grants reach the pending-pair buffer together with a joined
+row. HEADs and TAILs are granted only while the join queue holds at most three joins, and
+each needs one of the join admissions under deadlock freedom.
+
+================== ======== ========================================================
+buffer             entries  found by
+================== ======== ========================================================
+input buffer       2 a tile FIFO order
+join buffer, tails 32       searched by tag (row mod 128), written by the TAIL slot
+join buffer, heads 8        searched by tag (row mod 128), written by the HEAD slot
+join queue         5        FIFO order
+pending-pair       64       indexed by y word mod 64, written by both row slots
+word queue         6        FIFO order
+written-word map   64 bits  indexed by y word mod 64
+================== ======== ========================================================
+
+**Join.** A HEAD searches the tail part of the join buffer and a TAIL the head part, each
+by the row's tag. A HEAD or TAIL whose other part is found completes a join without a new
+entry. Any other takes the first free entry of its own part. When a HEAD and a TAIL of one
+row are granted together, the TAIL takes an entry of the tail part and the HEAD completes
+the join with it. A completed join enters the join queue with the arriving part's value,
+its row, its kind and the entry number of the waiting part. The join queue issues one join
+a cycle. At issue the waiting part is read from its entry, which is freed in that cycle,
+and both parts go to an operand register and then to the join adder (``fp32_add``, head +
+tail, three stages). A joined row thus reaches the pending-pair buffer four cycles after
+its join issues. An entry stays taken, and can still be found by its tag, from its store to
+its issue. The span rule keeps that safe, because every row open in the collector is unwritten and
+so lies within 128 rows of 2O, where no two rows share a tag.
 
 The join queue's limit is registered, so two cycles of grants are in flight when it
 closes, and they add at most four joins while two leave for the adder. A limit of three
@@ -410,14 +441,22 @@ therefore fills the five entries exactly. A lower limit leaves the adder idle fo
 after a HEAD and a TAIL both complete joins in one cycle, and at two rows a cycle with
 joins the adder has no idle cycle to spare.
 
-FINISHED rows and joined rows enter the pending-pair buffer (PP = 64 entries, one y word
-each), which is searched by y word. A row whose word has an entry, or whose partner is
-taken in the same cycle, completes the word without a new entry. Any other row takes an
-entry. If ROW_COUNT is odd, the last row completes its word with a zero partner half.
-Complete words go to the y banks through a six-entry word queue. The pending-pair buffer
-admits rows while at least 16 entries will be free. FINISHED rows are granted only then,
-and only while the word queue holds at most two words. Only one is granted in a cycle
-whose grants reach the pending-pair buffer together with a joined row.
+**Pairing.** FINISHED rows arrive on lane 0 and lane 1, and a joined row takes lane 1. A
+row whose pending-pair entry (index w mod 64) is valid completes its word and clears the
+entry. Two rows of one word on both lanes complete it together, lane 0 writing its value
+into the entry without setting it valid. Any other row writes its value into its entry and
+sets it valid. If ROW_COUNT is odd, the last row completes its word with a zero partner
+half. A completed word enters the word queue with the completing row's value, its half and
+whether its partner waits in the pending-pair buffer. That partner is read from its entry
+when the word is written to its bank, so the buffer has two write ports and one read port.
+The entry keeps its value until then, because the next word with the same index, w + 64,
+lies outside the span until w has been written.
+
+**Oldest unwritten word.** The written-word map has one bit for each word from O to
+O + 63 by the word's low six bits. A bank write sets its word's bit. O moves on one word
+a cycle while its own bit is set, clearing that bit. It starts at 0 at each job, never
+falls behind the drain and is at most one window ahead of it. Every word below O is
+written, and the span rule keeps every written word above O within the map.
 
 Deadlock freedom
 ~~~~~~~~~~~~~~~~
@@ -426,76 +465,106 @@ Deadlock freedom must not rest on the buffer sizes. Two rules give it:
 
 * A message that completes a join or a y word needs no new entry, and is taken whatever
   the occupancy of the buffers.
-* The last free entry of each buffer is kept for the oldest row whose result has not yet
-  reached the collector (the lowest row number that is neither written nor held in the
-  pending-pair buffer or the join adder). That row can always enter, its other part or
-  partner needs no new entry, and tiles send results in row order, so that row is never
-  held behind a younger one.
+* The last free entries of each buffer are kept for the oldest unwritten word.
 
-The chain model completes every job with one-entry buffers under these rules and
-deadlocks without either. The RTL keeps them in this form:
+In the pending-pair buffer both rules hold by construction. Every word within the span has
+an entry of its own, so a row is never refused for room there, and O always lies within the
+span. In the join buffer the collector keeps them in this form:
 
-* The collector tracks the oldest y word not yet written to a bank. It moves on one word
-  a cycle while that word's completion bit is set, starts at the drain position of each
-  job, never falls behind the drain and is at most one window ahead of it.
-* Rows of the oldest word, and HEADs and TAILs of its rows, are admitted whatever the
-  occupancy. So is a row whose y word already has an entry, and a HEAD or TAIL whose
-  other part is waiting. The collector learns the last two by a probe that searches one
-  tile's head message a cycle on a search port left idle, and holds the answer until that
-  message is granted.
-* Other messages are admitted while at least 16 pending-pair entries and 6 join entries
-  will be free. At most 15 pending-pair entries can be owed to messages already granted
-  but not yet stored (two FINISHED rows and a HEAD and a TAIL in the message registers,
-  three grants of the present cycle, five joins in the join queue and three in the
-  adder), and at most 4 join entries. At least one pending-pair entry and two join
-  entries are thus left for the oldest word, which needs no more than that.
+* HEADs and TAILs of the rows of O are admitted whatever the occupancy. So is a HEAD or
+  TAIL whose other part waits in the join buffer. The collector learns the last by a probe
+  that looks at one tile's head message a cycle, only while a part of the join buffer is
+  closed and only for a message within the span. It searches the tail part on the HEAD
+  slot's port and the head part on the TAIL slot's port, each while that port carries no
+  message, and holds the answer until that message is granted.
+* Other HEADs are admitted while at least four entries of the head part will be free,
+  and other TAILs likewise in the tail part. A part takes at most one new entry a cycle,
+  so at most two of its entries are owed to messages already granted (one in the message
+  register and one granted in the present cycle), which leaves two entries for the rows
+  of O, one for each row.
 
 The oldest row not yet received, R, reaches the heads of its tiles' input buffers,
-because tiles send in row order and every older row has been taken. Its word is the
-oldest unwritten word, because every older word either is written or has both rows in
-flight and completes without admission. R's first part therefore takes a kept entry, and
-its partner or other part needs none, so R is received and, by induction, every row is.
+because tiles send in row order and every older row has been taken. Its word is O,
+because every older word is either written or has both rows in flight and completes
+without admission. R's word is within the span, its first part takes a kept entry or needs
+none, and its other part needs none, so R is received and, by induction, every row is.
 If R lies two windows ahead of the drain, every word of the two windows before it is
 written, so the drain reaches R's word without waiting for a row and R is then admitted.
-Room is kept for the oldest word rather than the oldest row because a two-run row 2W+1
-could otherwise take the last join entry ahead of row 2W. The in-flight counts of 15 and 4
-are argued from the grant and store pipeline and checked by the buffers' overflow
-assertions in simulation. Above the thresholds the collector runs at about half rate,
-so a case near the bound below is slowed, not stopped.
+Above the thresholds the collector admits HEADs and TAILs at about the probe's rate, so a
+case beyond the sizes below is slowed, not stopped.
 
-The chain model found three rules of the collector. A HEAD and a TAIL of one row shown in
-one cycle were each given a join entry, the second completed the join without a
-pending-pair entry, and the joined row arrived at a full buffer. Two y words with one row
-each filled a two-entry buffer while their partners were refused, because a completing
-row was treated as needing an entry. Rows that finish early in lane 0 filled a one-entry
-buffer ahead of the older pair in lanes 1 and 2, because no entry was kept for the oldest
-row. The RTL follows all three. The chain model was not updated to the oldest-word form
-of the kept entry, to rows admitted two windows ahead of the drain, or to the drain's
-early reads.
+The chain model, brought up to the indexed pending-pair buffer, the span rule and the
+tagged join buffer before their RTL, passes in both of its configurations and reports
+every seeded fault (see protocol models). It found these rules:
+
+* Two entries must be kept for O, not one. Both rows of O can be two-run rows. With one
+  kept entry, the TAIL of row 2O+1 takes it, and the HEAD and TAIL of row 2O, shown in
+  one cycle by two tiles, can then neither take an entry nor complete a join, so every
+  tile waits (rows of five, two and two records on three lanes, one kept entry of three).
+* Without the span rule, the rows of the next word reach the pending-pair index of a word
+  still open (five empty rows on three lanes).
+* The span rule must cover HEADs and TAILs as well as FINISHED rows, because a joined row
+  enters the pending-pair buffer without admission. With HEADs and TAILs exempt, a joined
+  row of word w + 1 reached the index of the open word w (rows of two, two, five, two and
+  two records).
+
+The earlier findings still hold in this form. A HEAD and a TAIL of one row shown in one
+cycle must be treated as completing together. A row that completes a word or a join must
+not be treated as needing an entry. Rows that finish early in lane 0 must not fill the
+join buffer ahead of the older word in lanes 1 and 2. The model checks a span of one or
+two words, frees a join entry as its join enters the adder, and knows without a probe
+whether a message completes a join.
 
 Join and pending-pair bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tail normally arrives first, by up to 7h = 28 cycles (tail from lane 0, head from lane
-7). At most one join is opened a wave, so the skew alone leaves at most 28 joins open. One
-tile can lag the others further, because the dealer keeps dealing until that tile's
-stream queue is full: a tile whose gathers are held lags by up to S + O + 6 (FMA and
-issue) = 22 waves. The head's path also passes the join adder (3 cycles) and the tile's
-result queue. That gives at most 28 + 22 + 3 + 1 = 54 open joins, within the 60 that the
-join threshold admits.
+The span is set by the time from a row's grant to its word's write, and by the rows
+granted meanwhile. At full rate the arbiter takes two rows a cycle, one y word a cycle,
+so a word can trail the youngest word granted by one word for each cycle of its last
+row's delay. That delay is the sum of:
 
-A y word waits for its second row while that row is still in the chain. Partners finish
-up to 7h = 28 cycles apart (one in lane 0, the other in lane 7), a joined row trails its
-partner by up to 7 cycles in the join queue (4) and the adder (3), and a lagging tile adds
-up to 22 waves. That gives 28 + 7 + 22 + 1 = 58 waiting words, and more when a stalled
-tile also holds results in its result queue and input buffer. The collector asserts that
-neither buffer overflows.
+==================================================== =======
+cause                                                cycles
+==================================================== =======
+head carry from lane 7 after the tail from lane 0      28
+one tile lagging (S + O + 6 waves)                     22
+HEAD's message register                                 1
+join queue, at most four joins ahead                    4
+operand register and join adder                         4
+word queue, at most three words ahead                   3
+written-word map to O, and O to the arbiter             2
+total                                                  64
+==================================================== =======
+
+The word queue holds at most two words when FINISHED rows are granted, and at most two
+more arrive from the grants in flight while one is written, so a completed word waits
+behind at most three.
+
+The span is therefore 64 words, which is 128 rows, and the pending-pair buffer has one
+entry for each. The join buffer's tags cover the same 128 rows. The arbiter refuses a row
+beyond the span, and ``collector_pairs`` asserts that every row it receives lies within
+SPAN words of O, so a delay longer than the table's slows the collector and cannot corrupt
+a word. The locked bench runs also pass with a span of 32 words (collector run 01), so
+none of them reaches this bound.
+
+The tail normally arrives first, by up to 7h = 28 cycles, and at most one join opens a
+wave, so at full rate at most 28 tails wait. The tail part holds 28 + 4 = 32 entries, the
+four above the bound being the ones owed to grants in flight and kept for O. A HEAD waits
+only while its tail's tile lags, up to 22 waves, and the head part of 8 entries takes a lag
+of four waves at full rate. A longer lag, or more tails than 28, closes that part, and its
+messages then pass on the probe or as rows of O. The collector asserts that neither part
+takes an entry when it has none free.
+
+The workload and ``windows`` runs keep their full figures with 24 entries in the tail
+part, and the workload falls to 5,268 nonzeros per thousand cycles with 16 (collector run
+01).
 
 Y windows and the drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows 512n to 512n+511 form window n and go to y bank n mod 2, word (row mod 512) / 2.
-Each bank keeps a completion map with one bit a word. The drain reads the window being
+A word is complete when it lies below the oldest unwritten word, or is that word with its
+bit set in the written-word map. The drain reads the window being
 drained in word order, one word a cycle as soon as the next word is complete, and packs
 four words into a 256-bit beat. Two beat buffers are filled and sent in turn, so the drain
 goes on while the write master still holds the previous beat. A word's write into a bank
@@ -706,6 +775,13 @@ Changes after the freeze:
   window n+1 are read early, and the drain fills two beat buffers in turn (see Y windows
   and the drain). The run takes 4,464 cycles, and the top's own logic grew by about 500
   cells.
+* The collector's join and pending-pair buffers took about 37,000 of the top's 61,800
+  synthesized cells. The pending-pair buffer is now indexed by y word within a span of 64
+  words from the oldest unwritten word, the join buffer is split into a tail part and a
+  head part searched by 7-bit tags and read once as each join issues, and written words
+  are tracked in a 64-bit map (see Collector). With its adder and clock gates the
+  collector went from 39,285 to 20,475 cells in hierarchy-kept synthesis, and the top from
+  61,822 to 41,401 (collector run 01).
 
 Tile
 ~~~~
@@ -918,7 +994,9 @@ model              checks
                    waiting at most 2 (T - 1) + 1 cycles, no deadlock
 ``chain.m``        every carry meeting the part of its own row from the previous lane,
                    head and tail runs meeting, every row written exactly once with every
-                   record, no buffer overflow, no work left at a job's end, no deadlock
+                   record, no row meeting another word at its pending-pair index, no
+                   join tag meeting the part of another row, no buffer overflow, no
+                   work left at a job's end, no deadlock
 ================== ===================================================================
 
 Each model also carries seeded faults (``MUTANT``), and ``make model`` requires every
@@ -932,12 +1010,15 @@ gather 2           half select ignored, wrong entry returned
 gather 3           one extra credit, credit counter overflow
 gather 4           round-robin pointer never moves, a head starves
 gather 5           a losing head swapped with the entry behind it, wrong order
-chain 1            tail taken into a full join buffer
-chain 2            result pass over a full result register, deadlock
+chain 1            tail taken into a full join buffer, with only the kept entries
+chain 2            result pass over a full result register, a row at another word's
+                   pending-pair index
 chain 3            room for a result of any kind required before ``res_ready``, deadlock
-chain 4            a row that completes a y word given a new entry, deadlock
-chain 5            no window rule, deadlock
-chain 6            no kept entry, with one-entry buffers, deadlock
+chain 4            a HEAD or TAIL that completes a join given a new entry, deadlock
+chain 7            no span rule, a row at another word's pending-pair index
+chain 8            HEADs and TAILs exempt from the span rule, a join tag meeting the
+                   part of another row
+chain 9            one join entry usable at a time for the oldest word, deadlock
 ================== ================================================================
 
 Coverage and mutants

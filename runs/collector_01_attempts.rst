@@ -1,0 +1,80 @@
+Collector run 01: buffer area
+=============================
+
+Release 1.0 (commit 43cbdf8) spent most of the top's own logic in the collector's join and
+pending-pair buffers: 64 entries each, held in flops, written from several grant slots and
+searched in parallel by row tag and by y word. The aim was the collector at 20,000 cells
+or fewer and the top's own logic at 45,000 or fewer, bit-exact, with the workload figure
+at 7,600 or more and every locked bench run passing. Each attempt was judged at synthesis
+with hierarchy kept (cells per module, submodules excluded, clock gates counted apart),
+with the locked bench (``--only lock,design,bench``) and the collector unit bench, before
+any layout.
+
+Three attempts, each on the one before:
+
+1. The pending-pair buffer is indexed by the low six bits of the y word, with two write
+   ports and one read port that reads the waiting row as its word is written to the bank.
+   Every message is admitted only within 64 words of the oldest unwritten word, which keeps
+   both deadlock rules in that buffer by construction and removes its threshold and probe.
+   The join buffer keeps 48 entries searched by a 7-bit tag and reads its waiting part
+   once, as the join issues.
+2. The join buffer is split into a tail part of 32 entries, written only by the TAIL slot
+   and searched only by HEADs, and a head part of 8, so entries need no write multiplexer.
+   The waiting part goes through an operand register before the adder, because in attempt
+   1 the read lay in front of the adder's first stage on the latest path.
+3. Two 256-bit completion maps are replaced by a 64-bit map of written words from the
+   oldest unwritten word, and the span test compares blocks of 64 words instead of
+   subtracting.
+
+================== ======== ========= ========= =========
+module             1.0      attempt 1 attempt 2 attempt 3
+================== ======== ========= ========= =========
+collector_join     13,516   7,599     4,189     4,184
+collector_pairs    12,663   6,088     5,921     5,956
+collector_ybanks   5,340    5,240     4,985     2,516
+collector_inputs   4,024    4,524     4,002     4,090
+collector_write    1,781    1,854     1,799     1,825
+collector          418      395       388       393
+fp32_add           1,371    1,441     1,324     1,362
+clock gates        172      156       149       149
+collector total    39,285   27,297    22,757    20,475
+workload nnz/kcyc  7,746    7,746     7,751     7,751
+windows run        pass     pass      pass      pass
+slack, kept        -113 ps  +10 ps    -45 ps    +4 ps
+================== ======== ========= ========= =========
+
+The slack is the synthesis estimate at 1,176 ps with hierarchy kept, which is pessimistic
+against the flat top. The flat top of attempt 3 (``make top-synth``) counts 41,401 cells
+against 61,822 and meets the clock by 3 ps in the estimate, where release 1.0 missed it by
+32 ps::
+
+  [FLOW-040] 41401 cells, 12649 of them registers, area 62220.0; the clock of 1176 ps is
+  met with 3 ps to spare, by an estimate of the layout
+
+The windows run passes with no added dealer stall in every attempt::
+
+  windows: 3584 added waves took 3584 added cycles, 0 added dealer stall cycles
+
+Attempt 2 missed the estimate by 45 ps on the grant path, where the span subtraction and
+the oldest-word test lay between the input buffers' read pointers and the grant slots'
+clock-gate enables. Attempt 3 moved that path back inside the clock. Attempt 3 is kept.
+
+Sizes were tried on the locked bench before they were fixed. A single join buffer of 24
+entries, 18 of them usable above the threshold, fell to 2,611 nonzeros per thousand cycles
+and failed the windows run, because at full rate about 28 tails wait at once. With the
+split buffer, a tail part of 24 entries kept 7,751 and one of 16 fell to 5,268, and a head
+part of 6 gave 7,745. A span of 32 words also kept 7,751 and passed the windows run, so
+the locked runs do not reach the derived span of 64 words. The sizes of 64 words and 32
+tails follow the bounds derived in the specification, not these runs.
+
+What limits the collector now is the pending-pair buffer, 64 entries of 32 bits with two
+write ports (about 5,900 cells), whose size follows from the span. Next come the tail
+part of the join buffer, set by the 28-cycle skew of tails ahead of heads, the sixteen
+input-buffer entries and four message registers, and the join adder. The collector is
+18,964 cells without its adder and clock gates, inside the aim, and 20,475 with them,
+475 above it.
+
+Not checked here: timing after placement, power, equivalence and the signoff checks past
+the bench. The unit bench's ``late`` run fails on its third job's pending-pair bar, which
+was the free-entry threshold of the searched buffer and has no counterpart in the indexed
+one, and stays in as a listed miss.
