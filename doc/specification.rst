@@ -490,7 +490,7 @@ without admission. R's word is within the span, its first part takes a kept entr
 none, and its other part needs none, so R is received and, by induction, every row is.
 If R lies two windows ahead of the drain, every word of the two windows before it is
 written, so the drain reaches R's word without waiting for a row and R is then admitted.
-Above the thresholds the collector admits HEADs and TAILs at about the probe's rate, so a
+While a part is closed, its HEADs or TAILs are admitted at about the probe's rate, so a
 case beyond the sizes below is slowed, not stopped.
 
 The chain model, brought up to the indexed pending-pair buffer, the span rule and the
@@ -500,7 +500,7 @@ every seeded fault (see protocol models). It found these rules:
 * Two entries must be kept for O, not one. Both rows of O can be two-run rows. With one
   kept entry, the TAIL of row 2O+1 takes it, and the HEAD and TAIL of row 2O, shown in
   one cycle by two tiles, can then neither take an entry nor complete a join, so every
-  tile waits (rows of five, two and two records on three lanes, one kept entry of three).
+  tile waits (rows of five, two, two and two records on three lanes, one usable entry).
 * Without the span rule, the rows of the next word reach the pending-pair index of a word
   still open (five empty rows on three lanes).
 * The span rule must cover HEADs and TAILs as well as FINISHED rows, because a joined row
