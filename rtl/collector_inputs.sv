@@ -192,57 +192,85 @@ module collector_inputs #(
     end
   end
 
-  // round-robin pick of up to three
-  logic [2:0]      pointer;
-  logic [7:0]      pick_finished_0;
-  logic [7:0]      pick_finished_1;
-  logic [7:0]      pick_head;
-  logic [7:0]      pick_tail;
-  logic [2:0]      pointer_next;
+  // round-robin pick of up to three, in order from the tile after the last one granted
+  logic [2:0] pointer;
+  logic [7:0] pick_finished_0;
+  logic [7:0] pick_finished_1;
+  logic [7:0] pick_head;
+  logic [7:0] pick_tail;
+  logic [2:0] pointer_next;
+  logic [7:0] finished_request;
+  logic [7:0] head_request;
+  logic [7:0] tail_request;
 
   always_comb begin
-    int unsigned taken;
-    int unsigned finished;
-    logic        head_taken;
-    logic        tail_taken;
-    logic [2:0]  tile;
+    for (int t = 0; t < 8; t++) begin
+      logic eligible;
+      eligible = top_valid[t] && window_ok[t] && span_ok[t];
+      finished_request[t] = eligible && (top_kind[t] == KIND_FINISHED) && (finished_lanes != 2'd0);
+      head_request[t] = eligible && (top_kind[t] == KIND_HEAD) && head_ok[t];
+      tail_request[t] = eligible && (top_kind[t] == KIND_TAIL) && tail_ok[t];
+    end
+  end
 
-    taken = 0;
-    finished = 0;
-    head_taken = 1'b0;
-    tail_taken = 1'b0;
-    pick_finished_0 = '0;
-    pick_finished_1 = '0;
-    pick_head = '0;
-    pick_tail = '0;
-    pointer_next = pointer;
+  // bit i of a rotated vector is the tile i places after the pointer
+  function automatic logic [7:0] rotate_down(input logic [7:0] value, input logic [2:0] by);
+    rotate_down = 8'({value, value} >> by);
+  endfunction
 
+  function automatic logic [7:0] rotate_up(input logic [7:0] value, input logic [2:0] by);
+    rotate_up = 8'(({value, value} << by) >> 8);
+  endfunction
+
+  function automatic logic [7:0] lowest(input logic [7:0] value);
+    lowest = value & (~value + 8'd1);
+  endfunction
+
+  logic [7:0] order_finished;
+  logic [7:0] order_head;
+  logic [7:0] order_tail;
+  logic [7:0] first_finished;
+  logic [7:0] second_finished;
+  logic [7:0] first_head;
+  logic [7:0] first_tail;
+  logic [7:0] order_picks;
+  logic [7:0] order_last;
+  logic [7:0] order_kept;
+  logic [2:0] last_place;
+  logic [2:0] pick_count;
+
+  assign order_finished = rotate_down(finished_request, pointer);
+  assign order_head = rotate_down(head_request, pointer);
+  assign order_tail = rotate_down(tail_request, pointer);
+  assign first_finished = lowest(order_finished);
+  assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
+  assign first_head = lowest(order_head);
+  assign first_tail = lowest(order_tail);
+  assign order_picks = first_finished | second_finished | first_head | first_tail;
+  assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
+
+  // the fourth pick in order is dropped, and the pointer moves past the last one kept
+  always_comb begin
+    order_last = '0;
+    last_place = '0;
     for (int i = 0; i < 8; i++) begin
-      tile = pointer + 3'(i);
-      if (top_valid[tile] && window_ok[tile] && span_ok[tile] && taken < 3) begin
-        if (top_kind[tile] == KIND_FINISHED && finished < int'(finished_lanes)) begin
-          if (finished == 0) begin
-            pick_finished_0[tile] = 1'b1;
-          end else begin
-            pick_finished_1[tile] = 1'b1;
-          end
-          finished = finished + 1;
-          taken = taken + 1;
-          pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_HEAD && head_ok[tile] && !head_taken) begin
-          pick_head[tile] = 1'b1;
-          head_taken = 1'b1;
-          taken = taken + 1;
-          pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_TAIL && tail_ok[tile] && !tail_taken) begin
-          pick_tail[tile] = 1'b1;
-          tail_taken = 1'b1;
-          taken = taken + 1;
-          pointer_next = tile + 3'd1;
-        end
+      if (order_picks[i]) begin
+        order_last = 8'd1 << i;
+      end
+    end
+    order_kept = (pick_count == 3'd4) ? (order_picks & ~order_last) : order_picks;
+    for (int i = 0; i < 8; i++) begin
+      if (order_kept[i]) begin
+        last_place = 3'(i);
       end
     end
   end
+
+  assign pointer_next = (order_kept != 8'd0) ? pointer + last_place + 3'd1 : pointer;
+  assign pick_finished_0 = rotate_up(first_finished & order_kept, pointer);
+  assign pick_finished_1 = rotate_up(second_finished & order_kept, pointer);
+  assign pick_head = rotate_up(first_head & order_kept, pointer);
+  assign pick_tail = rotate_up(first_tail & order_kept, pointer);
 
   assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
 
