@@ -431,9 +431,9 @@ its row, its kind and the entry number of the waiting part. The join queue issue
 a cycle. At issue the waiting part is read from its entry, which is freed in that cycle,
 and both parts go to an operand register and then to the join adder (``fp32_add``, head +
 tail, three stages). A joined row thus reaches the pending-pair buffer four cycles after
-its join issues. An entry stays taken, and can still be found by its tag, from its store to
-its issue. The span rule keeps that safe, because every row open in the collector is unwritten and
-so lies within 128 rows of 2O, where no two rows share a tag.
+its join issues. An entry stays taken, and can still be found by its tag, from its store
+to its issue. The span rule keeps that safe, because every row open in the collector is
+unwritten and so lies within 128 rows of 2O, where no two rows share a tag.
 
 The join queue's limit is registered, so two cycles of grants are in flight when it
 closes, and they add at most four joins while two leave for the adder. A limit of three
@@ -494,7 +494,7 @@ While a part is closed, its HEADs or TAILs are admitted at about the probe's rat
 case beyond the sizes below is slowed, not stopped.
 
 The chain model, brought up to the indexed pending-pair buffer, the span rule and the
-tagged join buffer before their RTL, passes in both of its configurations and reports
+tagged join buffer before their RTL, passes in all three of its configurations and reports
 every seeded fault (see protocol models). It found these rules:
 
 * Two entries must be kept for O, not one. Both rows of O can be two-run rows. With one
@@ -503,17 +503,19 @@ every seeded fault (see protocol models). It found these rules:
   tile waits (rows of five, two, two and two records on three lanes, one usable entry).
 * Without the span rule, the rows of the next word reach the pending-pair index of a word
   still open (five empty rows on three lanes).
-* The span rule must cover HEADs and TAILs as well as FINISHED rows, because a joined row
-  enters the pending-pair buffer without admission. With HEADs and TAILs exempt, a joined
-  row of word w + 1 reached the index of the open word w (rows of two, two, five, two and
-  two records).
+* The span rule must cover HEADs and TAILs as well as FINISHED rows, because the join tags
+  rely on it and a joined row enters the pending-pair buffer without admission. With HEADs
+  and TAILs exempt, a part beyond the span met the waiting part of an older row under its
+  tag (rows of two, five, none, two and two records).
 
 The earlier findings still hold in this form. A HEAD and a TAIL of one row shown in one
 cycle must be treated as completing together. A row that completes a word or a join must
-not be treated as needing an entry. Rows that finish early in lane 0 must not fill the
-join buffer ahead of the older word in lanes 1 and 2. The model checks a span of one or
-two words, frees a join entry as its join enters the adder, and knows without a probe
-whether a message completes a join.
+not be treated as needing an entry. Rows that finish early in lane 0 must not take the
+room of the older word in lanes 1 and 2, which the indexed pending-pair buffer now gives
+by construction. Taking the kept join entries away found no deadlock at the model's sizes,
+so they are argued above and not checked. The model checks a span of one or two words,
+frees a join entry as its join enters the adder, and knows without a probe whether a
+message completes a join.
 
 Join and pending-pair bounds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -780,8 +782,8 @@ Changes after the freeze:
   words from the oldest unwritten word, the join buffer is split into a tail part and a
   head part searched by 7-bit tags and read once as each join issues, and written words
   are tracked in a 64-bit map (see Collector). With its adder and clock gates the
-  collector went from 39,285 to 20,475 cells in hierarchy-kept synthesis, and the top from
-  61,822 to 41,401 (collector run 01).
+  collector went from 39,285 to 19,826 cells in hierarchy-kept synthesis, and the top from
+  61,822 to 41,180 (collector run 01).
 
 Tile
 ~~~~

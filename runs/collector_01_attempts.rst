@@ -24,32 +24,36 @@ Three attempts, each on the one before:
    1 the read lay in front of the adder's first stage on the latest path.
 3. Two 256-bit completion maps are replaced by a 64-bit map of written words from the
    oldest unwritten word, and the span test compares blocks of 64 words instead of
-   subtracting.
+   subtracting. The arbiter's round-robin loop, which counted grants tile by tile, is
+   written as priority picks on request vectors rotated to the pointer, with a fourth
+   pick dropped. A scratch bench drove both arbiter forms with the same random traffic
+   for 200,000 cycles with no difference, and the locked bench's cycle counts did not
+   change.
 
 ================== ======== ========= ========= =========
 module             1.0      attempt 1 attempt 2 attempt 3
 ================== ======== ========= ========= =========
-collector_join     13,516   7,599     4,189     4,184
-collector_pairs    12,663   6,088     5,921     5,956
-collector_ybanks   5,340    5,240     4,985     2,516
-collector_inputs   4,024    4,524     4,002     4,090
-collector_write    1,781    1,854     1,799     1,825
-collector          418      395       388       393
-fp32_add           1,371    1,441     1,324     1,362
+collector_join     13,516   7,599     4,189     4,166
+collector_pairs    12,663   6,088     5,921     5,953
+collector_ybanks   5,340    5,240     4,985     2,522
+collector_inputs   4,024    4,524     4,002     3,478
+collector_write    1,781    1,854     1,799     1,823
+collector          418      395       388       387
+fp32_add           1,371    1,441     1,324     1,348
 clock gates        172      156       149       149
-collector total    39,285   27,297    22,757    20,475
+collector total    39,285   27,297    22,757    19,826
 workload nnz/kcyc  7,746    7,746     7,751     7,751
 windows run        pass     pass      pass      pass
-slack, kept        -113 ps  +10 ps    -45 ps    +4 ps
+slack, kept        -113 ps  +10 ps    -45 ps    +7 ps
 ================== ======== ========= ========= =========
 
 The slack is the synthesis estimate at 1,176 ps with hierarchy kept, which is pessimistic
-against the flat top. The flat top of attempt 3 (``make top-synth``) counts 41,401 cells
-against 61,822 and meets the clock by 3 ps in the estimate, where release 1.0 missed it by
-32 ps::
+against the flat top. The flat top of attempt 3 (``make top-synth``) counts 41,180 cells
+against 61,822 and meets the clock by 5 ps in the estimate, where release 1.0 missed it by
+32 ps. Its latest path now lies in the gather::
 
-  [FLOW-040] 41401 cells, 12649 of them registers, area 62220.0; the clock of 1176 ps is
-  met with 3 ps to spare, by an estimate of the layout
+  [FLOW-040] 41180 cells, 12649 of them registers, area 62179.6; the clock of 1176 ps is
+  met with 5 ps to spare, by an estimate of the layout
 
 The windows run passes with no added dealer stall in every attempt::
 
@@ -57,7 +61,8 @@ The windows run passes with no added dealer stall in every attempt::
 
 Attempt 2 missed the estimate by 45 ps on the grant path, where the span subtraction and
 the oldest-word test lay between the input buffers' read pointers and the grant slots'
-clock-gate enables. Attempt 3 moved that path back inside the clock. Attempt 3 is kept.
+clock-gate enables. Attempt 3 moved that path back inside the clock. Before its arbiter
+was rewritten, attempt 3 gave 20,475 cells with 4,090 in the inputs. Attempt 3 is kept.
 
 Sizes were tried on the locked bench before they were fixed. A single join buffer of 24
 entries, 18 of them usable above the threshold, fell to 2,611 nonzeros per thousand cycles
@@ -67,13 +72,17 @@ part of 6 gave 7,745. A span of 32 words also kept 7,751 and passed the windows 
 the locked runs do not reach the derived span of 64 words. The sizes of 64 words and 32
 tails follow the bounds derived in the specification, not these runs.
 
-What limits the collector now is the pending-pair buffer, 64 entries of 32 bits with two
-write ports (about 5,900 cells), whose size follows from the span. Next come the tail
-part of the join buffer, set by the 28-cycle skew of tails ahead of heads, the sixteen
-input-buffer entries and four message registers, and the join adder. The collector is
-18,964 cells without its adder and clock gates, inside the aim, and 20,475 with them,
-475 above it.
+The collector is 19,826 cells with its adder and clock gates, and 18,329 without them,
+and the top's own logic is 41,180, both inside the aim. What limits the collector now is
+the pending-pair buffer, 64 entries of 32 bits with two write ports (about 5,950 cells),
+whose size follows from the span. Next come the tail part of the join buffer, set by the
+28-cycle skew of tails ahead of heads, the sixteen input-buffer entries and four message
+registers, and the join adder. The workload figure is set by the tiles and the dealer, as
+before, and did not move.
 
+Coverage and mutants pass on attempt 3 (lines 99.3%, branches 98.8%, 27 of 30 and 18 of
+20 mutants caught, every one of the nine collector mutants among them), and no collector
+line is left uncovered.
 Not checked here: timing after placement, power, equivalence and the signoff checks past
 the bench. The unit bench's ``late`` run fails on its third job's pending-pair bar, which
 was the free-entry threshold of the searched buffer and has no counterpart in the indexed
