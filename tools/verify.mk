@@ -43,6 +43,12 @@ collector +test=stall
 collector +test=throughput
 collector +test=reset
 collector +test=late
+collector_span +test=span
+collector_span +test=windows
+collector_span +test=oldest
+collector_span +test=pairs
+collector_span +test=lag
+collector_span +test=backpressure
 endef
 
 UNIT_DIR := $(VERIFY_DIR)/unit
