@@ -138,7 +138,7 @@ module collector_span_tb;
 
   task automatic fail(input string message);
     errors++;
-    if (errors <= 30) begin
+    if (errors <= 200) begin
       $display("BENCH FAIL %0t: %s", $time, message);
     end
   endtask
@@ -176,11 +176,11 @@ module collector_span_tb;
 
   // bounds and bars
   int span_bound = 128;
-  int oldest_wait = 32;
+  int idle_limit = 16;
   real rate_bar = 0.0;
   real aligned_rate_bar = 1.98;
   real misaligned_rate_bar = 1.94;
-  int  window_sizes [] = '{1, 2, 3, 511, 512, 513, 1023, 1024, 1025, 1537, 4097 + 511};
+  int  window_sizes [] = '{1, 2, 3, 511, 512, 513, 519, 520, 521, 1023, 1024, 1025, 1031, 1537, 4096};
 
   // job
   int          row_count;
@@ -312,14 +312,19 @@ module collector_span_tb;
   longint   deal_cycles;
   bit       dealing = 1'b0;
 
+  // holds count from the job's start
+  longint job_begin = 0;
+
   function automatic bit held(input int j);
-    if (j != lag_tile || cycle < lag_from || lag_hold == 0) begin
+    longint since;
+    since = cycle - job_begin - lag_from;
+    if (j != lag_tile || since < 0 || lag_hold == 0) begin
       return 1'b0;
     end
     if (lag_every == 0) begin
-      return cycle < lag_from + lag_hold;
+      return since < lag_hold;
     end
-    return ((cycle - lag_from) % lag_every) < lag_hold;
+    return (since % lag_every) < lag_hold;
   endfunction
 
   always @(negedge clk) begin
@@ -509,6 +514,7 @@ module collector_span_tb;
   longint read_at [];
   bit     admitted [];
   int     oldest_word;
+  int     drain_word;
   int     youngest_admitted;
   int     span_most;
   int     accepted_span_most;
@@ -522,7 +528,9 @@ module collector_span_tb;
 
   entry_t inputs [8][$];
   longint head_since [8];
+  longint idle_since [8];
   int     oldest_wait_most;
+  int     completing_wait_most;
   longint pair_cycles;
   longint join_pair_cycles;
   longint admitted_rows;
@@ -588,6 +596,7 @@ module collector_span_tb;
     end
     void'(inputs[found].pop_front());
     head_since[found] = now + 1;
+    idle_since[found] = now + 1;
     if (row < 0 || row >= row_count) begin
       fail($sformatf("admitted row %0d outside the job", row));
       return;
@@ -641,6 +650,17 @@ module collector_span_tb;
       end
       written_at[word] = cycle;
     end else begin
+      // the drain reads in word order, but for the first four words of a window, which may be
+      // read while the previous window's last beat is read, unless they are the job's last window
+      if (word > 0 && read_at[word - 1] < 0) begin
+        if (word % 256 != 0) begin
+          fail($sformatf("word %0d drained ahead of word %0d", word, word - 1));
+        end else if (read_at[word - 5] < 0) begin
+          fail($sformatf("word %0d read early before the drain reached the last beat of its window", word));
+        end else if (word_count - word <= 4) begin
+          fail($sformatf("word %0d read early from the job's last window, which holds %0d words", word, word_count - word));
+        end
+      end
       read_at[word] = cycle;
     end
   endtask
@@ -704,6 +724,7 @@ module collector_span_tb;
           entry.row = unwrap(pushed_row[12*t +: 12], 2 * oldest_word);
           if (inputs[t].size() == 0) begin
             head_since[t] = now + 1;
+            idle_since[t] = now + 1;
           end
           inputs[t].push_back(entry);
         end
@@ -711,6 +732,9 @@ module collector_span_tb;
 
       while (oldest_word < word_count && written_at[oldest_word] >= 0) begin
         oldest_word++;
+      end
+      while (drain_word < word_count && read_at[drain_word] >= 0) begin
+        drain_word++;
       end
 
       // span from the oldest unwritten word to the youngest open row
@@ -737,22 +761,34 @@ module collector_span_tb;
         accepted_span_most = accepted_span;
       end
 
-      // a head of the oldest word, or one that completes a join or a word, is not kept waiting
+      // a head of the oldest word, or one that completes a join or a word, waits only while
+      // other messages of its kind take the grant slots
       for (int t = 0; t < 8; t++) begin
         if (inputs[t].size() > 0 && now >= head_since[t]) begin
           entry_t entry;
-          bit     owed;
+          bit     oldest;
+          bit     completing;
+          bit     slot_used;
           entry = inputs[t][0];
-          owed = window_admits(entry.row) && (entry.row / 2 == oldest_word || completes(entry.row, entry.kind));
-          if (!owed) begin
+          oldest = window_admits(entry.row) && entry.row / 2 == oldest_word && oldest_word / 256 <= drain_word / 256 + 1;
+          completing = window_admits(entry.row) && completes(entry.row, entry.kind);
+          slot_used = (entry.kind == FINISHED) ? (finished != 2'b00) : (entry.kind == HEAD) ? head : tail;
+          if (!oldest && !completing) begin
             head_since[t] = now + 1;
+            idle_since[t] = now + 1;
           end else begin
-            if (now - head_since[t] > oldest_wait_most) begin
+            if (slot_used) begin
+              idle_since[t] = now + 1;
+            end
+            if (oldest && now - head_since[t] > oldest_wait_most) begin
               oldest_wait_most = int'(now - head_since[t]);
             end
-            if (now - head_since[t] == oldest_wait) begin
-              fail($sformatf("tile %0d: row %0d kind %0d (oldest word %0d) waited %0d cycles at the head of its input buffer",
-                t, entry.row, entry.kind, oldest_word, oldest_wait));
+            if (!oldest && now - head_since[t] > completing_wait_most) begin
+              completing_wait_most = int'(now - head_since[t]);
+            end
+            if (now - idle_since[t] == idle_limit) begin
+              fail($sformatf("tile %0d: row %0d kind %0d, %s, waited %0d cycles at the head of its input buffer with no message of its kind admitted",
+                t, entry.row, entry.kind, oldest ? "of the oldest unwritten word" : "which completes its word or join", idle_limit));
             end
           end
         end
@@ -806,10 +842,12 @@ module collector_span_tb;
       read_at[i] = -1;
     end
     oldest_word = 0;
+    drain_word = 0;
     youngest_admitted = -1;
     span_most = 0;
     accepted_span_most = 0;
     oldest_wait_most = 0;
+    completing_wait_most = 0;
     pair_cycles = 0;
     join_pair_cycles = 0;
     admitted_rows = 0;
@@ -838,6 +876,7 @@ module collector_span_tb;
     @(posedge clk);
     job_start <= 1'b0;
     start = cycle;
+    job_begin = cycle;
     dealing = 1'b1;
     while (done_pulses == first_done && cycle < start + job_limit + stall_cycles) begin
       @(posedge clk);
@@ -846,7 +885,9 @@ module collector_span_tb;
     dealing = 1'b0;
     job_cycles = cycle - start;
     if (done_pulses == first_done) begin
-      fail($sformatf("job of %0d rows never ended: %0d waves dealt, oldest unwritten word %0d", rows, next_wave, oldest_word));
+      errors++;
+      $display("BENCH FAIL %0t: job of %0d rows never ended: %0d waves dealt, oldest unwritten word %0d, rows admitted %b%b",
+        $time, rows, next_wave, oldest_word, admitted[2 * oldest_word + 1], admitted[2 * oldest_word]);
       for (int t = 0; t < 8; t++) begin
         if (inputs[t].size() > 0) begin
           $display("tile %0d: %0d in the input buffer, head row %0d kind %0d", t, inputs[t].size(), inputs[t][0].row, inputs[t][0].kind);
@@ -887,8 +928,9 @@ module collector_span_tb;
     if (span_most > span_run_most) begin
       span_run_most = span_most;
     end
-    $display("job of %0d %s rows at %h: %0d cycles, %0d of %0d dealer cycles stalled, span %0d rows (accepted %0d), longest owed wait %0d",
-      rows, shape, base, job_cycles, deal_stalls, deal_cycles, span_most, accepted_span_most, oldest_wait_most);
+    $display("%0t: job of %0d %s rows at %h: %0d cycles, %0d of %0d dealer cycles stalled, span %0d rows (accepted %0d), longest waits %0d for the oldest word and %0d for a completing message",
+      $time, rows, shape, base, job_cycles, deal_stalls, deal_cycles, span_most, accepted_span_most, oldest_wait_most,
+      completing_wait_most);
   endtask
 
   task automatic reset_dut();
@@ -915,7 +957,7 @@ module collector_span_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("span_bound=%d", span_bound));
-    void'($value$plusargs("oldest_wait=%d", oldest_wait));
+    void'($value$plusargs("idle_limit=%d", idle_limit));
     reset_dut();
     case (test_name)
       "span": begin
@@ -940,17 +982,37 @@ module collector_span_tb;
         foreach (window_sizes[i]) begin
           run_job(window_sizes[i], 40'h40_0000 + 40'(i) * 40'h1_0000 + ((i % 2) ? 40'h20 : 40'h0));
         end
+        lag_tile = 1;
+        lag_from = 470;
+        lag_hold = 60;
+        run_job(1025, 40'h4f_0000);
+        lag_tile = -1;
         shape = "aligned4";
         run_job(1025, 40'h50_0fe0);
         run_job(1, 40'h50_8000);
         shape = "mixed";
         w_busy_share = 60;
         run_job(2049, 40'h51_0000);
-        shape = "short";
-        run_job(1537, 40'h52_0000);
         if (early_admissions == 0) begin
           fail("no row was admitted two windows ahead of the drain");
         end
+      end
+      "wrap": begin
+        shape = "misaligned4";
+        run_job(4097 + 512, 40'hb0_0000);
+        shape = "aligned4";
+        run_job(8193, 40'hb1_0fe0);
+      end
+      "short": begin
+        shape = "short";
+        run_job(4001, 40'hc0_0000);
+        lag_tile = 2;
+        lag_from = 0;
+        lag_hold = 50;
+        lag_every = 300;
+        run_job(3001, 40'hc1_0000);
+        w_busy_share = 60;
+        run_job(2049, 40'hc2_0fe0);
       end
       "oldest": begin
         shape = "aligned4";
@@ -965,6 +1027,12 @@ module collector_span_tb;
         run_job(6000, 40'h61_0000);
         lag_tile = 7;
         run_job(6000, 40'h62_0000);
+        shape = "mixed";
+        lag_limit = 2000;
+        lag_tile = 5;
+        lag_hold = 1200;
+        lag_every = 0;
+        run_job(6000, 40'h63_0000);
       end
       "pairs": begin
         shape = "aligned4";
@@ -1005,13 +1073,13 @@ module collector_span_tb;
         stall_from = cycle + 1500;
         stall_cycles = 3000;
         run_job(6000, 40'h91_0fe0);
-        shape = "short";
+        shape = "mixed";
         stall_from = cycle + 700;
         stall_cycles = 2000;
         lag_tile = 2;
         lag_from = 0;
-        lag_hold = 50;
-        lag_every = 300;
+        lag_hold = 22;
+        lag_every = 100;
         run_job(3001, 40'h92_0000);
       end
       default: begin
