@@ -178,7 +178,7 @@ module collector_span_tb;
   int span_bound = 128;
   int idle_limit = 16;
   real rate_bar = 0.0;
-  real aligned_rate_bar = 1.98;
+  real aligned_rate_bar = 1.99;
   real misaligned_rate_bar = 1.94;
   int  window_sizes [] = '{1, 2, 3, 511, 512, 513, 519, 520, 521, 1023, 1024, 1025, 1031, 1537, 4096};
 
@@ -536,6 +536,8 @@ module collector_span_tb;
   longint admitted_rows;
   longint now;
   longint early_admissions = 0;
+  longint joins_in_one_cycle = 0;
+  longint words_in_one_cycle = 0;
   int     span_run_most = 0;
 
   function automatic int unwrap(input logic [11:0] tag, input int near);
@@ -716,6 +718,12 @@ module collector_span_tb;
       end
       if (head && tail) begin
         join_pair_cycles++;
+        if (head_row == tail_row) begin
+          joins_in_one_cycle++;
+        end
+      end
+      if (finished[0] && finished[1] && finished_row[0][11:1] == finished_row[1][11:1]) begin
+        words_in_one_cycle++;
       end
       for (int t = 0; t < 8; t++) begin
         if (pushed[t]) begin
@@ -1033,6 +1041,9 @@ module collector_span_tb;
         lag_hold = 1200;
         lag_every = 0;
         run_job(6000, 40'h63_0000);
+        if (joins_in_one_cycle == 0 || words_in_one_cycle == 0) begin
+          fail("no join or y word was completed by two messages admitted together");
+        end
       end
       "pairs": begin
         shape = "aligned4";
@@ -1088,6 +1099,8 @@ module collector_span_tb;
     endcase
     $display("FIGURE span_rows %0d", span_run_most);
     $display("FIGURE rows_two_windows_ahead %0d", early_admissions);
+    $display("FIGURE joins_in_one_cycle %0d", joins_in_one_cycle);
+    $display("FIGURE words_in_one_cycle %0d", words_in_one_cycle);
     repeat (10) @(posedge clk);
     if (errors == 0) begin
       $display("BENCH PASS");
