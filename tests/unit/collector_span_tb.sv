@@ -513,12 +513,12 @@ module collector_span_tb;
   longint written_at [];
   longint read_at [];
   bit     admitted [];
+  bit     joined [];
   int     oldest_word;
   int     drain_word;
   int     youngest_admitted;
   int     span_most;
   int     accepted_span_most;
-  int     reads_expected;
 
   // accepted messages in port order, with the cycle each reached the head of its input buffer
   typedef struct {
@@ -569,16 +569,14 @@ module collector_span_tb;
     return freeing < 0 || (read_at[freeing] >= 0 && now - read_at[freeing] >= 1 + ADMIT_DELAY);
   endfunction
 
+  // a HEAD or TAIL whose other part is in, or a row whose partner row is whole
   function automatic bit completes(input int r, input logic [1:0] kind);
     int partner;
     partner = r ^ 1;
-    if (kind != FINISHED && !admitted[r]) begin
-      return 1'b0;
-    end
     if (kind != FINISHED) begin
-      return 1'b1;
+      return admitted[r];
     end
-    return partner >= row_count || admitted[partner];
+    return partner >= row_count || (admitted[partner] && (!two_runs(partner) || joined[partner]));
   endfunction
 
   // the message of tile t's input buffer head is admitted
@@ -615,6 +613,7 @@ module collector_span_tb;
     end
     if (kind == FINISHED || admitted[row]) begin
       admitted_rows++;
+      joined[row] = 1'b1;
     end
     admitted[row] = 1'b1;
     if (row > youngest_admitted) begin
@@ -845,6 +844,7 @@ module collector_span_tb;
     written_at = new[word_count];
     read_at = new[word_count];
     admitted = new[rows + 1];
+    joined = new[rows + 1];
     foreach (written_at[i]) begin
       written_at[i] = -1;
       read_at[i] = -1;
