@@ -646,10 +646,10 @@ module collector_span_tb;
       if (data !== want) begin
         fail($sformatf("word %0d (rows %0d and %0d) written as %h, expected %h", word, 2 * word, 2 * word + 1, data, want));
       end
-      if (!admitted[2 * word] || (2 * word + 1 < row_count && !admitted[2 * word + 1])) begin
-        fail($sformatf("word %0d written before both its rows were admitted", word));
+      if (!joined[2 * word] || (2 * word + 1 < row_count && !joined[2 * word + 1])) begin
+        fail($sformatf("word %0d written before both its rows were admitted whole", word));
       end
-      written_at[word] = cycle;
+      written_at[word] = now;
     end else begin
       // the drain reads in word order, but for the first four words of a window, which may be
       // read while the previous window's last beat is read, unless they are the job's last window
@@ -662,19 +662,34 @@ module collector_span_tb;
           fail($sformatf("word %0d read early from the job's last window, which holds %0d words", word, word_count - word));
         end
       end
-      read_at[word] = cycle;
+      read_at[word] = now;
     end
   endtask
+
+  // bank accesses at each bank's own clock, handled after the admissions of the same edge
+  typedef struct {
+    int          bank;
+    int          address;
+    bit          write;
+    logic [63:0] data;
+  } access_t;
+
+  access_t accesses [$];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always @(posedge bank_clock[b]) begin
       if (rst_n_pin && dealing && bank_enable[b]) begin
-        bank_event(b, int'(bank_address[b]), bank_write[b], bank_data[b]);
+        access_t access;
+        access.bank = b;
+        access.address = int'(bank_address[b]);
+        access.write = bank_write[b];
+        access.data = bank_data[b];
+        accesses.push_back(access);
       end
     end
   end
 
-  // admissions, the span of open rows and the oldest-word rule, after the bank events
+  // admissions, bank accesses, the span of open rows and the oldest-word rule
   always @(posedge clk) begin
     logic [1:0]       finished;
     logic [1:0][11:0] finished_row;
@@ -711,6 +726,11 @@ module collector_span_tb;
       end
       if (tail) begin
         admit(tail_row, TAIL);
+      end
+      while (accesses.size() > 0) begin
+        access_t access;
+        access = accesses.pop_front();
+        bank_event(access.bank, access.address, access.write, access.data);
       end
       if (finished[0] && finished[1]) begin
         pair_cycles++;
@@ -864,6 +884,7 @@ module collector_span_tb;
     rate_from = -1;
     rate_to = -1;
     next_wave = 0;
+    accesses.delete();
     deal_stalls = 0;
     deal_cycles = 0;
     for (int t = 0; t < 8; t++) begin
