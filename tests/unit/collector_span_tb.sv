@@ -177,6 +177,7 @@ module collector_span_tb;
   // bounds and bars
   int span_bound = 128;
   int idle_limit = 16;
+  bit finished_within_span = 1'b1;
   real rate_bar = 0.0;
   real aligned_rate_bar = 1.99;
   real misaligned_rate_bar = 1.94;
@@ -715,6 +716,7 @@ module collector_span_tb;
       int span;
       int accepted_span;
       int open;
+      int origin;
       if (finished[0]) begin
         admit(finished_row[0], FINISHED);
       end
@@ -765,22 +767,25 @@ module collector_span_tb;
       end
 
       // span from the oldest unwritten word to the youngest open row
+      // The oldest word is taken no further than the last word of the window after the one
+      // being drained, where the collector's own pointer stops even if that word is written.
+      origin = (oldest_word < 256 * (drain_word / 256 + 2)) ? oldest_word : 256 * (drain_word / 256 + 2) - 1;
       open = youngest_admitted;
-      while (open >= 2 * oldest_word && !(admitted[open] && written_at[open / 2] < 0)) begin
+      while (open >= 2 * origin && !(admitted[open] && written_at[open / 2] < 0)) begin
         open--;
       end
-      span = (open >= 2 * oldest_word) ? open - 2 * oldest_word + 1 : 0;
+      span = (open >= 2 * origin) ? open - 2 * origin + 1 : 0;
       if (span > span_most) begin
         span_most = span;
       end
       if (span > span_bound) begin
-        fail($sformatf("rows %0d to %0d open, a span of %0d rows over the bound of %0d", 2 * oldest_word, open, span, span_bound));
+        fail($sformatf("rows %0d to %0d open, a span of %0d rows over the bound of %0d", 2 * origin, open, span, span_bound));
       end
       accepted_span = 0;
       for (int t = 0; t < 8; t++) begin
         foreach (inputs[t][i]) begin
-          if (inputs[t][i].row - 2 * oldest_word + 1 > accepted_span) begin
-            accepted_span = inputs[t][i].row - 2 * oldest_word + 1;
+          if (inputs[t][i].row - 2 * origin + 1 > accepted_span) begin
+            accepted_span = inputs[t][i].row - 2 * origin + 1;
           end
         end
       end
@@ -788,8 +793,8 @@ module collector_span_tb;
         accepted_span_most = accepted_span;
       end
 
-      // a head of the oldest word, or one that completes a join or a word, waits only while
-      // other messages of its kind take the grant slots
+      // a head of the oldest word, one that completes a join or a word, or a FINISHED row
+      // within the span waits only while other messages of its kind take the grant slots
       for (int t = 0; t < 8; t++) begin
         if (inputs[t].size() > 0 && now >= head_since[t]) begin
           entry_t entry;
@@ -797,8 +802,9 @@ module collector_span_tb;
           bit     completing;
           bit     slot_used;
           entry = inputs[t][0];
-          oldest = window_admits(entry.row) && entry.row / 2 == oldest_word && oldest_word / 256 <= drain_word / 256 + 1;
-          completing = window_admits(entry.row) && completes(entry.row, entry.kind);
+          oldest = window_admits(entry.row) && entry.row / 2 == oldest_word && oldest_word == origin;
+          completing = window_admits(entry.row) && (completes(entry.row, entry.kind)
+                    || (finished_within_span && entry.kind == FINISHED && entry.row - 2 * origin < span_bound));
           slot_used = (entry.kind == FINISHED) ? (finished != 2'b00) : (entry.kind == HEAD) ? head : tail;
           if (!oldest && !completing) begin
             head_since[t] = now + 1;
@@ -815,7 +821,7 @@ module collector_span_tb;
             end
             if (now - idle_since[t] == idle_limit) begin
               fail($sformatf("tile %0d: row %0d kind %0d, %s, waited %0d cycles at the head of its input buffer with no message of its kind admitted",
-                t, entry.row, entry.kind, oldest ? "of the oldest unwritten word" : "which completes its word or join", idle_limit));
+                t, entry.row, entry.kind, oldest ? "of the oldest unwritten word" : "which completes its word or join or is a row within the span", idle_limit));
             end
           end
         end
