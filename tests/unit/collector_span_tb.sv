@@ -1068,6 +1068,9 @@ module collector_span_tb;
         lag_hold = 1200;
         lag_every = 0;
         run_job(6000, 40'h63_0000);
+        lag_tile = 7;
+        lag_hold = 600;
+        run_job(6000, 40'h64_0000);
         if (joins_in_one_cycle == 0 || words_in_one_cycle == 0) begin
           fail("no join or y word was completed by two messages admitted together");
         end
