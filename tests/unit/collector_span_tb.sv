@@ -408,7 +408,6 @@ module collector_span_tb;
   end
 
   // tile result ports
-
   always @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (res_valid[t] && res_ready[t]) begin
