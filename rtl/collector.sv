@@ -79,6 +79,7 @@ module collector #(
   logic [15:0]      drain_window;
   logic [4:0]       freed_words;
   logic [10:0]      oldest_pair;
+  logic             last_near;
   logic [1:0]       finished_lanes;
   logic             queue_open;
   logic             head_open;
@@ -190,6 +191,7 @@ module collector #(
     .test_mode(test_mode),
     .last_row(last_row),
     .oldest_pair(oldest_pair),
+    .last_near(last_near),
     .row_valid(row_valid),
     .row(row),
     .row_value(row_value),
@@ -225,6 +227,7 @@ module collector #(
     .drain_window(drain_window),
     .freed_words(freed_words),
     .oldest_pair(oldest_pair),
+    .last_near(last_near),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_taken(beat_taken)

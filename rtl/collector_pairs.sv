@@ -7,6 +7,7 @@ module collector_pairs #(
 
   input  logic [11:0]      last_row,
   input  logic [10:0]      oldest_pair,
+  input  logic             last_near,
 
   input  logic [1:0]       row_valid,
   input  logic [1:0][11:0] row,
@@ -41,7 +42,7 @@ module collector_pairs #(
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       index[k] = row[k][INDEX_BITS:1];
-      lone[k] = row_valid[k] && (row[k] == last_row) && !last_row[0];
+      lone[k] = row_valid[k] && last_near && (row[k] == last_row) && !last_row[0];
       hit[k] = row_valid[k] && entry_valid[index[k]];
     end
   end

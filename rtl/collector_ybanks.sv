@@ -20,6 +20,7 @@ module collector_ybanks (
   output logic [15:0]      drain_window,
   output logic [4:0]       freed_words,
   output logic [10:0]      oldest_pair,
+  output logic             last_near,
   output logic             beat_valid,
   output logic [255:0]     beat_data,
   input  logic             beat_taken
@@ -211,6 +212,12 @@ module collector_ybanks (
   end
 
   assign oldest_pair = {oldest_window, oldest_word};
+
+  // The last row's 12-bit tag recurs every eight windows, so a tag match marks the last row only
+  // while the oldest word lies in the last window or the one before it. The span keeps every
+  // admitted row within the oldest word's window or the next.
+  assign last_near = (drain_window == job_windows - 16'd2)
+                  || (oldest_ahead ? (drain_window == job_windows - 16'd3) : last_window);
 
   // early reads of the next window's first beat
   // While the drain reads the last beat of a window, the other bank is often idle because the
