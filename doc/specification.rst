@@ -446,7 +446,9 @@ row whose pending-pair entry (index w mod 64) is valid completes its word and cl
 entry. Two rows of one word on both lanes complete it together, lane 0 writing its value
 into the entry without setting it valid. Any other row writes its value into its entry and
 sets it valid. If ROW_COUNT is odd, the last row completes its word with a zero partner
-half. A completed word enters the word queue with the completing row's value, its half and
+half. It is recognised by its 12-bit tag only while O lies in the last window of the job or
+the one before it, because the tag recurs every eight windows and the span keeps every open
+row within O's window or the next. A completed word enters the word queue with the completing row's value, its half and
 whether its partner waits in the pending-pair buffer. That partner is read from its entry
 when the word is written to its bank, so the buffer has two write ports and one read port.
 The entry keeps its value until then, because the next word with the same index, w + 64,
