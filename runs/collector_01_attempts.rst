@@ -87,3 +87,43 @@ Not checked here: timing after placement, power, equivalence and the signoff che
 the bench. The unit bench's ``late`` run fails on its third job's pending-pair bar, which
 was the free-entry threshold of the searched buffer and has no counterpart in the indexed
 one, and stays in as a listed miss.
+
+Lone last row
+-------------
+
+The span bench's ``wrap`` run found that the last row of a job with an odd ROW_COUNT was
+recognised by its 12-bit row tag alone. The tag recurs every 4,096 rows, so in an 8,193-row
+job row 0 matched, completed word 0 with a zero partner half, and the job never ended.
+Release 1.0 has the same rule and wrote a wrong y word instead. The pending-pair buffer now
+takes a tag match as the last row only while the oldest unwritten word lies in the job's last
+window or the one before it. The span keeps every open row within the oldest word's window
+or the next, so in that case the match can only be the last row. The flag comes from
+equality tests of the drain's window count against the job's window count less one, two
+and three, chosen by whether the oldest word is a window ahead of the drain. Its inputs are
+all registers, and it joins the tag compare at one AND gate.
+
+================== =========== ===========
+flat top           attempt 3   lone fix
+================== =========== ===========
+cells              41,180      40,864
+estimated slack    +5 ps       +8 ps
+workload nnz/kcyc  7,751       7,751
+bench runs         16 of 16    16 of 16
+unit runs passing  34 of 36    35 of 36
+================== =========== ===========
+
+The unit count is of the merged runs list, with ``wrap`` failing before the fix. The remaining
+miss is ``late``. The latest path of the estimate has moved from the gather to the
+collector's grant path::
+
+  [FLOW-040] 40864 cells, 12649 of them registers, area 62163.4; the clock of 1176 ps is
+  met with 8 ps to spare, by an estimate of the layout
+  [FLOW-046] the latest path runs from u_collector.u_ybanks.oldest_word[6]$_DFFE_PP_/QN
+  to u_collector.u_inputs.u_gate_head.u_cell/ENA
+
+The fix adds logic, yet the top synthesizes 316 cells smaller. The figures of attempt 3 were
+reproduced from the commit before the fix on the same build, so the difference comes from
+how synthesis structures the changed logic, which was not traced further. Coverage and
+mutants pass (lines 99.27%, branches 98.82%, 27 of 30 and 18 of 20 mutants caught, every
+collector mutant of the draw among them). The per-module figures with hierarchy kept were
+not rerun.
