@@ -1,4 +1,6 @@
-module collector_inputs (
+module collector_inputs #(
+  parameter int SPAN_WORDS = 64
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_mode,
@@ -13,13 +15,12 @@ module collector_inputs (
   input  logic [4:0]        freed_words,
   input  logic [10:0]       oldest_pair,
   input  logic [1:0]        finished_lanes,
-  input  logic              pair_open,
   input  logic              queue_open,
-  input  logic              join_open,
+  input  logic              head_open,
+  input  logic              tail_open,
 
   output logic              probe_valid,
   output logic [11:0]       probe_row,
-  input  logic              pair_probe_hit,
   input  logic              join_probe_hit,
 
   output logic [1:0]        finished_valid,
@@ -93,21 +94,6 @@ module collector_inputs (
     end
   end
 
-  // entries of the oldest unwritten y word, a cycle late and never set for a fresh entry
-  logic [7:0][1:0] entry_oldest;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_oldest <= '0;
-    end else begin
-      for (int t = 0; t < 8; t++) begin
-        for (int e = 0; e < 2; e++) begin
-          entry_oldest[t][e] <= !entry_write[t][e] && (entry_row[t][e][11:1] == oldest_pair);
-        end
-      end
-    end
-  end
-
   // queue heads
   logic [7:0][31:0] top_value;
   logic [7:0][11:0] top_row;
@@ -116,6 +102,19 @@ module collector_inputs (
   logic [7:0]       top_oldest;
   logic [7:0]       window_ok;
   logic [7:0][2:0]  window_step;
+  logic [7:0]       span_ok;
+  logic [7:0]       same_block;
+
+  // the span of SPAN_WORDS words from the oldest word, split into blocks to keep the grant path short
+  localparam int SPAN_BITS = $clog2(SPAN_WORDS);
+
+  logic [10-SPAN_BITS:0] oldest_block;
+  logic [10-SPAN_BITS:0] next_block;
+  logic [SPAN_BITS-1:0]  oldest_offset;
+
+  assign oldest_block = oldest_pair[10:SPAN_BITS];
+  assign next_block = oldest_block + 1'b1;
+  assign oldest_offset = oldest_pair[SPAN_BITS-1:0];
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -123,26 +122,30 @@ module collector_inputs (
       top_row[t] = entry_row[t][read_pointer[t]];
       top_kind[t] = entry_kind[t][read_pointer[t]];
       top_valid[t] = (count[t] != 2'd0);
-      top_oldest[t] = entry_oldest[t][read_pointer[t]];
       window_step[t] = top_row[t][11:9] - base_window;
       window_ok[t] = (window_step[t] < 3'd2) || ((window_step[t] == 3'd2) && (top_row[t][8:1] < 8'(freed_words)));
+      same_block[t] = (top_row[t][11:SPAN_BITS+1] == oldest_block);
+      span_ok[t] = (same_block[t] && (top_row[t][SPAN_BITS:1] >= oldest_offset))
+                || ((top_row[t][11:SPAN_BITS+1] == next_block) && (top_row[t][SPAN_BITS:1] < oldest_offset));
+      top_oldest[t] = same_block[t] && (top_row[t][SPAN_BITS:1] == oldest_offset);
     end
   end
 
-  // partner search for one head a cycle while a buffer admits by threshold only
+  // partner search for one head a cycle while the join buffer admits by threshold only
   logic       probing;
   logic [2:0] probe_pointer;
   logic [2:0] probe_tile;
   logic       probe_clk;
 
-  assign probing = !(pair_open && join_open);
+  assign probing = !(head_open && tail_open);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       probe_pointer <= '0;
       probe_valid <= 1'b0;
     end else begin
-      probe_valid <= probing && top_valid[probe_pointer] && !grant[probe_pointer];
+      // a head outside the span could match the tag of an older row
+      probe_valid <= probing && top_valid[probe_pointer] && span_ok[probe_pointer] && !grant[probe_pointer];
       if (probing) begin
         probe_pointer <= probe_pointer + 3'd1;
       end
@@ -162,88 +165,112 @@ module collector_inputs (
   end
 
   // a found partner holds until its head is granted, because only that head completes it
-  logic [7:0] pair_partner;
   logic [7:0] join_partner;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pair_partner <= '0;
       join_partner <= '0;
     end else begin
       for (int t = 0; t < 8; t++) begin
         if (grant[t]) begin
-          pair_partner[t] <= 1'b0;
           join_partner[t] <= 1'b0;
         end else if (probe_valid && probe_tile == 3'(t)) begin
-          pair_partner[t] <= pair_partner[t] | pair_probe_hit;
           join_partner[t] <= join_partner[t] | join_probe_hit;
         end
       end
     end
   end
 
-  // a head that completes a word or a join, or belongs to the oldest word, passes the thresholds
-  logic [7:0] pair_ok;
-  logic [7:0] join_ok;
+  // a head that completes a join, or belongs to the oldest word, passes the join thresholds
+  logic [7:0] head_ok;
+  logic [7:0] tail_ok;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      pair_ok[t] = pair_open || top_oldest[t] || pair_partner[t];
-      join_ok[t] = queue_open && pair_ok[t] && (join_open || top_oldest[t] || join_partner[t]);
+      head_ok[t] = queue_open && (head_open || top_oldest[t] || join_partner[t]);
+      tail_ok[t] = queue_open && (tail_open || top_oldest[t] || join_partner[t]);
     end
   end
 
-  // round-robin pick of up to three
-  logic [2:0]      pointer;
-  logic [7:0]      pick_finished_0;
-  logic [7:0]      pick_finished_1;
-  logic [7:0]      pick_head;
-  logic [7:0]      pick_tail;
-  logic [2:0]      pointer_next;
+  // round-robin pick of up to three, in order from the tile after the last one granted
+  logic [2:0] pointer;
+  logic [7:0] pick_finished_0;
+  logic [7:0] pick_finished_1;
+  logic [7:0] pick_head;
+  logic [7:0] pick_tail;
+  logic [2:0] pointer_next;
+  logic [7:0] finished_request;
+  logic [7:0] head_request;
+  logic [7:0] tail_request;
 
   always_comb begin
-    int unsigned taken;
-    int unsigned finished;
-    logic        head_taken;
-    logic        tail_taken;
-    logic [2:0]  tile;
+    for (int t = 0; t < 8; t++) begin
+      logic eligible;
+      eligible = top_valid[t] && window_ok[t] && span_ok[t];
+      finished_request[t] = eligible && (top_kind[t] == KIND_FINISHED) && (finished_lanes != 2'd0);
+      head_request[t] = eligible && (top_kind[t] == KIND_HEAD) && head_ok[t];
+      tail_request[t] = eligible && (top_kind[t] == KIND_TAIL) && tail_ok[t];
+    end
+  end
 
-    taken = 0;
-    finished = 0;
-    head_taken = 1'b0;
-    tail_taken = 1'b0;
-    pick_finished_0 = '0;
-    pick_finished_1 = '0;
-    pick_head = '0;
-    pick_tail = '0;
-    pointer_next = pointer;
+  // bit i of a rotated vector is the tile i places after the pointer
+  function automatic logic [7:0] rotate_down(input logic [7:0] value, input logic [2:0] by);
+    rotate_down = 8'({value, value} >> by);
+  endfunction
 
+  function automatic logic [7:0] rotate_up(input logic [7:0] value, input logic [2:0] by);
+    rotate_up = 8'(({value, value} << by) >> 8);
+  endfunction
+
+  function automatic logic [7:0] lowest(input logic [7:0] value);
+    lowest = value & (~value + 8'd1);
+  endfunction
+
+  logic [7:0] order_finished;
+  logic [7:0] order_head;
+  logic [7:0] order_tail;
+  logic [7:0] first_finished;
+  logic [7:0] second_finished;
+  logic [7:0] first_head;
+  logic [7:0] first_tail;
+  logic [7:0] order_picks;
+  logic [7:0] order_last;
+  logic [7:0] order_kept;
+  logic [2:0] last_place;
+  logic [2:0] pick_count;
+
+  assign order_finished = rotate_down(finished_request, pointer);
+  assign order_head = rotate_down(head_request, pointer);
+  assign order_tail = rotate_down(tail_request, pointer);
+  assign first_finished = lowest(order_finished);
+  assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
+  assign first_head = lowest(order_head);
+  assign first_tail = lowest(order_tail);
+  assign order_picks = first_finished | second_finished | first_head | first_tail;
+  assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
+
+  // the fourth pick in order is dropped, and the pointer moves past the last one kept
+  always_comb begin
+    order_last = '0;
+    last_place = '0;
     for (int i = 0; i < 8; i++) begin
-      tile = pointer + 3'(i);
-      if (top_valid[tile] && window_ok[tile] && taken < 3) begin
-        if (top_kind[tile] == KIND_FINISHED && pair_ok[tile] && finished < int'(finished_lanes)) begin
-          if (finished == 0) begin
-            pick_finished_0[tile] = 1'b1;
-          end else begin
-            pick_finished_1[tile] = 1'b1;
-          end
-          finished = finished + 1;
-          taken = taken + 1;
-          pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_HEAD && join_ok[tile] && !head_taken) begin
-          pick_head[tile] = 1'b1;
-          head_taken = 1'b1;
-          taken = taken + 1;
-          pointer_next = tile + 3'd1;
-        end else if (top_kind[tile] == KIND_TAIL && join_ok[tile] && !tail_taken) begin
-          pick_tail[tile] = 1'b1;
-          tail_taken = 1'b1;
-          taken = taken + 1;
-          pointer_next = tile + 3'd1;
-        end
+      if (order_picks[i]) begin
+        order_last = 8'd1 << i;
+      end
+    end
+    order_kept = (pick_count == 3'd4) ? (order_picks & ~order_last) : order_picks;
+    for (int i = 0; i < 8; i++) begin
+      if (order_kept[i]) begin
+        last_place = 3'(i);
       end
     end
   end
+
+  assign pointer_next = (order_kept != 8'd0) ? pointer + last_place + 3'd1 : pointer;
+  assign pick_finished_0 = rotate_up(first_finished & order_kept, pointer);
+  assign pick_finished_1 = rotate_up(second_finished & order_kept, pointer);
+  assign pick_head = rotate_up(first_head & order_kept, pointer);
+  assign pick_tail = rotate_up(first_tail & order_kept, pointer);
 
   assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
 

@@ -9,12 +9,18 @@ module collector_ybanks (
 
   input  logic [1:0]       word_valid,
   input  logic [1:0][10:0] word_pair,
-  input  logic [1:0][63:0] word_data,
+  input  logic [1:0][31:0] word_value,
+  input  logic [1:0]       word_odd,
+  input  logic [1:0]       word_stored,
   output logic             word_allowed,
+
+  output logic [5:0]       stored_index,
+  input  logic [31:0]      stored_value,
 
   output logic [15:0]      drain_window,
   output logic [4:0]       freed_words,
   output logic [10:0]      oldest_pair,
+  output logic             last_near,
   output logic             beat_valid,
   output logic [255:0]     beat_data,
   input  logic             beat_taken
@@ -28,7 +34,9 @@ module collector_ybanks (
 
   // word queue
   logic [DEPTH-1:0][10:0] queue_pair;
-  logic [DEPTH-1:0][63:0] queue_data;
+  logic [DEPTH-1:0][31:0] queue_value;
+  logic [DEPTH-1:0]       queue_odd;
+  logic [DEPTH-1:0]       queue_stored;
   logic [2:0]             queue_write;
   logic [2:0]             queue_read;
   logic [2:0]             queue_count;
@@ -60,10 +68,14 @@ module collector_ybanks (
     always_ff @(posedge queue_clk) begin
       if (first_here && word_valid[0]) begin
         queue_pair[q] <= word_pair[0];
-        queue_data[q] <= word_data[0];
+        queue_value[q] <= word_value[0];
+        queue_odd[q] <= word_odd[0];
+        queue_stored[q] <= word_stored[0];
       end else begin
         queue_pair[q] <= word_pair[1];
-        queue_data[q] <= word_data[1];
+        queue_value[q] <= word_value[1];
+        queue_odd[q] <= word_odd[1];
+        queue_stored[q] <= word_stored[1];
       end
     end
   end
@@ -92,8 +104,15 @@ module collector_ybanks (
   logic [63:0] write_data;
   logic [1:0]  bank_write;
 
+  // the first row of the word is read from the pending-pair buffer as the word is written
+  logic [31:0] write_value;
+  logic [31:0] other_value;
+
   assign write_pair = queue_pair[queue_read];
-  assign write_data = queue_data[queue_read];
+  assign write_value = queue_value[queue_read];
+  assign stored_index = write_pair[5:0];
+  assign other_value = queue_stored[queue_read] ? stored_value : 32'd0;
+  assign write_data = queue_odd[queue_read] ? {write_value, other_value} : {other_value, write_value};
   assign bank_write[0] = queue_pop && !write_pair[8];
   assign bank_write[1] = queue_pop && write_pair[8];
 
@@ -104,7 +123,7 @@ module collector_ybanks (
   logic              last_window;
   logic              window_end;
   logic              job_end;
-  logic [1:0][255:0] complete;
+  logic              drain_complete;
   logic              drain_read;
   logic [1:0]        occupied;
   logic [1:0]        assembled;
@@ -122,7 +141,7 @@ module collector_ybanks (
 
   // a write owns its bank, and a new beat needs a free buffer
   assign drain_read = drain_active
-                   && complete[drain_bank][drain_word]
+                   && drain_complete
                    && !bank_write[drain_bank]
                    && ((drain_word[1:0] != 2'd0) || !occupied[fill]);
 
@@ -158,14 +177,19 @@ module collector_ybanks (
   end
 
   // oldest word not yet written, never behind the drain and at most one window ahead of it
-  logic [7:0] oldest_word;
-  logic [2:0] oldest_window;
-  logic       oldest_ahead;
-  logic       oldest_written;
-  logic       oldest_crosses;
-  logic       drain_crosses;
+  logic [7:0]  oldest_word;
+  logic [2:0]  oldest_window;
+  logic        oldest_ahead;
+  logic        oldest_written;
+  logic        oldest_crosses;
+  logic        drain_crosses;
+  logic [63:0] written;
 
-  assign oldest_written = complete[oldest_window[0]][oldest_word] && !(oldest_ahead && oldest_word == 8'hff);
+  // every word below the oldest is written, and every word written lies within 64 words of it
+  assign oldest_written = written[oldest_word[5:0]] && !(oldest_ahead && oldest_word == 8'hff);
+  assign drain_complete = oldest_ahead
+                       || (drain_word < oldest_word)
+                       || ((drain_word == oldest_word) && oldest_written);
   assign oldest_crosses = oldest_written && (oldest_word == 8'hff);
   assign drain_crosses = drain_read && window_end;
 
@@ -188,6 +212,12 @@ module collector_ybanks (
   end
 
   assign oldest_pair = {oldest_window, oldest_word};
+
+  // The last row's 12-bit tag recurs every eight windows, so a tag match marks the last row only
+  // while the oldest word lies in the last window or the one before it. The span keeps every
+  // admitted row within the oldest word's window or the next.
+  assign last_near = (drain_window == job_windows - 16'd2)
+                  || (oldest_ahead ? (drain_window == job_windows - 16'd3) : last_window);
 
   // early reads of the next window's first beat
   // While the drain reads the last beat of a window, the other bank is often idle because the
@@ -218,20 +248,16 @@ module collector_ybanks (
     end
   end
 
-  // completion maps
+  // written words from the oldest on, by the low bits of the word
   always_ff @(posedge clk) begin
-    if (reset) begin
-      complete <= '0;
+    if (reset || job_start) begin
+      written <= '0;
     end else begin
-      for (int b = 0; b < 2; b++) begin
-        for (int w = 0; w < 256; w++) begin
-          if (bank_write[b] && write_pair[7:0] == 8'(w)) begin
-            complete[b][w] <= 1'b1;
-          end else if (drain_read && drain_bank == 1'(b) && drain_word == 8'(w)) begin
-            complete[b][w] <= 1'b0;
-          end else if (early_read && drain_bank != 1'(b) && 8'(early_count) == 8'(w)) begin
-            complete[b][w] <= 1'b0;
-          end
+      for (int w = 0; w < 64; w++) begin
+        if (queue_pop && write_pair[5:0] == 6'(w)) begin
+          written[w] <= 1'b1;
+        end else if (oldest_written && oldest_word[5:0] == 6'(w)) begin
+          written[w] <= 1'b0;
         end
       end
     end
@@ -376,11 +402,11 @@ module collector_ybanks (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (queue_count_next <= 3'(DEPTH));
-      assert (!(bank_write[0] && complete[0][write_pair[7:0]]));
-      assert (!(bank_write[1] && complete[1][write_pair[7:0]]));
+      assert (!(queue_pop && written[write_pair[5:0]]));
+      assert (!(queue_pop && 11'(write_pair - oldest_pair) >= 11'd64));
       assert (!(beat_taken && !assembled[send]));
       assert (!(drain_read && {drain_window[2:0], drain_word} == oldest_pair && !oldest_written));
-      assert (!(early_read && !complete[!drain_bank][early_count]));
+      assert (!(early_read && !(oldest_ahead && oldest_word > 8'(early_count))));
     end
   end
 
