@@ -193,6 +193,7 @@ module collector_span_tb;
   int          first_slot [];
   int          last_slot [];
   int          slot_row [];
+  bit          row_split [];
 
   // stimulus knobs
   string  shape = "mixed";
@@ -224,6 +225,7 @@ module collector_span_tb;
     expected = new[rows];
     head_value = new[rows];
     tail_value = new[rows];
+    row_split = new[rows];
     first_slot = new[rows];
     last_slot = new[rows];
     slot = 0;
@@ -247,7 +249,8 @@ module collector_span_tb;
       head_value[r] = float_of(head_integer);
       tail_value[r] = float_of(tail_integer);
       expected[r] = $urandom();
-      if (two_runs(r)) begin
+      row_split[r] = two_runs(r);
+      if (row_split[r]) begin
         expected[r] = float_of(head_integer + tail_integer);
       end
     end
@@ -575,8 +578,68 @@ module collector_span_tb;
     if (kind != FINISHED) begin
       return admitted[r];
     end
-    return partner >= row_count || (admitted[partner] && (!two_runs(partner) || joined[partner]));
+    return partner >= row_count || (admitted[partner] && (!row_split[partner] || joined[partner]));
   endfunction
+
+  // join parts waiting for their other part, as the admissions show them
+  // A waiting part holds its entry until its join issues, a few cycles after the completing
+  // part is admitted, so these counts never exceed the collector's own occupancy.
+  int     tail_entries = 32;
+  int     head_entries = 8;
+  int     kept_entries = 2;
+  int     open_tails;
+  int     open_heads;
+  int     open_tails_most;
+  int     open_heads_most;
+  longint admitted_cycle [int];
+  longint pushed_cycle [int];
+  int     open_after [int];
+
+  task automatic join_ledger(input logic head, input logic [11:0] head_tag, input logic tail, input logic [11:0] tail_tag);
+    int  head_row;
+    int  tail_row;
+    bit  pair;
+    head_row = unwrap(head_tag, 2 * oldest_word);
+    tail_row = unwrap(tail_tag, 2 * oldest_word);
+    if ((head && (head_row < 0 || head_row >= row_count)) || (tail && (tail_row < 0 || tail_row >= row_count))) begin
+      return;
+    end
+    pair = head && tail && head_row == tail_row;
+
+    // a tail shown with its head takes an entry, and the head joins it
+    if (tail) begin
+      if (admitted[tail_row] && !pair) begin
+        open_heads--;
+      end else begin
+        open_tails++;
+        if (open_tails > tail_entries) begin
+          fail($sformatf("TAIL of row %0d admitted with %0d tails waiting, over the %0d entries of the tail part", tail_row, open_tails, tail_entries));
+        end else if (tail_row / 2 != oldest_word && open_tails > tail_entries - kept_entries) begin
+          fail($sformatf("TAIL of row %0d, neither completing nor of the oldest word %0d, took one of the %0d kept entries (%0d tails waiting)",
+            tail_row, oldest_word, kept_entries, open_tails));
+        end
+      end
+    end
+    if (head) begin
+      if (admitted[head_row] || pair) begin
+        open_tails--;
+      end else begin
+        open_heads++;
+        if (open_heads > head_entries) begin
+          fail($sformatf("HEAD of row %0d admitted with %0d heads waiting, over the %0d entries of the head part", head_row, open_heads, head_entries));
+        end else if (head_row / 2 != oldest_word && open_heads > head_entries - kept_entries) begin
+          fail($sformatf("HEAD of row %0d, neither completing nor of the oldest word %0d, took one of the %0d kept entries (%0d heads waiting)",
+            head_row, oldest_word, kept_entries, open_heads));
+        end
+      end
+    end
+    if (open_tails > open_tails_most) begin
+      open_tails_most = open_tails;
+    end
+    if (open_heads > open_heads_most) begin
+      open_heads_most = open_heads;
+    end
+  endtask
 
   // the message of tile t's input buffer head is admitted
   task automatic admit(input logic [11:0] tag, input logic [1:0] kind);
@@ -615,6 +678,8 @@ module collector_span_tb;
       joined[row] = 1'b1;
     end
     admitted[row] = 1'b1;
+    admitted_cycle[4 * row + kind] = now;
+    open_after[4 * row + kind] = (kind == HEAD) ? open_heads : open_tails;
     if (row > youngest_admitted) begin
       youngest_admitted = row;
     end
@@ -715,6 +780,7 @@ module collector_span_tb;
       int accepted_span;
       int open;
       int origin;
+      join_ledger(head, head_row, tail, tail_row);
       if (finished[0]) begin
         admit(finished_row[0], FINISHED);
       end
@@ -754,6 +820,9 @@ module collector_span_tb;
             idle_since[t] = now + 1;
           end
           inputs[t].push_back(entry);
+          if (!pushed_cycle.exists(4 * entry.row + entry.kind)) begin
+            pushed_cycle[4 * entry.row + entry.kind] = now;
+          end
         end
       end
 
@@ -858,12 +927,12 @@ module collector_span_tb;
     end
   end
 
-  task automatic run_job(input int rows, input longint base);
-    longint start;
-    int     first_done;
+  longint start;
+  int     first_done;
+
+  task automatic start_job(input int rows, input longint base);
     row_count = rows;
     y_base = base;
-    build_job(rows);
     word_count = (rows + 1) / 2;
     written_at = new[word_count];
     read_at = new[word_count];
@@ -880,6 +949,13 @@ module collector_span_tb;
     accepted_span_most = 0;
     oldest_wait_most = 0;
     completing_wait_most = 0;
+    open_tails = 0;
+    open_heads = 0;
+    open_tails_most = 0;
+    open_heads_most = 0;
+    admitted_cycle.delete();
+    pushed_cycle.delete();
+    open_after.delete();
     pair_cycles = 0;
     join_pair_cycles = 0;
     admitted_rows = 0;
@@ -911,6 +987,9 @@ module collector_span_tb;
     start = cycle;
     job_begin = cycle;
     dealing = 1'b1;
+  endtask
+
+  task automatic finish_job(input int rows, input longint base, input string name);
     while (done_pulses == first_done && cycle < start + job_limit + stall_cycles) begin
       @(posedge clk);
     end
@@ -961,9 +1040,217 @@ module collector_span_tb;
     if (span_most > span_run_most) begin
       span_run_most = span_most;
     end
-    $display("%0t: job of %0d %s rows at %h: %0d cycles, %0d of %0d dealer cycles stalled, span %0d rows (accepted %0d), longest waits %0d for the oldest word and %0d for a completing message",
-      $time, rows, shape, base, job_cycles, deal_stalls, deal_cycles, span_most, accepted_span_most, oldest_wait_most,
-      completing_wait_most);
+    $display("%0t: job of %0d %s rows at %h: %0d cycles, %0d of %0d dealer cycles stalled, span %0d rows (accepted %0d), longest waits %0d for the oldest word and %0d for a completing message, at most %0d tails and %0d heads waiting",
+      $time, rows, name, base, job_cycles, deal_stalls, deal_cycles, span_most, accepted_span_most, oldest_wait_most,
+      completing_wait_most, open_tails_most, open_heads_most);
+  endtask
+
+  task automatic run_job(input int rows, input longint base);
+    build_job(rows);
+    start_job(rows, base);
+    finish_job(rows, base, shape);
+  endtask
+
+  // directed jobs, their messages put on the result ports as listed
+  function automatic void directed_job(input int rows);
+    expected = new[rows];
+    head_value = new[rows];
+    tail_value = new[rows];
+    row_split = new[rows];
+    slot_count = 0;
+    for (int r = 0; r < rows; r++) begin
+      expected[r] = $urandom();
+    end
+  endfunction
+
+  function automatic void split_row(input int r);
+    int head_integer;
+    int tail_integer;
+    head_integer = int'($urandom_range(200000)) - 100000;
+    tail_integer = int'($urandom_range(200000)) - 100000;
+    head_value[r] = float_of(head_integer);
+    tail_value[r] = float_of(tail_integer);
+    expected[r] = float_of(head_integer + tail_integer);
+    row_split[r] = 1'b1;
+  endfunction
+
+  // shown on the tile's port no earlier than delay cycles into the job, behind the tile's earlier messages
+  task automatic send(input int tile, input int delay, input int r, input logic [1:0] kind);
+    message_t message;
+    message.due = job_begin + delay;
+    message.row = r;
+    message.kind = kind;
+    message.value = (kind == FINISHED) ? expected[r] : (kind == HEAD) ? head_value[r] : tail_value[r];
+    results[tile].push_back(message);
+  endtask
+
+  function automatic string kind_name(input logic [1:0] kind);
+    return (kind == FINISHED) ? "FINISHED" : (kind == HEAD) ? "HEAD" : "TAIL";
+  endfunction
+
+  function automatic longint admitted_at(input int r, input logic [1:0] kind);
+    return admitted_cycle.exists(4 * r + kind) ? admitted_cycle[4 * r + kind] : -1;
+  endfunction
+
+  // the message reached its input buffer while word w was open, and was admitted only after w was written
+  task automatic check_refused(input int r, input logic [1:0] kind, input int w);
+    longint shown;
+    longint taken;
+    shown = pushed_cycle.exists(4 * r + kind) ? pushed_cycle[4 * r + kind] : -1;
+    taken = admitted_at(r, kind);
+    if (shown < 0 || taken < 0 || written_at[w] < 0) begin
+      fail($sformatf("%s of row %0d: shown at %0d, admitted at %0d, word %0d written at %0d", kind_name(kind), r, shown, taken, w, written_at[w]));
+    end else if (shown >= written_at[w]) begin
+      fail($sformatf("%s of row %0d reached the collector at %0d, after word %0d was written at %0d, so its refusal went untried",
+        kind_name(kind), r, shown, w, written_at[w]));
+    end else if (taken <= written_at[w]) begin
+      fail($sformatf("%s of row %0d admitted at %0d, before word %0d was written at %0d", kind_name(kind), r, taken, w, written_at[w]));
+    end else begin
+      $display("%s of row %0d: shown at %0d, refused until word %0d was written at %0d, admitted at %0d", kind_name(kind), r,
+        shown - job_begin, w, written_at[w] - job_begin, taken - job_begin);
+    end
+  endtask
+
+  // every row FINISHED, the rows of word O+64 shown at once and row 2O+1 held
+  task automatic edge_job(input int oldest, input longint base);
+    int rows;
+    int far;
+    int tile;
+    rows = 2 * (oldest + 65);
+    far = 2 * (oldest + 64);
+    directed_job(rows);
+    start_job(rows, base);
+    tile = 0;
+    for (int r = 0; r < far; r++) begin
+      if (r != 2 * oldest + 1) begin
+        send(tile % 6, 0, r, FINISHED);
+        tile++;
+      end
+    end
+    send(6, 300, 2 * oldest + 1, FINISHED);
+    send(7, 0, far, FINISHED);
+    send(7, 0, far + 1, FINISHED);
+    finish_job(rows, base, $sformatf("edge-of-span (word %0d held)", oldest));
+    for (int r = far - 2; r < far; r++) begin
+      if (admitted_at(r, FINISHED) < 0 || (written_at[oldest] >= 0 && admitted_at(r, FINISHED) >= written_at[oldest])) begin
+        fail($sformatf("row %0d of word %0d, the last within the span, admitted at %0d and not before word %0d was written at %0d",
+          r, r / 2, admitted_at(r, FINISHED), oldest, written_at[oldest]));
+      end
+    end
+    check_refused(far, FINISHED, oldest);
+    check_refused(far + 1, FINISHED, oldest);
+  endtask
+
+  // both rows of word O two-run, the tail part held full by younger tails, row 2O+1's tail
+  // next and then row 2O's head and tail in one cycle
+  task automatic kept_job(input int oldest, input longint base);
+    int rows;
+    int first;
+    rows = 2 * oldest + 72;
+    first = 2 * oldest;
+    directed_job(rows);
+    for (int r = first; r < rows; r++) begin
+      split_row(r);
+    end
+    start_job(rows, base);
+    for (int r = 0; r < first; r++) begin
+      send(r % 5, 0, r, FINISHED);
+    end
+    for (int r = first + 2; r < rows; r++) begin
+      send((r - first - 2) % 5, 0, r, TAIL);
+    end
+    send(5, 150, first + 1, TAIL);
+    send(6, 300, first, TAIL);
+    for (int r = first; r < rows; r++) begin
+      send(7, 300, r, HEAD);
+    end
+    finish_job(rows, base, $sformatf("kept-entry (word %0d)", oldest));
+    if (!open_after.exists(4 * (first + 1) + TAIL) || open_after[4 * (first + 1) + TAIL] < tail_entries - kept_entries + 1) begin
+      fail($sformatf("TAIL of row %0d admitted with %0d tails waiting, so younger tails did not hold the tail part full", first + 1,
+        open_after.exists(4 * (first + 1) + TAIL) ? open_after[4 * (first + 1) + TAIL] : -1));
+    end
+    if (admitted_at(first, HEAD) < 0 || admitted_at(first, HEAD) != admitted_at(first, TAIL)
+        || admitted_at(first + 1, TAIL) >= admitted_at(first, TAIL)) begin
+      fail($sformatf("row %0d's HEAD and TAIL admitted at %0d and %0d, row %0d's TAIL at %0d, not the order under test", first,
+        admitted_at(first, HEAD), admitted_at(first, TAIL), first + 1, admitted_at(first + 1, TAIL)));
+    end
+  endtask
+
+  // rows 2O+128 and 2O+129 share tags with the open rows of word O
+  task automatic tags_job(input int oldest, input longint base);
+    int rows;
+    int first;
+    int far;
+    rows = 2 * oldest + 130;
+    first = 2 * oldest;
+    far = first + 128;
+    directed_job(rows);
+    split_row(first);
+    split_row(first + 1);
+    split_row(far);
+    split_row(far + 1);
+    start_job(rows, base);
+    send(0, 0, first, TAIL);
+    send(0, 0, far, TAIL);
+    send(1, 300, first + 1, TAIL);
+    for (int r = 0; r < far; r++) begin
+      if (r < first || r > first + 1) begin
+        send(2 + r % 4, 0, r, FINISHED);
+      end
+    end
+    send(5, 0, far + 1, TAIL);
+    send(6, 0, first + 1, HEAD);
+    send(6, 0, far, HEAD);
+    send(6, 0, far + 1, HEAD);
+    send(7, 300, first, HEAD);
+    finish_job(rows, base, $sformatf("same-tag (word %0d held)", oldest));
+    check_refused(far, HEAD, oldest);
+    check_refused(far, TAIL, oldest);
+    check_refused(far + 1, HEAD, oldest);
+    check_refused(far + 1, TAIL, oldest);
+  endtask
+
+  // one part of each row floods its part of the join buffer while the other parts are held
+  task automatic full_job(input logic [1:0] first, input longint base);
+    logic [1:0] other;
+    int         entries;
+    int         tile;
+    other = (first == TAIL) ? HEAD : TAIL;
+    entries = (first == TAIL) ? tail_entries : head_entries;
+    directed_job(64);
+    for (int r = 0; r < 64; r++) begin
+      split_row(r);
+    end
+    start_job(64, base);
+    tile = 0;
+    for (int r = 2; r < 64; r++) begin
+      if (r != 40) begin
+        send(tile % 5, 0, r, first);
+        tile++;
+      end
+    end
+    send(5, 200, 0, first);
+    send(5, 200, 1, first);
+    send(6, 0, 40, other);
+    send(6, 200, 40, first);
+    for (int r = 0; r < 64; r++) begin
+      if (r != 40) begin
+        send(7, 400, r, other);
+      end
+    end
+    finish_job(64, base, $sformatf("%s-part flood", kind_name(first)));
+    if (!open_after.exists(4 * 0 + first) || open_after[4 * 0 + first] < entries - kept_entries + 1) begin
+      fail($sformatf("%s of row 0 admitted with %0d of the %0d entries waiting, so the part was never filled to its kept entries",
+        kind_name(first), open_after.exists(4 * 0 + first) ? open_after[4 * 0 + first] : -1, entries));
+    end
+    for (int i = 0; i < 3; i++) begin
+      int r;
+      r = (i == 2) ? 40 : i;
+      if (admitted_at(r, first) < 0 || admitted_at(r, first) >= job_begin + 400) begin
+        fail($sformatf("%s of row %0d, %s, not admitted while its part was full", kind_name(first), r,
+          (r == 40) ? "which completes its join" : "of the oldest word"));
+      end
+    end
   endtask
 
   task automatic reset_dut();
@@ -1120,6 +1407,22 @@ module collector_span_tb;
         lag_hold = 22;
         lag_every = 100;
         run_job(3001, 40'h92_0000);
+      end
+      "kept": begin
+        kept_job(0, 40'hd0_0000);
+        kept_job(100, 40'hd1_0000);
+      end
+      "edge": begin
+        edge_job(0, 40'he0_0000);
+        edge_job(37, 40'he1_0000);
+      end
+      "tags": begin
+        tags_job(0, 40'hf0_0000);
+        tags_job(37, 40'hf1_0000);
+      end
+      "full": begin
+        full_job(TAIL, 40'hf8_0000);
+        full_job(HEAD, 40'hf9_0000);
       end
       default: begin
         fail({"unknown test ", test_name});
