@@ -51,6 +51,10 @@ collector_span +test=oldest
 collector_span +test=pairs
 collector_span +test=lag
 collector_span +test=backpressure
+collector_span +test=kept
+collector_span +test=edge
+collector_span +test=tags
+collector_span +test=full
 endef
 
 UNIT_DIR := $(VERIFY_DIR)/unit
