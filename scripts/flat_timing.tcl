@@ -3,7 +3,6 @@ source flow/platform.tcl
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set out_dir $::env(OUT_DIR)
-set unannotated_limit $::env(UNANNOTATED_LIMIT)
 array set corner_label {slow SS typical TT fast FF}
 set label "$mode $corner_label($corner)"
 set started [clock seconds]
@@ -39,6 +38,16 @@ set inputs [dict create \
 dict for {key path} $inputs {
   if {![file isfile $path]} {
     fail "missing $key $path"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+
+# parasitics older than their level's netlist belong to an earlier layout
+foreach level {top tile} {
+  if {[file mtime [dict get $inputs ${level}_spef]] < [file mtime [dict get $inputs ${level}_netlist]]} {
+    fail "the $level's parasitics [dict get $inputs ${level}_spef] are older than its netlist"
   }
 }
 if {[llength $failures]} {
@@ -98,6 +107,7 @@ read_spef [dict get $inputs top_spef]
 foreach tile $tiles {
   read_spef -path $tile [dict get $inputs tile_spef]
 }
+note "$label: parasitics of the top from [dict get $inputs top_spef], of each tile from [dict get $inputs tile_spef]"
 note "$label: parasitics read after [expr {[clock seconds] - $started}] s"
 
 # constraints of the top, with the clock tree built
@@ -126,18 +136,90 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 set handle [open $out_dir/annotation.rpt w]
 puts $handle $annotation
 close $handle
+
+# Drivers without parasitics are judged by kind. A listed kind passes only where its pin
+# reaches no other pin, so that no wire was drawn and the extractor had nothing to write.
+# The kit's full adder times its sum from its own carry pin, so the timer counts an unused
+# output of it as a driver. Any other kind, and any partly annotated net, fails.
+set unwired_kinds {
+  {FAx1_ASAP7_75t_* CON} "unused full adder carry"
+  {FAx1_ASAP7_75t_* SN} "unused full adder sum"
+  {fakeram_* rd_out*} "unused SRAM read bit"
+}
+
+proc driver_kind {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  foreach {pattern kind} $::unwired_kinds {
+    lassign $pattern cell_pattern pin_pattern
+    if {[string match $cell_pattern $cell] && [string match $pin_pattern [$pin port_name]]} {
+      return $kind
+    }
+  }
+  return "$cell [$pin port_name]"
+}
+
+proc reaches_nothing {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set others 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ![$other is_hierarchical]} {
+      incr others
+    }
+  }
+  $iterator finish
+  expr {$others == 0}
+}
+
 array set unannotated_in {}
+array set kind_count {}
+array set faults {}
+set section none
 foreach line [split $annotation \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string match Found* $line]} continue
+  set name [string trim $line]
+  if {[string match "Found * partially unannotated*" $name]} {
+    set section partial
+    continue
+  } elseif {[string match "Found * unannotated*" $name]} {
+    set section unannotated
+    continue
+  } elseif {$name eq ""} {
+    continue
+  }
   set level top
-  regexp {^(u_tile_\d+)/} $line -> level
+  regexp {^(u_tile_\d+)/} $name -> level
   incr unannotated_in($level)
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1} {
+    set kind [driver_kind $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set kind "input port"
+  } else {
+    set kind unknown
+  }
+  incr kind_count($kind)
+  if {$section eq "partial"} {
+    lappend faults($kind|partial) $name
+  } elseif {$kind ni [dict values $unwired_kinds]} {
+    lappend faults($kind|unlisted) $name
+  } elseif {![reaches_nothing $pin]} {
+    lappend faults($kind|wired) $name
+  }
 }
 set where [join [lmap level [lsort -dictionary [array names unannotated_in]] { string cat $level " " $unannotated_in($level) }] ", "]
-note "$label: $unannotated unannotated and $partial partially unannotated drivers ($where), limit $unannotated_limit"
-if {$unannotated + $partial > $unannotated_limit} {
-  fail "[expr {$unannotated + $partial}] drivers without parasitics, over the limit of $unannotated_limit"
+set kinds [join [lmap kind [lsort [array names kind_count]] { string cat $kind " " $kind_count($kind) }] ", "]
+note "$label: $unannotated unannotated and $partial partially unannotated drivers ($where)"
+note "$label: drivers without parasitics by kind: [expr {$kinds eq {} ? {none} : $kinds}]"
+array set fault_text {
+  partial "partly without parasitics"
+  unlisted "without parasitics, of a kind not listed"
+  wired "without parasitics, though wired to other pins"
+}
+foreach key [lsort [array names faults]] {
+  lassign [split $key |] kind reason
+  fail "[llength $faults($key)] drivers $fault_text($reason) ($kind), first [lindex $faults($key) 0]"
+}
+if {[llength $failures]} {
   finish
 }
 
