@@ -222,18 +222,25 @@ FLAT_DIR := build/flat
 FLAT_THREADS ?= 4
 FLAT_TOP_REFERENCE ?= build/signoff/spmv_cluster/timing
 FLAT_TILE_REFERENCE ?= build/signoff/spmv_tile/timing
-FLAT_UNANNOTATED_LIMIT ?= 200
 FLAT_SDC ?= constraints/spmv_cluster.sdc
-FLAT_TILE_SPEF ?= $(TILE_DIR)/final/spmv_tile_CORNER.spef
+
+# Each level's parasitics are sign-off's own extraction where its run left them, so that the
+# flat figures compare with the levels' own runs. The router's extraction, read otherwise,
+# gave the tile about 11% more wire capacitance and 6.7 ps less setup slack.
+FLAT_TOP_SIGNOFF_SPEF := $(FLAT_TOP_REFERENCE:/timing=/parasitics)/CODE.spef
+FLAT_TILE_SIGNOFF_SPEF := $(FLAT_TILE_REFERENCE:/timing=/parasitics)/CODE.spef
+FLAT_TOP_SPEF ?= $(if $(wildcard $(subst CODE,SS,$(FLAT_TOP_SIGNOFF_SPEF))),$(FLAT_TOP_SIGNOFF_SPEF),$(TOP_DIR)/final/spmv_cluster_CORNER.spef)
+FLAT_TILE_SPEF ?= $(if $(wildcard $(subst CODE,SS,$(FLAT_TILE_SIGNOFF_SPEF))),$(FLAT_TILE_SIGNOFF_SPEF),$(TILE_DIR)/final/spmv_tile_CORNER.spef)
+flat_spef = $(subst CODE,$(if $(filter slow,$(2)),SS,$(if $(filter fast,$(2)),FF,TT)),$(subst CORNER,$(2),$(1)))
 FLAT_RUNS ?= func:slow func:fast shift:slow shift:fast
 STA ?= sta
 
 # $(call flat_session,MODE,CORNER,OUT_DIR)
 flat_session = SIGNOFF_MODE=$(1) CORNER=$(2) OUT_DIR=$(3) FLAT_SDC=$(FLAT_SDC) \
   TOP_NETLIST=$(TOP_DIR)/final/spmv_cluster.v TILE_NETLIST=$(TILE_DIR)/final/spmv_tile.v \
-  TOP_SPEF=$(TOP_DIR)/final/spmv_cluster_$(2).spef TILE_SPEF=$(subst CORNER,$(2),$(FLAT_TILE_SPEF)) \
+  TOP_SPEF=$(call flat_spef,$(FLAT_TOP_SPEF),$(2)) TILE_SPEF=$(call flat_spef,$(FLAT_TILE_SPEF),$(2)) \
   TOP_REFERENCE=$(FLAT_TOP_REFERENCE) TILE_REFERENCE=$(FLAT_TILE_REFERENCE) \
-  TOP_FLOW_LOG=$(TOP_DIR)/final.log TILE_FLOW_LOG=$(TILE_DIR)/final.log UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+  TOP_FLOW_LOG=$(TOP_DIR)/final.log TILE_FLOW_LOG=$(TILE_DIR)/final.log \
   $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(3)/sta.log 2>&1
 
 .PHONY: flat-timing flat-timing-selftest
@@ -254,22 +261,25 @@ flat-timing: $(addprefix flat-session-,$(FLAT_SESSIONS))
 flat-session-%:
 	@rm -rf $(FLAT_DIR)/$*
 	@mkdir -p $(FLAT_DIR)/$*
-	@mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
-	 $(call flat_session,$$mode,$$corner,$(FLAT_DIR)/$*); echo $$? > $(FLAT_DIR)/$*/status.txt; \
+	@$(call flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(FLAT_DIR)/$*); echo $$? > $(FLAT_DIR)/$*/status.txt; \
 	 grep -h "^flat:" $(FLAT_DIR)/$*/sta.log | grep -v ": table " \
 	  || tail -n 5 $(FLAT_DIR)/$*/sta.log; \
 	 touch $(FLAT_DIR)/$*/summary.txt
 
 # flat timing on bad inputs, each of which must fail for its own reason: a missing tile SPEF,
-# a tile SPEF with half of its nets left out, and a core clock period cut to 1,000 ps,
-# the last two side by side with two threads each
+# a tile SPEF with half of its nets left out, a tile SPEF without one net that a register
+# drives, and a core clock period cut to 1,000 ps, side by side with one thread each
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
 
 flat-timing-selftest:
 	@rm -rf $(FLAT_SELFTEST_DIR)
-	@mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/half_spef $(FLAT_SELFTEST_DIR)/period_cut
+	@mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/half_spef $(FLAT_SELFTEST_DIR)/one_net $(FLAT_SELFTEST_DIR)/period_cut
 	@awk '/^\*D_NET/ {nets++} {lines[NR] = $$0} END {for (n = 1; n <= NR; n++) {if (lines[n] ~ /^\*D_NET/) kept++; if (kept <= nets / 2) print lines[n]}}' \
 	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/spmv_tile_slow.spef
+	@awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
+	  inside {block = block "\n" $$0; if ($$0 ~ /^\*P /) port = 1; if ($$0 ~ /^\*END/) {if (!dropped && !port) dropped = 1; else print block; inside = 0; port = 0}; next} {print}' \
+	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/one_net_slow.spef
+	@test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/one_net_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TILE_DIR)/final/spmv_tile_slow.spef) - 1))
 	@sed 's/^set core_period 1176$$/set core_period 1000/' $(FLAT_SDC) > $(FLAT_SELFTEST_DIR)/period_cut.sdc
 	@grep -q "^set core_period 1000$$" $(FLAT_SELFTEST_DIR)/period_cut.sdc
 	@failed=0; \
@@ -278,15 +288,18 @@ flat-timing-selftest:
 	   elif grep -q "FAIL.*$$2" $(FLAT_SELFTEST_DIR)/$$1/sta.log; then echo "selftest flat-timing $$1: failed as it must: $$(grep -h "FAIL.*$$2" $(FLAT_SELFTEST_DIR)/$$1/sta.log | head -n 1)"; \
 	   else echo "selftest flat-timing $$1: failed for another reason"; tail -n 3 $(FLAT_SELFTEST_DIR)/$$1/sta.log; failed=1; fi; \
 	 }; \
-	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/missing \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/missing FLAT_THREADS=1 \
 	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/absent.spef > /dev/null & \
-	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/half_spef FLAT_THREADS=2 \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/half_spef FLAT_THREADS=1 \
 	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/spmv_tile_CORNER.spef > /dev/null & \
-	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/period_cut FLAT_THREADS=2 \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/one_net FLAT_THREADS=1 \
+	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/one_net_CORNER.spef > /dev/null & \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/period_cut FLAT_THREADS=1 \
 	  FLAT_SDC=$(FLAT_SELFTEST_DIR)/period_cut.sdc > /dev/null & \
 	 wait; \
 	 check missing/func_slow "missing tile_spef"; \
 	 check half_spef/func_slow "without parasitics"; \
+	 check one_net/func_slow "of a kind not listed"; \
 	 check period_cut/func_slow "setup slack"; \
 	 test $$failed -eq 0 && echo "flat-timing-selftest: every bad input failed"
 
