@@ -142,9 +142,9 @@ close $handle
 # The kit's full adder times its sum from its own carry pin, so the timer counts an unused
 # output of it as a driver. Any other kind, and any partly annotated net, fails.
 set unwired_kinds {
-  {FAx1_ASAP7_75t_* CON} "unused full adder carry"
-  {FAx1_ASAP7_75t_* SN} "unused full adder sum"
-  {fakeram_* rd_out*} "unused SRAM read bit"
+  {FAx1_ASAP7_75t_* CON} "full adder carry"
+  {FAx1_ASAP7_75t_* SN} "full adder sum"
+  {fakeram_* rd_out*} "SRAM read bit"
 }
 
 proc driver_kind {pin} {
