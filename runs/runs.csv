@@ -35,3 +35,4 @@ verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,closing run: unit 28 of 28, b
 power_04,2026-12-25,spmv_cluster,power,,,,,,,closing run flat power: idle 2.1% and two tiles 29.7% of 98.8 mW (cells and clock tree); sum of levels 2.2% and 32.0%
 release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,release bars on the closing run's build: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed; make handoff 39 files
 drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+flat_04,2026-12-25,spmv_cluster,flat timing,31.2,0,14.3,,,,func SS: inside-tile gap of 6.7 ps was the router extraction (11% more wire capacitance); with sign-off extraction 38.6 flat and alone; 137 unused outputs without parasitics judged by kind
