@@ -17,7 +17,7 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
 # modules that fold into the unit above them
-HELPERS = {"clock_gate", "sync_2ff", "sram_256x64", "sram_256x128"}
+WRAPPERS = {"clock_gate", "sync_2ff", "sram_256x64", "sram_256x128"}
 
 LABELS = {
     "spmv_tile": "tile",
@@ -148,13 +148,13 @@ def unit_rows(path, top):
         own = [section["cells"], section["flops"]]
         total = list(own)
         for count, child in section["children"]:
-            if base_name(child) in HELPERS:
+            if base_name(child) in WRAPPERS:
                 child_total = walk(child, key, depth + 1)
                 own = [own[0] + count * child_total[0], own[1] + count * child_total[1]]
             else:
                 child_total = walk(child, key + (base_name(child),), depth + 1)
             total = [total[0] + count * child_total[0], total[1] + count * child_total[1]]
-        if base_name(module) not in HELPERS:
+        if base_name(module) not in WRAPPERS:
             row = rows.setdefault(key, {"cells": 0, "flops": 0, "own_cells": 0, "own_flops": 0, "instances": 0})
             row["cells"] += total[0]
             row["flops"] += total[1]
