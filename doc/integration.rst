@@ -32,8 +32,9 @@ All NoC and AXI4-Lite pins, the interrupt, the clocks, the resets and the scan p
 the west edge of the top on M4 and M6, within the height of the spine. No signal pins are
 on the other edges. The supply pins are the M9 straps of the top's mesh. The tile's stream,
 gather and result pins, its clock, reset and test pins are on its south edge on M5, facing
-the spine, and its link pins are on its east and west edges on M4, at matching heights so
-that neighbouring tiles connect straight across the channel.
+the spine. Its link pins, a valid bit and a 32-bit value in each direction, are on its east
+and west edges on M4, at matching heights so that neighbouring tiles connect straight
+across the channel.
 
 .. include:: generated/pins.rst
 

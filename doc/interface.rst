@@ -247,19 +247,17 @@ port                              dir width notes
 ``west_in_valid``
 ``east_in_value``,                in  32
 ``west_in_value``
-``east_in_row``, ``west_in_row``  in  12
 ``east_out_valid``,               out 1     only the chain-side output ever pulses
 ``west_out_valid``
 ``east_out_value``,               out 32
 ``west_out_value``
-``east_out_row``,                 out 12
-``west_out_row``
 ================================= === ===== ==================================================
 
 For ``tile_id`` below 4 the chain enters on the west edge and leaves on the east edge. For
 ``tile_id`` 4 to 7 (the mirrored south row, chain running east to west) it enters on the
 east edge and leaves on the west edge. Tile 0's chain input and tile 7's chain output are
-unconnected (inputs tied to 0).
+unconnected (inputs tied to 0). A carry has no row number on the link, because carries
+arrive in row order and meet their parts in that order.
 
 Tile rules:
 

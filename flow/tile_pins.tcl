@@ -41,9 +41,6 @@ set link_signals [list valid]
 for {set bit 0} {$bit < [llength [ports_matching east_out_value*]]} {incr bit} {
   lappend link_signals "value\[$bit\]"
 }
-for {set bit 0} {$bit < [llength [ports_matching east_out_row*]]} {incr bit} {
-  lappend link_signals "row\[$bit\]"
-}
 # at most ten M4 tracks apart, closer on a short edge
 set track 0.048
 set link_pitch [expr {min(10, floor(0.9 * $die_height / (2 * [llength $link_signals]) / $track)) * $track}]

@@ -338,40 +338,31 @@ module spmv_cluster (
   // 4 to 7 east to west on the south row
   logic [TILES-1:0]    east_out_valid;
   logic [32*TILES-1:0] east_out_value;
-  logic [12*TILES-1:0] east_out_row;
   logic [TILES-1:0]    west_out_valid;
   logic [32*TILES-1:0] west_out_value;
-  logic [12*TILES-1:0] west_out_row;
 
   logic [TILES-1:0]    east_in_valid;
   logic [32*TILES-1:0] east_in_value;
-  logic [12*TILES-1:0] east_in_row;
   logic [TILES-1:0]    west_in_valid;
   logic [32*TILES-1:0] west_in_value;
-  logic [12*TILES-1:0] west_in_row;
 
   always_comb begin
     east_in_valid = '0;
     east_in_value = '0;
-    east_in_row = '0;
     west_in_valid = '0;
     west_in_value = '0;
-    west_in_row = '0;
 
     for (int t = 1; t < 4; t++) begin
       west_in_valid[t] = east_out_valid[t-1];
       west_in_value[32*t +: 32] = east_out_value[32*(t-1) +: 32];
-      west_in_row[12*t +: 12] = east_out_row[12*(t-1) +: 12];
     end
 
     east_in_valid[4] = east_out_valid[3];
     east_in_value[32*4 +: 32] = east_out_value[32*3 +: 32];
-    east_in_row[12*4 +: 12] = east_out_row[12*3 +: 12];
 
     for (int t = 5; t < TILES; t++) begin
       east_in_valid[t] = west_out_valid[t-1];
       east_in_value[32*t +: 32] = west_out_value[32*(t-1) +: 32];
-      east_in_row[12*t +: 12] = west_out_row[12*(t-1) +: 12];
     end
   end
 
@@ -408,16 +399,12 @@ module spmv_cluster (
     .res_kind(res_kind[0 +: 2]),
     .east_in_valid(east_in_valid[0]),
     .east_in_value(east_in_value[0 +: 32]),
-    .east_in_row(east_in_row[0 +: 12]),
     .east_out_valid(east_out_valid[0]),
     .east_out_value(east_out_value[0 +: 32]),
-    .east_out_row(east_out_row[0 +: 12]),
     .west_in_valid(west_in_valid[0]),
     .west_in_value(west_in_value[0 +: 32]),
-    .west_in_row(west_in_row[0 +: 12]),
     .west_out_valid(west_out_valid[0]),
-    .west_out_value(west_out_value[0 +: 32]),
-    .west_out_row(west_out_row[0 +: 12])
+    .west_out_value(west_out_value[0 +: 32])
   );
 
   spmv_tile u_tile_1 (
@@ -450,16 +437,12 @@ module spmv_cluster (
     .res_kind(res_kind[2 +: 2]),
     .east_in_valid(east_in_valid[1]),
     .east_in_value(east_in_value[32 +: 32]),
-    .east_in_row(east_in_row[12 +: 12]),
     .east_out_valid(east_out_valid[1]),
     .east_out_value(east_out_value[32 +: 32]),
-    .east_out_row(east_out_row[12 +: 12]),
     .west_in_valid(west_in_valid[1]),
     .west_in_value(west_in_value[32 +: 32]),
-    .west_in_row(west_in_row[12 +: 12]),
     .west_out_valid(west_out_valid[1]),
-    .west_out_value(west_out_value[32 +: 32]),
-    .west_out_row(west_out_row[12 +: 12])
+    .west_out_value(west_out_value[32 +: 32])
   );
 
   spmv_tile u_tile_2 (
@@ -492,16 +475,12 @@ module spmv_cluster (
     .res_kind(res_kind[4 +: 2]),
     .east_in_valid(east_in_valid[2]),
     .east_in_value(east_in_value[64 +: 32]),
-    .east_in_row(east_in_row[24 +: 12]),
     .east_out_valid(east_out_valid[2]),
     .east_out_value(east_out_value[64 +: 32]),
-    .east_out_row(east_out_row[24 +: 12]),
     .west_in_valid(west_in_valid[2]),
     .west_in_value(west_in_value[64 +: 32]),
-    .west_in_row(west_in_row[24 +: 12]),
     .west_out_valid(west_out_valid[2]),
-    .west_out_value(west_out_value[64 +: 32]),
-    .west_out_row(west_out_row[24 +: 12])
+    .west_out_value(west_out_value[64 +: 32])
   );
 
   spmv_tile u_tile_3 (
@@ -534,16 +513,12 @@ module spmv_cluster (
     .res_kind(res_kind[6 +: 2]),
     .east_in_valid(east_in_valid[3]),
     .east_in_value(east_in_value[96 +: 32]),
-    .east_in_row(east_in_row[36 +: 12]),
     .east_out_valid(east_out_valid[3]),
     .east_out_value(east_out_value[96 +: 32]),
-    .east_out_row(east_out_row[36 +: 12]),
     .west_in_valid(west_in_valid[3]),
     .west_in_value(west_in_value[96 +: 32]),
-    .west_in_row(west_in_row[36 +: 12]),
     .west_out_valid(west_out_valid[3]),
-    .west_out_value(west_out_value[96 +: 32]),
-    .west_out_row(west_out_row[36 +: 12])
+    .west_out_value(west_out_value[96 +: 32])
   );
 
   spmv_tile u_tile_4 (
@@ -576,16 +551,12 @@ module spmv_cluster (
     .res_kind(res_kind[8 +: 2]),
     .east_in_valid(east_in_valid[4]),
     .east_in_value(east_in_value[128 +: 32]),
-    .east_in_row(east_in_row[48 +: 12]),
     .east_out_valid(east_out_valid[4]),
     .east_out_value(east_out_value[128 +: 32]),
-    .east_out_row(east_out_row[48 +: 12]),
     .west_in_valid(west_in_valid[4]),
     .west_in_value(west_in_value[128 +: 32]),
-    .west_in_row(west_in_row[48 +: 12]),
     .west_out_valid(west_out_valid[4]),
-    .west_out_value(west_out_value[128 +: 32]),
-    .west_out_row(west_out_row[48 +: 12])
+    .west_out_value(west_out_value[128 +: 32])
   );
 
   spmv_tile u_tile_5 (
@@ -618,16 +589,12 @@ module spmv_cluster (
     .res_kind(res_kind[10 +: 2]),
     .east_in_valid(east_in_valid[5]),
     .east_in_value(east_in_value[160 +: 32]),
-    .east_in_row(east_in_row[60 +: 12]),
     .east_out_valid(east_out_valid[5]),
     .east_out_value(east_out_value[160 +: 32]),
-    .east_out_row(east_out_row[60 +: 12]),
     .west_in_valid(west_in_valid[5]),
     .west_in_value(west_in_value[160 +: 32]),
-    .west_in_row(west_in_row[60 +: 12]),
     .west_out_valid(west_out_valid[5]),
-    .west_out_value(west_out_value[160 +: 32]),
-    .west_out_row(west_out_row[60 +: 12])
+    .west_out_value(west_out_value[160 +: 32])
   );
 
   spmv_tile u_tile_6 (
@@ -660,16 +627,12 @@ module spmv_cluster (
     .res_kind(res_kind[12 +: 2]),
     .east_in_valid(east_in_valid[6]),
     .east_in_value(east_in_value[192 +: 32]),
-    .east_in_row(east_in_row[72 +: 12]),
     .east_out_valid(east_out_valid[6]),
     .east_out_value(east_out_value[192 +: 32]),
-    .east_out_row(east_out_row[72 +: 12]),
     .west_in_valid(west_in_valid[6]),
     .west_in_value(west_in_value[192 +: 32]),
-    .west_in_row(west_in_row[72 +: 12]),
     .west_out_valid(west_out_valid[6]),
-    .west_out_value(west_out_value[192 +: 32]),
-    .west_out_row(west_out_row[72 +: 12])
+    .west_out_value(west_out_value[192 +: 32])
   );
 
   spmv_tile u_tile_7 (
@@ -702,16 +665,12 @@ module spmv_cluster (
     .res_kind(res_kind[14 +: 2]),
     .east_in_valid(east_in_valid[7]),
     .east_in_value(east_in_value[224 +: 32]),
-    .east_in_row(east_in_row[84 +: 12]),
     .east_out_valid(east_out_valid[7]),
     .east_out_value(east_out_value[224 +: 32]),
-    .east_out_row(east_out_row[84 +: 12]),
     .west_in_valid(west_in_valid[7]),
     .west_in_value(west_in_value[224 +: 32]),
-    .west_in_row(west_in_row[84 +: 12]),
     .west_out_valid(west_out_valid[7]),
-    .west_out_value(west_out_value[224 +: 32]),
-    .west_out_row(west_out_row[84 +: 12])
+    .west_out_value(west_out_value[224 +: 32])
   );
 
   // top chains are stitched in the layout

@@ -30,16 +30,12 @@ module spmv_tile #(
   output logic [1:0]  res_kind,
   input  logic        east_in_valid,
   input  logic [31:0] east_in_value,
-  input  logic [11:0] east_in_row,
   input  logic        west_in_valid,
   input  logic [31:0] west_in_value,
-  input  logic [11:0] west_in_row,
   output logic        east_out_valid,
   output logic [31:0] east_out_value,
-  output logic [11:0] east_out_row,
   output logic        west_out_valid,
-  output logic [31:0] west_out_value,
-  output logic [11:0] west_out_row
+  output logic [31:0] west_out_value
 );
 
   localparam int STREAM_DEPTH = 8;
@@ -163,7 +159,6 @@ module spmv_tile #(
 
   // accumulation, merge and reduction
   logic [31:0] link_out_value;
-  logic [11:0] link_out_row;
 
   tile_accumulator #(
     .CONTEXTS(CONTEXTS),
@@ -183,7 +178,6 @@ module spmv_tile #(
     .east_out_valid(east_out_valid),
     .west_out_valid(west_out_valid),
     .link_out_value(link_out_value),
-    .link_out_row(link_out_row),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_value(res_value),
@@ -193,8 +187,6 @@ module spmv_tile #(
   );
 
   assign east_out_value = link_out_value;
-  assign east_out_row = link_out_row;
   assign west_out_value = link_out_value;
-  assign west_out_row = link_out_row;
 
 endmodule

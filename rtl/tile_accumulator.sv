@@ -17,7 +17,6 @@ module tile_accumulator #(
   output logic        east_out_valid,
   output logic        west_out_valid,
   output logic [31:0] link_out_value,
-  output logic [11:0] link_out_row,
   output logic        res_valid,
   input  logic        res_ready,
   output logic [31:0] res_value,
@@ -383,7 +382,6 @@ module tile_accumulator #(
   assign east_out_valid = tag_east[2];
   assign west_out_valid = tag_west[2];
   assign link_out_value = adder_sum;
-  assign link_out_row = tag_row[2];
 
   // result port
   logic result_busy;

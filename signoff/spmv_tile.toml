@@ -42,8 +42,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 
 [[allow]]
 what = "unread_input"
-names = ["east_in_row", "west_in_row", "tile_id[0]", "tile_id[1]"]
-reason = "carries arrive in row order and meet their parts in that order, so the row tag on the link is not needed to pair them; only tile_id[2] chooses the chain's input edge"
+names = ["tile_id[0]", "tile_id[1]"]
+reason = "the eight tiles share one netlist, and only tile_id[2] is read, to choose the chain's input edge"
 
 # the bench run that gives the tile's activity, and its steady-state window
 [power]

@@ -72,16 +72,12 @@ module gather_latency_tb;
       .res_kind(),
       .east_in_valid(1'b0),
       .east_in_value(32'd0),
-      .east_in_row(12'd0),
       .west_in_valid(1'b0),
       .west_in_value(32'd0),
-      .west_in_row(12'd0),
       .east_out_valid(),
       .east_out_value(),
-      .east_out_row(),
       .west_out_valid(),
-      .west_out_value(),
-      .west_out_row()
+      .west_out_value()
     );
   end
 

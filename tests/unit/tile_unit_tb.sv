@@ -35,16 +35,12 @@ module tile_unit_tb;
   logic [1:0]       res_kind [LANES];
   logic [LANES-1:0] east_in_valid;
   logic [31:0]      east_in_value [LANES];
-  logic [11:0]      east_in_row [LANES];
   logic [LANES-1:0] west_in_valid;
   logic [31:0]      west_in_value [LANES];
-  logic [11:0]      west_in_row [LANES];
   logic [LANES-1:0] east_out_valid;
   logic [31:0]      east_out_value [LANES];
-  logic [11:0]      east_out_row [LANES];
   logic [LANES-1:0] west_out_valid;
   logic [31:0]      west_out_value [LANES];
-  logic [11:0]      west_out_row [LANES];
 
   for (genvar t = 0; t < LANES; t++) begin : g_tile
     spmv_tile u_tile (
@@ -77,16 +73,12 @@ module tile_unit_tb;
       .res_kind(res_kind[t]),
       .east_in_valid(east_in_valid[t]),
       .east_in_value(east_in_value[t]),
-      .east_in_row(east_in_row[t]),
       .west_in_valid(west_in_valid[t]),
       .west_in_value(west_in_value[t]),
-      .west_in_row(west_in_row[t]),
       .east_out_valid(east_out_valid[t]),
       .east_out_value(east_out_value[t]),
-      .east_out_row(east_out_row[t]),
       .west_out_valid(west_out_valid[t]),
-      .west_out_value(west_out_value[t]),
-      .west_out_row(west_out_row[t])
+      .west_out_value(west_out_value[t])
     );
   end
 
@@ -95,23 +87,18 @@ module tile_unit_tb;
     for (int t = 0; t < LANES; t++) begin
       west_in_valid[t] = 1'b0;
       west_in_value[t] = '0;
-      west_in_row[t] = '0;
       east_in_valid[t] = 1'b0;
       east_in_value[t] = '0;
-      east_in_row[t] = '0;
     end
     for (int t = 1; t < 4; t++) begin
       west_in_valid[t] = east_out_valid[t-1];
       west_in_value[t] = east_out_value[t-1];
-      west_in_row[t] = east_out_row[t-1];
     end
     east_in_valid[4] = east_out_valid[3];
     east_in_value[4] = east_out_value[3];
-    east_in_row[4] = east_out_row[3];
     for (int t = 5; t < LANES; t++) begin
       east_in_valid[t] = west_out_valid[t-1];
       east_in_value[t] = west_out_value[t-1];
-      east_in_row[t] = west_out_row[t-1];
     end
   end
 
@@ -154,6 +141,7 @@ module tile_unit_tb;
   logic [LANES-1:0] context_short;
   logic [LANES-1:0] fold_busy;
   logic [LANES-1:0] final_ready;
+  logic [11:0]      link_row [LANES];
   bit trace;
 
   for (genvar t = 0; t < LANES; t++) begin : g_probe
@@ -169,6 +157,9 @@ module tile_unit_tb;
     assign context_short[t] = g_tile[t].u_tile.u_accumulator.needs_context && !g_tile[t].u_tile.u_accumulator.free_found;
     assign fold_busy[t] = g_tile[t].u_tile.u_accumulator.fold_valid;
     assign final_ready[t] = g_tile[t].u_tile.u_accumulator.final_issue;
+
+    // the link carries no row, so a carry's row is read from its sender's output tag
+    assign link_row[t] = g_tile[t].u_tile.u_accumulator.tag_row[2];
   end
 
   function automatic bit lane_sends(int lane, int time_now, output int slot);
@@ -296,7 +287,7 @@ module tile_unit_tb;
         bit arriving;
         int row;
         arriving = t < 4 ? west_in_valid[t] : east_in_valid[t];
-        row = t < 4 ? int'(west_in_row[t]) : int'(east_in_row[t]);
+        row = int'(link_row[t-1]);
         if (arriving) begin
           if (!root_enable[t]) begin
             closed_gate_carries++;
