@@ -546,7 +546,7 @@ inactive while ``test_mode`` is 1, and is then distributed through a register. T
 units of the core take that register's output, and each tile takes a second register of
 its own, which drives its ``core_rst_n`` port. All other flops use synchronous reset. Only
 control state is reset (valid bits, pointers, counters, state machines, credits,
-configuration), not data registers. Every clock gate is open while its domain's
+configuration), not data registers. Every clock gate of flops is open while its domain's
 registered reset is active.
 
 Minimum reset lengths
@@ -642,7 +642,12 @@ instances                      macro             count use
 
 Every macro is reached through ``sram_256x128`` or ``sram_256x64``. The macros are single
 port: read data is valid only in the cycle after an enabled read, and a read returns the
-word from before a write in the same cycle. They have a typical timing view only, so their
+word from before a write in the same cycle. Each wrapper gates its macro's clock with the
+macro's own enable through ``clock_gate``, so a macro is clocked only in cycles that read
+or write it, and read data holds its value otherwise. These gates have no reset term,
+because the macros hold no state that a reset clears, and ``test_mode`` opens them in
+shift mode like every other gate. In the layout the gate is placed at the macro's clock
+pin and fed from the clock tree near the flops that exchange data with the macro. They have a typical timing view only, so their
 arcs carry a 10% derate, and every figure here that rests on them (the 240 ps read in the
 gather stage, the macro power for IR analysis, the top's timing into and out of the
 macros) is an estimate.

@@ -6,16 +6,32 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 # the platform estimates clock wires at 51 ohm/um, the tree is routed on M5 at 19
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins leave their nets for the tree build, because the builder would put them on
-# the tiles' macro tree and clock them well ahead of the flops that they exchange data with
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# each SRAM's clock gate leaves its clock net for the tree build, because the builder would put
+# it on the tiles' macro tree and clock the SRAM well ahead of the flops that it exchanges data with
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
-  set clock_pin [$inst findITerm clk]
-  lappend sram_clocks [list $inst [$clock_pin getNet]]
-  $clock_pin disconnect
+  set gated_net [[$inst findITerm clk] getNet]
+  set gate_output [leaf_driver $gated_net]
+  if {$gate_output eq "NULL" || ![string match ICG* [[[$gate_output getInst] getMaster] getName]]
+      || [llength [$gated_net getITerms]] != 2} {
+    flow_fail "[$inst getName] has no clock gate of its own at its clock pin"
+  }
+  set gate [$gate_output getInst]
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_clocks [list $inst $gate [$gate_clock getNet]]
+  $gate_clock disconnect
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins set aside"
+puts "cts: [llength $sram_clocks] SRAM clock gates set aside"
 
 # one tree per clock; the tiles' clock pins are balanced with their insertion delay from
 # the tile's Liberty view, so that the tile's flops and the spine's flops meet
@@ -64,15 +80,6 @@ proc register_leaves {root} {
   return $leaves
 }
 
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # late arrival of the rising clock edge at a pin, slow corner
 proc late_arrival {pin_name} {
   with_output_to_variable text {
@@ -91,18 +98,23 @@ foreach pin [get_pins u_tile_*/core_clk] {
   puts "cts: [get_full_name $pin] at [late_arrival [get_full_name $pin]] ps"
 }
 
-# each SRAM gets a clock buffer of its own at its pin, fed from the net above a leaf of its
-# clock's register tree near it, the leaf whose arrival lies nearest the mean of that tree's
-# leaves, so that its address and read paths see the same skew as the flops around it. The
-# buffer is the leaf's own master, so it stands in for a sibling of that leaf; hung straight on
-# a leaf, the 25 fF clock pin and its wire took the leaf's slew to 121 ps at TT.
+# each SRAM's clock gate is placed at its pin, fed from the net above a leaf of its clock's
+# register tree near it, the leaf whose arrival lies nearest the mean of that tree's leaves, so
+# that its address and read paths see the same skew as the flops around it. The gate stands in
+# for a sibling of that leaf. ICGx1 would give the 25 fF clock pin about 430 ps of slew at SS,
+# so the gate takes the smallest ICG that stays under the tree's 50 ps there (about 48 ps at
+# 30 fF, 31 ps at TT); synthesis never picks it, because the dont-use list bars ICGx2 and up.
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+if {$sram_gate_master eq "NULL"} {
+  flow_fail "no ICGx8DC_ASAP7_75t_L in the libraries"
+}
 set reach [ord::microns_to_dbu 60.0]
 set cost_per_um 1.0
 set cost_per_sibling 15.0
 array set leaf_arrival {}
 array set siblings {}
 foreach entry $sram_clocks {
-  lassign $entry inst net
+  lassign $entry inst gate net
   set root [$net getName]
   if {![info exists leaves($root)]} {
     set leaves($root) {}
@@ -158,26 +170,27 @@ foreach entry $sram_clocks {
     flow_fail "no buffered leaf below $root for [$inst getName]"
   }
 
-  # the buffer stands just outside the macro's pin edge, and legalization takes it to a row
+  # the gate stands just outside the macro's pin edge, and legalization takes it to a row
   set leaf_buffer [[leaf_driver $best] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   incr siblings([$parent getName])
-  $clock_pin connect $parent
+  [$gate findITerm CLK] connect $parent
+  $gate swapMaster $sram_gate_master
   set macro_box [$inst getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gate_width [[$gate getMaster] getWidth]
+  set gate_height [[$gate getMaster] getHeight]
   if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {[ord::dbu_to_microns [$macro_box xMin]] - 3.0}]
+    set gate_x [expr {[$macro_box xMin] - [ord::microns_to_dbu 3.0] - $gate_width}]
   } else {
-    set buffer_x [expr {[ord::dbu_to_microns [$macro_box xMax]] + 3.0}]
+    set gate_x [expr {[$macro_box xMax] + [ord::microns_to_dbu 3.0]}]
   }
-  set name [string map {. _} [$inst getName]]
-  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
-    -load_pins [get_pins [$inst getName]/clk] -location [list $buffer_x [ord::dbu_to_microns $pin_y]] \
-    -buffer_name clkbuf_$name -net_name clknet_$name]
+  $gate setLocation $gate_x [expr {$pin_y - $gate_height / 2}]
+  $gate setPlacementStatus PLACED
   [[$inst findITerm clk] getNet] setSigType CLOCK
-  puts [format "cts: %s from %s beside %s, leaf at %.1f ps, mean %.1f ps" [$inst getName] [$parent getName] \
-    [$best getName] $leaf_arrival([$best getName]) $target($root)]
+  puts [format "cts: %s gated by %s from %s beside %s, leaf at %.1f ps, mean %.1f ps" [$inst getName] [$gate getName] \
+    [$parent getName] [$best getName] $leaf_arrival([$best getName]) $target($root)]
 }
 
 # port budgets follow the built tree
@@ -193,8 +206,10 @@ report_worst_slack -min
 # the tiles' clock pins arrive early by the insertion delay inside the tile
 report_clock_latency -include_internal_latency
 foreach entry $sram_clocks {
-  set pin_name "[[lindex $entry 0] getName]/clk"
-  puts "cts: $pin_name at [late_arrival $pin_name] ps"
+  lassign $entry inst gate
+  set gate_pin "[$gate getName]/CLK"
+  set pin_name "[$inst getName]/clk"
+  puts "cts: $pin_name at [late_arrival $pin_name] ps, its gate's clock at [late_arrival $gate_pin] ps"
 }
 
 # repair at the slow and fast corners; the SRAMs' hold needs a few buffers at every input

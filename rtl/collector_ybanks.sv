@@ -249,6 +249,7 @@ module collector_ybanks (
 
   sram_256x64 u_ybank_0 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_write[0] | bank_read[0]),
     .write(bank_write[0]),
     .address(bank_write[0] ? write_pair[7:0] : read_word[0]),
@@ -258,6 +259,7 @@ module collector_ybanks (
 
   sram_256x64 u_ybank_1 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_write[1] | bank_read[1]),
     .write(bank_write[1]),
     .address(bank_write[1] ? write_pair[7:0] : read_word[1]),

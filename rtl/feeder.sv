@@ -217,6 +217,7 @@ module feeder (
 
   sram_256x128 u_stream_a_0 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_a[0]),
     .write(write_a),
     .address(address_a[0]),
@@ -226,6 +227,7 @@ module feeder (
 
   sram_256x128 u_stream_a_1 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_a[1]),
     .write(write_a),
     .address(address_a[1]),
@@ -235,6 +237,7 @@ module feeder (
 
   sram_256x128 u_stream_a_2 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_a[2]),
     .write(write_a),
     .address(address_a[2]),
@@ -244,6 +247,7 @@ module feeder (
 
   sram_256x128 u_stream_a_3 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_a[3]),
     .write(write_a),
     .address(address_a[3]),
@@ -253,6 +257,7 @@ module feeder (
 
   sram_256x128 u_stream_b_0 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_b[0]),
     .write(write_b),
     .address(address_b[0]),
@@ -262,6 +267,7 @@ module feeder (
 
   sram_256x128 u_stream_b_1 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_b[1]),
     .write(write_b),
     .address(address_b[1]),
@@ -271,6 +277,7 @@ module feeder (
 
   sram_256x128 u_stream_b_2 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_b[2]),
     .write(write_b),
     .address(address_b[2]),
@@ -280,6 +287,7 @@ module feeder (
 
   sram_256x128 u_stream_b_3 (
     .clk(unit_clk),
+    .test_enable(test_mode),
     .enable(enable_b[3]),
     .write(write_b),
     .address(address_b[3]),

@@ -101,6 +101,7 @@ module gather (
 
   sram_256x64 u_xbank_0 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[0]),
     .write(xload_valid),
     .address(bank_address[0 +: 8]),
@@ -110,6 +111,7 @@ module gather (
 
   sram_256x64 u_xbank_1 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[1]),
     .write(xload_valid),
     .address(bank_address[8 +: 8]),
@@ -119,6 +121,7 @@ module gather (
 
   sram_256x64 u_xbank_2 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[2]),
     .write(xload_valid),
     .address(bank_address[16 +: 8]),
@@ -128,6 +131,7 @@ module gather (
 
   sram_256x64 u_xbank_3 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[3]),
     .write(xload_valid),
     .address(bank_address[24 +: 8]),
@@ -137,6 +141,7 @@ module gather (
 
   sram_256x64 u_xbank_4 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[4]),
     .write(xload_valid),
     .address(bank_address[32 +: 8]),
@@ -146,6 +151,7 @@ module gather (
 
   sram_256x64 u_xbank_5 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[5]),
     .write(xload_valid),
     .address(bank_address[40 +: 8]),
@@ -155,6 +161,7 @@ module gather (
 
   sram_256x64 u_xbank_6 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[6]),
     .write(xload_valid),
     .address(bank_address[48 +: 8]),
@@ -164,6 +171,7 @@ module gather (
 
   sram_256x64 u_xbank_7 (
     .clk(clk),
+    .test_enable(test_mode),
     .enable(bank_enable[7]),
     .write(xload_valid),
     .address(bank_address[56 +: 8]),

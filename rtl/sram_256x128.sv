@@ -1,5 +1,6 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,18 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
-  fakeram_256x128 u_macro (
+  // the macro is clocked only in cycles it is enabled
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),
