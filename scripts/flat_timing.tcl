@@ -172,7 +172,7 @@ proc place {pin} {
 }
 
 # worst path of each group and side: {slack start end}, and the path in full
-set groups {overall ports tile_to_spine spine_to_tile tile_to_tile inside_tile}
+set groups {overall ports tile_to_spine spine_to_tile tile_to_tile inside_tile into_srams out_of_srams}
 array set worst {}
 array set worst_path {}
 sta::set_report_path_format full_clock_expanded
@@ -219,6 +219,31 @@ foreach path_end [find_timing_paths -path_delay min_max -to [all_outputs] -group
   keep ports $path_end
 }
 note "$label: paths at the ports searched after [expr {[clock seconds] - $started}] s"
+
+# into and out of the SRAMs, whose clock pins sit behind gates of their own beside the tree
+set sram_inputs {}
+set sram_clocks {}
+foreach cell [get_cells *] {
+  if {[get_property $cell ref_name] ni $sram_masters} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} {
+      lappend sram_clocks $pin
+    } else {
+      lappend sram_inputs $pin
+    }
+  }
+}
+note "$label: [llength $sram_clocks] SRAMs, [llength $sram_inputs] SRAM inputs"
+if {[llength $sram_clocks] != 18} {
+  fail "found [llength $sram_clocks] SRAM clock pins, not 18"
+}
+foreach path_end [find_timing_paths -path_delay min_max -to $sram_inputs -group_path_count 1 -sort_by_slack] {
+  keep into_srams $path_end
+}
+foreach path_end [find_timing_paths -path_delay min_max -from $sram_clocks -group_path_count 1 -sort_by_slack] {
+  keep out_of_srams $path_end
+}
+note "$label: paths at the SRAMs searched after [expr {[clock seconds] - $started}] s"
 
 # Inside the tiles, an endpoint whose worst path comes over a link from the previous tile
 # hides its paths from its own tile. Where such an endpoint is worse than the worst path
