@@ -167,25 +167,28 @@ netlist with the eight tiles' final netlists and parasitics in place, each load 
 activity of its own bench run. Full load streams with all eight tiles, the partial load
 streams with two tiles (TILE_COUNT = 2), and idle keeps both clocks running with no job.
 Standard-cell power at the partial load must be at most 38%, and at idle at most 12%, of
-the full-load figure. The figures below come from the flat power of the closing run (power
-run 04, commit 4d1dfc4), in mW at the typical corner; the hand-off folder holds each
-load's report, its activity file and the bench run and window that made it.
+the full-load figure. The figures below come from the flat power of power run 05, on the
+layouts of commit 0256572 with every SRAM clock gated, in mW at the typical corner. The
+hand-off folder holds each load's report, its activity file and the bench run and window
+that made it.
 
 ========================================= ============ ============ ============
 figure                                    full load    two tiles    idle
 ========================================= ============ ============ ============
-standard cells, clock tree left out       75.77        20.58        0.51
-clock tree (buffers, gates, clock nets)   23.02        8.78         1.52
-standard cells with the clock tree        98.79        29.36        2.03
-SRAMs (estimate)                          44.24        43.82        20.62
-total                                     143.04       73.18        22.65
-share of full load, cells with the tree   100%         29.7%        2.1%
+standard cells, clock tree left out       76.86        20.76        0.56
+clock tree (buffers, gates, clock nets)   23.63        9.00         1.56
+standard cells with the clock tree        100.49       29.77        2.13
+SRAMs (estimate)                          40.38        12.06        2.32
+total                                     140.87       41.82        4.45
+share of full load, cells with the tree   100%         29.6%        2.1%
 limit of that share                                    38%          12%
 ========================================= ============ ============ ============
 
-The flat full load is 6.4% above the sum of the levels measured alone, because the
-tile's own run measures tile 0, which receives no carries. At idle the eight x banks'
-SRAM clocks keep running, about 18 mW of the SRAM figure in the kit's placeholder model.
+Each SRAM is clocked only in cycles that read or write it, so at idle the SRAMs draw
+2.32 mW in the kit's placeholder model, where they drew 20.62 mW with their clocks
+running (power run 04). In power run 04 the flat full load was 6.4% above the sum of the
+levels measured alone, because the tile's own run measures tile 0, which receives no
+carries.
 
 Estimates
 ---------

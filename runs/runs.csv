@@ -35,3 +35,6 @@ verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,closing run: unit 28 of 28, b
 power_04,2026-12-25,spmv_cluster,power,,,,,,,closing run flat power: idle 2.1% and two tiles 29.7% of 98.8 mW (cells and clock tree); sum of levels 2.2% and 32.0%
 release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,release bars on the closing run's build: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed; make handoff 39 files
 drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+top_12,2026-12-25,spmv_cluster,signoff,52.6,0,8.6,,,15346.9,SRAM clocks gated by their enables and tiles without link row ports at 0256572; clocks slack electrical pass; SRAM pins 22 to 25 ps slew at TT
+flat_04,2026-12-25,spmv_cluster,flat timing,37.8,0,4.0,,,,top run 12: func and shift at SS and FF pass; into the SRAMs 62.0 ps setup at SS and 22.6 ps hold at FF
+power_05,2026-12-25,spmv_cluster,power,,,,,,,flat power on top run 12: SRAMs 2.32 mW at idle against 20.62; cells and tree idle 2.1% and two tiles 29.6% of 100.49 mW
