@@ -102,9 +102,9 @@ foreach pin [get_pins u_tile_*/core_clk] {
 # register tree near it, the leaf whose arrival lies nearest the mean of that tree's leaves, so
 # that its address and read paths see the same skew as the flops around it. The gate stands in
 # for a sibling of that leaf. ICGx1 would give the 25 fF clock pin about 430 ps of slew at SS,
-# so the gate becomes ICGx8DC LVT, the only ICG of the kit that stays under the tree's 50 ps
-# there (about 48 ps at 30 fF, 31 ps at TT). Synthesis never picks it, because the dont-use
-# list bars ICGx2 and up.
+# so the gate becomes ICGx8DC LVT, the flavour of the tree's buffers and the only RVT or LVT
+# gate of the kit that stays under the tree's 50 ps there (about 48 ps at 30 fF, 31 ps at TT).
+# Synthesis never picks it, because the dont-use list bars ICGx2 and up.
 set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 if {$sram_gate_master eq "NULL"} {
   flow_fail "no ICGx8DC_ASAP7_75t_L in the libraries"

@@ -15,9 +15,9 @@ the gate's clock input aside instead, feeds it after the tree from the net above
 leaf, as it fed the buffer, and places it 3 um outside the macro's pin edge. Reconnecting
 the SRAM pin as before would have left the gate out of the clock path. The gate is swapped
 to ICGx8DC (LVT), since ICGx1 would give the 25 fF pin about 430 ps of slew at SS. Of the
-kit's ICG masters only ICGx8DC LVT keeps 30 fF under the tree's 50 ps at SS (48 ps by its
-table, against 56 ps for ICGx6p67DC LVT and 58 ps for ICGx8DC RVT). The step's lines for
-one x bank::
+kit's RVT and LVT gates only ICGx8DC LVT keeps 30 fF under the tree's 50 ps at SS (48 ps by
+its table, against 56 ps for ICGx6p67DC LVT and 58 ps for ICGx8DC RVT), and LVT is the
+flavour of the tree's buffers. The step's lines for one x bank::
 
   cts: u_gather.u_xbank_0.u_macro gated by u_gather.u_xbank_0.u_clock_gate.u_cell from clknet_11_1__f_core_clk beside clknet_leaf_54_core_clk, leaf at 610.8 ps, mean 608.3 ps
   cts: u_gather.u_xbank_0.u_macro/clk at 646.46 ps, its gate's clock at 606.42 ps
