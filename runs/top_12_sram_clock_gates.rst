@@ -38,7 +38,9 @@ Results
 ``signoff run signoff/spmv_cluster.toml --only clocks,slack,electrical`` passed (clocks 16
 of 16, slack 36 of 36, electrical 13 of 13). Flat timing (``make flat-timing``, flat run 04)
 passed in all four sessions. It now reports the paths into and out of the SRAMs as groups
-of their own.
+of their own. ``make flat-timing-selftest`` failed on each of its three bad inputs, and
+with the core period cut to 1,000 ps the new groups fail too (-114.0 ps of setup into the
+SRAMs, -61.6 ps out of them).
 
 ===================================== ============== ===============
 Figure                                Run 11         This run
