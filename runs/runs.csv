@@ -37,3 +37,6 @@ release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,release bars o
 drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
 top_12,2026-12-25,spmv_cluster,routing,44.8,0,10.7,0,0,,release 1.0 RTL in the outline derived from its netlist: die 156130 um2 (130 over the goal); grid and ir only: IR 1.25/1.43% with generated bump sources
 flat_04,2026-12-25,spmv_cluster,flat timing,31.2,0,14.3,,,,func SS: inside-tile gap of 6.7 ps was the router extraction (11% more wire capacitance); with sign-off extraction 38.6 flat and alone; 137 unused outputs without parasitics judged by kind
+top_13,2026-12-25,spmv_cluster,signoff,52.6,0,8.6,,,15346.9,SRAM clocks gated by their enables and tiles without link row ports at 0256572; clocks slack electrical pass; SRAM pins 22 to 25 ps slew at TT
+flat_05,2026-12-25,spmv_cluster,flat timing,37.8,0,4.0,,,,top run 13: func and shift at SS and FF pass; into the SRAMs 62.0 ps setup at SS and 22.6 ps hold at FF
+power_05,2026-12-25,spmv_cluster,power,,,,,,,flat power on top run 13: SRAMs 2.32 mW at idle against 20.62; cells and tree idle 2.1% and two tiles 29.6% of 100.49 mW
