@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Rows R1 to R8 come from the review of the first plan and R9 to R13 from
-the review of the revised plan. Later rows record faults that the protocol models, the
+the review of the revised plan. Rows R24 to R28 come from the review of the area and power
+recovery of release 1.1, which was reviewed in the same way. Other rows record faults that the protocol models, the
 RTL's own checks and the runs found. Each row gives the failing case, its severity, the
 fix now in the specification and the RTL, or the reason for none, and the test that
 covers it. Bench runs and unit benches are those of the verification plan in the
@@ -208,3 +209,70 @@ specification. A fault without a test says so.
      - The floorplan stage moves every tied test pin of a clock gate to ``test_mode``.
      - scan chain check of both levels (every gate takes ``test_mode``), tile shift
        simulation (both chains, no mismatch)
+   * - R24
+     - One write port for each message kind gave finished rows a single port into the
+       pending-pair buffer, but rows of four at full rate finish two rows a cycle (tiles 3
+       and 7 of a wave), so the dealer would have fallen to about four nonzeros a cycle.
+     - high
+     - One write port for each grant slot: two row ports into the pending-pair buffer, and
+       the HEAD and TAIL slots each write their own part of the join buffer.
+     - ``collector_span`` pairs run (2.000 rows a cycle, aligned and misaligned rows of
+       four), workload figure, ``windows``
+   * - R25
+     - Buffers indexed by row and sized from the open-entry bounds (54 joins, 58 words)
+       refused TAILs that arrive 60 to 70 rows past the oldest unwritten word in the
+       ``windows`` run, so tile 1's result slots backed up into the dealer.
+     - high
+     - An indexed buffer is sized from the span of open row numbers measured from the
+       oldest unwritten word at the grant rate, with the join and write latency and one
+       tile's 22-wave lag: 64 words (128 rows), derived in the specification. Every message
+       is admitted only within that span.
+     - span assertion in ``collector_span`` (every run), its edge and tags runs,
+       ``windows``, workload figure, ``chain.m``
+   * - R26
+     - A tighter lag bound on the dealer to save entries: the dealer sees only stream
+       credits, and five credits cap a tile at 5/6 of a record a cycle.
+     - high
+     - The dealer's credits and lag stay as in release 1.0.
+     - workload figure
+   * - R27
+     - A clock gate at each SRAM broke the top's clock-tree step, which hangs each SRAM
+       clock pin below a leaf that drives flops. Reconnecting the pin as before would
+       bypass the gate, and the gate's delay would move the SRAM clock off its flops,
+       with 7.5 ps of hold margin at FF.
+     - medium
+     - The gate is the cell that the tree step places at the pin, fed from the net that
+       the SRAM clock was taken from, and timing is checked flat at SS and FF.
+     - flat timing at SS and FF (paths into and out of the SRAMs as groups of their own),
+       idle power with the SRAMs measured flat, gated-flops and scan checks
+   * - R28
+     - The spine was expected to shrink toward its minimum of 146 um, but at 53% over
+       cells, SRAMs and tiles a top of 45,000 own cells gives a spine about 10 um lower
+       and a die about 3% smaller.
+     - low
+     - The expected gain is about 3% of the die. The outline is derived again, because the
+       frozen one would start below 53%.
+     - the outline derivation (``make top-outline``), the utilization check, the die area
+       of the closing run
+   * - R29
+     - The lone last row was recognised by its 12-bit tag alone, so for an odd ROW_COUNT
+       above 4,096 an earlier row with the same tag was written with a zero partner half
+       (release 1.0 corrupted y; the recovered collector wrote word 0 alone and never
+       finished). Found by the unit bench.
+     - high
+     - The tag is compared only while the oldest unwritten word lies in the job's last
+       window or the one before it.
+     - ``collector_span`` wrap run (4,609 and 8,193 rows)
+   * - R30
+     - With one join entry kept for the oldest word, the TAIL of row 2O+1 takes it, and
+       the HEAD and TAIL of row 2O, shown in one cycle, can neither take an entry nor
+       complete a join, so every tile waits (chain model).
+     - high
+     - Two entries of each join part are kept, one for each row of the oldest word.
+     - ``collector_span`` kept run, ``chain.m`` seeded fault 9
+   * - R31
+     - With HEADs and TAILs exempt from the span, a part beyond the span met the waiting
+       part of an older row under its 7-bit tag (chain model).
+     - high
+     - The span rule covers every message kind.
+     - ``collector_span`` tags run, ``chain.m`` seeded fault 8

@@ -480,7 +480,8 @@ span. In the join buffer the collector keeps them in this form:
   slot's port and the head part on the TAIL slot's port, each while that port carries no
   message, and holds the answer until that message is granted.
 * Other HEADs are admitted while at least four entries of the head part will be free,
-  and other TAILs likewise in the tail part. A part takes at most one new entry a cycle,
+  and other TAILs likewise in the tail part, so other TAILs fill the tail part to 30 entries
+  and other HEADs the head part to 6. A part takes at most one new entry a cycle,
   so at most two of its entries are owed to messages already granted (one in the message
   register and one granted in the present cycle), which leaves two entries for the rows
   of O, one for each row.
@@ -514,8 +515,11 @@ The earlier findings still hold in this form. A HEAD and a TAIL of one row shown
 cycle must be treated as completing together. A row that completes a word or a join must
 not be treated as needing an entry. Rows that finish early in lane 0 must not take the
 room of the older word in lanes 1 and 2, which the indexed pending-pair buffer now gives
-by construction. Taking the kept join entries away found no deadlock at the model's sizes,
-so they are argued above and not checked. The model checks a span of one or two words,
+by construction. Taking the kept join entries away found no deadlock at the model's sizes.
+The ``collector_span`` unit bench turns each finding into a run at the RTL's sizes: kept
+(both rows of O two-run, the tail part held full by younger tails), edge (a row of word
+O + 64 waits until O is written) and tags (parts 128 rows past an open row with the same
+tag wait until that row's word is written). The model checks a span of one or two words,
 frees a join entry as its join enters the adder, and knows without a probe whether a
 message completes a join.
 
