@@ -480,8 +480,8 @@ span. In the join buffer the collector keeps them in this form:
   slot's port and the head part on the TAIL slot's port, each while that port carries no
   message, and holds the answer until that message is granted.
 * Other HEADs are admitted while at least four entries of the head part will be free,
-  and other TAILs likewise in the tail part, so other TAILs fill the tail part to 30 entries
-  and other HEADs the head part to 6. A part takes at most one new entry a cycle,
+  and other TAILs likewise in the tail part, which they thus fill to 30 of its 32 entries
+  (the HEADs fill 6 of 8). A part takes at most one new entry a cycle,
   so at most two of its entries are owed to messages already granted (one in the message
   register and one granted in the present cycle), which leaves two entries for the rows
   of O, one for each row.
