@@ -764,19 +764,19 @@ top core                     about 404 x 274 um      449.604 x 342.900 um (154,1
 top die                                              451.764 x 345.060 um (155,886 um2)
 ============================ ======================= ==================================
 
-The derivation on the netlist of release 1.0 (61,796 cells of 9,249 um2, 18,258 um2 of
-SRAMs and 54,309 um2 of tiles) gives the outline below. It is 0.54 um taller than the
-frozen one, because the top's netlist grew after the freeze (see the changes below), and
-its die is 130 um2 over the goal. The recovered collector is expected to take the die to about
-151,000 um2.
+The derivation on the recovered netlist of release 1.1 (40,809 cells of 6,628 um2,
+18,258 um2 of SRAMs and 54,309 um2 of tiles) gives the outline below, 10.53 um lower and
+3.1% smaller in die area than the frozen one. On the netlist of release 1.0 the same rules
+give a core 0.54 um taller than the frozen one, because that netlist grew after the freeze
+(see the changes below).
 
 ============================ ========================================================
-item                         derived from the netlist of release 1.0
+item                         derived from the netlist of release 1.1
 ============================ ========================================================
-top core                     449.604 x 343.440 um (154,412 um2), 52.99% at the start
-top die                      451.764 x 345.600 um (156,130 um2)
-spine                        212.76 um
-keep-out                     (363.250, 213.355) to (388.250, 238.355) um in die
+top core                     449.604 x 332.370 um (149,435 um2), 53.00% at the start
+top die                      451.764 x 334.530 um (151,129 um2)
+spine                        201.69 um
+keep-out                     (363.250, 204.918) to (388.250, 229.918) um in die
                              coordinates
 ============================ ========================================================
 
