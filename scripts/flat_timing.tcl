@@ -140,11 +140,13 @@ close $handle
 # Drivers without parasitics are judged by kind. A listed kind passes only where its pin
 # reaches no other pin, so that no wire was drawn and the extractor had nothing to write.
 # The kit's full adder times its sum from its own carry pin, so the timer counts an unused
-# output of it as a driver. Any other kind, and any partly annotated net, fails.
+# output of it as a driver. An input port that the design leaves unread has no wire either.
+# Any other kind, and any partly annotated net, fails.
 set unwired_kinds {
   {FAx1_ASAP7_75t_* CON} "full adder carry"
   {FAx1_ASAP7_75t_* SN} "full adder sum"
   {fakeram_* rd_out*} "SRAM read bit"
+  {port *} "unread input port"
 }
 
 proc driver_kind {pin} {
@@ -156,6 +158,18 @@ proc driver_kind {pin} {
     }
   }
   return "$cell [$pin port_name]"
+}
+
+# a port's net carries the port's name in the flat netlist
+proc port_reaches_nothing {name} {
+  foreach net [get_nets -quiet $name] {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {![$other is_hierarchical]} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 proc reaches_nothing {pin} {
@@ -190,19 +204,23 @@ foreach line [split $annotation \n] {
   regexp {^(u_tile_\d+)/} $name -> level
   incr unannotated_in($level)
   set pin [get_pins -quiet $name]
+  set port [get_ports -quiet $name]
   if {[llength $pin] == 1} {
     set kind [driver_kind $pin]
-  } elseif {[llength [get_ports -quiet $name]]} {
-    set kind "input port"
+    set unwired [reaches_nothing $pin]
+  } elseif {[llength $port] == 1} {
+    set kind "unread input port"
+    set unwired [port_reaches_nothing $name]
   } else {
     set kind unknown
+    set unwired 0
   }
   incr kind_count($kind)
   if {$section eq "partial"} {
     lappend faults($kind|partial) $name
   } elseif {$kind ni [dict values $unwired_kinds]} {
     lappend faults($kind|unlisted) $name
-  } elseif {![reaches_nothing $pin]} {
+  } elseif {!$unwired} {
     lappend faults($kind|wired) $name
   }
 }
