@@ -283,18 +283,24 @@ flat-session-%:
 
 # flat timing on bad inputs, each of which must fail for its own reason: a missing tile SPEF,
 # a tile SPEF with half of its nets left out, a tile SPEF without one net that a register
-# drives, and a core clock period cut to 1,000 ps, side by side with one thread each
+# drives, a top SPEF without the net of an input port that is read, and a core clock period
+# cut to 1,000 ps, side by side with one thread each
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
 
 flat-timing-selftest:
 	@rm -rf $(FLAT_SELFTEST_DIR)
-	@mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/half_spef $(FLAT_SELFTEST_DIR)/one_net $(FLAT_SELFTEST_DIR)/period_cut
+	@mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/half_spef $(FLAT_SELFTEST_DIR)/one_net $(FLAT_SELFTEST_DIR)/port_net \
+	  $(FLAT_SELFTEST_DIR)/period_cut
 	@awk '/^\*D_NET/ {nets++} {lines[NR] = $$0} END {for (n = 1; n <= NR; n++) {if (lines[n] ~ /^\*D_NET/) kept++; if (kept <= nets / 2) print lines[n]}}' \
 	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/spmv_tile_slow.spef
 	@awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
 	  inside {block = block "\n" $$0; if ($$0 ~ /^\*P /) port = 1; if ($$0 ~ /^\*END/) {if (!dropped && !port) dropped = 1; else print block; inside = 0; port = 0}; next} {print}' \
 	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/one_net_slow.spef
 	@test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/one_net_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TILE_DIR)/final/spmv_tile_slow.spef) - 1))
+	@awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
+	  inside {block = block "\n" $$0; if ($$0 ~ /^\*P rd_axi_rvalid /) hit = 1; if ($$0 ~ /^\*END/) {if (!hit) print block; inside = 0; hit = 0}; next} {print}' \
+	  $(TOP_DIR)/final/spmv_cluster_slow.spef > $(FLAT_SELFTEST_DIR)/port_net_slow.spef
+	@test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/port_net_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TOP_DIR)/final/spmv_cluster_slow.spef) - 1))
 	@sed 's/^set core_period 1176$$/set core_period 1000/' $(FLAT_SDC) > $(FLAT_SELFTEST_DIR)/period_cut.sdc
 	@grep -q "^set core_period 1000$$" $(FLAT_SELFTEST_DIR)/period_cut.sdc
 	@failed=0; \
@@ -309,12 +315,15 @@ flat-timing-selftest:
 	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/spmv_tile_CORNER.spef > /dev/null & \
 	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/one_net FLAT_THREADS=1 \
 	  FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/one_net_CORNER.spef > /dev/null & \
+	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/port_net FLAT_THREADS=1 \
+	  FLAT_TOP_SPEF=$(FLAT_SELFTEST_DIR)/port_net_CORNER.spef > /dev/null & \
 	 $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/period_cut FLAT_THREADS=1 \
 	  FLAT_SDC=$(FLAT_SELFTEST_DIR)/period_cut.sdc > /dev/null & \
 	 wait; \
 	 check missing/func_slow "missing tile_spef"; \
 	 check half_spef/func_slow "without parasitics"; \
 	 check one_net/func_slow "of a kind not listed"; \
+	 check port_net/func_slow "though wired to other pins"; \
 	 check period_cut/func_slow "setup slack"; \
 	 test $$failed -eq 0 && echo "flat-timing-selftest: every bad input failed"
 
