@@ -1003,6 +1003,11 @@ bench               content
                     reads, response errors, a reset in mid-job
 ``collector``       window sizes and 4 KB crossings, random joins, a 5,000-cycle write
                     stall, two rows a cycle, a reset in mid-job
+``collector_span``  the collector driven by a model of the chain: the span of open rows from
+                    the oldest unwritten word asserted in every run, the window rule, jobs
+                    above 4,096 rows, short rows, tiles held beyond the lag, two rows and a
+                    HEAD and a TAIL a cycle, write back-pressure, and one run for each
+                    finding of the chain model (kept, edge, tags, full)
 =================== ==========================================================================
 
 Directed arithmetic cases include exact results of 2^-126 - 2^-150 (flushed to zero),
@@ -1065,37 +1070,33 @@ Line, toggle and FSM coverage is collected over all bench runs. Mutants are run 
 RTL from the first version whose bench passes, and a surviving mutant leads to a better
 test, not to a waiver.
 
-The sign-off command's draw of 150 mutants at the top left seven survivors at top run 08.
-One was answered with a better test, one is a gap of the tests, and five change no output
-of the design, which the command could not prove within its time on a design of this
-size:
+The sign-off command's draw of 150 mutants at the top left four survivors in the closing
+run of release 1.1 (top run 14). Each changes no output of the design, which the command
+could not prove within its time on a design of this size. The verdicts come from reading
+the RTL, and none is proved:
 
 ======== ================================================= ================================
 mutant   change                                            status
 ======== ================================================= ================================
-105      tile 3, part entry 20 taken as a fold candidate   caught since the rows run's
-         before its part is closed                         1,500-row case (rows_mixed)
-15       no clock at the gate of the collector's join      not caught: the lowest free
-         entry 55                                          entry is taken first, so entry
-                                                           55 needs 56 open joins, above
-                                                           the bound of 54 argued under
-                                                           the join and pending-pair
-                                                           bounds; no run reaches it, and
-                                                           the bound is argued, not
-                                                           proved
-11       a gather bank's read enable held on               changes no output: the read
-                                                           data is used only when granted
-18       tile 7's root gate enable held on                 changes no output, only power
-28       a stream buffer's SRAM enable held on             changes no output: reads that
-                                                           no output uses
-102      tile 0's carry pop inverted                       changes no output: tile 0 heads
+10       a gather bank's read enable held on               changes no output: the read
+                                                           data is used only when granted,
+                                                           and the bank's clock gate then
+                                                           only stays open
+17       tile 7's root gate enable held on                 changes no output, only power
+103      tile 0's carry pop inverted                       changes no output: tile 0 heads
                                                            the chain and never receives a
                                                            carry, so its carry queue is
                                                            unused
-109      reset value of the x load address's write flag    changes no output: the extra
+110      reset value of the x load address's write flag    changes no output: the extra
          set to 1                                          update after reset adds the
                                                            reset values, 0 + 0
 ======== ================================================= ================================
+
+In release 1.0 the draw left seven survivors at top run 08 (numbered by that draw). The
+one answered with a better test (tile 3's part entry 20 taken as a fold candidate) stays
+caught. The gap at the collector's join entry 55, which needed 56 open joins, went with
+the searched join buffer. A stream buffer's SRAM enable held on is now set aside by the
+command as a change of a RAM's idle pins.
 
 The tile's own draw of 150 mutants, on the tile with 27 contexts, left seven survivors in
 a development run before the closing run. One is answered with a better test, one is a
