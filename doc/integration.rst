@@ -171,28 +171,28 @@ netlist with the eight tiles' final netlists and parasitics in place, each load 
 activity of its own bench run. Full load streams with all eight tiles, the partial load
 streams with two tiles (TILE_COUNT = 2), and idle keeps both clocks running with no job.
 Standard-cell power at the partial load must be at most 38%, and at idle at most 12%, of
-the full-load figure. The figures below come from the flat power of power run 05, on the
-layouts of commit 0256572 with every SRAM clock gated, in mW at the typical corner. The
-hand-off folder holds each load's report, its activity file and the bench run and window
-that made it.
+the full-load figure. The figures below come from the flat power of power run 06, the
+closing run of release 1.1 (commit ca1e489), in mW at the typical corner. The hand-off
+folder holds each load's report, its activity file and the bench run and window that made
+it.
 
 ========================================= ============ ============ ============
 figure                                    full load    two tiles    idle
 ========================================= ============ ============ ============
-standard cells, clock tree left out       76.86        20.76        0.56
-clock tree (buffers, gates, clock nets)   23.63        9.00         1.56
-standard cells with the clock tree        100.49       29.77        2.13
-SRAMs (estimate)                          40.38        12.06        2.32
-total                                     140.87       41.82        4.45
-share of full load, cells with the tree   100%         29.6%        2.1%
+standard cells, clock tree left out       75.54        20.17        0.56
+clock tree (buffers, gates, clock nets)   22.60        8.07         1.38
+standard cells with the clock tree        98.14        28.23        1.94
+SRAMs (estimate)                          40.30        12.03        2.32
+total                                     138.43       40.26        4.26
+share of full load, cells with the tree   100%         28.8%        2.0%
 limit of that share                                    38%          12%
 ========================================= ============ ============ ============
 
 Each SRAM is clocked only in cycles that read or write it, so at idle the SRAMs draw
 2.32 mW in the kit's placeholder model, where they drew 20.62 mW with their clocks
-running (power run 04). In power run 04 the flat full load was 6.4% above the sum of the
-levels measured alone, because the tile's own run measures tile 0, which receives no
-carries.
+running in release 1.0 (power run 04). The flat full load is 7.1% above the sum of the
+levels measured alone, because the tile's own run measures tile 0, which heads the chain
+and receives no carries (7.65 mW against 8.42 to 8.60 mW for tiles 1 to 7).
 
 Estimates
 ---------

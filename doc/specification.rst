@@ -1071,7 +1071,7 @@ RTL from the first version whose bench passes, and a surviving mutant leads to a
 test, not to a waiver.
 
 The sign-off command's draw of 150 mutants at the top left four survivors in the closing
-run of release 1.1 (top run 14). Each changes no output of the design, which the command
+run of release 1.1 (top run 15). Each changes no output of the design, which the command
 could not prove within its time on a design of this size. The verdicts come from reading
 the RTL, and none is proved:
 

@@ -40,3 +40,11 @@ flat_04,2026-12-25,spmv_cluster,flat timing,31.2,0,14.3,,,,func SS: inside-tile 
 top_13,2026-12-25,spmv_cluster,signoff,52.6,0,8.6,,,15346.9,SRAM clocks gated by their enables and tiles without link row ports at 0256572; clocks slack electrical pass; SRAM pins 22 to 25 ps slew at TT
 flat_05,2026-12-25,spmv_cluster,flat timing,37.8,0,4.0,,,,top run 13: func and shift at SS and FF pass; into the SRAMs 62.0 ps setup at SS and 22.6 ps hold at FF
 power_05,2026-12-25,spmv_cluster,power,,,,,,,flat power on top run 13: SRAMs 2.32 mW at idle against 20.62; cells and tree idle 2.1% and two tiles 29.6% of 100.49 mW
+collector_01,2026-12-25,spmv_cluster,synthesis,,,,,,,three attempts at synthesis: collector 39285 to 27297 22757 19826 cells with modules kept; workload 7751 and windows pass; top 61822 to 41180 flat
+tile_12,2026-12-25,spmv_tile,signoff,47.5,0,9.1,0,0,4976.6,first closing run of 1.1 at 76e6822: SIGNOFF PASS 27 passed; release bars PASS 28
+top_14,2026-12-25,spmv_cluster,signoff,71.9,0,8.2,0,0,11497.2,first closing run of 1.1 at 76e6822: SIGNOFF PASS 29 passed; flat timing failed on 13 unread input ports missing from its kind list
+tile_13,2026-12-25,spmv_tile,signoff,47.5,0,9.1,0,0,4976.6,closing run of 1.1 at ca1e489: SIGNOFF PASS 27 passed; layout equal to run 12
+top_15,2026-12-25,spmv_cluster,signoff,71.9,0,8.2,0,0,11497.2,closing run of 1.1 at ca1e489: SIGNOFF PASS 29 passed; die 151129 um2; IR 1.18%; 4 mutant survivors
+flat_06,2026-12-25,spmv_cluster,flat timing,47.5,0,7.1,,,,closing run of 1.1: func and shift at SS and FF pass; 169 drivers without parasitics of listed kinds
+verify_12,2026-12-25,spmv_cluster,own checks,,,,,,,closing run of 1.1: unit 39 of 40 with one listed miss, both equivalences, reset, gather 6 cycles, SLVT 11.4%/4.6%, gated 100.0%/99.0%, utilization 61.4%/53.0%, 20 chains shifted
+power_06,2026-12-25,spmv_cluster,power,,,,,,,closing run of 1.1 flat power: idle 2.0% and two tiles 28.8% of 98.1 mW (cells and clock tree); SRAMs 40.3/12.0/2.3 mW against 44.2/43.8/20.6

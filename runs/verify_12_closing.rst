@@ -1,0 +1,41 @@
+Verify run 12: the project's own checks of the closing run of release 1.1
+=========================================================================
+
+``make signoff`` ran ``make verify`` on the final netlists and DEF of tile run 13 and top
+run 15, after the flat timing. Every check passed:
+
+=========================== ========================================= ===================
+Check                       Result                                    Limit
+=========================== ========================================= ===================
+unit                        39 of 40 runs passed, the other a listed
+                            miss (``collector +test=late``)
+tile-equiv, top-equiv       equivalent (tile 40 s, top 9 s)
+reset-xcheck                400 samples of the control outputs,       none unknown
+                            none unknown
+gather-latency              6 cycles                                  7 cycles
+vt-share, final netlists    tile 11.4%, top 4.6% SLVT                 25%
+gated-flops                 tile 100.0% (6,609 of 6,612), top 99.0%   92%
+                            (12,517 of 12,649)
+utilization                 tile 61.4% of the frozen core, top 53.0%  58% and 53% at the
+                            of the derived core                       start
+scan-chains                 2 tile chains of 3,306, 4 top chains of
+                            3,163, 3,163, 3,163 and 3,160 flops;
+                            every clock gate on ``test_mode``
+top-scan-sim                all 20 chains shifted, 0 mismatches,
+                            0 unknown
+tile-scan-sim               both tile chains shifted, 0 mismatches
+=========================== ========================================= ===================
+
+The listed miss is the collector unit bench's ``late`` run, whose bar ("fewer than 16
+pending-pair entries free") was the threshold of the searched buffer of release 1.0; the
+indexed buffer has no such threshold, and with heads 72 cycles late at most 45 words are
+open (19 entries free). The run stays in as a miss. The top's flops that no gate drives are
+the 49 of ``core_clk`` and 83 of ``cfg_clk`` clocked from the port, as in release 1.0. The
+SLVT share of the final netlists is 11.4% in the tile (8.6% in release 1.0) and 4.6% in the
+top (5.0%).
+
+Every check was then fed its bad inputs on the same build, and each failed for its own
+reason (``make verify-selftest drc-coverage-selftest unit-cells-selftest outline-selftest
+flat-timing-selftest flat-power-selftest handoff-selftest``). Some of the lines::
+
+@SELFTEST@
