@@ -29,8 +29,8 @@ Against release 1.0 (power run 04: 98.79, 29.36 and 2.03 mW of cells and tree; 4
 and 20.62 mW of SRAMs), the SRAMs draw 2.32 instead of 20.62 mW at idle and 12.03 instead
 of 43.82 mW at two tiles, since each macro is now clocked only in cycles that read or
 write it. The top's own cells draw 31.07 mW at full load (32.53 in release 1.0) and 1.06
-mW at idle (1.31). The clock tree at idle, which now holds the eighteen SRAM gates, fell
-from 1.52 to 1.38 mW with the smaller collector.
+mW at idle (1.31). The clock tree at idle, which now holds the eighteen SRAM gates, draws
+1.38 mW against 1.52.
 
 The flat full load is 7.1% above the sum of the levels, because the tile's own run
 measures tile 0, which heads the chain and receives no carries (7.65 mW against 8.42 to

@@ -38,4 +38,10 @@ Every check was then fed its bad inputs on the same build, and each failed for i
 reason (``make verify-selftest drc-coverage-selftest unit-cells-selftest outline-selftest
 flat-timing-selftest flat-power-selftest handoff-selftest``). Some of the lines::
 
-@SELFTEST@
+  selftest utilization: failed as it must: ... FAIL (die 110.000 x 65.340 um is not the outline's 103.896 x 65.340 um)
+  selftest gated-flops: failed as it must: ... 0 of 6612 flops behind a clock gate (0.0%, limit 92%) FAIL
+  selftest tile-equiv: failed as it must: ... FAIL (exit 1 after 110 s, ...)
+  selftest drc-coverage: failed as it must: drc coverage: FAIL (... checked another GDS (000000000000, not 945368a8790d))
+  selftest unit-cells unparsed: failed as it must: unit cells: FAIL ...: unparsed line: '  selftest line the report never holds'
+  selftest top-outline: failed as it must: top outline: FAIL (a spine of 134.42 um is less than the SRAM band and two logic channels (146 um))
+@MORE@
