@@ -18,5 +18,12 @@ the same draw of windows as the closing run (36 of the tile's 77 and 313 of the 
 1,564). On the first closing run's build (commit 76e6822, the same layouts) the tile's
 release run had also given SIGNOFF PASS with 28 checks passed.
 
-The hand-off is written from this build (``make handoff``); see the README for the commit
-whose manifest it carries.
+The checkout of the build was then moved to commit bb363db, which holds the closing run's
+generated tables, pictures and ``runs/signoff.csv`` as the run wrote them, with no
+difference left in the tree, and ``make handoff HANDOFF_POWER=`` wrote the hand-off from the
+same build, taking the flat power folders of the closing run as they stood (no layout stage
+redone)::
+
+  handoff: 40 files, 754.1 MB, in build/handoff from commit bb363db99339 PASS
+
+``make handoff-selftest`` then failed on each of its five bad inputs.

@@ -36,7 +36,10 @@ top (5.0%).
 
 Every check was then fed its bad inputs on the same build, and each failed for its own
 reason (``make verify-selftest drc-coverage-selftest unit-cells-selftest outline-selftest
-flat-timing-selftest flat-power-selftest handoff-selftest``). Some of the lines::
+flat-power-selftest handoff-selftest``). Of ``make flat-timing-selftest``, whose five
+sessions together need about 40 GB, only the new case (the top's SPEF without the net of
+``rd_axi_rvalid``) was run on this build, alone, beside DRC draws; its other four cases
+failed as they must in flat run 04 on an earlier build. Some of the lines::
 
   selftest utilization: failed as it must: ... FAIL (die 110.000 x 65.340 um is not the outline's 103.896 x 65.340 um)
   selftest gated-flops: failed as it must: ... 0 of 6612 flops behind a clock gate (0.0%, limit 92%) FAIL
@@ -44,4 +47,8 @@ flat-timing-selftest flat-power-selftest handoff-selftest``). Some of the lines:
   selftest drc-coverage: failed as it must: drc coverage: FAIL (... checked another GDS (000000000000, not 945368a8790d))
   selftest unit-cells unparsed: failed as it must: unit cells: FAIL ...: unparsed line: '  selftest line the report never holds'
   selftest top-outline: failed as it must: top outline: FAIL (a spine of 134.42 um is less than the SRAM band and two logic channels (146 um))
-@MORE@
+  selftest flat-power swapped: failed as it must: power ratio: FAIL (idle/full 100.0% over the limit of 12%)
+  selftest flat-power half_activity: failed as it must: flat power: FAIL 39.565% of pins without activity, over the limit of 1%
+  selftest handoff wrong_corner: failed as it must: handoff: FAIL (.../spmv_tile_typical.lib names library spmv_tile_slow)
+  selftest handoff no_clock_nets: failed as it must: FLOW CHECK FAILED: clock net driven by clkbuf_0__06613_/Y has no parasitics
+  flat: FAIL 1 drivers without parasitics, though wired to other pins (unread input port), first rd_axi_rvalid
