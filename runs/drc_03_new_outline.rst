@@ -8,7 +8,7 @@ release runs, with ``make top-drc-seed-N`` and ``make tile-drc-seed-N`` at two o
 threads each, and counted with ``make drc-coverage`` and ``make tile-drc-coverage``::
 
   drc coverage: 568 of 1564 windows (36.3%) in 3 draws of GDS 945368a8790d, 0 markers, target 75% FAIL
-  drc coverage: 61 of 77 windows (79.2%) in 3 draws of GDS 7b52022a6c1f, 0 markers, target 75% PASS
+  drc coverage: 71 of 77 windows (92.2%) in 5 draws of GDS 7b52022a6c1f, 0 markers, target 75% PASS
 
 =============== ======== ============ ============== ========
 level, draw     windows  new windows  covered        markers
@@ -17,7 +17,7 @@ top, sign-off   313      313          313 (20.0%)    0
 top, seed 1     313      140          453 (29.0%)    0
 top, seed 2     313      115          568 (36.3%)    0
 tile, sign-off  36       36           36             0
-tile, seeds 1-2 72       25           61 (79.2%)     0
+tile, seeds 1-4 144      35           71 (92.2%)     0
 =============== ======== ============ ============== ========
 
 No draw found a marker of a judged rule; the markers of the rules that stock blocks break
