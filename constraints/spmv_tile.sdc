@@ -31,6 +31,14 @@ if {$test_controls eq "held"} {
   set_case_analysis $test_level [get_ports scan_en]
 }
 
+# spare groups: each gate's enable is tied low, so the timer would stop the gate's clock in
+# every mode and leave its two flops and the scan paths out of them untimed; the enables are
+# taken as unknown instead, which times them as if the gates were open
+set spare_enables [get_pins -quiet spare_*_gate/ENA]
+if {[llength $spare_enables]} {
+  set_logic_dc $spare_enables
+}
+
 # drivers and loads
 set data_inputs [all_inputs -no_clocks]
 set data_outputs [all_outputs]

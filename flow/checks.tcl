@@ -22,7 +22,7 @@ proc read_constraints {file} {
         }
       }
       foreach pattern $patterns {
-        if {![llength [::flow_query_QUERY {*}$options $pattern]]} {
+        if {"-quiet" ni $options && ![llength [::flow_query_QUERY {*}$options $pattern]]} {
           flow_fail "constraint matches nothing: QUERY $pattern"
         }
       }

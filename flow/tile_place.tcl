@@ -8,6 +8,23 @@ set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 set density 0.68
 global_placement -density $density
 
+# spare groups on a 4 by 4 grid of the core, legalized and fixed before the chains are
+# stitched, so that their flops join the chains by location
+source flow/spare_cells.tcl
+set core [[ord::get_db_block] getCoreArea]
+set index 0
+for {set row 0} {$row < 4} {incr row} {
+  for {set column 0} {$column < 4} {incr column} {
+    set x [expr {int([$core xMin] + ($column + 0.5) * [$core dx] / 4)}]
+    set y [expr {int([$core yMin] + ($row + 0.5) * [$core dy] / 4)}]
+    create_spare_group [format spare_core_%02d $index] core_clk {*}[spare_site $x $y {}]
+    incr index
+  }
+}
+detailed_placement
+fix_spare_groups
+read_constraints constraints/spmv_tile.sdc
+
 # two chains, one for each half, both starting at the scan pins in the middle of the south edge
 source flow/scan_stitch.tcl
 set band 2.7

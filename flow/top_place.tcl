@@ -4,9 +4,37 @@ read_constraints constraints/spmv_cluster.sdc
 source $platform_dir/setRC.tcl
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 
-# first placement for the chain order only
+# timing-driven placement with the port buffers and the long-wire repeaters, which the spare
+# groups and the chain order are taken from
 set density 0.60
-global_placement -density $density
+global_placement -timing_driven -density $density
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# spare groups by coverage of each clock domain, added for the farthest uncovered cell of the
+# domain until every cell lies within 45 um of one on its own clock, 5 um inside the 50 um of the
+# specification for the cells that the tree and later repair add. The configuration
+# clock takes at least the groups that hold twice each kind that the trial mapping of the
+# first metal-only change uses: its five NAND2 need ten, at two a group.
+source flow/spare_cells.tcl
+set cfg_groups_minimum 5
+set domains [spare_domains]
+set forbidden [spare_forbidden 2.0]
+set cfg_centres [spare_cover [dict get $domains cfg_clk] 45.0 $cfg_groups_minimum $forbidden]
+set core_centres [spare_cover [dict get $domains core_clk] 45.0 1 $forbidden]
+foreach {domain clock centres} [list cfg cfg_clk $cfg_centres core core_clk $core_centres] {
+  set index 0
+  foreach centre $centres {
+    create_spare_group [format spare_${domain}_%02d $index] $clock {*}$centre
+    incr index
+  }
+  puts "spares: [llength $centres] groups on $clock for [llength [dict get $domains $clock]] cells"
+}
+detailed_placement
+fix_spare_groups
+read_constraints constraints/spmv_cluster.sdc
 
 # the clock port that a flop's clock pin comes from, through clock gates and buffers
 proc clock_source {inst} {
@@ -97,10 +125,8 @@ foreach chain $chains {
 }
 check_constraints
 
-# timing-driven placement with the chains in
-global_placement -timing_driven -density $density
+# repair with the chains in
 estimate_parasitics -placement
-buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
