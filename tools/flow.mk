@@ -55,7 +55,7 @@ $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/floorplan.inputs
 	@NETLIST=$(TILE_DIR)/synth.v OUT_DB=$@ MACRO_LEFS= MACRO_SLOW_LIBS= SDC_TEST_CONTROLS=free \
 	 $(call run_logged,$(TILE_DIR)/floorplan.log,$(LAYOUT) flow/tile_floorplan.tcl)
 
-$(eval $(call stage_inputs,$(TILE_DIR)/place.inputs,$(TILE_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/tile_place.tcl flow/scan_stitch.tcl constraints/spmv_tile.sdc,))
+$(eval $(call stage_inputs,$(TILE_DIR)/place.inputs,$(TILE_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/tile_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/spmv_tile.sdc,))
 $(TILE_DIR)/placed.odb: $(TILE_DIR)/place.inputs
 	@echo "placement of spmv_tile"
 	@IN_DB=$(TILE_DIR)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TILE_DIR)/placed.def OUT_NETLIST=$(TILE_DIR)/placed.v \
@@ -214,7 +214,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.inputs
 	@NETLIST=$(TOP_DIR)/synth.v OUT_DB=$@ $(TILE_VIEWS) SDC_TEST_CONTROLS=free \
 	 $(call run_logged,$(TOP_DIR)/floorplan.log,$(LAYOUT) flow/top_floorplan.tcl)
 
-$(eval $(call stage_inputs,$(TOP_DIR)/place.inputs,$(TOP_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/top_place.tcl flow/scan_stitch.tcl constraints/spmv_cluster.sdc,))
+$(eval $(call stage_inputs,$(TOP_DIR)/place.inputs,$(TOP_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/top_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/spmv_cluster.sdc,))
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.inputs
 	@echo "placement of spmv_cluster"
 	@IN_DB=$(TOP_DIR)/floorplan.odb OUT_DB=$@ OUT_DEF=$(TOP_DIR)/placed.def OUT_NETLIST=$(TOP_DIR)/placed.v \

@@ -19,7 +19,7 @@ tools-present:
 	 test $$missing -eq 0
 
 verify: unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains top-scan-sim \
-        tile-scan-sim
+        tile-scan-sim spare-reach
 	@echo "verify: all checks passed"
 
 # unit benches
@@ -175,6 +175,43 @@ power-ratio:
 	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-power-load-$$load; \
 	 done; \
 	 $(power_ratio_command)
+
+# reach of the spare groups on the final layouts: every standard cell of a clock domain within
+# the limit of a group on its own clock, no spare in a halo, blockage or channel, and the mix
+# whole and unsized. The tile's limit is its 4 by 4 grid's 20.9 um and 2 um of legalization.
+SPARE_REACH_DIR := $(VERIFY_DIR)/spare_reach
+TILE_REACH_UM := 23
+TOP_REACH_UM := 50
+TILE_REACH_ENV := LEVEL=spmv_tile IN_DB=$(TILE_FINAL)/spmv_tile.odb REACH_UM=$(TILE_REACH_UM) MACRO_LEFS= MACRO_SLOW_LIBS= \
+  SDC_TEST_CONTROLS=held
+TOP_REACH_ENV := LEVEL=spmv_cluster IN_DB=$(TOP_FINAL)/spmv_cluster.odb REACH_UM=$(TOP_REACH_UM) $(TILE_VIEWS) \
+  SDC_TEST_CONTROLS=held
+
+.PHONY: spare-reach spare-reach-selftest
+
+spare-reach: $(TILE_FINAL)/spmv_tile.odb $(TOP_FINAL)/spmv_cluster.odb
+	@mkdir -p $(SPARE_REACH_DIR)
+	@$(TILE_REACH_ENV) $(LAYOUT) scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/spmv_tile.log 2>&1; tile=$$?; \
+	 grep -h "^reach:" $(SPARE_REACH_DIR)/spmv_tile.log; \
+	 $(TOP_REACH_ENV) $(LAYOUT) scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/spmv_cluster.log 2>&1; top=$$?; \
+	 grep -h "^reach:" $(SPARE_REACH_DIR)/spmv_cluster.log; \
+	 grep -q "^reach: PASS" $(SPARE_REACH_DIR)/spmv_tile.log && grep -q "^reach: PASS" $(SPARE_REACH_DIR)/spmv_cluster.log && \
+	 test $$tile -eq 0 -a $$top -eq 0
+
+# each level without the group that alone reaches the most cells, as the passing run names it
+spare-reach-selftest: spare-reach
+	@failed=0; \
+	 for level in spmv_tile spmv_cluster; do \
+	   group=$$(sed -n 's/^reach: \(spare_[a-z]*_[0-9]*\) alone reaches.*/\1/p' $(SPARE_REACH_DIR)/$$level.log); \
+	   test -n "$$group" || { echo "selftest spare-reach $$level: no group reaches cells alone"; failed=1; continue; }; \
+	   if [ $$level = spmv_tile ]; then env='$(TILE_REACH_ENV)'; else env='$(TOP_REACH_ENV)'; fi; \
+	   if env $$env REMOVE_GROUP=$$group $(LAYOUT) scripts/spare_reach.tcl > $(SPARE_REACH_DIR)/$$level.selftest.log 2>&1; then \
+	     echo "selftest spare-reach $$level: passed without $$group"; failed=1; \
+	   elif grep -q "^reach: FAIL .* beyond" $(SPARE_REACH_DIR)/$$level.selftest.log; then \
+	     echo "selftest spare-reach $$level: failed as it must without $$group: $$(grep -h 'beyond' $(SPARE_REACH_DIR)/$$level.selftest.log)"; \
+	   else echo "selftest spare-reach $$level: failed for another reason"; tail -n 5 $(SPARE_REACH_DIR)/$$level.selftest.log; failed=1; fi; \
+	 done; \
+	 test $$failed -eq 0 && echo "spare-reach-selftest: both levels failed without a group"
 
 # every check above on a bad input, each of which must fail
 
