@@ -228,6 +228,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,scan-chains,python3 scripts/scan_chains.py $(SELFTEST_DIR)/tile_chain_cut.v --chains 2 > $(SELFTEST_DIR)/chains_run.log; status=$$?; cat $(SELFTEST_DIR)/chains_run.log; grep -q "reaches 0 scan inputs" $(SELFTEST_DIR)/chains_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,tile-scan-sim,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-scan-sim TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_scan_enable_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan) \
 	 $(call expect_fail,tile-equiv,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-equiv TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
+	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory base-check-selftest || failed=1; \
 	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
 
 # flat timing of the top with every tile copy linked from the tile's netlist and parasitics,
@@ -613,3 +614,64 @@ top-scan-sim-selftest: $(TOP_CHECK_NETLIST) $(TILE_CHECK_NETLIST)
 	   else echo "selftest top-scan-sim $$cut: failed for another reason"; tail -n 3 $(TOP_SCAN_SELFTEST_DIR)/$$cut.log; failed=1; fi; \
 	 done; \
 	 test $$failed -eq 0 && echo "top-scan-sim-selftest: every bad input failed"
+
+# base layers of both final layouts against the committed digests of the released base
+
+.PHONY: base-digest base-check base-check-selftest
+
+BASE_DIR ?= signoff/base
+BASE_LEVELS := spmv_tile spmv_cluster
+base_def = build/$(1)/final/$(1).def
+
+# written from the closing run's build of a release, as make base-digest BASE_RELEASE=1.2
+base-digest:
+	@test -n "$(BASE_RELEASE)" || { echo "base-digest: FAIL (no release given, run it as make base-digest BASE_RELEASE=1.2)"; exit 1; }
+	@commit=$$(git rev-parse --short HEAD); git diff --quiet HEAD || commit="$$commit with local changes"; \
+	 for level in $(BASE_LEVELS); do \
+	   python3 scripts/base_digest.py write $(call base_def,$$level) $(BASE_DIR)/$$level.digest --release $(BASE_RELEASE) \
+	    --source "of commit $$commit" || exit 1; \
+	 done
+
+base-check:
+	@failed=0; \
+	 for level in $(BASE_LEVELS); do \
+	   python3 scripts/base_digest.py check $(call base_def,$$level) $(BASE_DIR)/$$level.digest || failed=1; \
+	 done; \
+	 test $$failed -eq 0
+
+# the check on the tile's final DEF against a digest written from it here: the DEF as it is
+# must pass, and one logic cell moved by one site, a component line it cannot read, a missing DEF
+# and a missing digest folder must fail, each for its own reason
+BASE_SELFTEST_DIR := $(VERIFY_DIR)/base_selftest
+
+base-check-selftest:
+	@rm -rf $(BASE_SELFTEST_DIR)
+	@mkdir -p $(BASE_SELFTEST_DIR)/digest $(BASE_SELFTEST_DIR)/empty
+	@python3 scripts/base_digest.py write $(call base_def,spmv_tile) $(BASE_SELFTEST_DIR)/digest/spmv_tile.digest --release selftest
+	@awk '/^UNITS DISTANCE MICRONS/ {units = $$4} \
+	      /^ROW / && !step {for (field = 1; field <= NF; field++) if ($$field == "STEP") step = $$(field + 1)} \
+	      /^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	      inside && / PLACED \( / && !/ FILLER/ && ++count == 5000 {$$(NF - 4) += step; printf "%.3f\n", $$(NF - 3) / units > "$(BASE_SELFTEST_DIR)/moved_y"} \
+	      {print}' $(call base_def,spmv_tile) > $(BASE_SELFTEST_DIR)/moved.def
+	@! cmp -s $(call base_def,spmv_tile) $(BASE_SELFTEST_DIR)/moved.def && test -s $(BASE_SELFTEST_DIR)/moved_y
+	@sed '0,/ + PLACED (/s// + PLACED ( ( /' $(call base_def,spmv_tile) > $(BASE_SELFTEST_DIR)/unparsed.def
+	@failed=0; \
+	 check() { \
+	   name=$$1; reason=$$2; shift 2; \
+	   if "$$@" > $(BASE_SELFTEST_DIR)/$$name.log 2>&1; then echo "selftest base-check $$name: passed a bad input"; failed=1; \
+	   elif grep -q "$$reason" $(BASE_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest base-check $$name: failed as it must: $$(grep -h "$$reason" $(BASE_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest base-check $$name: failed for another reason"; tail -n 3 $(BASE_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	 }; \
+	 python3 scripts/base_digest.py check $(call base_def,spmv_tile) $(BASE_SELFTEST_DIR)/digest/spmv_tile.digest \
+	  > $(BASE_SELFTEST_DIR)/unchanged.log 2>&1 || { echo "selftest base-check: failed the DEF that its digest was written from"; \
+	  cat $(BASE_SELFTEST_DIR)/unchanged.log; failed=1; }; \
+	 check moved_cell "row [0-9]* (y $$(cat $(BASE_SELFTEST_DIR)/moved_y) um)" \
+	  python3 scripts/base_digest.py check $(BASE_SELFTEST_DIR)/moved.def $(BASE_SELFTEST_DIR)/digest/spmv_tile.digest; \
+	 check unparsed "FAIL.*unparsed component" \
+	  python3 scripts/base_digest.py check $(BASE_SELFTEST_DIR)/unparsed.def $(BASE_SELFTEST_DIR)/digest/spmv_tile.digest; \
+	 check missing_def "FAIL.*no DEF file" \
+	  python3 scripts/base_digest.py check $(BASE_SELFTEST_DIR)/absent.def $(BASE_SELFTEST_DIR)/digest/spmv_tile.digest; \
+	 check missing_digest "FAIL.*no digest" \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory base-check BASE_DIR=$(BASE_SELFTEST_DIR)/empty; \
+	 test $$failed -eq 0 && echo "base-check-selftest: every bad input failed"
