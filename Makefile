@@ -80,11 +80,12 @@ signoff-power-checks: level-power
 	$(MAKE) flat-power FLAT_POWER_THREADS=4
 
 # the tile is built first in a make of its own, so that the top's make reads the routed
-# tile's views and not the placed tile's
+# tile's views and not the placed tile's; the base layers of both are then held to the
+# released base's digests beside the other checks
 signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 2 signoff-top
-	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks
+	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks base-check
 
 # the release bars on the build that make signoff left, the tile first
 release:
