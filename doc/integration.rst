@@ -216,13 +216,18 @@ Hand-off views
 ``make handoff`` builds the hand-off folder ``build/handoff/`` from the committed sources
 and the final databases. It runs the flow of both levels as far as their sources require
 (nothing, when the final databases are current), the generated tables and the flat power
-runs, and fails when any view is missing.
+runs, and fails when any view is missing or when a level's base layers differ from the
+released base.
 
 ============================ ==================================================================
 folder or file               contents
 ============================ ==================================================================
-``spmv_cluster/``,           ``LEVEL.gds``: the top with the eight tiles' layout merged in, and
-``spmv_tile/``               the tile. The SRAMs appear in the top as empty cells of the kit's
+``spmv_cluster/``,           ``LEVEL.odb``: the routed database of the final stage in the
+``spmv_tile/``               router's own database format (OpenDB, schema revision 0.139). It
+                             holds the base layers of release 1.2 and is the start of any
+                             metal-only change.
+\                            ``LEVEL.gds``: the top with the eight tiles' layout merged in, and
+                             the tile. The SRAMs appear in the top as empty cells of the kit's
                              abstracts (``fakeram_256x64``, ``fakeram_256x128``), since the
                              kit ships no layout for them.
 \                            ``LEVEL.lef``: abstracts with pins and blockages of every used
@@ -241,8 +246,22 @@ folder or file               contents
 ``doc/``                     these notes and their generated tables
 ``NOTES.txt``                what the folder holds and what rests on estimates
 ``MANIFEST.tsv``             every file with its size, SHA-256 and the commit it was built
-                             from, and whether the sources differed from that commit
+                             from, whether the sources differed from that commit, and for
+                             each database the release of its base layers, its schema
+                             revision and its base digest's hash
 ============================ ==================================================================
+
+A metal-only change must be laid on exactly the base that was released. Each level's base
+layers (die, rows and every instance, fill, tap cells and macros included, with its cell,
+place and orientation) are summed up in a digest with one line per placement row, written
+from the closing run's final DEF by ``make base-digest`` and committed as
+``signoff/base/LEVEL.digest``. It covers the layers that the cells and their places
+define, not the wiring and supply grid, which a metal-only change may alter. ``make signoff`` checks every rebuilt base against it and
+fails on any difference, naming the rows by index and height, the macros or the die that
+moved. ``make handoff`` runs the same check on the DEF that the final stage writes with each
+database, and the manifest names the release of the digests that it matched. OpenROAD
+releases of an older database schema cannot read the databases, so a metal-only change is
+made with the router that wrote them.
 
 The hand-off checks each Liberty view for its corner's name, voltage and temperature, and
 its session's log for the cell libraries and tile views of that corner alone, and fails

@@ -204,6 +204,11 @@ def read_digest(path):
     return parse_digest(lines)
 
 
+def rebuilt_digest(path):
+    """The parsed digest of a DEF, as its check compares it with the committed one."""
+    return parse_digest([GENERATED, "release rebuilt"] + digest(read_def(path)))
+
+
 def compare(committed, rebuilt):
     """Every difference between two parsed digests, rows by index."""
     differences = []
@@ -249,13 +254,13 @@ def main():
     label = os.path.basename(arguments.digest)
 
     try:
-        layout = read_def(arguments.def_file)
-        lines = digest(layout)
         if arguments.mode == "write":
             if not arguments.release:
                 raise DigestError("write needs --release")
+            layout = read_def(arguments.def_file)
             source = f" {arguments.source}" if arguments.source else ""
-            text = [f"{GENERATED} (make base-digest) from {arguments.def_file}{source}", f"release {arguments.release}"] + lines
+            text = [f"{GENERATED} (make base-digest) from {arguments.def_file}{source}", f"release {arguments.release}"]
+            text += digest(layout)
             parse_digest(text)
             os.makedirs(os.path.dirname(arguments.digest) or ".", exist_ok=True)
             with open(arguments.digest, "w") as file:
@@ -264,7 +269,7 @@ def main():
                   f"in {len(text)} lines written")
             return 0
         committed = read_digest(arguments.digest)
-        rebuilt = parse_digest([f"{GENERATED}", "release rebuilt"] + lines)
+        rebuilt = rebuilt_digest(arguments.def_file)
     except DigestError as error:
         print(f"base digest {label}: FAIL ({error})")
         return 1

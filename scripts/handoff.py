@@ -5,8 +5,11 @@ import hashlib
 import os
 import re
 import shutil
+import struct
 import subprocess
 import sys
+
+import base_digest
 
 CORNERS = {"slow": ("SS", 0.63, 100.0), "typical": ("TT", 0.70, 25.0), "fast": ("FF", 0.77, 0.0)}
 MODES = {"func": "1176", "shift": "10000"}
@@ -18,6 +21,7 @@ parser.add_argument("--out", required=True, help="hand-off folder, written afres
 parser.add_argument("--tile", required=True, help="final folder of spmv_tile")
 parser.add_argument("--top", required=True, help="final folder of spmv_cluster")
 parser.add_argument("--power", required=True, help="folder of the flat power runs, one sub-folder a load")
+parser.add_argument("--base", required=True, help="folder of the committed base digests, one a level")
 parser.add_argument("--doc", action="append", default=[], help="documents copied into doc/")
 arguments = parser.parse_args()
 
@@ -37,7 +41,7 @@ def read_head(path, size=4096):
 # views of each level, checked before anything is copied
 
 def level_views(level, folder):
-    views = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
+    views = [f"{level}.odb", f"{level}.gds", f"{level}.lef", f"{level}.v"]
     views += [f"{level}_{corner}.spef" for corner in CORNERS]
     views += [f"{level}_{corner}.lib" for corner in CORNERS]
     views += [f"{level}_{mode}.sdc" for mode in MODES]
@@ -98,6 +102,36 @@ def check_sdc(level, folder):
             fail(f"{path} does not clock core_clk at {period} ps as the {mode} mode does")
 
 
+def check_database(path):
+    """Schema revision of a routed database, from its header."""
+    if not os.path.isfile(path):
+        return None
+    with open(path, "rb") as file:
+        head = file.read(16)
+    if len(head) < 16 or head[:8] != b"EHTABDAN":
+        fail(f"{path} is not a routed database")
+        return None
+    return "{}.{}".format(*struct.unpack("<II", head[8:16]))
+
+
+def check_base(level, folder):
+    """The level's final DEF, written beside its database, against the committed digest of its base layers."""
+    path = os.path.join(arguments.base, f"{level}.digest")
+    definition = os.path.join(folder, f"{level}.def")
+    try:
+        committed = base_digest.read_digest(path)
+        rebuilt = base_digest.rebuilt_digest(definition)
+    except base_digest.DigestError as error:
+        fail(f"base layers of {level}: {error}")
+        return None
+    differences = base_digest.compare(committed, rebuilt)
+    if differences:
+        further = f", and {len(differences) - 1} further differences" if len(differences) > 1 else ""
+        fail(f"{definition} differs from the base layers of release {committed['release']}: {differences[0]}{further}")
+        return None
+    return committed
+
+
 def digest(path):
     sha = hashlib.sha256()
     with open(path, "rb") as file:
@@ -107,11 +141,19 @@ def digest(path):
 
 
 sources = {}
+bases = {}
+schemas = {}
 for level, folder in (("spmv_tile", arguments.tile), ("spmv_cluster", arguments.top)):
     sources[level] = level_views(level, folder)
     check_liberty(level, folder)
     check_netlist(os.path.join(folder, f"{level}.v"))
     check_sdc(level, folder)
+    schemas[level] = check_database(os.path.join(folder, f"{level}.odb"))
+    bases[level] = check_base(level, folder)
+
+releases = {base["release"] for base in bases.values() if base}
+if len(releases) > 1:
+    fail(f"the levels' base digests name releases {' and '.join(sorted(releases))}")
 
 # power at three loads: the report, the activity and the run's record
 power_files = {}
@@ -173,15 +215,23 @@ if os.path.isfile(summary):
 for path in arguments.doc:
     place(path, os.path.join("doc", os.path.relpath(path, "doc") if path.startswith("doc/") else os.path.basename(path)))
 
+release = releases.pop()
+schema = " and ".join(sorted(set(schemas.values())))
 notes = f"""Hand-off views of spmv_cluster and spmv_tile
 
 Built by make handoff from commit {commit} (sources changed against it: {dirty}).
 The stages are redone only when the contents of their inputs change, so with an unchanged
 tree the views are those of this commit's sources.
 
-spmv_tile/ and spmv_cluster/ hold each level's GDS, abstract LEF, final scan-stitched
-netlist (filler cells left out), SPEF at the slow, typical and fast corners, Liberty timing
-view at the same corners and SDC for the func and shift modes.
+spmv_tile/ and spmv_cluster/ hold each level's routed database, GDS, abstract LEF, final
+scan-stitched netlist (filler cells left out), SPEF at the slow, typical and fast corners,
+Liberty timing view at the same corners and SDC for the func and shift modes.
+
+The routed databases spmv_tile.odb and spmv_cluster.odb hold the base layers of release
+{release}, whose digests stand in {arguments.base.rstrip("/")}/ of the sources, and are the start of any
+metal-only change. Each level's final DEF, written with its database, was checked against
+its digest when this folder was built. They are in the router's own database format
+(OpenDB schema revision {schema}), which OpenROAD releases of an older schema cannot read.
 
 The top's GDS contains the eight tiles' own layout. The SRAMs fakeram_256x64 and
 fakeram_256x128 appear in it as empty cells of those names, placed where the top's DEF puts
@@ -209,6 +259,10 @@ rows.append(("NOTES.txt", os.path.getsize(place_notes), digest(place_notes)))
 with open(os.path.join(staging, "MANIFEST.tsv"), "w") as manifest:
     manifest.write(f"# commit {commit}\n# changed against the commit: {dirty}")
     manifest.write(f" ({len(changed)} paths)\n" if changed else "\n")
+    for level, base in bases.items():
+        count, _, total = base["head"]["instances"].split()
+        manifest.write(f"# {level}/{level}.odb: the router's routed database (OpenDB schema {schemas[level]}), base layers "
+                       f"of release {release} ({count} instances, base digest {total[:16]})\n")
     manifest.write("path\tbytes\tsha256\tcommit\n")
     for target, size, sha in sorted(rows):
         manifest.write(f"{target}\t{size}\t{sha}\t{commit}\n")
