@@ -393,19 +393,30 @@ integration-tables: $(INTEGRATION_TABLES) $(TILE_FINAL)/spmv_tile.v $(TOP_FINAL)
 
 handoff: tile-gds tile-views top-gds top-views integration-tables $(HANDOFF_POWER)
 	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(FLAT_POWER_DIR) \
-	  --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
+	  --base $(BASE_DIR) --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
 
 # the hand-off on bad inputs, each of which must fail for its own reason: a missing SPEF,
 # a typical Liberty view that is the slow one, a load without activity, a missing clock
-# table and a tile SPEF without its clock nets
+# table, a tile SPEF without its clock nets, a missing tile database, a tile base that
+# differs from its digest in one row and a missing digest; the digests are written here
+# from the final DEFs, since the committed ones may hold another release's base
 HANDOFF_SELFTEST_DIR := build/handoff_selftest
 
 handoff-selftest: $(INTEGRATION_TABLES)
 	@rm -rf $(HANDOFF_SELFTEST_DIR)
-	@mkdir -p $(HANDOFF_SELFTEST_DIR)/missing_spef $(HANDOFF_SELFTEST_DIR)/wrong_corner $(HANDOFF_SELFTEST_DIR)/tables
-	@for folder in missing_spef wrong_corner; do \
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)/missing_spef $(HANDOFF_SELFTEST_DIR)/wrong_corner $(HANDOFF_SELFTEST_DIR)/tables \
+	  $(HANDOFF_SELFTEST_DIR)/missing_database $(HANDOFF_SELFTEST_DIR)/base $(HANDOFF_SELFTEST_DIR)/moved_base \
+	  $(HANDOFF_SELFTEST_DIR)/no_digest
+	@for folder in missing_spef wrong_corner missing_database; do \
 	  for file in $(TILE_FINAL)/*; do ln -s $(abspath $(TILE_FINAL))/$$(basename $$file) $(HANDOFF_SELFTEST_DIR)/$$folder/; done; \
 	done
+	@rm $(HANDOFF_SELFTEST_DIR)/missing_database/spmv_tile.odb
+	@python3 scripts/base_digest.py write $(TILE_FINAL)/spmv_tile.def $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest --release selftest
+	@python3 scripts/base_digest.py write $(TOP_FINAL)/spmv_cluster.def $(HANDOFF_SELFTEST_DIR)/base/spmv_cluster.digest --release selftest
+	@cp $(HANDOFF_SELFTEST_DIR)/base/spmv_cluster.digest $(HANDOFF_SELFTEST_DIR)/moved_base/
+	@sed 's/^\(row 100 .* places \)[0-9a-f]*$$/\10000000000000000/' $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest \
+	  > $(HANDOFF_SELFTEST_DIR)/moved_base/spmv_tile.digest
+	@! cmp -s $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest $(HANDOFF_SELFTEST_DIR)/moved_base/spmv_tile.digest
 	@rm $(HANDOFF_SELFTEST_DIR)/missing_spef/spmv_tile_typical.spef
 	@rm $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
 	@cp $(TILE_FINAL)/spmv_tile_slow.lib $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
@@ -429,11 +440,21 @@ handoff-selftest: $(INTEGRATION_TABLES)
 	   test ! -e $(HANDOFF_SELFTEST_DIR)/out || { echo "selftest handoff $$name: wrote a folder"; failed=1; }; \
 	 }; \
 	 check missing_spef "missing or empty view" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
-	   --tile $(HANDOFF_SELFTEST_DIR)/missing_spef --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	   --tile $(HANDOFF_SELFTEST_DIR)/missing_spef --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
+	   --base $(HANDOFF_SELFTEST_DIR)/base; \
 	 check wrong_corner "names library spmv_tile_slow" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
-	   --tile $(HANDOFF_SELFTEST_DIR)/wrong_corner --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	   --tile $(HANDOFF_SELFTEST_DIR)/wrong_corner --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
+	   --base $(HANDOFF_SELFTEST_DIR)/base; \
 	 check no_activity "no activity file" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
-	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/base; \
+	 check missing_database "missing or empty view .*spmv_tile.odb" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(HANDOFF_SELFTEST_DIR)/missing_database --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
+	   --base $(HANDOFF_SELFTEST_DIR)/base; \
+	 check moved_base "differs from the base layers of release selftest: row 100 " \
+	   python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out --tile $(TILE_FINAL) --top $(TOP_FINAL) \
+	   --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/moved_base; \
+	 check no_digest "base layers of spmv_tile: no digest" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/no_digest; \
 	 check missing_table "missing .*spmv_cluster_fast_arrival" python3 scripts/integration_tables.py \
 	   --tables $(HANDOFF_SELFTEST_DIR)/tables --out $(HANDOFF_SELFTEST_DIR)/generated \
 	   --tile-netlist $(TILE_FINAL)/spmv_tile.v --top-netlist $(TOP_FINAL)/spmv_cluster.v \
