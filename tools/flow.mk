@@ -534,3 +534,51 @@ unit-cells-selftest: $(UNITS_AFTER_DIR)/done
 	 check unparsed "unparsed line"; \
 	 check sum "cell lines add to"; \
 	 test $$failed -eq 0 && echo "unit-cells-selftest: every bad input failed"
+
+# spare cells by kind and by group at both levels, from the final DEFs as they stand, so that
+# this never starts a layout run
+
+.PHONY: spare-table spare-table-selftest
+
+SPARE_TILE_DEF ?= $(TILE_FINAL)/spmv_tile.def
+SPARE_TOP_DEF ?= $(TOP_FINAL)/spmv_cluster.def
+
+spare-table:
+	@python3 scripts/spare_table.py --tile $(SPARE_TILE_DEF) --top $(SPARE_TOP_DEF) --out doc/generated/spare_cells.rst
+
+# the table on copies of the tile's DEF, each of which must fail for its own reason: one spare
+# removed, one renamed to a member that the mix does not have, one of another cell, and every
+# spare removed; the final DEFs as they are must pass first
+SPARE_SELFTEST_DIR := build/spare_selftest
+
+spare-table-selftest:
+	@rm -rf $(SPARE_SELFTEST_DIR)
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@python3 scripts/spare_table.py --tile $(SPARE_TILE_DEF) --top $(SPARE_TOP_DEF) --out $(SPARE_SELFTEST_DIR)/good.rst \
+	  > $(SPARE_SELFTEST_DIR)/good.log 2>&1 || { echo "selftest spare-table: failed the final DEFs"; cat $(SPARE_SELFTEST_DIR)/good.log; exit 1; }
+	@awk '/^COMPONENTS / {$$2 -= 1} $$1 == "-" && $$2 == "spare_core_05_xor2" {next} {print}' $(SPARE_TILE_DEF) \
+	  > $(SPARE_SELFTEST_DIR)/removed.def
+	@sed 's/^\( *- spare_core_05_\)inv_1 /\1inv_2 /' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/unknown_name.def
+	@sed 's/^\( *- spare_core_05_buf_0 \)BUFx2_ASAP7_75t_L /\1BUFx2_ASAP7_75t_R /' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/unknown_cell.def
+	@spares=$$(grep -c '^ *- spare_' $(SPARE_TILE_DEF)); \
+	 awk -v spares=$$spares '/^COMPONENTS / {$$2 -= spares} $$1 == "-" && $$2 ~ /^spare_/ {next} {print}' $(SPARE_TILE_DEF) \
+	  > $(SPARE_SELFTEST_DIR)/none.def
+	@for copy in removed unknown_name unknown_cell none; do \
+	   ! cmp -s $(SPARE_TILE_DEF) $(SPARE_SELFTEST_DIR)/$$copy.def || { echo "selftest spare-table: the $$copy copy is unchanged"; exit 1; }; \
+	 done
+	@failed=0; \
+	 check() { \
+	   name=$$1; reason=$$2; \
+	   if python3 scripts/spare_table.py --tile $(SPARE_SELFTEST_DIR)/$$name.def --top $(SPARE_TOP_DEF) \
+	       --out $(SPARE_SELFTEST_DIR)/$$name.rst > $(SPARE_SELFTEST_DIR)/$$name.log 2>&1; then \
+	     echo "selftest spare-table $$name: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$reason" $(SPARE_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest spare-table $$name: failed as it must: $$(grep -h "FAIL.*$$reason" $(SPARE_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest spare-table $$name: failed for another reason"; cat $(SPARE_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	   test ! -e $(SPARE_SELFTEST_DIR)/$$name.rst || { echo "selftest spare-table $$name: wrote a table"; failed=1; }; \
+	 }; \
+	 check removed "group spare_core_05 lacks xor2"; \
+	 check unknown_name "unknown spare instance spare_core_05_inv_2"; \
+	 check unknown_cell "spare_core_05_buf_0 is a BUFx2_ASAP7_75t_R"; \
+	 check none "spmv_tile holds no spare cells"; \
+	 test $$failed -eq 0 && echo "spare-table-selftest: every bad input failed"
