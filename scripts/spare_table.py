@@ -137,7 +137,7 @@ for level, path in (("spmv_tile", arguments.tile), ("spmv_cluster", arguments.to
     levels[level] = spare_groups(level, layout, sizes)
 
 if problems:
-    print(f"spare table: FAIL ({len(problems)} problems, {arguments.out} not written)")
+    print(f"spare table: FAIL ({len(problems)} problem{'s' if len(problems) > 1 else ''}, {arguments.out} not written)")
     sys.exit(1)
 
 per_group = {kind: len(members) for kind, members, _ in MIX}
