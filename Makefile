@@ -15,6 +15,7 @@ help:
 	@echo "make tile-drc-draws tile-drc-coverage  the same for the tile"
 	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
 	@echo "make release     the sign-off command's release bars on both levels"
+	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make model       protocol models (outside CI)"
 
 include tools/flow.mk

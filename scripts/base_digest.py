@@ -129,7 +129,7 @@ def digest(layout):
         row["segments"].append(f"{name} {site} {x} {y} {orient} {count_x} {count_y} {step_x} {step_y}")
         row["sites"] += int(count_x) * int(count_y)
     if len({row["index"] for row in rows.values()}) != len(rows):
-        raise DigestError("two row heights carry the same row index")
+        raise DigestError("rows at two heights carry the same index")
 
     blocks = []
     for name, (master, x, y, orient) in layout["components"].items():
