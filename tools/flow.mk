@@ -556,13 +556,14 @@ spare-table-selftest:
 	@mkdir -p $(SPARE_SELFTEST_DIR)
 	@python3 scripts/spare_table.py --tile $(SPARE_TILE_DEF) --top $(SPARE_TOP_DEF) --out $(SPARE_SELFTEST_DIR)/good.rst \
 	  > $(SPARE_SELFTEST_DIR)/good.log 2>&1 || { echo "selftest spare-table: failed the final DEFs"; cat $(SPARE_SELFTEST_DIR)/good.log; exit 1; }
-	@awk '/^COMPONENTS / {$$2 -= 1} $$1 == "-" && $$2 == "spare_core_05_xor2" {next} {print}' $(SPARE_TILE_DEF) \
-	  > $(SPARE_SELFTEST_DIR)/removed.def
+	@awk '/^COMPONENTS / {inside = 1; $$2 -= 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 == "spare_core_05_xor2" {next} {print}' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/removed.def
 	@sed 's/^\( *- spare_core_05_\)inv_1 /\1inv_2 /' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/unknown_name.def
 	@sed 's/^\( *- spare_core_05_buf_0 \)BUFx2_ASAP7_75t_L /\1BUFx2_ASAP7_75t_R /' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/unknown_cell.def
-	@spares=$$(grep -c '^ *- spare_' $(SPARE_TILE_DEF)); \
-	 awk -v spares=$$spares '/^COMPONENTS / {$$2 -= spares} $$1 == "-" && $$2 ~ /^spare_/ {next} {print}' $(SPARE_TILE_DEF) \
-	  > $(SPARE_SELFTEST_DIR)/none.def
+	@spares=$$(awk '/^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/' \
+	  $(SPARE_TILE_DEF) | wc -l); \
+	 awk -v spares=$$spares '/^COMPONENTS / {inside = 1; $$2 -= spares} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 ~ /^spare_/ {next} {print}' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/none.def
 	@for copy in removed unknown_name unknown_cell none; do \
 	   ! cmp -s $(SPARE_TILE_DEF) $(SPARE_SELFTEST_DIR)/$$copy.def || { echo "selftest spare-table: the $$copy copy is unchanged"; exit 1; }; \
 	 done
