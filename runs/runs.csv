@@ -50,3 +50,4 @@ verify_12,2026-12-25,spmv_cluster,own checks,,,,,,,closing run of 1.1: unit 39 o
 power_06,2026-12-25,spmv_cluster,power,,,,,,,closing run of 1.1 flat power: idle 2.0% and two tiles 28.8% of 98.1 mW (cells and clock tree); SRAMs 40.3/12.0/2.3 mW against 44.2/43.8/20.6
 release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,release bars on the closing run's build of 1.1: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed
 drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker
+base_01,2026-12-26,spmv_cluster,base check,,,,,,,release 1.1 rebuilt from ca1e489 with two threads: both levels' base equal to the closing run's digest (tile 88107 and top 326361 instances)
