@@ -393,19 +393,30 @@ integration-tables: $(INTEGRATION_TABLES) $(TILE_FINAL)/spmv_tile.v $(TOP_FINAL)
 
 handoff: tile-gds tile-views top-gds top-views integration-tables $(HANDOFF_POWER)
 	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(FLAT_POWER_DIR) \
-	  --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
+	  --base $(BASE_DIR) --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
 
 # the hand-off on bad inputs, each of which must fail for its own reason: a missing SPEF,
 # a typical Liberty view that is the slow one, a load without activity, a missing clock
-# table and a tile SPEF without its clock nets
+# table, a tile SPEF without its clock nets, a missing tile database, a tile base that
+# differs from its digest in one row and a missing digest; the digests are written here
+# from the final DEFs, since the committed ones may hold another release's base
 HANDOFF_SELFTEST_DIR := build/handoff_selftest
 
 handoff-selftest: $(INTEGRATION_TABLES)
 	@rm -rf $(HANDOFF_SELFTEST_DIR)
-	@mkdir -p $(HANDOFF_SELFTEST_DIR)/missing_spef $(HANDOFF_SELFTEST_DIR)/wrong_corner $(HANDOFF_SELFTEST_DIR)/tables
-	@for folder in missing_spef wrong_corner; do \
+	@mkdir -p $(HANDOFF_SELFTEST_DIR)/missing_spef $(HANDOFF_SELFTEST_DIR)/wrong_corner $(HANDOFF_SELFTEST_DIR)/tables \
+	  $(HANDOFF_SELFTEST_DIR)/missing_database $(HANDOFF_SELFTEST_DIR)/base $(HANDOFF_SELFTEST_DIR)/moved_base \
+	  $(HANDOFF_SELFTEST_DIR)/no_digest
+	@for folder in missing_spef wrong_corner missing_database; do \
 	  for file in $(TILE_FINAL)/*; do ln -s $(abspath $(TILE_FINAL))/$$(basename $$file) $(HANDOFF_SELFTEST_DIR)/$$folder/; done; \
 	done
+	@rm $(HANDOFF_SELFTEST_DIR)/missing_database/spmv_tile.odb
+	@python3 scripts/base_digest.py write $(TILE_FINAL)/spmv_tile.def $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest --release selftest
+	@python3 scripts/base_digest.py write $(TOP_FINAL)/spmv_cluster.def $(HANDOFF_SELFTEST_DIR)/base/spmv_cluster.digest --release selftest
+	@cp $(HANDOFF_SELFTEST_DIR)/base/spmv_cluster.digest $(HANDOFF_SELFTEST_DIR)/moved_base/
+	@sed 's/^\(row 100 .* places \)[0-9a-f]*$$/\10000000000000000/' $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest \
+	  > $(HANDOFF_SELFTEST_DIR)/moved_base/spmv_tile.digest
+	@! cmp -s $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest $(HANDOFF_SELFTEST_DIR)/moved_base/spmv_tile.digest
 	@rm $(HANDOFF_SELFTEST_DIR)/missing_spef/spmv_tile_typical.spef
 	@rm $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
 	@cp $(TILE_FINAL)/spmv_tile_slow.lib $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
@@ -429,11 +440,21 @@ handoff-selftest: $(INTEGRATION_TABLES)
 	   test ! -e $(HANDOFF_SELFTEST_DIR)/out || { echo "selftest handoff $$name: wrote a folder"; failed=1; }; \
 	 }; \
 	 check missing_spef "missing or empty view" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
-	   --tile $(HANDOFF_SELFTEST_DIR)/missing_spef --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	   --tile $(HANDOFF_SELFTEST_DIR)/missing_spef --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
+	   --base $(HANDOFF_SELFTEST_DIR)/base; \
 	 check wrong_corner "names library spmv_tile_slow" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
-	   --tile $(HANDOFF_SELFTEST_DIR)/wrong_corner --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	   --tile $(HANDOFF_SELFTEST_DIR)/wrong_corner --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
+	   --base $(HANDOFF_SELFTEST_DIR)/base; \
 	 check no_activity "no activity file" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
-	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power; \
+	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/base; \
+	 check missing_database "missing or empty view .*spmv_tile.odb" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(HANDOFF_SELFTEST_DIR)/missing_database --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
+	   --base $(HANDOFF_SELFTEST_DIR)/base; \
+	 check moved_base "differs from the base layers of release selftest: row 100 " \
+	   python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out --tile $(TILE_FINAL) --top $(TOP_FINAL) \
+	   --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/moved_base; \
+	 check no_digest "base layers of spmv_tile: no digest" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/no_digest; \
 	 check missing_table "missing .*spmv_cluster_fast_arrival" python3 scripts/integration_tables.py \
 	   --tables $(HANDOFF_SELFTEST_DIR)/tables --out $(HANDOFF_SELFTEST_DIR)/generated \
 	   --tile-netlist $(TILE_FINAL)/spmv_tile.v --top-netlist $(TOP_FINAL)/spmv_cluster.v \
@@ -513,3 +534,52 @@ unit-cells-selftest: $(UNITS_AFTER_DIR)/done
 	 check unparsed "unparsed line"; \
 	 check sum "cell lines add to"; \
 	 test $$failed -eq 0 && echo "unit-cells-selftest: every bad input failed"
+
+# spare cells by kind and by group at both levels, from the final DEFs as they stand, so that
+# this never starts a layout run
+
+.PHONY: spare-table spare-table-selftest
+
+SPARE_TILE_DEF ?= $(TILE_FINAL)/spmv_tile.def
+SPARE_TOP_DEF ?= $(TOP_FINAL)/spmv_cluster.def
+
+spare-table:
+	@python3 scripts/spare_table.py --tile $(SPARE_TILE_DEF) --top $(SPARE_TOP_DEF) --out doc/generated/spare_cells.rst
+
+# the table on copies of the tile's DEF, each of which must fail for its own reason: one spare
+# removed, one renamed to a member that the mix does not have, one of another cell, and every
+# spare removed; the final DEFs as they are must pass first
+SPARE_SELFTEST_DIR := build/spare_selftest
+
+spare-table-selftest:
+	@rm -rf $(SPARE_SELFTEST_DIR)
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@python3 scripts/spare_table.py --tile $(SPARE_TILE_DEF) --top $(SPARE_TOP_DEF) --out $(SPARE_SELFTEST_DIR)/good.rst \
+	  > $(SPARE_SELFTEST_DIR)/good.log 2>&1 || { echo "selftest spare-table: failed the final DEFs"; cat $(SPARE_SELFTEST_DIR)/good.log; exit 1; }
+	@awk '/^COMPONENTS / {inside = 1; $$2 -= 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 == "spare_core_05_xor2" {next} {print}' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/removed.def
+	@sed 's/^\( *- spare_core_05_\)inv_1 /\1inv_2 /' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/unknown_name.def
+	@sed 's/^\( *- spare_core_05_buf_0 \)BUFx2_ASAP7_75t_L /\1BUFx2_ASAP7_75t_R /' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/unknown_cell.def
+	@spares=$$(awk '/^COMPONENTS / {inside = 1} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" && $$2 ~ /^spare_/' \
+	  $(SPARE_TILE_DEF) | wc -l); \
+	 awk -v spares=$$spares '/^COMPONENTS / {inside = 1; $$2 -= spares} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 ~ /^spare_/ {next} {print}' $(SPARE_TILE_DEF) > $(SPARE_SELFTEST_DIR)/none.def
+	@for copy in removed unknown_name unknown_cell none; do \
+	   ! cmp -s $(SPARE_TILE_DEF) $(SPARE_SELFTEST_DIR)/$$copy.def || { echo "selftest spare-table: the $$copy copy is unchanged"; exit 1; }; \
+	 done
+	@failed=0; \
+	 check() { \
+	   name=$$1; reason=$$2; \
+	   if python3 scripts/spare_table.py --tile $(SPARE_SELFTEST_DIR)/$$name.def --top $(SPARE_TOP_DEF) \
+	       --out $(SPARE_SELFTEST_DIR)/$$name.rst > $(SPARE_SELFTEST_DIR)/$$name.log 2>&1; then \
+	     echo "selftest spare-table $$name: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$reason" $(SPARE_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest spare-table $$name: failed as it must: $$(grep -h "FAIL.*$$reason" $(SPARE_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest spare-table $$name: failed for another reason"; cat $(SPARE_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	   test ! -e $(SPARE_SELFTEST_DIR)/$$name.rst || { echo "selftest spare-table $$name: wrote a table"; failed=1; }; \
+	 }; \
+	 check removed "group spare_core_05 lacks xor2"; \
+	 check unknown_name "unknown spare instance spare_core_05_inv_2"; \
+	 check unknown_cell "spare_core_05_buf_0 is a BUFx2_ASAP7_75t_R"; \
+	 check none "spmv_tile holds no spare cells"; \
+	 test $$failed -eq 0 && echo "spare-table-selftest: every bad input failed"
