@@ -175,6 +175,19 @@ proc fix_spare_groups {} {
   puts "spares: $count cells fixed"
 }
 
+# centres of a domain's cells and of its ports, where the port buffers will stand
+proc spare_points {insts port_pattern exclude} {
+  set points [lmap inst $insts { inst_centre $inst }]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match $port_pattern $name] || [string match $exclude $name]} continue
+    if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
 # boxes where no group may stand: macros with their halo, placement blockages and the
 # channels between neighbouring tiles
 proc spare_forbidden {halo} {
@@ -242,19 +255,14 @@ proc spare_site {x y forbidden} {
   flow_fail "no site for a spare group near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
 }
 
-# groups of one domain added for its farthest uncovered cell until every cell lies within
-# reach of one. A group placed on that cell would cover mostly empty ground at the domain's
+# groups of one domain added for its farthest uncovered point, a cell or a port, until every
+# point lies within reach of one. A group placed on that cell would cover mostly empty ground at the domain's
 # edge, so it moves towards the centre of the uncovered cells within twice the reach of that
 # cell, by at most four fifths of the reach, and still covers it. Returns the centres placed.
-proc spare_cover {insts reach minimum forbidden} {
+proc spare_cover {points reach minimum forbidden} {
   set reach_dbu [ord::microns_to_dbu $reach]
   set step_dbu [expr {0.8 * $reach_dbu}]
-  set points {}
-  set nearest {}
-  foreach inst $insts {
-    lappend points [inst_centre $inst]
-    lappend nearest inf
-  }
+  set nearest [lrepeat [llength $points] inf]
   set placed {}
   set centre {}
   while {1} {

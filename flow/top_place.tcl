@@ -4,12 +4,11 @@ read_constraints constraints/spmv_cluster.sdc
 source $platform_dir/setRC.tcl
 set_dont_use [lsearch -all -inline -not $dont_use_cells SDF*]
 
-# timing-driven placement with the port buffers and the long-wire repeaters, which the spare
-# groups and the chain order are taken from
+# timing-driven placement with the long-wire repeaters, which the spare groups and the chain
+# order are taken from
 set density 0.60
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
-buffer_ports
 repair_design
 detailed_placement
 
@@ -22,15 +21,17 @@ source flow/spare_cells.tcl
 set cfg_groups_minimum 5
 set domains [spare_domains]
 set forbidden [spare_forbidden 2.0]
-set cfg_centres [spare_cover [dict get $domains cfg_clk] 45.0 $cfg_groups_minimum $forbidden]
-set core_centres [spare_cover [dict get $domains core_clk] 45.0 1 $forbidden]
+set cfg_points [spare_points [dict get $domains cfg_clk] cfg_* cfg_clk]
+set core_points [spare_points [dict get $domains core_clk] * cfg_*]
+set cfg_centres [spare_cover $cfg_points 45.0 $cfg_groups_minimum $forbidden]
+set core_centres [spare_cover $core_points 45.0 1 $forbidden]
 foreach {domain clock centres} [list cfg cfg_clk $cfg_centres core core_clk $core_centres] {
   set index 0
   foreach centre $centres {
     create_spare_group [format spare_${domain}_%02d $index] $clock {*}$centre
     incr index
   }
-  puts "spares: [llength $centres] groups on $clock for [llength [dict get $domains $clock]] cells"
+  puts "spares: [llength $centres] groups on $clock for [llength [dict get $domains $clock]] cells and their ports"
 }
 detailed_placement
 fix_spare_groups
@@ -125,8 +126,9 @@ foreach chain $chains {
 }
 check_constraints
 
-# repair with the chains in
+# port buffers and repair with the chains in
 estimate_parasitics -placement
+buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
