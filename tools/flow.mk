@@ -177,13 +177,19 @@ doc/images/spmv_tile.png: $(TILE_DIR)/picture.inputs
 	@QT_QPA_PLATFORM=offscreen IN_DEF=$(TILE_FINAL)/spmv_tile.def OUT_IMAGE=$@ \
 	 $(call run_logged,$(TILE_DIR)/picture.log,$(OPENROAD) -no_init -exit flow/tile_picture.tcl)
 
+# the spare groups marked on the GDS, drawn by KLayout
+$(eval $(call stage_inputs,$(TILE_DIR)/spare_picture.inputs,$(TILE_FINAL)/spmv_tile.gds $(TILE_FINAL)/spmv_tile.def scripts/spare_picture.py,))
+doc/images/spmv_tile_spares.png: $(TILE_DIR)/spare_picture.inputs
+	@$(call run_logged,$(TILE_DIR)/spare_picture.log,$(PYTHON_EXE) scripts/spare_picture.py --gds $(TILE_FINAL)/spmv_tile.gds \
+	  --def $(TILE_FINAL)/spmv_tile.def --out $@)
+
 tile-cts: $(TILE_DIR)/cts.odb
 tile-route: $(TILE_DIR)/routed.odb
 tile-eco: $(TILE_DIR)/eco.odb
 tile-final: $(TILE_FINAL)/spmv_tile.odb
 tile-gds: $(TILE_FINAL)/spmv_tile.gds
 tile-views: $(TILE_FINAL)/views.stamp
-tile-picture: doc/images/spmv_tile.png
+tile-picture: doc/images/spmv_tile.png doc/images/spmv_tile_spares.png
 tile-all: tile-gds tile-views tile-picture
 
 # top, with the tile as a hardened macro: the routed tile's views once they exist
@@ -337,12 +343,17 @@ doc/images/spmv_cluster.png: $(TOP_DIR)/picture.inputs
 	 OUT_ROUTED=doc/images/spmv_cluster_routed.png \
 	 $(call run_logged,$(TOP_DIR)/picture.log,$(OPENROAD) -no_init -exit flow/top_picture.tcl)
 
+$(eval $(call stage_inputs,$(TOP_DIR)/spare_picture.inputs,$(TOP_FINAL)/spmv_cluster.gds $(TOP_FINAL)/spmv_cluster.def scripts/spare_picture.py,))
+doc/images/spmv_cluster_spares.png: $(TOP_DIR)/spare_picture.inputs
+	@$(call run_logged,$(TOP_DIR)/spare_picture.log,$(PYTHON_EXE) scripts/spare_picture.py --gds $(TOP_FINAL)/spmv_cluster.gds \
+	  --def $(TOP_FINAL)/spmv_cluster.def --out $@)
+
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_FINAL)/spmv_cluster.odb
 top-gds: $(TOP_FINAL)/spmv_cluster.gds
-top-picture: doc/images/spmv_cluster.png
+top-picture: doc/images/spmv_cluster.png doc/images/spmv_cluster_spares.png
 top-views: $(TOP_FINAL)/views.stamp
 top-all: top-gds top-views top-picture
 
