@@ -31,12 +31,19 @@ if {$test_controls eq "held"} {
   set_case_analysis $test_level [get_ports scan_en]
 }
 
-# spare groups: each gate's enable is tied low, so the timer would stop the gate's clock in
-# every mode and leave its two flops and the scan paths out of them untimed; the enables are
-# taken as unknown instead, which times them as if the gates were open
-set spare_enables [get_pins -quiet spare_*_gate/ENA]
-if {[llength $spare_enables]} {
-  set_logic_dc $spare_enables
+# spare groups: each gate's enable is tied low, so in function its two flops never clock
+# and hold their power-up value. In shift mode the test enable opens the gate, which the
+# timer does not see past the tied enable. The layout flow, with the test controls free,
+# times the gates as in shift mode.
+set spare_gates [get_cells -quiet spare_*_gate]
+if {[llength $spare_gates]} {
+  if {$mode eq "shift" || $test_controls eq "free"} {
+    # the open gate passes the clock as an enable held high would
+    set_case_analysis 1 [get_pins spare_*_gate/ENA]
+  } else {
+    # the scan inputs after the unclocked flops hold their value
+    set_case_analysis 0 [get_pins spare_*_dff_*/QN]
+  }
 }
 
 # drivers and loads
