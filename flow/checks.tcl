@@ -45,6 +45,25 @@ proc check_constraints {} {
   }
   # messages of the timer itself, such as notes on the tile's model, are no findings
   set findings [join [lsearch -all -inline -not -regexp [split $findings "\n"] {^\[(INFO|WARNING)}] "\n"]
+
+  # the spare flops never clock in function, so with the test controls held their clock
+  # and scan pins are unclocked and unconstrained; a warning that lists only those goes
+  set kept {}
+  set header ""
+  set pins {}
+  foreach line [concat [split $findings "\n"] {Warning:}] {
+    if {[string match Warning:* $line]} {
+      set others [lsearch -all -inline -not -regexp $pins {^\s*spare_\S+_dff_[01]/(CLK|SI)$}]
+      if {[llength $others] || ![llength $pins]} {
+        lappend kept $header {*}$pins
+      }
+      set header $line
+      set pins {}
+    } elseif {[string trim $line] ne ""} {
+      lappend pins $line
+    }
+  }
+  set findings [join $kept "\n"]
   if {[string trim $findings] ne ""} {
     puts $findings
     flow_fail "timing is not fully constrained"
