@@ -115,12 +115,15 @@ foreach strip [split_by_counts $core_flops $counts] {
 }
 
 # a chain must not end on a synchronizer's first stage, whose output shift data would
-# then pass through the crossing check as an asynchronous path
+# then pass through the crossing check as an asynchronous path, nor on a spare flop, whose
+# output is held in function, so that its port would get no buffer; the last other flop
+# of the chain moves to its end
 set port 16
 foreach chain $chains {
-  if {[string match *_sync.first_stage* [[lindex $chain end] getName]]} {
-    set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+  for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+    if {![regexp {_sync\.first_stage|^spare_} [[lindex $chain $last] getName]]} break
   }
+  set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
   stitch_chain $chain "scan_in\[$port\]" "scan_out\[$port\]"
   incr port
 }
