@@ -7,6 +7,14 @@ set out_dir [file dirname $::env(OUT_DB)]
 set rules $platform_dir/rcx_patterns.rules
 set hold_margin 8
 
+# the functional round repairs setup and hold; a second round in shift mode repairs the
+# hold of the scan paths, which the functional constraints hold still
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set prefix [expr {$mode eq "func" ? "eco" : "${mode}_eco"}]
+
 # extraction drops the router's patches, so the routed database is saved first and
 # written again only after a repair has been routed
 write_db $::env(OUT_DB)
@@ -25,10 +33,10 @@ proc time_extracted {name} {
   list [sta::worst_slack -max] [sta::worst_slack -min]
 }
 
-lassign [time_extracted eco_before] setup_slack hold_slack
-puts [format "eco: setup %.1f ps, hold %.1f ps on the routed top" $setup_slack $hold_slack]
+lassign [time_extracted ${prefix}_before] setup_slack hold_slack
+puts [format "eco: %s setup %.1f ps, hold %.1f ps on the routed top" $mode $setup_slack $hold_slack]
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin} {
-  puts "eco: nothing to repair"
+  puts "eco: $mode, nothing to repair"
   exit
 }
 
@@ -43,10 +51,10 @@ filler_placement $fill_masters
 check_placement
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-puts "antenna violations: [check_antennas -report_file $out_dir/eco_antenna.rpt]"
+detailed_route -output_drc $out_dir/${prefix}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+puts "antenna violations: [check_antennas -report_file $out_dir/${prefix}_antenna.rpt]"
 check_supplies
 write_db $::env(OUT_DB)
 
-lassign [time_extracted eco_after] setup_slack hold_slack
-puts [format "eco: setup %.1f ps, hold %.1f ps after the repair" $setup_slack $hold_slack]
+lassign [time_extracted ${prefix}_after] setup_slack hold_slack
+puts [format "eco: %s setup %.1f ps, hold %.1f ps after the repair" $mode $setup_slack $hold_slack]
