@@ -299,12 +299,20 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.inputs
 	 $(call run_logged,$(TOP_DIR)/eco.log,$(LAYOUT) flow/top_eco.tcl)
 	@grep -h "^eco:" $(TOP_DIR)/eco.log
 
+# the same script in shift mode, for the hold of the scan paths
+$(eval $(call stage_inputs,$(TOP_DIR)/shift_eco.inputs,$(TOP_DIR)/eco.odb $(TOP_COMMON) flow/top_eco.tcl,))
+$(TOP_DIR)/shift_eco.odb: $(TOP_DIR)/shift_eco.inputs
+	@echo "shift-mode ECO of spmv_cluster"
+	@IN_DB=$(TOP_DIR)/eco.odb OUT_DB=$@ SIGNOFF_MODE=shift $(TOP_ENV) $(REPAIR_CORNERS) \
+	 $(call run_logged,$(TOP_DIR)/shift_eco.log,$(LAYOUT) flow/top_eco.tcl)
+	@grep -h "^eco:" $(TOP_DIR)/shift_eco.log
+
 # database, DEF, netlist and one SPEF per corner
-$(eval $(call stage_inputs,$(TOP_DIR)/final.inputs,$(TOP_DIR)/eco.odb $(TOP_COMMON) flow/top_final.tcl,))
+$(eval $(call stage_inputs,$(TOP_DIR)/final.inputs,$(TOP_DIR)/shift_eco.odb $(TOP_COMMON) flow/top_final.tcl,))
 $(TOP_FINAL)/spmv_cluster.odb: $(TOP_DIR)/final.inputs
 	@echo "final views of spmv_cluster"
 	@mkdir -p $(TOP_FINAL)
-	@IN_DB=$(TOP_DIR)/eco.odb OUT_DIR=$(TOP_FINAL) $(TOP_ENV) TIMING_CORNERS="slow typical fast" \
+	@IN_DB=$(TOP_DIR)/shift_eco.odb OUT_DIR=$(TOP_FINAL) $(TOP_ENV) TIMING_CORNERS="slow typical fast" \
 	 $(call run_logged,$(TOP_DIR)/final.log,$(LAYOUT) flow/top_final.tcl)
 	@grep -h "^final:\|^worst slack\|^tns" $(TOP_DIR)/final.log
 	@python3 scripts/vt_share.py $(TOP_FINAL)/spmv_cluster.v
@@ -350,7 +358,7 @@ doc/images/spmv_cluster_spares.png: $(TOP_DIR)/spare_picture.inputs
 
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/routed.odb
-top-eco: $(TOP_DIR)/eco.odb
+top-eco: $(TOP_DIR)/shift_eco.odb
 top-final: $(TOP_FINAL)/spmv_cluster.odb
 top-gds: $(TOP_FINAL)/spmv_cluster.gds
 top-picture: doc/images/spmv_cluster.png doc/images/spmv_cluster_spares.png
