@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Rows R1 to R8 come from the review of the first plan and R9 to R13 from
 the review of the revised plan. Rows R24 to R28 come from the review of the area and power
-recovery of release 1.1, which was reviewed in the same way. Other rows record faults that the protocol models, the
+recovery of release 1.1, and rows R32 to R36 from the review of the spare cells of release
+1.2, both reviewed in the same way. Other rows record faults that the protocol models, the
 RTL's own checks and the runs found. Each row gives the failing case, its severity, the
 fix now in the specification and the RTL, or the reason for none, and the test that
 covers it. Bench runs and unit benches are those of the verification plan in the
@@ -276,3 +277,49 @@ specification. A fault without a test says so.
      - high
      - The span rule covers every message kind.
      - ``collector_span`` tags run, ``chain.m`` seeded fault 8
+   * - R32
+     - About twelve open outputs a spare group, some 1,800 pins with the tiles flat, are
+       drivers without parasitics of a kind that the flat timing check does not list, so
+       it would fail as it did on the unread ports in top run 14.
+     - high
+     - A driver kind for a spare cell's open output, known by the spare instance's name
+       and passed only where its pin reaches nothing.
+     - flat timing at SS and FF on the release 1.2 layout, and the flat timing selftest
+       case in which a spare output that reaches a pin fails
+   * - R33
+     - One group near the configuration block holds 12 gates and two flops on one gate,
+       while the interrupt of release 1.3 needs two or three ``cfg_clk`` flops with their
+       own load enables (hold muxes, QN-only flops), a read-back decode and the
+       ``cfg_irq`` term, about 20 gates, so the first metal-only change could not be made.
+     - high
+     - The configuration block's groups are sized from a trial mapping of the release 1.3
+       change onto the placed release 1.2 netlist, with twice the cells of each kind that
+       it uses, in three groups or more. The interrupt's set rule is an event.
+     - the trial mapping's cells by kind and distance (spare run 01), the generated spare
+       table
+   * - R34
+     - The locked bench reads IRQ_ENABLE and IRQ_STATUS as one bit and expects exactly
+       0x1 at a job's end, so the RTL of release 1.3 would fail it.
+     - medium
+     - The release 1.3 patch carries the bench changes and the interrupt's cases. The
+       bench of release 1.2 stays as released.
+     - the bench runs of release 1.3 on its patched copy (not part of release 1.2)
+   * - R35
+     - The frozen comparison of a metal-only change compares the change with a rebuild of
+       the base, not with the base that was released, so a tool, thread-count or library
+       change moves the start and the result together and the check still passes, while
+       the masks would not fit the wafers.
+     - high
+     - A committed digest of each level's base layers, generated from the closing run's
+       layout, which every later build checks its rebuilt base against.
+     - ``make base-check`` in ``make signoff``, and its selftest, which fails on a cell
+       moved by one site
+   * - R36
+     - About 25 top groups spread by density would leave the dealer gaps of the SRAM band,
+       the crossbar and the long-wire repeaters beyond 50 um, and a reach rule that counts
+       any group's flops counts ``cfg_clk`` flops as cover for ``core_clk`` logic.
+     - medium
+     - Top groups are placed by coverage of each clock domain, added for the farthest
+       uncovered cell until every cell lies within 50 um of a group on its own clock.
+     - ``make spare-reach`` on the routed layout, and its selftest, which fails with a
+       group removed

@@ -943,6 +943,82 @@ top, 4           about 1,500 to 2,000     3,852, 3,852, 3,852 and 3,849, the
 
 The chains hold more than planned because both levels hold more flops than planned.
 
+
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers, so that a logic change found after the
+base layers are made can be made in the metal layers alone. Spares stand in groups of one
+fixed mix, chosen for the changes that this block most often needs: a control flop or two,
+an enable, a decode, a mux, and an inverted or buffered signal for a timing fix.
+
+========= ======================== ===== ================================================
+instance  cell                     count connections
+========= ======================== ===== ================================================
+gate      ``ICGx1_ASAP7_75t_R``    1     clock from the clock port's net of its domain,
+                                         enable tied low, test enable on ``test_mode``
+dff       ``SDFHx1_ASAP7_75t_R``   2     clock from the gate, D tied low, scan enable on
+                                         ``scan_en``, SI and QN in the chains
+inv       ``INVx1_ASAP7_75t_L``    2     input tied low, output open
+buf       ``BUFx2_ASAP7_75t_L``    2     input tied low, output open
+nand2     ``NAND2x1_ASAP7_75t_R``  2     inputs tied low, output open
+nor2      ``NOR2x1_ASAP7_75t_R``   2     inputs tied low, output open
+aoi22     ``AOI22x1_ASAP7_75t_R``  1     inputs tied low, output open
+oai22     ``OAI22x1_ASAP7_75t_R``  1     inputs tied low, output open
+xor2      ``XOR2x1_ASAP7_75t_R``   1     inputs tied low, output open
+ao22      ``AO22x1_ASAP7_75t_R``   1     inputs tied low, output open
+tielo     ``TIELOx1_ASAP7_75t_R``  1     drives every tied input of the group
+tiehi     ``TIEHIx1_ASAP7_75t_R``  1     output open
+========= ======================== ===== ================================================
+
+A group is named ``spare_<domain>_<NN>``, with domain ``core`` or ``cfg`` for the clock of
+its flops, and its cells ``spare_<domain>_<NN>_<instance>``. The flops never clock in
+function, because the gate's enable is tied low, and they shift and capture in test like
+every other flop, because the test enable opens the gate. They are stitched into the
+chains by location, and no chain ends on one.
+
+The groups are created after global placement, legalized with the other cells and fixed
+before the chains are stitched, so that no later stage moves them. The gates and ties on
+the group's tied net are dont_touch, so that sizing, buffering and repair leave them and
+their tied net as placed. The flops and the clock gate are not, because the tree builder
+and the hold repair of the chains connect to their pins, which a dont_touch cell refuses.
+The reach check holds every spare of the final layout to its cell in the mix and to its
+fixed place.
+
+The tile has 16 groups on a 4 by 4 grid of its core, centred at a quarter of the core's
+width and height apart, so every point of the core lies within (102.816 + 64.260) / 8 =
+20.9 um, Manhattan, of a group. The reach check allows 23 um for the groups' legalization.
+
+At the top the groups are placed by coverage of each clock domain. A register belongs to
+the domain of its clock, and every other cell to the domains of the registers whose data,
+enable or clock cones it lies in. The cones into the configuration block's output ports
+count with ``cfg_clk``, and a cell in no cone counts with ``core_clk``. After the
+timing-driven placement and the repair of long wires, a group is added for the farthest
+cell or port of a domain that lies beyond 45 um of the domain's groups, until none does.
+The group moves from that cell towards the centre of the uncovered cells within 90 um of
+it, by at most 36 um, and still covers it. The 5 um below the 50 um of the reach rule are
+kept for the cells that the clock tree and the later repair add. No group stands within
+2 um of a macro, in the keep-out or in a channel between tiles. The ``cfg_clk`` domain
+takes at least five groups, because the trial mapping of the first metal-only change
+(spare run 01) uses five NAND2, and twice that is ten, at two a group.
+
+In function the timer sees the spare flops unclocked, and the constraints hold their
+outputs, so the scan inputs after them are not timed in a mode that never shifts. The
+timer derives a gate's output from its tied enable alone and misses the test enable that
+opens it in shift mode, so in shift mode, and in the layout flow, where the test controls
+are free, the spare gates' enables are taken as high. The flops' scan paths are then timed
+and repaired like the others.
+
+================================= ===================== =====================
+figure                            tile                  top
+================================= ===================== =====================
+groups                            16                    53 on ``core_clk``,
+                                                        5 on ``cfg_clk``
+spare cells                       272                   986
+farthest cell from a group on     20.9 um               44.6 um (``core_clk``),
+its clock                                               23.0 um (``cfg_clk``)
+================================= ===================== =====================
+
 Verification plan
 -----------------
 
