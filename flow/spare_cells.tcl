@@ -256,17 +256,18 @@ proc spare_site {x y forbidden} {
 }
 
 # groups of one domain added for its farthest uncovered point, a cell or a port, until every
-# point lies within reach of one. A group placed on that cell would cover mostly empty ground at the domain's
+# point lies within reach of one of them or of the groups given, or until a given count of
+# groups stands. A group placed on that cell would cover mostly empty ground at the domain's
 # edge, so it moves towards the centre of the uncovered cells within twice the reach of that
 # cell, by at most four fifths of the reach, and still covers it. Returns the centres placed.
-proc spare_cover {points reach minimum forbidden} {
+proc spare_cover {points reach forbidden {given {}} {count 0}} {
   set reach_dbu [ord::microns_to_dbu $reach]
   set step_dbu [expr {0.8 * $reach_dbu}]
   set nearest [lrepeat [llength $points] inf]
   set placed {}
-  set centre {}
+  set new_centres $given
   while {1} {
-    if {[llength $centre]} {
+    foreach centre $new_centres {
       lassign $centre gx gy
       set updated {}
       foreach point $points distance $nearest {
@@ -286,25 +287,25 @@ proc spare_cover {points reach minimum forbidden} {
       }
       incr index
     }
-    if {$farthest < 0 || ($worst <= $reach_dbu && [llength $placed] >= $minimum)} break
+    if {$farthest < 0 || ($count ? [llength $placed] >= $count : $worst <= $reach_dbu)} break
 
     lassign [lindex $points $farthest] fx fy
     set sum_x 0.0
     set sum_y 0.0
-    set count 0
+    set uncovered 0
     foreach point $points distance $nearest {
       lassign $point px py
       if {$distance > $reach_dbu && abs($px - $fx) + abs($py - $fy) <= 2 * $reach_dbu} {
         set sum_x [expr {$sum_x + $px}]
         set sum_y [expr {$sum_y + $py}]
-        incr count
+        incr uncovered
       }
     }
     set x $fx
     set y $fy
-    if {$count} {
-      set dx [expr {$sum_x / $count - $fx}]
-      set dy [expr {$sum_y / $count - $fy}]
+    if {$uncovered} {
+      set dx [expr {$sum_x / $uncovered - $fx}]
+      set dy [expr {$sum_y / $uncovered - $fy}]
       set length [expr {abs($dx) + abs($dy)}]
       if {$length > $step_dbu} {
         set dx [expr {$dx * $step_dbu / $length}]
@@ -322,6 +323,7 @@ proc spare_cover {points reach minimum forbidden} {
       flow_fail "a spare group at ([ord::dbu_to_microns $gx], [ord::dbu_to_microns $gy]) um again leaves a cell beyond reach"
     }
     lappend placed $centre
+    set new_centres [list $centre]
   }
   return $placed
 }

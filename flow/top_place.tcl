@@ -14,17 +14,20 @@ detailed_placement
 
 # spare groups by coverage of each clock domain, added for the farthest uncovered cell of the
 # domain until every cell lies within 45 um of one on its own clock, 5 um inside the 50 um of the
-# specification for the cells that the tree and later repair add. The configuration
-# clock takes at least the groups that hold twice each kind that the trial mapping of the
-# first metal-only change uses: its five NAND2 need ten, at two a group.
+# specification for the cells that the tree and later repair add. The configuration block
+# takes its groups first, spread over its registers, as many as hold twice each kind that the
+# trial mapping of the first metal-only change uses: its five NAND2 need ten, at two a group.
 source flow/spare_cells.tcl
 set cfg_groups_minimum 5
 set domains [spare_domains]
 set forbidden [spare_forbidden 2.0]
+set block_registers [lsearch -all -inline -glob [lmap inst [dict get $domains cfg_clk] { $inst getName }] u_cfg_regs.*]
+set block_points [lmap name $block_registers { inst_centre [[ord::get_db_block] findInst $name] }]
 set cfg_points [spare_points [dict get $domains cfg_clk] cfg_* cfg_clk]
 set core_points [spare_points [dict get $domains core_clk] * cfg_*]
-set cfg_centres [spare_cover $cfg_points 45.0 $cfg_groups_minimum $forbidden]
-set core_centres [spare_cover $core_points 45.0 1 $forbidden]
+set cfg_centres [spare_cover $block_points 0.0 $forbidden {} $cfg_groups_minimum]
+lappend cfg_centres {*}[spare_cover $cfg_points 45.0 $forbidden $cfg_centres]
+set core_centres [spare_cover $core_points 45.0 $forbidden]
 foreach {domain clock centres} [list cfg cfg_clk $cfg_centres core core_clk $core_centres] {
   set index 0
   foreach centre $centres {
@@ -33,6 +36,7 @@ foreach {domain clock centres} [list cfg cfg_clk $cfg_centres core core_clk $cor
   }
   puts "spares: [llength $centres] groups on $clock for [llength [dict get $domains $clock]] cells and their ports"
 }
+puts "spares: the first $cfg_groups_minimum cfg_clk groups over [llength $block_points] registers of the configuration block"
 detailed_placement
 fix_spare_groups
 read_constraints constraints/spmv_cluster.sdc
