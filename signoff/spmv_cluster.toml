@@ -56,6 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the four top chains are stitched by location after the first placement"
 
+[[inserted]]
+hold = { "spare_*_gate/SE" = 1 }
+ports = []
+stage = "layout"
+reason = "the spare flops feed nothing in function, and with their gates closed by the tied enables the comparison cannot decide the state that they hold; with the spare gates' test enables held open each spare flop loads its tied-low D"
+
 # outputs that the AXI4 profile fixes: one ID, 64-byte read and 32-byte write beats, INCR
 # bursts, OKAY responses, and read addresses aligned to the 64-byte beat
 [[allow]]

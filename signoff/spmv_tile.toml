@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the two chains are stitched by location after the first placement"
 
+[[inserted]]
+hold = { "spare_*_gate/SE" = 1 }
+ports = []
+stage = "layout"
+reason = "the spare flops feed nothing in function, and with their gates closed by the tied enables the comparison cannot decide the state that they hold; with the spare gates' test enables held open each spare flop loads its tied-low D"
+
 # the bench of the cluster, which tests the tile in place, needs the SRAMs' models
 [[macro]]
 name = "fakeram_256x64"
