@@ -210,6 +210,26 @@ on them and are estimates:
 The clock arrival tables and the standard-cell shares leave the SRAMs out and do not rest
 on them.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers for metal-only changes. Each group
+holds a clock gate with two scan flops behind it, two inverters, two buffers, two NAND2,
+two NOR2, an AOI22, an OAI22, an XOR2, an AO22 and a tie pair, named
+``spare_<domain>_<NN>_<instance>`` (``spare_core_05_nand2_0``, and
+``u_tile_3/spare_core_05_nand2_0`` in a tile). Every input is tied low by the group's own
+tie-low cell and every output is open, except the flops' QN, which stand in the scan
+chains. The gate's enable is tied low and its test enable is ``test_mode``, so the spare
+flops shift and capture in test and never clock in function. The tile holds 16 groups on
+a 4 by 4 grid, and the top 60, placed so that every standard cell lies within 50 um
+(Manhattan) of a group whose flops are on its own clock, seven of them on ``cfg_clk``.
+``doc/generated/spare_cells.rst`` lists every group with its place and cells.
+
+The spare cells are fixed, and the constraints of both levels time them: in function the
+spare flops are held, in shift mode their gates are taken as open. A change that uses a
+spare flop must open its gate, for example by moving the gate's enable to the group's
+tie-high cell, and time the new paths in the functional mode of the changed constraints.
+
 Hand-off views
 --------------
 
