@@ -141,19 +141,24 @@ close $handle
 # reaches no other pin, so that no wire was drawn and the extractor had nothing to write.
 # The kit's full adder times its sum from its own carry pin, so the timer counts an unused
 # output of it as a driver. An input port that the design leaves unread has no wire either.
+# Spare cells are common gates whose outputs stay open until a metal change uses them, so
+# they are known by their instance names at their own level (spare_*), not by their cells.
 # Any other kind, and any partly annotated net, fails.
 set unwired_kinds {
-  {FAx1_ASAP7_75t_* CON} "full adder carry"
-  {FAx1_ASAP7_75t_* SN} "full adder sum"
-  {fakeram_* rd_out*} "SRAM read bit"
-  {port *} "unread input port"
+  {* * spare_*} "spare cell open output"
+  {FAx1_ASAP7_75t_* CON *} "full adder carry"
+  {FAx1_ASAP7_75t_* SN *} "full adder sum"
+  {fakeram_* rd_out* *} "SRAM read bit"
+  {port * *} "unread input port"
 }
 
 proc driver_kind {pin} {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set instance [get_cells -of_objects $pin]
+  set cell [get_property $instance ref_name]
   foreach {pattern kind} $::unwired_kinds {
-    lassign $pattern cell_pattern pin_pattern
-    if {[string match $cell_pattern $cell] && [string match $pin_pattern [$pin port_name]]} {
+    lassign $pattern cell_pattern pin_pattern instance_pattern
+    if {[string match $cell_pattern $cell] && [string match $pin_pattern [$pin port_name]]
+        && [string match $instance_pattern [get_name $instance]]} {
       return $kind
     }
   }
