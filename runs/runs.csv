@@ -51,3 +51,4 @@ power_06,2026-12-25,spmv_cluster,power,,,,,,,closing run of 1.1 flat power: idle
 release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,release bars on the closing run's build of 1.1: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed
 drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker
 base_01,2026-12-26,spmv_cluster,base check,,,,,,,release 1.1 rebuilt from ca1e489 with two threads: both levels' base equal to the closing run's digest (tile 88107 and top 326361 instances)
+flat_07,2026-12-26,spmv_cluster,flat timing,,,7.1,,,,func FF on the 1.1 build: the 5.9 ps port hold gap to top run 15 is the reference register alone (tile 5 register 5.9 ps earlier than the top's own); the top's figure holds and its SDC stays; spare case of the selftest fails 8 wired and passes 117 open outputs
