@@ -325,75 +325,76 @@ flat-session-%:
 # a tile SPEF with half of its nets left out, a tile SPEF without one net that a register
 # drives, a top SPEF without the net of an input port that is read, a core clock period cut
 # to 1,000 ps, and a tile in which a buffer that drives a pin is renamed as a spare and its
-# net left out, beside a spare group with open outputs at each level that must pass. The
-# cases run side by side with one thread each, about 10 GB a session; FLAT_SELFTEST_CASES
-# picks some of them.
+# net left out, beside a spare group with open outputs at each level that must pass. Each
+# case is a session with one thread of about 10 GB; make -j 2 runs two side by side.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
 FLAT_SELFTEST_CASES ?= missing half_spef one_net port_net period_cut spare_wired
-flat_selftest_case = $(if $(filter $(1),$(FLAT_SELFTEST_CASES)),$(2))
 
-flat-timing-selftest:
-	@rm -rf $(FLAT_SELFTEST_DIR)
-	@mkdir -p $(addprefix $(FLAT_SELFTEST_DIR)/,$(FLAT_SELFTEST_CASES))
-	@$(call flat_selftest_case,half_spef,\
-	  awk '/^\*D_NET/ {nets++} {lines[NR] = $$0} END {for (n = 1; n <= NR; n++) {if (lines[n] ~ /^\*D_NET/) kept++; if (kept <= nets / 2) print lines[n]}}' \
-	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/spmv_tile_slow.spef)
-	@$(call flat_selftest_case,one_net,\
-	  awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
-	  inside {block = block "\n" $$0; if ($$0 ~ /^\*P /) port = 1; if ($$0 ~ /^\*END/) {if (!dropped && !port) dropped = 1; else print block; inside = 0; port = 0}; next} {print}' \
-	  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/one_net_slow.spef && \
-	  test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/one_net_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TILE_DIR)/final/spmv_tile_slow.spef) - 1)))
-	@$(call flat_selftest_case,port_net,\
-	  awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
-	  inside {block = block "\n" $$0; if ($$0 ~ /^\*P rd_axi_rvalid /) hit = 1; if ($$0 ~ /^\*END/) {if (!hit) print block; inside = 0; hit = 0}; next} {print}' \
-	  $(TOP_DIR)/final/spmv_cluster_slow.spef > $(FLAT_SELFTEST_DIR)/port_net_slow.spef && \
-	  test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/port_net_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TOP_DIR)/final/spmv_cluster_slow.spef) - 1)))
-	@$(call flat_selftest_case,period_cut,\
-	  sed 's/^set core_period 1176$$/set core_period 1000/' $(FLAT_SDC) > $(FLAT_SELFTEST_DIR)/period_cut.sdc && \
-	  grep -q "^set core_period 1000$$" $(FLAT_SELFTEST_DIR)/period_cut.sdc)
-	@$(call flat_selftest_case,spare_wired,\
-	  python3 scripts/spare_copy.py $(FLAT_TILE_NETLIST) $(call flat_spef,$(FLAT_TILE_SPEF),slow) --module spmv_tile \
-	   --netlist-out $(FLAT_SELFTEST_DIR)/spare_tile.v --spef-out $(FLAT_SELFTEST_DIR)/spare_tile_slow.spef \
-	   --rename-driver spare_selftest_wired --open-group spare_selftest_open && \
-	  python3 scripts/spare_copy.py $(FLAT_TOP_NETLIST) $(call flat_spef,$(FLAT_TOP_SPEF),slow) --module spmv_cluster \
-	   --netlist-out $(FLAT_SELFTEST_DIR)/spare_top.v --spef-out $(FLAT_SELFTEST_DIR)/spare_top_slow.spef \
-	   --open-group spare_selftest_open)
+# for each case: the commands that write its inputs, the session's settings, and the text
+# of the failure that it must give
+flat_case_session_missing = FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/missing/absent.spef
+flat_case_failure_missing = missing tile_spef
+
+flat_case_inputs_half_spef = \
+  awk '/^\*D_NET/ {nets++} {lines[NR] = $$0} END {for (n = 1; n <= NR; n++) {if (lines[n] ~ /^\*D_NET/) kept++; if (kept <= nets / 2) print lines[n]}}' \
+  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/half_spef/tile_slow.spef
+flat_case_session_half_spef = FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/half_spef/tile_CORNER.spef
+flat_case_failure_half_spef = without parasitics
+
+flat_case_inputs_one_net = \
+  awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
+  inside {block = block "\n" $$0; if ($$0 ~ /^\*P /) port = 1; if ($$0 ~ /^\*END/) {if (!dropped && !port) dropped = 1; else print block; inside = 0; port = 0}; next} {print}' \
+  $(TILE_DIR)/final/spmv_tile_slow.spef > $(FLAT_SELFTEST_DIR)/one_net/tile_slow.spef && \
+  test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/one_net/tile_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TILE_DIR)/final/spmv_tile_slow.spef) - 1))
+flat_case_session_one_net = FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/one_net/tile_CORNER.spef
+flat_case_failure_one_net = of a kind not listed
+
+flat_case_inputs_port_net = \
+  awk '/^\*D_NET/ {block = $$0; inside = 1; next} \
+  inside {block = block "\n" $$0; if ($$0 ~ /^\*P rd_axi_rvalid /) hit = 1; if ($$0 ~ /^\*END/) {if (!hit) print block; inside = 0; hit = 0}; next} {print}' \
+  $(TOP_DIR)/final/spmv_cluster_slow.spef > $(FLAT_SELFTEST_DIR)/port_net/top_slow.spef && \
+  test $$(grep -c "^\*D_NET" $(FLAT_SELFTEST_DIR)/port_net/top_slow.spef) -eq $$(($$(grep -c "^\*D_NET" $(TOP_DIR)/final/spmv_cluster_slow.spef) - 1))
+flat_case_session_port_net = FLAT_TOP_SPEF=$(FLAT_SELFTEST_DIR)/port_net/top_CORNER.spef
+flat_case_failure_port_net = though wired to other pins
+
+flat_case_inputs_period_cut = \
+  sed 's/^set core_period 1176$$/set core_period 1000/' $(FLAT_SDC) > $(FLAT_SELFTEST_DIR)/period_cut/constraints.sdc && \
+  grep -q "^set core_period 1000$$" $(FLAT_SELFTEST_DIR)/period_cut/constraints.sdc
+flat_case_session_period_cut = FLAT_SDC=$(FLAT_SELFTEST_DIR)/period_cut/constraints.sdc
+flat_case_failure_period_cut = setup slack
+
+# the copies' netlists are written ahead of their SPEF, which must not be older
+flat_case_inputs_spare_wired = \
+  python3 scripts/spare_copy.py $(FLAT_TILE_NETLIST) $(call flat_spef,$(FLAT_TILE_SPEF),slow) --module spmv_tile \
+   --netlist-out $(FLAT_SELFTEST_DIR)/spare_wired/tile.v --spef-out $(FLAT_SELFTEST_DIR)/spare_wired/tile_slow.spef \
+   --rename-driver spare_selftest_wired --open-group spare_selftest_open && \
+  python3 scripts/spare_copy.py $(FLAT_TOP_NETLIST) $(call flat_spef,$(FLAT_TOP_SPEF),slow) --module spmv_cluster \
+   --netlist-out $(FLAT_SELFTEST_DIR)/spare_wired/top.v --spef-out $(FLAT_SELFTEST_DIR)/spare_wired/top_slow.spef \
+   --open-group spare_selftest_open
+flat_case_session_spare_wired = \
+  FLAT_TILE_NETLIST=$(FLAT_SELFTEST_DIR)/spare_wired/tile.v FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/spare_wired/tile_CORNER.spef \
+  FLAT_TOP_NETLIST=$(FLAT_SELFTEST_DIR)/spare_wired/top.v FLAT_TOP_SPEF=$(FLAT_SELFTEST_DIR)/spare_wired/top_CORNER.spef
+# only the eight copies of the wired spare may fail; the open outputs of both levels pass
+flat_case_failure_spare_wired = 8 drivers without parasitics, though wired to other pins (spare cell open output), first u_tile_0/spare_selftest_wired/
+flat_case_only_spare_wired = FAIL, 1 faults
+
+flat-selftest-case-%:
+	@rm -rf $(FLAT_SELFTEST_DIR)/$*
+	@mkdir -p $(FLAT_SELFTEST_DIR)/$*
+	@$(if $(flat_case_inputs_$*),$(flat_case_inputs_$*),true)
+	@$(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/$* FLAT_THREADS=1 \
+	  $(flat_case_session_$*) > /dev/null
+
+flat-timing-selftest: $(addprefix flat-selftest-case-,$(FLAT_SELFTEST_CASES))
 	@failed=0; \
 	 check() { \
-	   case " $(FLAT_SELFTEST_CASES) " in *" $${1%%/*} "*) ;; *) return ;; esac; \
-	   if grep -q "^0$$" $(FLAT_SELFTEST_DIR)/$$1/status.txt; then echo "selftest flat-timing $$1: passed a bad input"; failed=1; \
-	   elif grep -q "FAIL.*$$2" $(FLAT_SELFTEST_DIR)/$$1/sta.log && { [ -z "$$3" ] || grep -q "$$3" $(FLAT_SELFTEST_DIR)/$$1/sta.log; }; then \
-	     echo "selftest flat-timing $$1: failed as it must: $$(grep -h "FAIL.*$$2" $(FLAT_SELFTEST_DIR)/$$1/sta.log | head -n 1)"; \
-	   else echo "selftest flat-timing $$1: failed for another reason"; tail -n 3 $(FLAT_SELFTEST_DIR)/$$1/sta.log; failed=1; fi; \
+	   log=$(FLAT_SELFTEST_DIR)/$$1/func_slow/sta.log; \
+	   if grep -q "^0$$" $(FLAT_SELFTEST_DIR)/$$1/func_slow/status.txt; then echo "selftest flat-timing $$1: passed a bad input"; failed=1; \
+	   elif grep -q "FAIL.*$$2" $$log && { [ -z "$$3" ] || grep -q "$$3" $$log; }; then \
+	     echo "selftest flat-timing $$1: failed as it must: $$(grep -h "FAIL.*$$2" $$log | head -n 1)"; \
+	   else echo "selftest flat-timing $$1: failed for another reason"; tail -n 3 $$log; failed=1; fi; \
 	 }; \
-	 $(call flat_selftest_case,missing,\
-	  $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/missing FLAT_THREADS=1 \
-	   FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/absent.spef > /dev/null &) \
-	 $(call flat_selftest_case,half_spef,\
-	  $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/half_spef FLAT_THREADS=1 \
-	   FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/spmv_tile_CORNER.spef > /dev/null &) \
-	 $(call flat_selftest_case,one_net,\
-	  $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/one_net FLAT_THREADS=1 \
-	   FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/one_net_CORNER.spef > /dev/null &) \
-	 $(call flat_selftest_case,port_net,\
-	  $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/port_net FLAT_THREADS=1 \
-	   FLAT_TOP_SPEF=$(FLAT_SELFTEST_DIR)/port_net_CORNER.spef > /dev/null &) \
-	 $(call flat_selftest_case,period_cut,\
-	  $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/period_cut FLAT_THREADS=1 \
-	   FLAT_SDC=$(FLAT_SELFTEST_DIR)/period_cut.sdc > /dev/null &) \
-	 $(call flat_selftest_case,spare_wired,\
-	  $(MAKE) --no-print-directory flat-session-func_slow FLAT_DIR=$(FLAT_SELFTEST_DIR)/spare_wired FLAT_THREADS=1 \
-	   FLAT_TILE_NETLIST=$(FLAT_SELFTEST_DIR)/spare_tile.v FLAT_TILE_SPEF=$(FLAT_SELFTEST_DIR)/spare_tile_CORNER.spef \
-	   FLAT_TOP_NETLIST=$(FLAT_SELFTEST_DIR)/spare_top.v FLAT_TOP_SPEF=$(FLAT_SELFTEST_DIR)/spare_top_CORNER.spef > /dev/null &) \
-	 wait; \
-	 check missing/func_slow "missing tile_spef"; \
-	 check half_spef/func_slow "without parasitics"; \
-	 check one_net/func_slow "of a kind not listed"; \
-	 check port_net/func_slow "though wired to other pins"; \
-	 check period_cut/func_slow "setup slack"; \
-	 check spare_wired/func_slow \
-	  "8 drivers without parasitics, though wired to other pins (spare cell open output), first u_tile_0/spare_selftest_wired/" \
-	  "FAIL, 1 faults"; \
+	 $(foreach case,$(FLAT_SELFTEST_CASES),check $(case) "$(flat_case_failure_$(case))" "$(flat_case_only_$(case))";) \
 	 test $$failed -eq 0 && echo "flat-timing-selftest: every bad input failed"
 
 # flat power of the whole cluster at full load, two tiles and idle: the top's final netlist with
