@@ -113,6 +113,18 @@ note "$label: parasitics read after [expr {[clock seconds] - $started}] s"
 # constraints of the top, with the clock tree built
 set ::clock_tree_built 1
 source [dict get $inputs sdc]
+
+# the tiles' spare groups as the tile's own constraints take them: the gates open in shift
+# mode, the flops held in function
+set tile_spare_gates [get_cells -quiet u_tile_*/spare_*_gate]
+if {[llength $tile_spare_gates]} {
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_pins u_tile_*/spare_*_gate/ENA]
+  } else {
+    set_case_analysis 0 [get_pins u_tile_*/spare_*_dff_*/QN]
+  }
+  note "$label: [llength $tile_spare_gates] spare gates in the tiles taken as the tile's constraints take them"
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
