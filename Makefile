@@ -16,9 +16,11 @@ help:
 	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
 	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 
 include tools/flow.mk
 include tools/verify.mk
+include tools/spare_trial.mk
 include model/murphi/model.mk
 
 # reference model and cases
@@ -130,3 +132,15 @@ drc-coverage-selftest:
 	 elif grep -q "checked another GDS" build/verify/drc_selftest/run.log; then \
 	   echo "selftest drc-coverage: failed as it must: $$(tail -n 1 build/verify/drc_selftest/run.log)"; \
 	 else echo "selftest drc-coverage: failed for another reason"; cat build/verify/drc_selftest/run.log; exit 1; fi
+
+# release 1.3 trial: the error interrupt patched into a copy of rtl/, never into rtl/ itself
+
+.PHONY: spare-trial spare-trial-rtl
+
+spare-trial-rtl:
+	@rm -rf $(SPARE_TRIAL_DIR)/rtl
+	@mkdir -p $(SPARE_TRIAL_DIR)
+	@cp -r rtl $(SPARE_TRIAL_DIR)/rtl
+	@patch -s -d $(SPARE_TRIAL_DIR) -p1 --no-backup-if-mismatch < scripts/spare_trial/error_irq.patch
+
+spare-trial: spare-trial-lint spare-trial-check spare-trial-equiv spare-trial-selftest
