@@ -135,7 +135,7 @@ drc-coverage-selftest:
 
 # release 1.3 trial: the error interrupt patched into a copy of rtl/, never into rtl/ itself
 
-.PHONY: spare-trial spare-trial-rtl
+.PHONY: spare-trial spare-trial-rtl spare-trial-map spare-trial-map-selftest
 
 spare-trial-rtl:
 	@rm -rf $(SPARE_TRIAL_DIR)/rtl
@@ -143,4 +143,21 @@ spare-trial-rtl:
 	@cp -r rtl $(SPARE_TRIAL_DIR)/rtl
 	@patch -s -d $(SPARE_TRIAL_DIR) -p1 --no-backup-if-mismatch < scripts/spare_trial/error_irq.patch
 
-spare-trial: spare-trial-lint spare-trial-check spare-trial-equiv spare-trial-selftest
+# the mapping onto the cfg groups of a placed or final top; SPARE_TRIAL_DEF may name another build's
+SPARE_TRIAL_DEF ?= $(TOP_DIR)/placed.def
+
+spare-trial-map:
+	@mkdir -p $(SPARE_TRIAL_DIR)
+	@python3 scripts/spare_trial/map_spares.py $(SPARE_TRIAL_DEF) --report $(SPARE_TRIAL_DIR)/map.txt
+
+# with every cfg group but the first taken out of a copy, a kind runs out and the mapping must fail
+spare-trial-map-selftest:
+	@mkdir -p $(SPARE_TRIAL_DIR)/selftest
+	@grep -v -E '^ *- spare_cfg_(0[1-9]|[1-9][0-9])_' $(SPARE_TRIAL_DEF) > $(SPARE_TRIAL_DIR)/selftest/one_group.def
+	@if python3 scripts/spare_trial/map_spares.py $(SPARE_TRIAL_DIR)/selftest/one_group.def > $(SPARE_TRIAL_DIR)/selftest/one_group.log 2>&1; then \
+	  echo "spare-trial-map-selftest: the mapping passed a layout with one cfg group"; exit 1; fi
+	@grep -q "FAIL (no unused" $(SPARE_TRIAL_DIR)/selftest/one_group.log || \
+	  { tail -n 5 $(SPARE_TRIAL_DIR)/selftest/one_group.log; echo "spare-trial-map-selftest: failed for another reason"; exit 1; }
+	@echo "spare-trial-map-selftest: failed as it must: $$(tail -n 1 $(SPARE_TRIAL_DIR)/selftest/one_group.log)"
+
+spare-trial: spare-trial-lint spare-trial-check spare-trial-equiv spare-trial-selftest spare-trial-map spare-trial-map-selftest
