@@ -503,6 +503,8 @@ def main():
     say("")
     say(f"cells: {sum(len(v) for v in per_kind.values())}; farthest connection: mean {sum(measured) / len(measured):.1f} um, max {max(measured):.1f} um")
     used_groups = sorted({SPARE_NAME.match(spare).group(1) for spare in assigned.values()})
+    mix_groups = max([3] + [-(-2 * len(per_kind[kind]) // KINDS[kind][2]) for kind in per_kind])
+    say(f"groups of the fixed mix that hold twice every kind used: {mix_groups}")
     say(f"groups drawn on: {len(used_groups)} ({', '.join('spare_cfg_' + group for group in used_groups)})")
     if len(groups) < 3:
         say(f"sizing: FAIL, {len(groups)} cfg groups, at least 3 are asked for")
