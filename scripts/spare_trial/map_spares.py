@@ -467,6 +467,17 @@ def main():
     say(f"spare mapping of {os.path.basename(arguments.mapping)} on {arguments.def_file}")
     say(f"cfg groups: {len(groups)} ({', '.join(sorted(groups))})")
     say("")
+    block = [centre(name) for name in components if name.startswith(CONFIG)]
+    block_point = (sum(x for x, y in block) / len(block), sum(y for x, y in block) / len(block))
+    say(f"configuration block: {len(block)} flops around ({block_point[0]:.1f}, {block_point[1]:.1f}) um")
+    say(f"{'group':14} {'x um':>6} {'y um':>6} {'from block':>10}  cells drawn")
+    for group in sorted(groups):
+        members = [spare for kind in groups[group] for spare in groups[group][kind]]
+        points = [centre(spare) for spare in members]
+        point = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+        drawn = sum(1 for spare in assigned.values() if spare in members)
+        say(f"{group:14} {point[0]:6.1f} {point[1]:6.1f} {distance(point, block_point):10.1f}  {drawn}")
+    say("")
     say(f"{'tap or sink':20} {'nets':>4}  nearest driver or sink to the flops' group")
     group_point = centre(assigned[flops[0]]) if flops else centre(next(iter(assigned.values())))
     for port in sorted(places):
