@@ -278,6 +278,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")))
     parser.add_argument("--report", help="file for the report as well as standard output")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--within", type=float, help="count only cfg groups within this distance (um) of the configuration block")
     arguments = parser.parse_args()
 
     lines = []
@@ -310,10 +311,27 @@ def main():
         if kind is None or KINDS[kind][1] != master:
             sys.exit(f"map_spares: FAIL (spare {name} is a {master}, not a cell of the group's mix)")
         group = f"spare_cfg_{match.group(1)}"
-        spares.setdefault(kind, []).append(name)
         groups.setdefault(group, {}).setdefault(kind, []).append(name)
     if not groups:
         sys.exit(f"map_spares: FAIL (no spare_cfg groups in {arguments.def_file})")
+
+    def distance(point, other):
+        return abs(point[0] - other[0]) + abs(point[1] - other[1])
+
+    def middle(points):
+        return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+    block = [centre(name) for name in components if name.startswith(CONFIG)]
+    if not block:
+        sys.exit(f"map_spares: FAIL (no cell of {CONFIG.rstrip('.')} in {arguments.def_file})")
+    block_point = middle(block)
+    group_point = {group: middle([centre(spare) for kind in members for spare in members[kind]]) for group, members in groups.items()}
+    far = sorted(group for group in groups if arguments.within is not None and distance(group_point[group], block_point) > arguments.within)
+    for group in far:
+        del groups[group]
+    for members in groups.values():
+        for kind, names in members.items():
+            spares.setdefault(kind, []).extend(names)
 
     # tapped nets: flop pins by name, the rest by the function they compute
     pin_net = {}
@@ -384,9 +402,6 @@ def main():
     group_cells = [name for name, kind, pins in cells if kind in ("ICG", "TIEHI", "TIELO")]
     kind_of = {name: kind for name, kind, pins in cells}
     assigned = {}
-
-    def distance(point, other):
-        return abs(point[0] - other[0]) + abs(point[1] - other[1])
 
     def reach(name, point):
         """The nearest place of each connection from point, as [(um, what)]."""
@@ -466,16 +481,14 @@ def main():
     # report
     say(f"spare mapping of {os.path.basename(arguments.mapping)} on {arguments.def_file}")
     say(f"cfg groups: {len(groups)} ({', '.join(sorted(groups))})")
+    if far:
+        say(f"left out, farther than {arguments.within:g} um from the configuration block: {', '.join(far)}")
     say("")
-    block = [centre(name) for name in components if name.startswith(CONFIG)]
-    block_point = (sum(x for x, y in block) / len(block), sum(y for x, y in block) / len(block))
-    say(f"configuration block: {len(block)} flops around ({block_point[0]:.1f}, {block_point[1]:.1f}) um")
+    say(f"configuration block: {len(block)} named cells around ({block_point[0]:.1f}, {block_point[1]:.1f}) um")
     say(f"{'group':14} {'x um':>6} {'y um':>6} {'from block':>10}  cells drawn")
-    for group in sorted(groups):
-        members = [spare for kind in groups[group] for spare in groups[group][kind]]
-        points = [centre(spare) for spare in members]
-        point = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
-        drawn = sum(1 for spare in assigned.values() if spare in members)
+    for group in sorted(group_point):
+        point = group_point[group]
+        drawn = sum(1 for spare in assigned.values() if spare.startswith(group + "_")) if group in groups else "left out"
         say(f"{group:14} {point[0]:6.1f} {point[1]:6.1f} {distance(point, block_point):10.1f}  {drawn}")
     say("")
     say(f"{'tap or sink':20} {'nets':>4}  nearest driver or sink to the flops' group")
