@@ -16,18 +16,18 @@ STATUS.COLUMN_ERROR or STATUS.RESPONSE_ERROR rises, is cleared by writing 1, and
 over a clear in the same cycle. IRQ_ENABLE bit 1 enables it, both bits read back, and
 ``cfg_irq`` is the OR of both enabled bits.
 
-============================ ====================================================== ======
-Check                        What it does                                           Result
-============================ ====================================================== ======
-``make spare-trial-lint``    the patched top elaborates with the kit's cell models  pass
-``make spare-trial-check``   directed bench ``error_irq_tb`` on the patched block:   pass
-                             enables with and without strobe, ERROR on a column
-                             and a response error, no ERROR from a held level, W1C,
-                             set over clear, cfg_irq against the enabled bits
-``make spare-trial-equiv``   the hand mapping against the patch's added logic       pass
-``make spare-trial-selftest`` the bench with ERROR following the level, and the     both
-                             proof with a clear that ignores the written data        fail
-============================ ====================================================== ======
+============================= ======================================================== =========
+Target                        What it checks                                           Result
+============================= ======================================================== =========
+``make spare-trial-lint``     the patched top elaborates with the kit's cell models    pass
+``make spare-trial-check``    directed bench ``error_irq_tb`` on the patched block:    pass
+                              enables with and without strobe, ERROR on a column and
+                              on a response error, no ERROR from a held level, W1C,
+                              set over clear, ``cfg_irq`` against the enabled bits
+``make spare-trial-equiv``    the hand mapping against the patch's added logic         pass
+``make spare-trial-selftest`` the bench with ERROR following the level, and the proof  both fail
+                              with a clear that ignores the written data
+============================= ======================================================== =========
 
 Cells by kind
 -------------
@@ -143,7 +143,7 @@ TIEHI    1    5                2           -       -
 The longest connection averages 24.4 um over the 20 placed cells, 38.3 um at most, and the
 cells come from three groups (00, 03 and 04). The five groups hold at least twice each kind
 used, in more than three groups, so the rule is met, but with no slack in NAND2 (10 of 10).
-Two of the five groups lie 58 and 79 um from the block and serve other ``cfg_clk`` logic.
+Two of the five groups lie 58 and 79 um from the block, where coverage put them for other ``cfg_clk`` cells.
 Counted within 50 um of the block (``--within 50``, groups 00, 03 and 04) the rule fails for
 NAND2 (6 of 10), NOR2 (6 of 8) and AOI22, OAI22 and AO22 (3 of 4 each)::
 
