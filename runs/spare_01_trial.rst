@@ -143,9 +143,9 @@ TIEHI    1    5                2           -       -
 The longest connection averages 24.4 um over the 20 placed cells, 38.3 um at most, and the
 cells come from three groups (00, 03 and 04). The five groups hold at least twice each kind
 used, in more than three groups, so the rule is met, but with no slack in NAND2 (10 of 10).
-Two of the five groups lie 58 and 79 um from the block, where coverage put them for other ``cfg_clk`` cells.
-Counted within 50 um of the block (``--within 50``, groups 00, 03 and 04) the rule fails for
-NAND2 (6 of 10), NOR2 (6 of 8) and AOI22, OAI22 and AO22 (3 of 4 each)::
+Two of the five groups lie 58 and 79 um from the block, where coverage put them for other
+``cfg_clk`` cells. Counted within 50 um of the block (``--within 50``, groups 00, 03 and 04)
+the rule fails for NAND2 (6 of 10), NOR2 (6 of 8) and AOI22, OAI22 and AO22 (3 of 4 each)::
 
   sizing: FAIL, the cfg groups hold less than twice some kind that the mapping uses
 
