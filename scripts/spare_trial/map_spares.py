@@ -492,9 +492,9 @@ def main():
         say(f"{group:14} {point[0]:6.1f} {point[1]:6.1f} {distance(point, block_point):10.1f}  {drawn}")
     say("")
     say(f"{'tap or sink':20} {'nets':>4}  nearest driver or sink to the flops' group")
-    group_point = centre(assigned[flops[0]]) if flops else centre(next(iter(assigned.values())))
+    flop_point = centre(assigned[flops[0]]) if flops else centre(next(iter(assigned.values())))
     for port in sorted(places):
-        nearest = min(places[port], key=lambda place: distance(group_point, place[0]))
+        nearest = min(places[port], key=lambda place: distance(flop_point, place[0]))
         say(f"{port:20} {len(places[port]):4d}  {nearest[1]}")
     say("")
     say(f"{'cell':18} {'kind':6} {'spare':24} {'um':>6}  farthest connection")
