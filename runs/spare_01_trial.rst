@@ -81,19 +81,23 @@ drivers of its taps, the flops it feeds and the spares already given, and improv
 result by moves and swaps within a kind. The two flops take one group with its gate and
 tie-high. The script fails when a kind runs out.
 
-On the final DEF of the release 1.2 top, every tap was found (``rst`` on 27 nets of the
-reset tree, ``rst_n`` on 15, ``write_fire`` on 3, the rest on one or two). The five cfg groups
-placed by coverage lie as follows, measured from the middle of the configuration block's
-named cells at (15.3, 140.3) um:
+The release 1.2 top was mapped from its final DEF, which the base digest check finds equal to
+the base layers of release 1.2, and from its placed DEF. Every tap was found (``rst`` on 26
+nets of the reset tree, ``rst_n`` on 15, ``write_fire`` on 3, the rest on one or two). The
+layout holds seven cfg groups: five placed over the configuration block's registers before
+the cover, and two that the cover adds for other ``cfg_clk`` cells. They lie as follows,
+measured from the middle of the block's named cells at (15.3, 140.3) um:
 
 ============== ====== ====== ========== ===========
 Group          x um   y um   From block Cells drawn
 ============== ====== ====== ========== ===========
-spare_cfg_00   17.6   138.7  3.8        12
-spare_cfg_04   3.0    148.5  20.5       4
-spare_cfg_03   35.6   123.9  36.6       6
-spare_cfg_02   3.0    185.8  57.9       0
-spare_cfg_01   3.0    73.8   78.8       0
+spare_cfg_03   16.3   135.8  5.4        10
+spare_cfg_00   3.5    141.4  12.9       0
+spare_cfg_02   23.5   148.3  16.3       5
+spare_cfg_04   32.7   142.9  20.0       0
+spare_cfg_01   31.3   129.8  26.5       7
+spare_cfg_06   3.1    187.0  58.9       0
+spare_cfg_05   3.0    73.8   78.8       0
 ============== ====== ====== ========== ===========
 
 Each cell's distance is its longest connection, Manhattan, from the spare's centre to the
@@ -102,58 +106,70 @@ nearest driver of a tap, the flop it feeds or another spare of the mapping:
 ============== ====== ==================== ====== ==========================================
 Cell           Kind   Spare                um     Farthest connection
 ============== ====== ==================== ====== ==========================================
-u_tiehi        TIEHI  spare_cfg_00_tiehi   -      in the flops' group
-u_gate         ICG    spare_cfg_00_gate    -      in the flops' group
-u_enable_keep  NAND2  spare_cfg_00_nand2_1 31.9   spare_cfg_03_ao22
-u_enable_mux   AO22   spare_cfg_03_ao22    31.9   spare_cfg_00_nand2_1
-u_enable_next  NAND2  spare_cfg_03_nand2_0 30.5   spare_cfg_00_dff_0
-u_enable_flop  SDFH   spare_cfg_00_dff_0   32.0   spare_cfg_03_aoi22
-u_word_high    NAND2  spare_cfg_04_nand2_1 13.4   word[7:4] decode (``_53698_``)
-u_word_low     NAND2  spare_cfg_00_nand2_0 23.3   spare_cfg_04_nor2_0
-u_status_write NOR2   spare_cfg_04_nor2_0  25.9   spare_cfg_00_oai22
-u_error_keep   OAI22  spare_cfg_00_oai22   25.9   spare_cfg_04_nor2_0
-u_error_clear  INV    spare_cfg_00_inv_0   24.8   spare_cfg_04_nor2_1
-u_error_event  AO22   spare_cfg_00_ao22    12.0   STATUS.RESPONSE_ERROR flop
-u_error_n      INV    spare_cfg_04_inv_0   23.3   spare_cfg_00_dff_1
-u_error_hold   NOR2   spare_cfg_04_nor2_1  24.8   spare_cfg_00_inv_0
-u_error_next   NOR2   spare_cfg_00_nor2_0  23.7   spare_cfg_04_nor2_1
-u_error_flop   SDFH   spare_cfg_00_dff_1   34.0   spare_cfg_03_aoi22
-u_irq_terms    AOI22  spare_cfg_00_aoi22   8.7    IRQ_STATUS bit 0 (``_54470_``)
-u_irq_next     NOR2   spare_cfg_00_nor2_1  14.7   ``cfg_irq`` flop
-u_read_terms   AOI22  spare_cfg_03_aoi22   34.0   spare_cfg_00_dff_1
-u_read_off     NAND2  spare_cfg_03_nand2_1 20.6   read decode (``_54450_``)
-u_read_old_n   INV    spare_cfg_03_inv_0   14.1   old read mux output (``_54495_``)
-u_read_next    OAI22  spare_cfg_03_oai22   38.3   ``cfg_axi_rdata[1]`` flop
+u_tiehi        TIEHI  spare_cfg_03_tiehi   -      in the flops' group
+u_gate         ICG    spare_cfg_03_gate    -      in the flops' group
+u_enable_keep  NAND2  spare_cfg_02_nand2_1 13.0   write_strobe[0] (``_53717_``)
+u_enable_mux   AO22   spare_cfg_02_ao22    21.7   spare_cfg_03_dff_1
+u_enable_next  NAND2  spare_cfg_02_nand2_0 20.2   spare_cfg_03_dff_1
+u_enable_flop  SDFH   spare_cfg_03_dff_1   22.5   spare_cfg_01_aoi22
+u_word_high    NAND2  spare_cfg_03_nand2_0 10.5   word[7:4] decode (``rebuffer9467``)
+u_word_low     NAND2  spare_cfg_03_nand2_1 9.7    word[9:8,1:0] decode (``_53704_``)
+u_status_write NOR2   spare_cfg_03_nor2_0  21.5   spare_cfg_02_oai22
+u_error_keep   OAI22  spare_cfg_02_oai22   21.5   spare_cfg_03_nor2_0
+u_error_clear  INV    spare_cfg_02_inv_1   25.5   spare_cfg_01_nor2_0
+u_error_event  AO22   spare_cfg_01_ao22    11.6   STATUS.COLUMN_ERROR next (``_67213_``)
+u_error_n      INV    spare_cfg_03_inv_0   19.5   spare_cfg_01_nor2_0
+u_error_hold   NOR2   spare_cfg_01_nor2_0  25.5   spare_cfg_02_inv_1
+u_error_next   NOR2   spare_cfg_01_nor2_1  19.8   spare_cfg_03_dff_0
+u_error_flop   SDFH   spare_cfg_03_dff_0   20.4   spare_cfg_01_aoi22
+u_irq_terms    AOI22  spare_cfg_03_aoi22   11.0   IRQ_ENABLE bit 0 (``_54471_``)
+u_irq_next     NOR2   spare_cfg_03_nor2_1  12.4   ``cfg_irq`` flop
+u_read_terms   AOI22  spare_cfg_01_aoi22   22.5   spare_cfg_03_dff_1
+u_read_off     NAND2  spare_cfg_01_nand2_1 9.2    read decode (``_54450_``)
+u_read_old_n   INV    spare_cfg_01_inv_0   5.4    old read mux output (``_54495_``)
+u_read_next    OAI22  spare_cfg_01_oai22   30.3   ``cfg_axi_rdata[1]`` flop
 ============== ====== ==================== ====== ==========================================
 
-======== ==== ================ =========== ======= ======
-Kind     Used In the 5 groups  Twice used  Mean um Max um
-======== ==== ================ =========== ======= ======
-INV      3    10               6           20.8    24.8
-NAND2    5    10               10          23.9    31.9
-NOR2     4    10               8           22.3    25.9
-AOI22    2    5                4           21.4    34.0
-OAI22    2    5                4           32.1    38.3
-AO22     2    5                4           22.0    31.9
-SDFH     2    10               4           33.0    34.0
-ICG      1    5                2           -       -
-TIEHI    1    5                2           -       -
-======== ==== ================ =========== ======= ======
+======== ==== ================= ================== =========== ======= ======
+Kind     Used In the 7 groups   Within 50 um (5)   Twice used  Mean um Max um
+======== ==== ================= ================== =========== ======= ======
+INV      3    14                10                 6           16.8    25.5
+NAND2    5    14                10                 10          12.5    20.2
+NOR2     4    14                10                 8           19.8    25.5
+AOI22    2    7                 5                  4           16.7    22.5
+OAI22    2    7                 5                  4           25.9    30.3
+AO22     2    7                 5                  4           16.6    21.7
+SDFH     2    14                10                 4           21.5    22.5
+ICG      1    7                 5                  2           -       -
+TIEHI    1    7                 5                  2           -       -
+======== ==== ================= ================== =========== ======= ======
 
-The longest connection averages 24.4 um over the 20 placed cells, 38.3 um at most, and the
-cells come from three groups (00, 03 and 04). The five groups hold at least twice each kind
-used, in more than three groups, so the rule is met, but with no slack in NAND2 (10 of 10).
-Two of the five groups lie 58 and 79 um from the block, where coverage put them for other
-``cfg_clk`` cells. Counted within 50 um of the block (``--within 50``, groups 00, 03 and 04)
-the rule fails for NAND2 (6 of 10), NOR2 (6 of 8) and AOI22, OAI22 and AO22 (3 of 4 each)::
+The longest connection averages 17.7 um over the 20 placed cells and is 30.3 um at most, and
+the cells come from three groups (01, 02 and 03). The seven groups hold at least twice each
+kind used, and so do the five within 50 um of the block alone (``--within 50``)::
 
-  sizing: FAIL, the cfg groups hold less than twice some kind that the mapping uses
+  sizing: PASS, the cfg groups hold at least twice every kind used, in at least three groups
 
-On the placed DEF of the same build the taps and groups are the same but for buffers of the
-reset and write-fire nets, and the moves leave the error event in group 03, so the longest
-connection averages 25.7 um and reaches 56.6 um.
+The NAND2 of the five near groups are exactly twice those used (10 of 10), so a change that
+needs more NAND2 than this trial takes them from the two far groups or rebuilds them from
+other kinds. The placed DEF of the same build gives the same groups and taps but for buffers
+of the reset and write-fire nets: mean 17.5 um, at most 30.3 um, four groups drawn on.
 
-``make spare-trial-map-selftest`` copies the DEF without groups 01 to 04 and must fail; it
+An earlier layout of release 1.2, with the cfg groups placed by cover alone, had five of them,
+two of which lay 58 and 79 um from the block. The same mapping on it:
+
+=============================== ==================== ===================
+Figure                          Cover alone          Released layout
+=============================== ==================== ===================
+cfg groups (within 50 um)       5 (3)                7 (5)
+Nearest group from the block    3.8 um               5.4 um
+Longest connection, mean        24.4 um              17.7 um
+Longest connection, max         38.3 um              30.3 um
+Sizing, all cfg groups          PASS (NAND2 10/10)   PASS (NAND2 14/10)
+Sizing, within 50 um            FAIL (NAND2 6/10)    PASS (NAND2 10/10)
+=============================== ==================== ===================
+
+``make spare-trial-map-selftest`` copies the DEF without groups 01 to 06 and must fail; it
 did, with ``map_spares: FAIL (no unused AO22 left in the cfg groups for u_enable_mux)``.
 
 Left out and unchecked
