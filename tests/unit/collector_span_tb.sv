@@ -176,6 +176,8 @@ module collector_span_tb;
 
   // bounds and bars
   int span_bound = 128;
+  int span_word_bound = 64;
+  int late_delay = 80;
   int idle_limit = 16;
   bit finished_within_span = 1'b1;
   real rate_bar = 0.0;
@@ -520,6 +522,7 @@ module collector_span_tb;
   int     drain_word;
   int     youngest_admitted;
   int     span_most;
+  int     span_words_most;
   int     accepted_span_most;
 
   // accepted messages in port order, with the cycle each reached the head of its input buffer
@@ -777,6 +780,7 @@ module collector_span_tb;
     #0.001;
     if (rst_n && dealing) begin
       int span;
+      int span_words;
       int accepted_span;
       int open;
       int origin;
@@ -847,6 +851,13 @@ module collector_span_tb;
       end
       if (span > span_bound) begin
         fail($sformatf("rows %0d to %0d open, a span of %0d rows over the bound of %0d", 2 * origin, open, span, span_bound));
+      end
+      span_words = (open >= 2 * origin) ? open / 2 - origin + 1 : 0;
+      if (span_words > span_words_most) begin
+        span_words_most = span_words;
+      end
+      if (span_words > span_word_bound) begin
+        fail($sformatf("words %0d to %0d open, a span of %0d words over the bound of %0d", origin, open / 2, span_words, span_word_bound));
       end
       accepted_span = 0;
       for (int t = 0; t < 8; t++) begin
@@ -946,6 +957,7 @@ module collector_span_tb;
     drain_word = 0;
     youngest_admitted = -1;
     span_most = 0;
+    span_words_most = 0;
     accepted_span_most = 0;
     oldest_wait_most = 0;
     completing_wait_most = 0;
@@ -1040,8 +1052,8 @@ module collector_span_tb;
     if (span_most > span_run_most) begin
       span_run_most = span_most;
     end
-    $display("%0t: job of %0d %s rows at %h: %0d cycles, %0d of %0d dealer cycles stalled, span %0d rows (accepted %0d), longest waits %0d for the oldest word and %0d for a completing message, at most %0d tails and %0d heads waiting",
-      $time, rows, name, base, job_cycles, deal_stalls, deal_cycles, span_most, accepted_span_most, oldest_wait_most,
+    $display("%0t: job of %0d %s rows at %h: %0d cycles, %0d of %0d dealer cycles stalled, span %0d rows and %0d words (accepted %0d), longest waits %0d for the oldest word and %0d for a completing message, at most %0d tails and %0d heads waiting",
+      $time, rows, name, base, job_cycles, deal_stalls, deal_cycles, span_most, span_words_most, accepted_span_most, oldest_wait_most,
       completing_wait_most, open_tails_most, open_heads_most);
   endtask
 
@@ -1253,6 +1265,32 @@ module collector_span_tb;
     end
   endtask
 
+  // rows two a cycle (or one, with joins), the late parts shown delay cycles behind the rest:
+  // the odd rows, or the heads of the odd or of every row
+  task automatic late_job(input int rows, input int per_cycle, input int delay, input bit odd_only, input bit joins,
+                          input longint base);
+    directed_job(rows);
+    for (int r = 0; r < rows; r++) begin
+      if (joins && (!odd_only || r % 2 == 1)) begin
+        split_row(r);
+      end
+    end
+    start_job(rows, base);
+    for (int r = 0; r < rows; r++) begin
+      int shown;
+      shown = r / per_cycle;
+      if (odd_only && r % 2 == 0) begin
+        send(0, shown, r, FINISHED);
+      end else if (joins) begin
+        send(3, shown, r, TAIL);
+        send(7, shown + delay, r, HEAD);
+      end else begin
+        send(7, shown + delay, r, FINISHED);
+      end
+    end
+    finish_job(rows, base, $sformatf("late (%0d cycles)", delay));
+  endtask
+
   task automatic reset_dut();
     rst_n <= 1'b0;
     repeat (16) @(posedge clk);
@@ -1277,6 +1315,8 @@ module collector_span_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("span_bound=%d", span_bound));
+    void'($value$plusargs("span_words=%d", span_word_bound));
+    void'($value$plusargs("late_delay=%d", late_delay));
     void'($value$plusargs("idle_limit=%d", idle_limit));
     reset_dut();
     case (test_name)
@@ -1407,6 +1447,22 @@ module collector_span_tb;
         lag_hold = 22;
         lag_every = 100;
         run_job(3001, 40'h92_0000);
+      end
+      "late": begin
+        // the span reaches its bound while the odd rows or their heads are late
+        late_job(4096, 2, late_delay, 1'b1, 1'b0, 40'ha0_0000);
+        if (span_words_most != span_word_bound) begin
+          fail($sformatf("odd rows late: at most %0d words open, not the bound of %0d", span_words_most, span_word_bound));
+        end
+        late_job(2048, 1, 72, 1'b0, 1'b1, 40'ha1_0fe0);
+        if (open_tails_most < tail_entries - 5) begin
+          fail($sformatf("heads late: at most %0d tails waiting, so the tail part kept more than 5 of its %0d entries free",
+            open_tails_most, tail_entries));
+        end
+        late_job(4095, 2, late_delay, 1'b1, 1'b1, 40'ha2_0020);
+        if (span_words_most != span_word_bound) begin
+          fail($sformatf("heads of odd rows late: at most %0d words open, not the bound of %0d", span_words_most, span_word_bound));
+        end
       end
       "kept": begin
         kept_job(0, 40'hd0_0000);
