@@ -1265,6 +1265,54 @@ module collector_span_tb;
     end
   endtask
 
+  // Row 2O is two-run and both join parts are closed by younger rows whose other parts queue
+  // behind row 2O's own: heads behind its HEAD on tile 7, tails behind its TAIL on tile 4. Only
+  // the rule for the rows of O admits row 2O's parts. Tile 6 shows HEADs, which no tile but
+  // tile 7 sends in the cluster.
+  task automatic exempt_job(input int oldest, input longint base);
+    int rows;
+    int first;
+    int heads;
+    int tails;
+    heads = head_entries - kept_entries;
+    tails = tail_entries - kept_entries;
+    first = 2 * oldest;
+    rows = first + 2 + heads + tails;
+    directed_job(rows);
+    for (int r = first + 2; r < rows; r++) begin
+      split_row(r);
+    end
+    split_row(first);
+    start_job(rows, base);
+    for (int r = 0; r < first; r++) begin
+      send(5, 0, r, FINISHED);
+    end
+    send(5, 0, first + 1, FINISHED);
+    for (int r = first + 2; r < first + 2 + heads; r++) begin
+      send(6, 0, r, HEAD);
+    end
+    for (int r = first + 2 + heads; r < rows; r++) begin
+      send(r % 4, 0, r, TAIL);
+    end
+    send(4, 200, first, TAIL);
+    send(7, 200, first, HEAD);
+    for (int r = first + 2; r < first + 2 + heads; r++) begin
+      send(4, 200, r, TAIL);
+    end
+    for (int r = first + 2 + heads; r < rows; r++) begin
+      send(7, 200, r, HEAD);
+    end
+    finish_job(rows, base, $sformatf("both parts closed (word %0d)", oldest));
+    if (open_heads_most < heads || open_tails_most < tails) begin
+      fail($sformatf("at most %0d heads and %0d tails waited, so a part was open when row %0d's parts came", open_heads_most,
+        open_tails_most, first));
+    end
+    if (admitted_at(first, TAIL) < 0 || admitted_at(first, TAIL) != admitted_at(first, HEAD)) begin
+      fail($sformatf("row %0d's TAIL and HEAD admitted at %0d and %0d, not together", first, admitted_at(first, TAIL),
+        admitted_at(first, HEAD)));
+    end
+  endtask
+
   // rows two a cycle (or one, with joins), the late parts shown delay cycles behind the rest:
   // the odd rows, or the heads of the odd or of every row
   task automatic late_job(input int rows, input int per_cycle, input int delay, input bit odd_only, input bit joins,
@@ -1463,6 +1511,10 @@ module collector_span_tb;
         if (span_words_most != span_word_bound) begin
           fail($sformatf("heads of odd rows late: at most %0d words open, not the bound of %0d", span_words_most, span_word_bound));
         end
+      end
+      "exempt": begin
+        exempt_job(0, 40'hd8_0000);
+        exempt_job(100, 40'hd9_0fe0);
       end
       "kept": begin
         kept_job(0, 40'hd0_0000);
