@@ -55,6 +55,8 @@ collector_span +test=kept
 collector_span +test=edge
 collector_span +test=tags
 collector_span +test=full
+collector_span +test=late
+collector_span +test=exempt
 endef
 
 UNIT_DIR := $(VERIFY_DIR)/unit
