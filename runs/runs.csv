@@ -50,3 +50,5 @@ verify_12,2026-12-25,spmv_cluster,own checks,,,,,,,closing run of 1.1: unit 39 o
 power_06,2026-12-25,spmv_cluster,power,,,,,,,closing run of 1.1 flat power: idle 2.0% and two tiles 28.8% of 98.1 mW (cells and clock tree); SRAMs 40.3/12.0/2.3 mW against 44.2/43.8/20.6
 release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,release bars on the closing run's build of 1.1: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed
 drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker
+verify_13,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench late run: open span 64 of 64 words in the odd-row jobs and 30 of 32 tails with heads late; fails with a bound of 63 words or a delay of 40 or 60 cycles; collector late stays a listed miss
+verify_14,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench exempt run: both join parts closed by younger rows; passes as is and never ends with the oldest word's admission forced off; cluster bench passes either way (7751)
