@@ -1003,11 +1003,14 @@ bench               content
                     reads, response errors, a reset in mid-job
 ``collector``       window sizes and 4 KB crossings, random joins, a 5,000-cycle write
                     stall, two rows a cycle, a reset in mid-job
-``collector_span``  the collector driven by a model of the chain: the span of open rows from
-                    the oldest unwritten word asserted in every run, the window rule, jobs
-                    above 4,096 rows, short rows, tiles held beyond the lag, two rows and a
-                    HEAD and a TAIL a cycle, write back-pressure, and one run for each
-                    finding of the chain model (kept, edge, tags, full)
+``collector_span``  the collector driven by a model of the chain: the span of open rows and
+                    words from the oldest unwritten word asserted in every run, the window
+                    rule, jobs above 4,096 rows, short rows, tiles held beyond the lag, two
+                    rows and a HEAD and a TAIL a cycle, write back-pressure, one run for each
+                    finding of the chain model (kept, edge, tags, full), the ``collector``
+                    bench's late rows with the span driven to its bound of 64 words (late),
+                    and both join parts closed against the rows of the oldest word, which
+                    only the rule for that word admits (exempt)
 =================== ==========================================================================
 
 Directed arithmetic cases include exact results of 2^-126 - 2^-150 (flushed to zero),
