@@ -16,6 +16,7 @@ help:
 	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
 	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 
 include tools/flow.mk
 include tools/verify.mk
@@ -28,6 +29,30 @@ model-test:
 
 cases:
 	python3 model/make_cases.py
+
+# bounded checks of the surviving mutants that the equivalence proofs leave open, from a start of
+# zeros and the reset, with SymbiYosys; each passes when no output differs within its cycles
+MUTANT_BOUNDED := tile_9 tile_110
+MUTANT_BOUNDED_CYCLES ?= 20
+
+.PHONY: mutant-bounded mutant-bounded-selftest
+
+mutant-bounded:
+	@failed=0; \
+	 for job in $(MUTANT_BOUNDED); do \
+	   python3 scripts/mutant_bounded.py tests/mutants/$$job.txt build/verify/bounded/$$job --cycles $(MUTANT_BOUNDED_CYCLES) || failed=1; \
+	 done; \
+	 test $$failed -eq 0
+
+# a caught mutant of the tile's draw, which must show a difference
+mutant-bounded-selftest:
+	@mkdir -p build/verify/bounded
+	@if python3 scripts/mutant_bounded.py tests/mutants/selftest_tile_2.txt build/verify/bounded/selftest_tile_2 --cycles 10 \
+	     > build/verify/bounded/selftest.txt 2>&1; then \
+	   echo "mutant-bounded-selftest: a caught mutant showed no difference"; exit 1; \
+	 elif grep -q "difference at step" build/verify/bounded/selftest.txt; then \
+	   echo "mutant-bounded-selftest: failed as it must: $$(cat build/verify/bounded/selftest.txt)"; \
+	 else cat build/verify/bounded/selftest.txt; exit 1; fi
 
 # sign-off checks on the sources
 
