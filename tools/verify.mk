@@ -18,7 +18,7 @@ tools-present:
 	 done; \
 	 test $$missing -eq 0
 
-verify: unit tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains top-scan-sim \
+verify: unit mutant-proofs tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains top-scan-sim \
         tile-scan-sim
 	@echo "verify: all checks passed"
 
@@ -112,6 +112,32 @@ top-equiv: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
 	 EQ_FILES="$(TOP_RTL)" EQ_BLACKBOXES=spmv_tile EQ_MACRO_LIBS=$(TOP_CHECK_TILE_VIEWS)/spmv_tile_slow.lib \
 	 EQ_SDC=constraints/spmv_cluster.sdc EQ_CLOCKS="core_clk cfg_clk" EQ_BUDGET=1800 SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	 tools/eqcheck.sh
+
+# surviving mutants of the sign-off draws, each mutant's RTL unit proved equal to the unit as
+# written; tests/mutants/NAME.txt gives the unit and the edit. The survivors in
+# MUTANT_OPEN are not proved, and their jobs must still end without a proof.
+MUTANT_DIR := $(VERIFY_DIR)/mutants
+MUTANT_PROOFS := top_110 tile_14_valid tile_24_valid
+MUTANT_OPEN := top_10 top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110
+
+.PHONY: mutant-proofs mutant-proofs-open
+
+mutant-proofs:
+	@failed=0; \
+	 for job in $(MUTANT_PROOFS); do \
+	   tools/mutant_equiv.sh tests/mutants/$$job.txt $(MUTANT_DIR)/$$job || failed=1; \
+	 done; \
+	 test $$failed -eq 0 && echo "mutant-proofs: $(words $(MUTANT_PROOFS)) mutants proved equivalent"
+
+# the open jobs take up to 15 minutes each
+mutant-proofs-open: | $(MUTANT_DIR)/
+	@failed=0; \
+	 for job in $(MUTANT_OPEN); do \
+	   if tools/mutant_equiv.sh tests/mutants/$$job.txt $(MUTANT_DIR)/$$job > $(MUTANT_DIR)/$$job.txt 2>&1; then \
+	     echo "mutant $$job: now proved, move it to MUTANT_PROOFS"; failed=1; \
+	   else head -n 1 $(MUTANT_DIR)/$$job.txt; fi; \
+	 done; \
+	 test $$failed -eq 0
 
 # scan shift through both tile chains, in the placed or routed netlist with the kit's cell models
 
@@ -229,6 +255,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,power-ratio-missing,python3 scripts/power_ratio.py $(foreach load,full partial idle,--$(load) $(SELFTEST_DIR)/power/$(subst partial,missing,$(load)) --levels-$(load) $(SELFTEST_DIR)/power/$(load) --tile-$(load) $(SELFTEST_DIR)/power/$(load))) \
 	 $(call expect_fail,scan-chains,python3 scripts/scan_chains.py $(SELFTEST_DIR)/tile_chain_cut.v --chains 2 > $(SELFTEST_DIR)/chains_run.log; status=$$?; cat $(SELFTEST_DIR)/chains_run.log; grep -q "reaches 0 scan inputs" $(SELFTEST_DIR)/chains_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,tile-scan-sim,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-scan-sim TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_scan_enable_cut.v SCAN_DIR=$(SELFTEST_DIR)/scan) \
+	 $(call expect_fail,mutant-proofs,tools/mutant_equiv.sh tests/mutants/selftest_tile_2.txt $(SELFTEST_DIR)/mutant; status=$$?; grep -q NOT-EQUIVALENT $(SELFTEST_DIR)/mutant/run.log || exit 0; exit $$status) \
 	 $(call expect_fail,tile-equiv,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-equiv TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
 	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
 
