@@ -31,16 +31,16 @@ cases:
 	python3 model/make_cases.py
 
 # bounded checks of the surviving mutants that the equivalence proofs leave open, from a start of
-# zeros and the reset, with SymbiYosys; each passes when no output differs within its cycles
-MUTANT_BOUNDED := tile_9 tile_110
-MUTANT_BOUNDED_CYCLES ?= 20
+# zeros and the reset, with SymbiYosys; each passes when no output differs within the job's
+# cycles (12 unless it says), and takes up to half an hour
+MUTANT_BOUNDED := tile_9 tile_110 tile_1 tile_106_tile top_17 top_103
 
 .PHONY: mutant-bounded mutant-bounded-selftest
 
 mutant-bounded:
 	@failed=0; \
 	 for job in $(MUTANT_BOUNDED); do \
-	   python3 scripts/mutant_bounded.py tests/mutants/$$job.txt build/verify/bounded/$$job --cycles $(MUTANT_BOUNDED_CYCLES) || failed=1; \
+	   python3 scripts/mutant_bounded.py tests/mutants/$$job.txt build/verify/bounded/$$job || failed=1; \
 	 done; \
 	 test $$failed -eq 0
 

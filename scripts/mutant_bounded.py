@@ -13,7 +13,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("job")
 parser.add_argument("out")
-parser.add_argument("--cycles", type=int, default=20, help="clock cycles checked after the reset")
+parser.add_argument("--cycles", type=int, help="clock cycles checked after the reset, else the job's")
 parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args()
 
@@ -47,7 +47,8 @@ unit = keys["unit"]
 files = keys["files"].split()
 clock = keys["clocks"]
 reset_port, reset_level, reset_ticks = keys["reset"].split()
-depth = 2 * (int(reset_ticks) + arguments.cycles) + 2
+cycles = arguments.cycles or int(keys.get("cycles", "12"))
+depth = 2 * (int(reset_ticks) + cycles) + 2
 # held inputs, a whole port or one bit of it (name[bit]=value)
 holds = {}
 for hold in keys.get("hold", "").split():
@@ -84,15 +85,19 @@ for key, value in edits:
 
 # the clock gate cell in a form without a latch, and the SRAM as the benches model it; the
 # units' own assertions are left out, since their inputs are free here
-models = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv"]
+# The cell stays a box through the front end, which flattens all that it elaborates.
+stub = out / "clock_gate_cell.sv"
+stub.write_text("(* blackbox *)\nmodule ICGx1_ASAP7_75t_R (\n  input  logic CLK,\n  input  logic ENA,\n"
+                "  input  logic SE,\n  output logic GCLK\n);\nendmodule\n")
+models = [str(stub), "tb/models/fakeram_256x64.sv"]
 cell = pathlib.Path("tests/mutants/clock_gate_cell.il").resolve()
 
 
 def read(files_list):
     listed = " ".join(str(pathlib.Path(f).resolve()) for f in models + files_list)
-    return (f"read_slang --top {unit} {listed}\nhierarchy -top {unit}\nproc\n"
-            f"delete ICGx1_ASAP7_75t_R\nread_rtlil {cell}\nhierarchy -top {unit}\n"
-            "flatten\nchformal -remove\nmemory\nopt_clean\n")
+    return (f"read_slang --top {unit} {listed}\nread_rtlil -overwrite {cell}\nhierarchy -top {unit}\nproc\n"
+            "flatten\nchformal -remove\nmemory\nopt_clean\n"
+            "select -assert-none t:ICGx1_ASAP7_75t_R t:$dlatch\n")
 
 
 script = (read(files) + f"rename {unit} gold\ndesign -stash gold\n" + read(mutant_files)
@@ -122,6 +127,8 @@ lines += [f"  input free_reset", ");", "", "  reg clock = 1'b0;", "  reg [7:0] t
 lines += [f"  wire [{len(data['bits']) - 1}:0] {port};" for port, data in ports.items()
           if data["direction"] == "output" and port.startswith("gold_")]
 lines += [f"  reg [{inputs[port] - 1}:0] {port}_taken = '0;" for port in free]
+lines += [f"  wire [{inputs['in_' + port] - 1}:0] in_{port}_taken = {bits[None]};" for port, bits in holds.items()
+          if None in bits]
 lines += ["", "  always @($global_clock) clock <= !clock;", "",
           "  // inputs change only after a rising edge, as from the registers of a neighbour",
           "  always @(posedge clock) begin", "    if (ticks != 8'd255) ticks <= ticks + 8'd1;",
@@ -177,13 +184,14 @@ except subprocess.TimeoutExpired as expired:
     log = (expired.stdout or b"").decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
     (out / "sby.log").write_text(log)
     steps = re.findall(r"Checking assertions in step (\d+)", log)
-    reached = (int(steps[-1]) // 2 - int(reset_ticks)) if steps else 0
+    # the last step named was still being checked
+    reached = ((int(steps[-1]) - 1) // 2 - int(reset_ticks)) if steps else 0
     print(f"bounded {name}: no difference in {max(reached, 0)} clock cycles after the reset, time-out after {arguments.timeout} s")
     sys.exit(1)
 (out / "sby.log").write_text(log)
 steps = re.findall(r"Checking assertions in step (\d+)", log)
 if "DONE (PASS" in log:
-    print(f"bounded {name}: no difference in {arguments.cycles} clock cycles after the reset ({depth} steps)")
+    print(f"bounded {name}: no difference in {cycles} clock cycles after the reset ({depth} steps)")
     sys.exit(0)
 if "Assert failed" in log or "DONE (FAIL" in log:
     print(f"bounded {name}: difference at step {steps[-1] if steps else '?'}, trace in {out}/bounded/engine_0")
