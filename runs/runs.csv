@@ -52,3 +52,4 @@ release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,release bars o
 drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker
 verify_13,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench late run: open span 64 of 64 words in the odd-row jobs and 30 of 32 tails with heads late; fails with a bound of 63 words or a delay of 40 or 60 cycles; collector late stays a listed miss
 verify_14,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench exempt run: both join parts closed by younger rows; passes as is and never ends with the oldest word's admission forced off; cluster bench passes either way (7751)
+verify_15,2026-12-26,spmv_cluster,mutant proofs,,,,,,,ten survivors of release 1.1: top 110 proved equivalent; tile 14 and 24 proved on the fields defined while res_valid; top 17 103 tile 1 9 110 no difference in 7 to 12 bounded cycles; tile 106 differs only with a response ahead of its credit; top 10 undecided
