@@ -1075,8 +1075,8 @@ test, not to a waiver.
 
 The sign-off command's draw of 150 mutants at the top left four survivors in the closing
 run of release 1.1 (top run 15). Each changes no output of the design, which the command
-could not prove within its time on a design of this size. The verdicts come from reading
-the RTL, and none is proved:
+could not prove within its time on a design of this size. The verdicts below come from
+reading the RTL, and the checks of each are given after the tile's table:
 
 ======== ================================================= ================================
 mutant   change                                            status
@@ -1105,7 +1105,7 @@ The tile's own draw of 150 mutants, on the tile with 27 contexts, left seven sur
 a development run before the closing run. One is answered with a better test, one is a
 gap that the cluster bench cannot reach, and five change no output. These verdicts come
 from reading the RTL and the netlist and from comparing the tile's ports in scratch
-benches, and none is proved:
+benches:
 
 ======== ================================================= ================================
 mutant   change                                            status
@@ -1138,4 +1138,17 @@ mutant   change                                            status
                                                             is pushed again before it is
                                                             read
 ======== ================================================= ================================
+
+Each of the ten survivors of the closing runs (the top's 10, 17, 103 and 110, the tile's 1,
+9, 14, 24, 106 and 110) is compared, as an edit of a copy of the RTL, with its RTL unit
+(verify run 15, ``tests/mutants``). The top's
+110 is proved equivalent. The tile's 14 and 24 differ only in ``res_value``, ``res_row``
+and ``res_kind`` while ``res_valid`` is 0, which the interface leaves free, and are proved
+equal while it is 1. The tile's 106 changes ``str_credit`` where a gather response comes
+ahead of its credit, which the interface table allows and the credit loop of the replay
+queue rules out. For the top's 17 and 103 and the tile's 1, 9 and 110 the equivalence
+checker is undecided, or differs only with inputs that the interface rules out, and a
+bounded check with the tile's neighbours held to the interface finds no difference in 7 to
+12 cycles after the reset. The top's 10 is not decided: the bank is a box to the checker,
+and with its model as logic the bounded check does not get past the reset.
 
