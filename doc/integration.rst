@@ -223,12 +223,15 @@ chains. The gate's enable is tied low and its test enable is ``test_mode``, so t
 flops shift and capture in test and never clock in function. The tile holds 16 groups on
 a 4 by 4 grid, and the top 60, placed so that every standard cell lies within 50 um
 (Manhattan) of a group whose flops are on its own clock, seven of them on ``cfg_clk``.
-``doc/generated/spare_cells.rst`` lists every group with its place and cells.
+The table below, generated from the final layouts, lists every group with its place and
+cells.
 
 The spare cells are fixed, and the constraints of both levels time them: in function the
 spare flops are held, in shift mode their gates are taken as open. A change that uses a
 spare flop must open its gate, for example by moving the gate's enable to the group's
 tie-high cell, and time the new paths in the functional mode of the changed constraints.
+
+.. include:: generated/spare_cells.rst
 
 Hand-off views
 --------------
