@@ -105,7 +105,9 @@ specification. A fault without a test says so.
      - A completing part or row takes no new entry, the last free entry is kept for the
        oldest row not yet received, and J and PP are 64.
      - backpressure run (``backpressure_joins``: 2,500-cycle write stalls with a join every
-       wave), ``collector`` stall and late runs, ``chain.m`` seeded faults 3 and 6
+       wave), ``collector`` stall run, ``collector_span`` late and exempt runs (verify runs
+       13 and 14; the ``collector`` late run is a listed miss), ``chain.m`` seeded faults 3
+       and 6
    * - R11
      - Fixed 16-beat bursts could cross a 4 KB boundary and read past the end of the
        record or x data.
@@ -163,7 +165,10 @@ specification. A fault without a test says so.
      - The collector tracks the oldest unwritten y word, always admits its rows and any
        message whose partner waits, and keeps two join entries for it.
      - ``collector`` late run (odd rows and heads up to 72 cycles late: three jobs that
-       hang on the old RTL and pass on the new)
+       hang on the old RTL and pass on the new), a listed miss since release 1.1 removed
+       the threshold that its bar counted; ``collector_span`` late run, with the span
+       reaching its bound of 64 words (verify run 13); ``collector_span`` exempt run, which
+       deadlocks without the rule for the oldest word (verify run 14)
    * - R18
      - The chain model overflowed a small carry buffer. With rows of two in lanes 0 and 1
        alternating with empty rows, and tile 1's gathers answered late, tile 0 sent three
@@ -228,7 +233,8 @@ specification. A fault without a test says so.
        oldest unwritten word at the grant rate, with the join and write latency and one
        tile's 22-wave lag: 64 words (128 rows), derived in the specification. Every message
        is admitted only within that span.
-     - span assertion in ``collector_span`` (every run), its edge and tags runs,
+     - span assertion in ``collector_span`` (every run, in words; reached in the late run,
+       verify run 13), its edge and tags runs,
        ``windows``, workload figure, ``chain.m``
    * - R26
      - A tighter lag bound on the dealer to save entries: the dealer sees only stream
@@ -323,3 +329,27 @@ specification. A fault without a test says so.
        uncovered cell until every cell lies within 50 um of a group on its own clock.
      - ``make spare-reach`` on the routed layout, and its selftest, which fails with a
        group removed
+   * - R37
+     - The join buffer's rule for the oldest word was exercised by no run, so that forcing
+       it off failed nothing.
+     - medium
+     - None to the design. A run closes both join parts with younger rows whose other
+       parts queue behind the oldest word's row, so that only the rule admits that row.
+     - ``collector_span`` exempt run (verify run 14)
+   * - R38
+     - A spare gate's enable is tied low, and the timer derives the gate's output from
+       that enable alone, so in shift mode too it saw the spare flops unclocked and the
+       scan inputs after them unconstrained (30 endpoints in the tile's first sign-off
+       timing run). Found by sign-off.
+     - high
+     - The constraints take the spare gates' enables as high in shift mode, where the
+       test enable opens them, and hold the spare flops' outputs in function.
+     - sign-off's constrained and slack checks in both modes at both levels, flat timing
+       in shift mode
+   * - R39
+     - A spare flop is clocked from a gate near the root of the tree, about 55 ps ahead
+       of the deeply gated flops after it in a chain, and the top's functional flow never
+       times the scan paths: shift hold missed by 26 ps at FF. Found by sign-off.
+     - high
+     - A second ECO round on the routed top repairs hold in shift mode.
+     - sign-off's slack check in shift mode at FF

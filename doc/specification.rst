@@ -928,17 +928,19 @@ into four strips by x, and the flops of ``cfg_clk`` close the chain of the strip
 to them. Shift data crosses from ``core_clk`` to ``cfg_clk`` flops only, since the
 ``cfg_clk`` tree ends about 400 ps earlier than the ``core_clk`` tree and the capture
 edge then comes first, which adds to the hold margin. Chains never end on a
-synchronizer's first stage and are stitched by location after the first global placement. For ``tile_id`` < 4
+synchronizer's first stage or on a spare flop, and are stitched by location after the
+spare groups are fixed. For ``tile_id`` < 4
 the tile's chains enter on its west side and leave on its east side, otherwise the
 reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
 
 ================ ======================== ==========================================
 chains           planned flops a chain    measured
 ================ ======================== ==========================================
-tile, 2          about 1,500 to 2,000     3,306 each (tile run 11)
-top, 4           about 1,500 to 2,000     3,852, 3,852, 3,852 and 3,849, the
-                                          ``cfg_clk`` flops in one of them (top run
-                                          11)
+tile, 2          about 1,500 to 2,000     3,322 each, 32 spare flops among them
+                                          (tile run 14)
+top, 4           about 1,500 to 2,000     3,192, 3,192, 3,192 and 3,189, the
+                                          ``cfg_clk`` flops in one of them, 120 spare
+                                          flops among them (top run 17)
 ================ ======================== ==========================================
 
 The chains hold more than planned because both levels hold more flops than planned.
