@@ -51,7 +51,7 @@ power_06,2026-12-25,spmv_cluster,power,,,,,,,closing run of 1.1 flat power: idle
 release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,release bars on the closing run's build of 1.1: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed
 drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker
 base_01,2026-12-26,spmv_cluster,base check,,,,,,,release 1.1 rebuilt from ca1e489 with two threads: both levels' base equal to the closing run's digest (tile 88107 and top 326361 instances)
-flat_07,2026-12-26,spmv_cluster,flat timing,,,7.1,,,,func FF on the 1.1 build: the 5.9 ps port hold gap to top run 15 is the reference register alone (tile 5 register 5.9 ps earlier than the top's own); the top's figure holds and its SDC stays; spare case of the selftest fails 8 wired and passes 117 open outputs
+flat_07,2026-12-26,spmv_cluster,flat timing,,,7.1,,,,func FF on the 1.1 build: the 5.9 ps port hold gap to top run 15 is the reference register alone (tile 5 register 5.9 ps earlier than the top's own); the top's figure holds and its SDC stays; spare case of the selftest fails 8 wired and passes 117 open outputs; first 1.2 layout func SS and FF pass with 2444 open spare outputs (SS 23.3 setup and FF 9.4 hold)
 verify_13,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench late run: open span 64 of 64 words in the odd-row jobs and 30 of 32 tails with heads late; fails with a bound of 63 words or a delay of 40 or 60 cycles; collector late stays a listed miss
 verify_14,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench exempt run: both join parts closed by younger rows; passes as is and never ends with the oldest word's admission forced off; cluster bench passes either way (7751)
 verify_15,2026-12-26,spmv_cluster,mutant proofs,,,,,,,ten survivors of release 1.1: top 110 proved equivalent; tile 14 and 24 proved on the fields defined while res_valid; top 17 103 tile 1 9 110 no difference in 7 to 12 bounded cycles; tile 106 differs only with a response ahead of its credit; top 10 undecided
