@@ -289,7 +289,7 @@ proc place {pin} {
 }
 
 # worst path of each group and side: {slack start end}, and the path in full
-set groups {overall ports tile_to_spine spine_to_tile tile_to_tile inside_tile into_srams out_of_srams}
+set groups {overall ports tile_to_spine spine_to_tile tile_to_tile inside_tile into_srams out_of_srams spares}
 array set worst {}
 array set worst_path {}
 sta::set_report_path_format full_clock_expanded
@@ -361,6 +361,28 @@ foreach path_end [find_timing_paths -path_delay min_max -from $sram_clocks -grou
   keep out_of_srams $path_end
 }
 note "$label: paths at the SRAMs searched after [expr {[clock seconds] - $started}] s"
+
+# into and out of the spare flops of both levels, which are clocked in shift mode only
+set spare_inputs {}
+set spare_clocks {}
+foreach cell [get_cells -quiet -hierarchical spare_*_dff_*] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    switch [get_property $pin lib_pin_name] {
+      SI { lappend spare_inputs $pin }
+      CLK { lappend spare_clocks $pin }
+    }
+  }
+}
+note "$label: [llength $spare_clocks] spare flops"
+if {[llength $spare_clocks]} {
+  foreach path_end [find_timing_paths -path_delay min_max -to $spare_inputs -group_path_count 1 -sort_by_slack] {
+    keep spares $path_end
+  }
+  foreach path_end [find_timing_paths -path_delay min_max -from $spare_clocks -group_path_count 1 -sort_by_slack] {
+    keep spares $path_end
+  }
+}
+note "$label: paths at the spare flops searched after [expr {[clock seconds] - $started}] s"
 
 # Inside the tiles, an endpoint whose worst path comes over a link from the previous tile
 # hides its paths from its own tile. Where such an endpoint is worse than the worst path
