@@ -75,7 +75,10 @@ def main():
     if errors:
         sys.exit(f"merge: {errors} faults, {arguments.out} not written")
 
-    merged.write(arguments.out)
+    # no time stamps, so that the same DEF always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(arguments.out, save_options)
     print(f"merge: {arguments.out} with {merged.cells()} cells, {abstract} of them empty abstracts")
 
 
