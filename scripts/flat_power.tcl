@@ -102,17 +102,53 @@ set_propagated_clock [all_clocks]
 note "$load: [llength [get_cells -hierarchical *]] instances, parasitics and constraints read after [expr {[clock seconds] - $started}] s"
 
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "cannot parse report_parasitic_annotation"
   finish
 }
+
+# a spare cell's open output has no wire and no load, so it draws no switching power and
+# counts apart; it is known by its instance name at its own level and must reach nothing
+proc reaches_nothing {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set others 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other ne $pin && ![$other is_hierarchical]} {
+      incr others
+    }
+  }
+  $iterator finish
+  expr {$others == 0}
+}
+set spare_open 0
+set section none
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {[string match "Found * partially unannotated*" $name]} {
+    set section partial
+    continue
+  } elseif {[string match "Found * unannotated*" $name]} {
+    set section unannotated
+    continue
+  }
+  if {$name eq "" || $section ne "unannotated"} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [string match spare_* [get_name [get_cells -of_objects $pin]]]} {
+    if {[reaches_nothing $pin]} {
+      incr spare_open
+    } else {
+      fail "spare cell output $name is wired to other pins without parasitics"
+    }
+  }
+}
 set nets [llength [get_nets -hierarchical *]]
-set share [expr {$nets ? 100.0 * ($unannotated + $partial) / $nets : 100.0}]
-note [format "%s: %d unannotated and %d partially unannotated drivers on %d nets, %.3f%% without parasitics (limit %s%%)" \
-  $load $unannotated $partial $nets $share $unannotated_drivers_limit_pct]
+set share [expr {$nets ? 100.0 * ($unannotated - $spare_open + $partial) / $nets : 100.0}]
+note [format "%s: %d unannotated and %d partially unannotated drivers on %d nets, %d of them open outputs of spare cells, %.3f%% without parasitics (limit %s%%)" \
+  $load $unannotated $partial $nets $spare_open $share $unannotated_drivers_limit_pct]
 if {$share > $unannotated_drivers_limit_pct} {
   fail [format "%.3f%% of drivers without parasitics, over the limit of %s%%" $share $unannotated_drivers_limit_pct]
 }
