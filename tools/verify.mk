@@ -546,6 +546,10 @@ flat-power-selftest:
 	  $(FLAT_POWER_DIR)/full/activity.saif > $(FLAT_POWER_SELFTEST_DIR)/half_activity.saif
 	@! cmp -s $(FLAT_POWER_DIR)/full/activity.saif $(FLAT_POWER_SELFTEST_DIR)/half_activity.saif
 	@sed '/^split$$/,/^end split$$/d' $(FLAT_POWER_DIR)/full/power.rpt > $(FLAT_POWER_SELFTEST_DIR)/no_split.rpt
+	@mkdir -p $(FLAT_POWER_SELFTEST_DIR)/spare_wired
+	@python3 scripts/spare_copy.py $(TILE_DIR)/final/spmv_tile.v $(FLAT_POWER_TILE_SPEF) --module spmv_tile \
+	  --netlist-out $(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.v --spef-out $(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.spef \
+	  --rename-driver spare_selftest_wired > $(FLAT_POWER_SELFTEST_DIR)/spare_wired/copy.log
 	@failed=0; \
 	 check() { \
 	   if [ $$2 -eq 0 ]; then echo "selftest flat-power $$1: passed a bad input"; failed=1; \
@@ -559,6 +563,9 @@ flat-power-selftest:
 	 ( $(subst $(FLAT_POWER_TILE_SPEF),$(FLAT_POWER_SELFTEST_DIR)/absent.spef,$(subst -threads $(FLAT_POWER_THREADS),-threads $$threads,$(call flat_power_session,full,$(FLAT_POWER_DIR)/full/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/missing_spef))); \
 	   echo $$? > $(FLAT_POWER_SELFTEST_DIR)/missing_spef/status.txt ) & \
 	 wait; \
+	 ( $(subst $(TILE_DIR)/final/spmv_tile.v,$(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.v,$(subst $(FLAT_POWER_TILE_SPEF),$(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.spef,$(call flat_power_session,full,$(FLAT_POWER_DIR)/full/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/spare_wired))); \
+	   echo $$? > $(FLAT_POWER_SELFTEST_DIR)/spare_wired/status.txt ); \
+	 check spare_wired $$(cat $(FLAT_POWER_SELFTEST_DIR)/spare_wired/status.txt) "spare cell output .* wired to other pins" $(FLAT_POWER_SELFTEST_DIR)/spare_wired/power.log; \
 	 $(subst $(FLAT_POWER_DIR)/full/power.rpt,$(FLAT_POWER_SELFTEST_DIR)/swapped/power.rpt,$(power_ratio_command)) \
 	  > $(FLAT_POWER_SELFTEST_DIR)/swapped/ratio.txt 2>&1; check swapped $$? "idle/full" $(FLAT_POWER_SELFTEST_DIR)/swapped/ratio.txt; \
 	 check half_activity $$(cat $(FLAT_POWER_SELFTEST_DIR)/half_activity/status.txt) "without activity" $(FLAT_POWER_SELFTEST_DIR)/half_activity/power.log; \
