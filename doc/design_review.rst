@@ -290,8 +290,9 @@ specification. A fault without a test says so.
      - high
      - A driver kind for a spare cell's open output, known by the spare instance's name
        and passed only where its pin reaches nothing.
-     - flat timing at SS and FF on the release 1.2 layout, and the flat timing selftest
-       case in which a spare output that reaches a pin fails
+     - flat timing at SS and FF on the release 1.2 layout, with 2,444 open spare outputs
+       passed (flat runs 07 and 08), the flat timing selftest case ``spare_wired``, in which
+       a spare-named buffer that drives a pin fails, and its like in flat power (top run 17)
    * - R33
      - One group near the configuration block holds 12 gates and two flops on one gate,
        while the interrupt of release 1.3 needs two or three ``cfg_clk`` flops with their

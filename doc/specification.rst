@@ -937,10 +937,10 @@ reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
 chains           planned flops a chain    measured
 ================ ======================== ==========================================
 tile, 2          about 1,500 to 2,000     3,322 each, 32 spare flops among them
-                                          (tile run 14)
-top, 4           about 1,500 to 2,000     3,192, 3,192, 3,192 and 3,189, the
+                                          (tile run 15)
+top, 4           about 1,500 to 2,000     3,193, 3,193, 3,193 and 3,190, the
                                           ``cfg_clk`` flops in one of them, 120 spare
-                                          flops among them (top run 17)
+                                          flops among them (top run 18)
 ================ ======================== ==========================================
 
 The chains hold more than planned because both levels hold more flops than planned.
@@ -1000,9 +1000,11 @@ cell or port of a domain that lies beyond 45 um of the domain's groups, until no
 The group moves from that cell towards the centre of the uncovered cells within 90 um of
 it, by at most 36 um, and still covers it. The 5 um below the 50 um of the reach rule are
 kept for the cells that the clock tree and the later repair add. No group stands within
-2 um of a macro, in the keep-out or in a channel between tiles. The ``cfg_clk`` domain
-takes at least five groups, because the trial mapping of the first metal-only change
-(spare run 01) uses five NAND2, and twice that is ten, at two a group.
+2 um of a macro, in the keep-out or in a channel between tiles. The configuration block
+takes its ``cfg_clk`` groups first, five of them spread over its registers by the same
+farthest-first rule, because the trial mapping of the first metal-only change (spare run
+01) uses five NAND2, and twice that is ten, at two a group. The cover then adds groups for
+the domain's cells beyond reach of those five.
 
 In function the timer sees the spare flops unclocked, and the constraints hold their
 outputs, so the scan inputs after them are not timed in a mode that never shifts. The
@@ -1012,13 +1014,13 @@ are free, the spare gates' enables are taken as high. The flops' scan paths are 
 and repaired like the others.
 
 ================================= ===================== =====================
-figure                            tile                  top
+figure (verify run 16)            tile                  top
 ================================= ===================== =====================
 groups                            16                    53 on ``core_clk``,
-                                                        5 on ``cfg_clk``
-spare cells                       272                   986
-farthest cell from a group on     20.9 um               44.6 um (``core_clk``),
-its clock                                               23.0 um (``cfg_clk``)
+                                                        7 on ``cfg_clk``
+spare cells                       272                   1,020
+farthest cell from a group on     20.9 um               44.9 um (``core_clk``),
+its clock                                               20.0 um (``cfg_clk``)
 ================================= ===================== =====================
 
 Verification plan

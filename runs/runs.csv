@@ -55,3 +55,12 @@ flat_07,2026-12-26,spmv_cluster,flat timing,,,7.1,,,,func FF on the 1.1 build: t
 verify_13,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench late run: open span 64 of 64 words in the odd-row jobs and 30 of 32 tails with heads late; fails with a bound of 63 words or a delay of 40 or 60 cycles; collector late stays a listed miss
 verify_14,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench exempt run: both join parts closed by younger rows; passes as is and never ends with the oldest word's admission forced off; cluster bench passes either way (7751)
 verify_15,2026-12-26,spmv_cluster,mutant proofs,,,,,,,ten survivors of release 1.1: top 110 proved equivalent; tile 14 and 24 proved on the fields defined while res_valid; top 17 103 tile 1 9 110 no difference in 7 to 12 bounded cycles; tile 106 differs only with a response ahead of its credit; top 10 undecided
+spare_01,2026-12-26,spmv_cluster,spare trial,,,,,,,release 1.3 error interrupt mapped onto the placed 1.2 top: 18 gates and 2 flops proved equal to the patch's added logic; cfg groups hold twice each kind (NAND2 10 of 10 within 50 um); longest connection 30.3 um
+top_16,2026-12-26,spmv_cluster,route,22.6,0,9.1,0,0,11772.2,spare groups in both levels: top cover 97 then 40 then 53+7 groups; port buffers after the stitch; spare gates as open in shift mode; shift-mode ECO round (hold -33.5 to 9.4 ps shift)
+tile_14,2026-12-26,spmv_tile,signoff,37.4,0,10.4,0,0,5005.3,first closing run of 1.2 at bfb3b61: SIGNOFF PASS 27 passed; layout equal to run 15
+top_17,2026-12-26,spmv_cluster,signoff,41.7,0,4.1,0,0,11408.6,first closing run of 1.2 at bfb3b61: SIGNOFF PASS 29 passed; flat power failed on 2444 open spare outputs counted as drivers without parasitics
+tile_15,2026-12-26,spmv_tile,signoff,37.4,0,10.4,0,0,5005.3,closing run of 1.2 at b1c717c: SIGNOFF PASS 27 passed; 16 spare groups; IR 0.20%
+top_18,2026-12-26,spmv_cluster,signoff,41.7,0,4.1,0,0,11408.6,closing run of 1.2 at b1c717c: SIGNOFF PASS 29 passed; 60 spare groups; hold 9.6 func and 4.1 shift at FF; IR 1.19%; 4 mutant survivors
+flat_08,2026-12-26,spmv_cluster,flat timing,37.4,0,4.1,,,,closing run of 1.2: func and shift at SS and FF pass; 2444 open spare outputs passed; hold into the spare flops 4.1 ps shift FF
+verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 of 42 with one listed miss, 3 mutant proofs, both equivalences, SLVT 11.6%/5.1%, gated 100.0%/99.0%, 20 chains shifted, reach 20.9/44.9 um, base digests match
+power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW

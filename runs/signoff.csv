@@ -3,32 +3,32 @@ spmv_cluster,bench_activity_from_ns,903
 spmv_cluster,bench_activity_to_ns,10605
 spmv_cluster,bench_cycles,8688
 spmv_cluster,bench_nnz_per_kcycle,7751
-spmv_cluster,cell_area_um2,11497.2
+spmv_cluster,cell_area_um2,11408.6
 spmv_cluster,core_area_um2,90437.8
 spmv_cluster,die_area_um2,151129
 spmv_cluster,excepted_endpoints,8
-spmv_cluster,exceptions,4
-spmv_cluster,hold_slack_ns,0.008168
+spmv_cluster,exceptions,6
+spmv_cluster,hold_slack_ns,0.004094
 spmv_cluster,max_delays_ns,11.176
 spmv_cluster,period_ns,1.176
-spmv_cluster,power_mw,214.941
-spmv_cluster,setup_slack_ns,0.071864
-spmv_cluster,synth_cells,40696
-spmv_cluster,timed_endpoints,58274
-spmv_cluster,wire_length_um,994610
+spmv_cluster,power_mw,213.905
+spmv_cluster,setup_slack_ns,0.041656
+spmv_cluster,synth_cells,40702
+spmv_cluster,timed_endpoints,58325
+spmv_cluster,wire_length_um,977581
 spmv_tile,bench_activity_from_ns,903
 spmv_tile,bench_activity_to_ns,10605
 spmv_tile,bench_cycles,8688
 spmv_tile,bench_nnz_per_kcycle,7751
-spmv_tile,cell_area_um2,4976.61
+spmv_tile,cell_area_um2,5005.27
 spmv_tile,core_area_um2,6606.96
 spmv_tile,die_area_um2,6788.56
 spmv_tile,excepted_endpoints,0
-spmv_tile,exceptions,2
-spmv_tile,hold_slack_ns,0.009102
+spmv_tile,exceptions,4
+spmv_tile,hold_slack_ns,0.010419
 spmv_tile,period_ns,1.176
-spmv_tile,power_mw,7.64075
-spmv_tile,setup_slack_ns,0.047493
+spmv_tile,power_mw,7.63303
+spmv_tile,setup_slack_ns,0.037412
 spmv_tile,synth_cells,24190
-spmv_tile,timed_endpoints,29032
-spmv_tile,wire_length_um,176390
+spmv_tile,timed_endpoints,29033
+spmv_tile,wire_length_um,179139

@@ -74,15 +74,31 @@ test controls, so its flow never timed the scan paths. A second ECO round in shi
 the routed top repairs them (hold -24.1 ps to 8.1 ps, 351 cells), and sign-off's timing
 group then passed at both levels.
 
-======================================== =============== =============== ===============
-top                                      first cover     narrow groups   final
-======================================== =============== =============== ===============
-groups on ``core_clk`` / ``cfg_clk``     97 / 3          40 / 3          53 / 5
-farthest cell, routed (``core_clk``)     not routed      103.2 um        44.6 um
-setup at SS after the ECO                48.0 ps         46.5 ps         51.9 ps
-hold after the ECO, func / shift         8.2 ps / -      8.0 ps / -      8.1 / 8.1 ps
-top cells after routing                  99,247          96,765          97,016
-======================================== =============== =============== ===============
+Configuration block
+-------------------
+
+The trial mapping of the release 1.3 interrupt (spare run 01) on this layout found two of
+the five ``cfg_clk`` groups 58 and 79 um from the configuration block, where the cover had
+put them for the domain's far cells, so the three groups near the block held six NAND2
+against the ten that twice the trial needs. The five groups that the trial sizes now
+spread over the block's 393 registers first, by the same farthest-first rule, and the
+cover adds two more for the far cells. On the final layout the five lie within 27 um of
+the block's centre and hold ten NAND2, and the mapping's longest connection fell from 38.3
+to 30.3 um.
+
+======================================== ============ ============ ============ ============
+top                                      first cover  narrow       after the    final
+                                                      groups       port fix
+======================================== ============ ============ ============ ============
+groups on ``core_clk`` / ``cfg_clk``     97 / 3       40 / 3       53 / 5       53 / 7
+farthest cell, routed (``core_clk``)     not routed   103.2 um     44.6 um      44.9 um
+setup at SS after the ECO (router's RC)  48.0 ps      46.5 ps      51.9 ps      22.6 ps
+hold after the ECO, func / shift         8.2 ps / -   8.0 ps / -   8.1 / 8.1 ps 9.1 / 9.4 ps
+top cells after routing                  99,247       96,765       97,016       96,562
+======================================== ============ ============ ============ ============
+
+The setup figures come from the flow's own extraction, which sign-off's reads about 11%
+lower in wire capacitance; sign-off gave +41.7 ps on the final layout (top run 17).
 
 Not checked in these builds: the whole sign-off run, flat timing and power, which the
 closing run gives.
