@@ -64,3 +64,5 @@ top_18,2026-12-26,spmv_cluster,signoff,41.7,0,4.1,0,0,11408.6,closing run of 1.2
 flat_08,2026-12-26,spmv_cluster,flat timing,37.4,0,4.1,,,,closing run of 1.2: func and shift at SS and FF pass; 2444 open spare outputs passed; hold into the spare flops 4.1 ps shift FF
 verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 of 42 with one listed miss, 3 mutant proofs, both equivalences, SLVT 11.6%/5.1%, gated 100.0%/99.0%, 20 chains shifted, reach 20.9/44.9 um, base digests match
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
+release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
+drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker

@@ -9,8 +9,9 @@ levels' base layers against the committed digests. Every check passed:
 Check                       Result                                    Limit
 =========================== ========================================= ===================
 unit                        41 of 42 runs passed, the other a listed
-                            miss (``collector +test=late``); the span
-                            bench's ``late`` and ``exempt`` runs passed
+                            miss (``collector +test=late``); the
+                            span bench's ``late`` and ``exempt`` runs
+                            passed
 mutant-proofs               3 survivors proved equivalent to their
                             units (top 110, tile 14 and 24 on their
                             defined fields)
@@ -42,4 +43,11 @@ On the same build each new check was fed its bad inputs and failed for its own r
 ``make spare-reach-selftest`` (the tile without ``spare_core_00``: 643 cells beyond 23 um;
 the top without ``spare_core_15``: 1,943 cells beyond 50 um), ``spare-table-selftest``,
 ``base-check-selftest`` (a cell moved by one site is named by its row, 168 at 45.900 um),
-``drc-coverage-selftest`` and ``spare-trial-map-selftest``. @SELFTESTS@
+``drc-coverage-selftest`` and ``spare-trial-map-selftest``. So did ``make verify-selftest``
+(among its cases the mutant proof of a caught mutant and the base check), ``flat-power-selftest``
+(with its new case, a spare-named buffer that drives a pin) and the ``spare_wired`` case of
+``flat-timing-selftest``. After ``make handoff``, ``handoff-selftest`` failed on each of
+its eight bad inputs, among them a missing tile database, a tile base that differs from
+its digest in one row and a missing digest. The other five cases of
+``flat-timing-selftest`` and the selftests of the outline and the unit cells were not run
+on this build.
