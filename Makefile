@@ -188,3 +188,50 @@ spare-trial-map-selftest:
 	@echo "spare-trial-map-selftest: failed as it must: $$(tail -n 1 $(SPARE_TRIAL_DIR)/selftest/one_group.log)"
 
 spare-trial: spare-trial-lint spare-trial-check spare-trial-equiv spare-trial-selftest spare-trial-map spare-trial-map-selftest
+
+# release 1.3: the error interrupt as patches to copies of rtl/, tb/ and constraints/, never to
+# the released files themselves
+
+ECO := error_irq
+ECO_DIR := build/eco/$(ECO)
+ECO_PATCHES := eco/$(ECO)
+ECO_FOLDERS := rtl tb constraints
+ECO_RTL_PATCH ?= $(ECO_PATCHES)/rtl.patch
+ECO_BENCH_PATCH ?= $(ECO_PATCHES)/bench.patch
+ECO_CONSTRAINTS_PATCH ?= $(ECO_PATCHES)/constraints.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_THREADS ?= 4
+
+.PHONY: eco-copy eco-bench eco-bench-selftest eco-function-ci
+
+eco-copy:
+	@for patch in $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_CONSTRAINTS_PATCH); do \
+	   test -f $$patch || { echo "eco-copy: FAIL (no patch $$patch)"; exit 1; }; \
+	 done
+	@rm -rf $(addprefix $(ECO_DIR)/,$(ECO_FOLDERS)) $(ECO_DESIGN)
+	@mkdir -p $(ECO_DIR)
+	@cp -r $(ECO_FOLDERS) $(ECO_DIR)/
+	@for patch in $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_CONSTRAINTS_PATCH); do \
+	   patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch --forward < $$patch || { echo "eco-copy: FAIL ($$patch does not apply)"; exit 1; }; \
+	 done
+	@python3 scripts/eco_design.py design.json $(ECO_DIR) --output $(ECO_DESIGN) --folders $(ECO_FOLDERS)
+
+# the patched bench's runs on the patched RTL, as the sign-off command runs them but in the
+# team's simulator
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+
+eco-bench: eco-copy
+	@mkdir -p $(ECO_BENCH_DIR)
+	@rm -f $(ECO_BENCH_DIR)/*.log $(ECO_BENCH_DIR)/*.stderr
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  print("\n".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' $(ECO_DESIGN) \
+	  tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv > $(ECO_BENCH_DIR)/files.f
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) \
+	  > $(ECO_BENCH_DIR)/runs.txt
+	@test $$(grep -c . $(ECO_BENCH_DIR)/runs.txt) -gt 0 || { echo "eco-bench: FAIL (no runs)"; exit 1; }
+	@tr '\n' '\0' < $(ECO_BENCH_DIR)/runs.txt | \
+	 xargs -0 -P $(ECO_THREADS) -I RUN sh -c 'tools/run_bench.sh $(ECO_BENCH_DIR)/$$(echo "RUN" | tr -c "a-z0-9_\n" _).log \
+	   $(ECO_BENCH_DIR)/files.f spmv_cluster_tb RUN' > $(ECO_BENCH_DIR)/summary.txt; \
+	 sort $(ECO_BENCH_DIR)/summary.txt; \
+	 passed=$$(grep -c '^PASS' $(ECO_BENCH_DIR)/summary.txt); runs=$$(grep -c . $(ECO_BENCH_DIR)/runs.txt); \
+	 echo "eco-bench: $$passed of $$runs runs passed"; test $$passed -eq $$runs
