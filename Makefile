@@ -18,6 +18,7 @@ help:
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
+	@echo "make eco-bench   the release 1.3 patches applied to copies in build/eco, and the patched bench on the patched RTL"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 
 include tools/flow.mk
@@ -69,7 +70,7 @@ early-ci: tile-place top-synth
 	signoff run signoff/spmv_tile.toml --early build/spmv_tile/placed.def --out build/ci/tile-early
 	signoff run signoff/spmv_cluster.toml --early build/spmv_cluster/synth.v --out build/ci/cluster-early
 
-ci: model-test unit function-ci tile-function-ci tile-place tile-check tile-equiv early-ci
+ci: model-test unit function-ci eco-bench-selftest eco-function-ci tile-function-ci tile-place tile-check tile-equiv early-ci
 	@echo "ci: all steps passed"
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
@@ -235,3 +236,47 @@ eco-bench: eco-copy
 	 sort $(ECO_BENCH_DIR)/summary.txt; \
 	 passed=$$(grep -c '^PASS' $(ECO_BENCH_DIR)/summary.txt); runs=$$(grep -c . $(ECO_BENCH_DIR)/runs.txt); \
 	 echo "eco-bench: $$passed of $$runs runs passed"; test $$passed -eq $$runs
+
+# the patched bench on five bad copies of the interrupt, each of which must fail for its own
+# reason: ERROR following the error level, a W1C winning over the set at its edge, ERROR set a
+# cycle after the STATUS bit, ERROR cleared by START, and release 1.2's registers
+ECO_SELFTEST_DIR := $(ECO_DIR)/selftest
+ECO_REGISTERS := $(ECO_DIR)/rtl/cfg_regs.sv
+
+eco-bench-selftest: eco-bench
+	@rm -rf $(ECO_SELFTEST_DIR)
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/level/cfg_regs.sv \
+	  --find "irq_status[1] <= error_event ||" --replace "irq_status[1] <= status_column_error || status_response_error ||" \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/level.f > /dev/null
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/clear/cfg_regs.sv \
+	  --find "irq_status[1] <= error_event || (irq_status[1] && !(irq_status_clear && write_data[1]));" \
+	  --replace "irq_status[1] <= (error_event || irq_status[1]) && !(irq_status_clear && write_data[1]);" \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/clear.f > /dev/null
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/start/cfg_regs.sv \
+	  --find "(irq_status[1] && !(irq_status_clear && write_data[1]))" \
+	  --replace "(irq_status[1] && !(irq_status_clear && write_data[1]) && !start_accept)" \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/start.f > /dev/null
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/late/cfg_regs.sv --find "  assign error_event = " \
+	  --replace "  logic error_now;\n  logic error_late;\n  always_ff @(posedge clk) error_late <= error_now;\n  assign error_event = error_late;\n  assign error_now = " \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/late.f > /dev/null
+	@sed 's#^$(ECO_REGISTERS)$$#rtl/cfg_regs.sv#' $(ECO_BENCH_DIR)/files.f > $(ECO_SELFTEST_DIR)/release_1_2.f
+	@! cmp -s $(ECO_BENCH_DIR)/files.f $(ECO_SELFTEST_DIR)/release_1_2.f
+	@failed=0; \
+	 check() { \
+	   name=$$1; run=$$2; reason=$$3; \
+	   if tools/run_bench.sh $(ECO_SELFTEST_DIR)/$$name.log $(ECO_SELFTEST_DIR)/$$name.f spmv_cluster_tb +test=$$run > /dev/null; then \
+	     echo "selftest eco-bench $$name: the bench passed a bad copy"; failed=1; \
+	   elif grep -q "^BENCH FAIL: .*$$reason" $(ECO_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest eco-bench $$name: failed as it must: $$(grep -h "^BENCH FAIL: .*$$reason" $(ECO_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest eco-bench $$name: failed for another reason"; grep -h "^BENCH FAIL" $(ECO_SELFTEST_DIR)/$$name.log | head -n 3; failed=1; fi; \
+	 }; \
+	 check level backpressure "ERROR cleared, both IRQ_ENABLE bits"; \
+	 check clear backpressure "cfg_irq never rose"; \
+	 check late backpressure "RESPONSE_ERROR and ERROR apart"; \
+	 check start backpressure "IRQ_STATUS after a START with ERROR pending"; \
+	 check release_1_2 sizes "IRQ_ENABLE written with ones"; \
+	 test $$failed -eq 0 && echo "eco-bench-selftest: every bad copy failed"
+
+eco-function-ci: eco-copy
+	signoff run signoff/spmv_cluster_irq.toml --only lock,design,bench --out build/ci/cluster-irq-function -j $(NUM_THREADS)
