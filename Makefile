@@ -24,6 +24,7 @@ help:
 include tools/flow.mk
 include tools/verify.mk
 include tools/spare_trial.mk
+include tools/eco_layout.mk
 include model/murphi/model.mk
 
 # reference model and cases

@@ -6,9 +6,37 @@ related_clocks = [["core_clk", "cfg_clk"]]
 [vars]
 power_run = "test=workload"
 
-# layout of the changed top: [files] (synth build/spmv_cluster_irq/synth.v, def and gds in
-# build/spmv_cluster_irq/final/), [frozen] against the rebuilt release 1.2 database, and the
-# [[goal]] rows for cells added, removed and resized and for nets_rerouted go here
+[files]
+synth = "build/spmv_cluster_irq/synth.v"
+def = "build/spmv_cluster_irq/final/spmv_cluster.def"
+gds = "build/spmv_cluster_irq/final/spmv_cluster.gds"
+
+# the change is laid in metal on the rebuilt release 1.2 top, whose base layers make
+# base-check holds to the released digests. The layers listed are those that the ECO leaves
+# as they were; its own wires and vias lie on M1 (the via landings) to M7 and V1 to V6.
+[frozen]
+start = "build/spmv_cluster/final/spmv_cluster.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.3 is a metal-only change on the base layers of release 1.2"
+
+# no cell of the base added, removed or resized, and the router touches the table's 42 nets alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 42
+max = 42
 
 [[mode]]
 name = "func"
