@@ -108,6 +108,7 @@ module tile_unit_tb;
   int ready_percent;
   int lag_lane;
   int lag;
+  int credit_lag;
 
   // bench state, all updated on the falling edge
   int cycle;
@@ -121,6 +122,7 @@ module tile_unit_tb;
   int expected_messages;
   int received [MAX_ROWS];
   int grant_time [LANES][$];
+  int credit_time [LANES][$];
   int response_column [LANES][$];
   int last_grant [LANES];
   int carry_arrival [int];
@@ -129,6 +131,8 @@ module tile_unit_tb;
   int hop_at_four;
   int carry_peak;
   int closed_gate_carries;
+  int held_cycles;
+  int creditless_cycles;
   logic [LANES-1:0] root_enable;
   int carry_count [LANES];
   int stream_count [LANES];
@@ -141,6 +145,9 @@ module tile_unit_tb;
   logic [LANES-1:0] context_short;
   logic [LANES-1:0] fold_busy;
   logic [LANES-1:0] final_ready;
+  logic [LANES-1:0] record_waits;
+  logic [LANES-1:0] record_held;
+  int gather_credits [LANES];
   logic [11:0]      link_row [LANES];
   bit trace;
 
@@ -157,6 +164,12 @@ module tile_unit_tb;
     assign context_short[t] = g_tile[t].u_tile.u_accumulator.needs_context && !g_tile[t].u_tile.u_accumulator.free_found;
     assign fold_busy[t] = g_tile[t].u_tile.u_accumulator.fold_valid;
     assign final_ready[t] = g_tile[t].u_tile.u_accumulator.final_issue;
+
+    // a record that needs no x waits only for room in the operand queue, never for a gather credit
+    assign record_waits[t] = g_tile[t].u_tile.u_gather.record_valid && !g_tile[t].u_tile.u_gather.needs_x &&
+                             !g_tile[t].u_tile.u_gather.operand_full;
+    assign record_held[t] = record_waits[t] && !g_tile[t].u_tile.u_gather.record_pop;
+    assign gather_credits[t] = int'(g_tile[t].u_tile.u_gather.credits);
 
     // the link carries no row, so a carry's row is read from its sender's output tag
     assign link_row[t] = g_tile[t].u_tile.u_accumulator.tag_row[2];
@@ -223,7 +236,9 @@ module tile_unit_tb;
         first_send_cycle = cycle;
       end
 
-      // gather: grant in order, credit a cycle after grant, data two cycles after
+      // Gather: grant in order, credit a cycle after the grant, data two cycles after it. With
+      // +credit_lag the credit comes that many cycles after the data instead, an order that the
+      // spine never gives but the tile's ports allow.
       for (int t = 0; t < LANES; t++) begin
         int grant;
         gat_req_credit[t] = 1'b0;
@@ -238,12 +253,12 @@ module tile_unit_tb;
           end
           last_grant[t] = grant;
           grant_time[t].push_back(grant);
+          credit_time[t].push_back(credit_lag < 0 ? grant + 1 : grant + 2 + credit_lag);
           response_column[t].push_back(int'(gat_req_column[t]));
         end
-        for (int i = 0; i < grant_time[t].size(); i++) begin
-          if (grant_time[t][i] + 1 == cycle) begin
-            gat_req_credit[t] = 1'b1;
-          end
+        if (credit_time[t].size() > 0 && credit_time[t][0] == cycle) begin
+          gat_req_credit[t] = 1'b1;
+          void'(credit_time[t].pop_front());
         end
         if (grant_time[t].size() > 0 && grant_time[t][0] + 2 == cycle) begin
           gat_rsp_valid[t] = 1'b1;
@@ -252,6 +267,20 @@ module tile_unit_tb;
           void'(response_column[t].pop_front());
         end else begin
           gat_rsp_data[t] = $urandom();
+        end
+      end
+
+      // records that need no x, at the gather's input with the credits spent
+      for (int t = 0; t < LANES; t++) begin
+        if (record_waits[t] && gather_credits[t] == 0) begin
+          creditless_cycles++;
+        end
+        if (record_held[t]) begin
+          held_cycles++;
+          if (held_cycles < 20) begin
+            $display("RECORD HELD cycle %0d tile %0d: needs no x, operand queue has room, %0d gather credits", cycle, t,
+                     gather_credits[t]);
+          end
         end
       end
 
@@ -367,6 +396,9 @@ module tile_unit_tb;
     if (!$value$plusargs("lag=%d", lag)) begin
       lag = 0;
     end
+    if (!$value$plusargs("credit_lag=%d", credit_lag)) begin
+      credit_lag = -1;
+    end
     $readmemh({folder, "/count.hex"}, counts);
     slot_count = counts[0];
     row_count = counts[1];
@@ -401,9 +433,19 @@ module tile_unit_tb;
     $display("hops %0d, shortest %0d cycles, %0d of them 4 cycles", hop_count, hop_minimum, hop_at_four);
     $display("largest carry queue occupancy %0d", carry_peak);
     $display("carries that reached a tile whose root gate was closed %0d", closed_gate_carries);
+    $display("cycles with a record without x at the gather and no gather credit %0d, held %0d", creditless_cycles,
+             held_cycles);
     if (lag_lane >= 0 && closed_gate_carries == 0) begin
       errors++;
       $display("no carry reached a closed root gate with lane %0d lagging %0d cycles", lag_lane, lag);
+    end
+    if (held_cycles > 0) begin
+      errors++;
+      $display("records without x held for lack of gather credit");
+    end
+    if (credit_lag >= 0 && creditless_cycles == 0) begin
+      errors++;
+      $display("no record without x met zero gather credits with credits %0d cycles after their data", credit_lag);
     end
     if (root_enable != '0) begin
       errors++;
