@@ -33,6 +33,7 @@ tile_unit +case=tests/cases/tile_unit/rate_short +rate
 tile_unit +case=tests/cases/tile_unit/rate_long +rate
 tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=1 +lag=12
 tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=6 +lag=20
+tile_unit +case=tests/cases/tile_unit/mixed +credit_lag=12
 gather
 gather_latency
 control
@@ -256,6 +257,10 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(SELFTEST_DIR)/reset/cfg_regs.sv \
 	  --find "    if (!rst_n) begin\n      cfg_axi_bvalid <= 1'b0;\n" --replace "    if (!rst_n) begin\n" \
 	  --file-list $(RESET_FILES) --file-list-out $(SELFTEST_DIR)/reset.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/tile_gather.sv $(SELFTEST_DIR)/credit/tile_gather.sv \
+	  --find "  assign record_pop = record_valid && !operand_full && (!needs_x || credits != 4'd0);" \
+	  --replace "  assign record_pop = record_valid && !operand_full && (!1'b1 || credits != 4'd0);" \
+	  --file-list tests/unit/tile_unit.f --file-list-out $(SELFTEST_DIR)/credit.f > /dev/null
 	@python3 scripts/edit_copy.py rtl/spmv_tile.sv $(SELFTEST_DIR)/latency/spmv_tile.sv \
 	  --find "    .gat_rsp_valid(gat_rsp_valid),\n    .gat_rsp_data(gat_rsp_data)," \
 	  --replace "    .gat_rsp_valid(response_valid_late[1]),\n    .gat_rsp_data(response_data_late[1])," \
@@ -282,6 +287,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	@failed=0; \
 	 $(call expect_fail,unit,tools/run_bench.sh $(SELFTEST_DIR)/unit_run.log tests/unit/fp_unit.f fp_unit_tb +vectors=$(SELFTEST_DIR)/fp_vectors) \
 	 $(call expect_fail,reset-xcheck,tools/run_bench.sh $(SELFTEST_DIR)/reset_run.log $(SELFTEST_DIR)/reset.f reset_xcheck_tb --no-assert; status=$$?; grep -q "cfg_axi_bvalid unknown" $(SELFTEST_DIR)/reset_run.log || exit 0; exit $$status) \
+	 $(call expect_fail,unit-credit-order,tools/run_bench.sh $(SELFTEST_DIR)/credit_run.log $(SELFTEST_DIR)/credit.f tile_unit_tb +case=tests/cases/tile_unit/mixed +credit_lag=12; status=$$?; grep -q "RECORD HELD" $(SELFTEST_DIR)/credit_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,gather-latency,tools/run_bench.sh $(SELFTEST_DIR)/latency_run.log $(SELFTEST_DIR)/latency.f gather_latency_tb) \
 	 $(call expect_fail,vt-share,python3 scripts/vt_share.py $(SELFTEST_DIR)/tile_all_slvt.v) \
 	 $(call expect_fail,vt-share-missing,python3 scripts/vt_share.py $(SELFTEST_DIR)/missing.v) \
