@@ -235,6 +235,21 @@ module gather_tb;
           $sformatf("streams on one bank ended at %0d and %0d", last_response[2], last_response[5]));
     check(replays >= 40, $sformatf("%0d replays on two streams", replays));
 
+    // the pointer stays past the last winner while the bank idles, on every bank
+    for (int b = 0; b < 8; b++) begin
+      for (int u = 0; u < 8; u++) active[u] = (u == 3);
+      columns[3] = 16 * 9 + b;
+      burst(columns, active);
+      clear_figures();
+      for (int u = 0; u < 8; u++) active[u] = (u == 1 || u == 6);
+      columns[1] = 16 * 20 + b;
+      columns[6] = 16 * 40 + b;
+      burst(columns, active);
+      check(last_response[6] < last_response[1] && replays == 1,
+            $sformatf("bank %0d idle after tile 3 won: tile 6 answered at %0d, tile 1 at %0d, %0d replays, expected tile 6 first",
+                      b, last_response[6], last_response[1], replays));
+    end
+
     // random columns, random issue, x reloads in the middle
     clear_figures();
     for (int t = 0; t < 8; t++) begin
