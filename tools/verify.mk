@@ -261,6 +261,9 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	  --find "  assign record_pop = record_valid && !operand_full && (!needs_x || credits != 4'd0);" \
 	  --replace "  assign record_pop = record_valid && !operand_full && (!1'b1 || credits != 4'd0);" \
 	  --file-list tests/unit/tile_unit.f --file-list-out $(SELFTEST_DIR)/credit.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/gather_arbiter.sv $(SELFTEST_DIR)/pointer/gather_arbiter.sv \
+	  --find "  assign read_enable = |request;" --replace "  assign read_enable = (BANK == 3'd5) || (|request);" \
+	  --file-list tests/unit/gather.f --file-list-out $(SELFTEST_DIR)/pointer.f > /dev/null
 	@python3 scripts/edit_copy.py rtl/spmv_tile.sv $(SELFTEST_DIR)/latency/spmv_tile.sv \
 	  --find "    .gat_rsp_valid(gat_rsp_valid),\n    .gat_rsp_data(gat_rsp_data)," \
 	  --replace "    .gat_rsp_valid(response_valid_late[1]),\n    .gat_rsp_data(response_data_late[1])," \
@@ -288,6 +291,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,unit,tools/run_bench.sh $(SELFTEST_DIR)/unit_run.log tests/unit/fp_unit.f fp_unit_tb +vectors=$(SELFTEST_DIR)/fp_vectors) \
 	 $(call expect_fail,reset-xcheck,tools/run_bench.sh $(SELFTEST_DIR)/reset_run.log $(SELFTEST_DIR)/reset.f reset_xcheck_tb --no-assert; status=$$?; grep -q "cfg_axi_bvalid unknown" $(SELFTEST_DIR)/reset_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,unit-credit-order,tools/run_bench.sh $(SELFTEST_DIR)/credit_run.log $(SELFTEST_DIR)/credit.f tile_unit_tb +case=tests/cases/tile_unit/mixed +credit_lag=12; status=$$?; grep -q "RECORD HELD" $(SELFTEST_DIR)/credit_run.log || exit 0; exit $$status) \
+	 $(call expect_fail,unit-idle-pointer,tools/run_bench.sh $(SELFTEST_DIR)/pointer_run.log $(SELFTEST_DIR)/pointer.f gather_tb; status=$$?; grep -q "bank 5 idle after tile 3 won" $(SELFTEST_DIR)/pointer_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,gather-latency,tools/run_bench.sh $(SELFTEST_DIR)/latency_run.log $(SELFTEST_DIR)/latency.f gather_latency_tb) \
 	 $(call expect_fail,vt-share,python3 scripts/vt_share.py $(SELFTEST_DIR)/tile_all_slvt.v) \
 	 $(call expect_fail,vt-share-missing,python3 scripts/vt_share.py $(SELFTEST_DIR)/missing.v) \
