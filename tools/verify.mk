@@ -119,7 +119,7 @@ top-equiv: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
 # MUTANT_OPEN are not proved, and their jobs must still end without a proof.
 MUTANT_DIR := $(VERIFY_DIR)/mutants
 MUTANT_PROOFS := top_110 tile_14_valid tile_24_valid
-MUTANT_OPEN := top_10 top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110
+MUTANT_OPEN := top_10 top_10_pointer top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110
 
 .PHONY: mutant-proofs mutant-proofs-open
 
