@@ -586,6 +586,32 @@ flat-power-selftest:
 	  > $(FLAT_POWER_SELFTEST_DIR)/no_split.txt 2>&1; check no_split $$? "no split section" $(FLAT_POWER_SELFTEST_DIR)/no_split.txt; \
 	 test $$failed -eq 0 && echo "flat-power-selftest: every bad input failed"
 
+# power of the spare clock gates, of the tree cells that reach only them and of their share of
+# shared clock nets, by instance, in the flat power session of the idle load
+SPARE_POWER_DIR := build/power/spare_clock
+SPARE_POWER_ACTIVITY ?= $(FLAT_POWER_DIR)/idle/activity.saif
+SPARE_POWER_TOP_SPEF ?= $(TOP_DIR)/final/spmv_cluster_typical.spef
+
+.PHONY: spare-clock-power spare-clock-power-selftest
+
+spare-clock-power:
+	@test -f $(SPARE_POWER_ACTIVITY) || { echo "spare clock power: FAIL (no activity $(SPARE_POWER_ACTIVITY), make flat-power-load-idle first)"; exit 1; }
+	@mkdir -p $(SPARE_POWER_DIR)
+	@$(subst scripts/flat_power.tcl,scripts/spare_clock_power.tcl,$(call flat_power_session,idle,$(SPARE_POWER_ACTIVITY),$(SPARE_POWER_DIR))); \
+	 status=$$?; grep -h "^flat power: idle: \(standard\|PASS\|FAIL\)\|^spare clock power:" $(SPARE_POWER_DIR)/power.log; \
+	 test $$status -eq 0 && python3 scripts/spare_wire_share.py $(SPARE_POWER_DIR)/spare_clock_power.tsv \
+	  --top-spef $(SPARE_POWER_TOP_SPEF) --tile-spef $(FLAT_POWER_TILE_SPEF) --out $(SPARE_POWER_DIR)/spare_wire_share.tsv
+
+# the tile's parasitics given for the top's, in which the top's shared nets are missing
+spare-clock-power-selftest:
+	@test -f $(SPARE_POWER_DIR)/spare_clock_power.tsv || { echo "spare-clock-power-selftest: make spare-clock-power first"; exit 1; }
+	@if python3 scripts/spare_wire_share.py $(SPARE_POWER_DIR)/spare_clock_power.tsv --top-spef $(FLAT_POWER_TILE_SPEF) \
+	     --tile-spef $(FLAT_POWER_TILE_SPEF) --out $(SPARE_POWER_DIR)/selftest.tsv > $(SPARE_POWER_DIR)/selftest.log 2>&1; then \
+	   echo "spare-clock-power-selftest: the top's nets were found in the tile's parasitics"; exit 1; \
+	 elif grep -q "FAIL (.* nets not in" $(SPARE_POWER_DIR)/selftest.log; then \
+	   echo "spare-clock-power-selftest: failed as it must: $$(cat $(SPARE_POWER_DIR)/selftest.log)"; \
+	 else echo "spare-clock-power-selftest: failed for another reason"; cat $(SPARE_POWER_DIR)/selftest.log; exit 1; fi
+
 # scan shift through all twenty chains of the top, with the eight tiles from their own netlist
 # and behavioural SRAMs; the tile chains' lengths come from the tile netlist, and the top's
 # buffers and inverters between its ports and each tile's pins add to their inversions
