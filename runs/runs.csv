@@ -66,3 +66,5 @@ verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 o
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
 drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+verify_17,2026-12-26,spmv_cluster,own checks,,,,,,,"tile mutant 106 caught by the tile bench with gather credits 12 cycles after their data (62 cycles held); top mutant 10 not equivalent at bank 5's arbiter and caught by the gather bench's idle-pointer case; unit 42 of 43 with the listed miss"
+power_08,2026-12-26,spmv_cluster,power,,,,,,,"idle clock tree of release 1.2 split by instance: spare gates 0.054 mW, 46 tree cells that reach only them 0.260, their pins and wire on 60 shared nets 0.223; 0.536 of the 0.64 mW increase over 1.1"
