@@ -40,6 +40,11 @@ that reaches only spare gates, at 0.030 mW a tile. The top's 6 such cells are 4 
 same gates and tree cells within 1.5% (``instances.tsv`` of its top and tile idle runs: 53.7
 against 53.7 uW for the gates and 256.1 against 259.6 uW for the tree cells).
 
+The same session on power run 07's full and two-tile activity, run by hand with the same
+commands, gives the same 0.536 mW at both, since the spare branches take the clock ahead of
+the tiles' root gates and every spare gate stays closed. That is 0.6% of the full load's
+96.83 mW of cells and tree.
+
 The remaining 0.10 mW is not split. It holds the trunk of the tree, whose buffers drive the
 spare branches together with the rest, and every other change of the tree and its wires that
 the new placement brought. Release 1.1's build is not at hand to compare them cell by cell.
@@ -59,6 +64,4 @@ nets not in the SPEF). The session itself was not fed a bad input.
 
 Not checked: the split counts a spare pin's share of a shared net by capacitance, and the
 wire up to the point where the spare branch leaves the net, not any part of the trunk. Glitches
-are not counted, as in power run 07. Only the idle load was split. The spare branches take the clock ahead of the
-tiles' root gates and every spare gate stays closed, so they are expected to draw about the
-same at the other loads, which was not measured.
+are not counted, as in power run 07.
