@@ -19,6 +19,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
+	@echo "make spare-clock-power  power of the spare clock gates and their tree branches, by instance"
 
 include tools/flow.mk
 include tools/verify.mk
