@@ -49,8 +49,8 @@ order of the responses and the replay count (``gather_replay_inc``, read as REPL
 A job at bank 5's arbiter, without the read enable that the mutant changes by definition
 (``tests/mutants/top_10_pointer.txt``), decides it. The equivalence checker reports the two
 arbiters as not equivalent in 1 s, and the bounded check finds the difference in the first
-conflict after an idle cycle. The gather bench's random traffic, which had not compared the
-replay count, counted 1,835 replays with the mutant against 1,781. A new directed case in the
+conflict after an idle cycle. Before the new case, the gather bench's random traffic counted
+1,835 replays with the mutant against 1,781, which no check compared. A new directed case in the
 gather bench lets tile 3 alone win each bank, idles the bank, and then sends tiles 1 and 6 to
 two words of the same bank. Tile 6 must be answered first, with one replay. The case passes on
 the RTL as written and fails with the mutant, at bank 5 only.
