@@ -20,6 +20,7 @@ help:
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make eco-bench   the release 1.3 patches applied to copies in build/eco, and the patched bench on the patched RTL"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
+	@echo "make spare-clock-power  power of the spare clock gates and their tree branches, by instance"
 
 include tools/flow.mk
 include tools/verify.mk

@@ -33,6 +33,7 @@ tile_unit +case=tests/cases/tile_unit/rate_short +rate
 tile_unit +case=tests/cases/tile_unit/rate_long +rate
 tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=1 +lag=12
 tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=6 +lag=20
+tile_unit +case=tests/cases/tile_unit/mixed +credit_lag=12
 gather
 gather_latency
 control
@@ -118,7 +119,7 @@ top-equiv: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
 # MUTANT_OPEN are not proved, and their jobs must still end without a proof.
 MUTANT_DIR := $(VERIFY_DIR)/mutants
 MUTANT_PROOFS := top_110 tile_14_valid tile_24_valid
-MUTANT_OPEN := top_10 top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110
+MUTANT_OPEN := top_10 top_10_pointer top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110
 
 .PHONY: mutant-proofs mutant-proofs-open
 
@@ -256,6 +257,13 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(SELFTEST_DIR)/reset/cfg_regs.sv \
 	  --find "    if (!rst_n) begin\n      cfg_axi_bvalid <= 1'b0;\n" --replace "    if (!rst_n) begin\n" \
 	  --file-list $(RESET_FILES) --file-list-out $(SELFTEST_DIR)/reset.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/tile_gather.sv $(SELFTEST_DIR)/credit/tile_gather.sv \
+	  --find "  assign record_pop = record_valid && !operand_full && (!needs_x || credits != 4'd0);" \
+	  --replace "  assign record_pop = record_valid && !operand_full && (!1'b1 || credits != 4'd0);" \
+	  --file-list tests/unit/tile_unit.f --file-list-out $(SELFTEST_DIR)/credit.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/gather_arbiter.sv $(SELFTEST_DIR)/pointer/gather_arbiter.sv \
+	  --find "  assign read_enable = |request;" --replace "  assign read_enable = (BANK == 3'd5) || (|request);" \
+	  --file-list tests/unit/gather.f --file-list-out $(SELFTEST_DIR)/pointer.f > /dev/null
 	@python3 scripts/edit_copy.py rtl/spmv_tile.sv $(SELFTEST_DIR)/latency/spmv_tile.sv \
 	  --find "    .gat_rsp_valid(gat_rsp_valid),\n    .gat_rsp_data(gat_rsp_data)," \
 	  --replace "    .gat_rsp_valid(response_valid_late[1]),\n    .gat_rsp_data(response_data_late[1])," \
@@ -282,6 +290,8 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	@failed=0; \
 	 $(call expect_fail,unit,tools/run_bench.sh $(SELFTEST_DIR)/unit_run.log tests/unit/fp_unit.f fp_unit_tb +vectors=$(SELFTEST_DIR)/fp_vectors) \
 	 $(call expect_fail,reset-xcheck,tools/run_bench.sh $(SELFTEST_DIR)/reset_run.log $(SELFTEST_DIR)/reset.f reset_xcheck_tb --no-assert; status=$$?; grep -q "cfg_axi_bvalid unknown" $(SELFTEST_DIR)/reset_run.log || exit 0; exit $$status) \
+	 $(call expect_fail,unit-credit-order,tools/run_bench.sh $(SELFTEST_DIR)/credit_run.log $(SELFTEST_DIR)/credit.f tile_unit_tb +case=tests/cases/tile_unit/mixed +credit_lag=12; status=$$?; grep -q "RECORD HELD" $(SELFTEST_DIR)/credit_run.log || exit 0; exit $$status) \
+	 $(call expect_fail,unit-idle-pointer,tools/run_bench.sh $(SELFTEST_DIR)/pointer_run.log $(SELFTEST_DIR)/pointer.f gather_tb; status=$$?; grep -q "bank 5 idle after tile 3 won" $(SELFTEST_DIR)/pointer_run.log || exit 0; exit $$status) \
 	 $(call expect_fail,gather-latency,tools/run_bench.sh $(SELFTEST_DIR)/latency_run.log $(SELFTEST_DIR)/latency.f gather_latency_tb) \
 	 $(call expect_fail,vt-share,python3 scripts/vt_share.py $(SELFTEST_DIR)/tile_all_slvt.v) \
 	 $(call expect_fail,vt-share-missing,python3 scripts/vt_share.py $(SELFTEST_DIR)/missing.v) \
@@ -575,6 +585,32 @@ flat-power-selftest:
 	 $(subst $(FLAT_POWER_DIR)/full/power.rpt,$(FLAT_POWER_SELFTEST_DIR)/no_split.rpt,$(power_ratio_command)) \
 	  > $(FLAT_POWER_SELFTEST_DIR)/no_split.txt 2>&1; check no_split $$? "no split section" $(FLAT_POWER_SELFTEST_DIR)/no_split.txt; \
 	 test $$failed -eq 0 && echo "flat-power-selftest: every bad input failed"
+
+# power of the spare clock gates, of the tree cells that reach only them and of their share of
+# shared clock nets, by instance, in the flat power session of the idle load
+SPARE_POWER_DIR := build/power/spare_clock
+SPARE_POWER_ACTIVITY ?= $(FLAT_POWER_DIR)/idle/activity.saif
+SPARE_POWER_TOP_SPEF ?= $(TOP_DIR)/final/spmv_cluster_typical.spef
+
+.PHONY: spare-clock-power spare-clock-power-selftest
+
+spare-clock-power:
+	@test -f $(SPARE_POWER_ACTIVITY) || { echo "spare clock power: FAIL (no activity $(SPARE_POWER_ACTIVITY), make flat-power-load-idle first)"; exit 1; }
+	@mkdir -p $(SPARE_POWER_DIR)
+	@$(subst scripts/flat_power.tcl,scripts/spare_clock_power.tcl,$(call flat_power_session,idle,$(SPARE_POWER_ACTIVITY),$(SPARE_POWER_DIR))); \
+	 status=$$?; grep -h "^flat power: idle: \(standard\|PASS\|FAIL\)\|^spare clock power:" $(SPARE_POWER_DIR)/power.log; \
+	 test $$status -eq 0 && python3 scripts/spare_wire_share.py $(SPARE_POWER_DIR)/spare_clock_power.tsv \
+	  --top-spef $(SPARE_POWER_TOP_SPEF) --tile-spef $(FLAT_POWER_TILE_SPEF) --out $(SPARE_POWER_DIR)/spare_wire_share.tsv
+
+# the tile's parasitics given for the top's, in which the top's shared nets are missing
+spare-clock-power-selftest:
+	@test -f $(SPARE_POWER_DIR)/spare_clock_power.tsv || { echo "spare-clock-power-selftest: make spare-clock-power first"; exit 1; }
+	@if python3 scripts/spare_wire_share.py $(SPARE_POWER_DIR)/spare_clock_power.tsv --top-spef $(FLAT_POWER_TILE_SPEF) \
+	     --tile-spef $(FLAT_POWER_TILE_SPEF) --out $(SPARE_POWER_DIR)/selftest.tsv > $(SPARE_POWER_DIR)/selftest.log 2>&1; then \
+	   echo "spare-clock-power-selftest: the top's nets were found in the tile's parasitics"; exit 1; \
+	 elif grep -q "FAIL (.* nets not in" $(SPARE_POWER_DIR)/selftest.log; then \
+	   echo "spare-clock-power-selftest: failed as it must: $$(cat $(SPARE_POWER_DIR)/selftest.log)"; \
+	 else echo "spare-clock-power-selftest: failed for another reason"; cat $(SPARE_POWER_DIR)/selftest.log; exit 1; fi
 
 # scan shift through all twenty chains of the top, with the eight tiles from their own netlist
 # and behavioural SRAMs; the tile chains' lengths come from the tile netlist, and the top's
