@@ -81,10 +81,10 @@ $(IRQ_FINAL)/views.stamp: $(IRQ_FINAL)/views.inputs
 	@touch $@
 
 # the change marked on the top, drawn by KLayout
-$(eval $(call stage_inputs,$(IRQ_DIR)/picture.inputs,$(IRQ_FINAL)/spmv_cluster.gds $(IRQ_FINAL)/spmv_cluster.def $(IRQ_DIR)/nets.txt eco/error_irq/cells.csv scripts/eco_picture.py,))
+$(eval $(call stage_inputs,$(IRQ_DIR)/picture.inputs,$(IRQ_FINAL)/spmv_cluster.gds $(IRQ_FINAL)/spmv_cluster.def $(TOP_FINAL)/spmv_cluster.def $(IRQ_DIR)/nets.txt eco/error_irq/cells.csv scripts/eco_picture.py,))
 doc/images/spmv_cluster_irq.png: $(IRQ_DIR)/picture.inputs
 	@$(call run_logged,$(IRQ_DIR)/picture.log,$(PYTHON_EXE) scripts/eco_picture.py --gds $(IRQ_FINAL)/spmv_cluster.gds \
-	  --def $(IRQ_FINAL)/spmv_cluster.def --cells eco/error_irq/cells.csv --nets $(IRQ_DIR)/nets.txt --out $@)
+	  --def $(IRQ_FINAL)/spmv_cluster.def --base $(TOP_FINAL)/spmv_cluster.def --cells eco/error_irq/cells.csv --nets $(IRQ_DIR)/nets.txt --out $@)
 
 irq-synth: $(IRQ_DIR)/synth.v
 irq-route: $(IRQ_DIR)/eco.def
