@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top level-power \
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq level-power \
   signoff-timing-checks signoff-power-checks model handoff integration-tables release
 
 help:
@@ -77,7 +77,7 @@ ci: model-test unit function-ci eco-bench-selftest eco-function-ci tile-function
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
 
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 7
 TILE_FINAL_NETLIST := build/spmv_tile/final/spmv_tile.v
 TILE_FINAL_DEF := build/spmv_tile/final/spmv_tile.def
 TOP_FINAL_NETLIST := build/spmv_cluster/final/spmv_cluster.v
@@ -92,6 +92,12 @@ signoff-tile: tile-all
 
 signoff-top: top-all signoff-tile
 	signoff run signoff/spmv_cluster.toml --record -j $(SIGNOFF_THREADS)
+
+# the release 1.3 change on the rebuilt top, laid only once its base layers match release 1.2's
+signoff-irq: top-all
+	$(MAKE) base-check
+	$(MAKE) irq-all
+	signoff run signoff/spmv_cluster_irq.toml --record -j $(SIGNOFF_THREADS)
 
 # power of each level alone at two tiles and idle, which the flat figures are compared with;
 # the full load is the main runs'
@@ -115,13 +121,14 @@ signoff-power-checks: level-power
 # released base's digests beside the other checks
 signoff:
 	$(MAKE) tile-all
-	$(MAKE) -j 2 signoff-top
-	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks base-check
+	$(MAKE) -j 3 signoff-top signoff-irq
+	$(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks irq-checks base-check
 
 # the release bars on the build that make signoff left, the tile first
 release:
 	signoff run signoff/spmv_tile.toml --release --out build/signoff/release-tile -j $(SIGNOFF_THREADS)
 	signoff run signoff/spmv_cluster.toml --release --out build/signoff/release-top -j $(SIGNOFF_THREADS)
+	signoff run signoff/spmv_cluster_irq.toml --release --out build/signoff/release-irq -j $(SIGNOFF_THREADS)
 
 # further DRC draws of the top on the final GDS, and the share of the die's windows that the
 # sign-off run's draw and these cover together
