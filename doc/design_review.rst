@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. Rows R1 to R8 come from the review of the first plan and R9 to R13 from
 the review of the revised plan. Rows R24 to R28 come from the review of the area and power
-recovery of release 1.1, and rows R32 to R36 from the review of the spare cells of release
-1.2, both reviewed in the same way. Other rows record faults that the protocol models, the
+recovery of release 1.1, rows R32 to R36 from the review of the spare cells of release
+1.2, and rows R40 to R45 from the review of the metal-only error interrupt of release 1.3,
+each reviewed in the same way. Other rows record faults that the protocol models, the
 RTL's own checks and the runs found. Each row gives the failing case, its severity, the
 fix now in the specification and the RTL, or the reason for none, and the test that
 covers it. Bench runs and unit benches are those of the verification plan in the
@@ -354,3 +355,54 @@ specification. A fault without a test says so.
      - high
      - A second ECO round on the routed top repairs hold in shift mode.
      - sign-off's slack check in shift mode at FF
+   * - R40
+     - The frozen comparison's layer list names the layers that must stay as in the start
+       database. Listing the ECO's own layers there fails the comparison on its first new
+       wire, and leaving the list out would compare no wiring layer at all.
+     - high
+     - The list holds every routing and cut layer that the ECO leaves unchanged, M8 and M9
+       among them. The ECO's own layers, M1 and V1 for the pin landings included, stay
+       out of it.
+     - sign-off's frozen check on ``spmv_cluster_irq``; the layer comparison, which fails on
+       a wire moved on an unchanged layer
+   * - R41
+     - The ``cfg_irq`` flop takes a new D, so the base gate that drove its old D keeps no
+       load, gets no wire and no parasitics, and flat timing fails on a driver of an
+       unlisted kind. The read data bit is the same case.
+     - medium
+     - No base cell is left without a load. The new logic takes the old D gate's output as
+       an input, so that ``cfg_irq`` next is the old term or the enabled ERROR, and the
+       read data bit likewise.
+     - flat timing of the changed top at SS and FF with no unlisted driver kind
+   * - R42
+     - A DEF written after extraction drops the router's patches, so a GDS streamed from
+       it loses them, on unchanged layers (the layer comparison fails) or silently on the
+       ECO's own.
+     - medium
+     - The ECO stage saves the database, DEF and netlist before extraction and streams the
+       GDS from that DEF, as the base's final stage does.
+     - sign-off's ``nets_rerouted`` at the table's net count; the layer comparison
+   * - R43
+     - Routing the change from M1 up would repeat the M1 wires that widened a cell's M1
+       over its V0 cut (V0.M1.AUX.3), in exactly the windows that change.
+     - medium
+     - The ECO routes from M2 up, with M1 for pin access alone, and every DRC window that
+       holds a changed shape is drawn.
+     - the ECO log's wire length on M1 (none); the DRC draws of the changed windows
+   * - R44
+     - The bench already has the twelve runs that the sign-off command allows, so a new
+       interrupt run fails the design check, and a bench of its own would not count at a
+       release or run on the netlists.
+     - medium
+     - The interrupt cases go into the patched bench's existing runs, under 40 s together.
+     - ``signoff run --only design,bench`` on ``spmv_cluster_irq``; gate simulation on the
+       changed netlist
+   * - R45
+     - Setting ERROR from the STATUS bits' set terms would catch an error in the cycle in
+       which software clears STATUS, but the core's error bits are sticky until START,
+       which clears STATUS, so that case cannot arise and the set term would only add
+       reset and START gating.
+     - low
+     - ERROR is set on the rise of the STATUS bit, and an assertion in the patched RTL holds
+       that a STATUS error bit's set term never fires while the bit is 1.
+     - the assertion, in every RTL run of the patched bench
