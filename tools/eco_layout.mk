@@ -30,7 +30,7 @@ $(IRQ_DIR)/eco.def: $(IRQ_DIR)/route.inputs | base-check
 	@IN_DB=$(TOP_FINAL)/spmv_cluster.odb OUT_DIR=$(IRQ_DIR) ECO_CELLS=eco/error_irq/cells.csv ECO_NETS=eco/error_irq/nets.csv $(TOP_ENV) \
 	 $(call run_logged,$(IRQ_DIR)/route.log,$(LAYOUT) flow/eco_route.tcl)
 	@grep -h "^eco:" $(IRQ_DIR)/route.log
-	@grep -h "Total wire length on LAYER" $(IRQ_DIR)/route.log | tail -n 9 > $(IRQ_DIR)/route_layers.txt
+	@grep -h "Total wire length on LAYER" $(IRQ_DIR)/route.log | tail -n 10 > $(IRQ_DIR)/route_layers.txt
 	@$(call run_logged,$(IRQ_DIR)/splice.log,python3 flow/eco_splice.py --into $(IRQ_DIR)/patched.def \
 	  --routed $(IRQ_DIR)/routed_nets.def --nets $(IRQ_DIR)/nets.txt --out $@)
 	@cat $(IRQ_DIR)/splice.log
