@@ -366,17 +366,26 @@ top-views: $(TOP_FINAL)/views.stamp
 top-all: top-gds top-views top-picture
 
 # hand-off: integration tables from the final databases, then every view, the flat power
-# runs and the notes copied into build/handoff with a manifest
+# runs and the notes copied into build/handoff with a manifest. Release 1.3 hands off the
+# changed top of build/spmv_cluster_irq in place of the base's; make handoff-1.2 still writes
+# release 1.2's hand-off, into a folder of its own.
 
 INTEGRATION_DIR := build/integration
+HANDOFF_RELEASE ?= 1.3
 HANDOFF_DIR := build/handoff
+HANDOFF_BASE_DIR := build/handoff_1.2
 FLAT_POWER_DIR ?= build/power/flat
 # the target that writes FLAT_POWER_DIR; empty takes the folder as it stands
 HANDOFF_POWER ?= flat-power
+# the changed top's flat power, and the target that writes it (empty: the folder as it stands)
+IRQ_FLAT_POWER_DIR ?= build/power/flat_irq
+IRQ_HANDOFF_POWER ?=
+ECO_LAYERS := eco/error_irq/layers.txt
 INTEGRATION_TILE_ENV := MACRO_LEFS= MACRO_SLOW_LIBS= SDC_TEST_CONTROLS=held
 INTEGRATION_TOP_ENV := $(TOP_ENV)
+HANDOFF_DOCS = --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
 
-.PHONY: integration-tables handoff handoff-selftest
+.PHONY: integration-tables handoff handoff-1.2 handoff-1.3 handoff-selftest
 
 $(INTEGRATION_DIR)/spmv_tile_outline.tsv: $(TILE_FINAL)/spmv_tile.odb flow/integration_layout.tcl $(LAYOUT_COMMON)
 	@mkdir -p $(@D)
@@ -410,26 +419,51 @@ integration-tables: $(INTEGRATION_TABLES) $(TILE_FINAL)/spmv_tile.v $(TOP_FINAL)
 	  --tile-netlist $(TILE_FINAL)/spmv_tile.v --top-netlist $(TOP_FINAL)/spmv_cluster.v \
 	  --tile-sdc $(TILE_FINAL)/spmv_tile_func.sdc --top-sdc $(TOP_FINAL)/spmv_cluster_func.sdc
 
-handoff: tile-gds tile-views top-gds top-views integration-tables $(HANDOFF_POWER)
-	@python3 scripts/handoff.py --out $(HANDOFF_DIR) --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(FLAT_POWER_DIR) \
-	  --base $(BASE_DIR) --doc doc/integration.rst $(addprefix --doc ,$(sort $(wildcard doc/generated/*.rst)))
+handoff: handoff-$(HANDOFF_RELEASE)
+
+handoff-1.2: tile-gds tile-views top-gds top-views integration-tables $(HANDOFF_POWER)
+	@python3 scripts/handoff.py --release 1.2 --out $(HANDOFF_BASE_DIR) --tile $(TILE_FINAL) --top $(TOP_FINAL) \
+	  --power $(FLAT_POWER_DIR) --base $(BASE_DIR) $(HANDOFF_DOCS)
+
+# the changed top's base check and its comparison with the base's top are the script's
+handoff-1.3: tile-gds tile-views top-gds top-views irq-gds irq-views integration-tables $(IRQ_HANDOFF_POWER)
+	@python3 scripts/handoff.py --release 1.3 --out $(HANDOFF_DIR) --tile $(TILE_FINAL) --top $(IRQ_FINAL) \
+	  --base-top $(TOP_FINAL) --changed-layers $(ECO_LAYERS) --power $(IRQ_FLAT_POWER_DIR) --base $(BASE_DIR) $(HANDOFF_DOCS)
 
 # the hand-off on bad inputs, each of which must fail for its own reason: a missing SPEF,
 # a typical Liberty view that is the slow one, a load without activity, a missing clock
 # table, a tile SPEF without its clock nets, a missing tile database, a tile base that
-# differs from its digest in one row and a missing digest; the digests are written here
-# from the final DEFs, since the committed ones may hold another release's base
+# differs from its digest in one row and a missing digest; and for the changed top, a cell
+# moved in its DEF, a moved pin in its LEF, a missing view, no list of changed layers, a base
+# layer in that list, the change without its base top, the base's top handed off as the change
+# and the base's power handed off with the change. The digests are written here from the
+# final DEFs, since the committed ones may hold another release's base.
 HANDOFF_SELFTEST_DIR := build/handoff_selftest
+HANDOFF_SELFTEST_MOVED := spare_cfg_01_inv_1
 
-handoff-selftest: $(INTEGRATION_TABLES)
+handoff-selftest: $(INTEGRATION_TABLES) irq-gds irq-views
 	@rm -rf $(HANDOFF_SELFTEST_DIR)
 	@mkdir -p $(HANDOFF_SELFTEST_DIR)/missing_spef $(HANDOFF_SELFTEST_DIR)/wrong_corner $(HANDOFF_SELFTEST_DIR)/tables \
 	  $(HANDOFF_SELFTEST_DIR)/missing_database $(HANDOFF_SELFTEST_DIR)/base $(HANDOFF_SELFTEST_DIR)/moved_base \
-	  $(HANDOFF_SELFTEST_DIR)/no_digest
+	  $(HANDOFF_SELFTEST_DIR)/no_digest $(HANDOFF_SELFTEST_DIR)/irq_moved_cell $(HANDOFF_SELFTEST_DIR)/irq_moved_pin \
+	  $(HANDOFF_SELFTEST_DIR)/irq_missing_view
 	@for folder in missing_spef wrong_corner missing_database; do \
 	  for file in $(TILE_FINAL)/*; do ln -s $(abspath $(TILE_FINAL))/$$(basename $$file) $(HANDOFF_SELFTEST_DIR)/$$folder/; done; \
 	done
+	@for folder in irq_moved_cell irq_moved_pin irq_missing_view; do \
+	  for file in $(IRQ_FINAL)/*; do ln -s $(abspath $(IRQ_FINAL))/$$(basename $$file) $(HANDOFF_SELFTEST_DIR)/$$folder/; done; \
+	done
 	@rm $(HANDOFF_SELFTEST_DIR)/missing_database/spmv_tile.odb
+	@rm $(HANDOFF_SELFTEST_DIR)/irq_missing_view/spmv_cluster_fast.lib $(HANDOFF_SELFTEST_DIR)/irq_moved_cell/spmv_cluster.def
+	@awk '$$1 == "-" && $$2 == "$(HANDOFF_SELFTEST_MOVED)" {for (i = 3; i < NF; i++) if ($$i == "(") {$$(i + 1) += 216; break}} {print}' \
+	  $(IRQ_FINAL)/spmv_cluster.def > $(HANDOFF_SELFTEST_DIR)/irq_moved_cell/spmv_cluster.def
+	@! cmp -s $(IRQ_FINAL)/spmv_cluster.def $(HANDOFF_SELFTEST_DIR)/irq_moved_cell/spmv_cluster.def
+	@rm $(HANDOFF_SELFTEST_DIR)/irq_moved_pin/spmv_cluster.lef
+	@sed '/^  PIN cfg_irq$$/,/^  END cfg_irq$$/ s/RECT  0 /RECT  0.054 /' $(IRQ_FINAL)/spmv_cluster.lef \
+	  > $(HANDOFF_SELFTEST_DIR)/irq_moved_pin/spmv_cluster.lef
+	@! cmp -s $(IRQ_FINAL)/spmv_cluster.lef $(HANDOFF_SELFTEST_DIR)/irq_moved_pin/spmv_cluster.lef
+	@printf 'M2\nM3\n' > $(HANDOFF_SELFTEST_DIR)/layers.txt
+	@printf 'M2\nGATE\n' > $(HANDOFF_SELFTEST_DIR)/base_layer.txt
 	@python3 scripts/base_digest.py write $(TILE_FINAL)/spmv_tile.def $(HANDOFF_SELFTEST_DIR)/base/spmv_tile.digest --release selftest
 	@python3 scripts/base_digest.py write $(TOP_FINAL)/spmv_cluster.def $(HANDOFF_SELFTEST_DIR)/base/spmv_cluster.digest --release selftest
 	@cp $(HANDOFF_SELFTEST_DIR)/base/spmv_cluster.digest $(HANDOFF_SELFTEST_DIR)/moved_base/
@@ -440,11 +474,17 @@ handoff-selftest: $(INTEGRATION_TABLES)
 	@rm $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
 	@cp $(TILE_FINAL)/spmv_tile_slow.lib $(HANDOFF_SELFTEST_DIR)/wrong_corner/spmv_tile_typical.lib
 	@for load in full partial idle; do \
-	  mkdir -p $(HANDOFF_SELFTEST_DIR)/power/$$load; \
-	  echo "selftest report" > $(HANDOFF_SELFTEST_DIR)/power/$$load/power.rpt; \
-	  echo "selftest run" > $(HANDOFF_SELFTEST_DIR)/power/$$load/run.txt; \
-	  test $$load = idle || echo '$$comment selftest $$end' > $(HANDOFF_SELFTEST_DIR)/power/$$load/activity.vcd; \
+	  for folder in power power_base power_irq; do \
+	    mkdir -p $(HANDOFF_SELFTEST_DIR)/$$folder/$$load; \
+	    echo "selftest report" > $(HANDOFF_SELFTEST_DIR)/$$folder/$$load/power.rpt; \
+	    echo '$$comment selftest $$end' > $(HANDOFF_SELFTEST_DIR)/$$folder/$$load/activity.vcd; \
+	  done; \
+	  for folder in power power_base; do \
+	    echo "bench run: selftest, gate level ($(TOP_FINAL)/spmv_cluster.v)" > $(HANDOFF_SELFTEST_DIR)/$$folder/$$load/run.txt; \
+	  done; \
+	  echo "bench run: selftest, gate level ($(IRQ_FINAL)/spmv_cluster.v)" > $(HANDOFF_SELFTEST_DIR)/power_irq/$$load/run.txt; \
 	done
+	@rm $(HANDOFF_SELFTEST_DIR)/power/idle/activity.vcd
 	@cp $(INTEGRATION_DIR)/*.tsv $(HANDOFF_SELFTEST_DIR)/tables/
 	@rm $(HANDOFF_SELFTEST_DIR)/tables/spmv_cluster_fast_arrival.tsv
 	@awk 'FNR == NR {if ($$2 ~ /^clknet_/) clock[$$1] = 1; next} /^\*D_NET/ {skip = ($$2 in clock)} !skip {print} /^\*END/ {skip = 0}' \
@@ -458,22 +498,44 @@ handoff-selftest: $(INTEGRATION_TABLES)
 	   else echo "selftest handoff $$name: failed for another reason"; tail -n 3 $(HANDOFF_SELFTEST_DIR)/$$name.log; failed=1; fi; \
 	   test ! -e $(HANDOFF_SELFTEST_DIR)/out || { echo "selftest handoff $$name: wrote a folder"; failed=1; }; \
 	 }; \
-	 check missing_spef "missing or empty view" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	 check missing_spef "missing or empty view" python3 scripts/handoff.py --release selftest --out $(HANDOFF_SELFTEST_DIR)/out \
 	   --tile $(HANDOFF_SELFTEST_DIR)/missing_spef --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
 	   --base $(HANDOFF_SELFTEST_DIR)/base; \
-	 check wrong_corner "names library spmv_tile_slow" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	 check wrong_corner "names library spmv_tile_slow" python3 scripts/handoff.py --release selftest --out $(HANDOFF_SELFTEST_DIR)/out \
 	   --tile $(HANDOFF_SELFTEST_DIR)/wrong_corner --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
 	   --base $(HANDOFF_SELFTEST_DIR)/base; \
-	 check no_activity "no activity file" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	 check no_activity "no activity file" python3 scripts/handoff.py --release selftest --out $(HANDOFF_SELFTEST_DIR)/out \
 	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/base; \
-	 check missing_database "missing or empty view .*spmv_tile.odb" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	 check missing_database "missing or empty view .*spmv_tile.odb" python3 scripts/handoff.py --release selftest --out $(HANDOFF_SELFTEST_DIR)/out \
 	   --tile $(HANDOFF_SELFTEST_DIR)/missing_database --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power \
 	   --base $(HANDOFF_SELFTEST_DIR)/base; \
 	 check moved_base "differs from the base layers of release selftest: row 100 " \
-	   python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out --tile $(TILE_FINAL) --top $(TOP_FINAL) \
+	   python3 scripts/handoff.py --release selftest --out $(HANDOFF_SELFTEST_DIR)/out --tile $(TILE_FINAL) --top $(TOP_FINAL) \
 	   --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/moved_base; \
-	 check no_digest "base layers of spmv_tile: no digest" python3 scripts/handoff.py --out $(HANDOFF_SELFTEST_DIR)/out \
+	 check no_digest "base layers of spmv_tile: no digest" python3 scripts/handoff.py --release selftest --out $(HANDOFF_SELFTEST_DIR)/out \
 	   --tile $(TILE_FINAL) --top $(TOP_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power --base $(HANDOFF_SELFTEST_DIR)/no_digest; \
+	 change() { python3 scripts/handoff.py --release selftest-change --out $(HANDOFF_SELFTEST_DIR)/out --tile $(TILE_FINAL) \
+	   --base-top $(TOP_FINAL) --base $(HANDOFF_SELFTEST_DIR)/base "$$@"; }; \
+	 check irq_moved_cell "irq_moved_cell/spmv_cluster.def differs from the base layers of release selftest" \
+	   change --top $(HANDOFF_SELFTEST_DIR)/irq_moved_cell --power $(HANDOFF_SELFTEST_DIR)/power_irq \
+	   --changed-layers $(HANDOFF_SELFTEST_DIR)/layers.txt; \
+	 check irq_moved_pin "irq_moved_pin/spmv_cluster.lef differs from the base's abstract .* in pin cfg_irq" \
+	   change --top $(HANDOFF_SELFTEST_DIR)/irq_moved_pin --power $(HANDOFF_SELFTEST_DIR)/power_irq \
+	   --changed-layers $(HANDOFF_SELFTEST_DIR)/layers.txt; \
+	 check irq_missing_view "missing or empty view .*irq_missing_view/spmv_cluster_fast.lib" \
+	   change --top $(HANDOFF_SELFTEST_DIR)/irq_missing_view --power $(HANDOFF_SELFTEST_DIR)/power_irq \
+	   --changed-layers $(HANDOFF_SELFTEST_DIR)/layers.txt; \
+	 check irq_no_layers "no list of changed layers" change --top $(IRQ_FINAL) --power $(HANDOFF_SELFTEST_DIR)/power_irq \
+	   --changed-layers $(HANDOFF_SELFTEST_DIR)/missing_layers.txt; \
+	 check irq_base_layer "names GATE, which is no routing or cut layer" change --top $(IRQ_FINAL) \
+	   --power $(HANDOFF_SELFTEST_DIR)/power_irq --changed-layers $(HANDOFF_SELFTEST_DIR)/base_layer.txt; \
+	 check irq_no_base_top "release selftest-change is not the base release selftest" python3 scripts/handoff.py \
+	   --release selftest-change --out $(HANDOFF_SELFTEST_DIR)/out --tile $(TILE_FINAL) --top $(IRQ_FINAL) \
+	   --power $(HANDOFF_SELFTEST_DIR)/power_irq --base $(HANDOFF_SELFTEST_DIR)/base; \
+	 check irq_base_top "spmv_cluster.v is the same file as the base's" change --top $(TOP_FINAL) \
+	   --power $(HANDOFF_SELFTEST_DIR)/power_base --changed-layers $(HANDOFF_SELFTEST_DIR)/layers.txt; \
+	 check irq_base_power "is the power of another netlist than $(IRQ_FINAL)/spmv_cluster.v" change --top $(IRQ_FINAL) \
+	   --power $(HANDOFF_SELFTEST_DIR)/power_base --changed-layers $(HANDOFF_SELFTEST_DIR)/layers.txt; \
 	 check missing_table "missing .*spmv_cluster_fast_arrival" python3 scripts/integration_tables.py \
 	   --tables $(HANDOFF_SELFTEST_DIR)/tables --out $(HANDOFF_SELFTEST_DIR)/generated \
 	   --tile-netlist $(TILE_FINAL)/spmv_tile.v --top-netlist $(TOP_FINAL)/spmv_cluster.v \
