@@ -233,14 +233,67 @@ tie-high cell, and time the new paths in the functional mode of the changed cons
 
 .. include:: generated/spare_cells.rst
 
+Release 1.3
+-----------
+
+Release 1.3 adds an error interrupt to the top. It is made in metal alone on the base
+layers of release 1.2: the change takes 22 spare cells of the groups ``spare_cfg_01`` to
+``spare_cfg_03`` and reconnects 42 nets, and no cell is added, moved or removed. The tile
+is not changed.
+
+============ === ========================== ===========================================
+register     bit release 1.2                release 1.3
+============ === ========================== ===========================================
+IRQ_ENABLE   0   DONE interrupt enable      unchanged
+IRQ_ENABLE   1   reads 0, writes ignored    ERROR interrupt enable
+IRQ_STATUS   0   DONE, W1C                  unchanged
+IRQ_STATUS   1   reads 0, writes ignored    ERROR, W1C
+============ === ========================== ===========================================
+
+ERROR is set in the ``cfg_clk`` cycle in which STATUS.COLUMN_ERROR or
+STATUS.RESPONSE_ERROR rises from 0 to 1. It is cleared by writing 1 and by ``cfg_rst_n``,
+but not by START, and a set wins over a clear in the same cycle. The interface
+document's register map gives the whole definition.
+
+``cfg_irq`` is still a registered level in ``cfg_clk`` on the same pin, with the same
+budget. Its new term is the enabled ERROR bit: ``cfg_irq`` is the OR over both bits of
+IRQ_STATUS and IRQ_ENABLE, where release 1.2 had bit 0 alone, and it follows a set bit by
+one cycle. Software that leaves IRQ_ENABLE bit 1 at 0 sees the interrupt of release 1.2.
+Note that a driver that writes all ones to IRQ_ENABLE now enables the error interrupt as
+well.
+
+The pins, their layers and places, the outline, the keep-out and the supply pins are
+those of release 1.2, and the hand-off fails when the changed top's abstract differs from
+release 1.2's. The change's two flops were spare flops in release 1.2's scan chains and
+keep their clock, scan enable and scan input, so the chains' lengths and order do not
+change. The generated tables in these notes are written from release 1.2's top.
+
+The change alters the layers below, so only their masks are new. Every other layer of both
+levels, M8 and M9 and every cell layer among them, must be release 1.2's, and ``make
+signoff`` compares them with release 1.2's digest of each GDS layer. The list is committed
+as ``eco/error_irq/layers.txt``.
+
+============ =================================================================
+layers       use in the change
+============ =================================================================
+M1, V1       landings on the pins of the spare cells and the base cells
+M2 to M7     the change's wires
+V2 to V6     the vias between them
+============ =================================================================
+
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off folder ``build/handoff/`` from the committed sources
-and the final databases. It runs the flow of both levels as far as their sources require
-(nothing, when the final databases are current), the generated tables and the flat power
-runs, and fails when any view is missing or when a level's base layers differ from the
-released base.
+``make handoff`` builds the hand-off folder of release 1.3, ``build/handoff/``, from the
+committed sources and the final databases. It runs the flow of both levels and the change
+as far as their sources require (nothing, when the final databases are current) and the
+generated tables. It fails when any view is missing, when a level's base layers differ
+from the released base, when the changed top's netlist, DEF or GDS is the base top's own,
+when the list of changed layers is missing or names a layer that a metal-only change cannot
+alter, or when a load's power run names another netlist than the top handed off. The
+changed top's flat power is taken from ``build/power/flat_irq``, which must be written
+first. ``make handoff-1.2`` writes release 1.2's hand-off into ``build/handoff_1.2/`` with
+the base's top and its flat power.
 
 ============================ ==================================================================
 folder or file               contents
@@ -248,7 +301,8 @@ folder or file               contents
 ``spmv_cluster/``,           ``LEVEL.odb``: the routed database of the final stage in the
 ``spmv_tile/``               router's own database format (OpenDB, schema revision 0.139). It
                              holds the base layers of release 1.2 and is the start of any
-                             metal-only change.
+                             metal-only change. In release 1.3 ``spmv_cluster/`` holds the
+                             changed top under the base top's file and cell names.
 \                            ``LEVEL.gds``: the top with the eight tiles' layout merged in, and
                              the tile. The SRAMs appear in the top as empty cells of the kit's
                              abstracts (``fakeram_256x64``, ``fakeram_256x128``), since the
@@ -265,13 +319,18 @@ folder or file               contents
 \                            ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``: written from the final
                              databases with every query resolved
 ``power/LOAD/``              ``power.rpt``, the activity file and ``run.txt`` (the bench run,
-                             its time window and commit) of the full, partial and idle loads
+                             its time window and commit) of the full, partial and idle loads,
+                             run on the top that is handed off
+``base/``                    the committed digests of release 1.2's base layers, and the
+                             digests of its GDS layers where they are committed
+``changed_layers.txt``       release 1.3 only: the layers that the change alters
 ``doc/``                     these notes and their generated tables
 ``NOTES.txt``                what the folder holds and what rests on estimates
 ``MANIFEST.tsv``             every file with its size, SHA-256 and the commit it was built
-                             from, whether the sources differed from that commit, and for
-                             each database the release of its base layers, its schema
-                             revision and its base digest's hash
+                             from, whether the sources differed from that commit, the
+                             release handed off and its base release with the digests' hashes,
+                             the changed layers, and for each database the release of its
+                             base layers, its schema revision and its base digest's hash
 ============================ ==================================================================
 
 A metal-only change must be laid on exactly the base that was released. Each level's base
