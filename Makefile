@@ -13,7 +13,7 @@ help:
 	@echo "make signoff     every level from RTL to GDS, then the sign-off runs"
 	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
 	@echo "make tile-drc-draws tile-drc-coverage  the same for the tile"
-	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
+	@echo "make handoff     release 1.3 hand-off views in build/handoff, with a manifest (make handoff-1.2: release 1.2)"
 	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make model       protocol models (outside CI)"
