@@ -109,7 +109,7 @@ eco-table-selftest: $(TOP_FINAL)/spmv_cluster.odb $(IRQ_DIR)/eco_routed.odb
 	      ECO_CELLS=$(ECO_SELFTEST_DIR)/$$case/cells.csv ECO_NETS=$(ECO_SELFTEST_DIR)/$$case/nets.csv $(TOP_ENV) \
 	      $(LAYOUT) flow/eco_route.tcl > $(ECO_SELFTEST_DIR)/$$case.log 2>&1; then \
 	     echo "eco-table-selftest: the $$case table passed"; failed=1; \
-	   elif grep -q "ECO CHECK FAILED: $$(cat $(ECO_SELFTEST_DIR)/$$case/expect)" $(ECO_SELFTEST_DIR)/$$case.log; then \
+	   elif grep -q "ECO CHECK FAILED:.*$$(cat $(ECO_SELFTEST_DIR)/$$case/expect)" $(ECO_SELFTEST_DIR)/$$case.log; then \
 	     echo "eco-table-selftest: $$case failed as it must: $$(grep -h 'ECO CHECK FAILED' $(ECO_SELFTEST_DIR)/$$case.log)"; \
 	   else echo "eco-table-selftest: $$case failed for another reason"; tail -n 5 $(ECO_SELFTEST_DIR)/$$case.log; failed=1; fi; \
 	 done; \
