@@ -17,6 +17,29 @@ proc um {dbu} {
   format %.1f [ord::dbu_to_microns $dbu]
 }
 
+# spares that a change has taken, which count for no group's reach
+set used {}
+if {[info exists ::env(USED_CELLS)]} {
+  set table [open $::env(USED_CELLS)]
+  gets $table header
+  if {$header ne "cell,kind,instance"} {
+    reach_fail "$::env(USED_CELLS) starts with '$header', not cell,kind,instance"
+  }
+  while {[gets $table line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set instance [lindex [split $line ,] 2]
+    if {[[ord::get_db_block] findInst $instance] eq "NULL"} {
+      reach_fail "the used spare $instance is not in the design"
+    }
+    dict set used $instance 1
+  }
+  close $table
+  if {![dict size $used]} {
+    reach_fail "$::env(USED_CELLS) names no used spare"
+  }
+  puts "reach: [dict size $used] used spares left out, each group's centre taken over its unused cells"
+}
+
 # groups by name, each with its clock, its centre and its cells' masters
 array set mix_master $spare_mix
 set groups {}
@@ -36,8 +59,10 @@ foreach inst [spare_insts] {
     reach_fail "spare [$inst getName] is not fixed ([$inst getPlacementStatus])"
   }
   dict set groups $group clock [dict get {core core_clk cfg cfg_clk} $domain]
-  lappend group_insts($group) $inst
   lappend group_kinds($group) $kind
+  if {![dict exists $used [$inst getName]]} {
+    lappend group_insts($group) $inst
+  }
 }
 foreach group [dict keys $groups] {
   set missing {}
@@ -48,6 +73,11 @@ foreach group [dict keys $groups] {
   }
   if {[llength $missing]} {
     reach_fail "$group lacks $missing"
+  }
+  if {![info exists group_insts($group)]} {
+    puts "reach: $group has no unused cell left"
+    dict unset groups $group
+    continue
   }
   set sum_x 0
   set sum_y 0

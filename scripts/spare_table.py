@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import sys
 
 from base_digest import DigestError, read_def
-from netlist import default_lefs
+from netlist import NetlistError, default_lefs, read_instances
 
 # the fixed mix of every group: kind, its instances and their cell
 MIX = [
@@ -33,7 +34,13 @@ parser.add_argument("--tile", required=True, help="final DEF of spmv_tile")
 parser.add_argument("--top", required=True, help="final DEF of spmv_cluster")
 parser.add_argument("--out", required=True, help="table to write")
 parser.add_argument("--lef", action="append", default=[], help="standard-cell LEF files, the kit's by default")
+parser.add_argument("--cells", help="mapping table of a change (cell,kind,instance); --top is then the changed top")
+parser.add_argument("--netlist", help="netlist of the changed top, with --cells")
+parser.add_argument("--reach", help="log of the reach check on the changed top, counting unused cells only, with --cells")
+parser.add_argument("--within", type=float, default=50.0, help="um from the configuration block for the room left, with --cells")
 arguments = parser.parse_args()
+if arguments.cells and not (arguments.netlist and arguments.reach):
+    parser.error("--cells needs --netlist and --reach")
 
 problems = []
 
@@ -120,8 +127,231 @@ def table(header, rows, align_right=()):
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
+# a change's use of the top's spares: the kind names of the mapping table, the pins that a
+# group leaves free of its tie-low, and the outputs that it leaves open
+TABLE_KINDS = {"ICG": "gate", "SDFH": "dff", "INV": "inv", "BUF": "buf", "NAND2": "nand2", "NOR2": "nor2", "AOI22": "aoi22",
+               "OAI22": "oai22", "XOR2": "xor2", "AO22": "ao22", "TIELO": "tielo", "TIEHI": "tiehi"}
+UNTIED = {"gate": {"CLK", "SE", "GCLK"}, "dff": {"CLK", "SE", "SI", "QN"}, "tielo": {"L"}}
+OUTPUTS = {"Y", "H"}
+CONFIG_PREFIX = "u_cfg_regs."
+
+
+def read_change(path):
+    """The mapping table as {instance: (cell, kind)}."""
+    rows = {}
+    try:
+        with open(path, newline="") as file:
+            reader = csv.reader(file)
+            header = next(reader, None)
+            if header != ["cell", "kind", "instance"]:
+                fail(f"{path} starts with {header}, not cell,kind,instance")
+                return rows
+            for number, row in enumerate(reader, 2):
+                if not row:
+                    continue
+                if len(row) != 3 or row[1] not in TABLE_KINDS:
+                    fail(f"{path} line {number}: unparsed row {','.join(row)}")
+                    continue
+                cell, kind, instance = row
+                if instance in rows:
+                    fail(f"{path} line {number}: {instance} taken twice")
+                rows[instance] = (cell, kind)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not rows and not problems:
+        fail(f"{path} names no cell")
+    return rows
+
+
+def used_spares(path):
+    """Spare instances of the netlist that are wired otherwise than their group leaves them, with the reason."""
+    try:
+        instances = read_instances(path)
+    except NetlistError as error:
+        fail(str(error))
+        return {}
+    net_pins = {}
+    spares = {}
+    for master, name, pins in instances:
+        for pin, net in pins.items():
+            net_pins.setdefault(net, []).append(name)
+        if SPARE.match(name):
+            spares[name] = pins
+    if not spares:
+        fail(f"{path} holds no spare cells")
+    used = {}
+    for name, pins in sorted(spares.items()):
+        domain, index, member = SPARE.match(name).groups()
+        group = f"spare_{domain}_{index}"
+        kind = MEMBERS[member][0] if member in MEMBERS else None
+        low = spares.get(f"{group}_tielo", {}).get("L")
+        if kind is None or low is None:
+            fail(f"{path}: {name} is no member of a group with its tie-low")
+            continue
+        reasons = []
+        for pin, net in sorted(pins.items()):
+            if not net or pin in UNTIED.get(kind, ()):
+                continue
+            if pin in OUTPUTS:
+                reasons.append(f"{pin} drives {net}")
+            elif net != low:
+                reasons.append(f"{pin} on {net}")
+        if kind == "tielo" and any(not other.startswith(group + "_") for other in net_pins.get(low, ())):
+            reasons.append(f"L drives {low} out of the group")
+        if reasons:
+            used[name] = (group, kind, reasons)
+    return used
+
+
+def change_table(levels, layout, sizes):
+    change = read_change(arguments.cells)
+    used = used_spares(arguments.netlist)
+    groups = levels["spmv_cluster"]
+    members_of = {f"{name}_{member}": (name, MEMBERS[member][0]) for name, group in groups.items() for member in group["members"]}
+    for instance, (cell, kind) in sorted(change.items()):
+        if instance not in members_of:
+            fail(f"{cell} takes {instance}, which is no spare of the changed top")
+        elif members_of[instance][1] != TABLE_KINDS[kind]:
+            fail(f"{cell} is a {kind} on {instance}, a {members_of[instance][1]}")
+        elif instance not in used:
+            fail(f"{cell} takes {instance}, which the changed netlist leaves as its group left it")
+    for instance, (group, kind, reasons) in sorted(used.items()):
+        if instance not in change:
+            fail(f"{instance} is wired by the change ({'; '.join(reasons[:3])}) but not in the table")
+
+    # the reach check's figures, each domain from the unused cells of its groups
+    reach = {}
+    passed = False
+    try:
+        with open(arguments.reach) as log:
+            for line in log:
+                match = re.match(r"^reach: (\w+) (\d+) cells, (\d+) groups, farthest ([\d.]+) um \((\S+)\)$", line.strip())
+                if match:
+                    reach[match.group(1)] = match.groups()[1:]
+                elif line.startswith("reach: PASS"):
+                    passed = True
+                elif line.startswith("reach: FAIL"):
+                    fail(f"the reach check failed: {line.strip()}")
+    except OSError as error:
+        fail(f"cannot read {arguments.reach}: {error.strerror}")
+    if not passed and not problems:
+        fail(f"{arguments.reach} holds no passing reach check")
+    for clock in CLOCKS.values():
+        if clock not in reach:
+            fail(f"{arguments.reach} gives no reach of {clock}")
+
+    # the configuration block's registers, whose middle the room left is measured from
+    units = layout["units"]
+    centres = []
+    for name, (master, x, y, orient) in layout["components"].items():
+        if name.replace("\\", "").startswith(CONFIG_PREFIX) and master in sizes:
+            width, height = sizes[master]
+            centres.append((x / units + width / 2, y / units + height / 2))
+    if not centres:
+        fail(f"{arguments.top} holds no cell of {CONFIG_PREFIX.rstrip('.')}")
+    if problems:
+        print(f"spare table: FAIL ({len(problems)} problem{'s' if len(problems) > 1 else ''}, {arguments.out} not written)")
+        return 1
+    block = (sum(x for x, y in centres) / len(centres), sum(y for x, y in centres) / len(centres))
+
+    def centre(group):
+        box = groups[group]["box"]
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def distance(group):
+        x, y = centre(group)
+        return abs(x - block[0]) + abs(y - block[1])
+
+    def count(group, kind, taken):
+        return sum(1 for member in groups[group]["members"] if MEMBERS[member][0] == kind
+                   and (f"{group}_{member}" in used) == taken)
+
+    cfg = sorted((name for name in groups if groups[name]["domain"] == "cfg"), key=lambda name: groups[name]["index"])
+    near = [name for name in cfg if distance(name) <= arguments.within]
+    need = {kind: sum(1 for cell, table_kind in change.values() if TABLE_KINDS[table_kind] == kind) for kind in KINDS}
+    used_groups = sorted({group for group, kind, reasons in used.values()})
+    total = sum(len(group["members"]) for group in groups.values())
+
+    text = [f".. generated by scripts/spare_table.py (make spare-table-irq) from {arguments.tile}, {arguments.top}, "
+            f"{arguments.netlist}, {arguments.cells} and {arguments.reach}", "",
+            "Spare cells after the error interrupt", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+            f"The error interrupt takes {len(used)} of the top's {total} spare cells, in {len(used_groups)} of its "
+            f"{len(cfg)} ``cfg_clk`` groups ({', '.join(f'``{name}``' for name in used_groups)}). "
+            "The tile's groups and the top's ``core_clk`` groups are unused. "
+            "A spare counts as used where the changed netlist wires it otherwise than its group left it "
+            "(an input off the group's tie-low, an output driving a net, a flop's D or a gate's enable moved), "
+            "and the mapping table names exactly those cells.", ""]
+
+    rows = []
+    for kind, members, master in MIX:
+        in_top = sum(count(name, kind, False) + count(name, kind, True) for name in groups)
+        taken = sum(count(name, kind, True) for name in groups)
+        cfg_left = sum(count(name, kind, False) for name in cfg)
+        near_left = sum(count(name, kind, False) for name in near)
+        rows.append([kind, f"``{master}``", in_top, taken, in_top - taken, cfg_left, near_left])
+    rows.append(["all", "", *[sum(row[column] for row in rows) for column in range(2, 7)]])
+    text += table(["kind", "cell", "top", "used", "left", f"left on ``cfg_clk``", f"left within {arguments.within:g} um"],
+                  rows, align_right=range(2, 7))
+
+    text += ["", "Cells used", "^^^^^^^^^^", "",
+             "Each cell of the change and the spare that it takes, by group:", ""]
+    rows = []
+    for instance, (cell, table_kind) in sorted(change.items(), key=lambda item: (members_of[item[0]][0], item[0])):
+        rows.append([f"``{members_of[instance][0]}``", f"``{instance}``", TABLE_KINDS[table_kind], f"``{cell}``"])
+    text += table(["group", "spare", "kind", "cell of the change"], rows)
+
+    text += ["", "``cfg_clk`` groups", "^^^^^^^^^^^^^^^^^^", "",
+             f"Cells left in each ``cfg_clk`` group, with the group's distance from the middle of the configuration "
+             f"block's registers at ({block[0]:.1f}, {block[1]:.1f}) um (Manhattan, from the group's centre).", ""]
+    rows = []
+    for name in sorted(cfg, key=distance):
+        x, y = centre(name)
+        rows.append([f"``{name}``", f"{x:.2f}", f"{y:.2f}", f"{distance(name):.1f}", *[count(name, kind, False) for kind in KINDS]])
+    text += table(["group", "x", "y", "from block", *KINDS], rows, align_right=range(1, 4 + len(KINDS)))
+
+    text += ["", "Reach of the unused cells", "^^^^^^^^^^^^^^^^^^^^^^^^^", "",
+             "The reach check ran on the changed top with each group's centre taken over its unused cells "
+             "and a group without one left out. Every cell of a domain must lie within 50 um of a group on its clock.", ""]
+    rows = [[f"``{clock}``", *reach[clock][:3], f"``{reach[clock][3]}``"] for clock in sorted(reach)]
+    text += table(["clock", "cells", "groups", "farthest um", "farthest cell"], rows, align_right=range(1, 4))
+
+    short = [kind for kind in KINDS if need[kind] and sum(count(name, kind, False) for name in near) < need[kind]]
+    whole = [name for name in near if count(name, "dff", False) == 2 and count(name, "gate", False) and count(name, "tiehi", False)]
+    text += ["", "Room for another change", "^^^^^^^^^^^^^^^^^^^^^^^", "",
+             f"A second change of the same size needs at least the cells of each kind that this one used, in the "
+             f"``cfg_clk`` groups left within {arguments.within:g} um of the configuration block "
+             f"({len(near)} groups), and two free flops with their gate and tie-high in one group.", ""]
+    rows = []
+    for kind in KINDS:
+        if need[kind]:
+            left = sum(count(name, kind, False) for name in near)
+            rows.append([kind, need[kind], left, "enough" if left >= need[kind] else f"short by {need[kind] - left}"])
+    text += table(["kind", "used", "left", "second change"], rows, align_right=(1, 2))
+    verdict = ("would hold another change of the same size" if not short else
+               f"would not hold another change of the same size: {', '.join(short)} {'is' if len(short) == 1 else 'are'} short")
+    exact = [kind for kind in KINDS if need[kind] and sum(count(name, kind, False) for name in near) == need[kind]]
+    text += ["", f"The ``cfg_clk`` groups left within {arguments.within:g} um {verdict}. "
+             f"{len(whole)} of them still hold both flops with their gate and tie-high."]
+    if exact:
+        text[-1] += (f" The {', '.join(kind.upper() for kind in exact)} left there {'is' if len(exact) == 1 else 'are'} exactly "
+                     "what this change used, so a larger change takes them from the far groups or maps onto other kinds.")
+    if short:
+        text[-1] += " " + ", ".join(f"{kind.upper()} is short by {need[kind] - sum(count(name, kind, False) for name in near)}"
+                                    for kind in short) + "."
+    text.append("")
+
+    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
+    with open(arguments.out, "w") as file:
+        file.write("\n".join(text))
+    print(f"spare table: {len(used)} spares used in {', '.join(used_groups)}, "
+          f"{'no kind short' if not short else 'short of ' + ', '.join(short)} within {arguments.within:g} um, "
+          f"written to {arguments.out} PASS")
+    return 0
+
+
 sizes = read_sizes(arguments.lef or default_lefs())
 levels = {}
+layout_of = {}
 tiles = 0
 for level, path in (("spmv_tile", arguments.tile), ("spmv_cluster", arguments.top)):
     try:
@@ -134,11 +364,15 @@ for level, path in (("spmv_tile", arguments.tile), ("spmv_cluster", arguments.to
         continue
     if level == "spmv_cluster":
         tiles = sum(1 for master, _, _, _ in layout["components"].values() if master == "spmv_tile")
+    layout_of[level] = layout
     levels[level] = spare_groups(level, layout, sizes)
 
 if problems:
     print(f"spare table: FAIL ({len(problems)} problem{'s' if len(problems) > 1 else ''}, {arguments.out} not written)")
     sys.exit(1)
+
+if arguments.cells:
+    sys.exit(change_table(levels, layout_of["spmv_cluster"], sizes))
 
 per_group = {kind: len(members) for kind, members, _ in MIX}
 text = [f".. generated by scripts/spare_table.py (make spare-table) from {arguments.tile} and {arguments.top}", "",
