@@ -19,12 +19,15 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make eco-bench   the release 1.3 patches applied to copies in build/eco, and the patched bench on the patched RTL"
+	@echo "make spare-table-irq  spare cells used and left on the changed top, their reach and the room for another change"
+	@echo "make eco-constraints  the change's flops, gate and new paths timed with no exception, in both modes"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 
 include tools/flow.mk
 include tools/verify.mk
 include tools/spare_trial.mk
 include tools/eco_layout.mk
+include tools/eco_spares.mk
 include model/murphi/model.mk
 
 # reference model and cases
