@@ -47,7 +47,7 @@ spare-table-irq-selftest:
 	  || { echo "selftest spare-table-irq: failed the changed top"; cat $(IRQ_SPARE_SELFTEST_DIR)/good.log; exit 1; }
 	@grep -v '^u_read_next,' eco/error_irq/cells.csv > $(IRQ_SPARE_SELFTEST_DIR)/row_left_out.csv
 	@sed 's/^u_error_n,INV,/u_error_n,NAND2,/' eco/error_irq/cells.csv > $(IRQ_SPARE_SELFTEST_DIR)/wrong_kind.csv
-	@sed 's/^reach: PASS.*/reach: FAIL 1 problems/' $(IRQ_REACH_DIR)/spmv_cluster_irq.log > $(IRQ_SPARE_SELFTEST_DIR)/reach_failed.log
+	@sed 's/^reach: PASS.*/reach: FAIL 1 problems/' $(IRQ_REACH_DIR)/spmv_cluster_irq.log > $(IRQ_SPARE_SELFTEST_DIR)/failed_reach.txt
 	@for copy in row_left_out.csv wrong_kind.csv; do \
 	   ! cmp -s eco/error_irq/cells.csv $(IRQ_SPARE_SELFTEST_DIR)/$$copy || { echo "selftest spare-table-irq: $$copy is unchanged"; exit 1; }; \
 	 done
@@ -68,7 +68,7 @@ spare-table-irq-selftest:
 	 check base_netlist "which the changed netlist leaves as its group left it" $(IRQ_SPARE_ARGS:$(IRQ_FINAL)/spmv_cluster.v=$(TOP_FINAL)/spmv_cluster.v) \
 	   --cells eco/error_irq/cells.csv --reach $(IRQ_REACH_DIR)/spmv_cluster_irq.log; \
 	 check reach_failed "the reach check failed" $(IRQ_SPARE_ARGS) \
-	   --cells eco/error_irq/cells.csv --reach $(IRQ_SPARE_SELFTEST_DIR)/reach_failed.log; \
+	   --cells eco/error_irq/cells.csv --reach $(IRQ_SPARE_SELFTEST_DIR)/failed_reach.txt; \
 	 test $$failed -eq 0 && echo "spare-table-irq-selftest: every bad input failed"
 
 # the used flops, their gate and the new paths timed with no exception, in each mode: by the
@@ -86,7 +86,7 @@ irq_constraints_sta = $(call irq_constraints_common,$(1),$(2)) NETLIST=$(CURDIR)
 
 eco-constraints:
 	@$(MAKE) --no-print-directory eco-copy
-	@rm -rf $(IRQ_CONSTRAINTS_DIR) && mkdir -p $(IRQ_CONSTRAINTS_DIR)
+	@mkdir -p $(IRQ_CONSTRAINTS_DIR) && rm -rf $(addprefix $(IRQ_CONSTRAINTS_DIR)/,layout_* sta_* liberty)
 	@failed=0; \
 	 for mode in $(MODES); do \
 	   ($(IN_ECO_COPY) $(call irq_constraints_layout,$$mode,layout_$$mode)) || failed=1; \
