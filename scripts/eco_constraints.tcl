@@ -7,6 +7,9 @@ if {![info exists ::env(NETLIST)]} {
 } else {
   source flow/platform.tcl
   set corner slow
+  if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+  }
   # The kit's clock gate passes no rising edge while its enable or test enable is held at 1,
   # because of a condition on its falling arc. Flat timing and the sign-off timer read a copy
   # without it; CLOCK_GATE_COPY does the same here, and leaving it out shows the kit as it is.
@@ -34,6 +37,7 @@ if {![info exists ::env(NETLIST)]} {
 read_spef $::env(IN_SPEF)
 
 set mode $::env(SIGNOFF_MODE)
+set label "$mode mode at the $corner corner"
 set failures 0
 
 proc report_fail {message} {
@@ -185,7 +189,7 @@ foreach line [split $text \n] {
 puts "constraints: $exceptions exceptions and case settings in the written constraints"
 
 if {$failures} {
-  puts "constraints: FAIL $failures problems in $mode mode"
+  puts "constraints: FAIL $failures problems in $label"
   exit 1
 }
-puts "constraints: PASS $mode mode, [llength $flops] flops, [llength $gates] gate and [llength $logic] logic cells timed with no exception"
+puts "constraints: PASS $label, [llength $flops] flops, [llength $gates] gate and [llength $logic] logic cells timed with no exception"
