@@ -71,33 +71,39 @@ spare-table-irq-selftest:
 	   --cells eco/error_irq/cells.csv --reach $(IRQ_SPARE_SELFTEST_DIR)/failed_reach.txt; \
 	 test $$failed -eq 0 && echo "spare-table-irq-selftest: every bad input failed"
 
-# the used flops, their gate and the new paths timed with no exception, in each mode: by the
-# flow's timer on the final database with the patched constraints, and by OpenSTA on the
-# hand-off netlist and mode constraints, with the clock gate read as flat timing reads it and,
-# to show the kit's own clock gate, as the kit has it. That last run is reported, not judged.
+# the used flops, their gate and the new paths timed with no exception, in each mode at SS
+# and FF: by the flow's timer on the final database with the patched constraints, and by
+# OpenSTA on the hand-off netlist and mode constraints, with the clock gate read as flat
+# timing reads it and, at SS, once more with the kit's clock gate as it is, to show what a
+# plain OpenSTA session makes of the tied gate. That last run is reported, not judged.
 IRQ_CONSTRAINTS_DIR := $(IRQ_DIR)/constraints
-irq_constraints_common = SIGNOFF_MODE=$(1) IN_SPEF=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster_slow.spef \
-  ECO_CELLS=$(CURDIR)/eco/error_irq/cells.csv OUT_SDC=$(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/$(2).sdc
-irq_constraints_layout = $(call irq_constraints_common,$(1),$(2)) IN_DB=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster.odb $(IRQ_ENV) \
-  $(LAYOUT) $(CURDIR)/scripts/eco_constraints.tcl > $(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/$(2).log 2>&1
-irq_constraints_sta = $(call irq_constraints_common,$(1),$(2)) NETLIST=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster.v \
-  MODE_SDC=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster_$(1).sdc TILE_VIEW_DIR=$(CURDIR)/$(TILE_VIEW_DIR) $(3) \
-  $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/eco_constraints.tcl > $(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/$(2).log 2>&1
+IRQ_CONSTRAINTS_CORNERS := slow fast
+irq_constraints_common = SIGNOFF_MODE=$(1) CORNER=$(2) IN_SPEF=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster_$(2).spef \
+  ECO_CELLS=$(CURDIR)/eco/error_irq/cells.csv OUT_SDC=$(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/$(3).sdc
+irq_constraints_layout = $(call irq_constraints_common,$(1),$(2),$(3)) IN_DB=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster.odb $(IRQ_ENV) \
+  $(LAYOUT) $(CURDIR)/scripts/eco_constraints.tcl > $(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/$(3).log 2>&1
+irq_constraints_sta = $(call irq_constraints_common,$(1),$(2),$(3)) NETLIST=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster.v \
+  MODE_SDC=$(CURDIR)/$(IRQ_FINAL)/spmv_cluster_$(1).sdc TILE_VIEW_DIR=$(CURDIR)/$(TILE_VIEW_DIR) $(4) \
+  $(STA) -no_init -no_splash -exit $(CURDIR)/scripts/eco_constraints.tcl > $(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/$(3).log 2>&1
 
 eco-constraints:
 	@$(MAKE) --no-print-directory eco-copy
 	@mkdir -p $(IRQ_CONSTRAINTS_DIR) && rm -rf $(addprefix $(IRQ_CONSTRAINTS_DIR)/,layout_* sta_* liberty)
 	@failed=0; \
 	 for mode in $(MODES); do \
-	   ($(IN_ECO_COPY) $(call irq_constraints_layout,$$mode,layout_$$mode)) || failed=1; \
-	   ($(IN_ECO_COPY) $(call irq_constraints_sta,$$mode,sta_$$mode,CLOCK_GATE_COPY=$(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/liberty)) || failed=1; \
-	   ($(IN_ECO_COPY) $(call irq_constraints_sta,$$mode,sta_kit_$$mode,)); \
-	   for run in layout sta sta_kit; do \
-	     grep -h "^constraints:" $(IRQ_CONSTRAINTS_DIR)/$${run}_$$mode.log > $(IRQ_CONSTRAINTS_DIR)/$${run}_$$mode.txt; \
-	     tail -n 1 $(IRQ_CONSTRAINTS_DIR)/$${run}_$$mode.txt | grep -q "^constraints: \(PASS\|FAIL [0-9]* problems\)" \
-	       || { echo "eco-constraints: the $$run run in $$mode mode ended without a verdict"; failed=1; }; \
-	     echo "eco-constraints $$run $$mode: $$(tail -n 1 $(IRQ_CONSTRAINTS_DIR)/$${run}_$$mode.txt)"; \
+	   for corner in $(IRQ_CONSTRAINTS_CORNERS); do \
+	     ($(IN_ECO_COPY) $(call irq_constraints_layout,$$mode,$$corner,layout_$${mode}_$$corner)) || failed=1; \
+	     ($(IN_ECO_COPY) $(call irq_constraints_sta,$$mode,$$corner,sta_$${mode}_$$corner,CLOCK_GATE_COPY=$(CURDIR)/$(IRQ_CONSTRAINTS_DIR)/liberty)) || failed=1; \
 	   done; \
+	   ($(IN_ECO_COPY) $(call irq_constraints_sta,$$mode,slow,sta_kit_$${mode}_slow,)); \
+	 done; \
+	 for log in $(IRQ_CONSTRAINTS_DIR)/*.log; do \
+	   run=$$(basename $$log .log); \
+	   case $$run in release_1_2_*) continue;; esac; \
+	   grep -h "^constraints:" $$log > $(IRQ_CONSTRAINTS_DIR)/$$run.txt; \
+	   tail -n 1 $(IRQ_CONSTRAINTS_DIR)/$$run.txt | grep -q "^constraints: \(PASS\|FAIL [0-9]* problems\)" \
+	     || { echo "eco-constraints: $$run ended without a verdict"; failed=1; }; \
+	   echo "eco-constraints $$run: $$(tail -n 1 $(IRQ_CONSTRAINTS_DIR)/$$run.txt)"; \
 	 done; \
 	 test $$failed -eq 0
 
@@ -108,7 +114,7 @@ eco-constraints-selftest:
 	@failed=0; \
 	 for mode in $(MODES); do \
 	   case $$mode in func) reason="spare_cfg_03_dff_0/QN held at 0";; shift) reason="spare_cfg_03_gate/ENA held at 1";; esac; \
-	   if $(call irq_constraints_layout,$$mode,release_1_2_$$mode); then \
+	   if $(call irq_constraints_layout,$$mode,slow,release_1_2_$$mode); then \
 	     echo "selftest eco-constraints $$mode: release 1.2's constraints passed"; failed=1; \
 	   elif grep -q "^constraints: FAIL $$reason" $(IRQ_CONSTRAINTS_DIR)/release_1_2_$$mode.log; then \
 	     echo "selftest eco-constraints $$mode: failed as it must: $$(grep -h "FAIL $$reason" $(IRQ_CONSTRAINTS_DIR)/release_1_2_$$mode.log)"; \
