@@ -65,7 +65,12 @@ set gates {}
 set logic {}
 while {[gets $table line] >= 0} {
   if {[string trim $line] eq ""} continue
-  lassign [split $line ,] cell kind instance
+  set fields [split [string trim $line] ,]
+  if {[llength $fields] != 3} {
+    report_fail "unparsed line of $::env(ECO_CELLS): $line"
+    continue
+  }
+  lassign $fields cell kind instance
   if {[get_cells -quiet $instance] eq ""} {
     report_fail "no instance $instance ($cell) in the design"
     continue
