@@ -1,10 +1,14 @@
 Spare run 02: spares after the error interrupt, and the change's constraint report
 ===================================================================================
 
-The changed top of release 1.3 (``spmv_cluster_irq``, the ECO stage's final database,
-netlist, SPEF and mode constraints, built from commit c708f24 with a mapping table of 22
-cells and 42 nets that is not yet committed) was checked for what the change leaves of the spares and for how its
-new logic is timed. Nothing here changes the layout or the constraints.
+The changed top of release 1.3 (``spmv_cluster_irq``: the ECO stage's final database,
+netlist, SPEF and mode constraints) was checked for what the change leaves of the spares
+and for how its new logic is timed. The build came from commit c708f24 with the mapping
+table of 22 cells and 42 nets that main committed later unchanged. Its read-back database
+still had the LEF's layer resistance and capacitance, which b31dc6e replaced by the base's,
+so every slack below comes from parasitics in which unchanged nets came out 20 to 30% more
+resistive, and will move on a rebuild. The verdicts rest on which paths are timed and which settings name the
+cells, not on these values. Nothing here changes the layout or the constraints.
 
 Spares used and left
 --------------------
@@ -120,8 +124,8 @@ this gate, which is why the report also requires each flop to launch a checked p
 Left open and unchecked
 -----------------------
 
-* The mapping table (``eco/error_irq/cells.csv``) was read from the ECO stage's working
-  copy; the table and ``make spare-table-irq`` need it committed.
+* The slacks above are from the build before b31dc6e and were not run again on a rebuilt
+  top.
 * A user of the hand-off with OpenSTA and the kit's libraries as they are will see the
   ERROR and IRQ_ENABLE bit 1 flops untimed. The hand-off notes should say so.
 * The constraint report judges the typical corner in neither mode, and flat timing with
