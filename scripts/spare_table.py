@@ -212,7 +212,7 @@ def change_table(levels, layout, sizes):
         if instance not in members_of:
             fail(f"{cell} takes {instance}, which is no spare of the changed top")
         elif members_of[instance][1] != TABLE_KINDS[kind]:
-            fail(f"{cell} is a {kind} on {instance}, a {members_of[instance][1]}")
+            fail(f"{cell} is a {kind} on {instance}, whose kind is {members_of[instance][1]}")
         elif instance not in used:
             fail(f"{cell} takes {instance}, which the changed netlist leaves as its group left it")
     for instance, (group, kind, reasons) in sorted(used.items()):
@@ -222,12 +222,16 @@ def change_table(levels, layout, sizes):
     # the reach check's figures, each domain from the unused cells of its groups
     reach = {}
     passed = False
+    left_out = None
     try:
         with open(arguments.reach) as log:
             for line in log:
                 match = re.match(r"^reach: (\w+) (\d+) cells, (\d+) groups, farthest ([\d.]+) um \((\S+)\)$", line.strip())
+                counted = re.match(r"^reach: (\d+) used spares left out", line)
                 if match:
                     reach[match.group(1)] = match.groups()[1:]
+                elif counted:
+                    left_out = int(counted.group(1))
                 elif line.startswith("reach: PASS"):
                     passed = True
                 elif line.startswith("reach: FAIL"):
@@ -236,6 +240,8 @@ def change_table(levels, layout, sizes):
         fail(f"cannot read {arguments.reach}: {error.strerror}")
     if not passed and not problems:
         fail(f"{arguments.reach} holds no passing reach check")
+    if left_out != len(change):
+        fail(f"the reach check left out {left_out if left_out is not None else 'no'} used spares, not the table's {len(change)}")
     for clock in CLOCKS.values():
         if clock not in reach:
             fail(f"{arguments.reach} gives no reach of {clock}")
