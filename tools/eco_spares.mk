@@ -36,8 +36,8 @@ spare-table-irq: spare-reach-irq
 	  --reach $(IRQ_REACH_DIR)/spmv_cluster_irq.log --out $(IRQ_SPARE_TABLE)
 
 # the table on bad inputs, each of which must fail for its own reason: a row left out of the
-# mapping, a row of the wrong kind, release 1.2's netlist, in which nothing is wired, and a
-# failed reach check
+# mapping, a row of the wrong kind, release 1.2's netlist, in which nothing is wired, a failed
+# reach check and one that counted the used spares too
 IRQ_SPARE_SELFTEST_DIR := build/spare_selftest_irq
 
 spare-table-irq-selftest:
@@ -48,6 +48,7 @@ spare-table-irq-selftest:
 	@grep -v '^u_read_next,' eco/error_irq/cells.csv > $(IRQ_SPARE_SELFTEST_DIR)/row_left_out.csv
 	@sed 's/^u_error_n,INV,/u_error_n,NAND2,/' eco/error_irq/cells.csv > $(IRQ_SPARE_SELFTEST_DIR)/wrong_kind.csv
 	@sed 's/^reach: PASS.*/reach: FAIL 1 problems/' $(IRQ_REACH_DIR)/spmv_cluster_irq.log > $(IRQ_SPARE_SELFTEST_DIR)/failed_reach.txt
+	@grep -v '^reach: [0-9]* used spares left out' $(IRQ_REACH_DIR)/spmv_cluster_irq.log > $(IRQ_SPARE_SELFTEST_DIR)/all_cells_reach.txt
 	@for copy in row_left_out.csv wrong_kind.csv; do \
 	   ! cmp -s eco/error_irq/cells.csv $(IRQ_SPARE_SELFTEST_DIR)/$$copy || { echo "selftest spare-table-irq: $$copy is unchanged"; exit 1; }; \
 	 done
@@ -69,6 +70,8 @@ spare-table-irq-selftest:
 	   --cells eco/error_irq/cells.csv --reach $(IRQ_REACH_DIR)/spmv_cluster_irq.log; \
 	 check reach_failed "the reach check failed" $(IRQ_SPARE_ARGS) \
 	   --cells eco/error_irq/cells.csv --reach $(IRQ_SPARE_SELFTEST_DIR)/failed_reach.txt; \
+	 check reach_all_cells "the reach check left out no used spares" $(IRQ_SPARE_ARGS) \
+	   --cells eco/error_irq/cells.csv --reach $(IRQ_SPARE_SELFTEST_DIR)/all_cells_reach.txt; \
 	 test $$failed -eq 0 && echo "spare-table-irq-selftest: every bad input failed"
 
 # the used flops, their gate and the new paths timed with no exception, in each mode at SS
