@@ -66,4 +66,4 @@ verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 o
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
 drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
-spare_02,2026-12-26,spmv_cluster_irq,spares and constraints,,,,,,,release 1.3 changed top: 22 spares used in cfg groups 01 to 03 as the table says; unused cells reach every cell within 19.9 um (cfg_clk) and 44.9 um (core_clk); near groups hold another change of the same size (NAND2 5 of 5); flops gate and new paths timed with no exception in both modes at SS and FF (worst setup +330.2 ps func SS; hold +43.4 ps FF); OpenSTA with the kit's clock gate leaves both flops untimed
+spare_02,2026-12-26,spmv_cluster_irq,spares and constraints,,,,,,,release 1.3 changed top: 22 spares used in cfg groups 01 to 03 as the table says; unused cells reach every cell within 19.9 um (cfg_clk) and 44.9 um (core_clk); near groups hold another change of the same size (NAND2 5 of 5); flops gate and new paths timed with no exception in both modes at SS and FF (worst setup +340.6 ps func SS; hold +43.8 ps FF; rerun with the base layer RC of b31dc6e); OpenSTA with the kit's clock gate leaves both flops untimed

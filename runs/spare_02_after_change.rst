@@ -3,12 +3,16 @@ Spare run 02: spares after the error interrupt, and the change's constraint repo
 
 The changed top of release 1.3 (``spmv_cluster_irq``: the ECO stage's final database,
 netlist, SPEF and mode constraints) was checked for what the change leaves of the spares
-and for how its new logic is timed. The build came from commit c708f24 with the mapping
-table of 22 cells and 42 nets that main committed later unchanged. Its read-back database
-still had the LEF's layer resistance and capacitance, which b31dc6e replaced by the base's,
-so every slack below comes from parasitics in which unchanged nets came out 20 to 30% more
-resistive, and will move on a rebuild. The verdicts rest on which paths are timed and which settings name the
-cells, not on these values. Nothing here changes the layout or the constraints.
+and for how its new logic is timed. Nothing here changes the layout or the constraints.
+
+The ECO stage's output came from commit c708f24 with the mapping table of 22 cells and
+42 nets that main committed later unchanged. Its read-back database still had the LEF's
+layer resistance and capacitance, which b31dc6e replaced by the base's. The read-back
+(``flow/eco_read.tcl`` as of b31dc6e) and the base's final stage in the patched copy were
+run again on that stage's routed DEF in this branch's build folder. The netlist and DEF
+came out the same byte for byte, the SPEF did not, and the final stage's worst setup slack
+rose from 19.7 to 22.5 ps (hold 9.5 to 9.4 ps). Every figure below is from the rebuilt
+final files.
 
 Spares used and left
 --------------------
@@ -70,10 +74,10 @@ All eight runs passed. Their worst figures over the change's paths:
 =========================== ============ ============ ============ ============
 ps                          func SS      func FF      shift SS     shift FF
 =========================== ============ ============ ============ ============
-Setup, worst new path       +330.2       +696.1       +9,042.8     +9,516.7
-Hold into ``cfg_irq``       +151.1       +65.1        +151.1       +65.1
-Hold into the used flops    +156.8       +70.7        +156.8       +70.7
-Hold out of the used flops  +109.1       +43.4        +109.1       +43.4
+Setup, worst new path       +340.6       +708.1       +9,047.5     +9,521.6
+Hold into ``cfg_irq``       +151.2       +65.3        +151.2       +65.3
+Hold into the used flops    +157.0       +70.8        +157.0       +70.8
+Hold out of the used flops  +109.5       +43.8        +109.5       +43.8
 =========================== ============ ============ ============ ============
 
 The worst setup path in function runs from ``u_job_control.core_busy`` (``core_clk``)
@@ -81,7 +85,7 @@ through the STATUS.RESPONSE_ERROR next-state gate (``_67217_``), ``spare_cfg_01_
 ``spare_cfg_01_nor2_1`` into ``spare_cfg_03_dff_0/D``, so it is the base's path into that
 STATUS flop with two gates more. The worst hold out of the used flops is the scan path
 from ``spare_cfg_03_dff_1/QN`` to the next chain flop. OpenSTA's worst figures are within
-4 ps of the layout tool's (hold into ``cfg_irq`` +154.3 and +66.5 ps), and every path
+4 ps of the layout tool's (hold into ``cfg_irq`` +154.4 and +66.6 ps), and every path
 ended at the same kind of check in both. The patched constraints hold 122 exceptions and case settings in function and 63
 in shift, none naming a used cell; the test enables read 0 in function and 1 in shift,
 and the gate's enable reads 1 from its tie-high.
@@ -114,8 +118,8 @@ and not judged) leaves both flops untimed, although their clock pins still show
   eco-constraints sta_kit_shift_slow: constraints: FAIL 40 problems in shift mode at the slow corner
 
 Every path into, out of or through the flops is lost there, and the hold into
-``cfg_irq`` then reads +179.2 ps from the base's IRQ_ENABLE bit 0, where the timed
-figure is +151.1 ps from the ERROR flop. In shift mode the base's own gates, whose test
+``cfg_irq`` then reads +179.3 ps from the base's IRQ_ENABLE bit 0, where the timed
+figure is +151.2 ps from the ERROR flop. In shift mode the base's own gates, whose test
 enable is held at 1, lose their flops the same way (``cfg_axi_rdata[1]`` has no path).
 Flat timing and the sign-off timer read the library without that condition, and the
 report passes on that copy. The clock pin's clock alone therefore proves nothing about
@@ -124,8 +128,8 @@ this gate, which is why the report also requires each flop to launch a checked p
 Left open and unchecked
 -----------------------
 
-* The slacks above are from the build before b31dc6e and were not run again on a rebuilt
-  top.
+* The figures come from this branch's rerun of the read-back and final stage, not from
+  the lead's build, which had not been run again with b31dc6e when this was written.
 * A user of the hand-off with OpenSTA and the kit's libraries as they are will see the
   ERROR and IRQ_ENABLE bit 1 flops untimed. The hand-off notes should say so.
 * The constraint report judges the typical corner in neither mode, and flat timing with
