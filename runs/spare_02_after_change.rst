@@ -86,9 +86,9 @@ through the STATUS.RESPONSE_ERROR next-state gate (``_67217_``), ``spare_cfg_01_
 STATUS flop with two gates more. The worst hold out of the used flops is the scan path
 from ``spare_cfg_03_dff_1/QN`` to the next chain flop. OpenSTA's worst figures are within
 4 ps of the layout tool's (hold into ``cfg_irq`` +154.4 and +66.6 ps), and every path
-ended at the same kind of check in both. The patched constraints hold 122 exceptions and case settings in function and 63
-in shift, none naming a used cell; the test enables read 0 in function and 1 in shift,
-and the gate's enable reads 1 from its tie-high.
+ended at the same kind of check in both. The patched constraints hold 122 exceptions and
+case settings in function and 63 in shift, and none names a used cell. The test enables
+read 0 in function and 1 in shift, and the gate's enable reads 1 from its tie-high.
 
 ``make eco-constraints-selftest`` ran the report on release 1.2's constraints, which must
 fail in both modes. It did::
@@ -102,8 +102,8 @@ them, and the new paths behind them, which have no path or a constant input.
 The tied clock gate in OpenSTA
 ------------------------------
 
-The kit's clock gate has a condition on the falling arc from CLK to GCLK, and OpenSTA
-then passes no rising edge through a gate whose enable or test enable is held at 1. The
+The kit's clock gate has a condition on its falling arc from CLK to GCLK, with which
+OpenSTA passes no rising edge through a gate whose enable or test enable is held at 1. The
 used gate's enable is on its group's tie-high, so this applies to it. The layout tool
 times the two flops behind it on the kit's libraries, as the table above shows. OpenSTA
 read with the kit's libraries as they are (the third run in each mode, at SS, reported
@@ -120,7 +120,8 @@ and not judged) leaves both flops untimed, although their clock pins still show
 Every path into, out of or through the flops is lost there, and the hold into
 ``cfg_irq`` then reads +179.3 ps from the base's IRQ_ENABLE bit 0, where the timed
 figure is +151.2 ps from the ERROR flop. In shift mode the base's own gates, whose test
-enable is held at 1, lose their flops the same way (``cfg_axi_rdata[1]`` has no path).
+enable is held at 1, lose their flops the same way, as the missing paths into
+``cfg_axi_rdata[1]`` show.
 Flat timing and the sign-off timer read the library without that condition, and the
 report passes on that copy. The clock pin's clock alone therefore proves nothing about
 this gate, which is why the report also requires each flop to launch a checked path.
