@@ -283,7 +283,7 @@ def change_table(levels, layout, sizes):
             "Spare cells after the error interrupt", "~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
             f"The error interrupt takes {len(used)} of the top's {total} spare cells, in {len(used_groups)} of its "
             f"{len(cfg)} ``cfg_clk`` groups ({', '.join(f'``{name}``' for name in used_groups)}). "
-            "The tile's groups and the top's ``core_clk`` groups are unused. "
+            "The top's ``core_clk`` groups are unused, and the tile, which the change leaves as released, keeps all of its groups. "
             "A spare counts as used where the changed netlist wires it otherwise than its group left it "
             "(an input off the group's tie-low, an output driving a net, a flop's D or a gate's enable moved), "
             "and the mapping table names exactly those cells.", ""]
