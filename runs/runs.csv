@@ -12,7 +12,7 @@ tile_05,2026-12-25,spmv_tile,signoff,49.8,0,9.1,0,0,4691.6,RTL with 25 contexts;
 top_03,2026-12-25,spmv_cluster,signoff,29.2,0,7.5,0,0,15142.5,re-floorplanned for the 103.9 x 65.3 um tile; sign-off SS setup and FF hold positive; router rules check 25 M2 markers; rest of the run pending
 tile_06,2026-12-25,spmv_tile,drc,49.8,0,9.1,0,0,4691.6,second DRC window draw on the 25-context tile clean
 tile_07,2026-12-25,spmv_tile,signoff,39.0,0,8.3,0,0,4640.0,clock-gate test enables on test_mode; ECO found nothing; timing layout decks pass
-tile_08,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,whole sign-off run SIGNOFF PASS after packed arrays, listed unread inputs, all bench runs for the tile
+tile_08,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,"whole sign-off run SIGNOFF PASS after packed arrays, listed unread inputs, all bench runs for the tile"
 flat_01,2026-12-25,spmv_cluster,flat timing,15.4,0,5.7,,,,eight routed tiles linked with their SPEF; func and shift at SS and FF pass; inside-tile setup 11.4 ps below the tile alone; port hold 3.3 ps below the top run
 top_04,2026-12-25,spmv_cluster,signoff,31.9,0,9.2,0,,14919.7,rebuilt on the collector fix; fill widest first with decaps (247k instances against 1.84M); router rules clean; IR 9.3% and clock slew 121 ps fail
 top_05,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,,14678.5,M8 and M9 mesh at 8 um pitch and bumps over the whole die (IR 1.23%); own clock buffer per SRAM (slew 34.8 ps); timing and layout pass
@@ -21,20 +21,20 @@ top_07,2026-12-25,spmv_cluster,signoff,36.5,0,9.0,0,64887,14678.5,whole sign-off
 power_01,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells: idle 2.3% and two tiles 32.3% of 92.5 mW full load; top's own cells alone 42.4%
 top_08,2026-12-25,spmv_cluster,signoff,27.0,0,10.2,0,0,14603.3,V6 cut pitch 80 nm (0 V6.S markers); chains 3763 each; x load address added in cfg_regs after the freeze; FAIL: levels (tile run stale) and drc pending row to remove; size open
 flat_02,2026-12-25,spmv_cluster,flat timing,19.5,0,8.5,,,,top of run 08 with eight routed tiles; func and shift at SS and FF pass; worst setup now in the collector's write address
-tile_09,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,tile unchanged, run again after the top's RTL and bench changes; SIGNOFF PASS; power 7.45 mW on the workload run
+tile_09,2026-12-25,spmv_tile,signoff,57.1,0,8.3,0,0,4637.2,"tile unchanged, run again after the top's RTL and bench changes; SIGNOFF PASS; power 7.45 mW on the workload run"
 top_09,2026-12-25,spmv_cluster,signoff,27.0,0,10.2,0,0,14603.3,whole sign-off run SIGNOFF OPEN: 28 passed; size open (61335 cells); drc clean in two draws of 322 windows; mutant 105 caught by rows_mixed
 power_02,2026-12-25,spmv_cluster,power,,,,,,,cluster standard cells on top run 09 and tile run 09: idle 2.1% and two tiles 31.9% of 91.96 mW full load
-tile_10,2026-12-25,spmv_tile,signoff,38.6,0,9.6,0,0,4969.9,27 contexts and merged final pass; development run at ea58e4d; all checks pass but record (figures moved); 7 mutant survivors, 92 then caught by rows_contexts
+tile_10,2026-12-25,spmv_tile,signoff,38.6,0,9.6,0,0,4969.9,"27 contexts and merged final pass; development run at ea58e4d; all checks pass but record (figures moved); 7 mutant survivors, 92 then caught by rows_contexts"
 bench_02,2026-12-25,spmv_cluster,bench,,,,,,,windows run 3626 cycles against 3584 before the collector fix and 3584 after; collector unit throughput 4854 to 4464; workload 7746
 power_03,2026-12-25,spmv_cluster,power,,,,,,,flat power on the layouts of top run 09 and tile run 09: idle 2.0% and two tiles 29.8% of 97.3 mW (cells and clock tree); sum of levels 2.1% and 31.9%
 drc_01,2026-12-25,spmv_cluster,drc,,,,,0,,two draws of top run 09 cover 455 of 1610 windows (28.3%); the draws overlap in 189 windows
 tile_11,2026-12-25,spmv_tile,signoff,38.6,0,9.6,0,0,4969.9,closing run (make signoff on a fresh clone of 4d1dfc4): SIGNOFF PASS 27 passed; release bars SIGNOFF PASS 28 passed; four more DRC draws: 72 of 77 windows
 top_11,2026-12-25,spmv_cluster,signoff,41.7,0,7.5,0,0,14832.3,closing run: SIGNOFF PASS 29 passed; size passes against the locked planned size of the frozen netlist; pending empty
 flat_03,2026-12-25,spmv_cluster,flat timing,31.2,0,7.5,,,,closing run: func and shift at SS and FF pass; 137 drivers without parasitics
-verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,closing run: unit 28 of 28, both equivalences, reset, gather 6 cycles, SLVT 8.6%/5.0%, gated 100.0%/99.1%, utilization 61.6%/53.1%, 20 chains shifted
+verify_11,2026-12-25,spmv_cluster,own checks,,,,,,,"closing run: unit 28 of 28, both equivalences, reset, gather 6 cycles, SLVT 8.6%/5.0%, gated 100.0%/99.1%, utilization 61.6%/53.1%, 20 chains shifted"
 power_04,2026-12-25,spmv_cluster,power,,,,,,,closing run flat power: idle 2.1% and two tiles 29.7% of 98.8 mW (cells and clock tree); sum of levels 2.2% and 32.0%
-release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,release bars on the closing run's build: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed; make handoff 39 files
-drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+release_01,2026-12-25,spmv_cluster,release,41.7,0,7.5,0,0,14832.3,"release bars on the closing run's build: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed; make handoff 39 files"
+drc_02,2026-12-25,spmv_cluster,drc,,,,,0,,"release GDS: top 706 of 1610 windows (43.9%) in 5 draws, tile 72 of 77 (93.5%) in 5 draws, no marker"
 top_12,2026-12-25,spmv_cluster,routing,44.8,0,10.7,0,0,,release 1.0 RTL in the outline derived from its netlist: die 156130 um2 (130 over the goal); grid and ir only: IR 1.25/1.43% with generated bump sources
 flat_04,2026-12-25,spmv_cluster,flat timing,31.2,0,14.3,,,,func SS: inside-tile gap of 6.7 ps was the router extraction (11% more wire capacitance); with sign-off extraction 38.6 flat and alone; 137 unused outputs without parasitics judged by kind
 top_13,2026-12-25,spmv_cluster,signoff,52.6,0,8.6,,,15346.9,SRAM clocks gated by their enables and tiles without link row ports at 0256572; clocks slack electrical pass; SRAM pins 22 to 25 ps slew at TT
@@ -46,10 +46,10 @@ top_14,2026-12-25,spmv_cluster,signoff,71.9,0,8.2,0,0,11497.2,first closing run 
 tile_13,2026-12-25,spmv_tile,signoff,47.5,0,9.1,0,0,4976.6,closing run of 1.1 at ca1e489: SIGNOFF PASS 27 passed; layout equal to run 12
 top_15,2026-12-25,spmv_cluster,signoff,71.9,0,8.2,0,0,11497.2,closing run of 1.1 at ca1e489: SIGNOFF PASS 29 passed; die 151129 um2; IR 1.18%; 4 mutant survivors
 flat_06,2026-12-25,spmv_cluster,flat timing,47.5,0,7.1,,,,closing run of 1.1: func and shift at SS and FF pass; 169 drivers without parasitics of listed kinds
-verify_12,2026-12-25,spmv_cluster,own checks,,,,,,,closing run of 1.1: unit 39 of 40 with one listed miss, both equivalences, reset, gather 6 cycles, SLVT 11.4%/4.6%, gated 100.0%/99.0%, utilization 61.4%/53.0%, 20 chains shifted
+verify_12,2026-12-25,spmv_cluster,own checks,,,,,,,"closing run of 1.1: unit 39 of 40 with one listed miss, both equivalences, reset, gather 6 cycles, SLVT 11.4%/4.6%, gated 100.0%/99.0%, utilization 61.4%/53.0%, 20 chains shifted"
 power_06,2026-12-25,spmv_cluster,power,,,,,,,closing run of 1.1 flat power: idle 2.0% and two tiles 28.8% of 98.1 mW (cells and clock tree); SRAMs 40.3/12.0/2.3 mW against 44.2/43.8/20.6
-release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,release bars on the closing run's build of 1.1: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed
-drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker
+release_02,2026-12-25,spmv_cluster,release,71.9,0,8.2,0,0,11497.2,"release bars on the closing run's build of 1.1: spmv_tile SIGNOFF PASS 28 passed, spmv_cluster SIGNOFF PASS 30 passed"
+drc_03,2026-12-25,spmv_cluster,drc,,,,,0,,"release 1.1 GDS: top 729 of 1564 windows (46.6%) in 5 draws, tile 71 of 77 (92.2%) in 5 draws, no marker"
 base_01,2026-12-26,spmv_cluster,base check,,,,,,,release 1.1 rebuilt from ca1e489 with two threads: both levels' base equal to the closing run's digest (tile 88107 and top 326361 instances)
 flat_07,2026-12-26,spmv_cluster,flat timing,,,7.1,,,,func FF on the 1.1 build: the 5.9 ps port hold gap to top run 15 is the reference register alone (tile 5 register 5.9 ps earlier than the top's own); the top's figure holds and its SDC stays; spare case of the selftest fails 8 wired and passes 117 open outputs; first 1.2 layout func SS and FF pass with 2444 open spare outputs (SS 23.3 setup and FF 9.4 hold)
 verify_13,2026-12-26,spmv_cluster,unit bench,,,,,,,span bench late run: open span 64 of 64 words in the odd-row jobs and 30 of 32 tails with heads late; fails with a bound of 63 words or a delay of 40 or 60 cycles; collector late stays a listed miss
@@ -62,10 +62,10 @@ top_17,2026-12-26,spmv_cluster,signoff,41.7,0,4.1,0,0,11408.6,first closing run 
 tile_15,2026-12-26,spmv_tile,signoff,37.4,0,10.4,0,0,5005.3,closing run of 1.2 at b1c717c: SIGNOFF PASS 27 passed; 16 spare groups; IR 0.20%
 top_18,2026-12-26,spmv_cluster,signoff,41.7,0,4.1,0,0,11408.6,closing run of 1.2 at b1c717c: SIGNOFF PASS 29 passed; 60 spare groups; hold 9.6 func and 4.1 shift at FF; IR 1.19%; 4 mutant survivors
 flat_08,2026-12-26,spmv_cluster,flat timing,37.4,0,4.1,,,,closing run of 1.2: func and shift at SS and FF pass; 2444 open spare outputs passed; hold into the spare flops 4.1 ps shift FF
-verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 of 42 with one listed miss, 3 mutant proofs, both equivalences, SLVT 11.6%/5.1%, gated 100.0%/99.0%, 20 chains shifted, reach 20.9/44.9 um, base digests match
+verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,"closing run of 1.2: unit 41 of 42 with one listed miss, 3 mutant proofs, both equivalences, SLVT 11.6%/5.1%, gated 100.0%/99.0%, 20 chains shifted, reach 20.9/44.9 um, base digests match"
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
-drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
-verify_17,2026-12-26,spmv_cluster,own checks,,,,,,,"tile mutant 106 caught by the tile bench with gather credits 12 cycles after their data (62 cycles held); top mutant 10 not equivalent at bank 5's arbiter and caught by the gather bench's idle-pointer case; unit 42 of 43 with the listed miss"
+drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,"release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker"
+verify_17,2026-12-26,spmv_cluster,own checks,,,,,,,tile mutant 106 caught by the tile bench with gather credits 12 cycles after their data (62 cycles held); top mutant 10 not equivalent at bank 5's arbiter and caught by the gather bench's idle-pointer case; unit 42 of 43 with the listed miss
 power_08,2026-12-26,spmv_cluster,power,,,,,,,"idle clock tree of release 1.2 split by instance: spare gates 0.054 mW, 46 tree cells that reach only them 0.260, their pins and wire on 60 shared nets 0.223; 0.536 of the 0.64 mW increase over 1.1"
 spare_02,2026-12-26,spmv_cluster_irq,spares and constraints,,,,,,,release 1.3 changed top: 22 spares used in cfg groups 01 to 03 as the table says; unused cells reach every cell within 19.9 um (cfg_clk) and 44.9 um (core_clk); near groups hold another change of the same size (NAND2 5 of 5); flops gate and new paths timed with no exception in both modes at SS and FF (worst setup +340.6 ps func SS; hold +43.8 ps FF; rerun with the base layer RC of b31dc6e); OpenSTA with the kit's clock gate leaves both flops untimed
