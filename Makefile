@@ -18,11 +18,14 @@ help:
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
+	@echo "make eco-copy    release 1.3: the ECO's patches applied to copies in build/eco/error_irq"
+	@echo "make eco-checks  release 1.3: lint, the mapping table's checks and proofs, with their selftests"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 
 include tools/flow.mk
 include tools/verify.mk
 include tools/spare_trial.mk
+include tools/eco.mk
 include model/murphi/model.mk
 
 # reference model and cases
