@@ -138,8 +138,10 @@ addr  name           access fields
 0x004 STATUS         R, W1C 0 BUSY (read only), 1 DONE, 2 COLUMN_ERROR, 3 RESPONSE_ERROR,
                             4 ABORT. Bits 1 to 4 are sticky and cleared by an accepted START
                             or by writing 1.
-0x008 IRQ_ENABLE     RW     bit 0
-0x00C IRQ_STATUS     R, W1C bit 0 DONE: set when a job ends, normally or by abort
+0x008 IRQ_ENABLE     RW     bit 0 enables DONE, bit 1 enables ERROR
+0x00C IRQ_STATUS     R, W1C bit 0 DONE: set when a job ends, normally or by abort. Bit 1
+                            ERROR: set in the cycle in which STATUS.COLUMN_ERROR or
+                            STATUS.RESPONSE_ERROR rises from 0 to 1.
 0x010 MATRIX_BASE_LO RW     [31:6], bits 5:0 read 0
 0x014 MATRIX_BASE_HI RW     [7:0]
 0x018 X_BASE_LO      RW     [31:6], bits 5:0 read 0
@@ -157,6 +159,12 @@ addr  name           access fields
 0x04C STALL_COUNT    R      cycles the dealer held a ready wave for lack of stream credit
 0x050 CONTEXTS       R      the tile's CONTEXTS parameter (27)
 ===== ============== ====== ===================================================================
+
+Bit 1 of IRQ_ENABLE and IRQ_STATUS is new in release 1.3. Release 1.2 has bit 0 of both
+registers only, reads bit 1 as 0 and ignores a write to it, so software can tell the releases
+apart by writing 1 to IRQ_ENABLE bit 1 and reading it back. Both IRQ_STATUS bits are cleared
+by writing 1, a set wins over a clear in the same cycle, ``cfg_rst_n`` clears them and an
+accepted START does not.
 
 Counters are cleared by an accepted START and hold their values after the job. REPLAY_COUNT
 adds one for every queue head that asks a bank and is not granted in a cycle, and nothing
@@ -178,6 +186,12 @@ Job sequence
 #. When every row has been written, every B response received and every read burst of the
    job completed, BUSY falls and DONE and IRQ_STATUS bit 0 are set in the same ``cfg_clk``
    cycle. ``cfg_irq`` follows a cycle later if IRQ_ENABLE bit 0 is set.
+
+In release 1.3 a column or response error also sets IRQ_STATUS bit 1 in the ``cfg_clk``
+cycle in which its STATUS bit rises, and ``cfg_irq`` follows a cycle later if IRQ_ENABLE
+bit 1 is set, so a driver that sleeps on ``cfg_irq`` learns of the error before the job ends.
+An error that STATUS already holds sets nothing again, because the core's error flags stay
+set until the next START and STATUS takes only their rise.
 
 A job with RECORD_COUNT = 0 and ROW_COUNT = 0 ends right after its x load. The stream must
 have the row-end flag on its last valid slot and exactly ROW_COUNT row-end flags, or the

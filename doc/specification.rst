@@ -1023,6 +1023,116 @@ farthest cell from a group on     20.9 um               44.9 um (``core_clk``),
 its clock                                               20.0 um (``cfg_clk``)
 ================================= ===================== =====================
 
+Release 1.3: error interrupt
+----------------------------
+
+Release 1.3 adds an error interrupt to release 1.2 in the metal layers alone. Its RTL,
+constraints and testbench are patches to those of release 1.2, applied to a copy at build
+time, so that release 1.2 is still built as released. The tile is not changed.
+
+Function
+~~~~~~~~
+
+IRQ_STATUS bit 1 (ERROR) is set in the ``cfg_clk`` cycle in which STATUS.COLUMN_ERROR or
+STATUS.RESPONSE_ERROR rises from 0 to 1, and IRQ_ENABLE bit 1 enables it. The rise is the
+STATUS bit's set term while the bit is 0 and no START is accepted. The core holds its error
+flags until the next START, and an accepted START clears STATUS, so a STATUS error bit is
+always 0 when its set term fires and taking the rise loses no error. An assertion in the
+patched configuration block holds that a set term never fires while its bit is 1, so that a
+later change that breaks this fails the RTL runs of the testbench. ERROR is cleared by writing 1, a set
+wins over a clear in the same cycle, ``cfg_rst_n`` clears it and an accepted START does not,
+as for DONE. ``cfg_irq`` stays registered, the OR over both bits of IRQ_STATUS and
+IRQ_ENABLE.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change takes 18 gates and two flops from three ``cfg_clk`` groups over the
+configuration block, with the gate and tie-high of the flops' group. It is the mapping of
+the trial (spare run 01) but for the new D of ``cfg_irq``, which now takes the old D term
+as an input. A committed table names the spare instance of each cell and, for each net, the
+pin of the base netlist that already carries it and the pins that move onto it.
+
+======== ===== ============================================================ ==============
+kind     cells use                                                          groups
+======== ===== ============================================================ ==============
+SDFH     2     IRQ_ENABLE bit 1 and ERROR, each held inverted so that QN is  03
+               the bit
+ICG      1     the flops' gate, its enable moved from the tie-low to the     03
+               tie-high
+TIEHI    1     that enable                                                  03
+NAND2    5     enable hold mux (2), IRQ_STATUS write decode (2), read       02, 03, 01
+               select
+NOR2     4     write decode, ERROR hold, ERROR next state, ``cfg_irq`` next 03, 01
+               state
+INV      3     ERROR clear, ERROR complement, old read bit                  02, 03, 01
+AOI22    2     ``cfg_irq`` terms, read-back terms                           03, 01
+OAI22    2     ERROR keep (reset or W1C), read data next state              02, 01
+AO22     2     enable mux, error event                                      02, 01
+======== ===== ============================================================ ==============
+
+Group ``spare_cfg_03`` gives ten cells (both flops, the gate, the tie-high, two NAND2, two
+NOR2, an INV and the AOI22), ``spare_cfg_02`` five and ``spare_cfg_01`` seven. The spare
+flops give QN only and share their gate, so the gate is opened for good by its tie-high and
+each flop keeps its value through a hold mux. Both flops stay in their scan chains with
+their scan input and scan enable as in release 1.2.
+
+Two base flops get a new D. The ``cfg_irq`` flop takes the old term (IRQ_STATUS bit 0 and
+IRQ_ENABLE bit 0 out of reset) OR ERROR and IRQ_ENABLE bit 1, cleared by the reset, and the
+``cfg_axi_rdata[1]`` flop takes the old read mux output OR the new bits selected by the
+read address. The cells that drove the two D inputs, a slew buffer and an AO21, feed the
+new logic, because a base cell left driving nothing would have no wire and no parasitics.
+No IRQ_STATUS write decode exists in the base netlist, so three gates rebuild it from the
+write-fire net and three partial decodes of the write word. The error event is the D input and QN output of each STATUS
+error flop.
+
+======================= ================================================= ====================
+net of the change       carries                                           base pin
+======================= ================================================= ====================
+``rst_n``               configuration reset, inactive high                ``load_slew40834/Y``
+``rst``                 configuration reset, active high                  ``load_slew39486/Y``
+``enable_load``         IRQ_ENABLE written, or reset                      ``_67191_/Y``
+``write_strobe_0``      write strobe of byte 0                            ``_53717_/Y``
+``write_bits_1``        write data bit 1 under the byte 0 strobe          ``_54769_/Y``
+``write_fire``          a write is done in this cycle                     ``load_slew39723/Y``
+``word_7_4_zero``       write word bits 7 to 4 are 0                      ``rebuffer9467/Y``
+``word_3_2_zero``       write word bits 3 and 2 are 0                     ``_67186_/Y``
+``word_low_three``      write word bits 9 and 8 are 0, bits 1 and 0 are 3 ``_53704_/Y``
+``column_error_next``   next STATUS.COLUMN_ERROR                          D of its flop
+``column_error_n``      STATUS.COLUMN_ERROR inverted                      QN of its flop
+``response_error_next`` next STATUS.RESPONSE_ERROR                        D of its flop
+``response_error_n``    STATUS.RESPONSE_ERROR inverted                    QN of its flop
+``cfg_irq_old``         old ``cfg_irq`` next state                        ``load_slew40061/Y``
+``read_high_zero``      read word bits 9 to 4 are 0                       ``_54450_/Y``
+``read_enable_word``    read word bits 3 to 0 select IRQ_ENABLE           ``_54439_/Y``
+``read_status_word``    read word bits 3 to 0 select IRQ_STATUS           ``_54452_/Y``
+``read_data_1_old``     old read data bit 1 next state                    ``_54495_/Y``
+======================= ================================================= ====================
+
+The new nets, the spare flops' outputs and the tie-low nets of the three groups, which lose
+pins, make 42 nets that the router changes. Each cell's longest connection, Manhattan
+between cell centres on release 1.2's final layout, is 17.9 um on average and 30.3 um at
+most (spare run 02), against 17.7 um and 30.3 um for the trial.
+
+The patched constraints leave ``spare_cfg_03`` out of the spare exceptions, so its flops,
+its gate and the new paths are timed in both modes as logic. The other 59 groups keep the
+exceptions of release 1.2.
+
+Checks of the mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+The table is checked against release 1.2's final netlist: every spare exists, is of its
+kind and is unused, the flops clock from the table's gate, every input of a used cell is
+on a net, every tap is found, every tie net that loses pins has its row, and no base cell
+is left driving nothing. A bad table of each of these kinds is seen to fail. The cells as
+the table connects them are proved equal to the patch's added logic, with the base logic
+around them written from the RTL as in the trial, and a table whose ERROR clear ignores the
+written data is seen to fail that proof. The table is also applied to release 1.2's final
+netlist, and every run of the testbench must print the same lines on that netlist as on the
+patched RTL, which the netlist with the wrong clear does not. That comparison holds the
+taps in simulation only: the equivalence of that netlist with the patched RTL has not been
+proved (spare run 02).
+
 Verification plan
 -----------------
 
