@@ -16,7 +16,8 @@ ECO_NETLIST_EQUIV = EQ_DIR=$(ECO_DIR)/$(1) EQ_NETLIST=$(2) EQ_DESIGN=$(ECO_DIR)/
   EQ_BUDGET=1800 tools/eco_netlist_equiv.sh
 
 .PHONY: eco-copy eco-lint eco-table eco-table-selftest eco-map-equiv eco-map-selftest eco-netlist eco-netlist-equiv \
-  eco-netlist-selftest eco-netlist-sim eco-netlist-sim-selftest eco-assert-selftest eco-checks
+  eco-netlist-selftest eco-netlist-sim eco-netlist-sim-selftest eco-constraints eco-constraints-selftest eco-assert-selftest \
+  eco-checks
 
 eco-copy:
 	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/constraints
@@ -124,6 +125,28 @@ eco-netlist-sim-selftest: eco-copy eco-map-selftest
 	  || { cat $(ECO_SELFTEST_DIR)/netlist_sim.log; echo "eco-netlist-sim-selftest: failed for another reason"; exit 1; }
 	@echo "eco-netlist-sim-selftest: failed as it must: $$(grep -c 'prints other lines' $(ECO_SELFTEST_DIR)/netlist_sim.log) runs differ"
 
+# the used spare group and the new paths timed in both modes under the patched constraints, on
+# the netlist with the table applied, before layout (slow corner, no parasitics)
+ECO_USED_GROUP := spare_cfg_03
+ECO_CONSTRAINTS = for mode in func shift; do \
+	   MODE=$$mode REPORT=$(ECO_DIR)/$(1)/$$mode.txt USED_GROUP=$(ECO_USED_GROUP) NETLIST=$(ECO_NETLIST) TILE_LIB=$(ECO_TILE_LIB) \
+	   SDC=$(2) sta -no_splash -exit scripts/eco/constraint_report.tcl > $(ECO_DIR)/$(1)/$$mode.log 2>&1 || status=1; \
+	   grep "^eco-constraints" $(ECO_DIR)/$(1)/$$mode.log || tail -n 3 $(ECO_DIR)/$(1)/$$mode.log; \
+	 done
+
+eco-constraints: eco-copy eco-netlist
+	@mkdir -p $(ECO_DIR)/constraints_report
+	@status=0; $(call ECO_CONSTRAINTS,constraints_report,$(ECO_DIR)/constraints/spmv_cluster.sdc); exit $$status
+
+# the released constraints hold the used flops in function and must fail
+eco-constraints-selftest: eco-netlist
+	@mkdir -p $(ECO_SELFTEST_DIR)/constraints
+	@status=0; $(call ECO_CONSTRAINTS,selftest/constraints,constraints/spmv_cluster.sdc) > $(ECO_SELFTEST_DIR)/constraints.log; \
+	 if [ $$status -eq 0 ]; then cat $(ECO_SELFTEST_DIR)/constraints.log; echo "eco-constraints-selftest: the released constraints passed"; exit 1; fi
+	@grep -q "^FAIL func: spare_cfg_03_dff_0/QN is held (0)" $(ECO_SELFTEST_DIR)/constraints/func.txt \
+	  || { cat $(ECO_SELFTEST_DIR)/constraints.log; echo "eco-constraints-selftest: failed for another reason"; exit 1; }
+	@echo "eco-constraints-selftest: failed as it must: $$(grep -c '^FAIL' $(ECO_SELFTEST_DIR)/constraints/func.txt) items in func"
+
 # the assertion on the STATUS error set terms must fire on a copy whose edge registers follow
 # nothing, so that a set term repeats while its bit is 1
 eco-assert-selftest: eco-copy
@@ -140,4 +163,4 @@ eco-assert-selftest: eco-copy
 	@echo "eco-assert-selftest: the assertion fired as it must"
 
 eco-checks: eco-lint eco-table eco-table-selftest eco-map-equiv eco-map-selftest eco-netlist-sim eco-netlist-sim-selftest \
-  eco-assert-selftest eco-netlist-equiv eco-netlist-selftest
+  eco-constraints eco-constraints-selftest eco-assert-selftest eco-netlist-equiv eco-netlist-selftest
