@@ -70,8 +70,8 @@
 +    end
 +  end
 +
-+  // ERROR takes the rise of a STATUS error bit, which loses no error only while a set term
-+  // never fires on a bit that is already 1; the core's error bits stay high until START
++  // ERROR takes the rise of a STATUS error bit, so it loses no error only while a set term
++  // never fires on a bit that is already 1. The core's error bits stay high until START.
 +  always_ff @(posedge clk) begin
 +    if (rst_n) begin
 +      assert (!(core_column_error && !column_error_seen && status_column_error)) else $error("column error set while STATUS.COLUMN_ERROR is 1");
