@@ -66,3 +66,4 @@ verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 o
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
 drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+spare_02,2026-12-26,spmv_cluster,spare mapping,,,,,,,release 1.3 mapping table on the final 1.2 top: 22 cells from cfg groups 01 to 03 and 42 nets; table checks and proof against the patch pass; the base netlist with the table prints the same lines as the patched RTL in all 12 bench runs; its equivalence with the patched RTL inconclusive
