@@ -54,6 +54,13 @@ lines as the patched RTL in all 12 runs, failures included::
   +test=special: same 15 lines, BENCH FAIL: 4 checks failed
   eco-netlist-sim: PASS, every bench run prints the same lines on the netlist as on the patched RTL
 
+The bench was also built in Verilator (``--binary --timing --assert``) on the patched copy
+and its 12 runs were made outside make, with the error limit raised so that a run goes on
+past the released bench's checks. The runs fail the same checks as in the simulator (4, 4,
+1 and 6 in ``rows``, ``special``, ``sizes`` and ``backpressure``) and the set-term assertion
+never fires. Built on the copy of ``eco-assert-selftest``, the ``special`` run fires it 259
+times, the first at 833 ns, so Verilator runs the assertion as the simulator does.
+
 Constraints
 -----------
 
