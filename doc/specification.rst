@@ -1089,7 +1089,7 @@ error flop.
 ======================= ================================================= ====================
 net of the change       carries                                           base pin
 ======================= ================================================= ====================
-``rst_n``               configuration reset, inactive high                ``load_slew40834/Y``
+``rst_n``               configuration reset, active low                   ``load_slew40834/Y``
 ``rst``                 configuration reset, active high                  ``load_slew39486/Y``
 ``enable_load``         IRQ_ENABLE written, or reset                      ``_67191_/Y``
 ``write_strobe_0``      write strobe of byte 0                            ``_53717_/Y``
