@@ -97,20 +97,20 @@ irq-all: irq-synth irq-gds irq-views irq-picture
 # the table check on bad tables: a missing instance, one of the wrong kind and a tap that is
 # not found must each stop the ECO stage with its own message, as must the table itself laid
 # again on the changed top, whose spares it has taken
-ECO_SELFTEST_DIR := $(IRQ_DIR)/table_selftest
+ECO_TABLE_SELFTEST_DIR := $(IRQ_DIR)/table_selftest
 eco-table-selftest: $(TOP_FINAL)/spmv_cluster.odb $(IRQ_DIR)/eco_routed.odb
-	@rm -rf $(ECO_SELFTEST_DIR) && mkdir -p $(ECO_SELFTEST_DIR)
+	@rm -rf $(ECO_TABLE_SELFTEST_DIR) && mkdir -p $(ECO_TABLE_SELFTEST_DIR)
 	@failed=0; \
 	 for case in missing used kind tap; do \
-	   python3 scripts/eco_bad_table.py $$case eco/error_irq/cells.csv eco/error_irq/nets.csv $(ECO_SELFTEST_DIR)/$$case; \
+	   python3 scripts/eco_bad_table.py $$case eco/error_irq/cells.csv eco/error_irq/nets.csv $(ECO_TABLE_SELFTEST_DIR)/$$case; \
 	   database=$(TOP_FINAL)/spmv_cluster.odb; \
 	   if [ $$case = used ]; then database=$(IRQ_DIR)/eco_routed.odb; fi; \
-	   if IN_DB=$$database OUT_DIR=$(ECO_SELFTEST_DIR)/$$case ECO_CHECK_ONLY=1 \
-	      ECO_CELLS=$(ECO_SELFTEST_DIR)/$$case/cells.csv ECO_NETS=$(ECO_SELFTEST_DIR)/$$case/nets.csv $(TOP_ENV) \
-	      $(LAYOUT) flow/eco_route.tcl > $(ECO_SELFTEST_DIR)/$$case.log 2>&1; then \
+	   if IN_DB=$$database OUT_DIR=$(ECO_TABLE_SELFTEST_DIR)/$$case ECO_CHECK_ONLY=1 \
+	      ECO_CELLS=$(ECO_TABLE_SELFTEST_DIR)/$$case/cells.csv ECO_NETS=$(ECO_TABLE_SELFTEST_DIR)/$$case/nets.csv $(TOP_ENV) \
+	      $(LAYOUT) flow/eco_route.tcl > $(ECO_TABLE_SELFTEST_DIR)/$$case.log 2>&1; then \
 	     echo "eco-table-selftest: the $$case table passed"; failed=1; \
-	   elif grep -q "ECO CHECK FAILED:.*$$(cat $(ECO_SELFTEST_DIR)/$$case/expect)" $(ECO_SELFTEST_DIR)/$$case.log; then \
-	     echo "eco-table-selftest: $$case failed as it must: $$(grep -h 'ECO CHECK FAILED' $(ECO_SELFTEST_DIR)/$$case.log)"; \
-	   else echo "eco-table-selftest: $$case failed for another reason"; tail -n 5 $(ECO_SELFTEST_DIR)/$$case.log; failed=1; fi; \
+	   elif grep -q "ECO CHECK FAILED:.*$$(cat $(ECO_TABLE_SELFTEST_DIR)/$$case/expect)" $(ECO_TABLE_SELFTEST_DIR)/$$case.log; then \
+	     echo "eco-table-selftest: $$case failed as it must: $$(grep -h 'ECO CHECK FAILED' $(ECO_TABLE_SELFTEST_DIR)/$$case.log)"; \
+	   else echo "eco-table-selftest: $$case failed for another reason"; tail -n 5 $(ECO_TABLE_SELFTEST_DIR)/$$case.log; failed=1; fi; \
 	 done; \
 	 test $$failed -eq 0
