@@ -1,4 +1,4 @@
-Spare run 02: spares after the error interrupt, and the change's constraint report
+Spare run 03: spares after the error interrupt, and the change's constraint report
 ===================================================================================
 
 The changed top of release 1.3 (``spmv_cluster_irq``: the ECO stage's final database,
