@@ -164,7 +164,7 @@
  
      // write channel held for long stretches while the tiles run ahead into the third window
      quiet_noc();
-@@ -1206,6 +1294,138 @@
+@@ -1206,6 +1294,144 @@
      write_hold_period_beats = 0;
    endtask
  
@@ -279,7 +279,13 @@
 +    check_traffic_done();
 +    expect_register(STATUS, DONE, 32'hffff_ffff, "STATUS after a job without an error");
 +    expect_register(IRQ_STATUS, IRQ_BOTH, 32'hffff_ffff, "IRQ_STATUS after a job started with ERROR pending");
-+    write_register(IRQ_STATUS, IRQ_BOTH);
++
++    // DONE pending alone
++    write_register(IRQ_STATUS, IRQ_ERROR);
++    expect_irq(1'b0, "DONE pending, IRQ_ENABLE bit 1 alone");
++    write_register(IRQ_ENABLE, IRQ_BOTH);
++    expect_irq(1'b1, "DONE pending, both IRQ_ENABLE bits");
++    write_register(IRQ_STATUS, IRQ_DONE);
 +    write_register(IRQ_ENABLE, IRQ_DONE);
 +    expect_irq(1'b0, "both IRQ_STATUS bits cleared");
 +  endtask
@@ -303,7 +309,7 @@
    task automatic run_core_reset();
      logic [31:0] status;
      logic [31:0] irq_status;
-@@ -1298,10 +1518,15 @@
+@@ -1298,10 +1524,15 @@
      logic [31:0] data;
      logic [31:0] status;
  
@@ -320,7 +326,7 @@
      @(posedge cfg_clk);
      hold_cfg_reset(CFG_RESET_CYCLES);
      read_register(JOB_ADDRESS[0], data);
-@@ -1476,6 +1701,13 @@
+@@ -1476,6 +1707,13 @@
      scan_en = 1'b0;
      scan_in = 20'd0;
      core_cycle = 0;
