@@ -115,7 +115,7 @@
 +    write_register(IRQ_STATUS, IRQ_ERROR);
 +    expect_irq(1'b0, "ERROR cleared, both IRQ_ENABLE bits");
 +    expect_register(IRQ_STATUS, 32'h0, 32'hffff_ffff, "IRQ_STATUS after clearing ERROR");
-+    expect_register(STATUS, errors, errors, "STATUS error bits after clearing ERROR");
++    expect_register(STATUS, DONE | errors, DONE | errors, "STATUS after clearing both IRQ_STATUS bits");
 +    write_register(STATUS, errors);
 +    expect_register(STATUS, 32'h0, errors, "STATUS error bits after writing 1 to them");
 +    expect_irq(1'b0, "error held in the core after both clears");
