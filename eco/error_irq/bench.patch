@@ -127,14 +127,17 @@
    task automatic report_figures(bit rate);
      int beats;
      beats = u_write_slave.log_time.size();
-@@ -965,7 +1043,13 @@
+@@ -965,7 +1043,16 @@
      expect_register(RECORD_COUNT, 32'h12bb_56dd, 32'hffff_ffff, "RECORD_COUNT after a write of bytes 0 and 2");
      write_register(RECORD_COUNT, 32'h0);
      write_register(IRQ_ENABLE, 32'hffff_ffff);
 -    expect_register(IRQ_ENABLE, 32'h1, 32'hffff_ffff, "IRQ_ENABLE written with ones");
 +    expect_register(IRQ_ENABLE, IRQ_BOTH, 32'hffff_ffff, "IRQ_ENABLE written with ones");
 +    write_register(IRQ_ENABLE, 32'h0, 4'b1110);
-+    expect_register(IRQ_ENABLE, IRQ_BOTH, 32'hffff_ffff, "IRQ_ENABLE after a write without byte 0");
++    expect_register(IRQ_ENABLE, IRQ_BOTH, 32'hffff_ffff, "IRQ_ENABLE after a write of zeros without byte 0");
++    write_register(IRQ_ENABLE, 32'h0);
++    write_register(IRQ_ENABLE, 32'hffff_ffff, 4'b1110);
++    expect_register(IRQ_ENABLE, 32'h0, 32'hffff_ffff, "IRQ_ENABLE after a write of ones without byte 0");
 +    write_register(IRQ_ENABLE, IRQ_ERROR);
 +    expect_register(IRQ_ENABLE, IRQ_ERROR, 32'hffff_ffff, "IRQ_ENABLE written with bit 1 alone");
 +    write_register(IRQ_ENABLE, IRQ_DONE);
@@ -142,7 +145,7 @@
      write_register(IRQ_ENABLE, 32'h0);
      read_register(CONTEXTS, contexts);
      write_register(CONTEXTS, ~contexts);
-@@ -1040,8 +1124,8 @@
+@@ -1040,8 +1127,8 @@
      load_case(name);
      place_case();
      program_job(1'b0);
@@ -153,7 +156,7 @@
    endtask
  
    // runs
-@@ -1194,6 +1278,10 @@
+@@ -1194,6 +1281,10 @@
      write_error_burst = 0;
      run_case("backpressure_tile2", -1, 1'b0, RESPONSE_ERROR);
      write_error_burst = -1;
@@ -164,7 +167,7 @@
  
      // write channel held for long stretches while the tiles run ahead into the third window
      quiet_noc();
-@@ -1206,6 +1294,144 @@
+@@ -1206,6 +1297,144 @@
      write_hold_period_beats = 0;
    endtask
  
@@ -309,7 +312,7 @@
    task automatic run_core_reset();
      logic [31:0] status;
      logic [31:0] irq_status;
-@@ -1298,10 +1524,15 @@
+@@ -1298,10 +1527,15 @@
      logic [31:0] data;
      logic [31:0] status;
  
@@ -326,7 +329,7 @@
      @(posedge cfg_clk);
      hold_cfg_reset(CFG_RESET_CYCLES);
      read_register(JOB_ADDRESS[0], data);
-@@ -1476,6 +1707,13 @@
+@@ -1476,6 +1710,13 @@
      scan_en = 1'b0;
      scan_in = 20'd0;
      core_cycle = 0;
