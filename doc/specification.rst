@@ -1182,10 +1182,13 @@ bench               content
 ``fp_unit``         ``fp32_fma`` and ``fp32_add`` against the model's vectors
 ``tile_unit``       eight tiles with their links against the model, with random gather
                     replays and result back-pressure, the carry queue's peak, the hop
-                    latency, one record a cycle on short and on long rows, and one lane
-                    held back so that carries reach a tile whose root gate is closed
+                    latency, one record a cycle on short and on long rows, one lane
+                    held back so that carries reach a tile whose root gate is closed, and
+                    gather credits that come after their data, with no record that needs
+                    no x held for a credit
 ``gather``          conflicts, merged words, full rate without conflicts, x loads between
-                    requests
+                    requests, and each bank's round-robin pointer kept past its last
+                    winner while the bank idles
 ``gather_latency``  request register to FMA operand register, limit 7 cycles
 ``control``         registers, job capture, counters, interrupt, and each reset alone and
                     together
@@ -1271,10 +1274,16 @@ reading the RTL, and the checks of each are given after the tile's table:
 ======== ================================================= ================================
 mutant   change                                            status
 ======== ================================================= ================================
-10       a gather bank's read enable held on               changes no output: the read
-                                                           data is used only when granted,
-                                                           and the bank's clock gate then
-                                                           only stays open
+10       a gather bank's read enable held on               changes the arbitration: the
+                                                           held enable also opens the
+                                                           round-robin pointer's gate, so
+                                                           the pointer falls back to tile
+                                                           0 in every idle cycle and the
+                                                           next conflict on the bank goes
+                                                           to another tile, with other
+                                                           replay counts; caught by the
+                                                           gather bench's idle-pointer
+                                                           case (verify run 17)
 17       tile 7's root gate enable held on                 changes no output, only power
 103      tile 0's carry pop inverted                       changes no output: tile 0 heads
                                                            the chain and never receives a
@@ -1318,10 +1327,12 @@ mutant   change                                            status
                                                             the entry is read only when
                                                             valid, and is loaded whenever
                                                             it becomes valid
-106      a record that needs no x held for lack of gather   changes no output: credits
-         credit                                             reach 0 only with eight
-                                                            requests outstanding, whose
-                                                            records fill the operand queue
+106      a record that needs no x held for lack of gather   changes ``str_credit`` only
+         credit                                             where a gather response comes
+                                                            ahead of its credit, which the
+                                                            spine never gives; caught by
+                                                            the tile bench's
+                                                            ``credit_lag=12`` run
 110      an x-queue entry written at every edge of its own  changes no output: the gate
          gate                                               opens only for that entry's
                                                             push or in reset, and an entry
@@ -1336,9 +1347,11 @@ Each of the ten survivors of the closing runs (the top's 10, 17, 103 and 110, th
 and ``res_kind`` while ``res_valid`` is 0, which the interface leaves free, and are proved
 equal while it is 1. The tile's 106 changes ``str_credit`` where a gather response comes
 ahead of its credit, which the interface table allows and the credit loop of the replay
-queue rules out. For the top's 17 and 103 and the tile's 1, 9 and 110 the equivalence
+queue rules out, and the tile bench now gives that order (verify run 17). For the top's 17 and 103 and the tile's 1, 9 and 110 the equivalence
 checker is undecided, or differs only with inputs that the interface rules out, and a
 bounded check with the tile's neighbours held to the interface finds no difference in 7 to
-12 cycles after the reset. The top's 10 is not decided: the bank is a box to the checker,
-and with its model as logic the bounded check does not get past the reset.
+12 cycles after the reset. The top's 10 is not equivalent: with bank 5's arbiter alone and
+without its read enable, the checker finds the difference in the round-robin pointer, and
+the gather bench catches it (verify run 17). Both 10 and 106 are caught by unit benches
+only; the cluster bench keeps the spine's order and does not compare the replay count.
 
