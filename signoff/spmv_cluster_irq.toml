@@ -89,6 +89,12 @@ ports = []
 stage = "layout"
 reason = "the spare flops feed nothing in function, and with their gates closed by the tied enables the comparison cannot decide the state that they hold; with the spare gates' test enables held open each spare flop loads its tied-low D"
 
+# the change keeps IRQ_ENABLE bit 1 and ERROR in the spare flops of one group, stored inverted,
+# so that no register of the changed netlist has the RTL's name or polarity for them
+[[retimed]]
+registers = ["u_cfg_regs.irq_enable[1]", "u_cfg_regs.irq_status[1]"]
+reason = "the metal-only change holds IRQ_ENABLE bit 1 in spare_cfg_03_dff_1 and ERROR in spare_cfg_03_dff_0, each stored inverted since a spare flop gives QN only; equiv proves both against the resynthesized patched RTL"
+
 # outputs that the AXI4 profile fixes: one ID, 64-byte read and 32-byte write beats, INCR
 # bursts, OKAY responses, and read addresses aligned to the 64-byte beat
 [[allow]]
