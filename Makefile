@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq level-power \
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq irq-base-check level-power \
   signoff-timing-checks signoff-power-checks model handoff integration-tables release
 
 help:
@@ -129,6 +129,11 @@ signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 3 signoff-top signoff-irq
 	$(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks irq-checks base-check
+
+# the changed top against the base digest of the top: no cell added, moved, removed or
+# resized, fill included; it stands in for the sign-off command's count of added cells
+irq-base-check:
+	@python3 scripts/base_digest.py check build/spmv_cluster_irq/final/spmv_cluster.def signoff/base/spmv_cluster.digest
 
 # the release bars on the build that make signoff left, the tile first
 release:
