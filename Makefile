@@ -16,6 +16,8 @@ help:
 	@echo "make handoff     hand-off views of both levels in build/handoff, with a manifest"
 	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
+	@echo "make layer-check both levels' GDS layers against the released layer digests in signoff/base"
+	@echo "make eco-layer-check  the changed top's GDS layers against the base top's, but for the change's layers"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
@@ -113,7 +115,7 @@ signoff-power-checks: level-power
 signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 2 signoff-top
-	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks base-check
+	$(MAKE) -j 2 -k signoff-timing-checks signoff-power-checks base-check layer-check
 
 # the release bars on the build that make signoff left, the tile first
 release:
@@ -159,6 +161,88 @@ drc-coverage-selftest:
 	 elif grep -q "checked another GDS" build/verify/drc_selftest/run.log; then \
 	   echo "selftest drc-coverage: failed as it must: $$(tail -n 1 build/verify/drc_selftest/run.log)"; \
 	 else echo "selftest drc-coverage: failed for another reason"; cat build/verify/drc_selftest/run.log; exit 1; fi
+
+# GDS layers, each a digest of its shapes by cell and the placements apart, against the
+# committed digests of the released base; the ECO's top may differ only on the layers that its
+# list names, and each of those must differ
+
+LAYER_DIGEST_DIR ?= signoff/base
+LAYER_LEVELS := spmv_tile spmv_cluster
+layer_gds = build/$(1)/final/$(1).gds
+ECO_GDS ?= build/spmv_cluster_irq/final/spmv_cluster.gds
+ECO_LAYERS ?= eco/error_irq/layers.txt
+LAYER_REPORT_DIR := build/verify/layers
+
+.PHONY: layer-digest layer-check eco-layer-check layer-check-selftest
+
+# written from the closing build of a release, as
+# make layer-digest BASE_RELEASE=1.2 LAYER_SOURCE="the closing build of release 1.2, commit b1c717c"
+layer-digest:
+	@test -n "$(BASE_RELEASE)" || { echo "layer-digest: FAIL (no release given, run it as make layer-digest BASE_RELEASE=1.2)"; exit 1; }
+	@for level in $(LAYER_LEVELS); do \
+	   $(PYTHON_EXE) scripts/layer_digest.py write $(call layer_gds,$$level) $(LAYER_DIGEST_DIR)/$$level.layers \
+	    --release $(BASE_RELEASE) --source "$(LAYER_SOURCE)" || exit 1; \
+	 done
+
+layer-check:
+	@mkdir -p $(LAYER_REPORT_DIR)
+	@failed=0; \
+	 for level in $(LAYER_LEVELS); do \
+	   $(PYTHON_EXE) scripts/layer_digest.py check $(call layer_gds,$$level) $(LAYER_DIGEST_DIR)/$$level.layers \
+	    > $(LAYER_REPORT_DIR)/$$level.txt 2>&1 || failed=1; \
+	   cat $(LAYER_REPORT_DIR)/$$level.txt; \
+	 done; \
+	 test $$failed -eq 0
+
+eco-layer-check:
+	@mkdir -p $(LAYER_REPORT_DIR)
+	@$(PYTHON_EXE) scripts/layer_digest.py check $(ECO_GDS) $(LAYER_DIGEST_DIR)/spmv_cluster.layers --changed-file $(ECO_LAYERS) \
+	  > $(LAYER_REPORT_DIR)/eco.txt 2>&1; status=$$?; cat $(LAYER_REPORT_DIR)/eco.txt; exit $$status
+
+# on a level's GDS and a digest written from it here: the GDS as it is must pass, and so must a
+# copy with one M2 wire moved while M2 may change; that copy with one M3 wire or one logic cell
+# moved as well, M2 listed but unchanged, an unknown layer, an empty list and a missing digest
+# must fail, each for its own reason
+LAYER_SELFTEST_LEVEL ?= spmv_tile
+LAYER_SELFTEST_DIR := build/verify/layer_selftest
+
+layer-check-selftest:
+	@rm -rf $(LAYER_SELFTEST_DIR)
+	@mkdir -p $(LAYER_SELFTEST_DIR)
+	@$(PYTHON_EXE) scripts/layer_digest.py write $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $(LAYER_SELFTEST_DIR)/base.layers --release selftest
+	@$(PYTHON_EXE) scripts/gds_move.py $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $(LAYER_SELFTEST_DIR)/moved_m2.gds --wire M2
+	@$(PYTHON_EXE) scripts/gds_move.py $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/moved_m3.gds --wire M3
+	@$(PYTHON_EXE) scripts/gds_move.py $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/moved_cell.gds --instance --by 0.054,0
+	@printf '# no layer yet\n' > $(LAYER_SELFTEST_DIR)/empty.txt
+	@failed=0; \
+	 pass() { \
+	   name=$$1; shift; \
+	   if "$$@" > $(LAYER_SELFTEST_DIR)/$$name.log 2>&1; then echo "selftest layer-check $$name: passed as it must"; \
+	   else echo "selftest layer-check $$name: failed a good input"; tail -n 5 $(LAYER_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	 }; \
+	 check() { \
+	   name=$$1; reason=$$2; shift 2; \
+	   if "$$@" > $(LAYER_SELFTEST_DIR)/$$name.log 2>&1; then echo "selftest layer-check $$name: passed a bad input"; failed=1; \
+	   elif grep -q "$$reason" $(LAYER_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest layer-check $$name: failed as it must: $$(grep -h "$$reason" $(LAYER_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest layer-check $$name: failed for another reason"; tail -n 3 $(LAYER_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	 }; \
+	 digest=$(LAYER_SELFTEST_DIR)/base.layers; \
+	 pass unchanged $(PYTHON_EXE) scripts/layer_digest.py check $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $$digest; \
+	 pass moved_m2 $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed M2; \
+	 check moved_m3 "M3 (30/0): differs.*FAIL" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m3.gds $$digest --changed M2; \
+	 check moved_cell "instances: differ.*FAIL" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_cell.gds $$digest --changed M2; \
+	 check unchanged_listed "M2 (20/0): equal.*listed as changed" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $$digest --changed M2; \
+	 check unknown_layer "FAIL (no layer named M10" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed M10; \
+	 check empty_list "FAIL (.*names no layer" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed-file $(LAYER_SELFTEST_DIR)/empty.txt; \
+	 check missing_digest "FAIL (no digest" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/absent.layers; \
+	 test $$failed -eq 0 && echo "layer-check-selftest: every bad input failed and every good one passed"
 
 # release 1.3 trial: the error interrupt patched into a copy of rtl/, never into rtl/ itself
 
