@@ -18,6 +18,7 @@ help:
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make layer-check both levels' GDS layers against the released layer digests in signoff/base"
 	@echo "make eco-layer-check  the changed top's GDS layers against the base top's, but for the change's layers"
+	@echo "make drc-changed every DRC window of the top that the change touches, drawn with no marker"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
@@ -243,6 +244,52 @@ layer-check-selftest:
 	 check missing_digest "FAIL (no digest" \
 	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/absent.layers; \
 	 test $$failed -eq 0 && echo "layer-check-selftest: every bad input failed and every good one passed"
+
+# the DRC windows of the top that hold a shape of the change, each of which must have been drawn
+# with no marker, by the changed top's sign-off run or by further draws as
+# make irq-drc-draws ECO_DRC_SEEDS="3 7"
+ECO_DRC_SEEDS ?=
+ECO_DRC_RUNS ?= build/signoff/spmv_cluster_irq $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/irq-drc-seed$(seed))
+DRC_CHANGED_BASE ?= $(call layer_gds,spmv_cluster)
+
+.PHONY: drc-changed drc-changed-selftest irq-drc-draws
+
+irq-drc-draws: $(foreach seed,$(ECO_DRC_SEEDS),irq-drc-seed-$(seed))
+
+irq-drc-seed-%:
+	signoff run signoff/spmv_cluster_irq.toml --only drc --seed $* --out build/signoff/irq-drc-seed$* -j $(DRC_THREADS)
+
+drc-changed:
+	@mkdir -p $(LAYER_REPORT_DIR)
+	@$(PYTHON_EXE) scripts/drc_changed.py $(DRC_CHANGED_BASE) $(ECO_GDS) $(ECO_DRC_RUNS) > $(LAYER_REPORT_DIR)/drc_changed.txt 2>&1; \
+	 status=$$?; cat $(LAYER_REPORT_DIR)/drc_changed.txt; exit $$status
+
+# on the tile's sign-off draw: a copy with one M2 wire moved in a window that the draw left out
+# must fail, and one moved in a drawn window must pass; the copy is taken as the base, so that
+# the draw's own GDS is the changed one
+DRC_SELFTEST_LEVEL ?= spmv_tile
+DRC_SELFTEST_RUN ?= build/signoff/spmv_tile
+DRC_SELFTEST_DIR := build/verify/drc_changed_selftest
+
+drc-changed-selftest:
+	@rm -rf $(DRC_SELFTEST_DIR)
+	@mkdir -p $(DRC_SELFTEST_DIR)
+	@failed=0; gds=$(call layer_gds,$(DRC_SELFTEST_LEVEL)); \
+	 for kind in drawn undrawn; do \
+	   centre=$$($(PYTHON_EXE) scripts/drc_changed.py $$gds $$gds $(DRC_SELFTEST_RUN) --pick $$kind | sed -n 's/.* centre //p'); \
+	   test -n "$$centre" || { echo "selftest drc-changed: no $$kind window found"; exit 1; }; \
+	   $(PYTHON_EXE) scripts/gds_move.py $$gds $(DRC_SELFTEST_DIR)/$$kind.gds --wire M2 --near $$centre || exit 1; \
+	   $(PYTHON_EXE) scripts/drc_changed.py $(DRC_SELFTEST_DIR)/$$kind.gds $$gds $(DRC_SELFTEST_RUN) > $(DRC_SELFTEST_DIR)/$$kind.log 2>&1; \
+	   status=$$?; \
+	   if [ $$kind = drawn ]; then \
+	     if [ $$status -eq 0 ]; then echo "selftest drc-changed drawn: passed as it must: $$(tail -n 1 $(DRC_SELFTEST_DIR)/$$kind.log)"; \
+	     else echo "selftest drc-changed drawn: failed a change inside a drawn window"; tail -n 5 $(DRC_SELFTEST_DIR)/$$kind.log; failed=1; fi; \
+	   elif [ $$status -eq 0 ]; then echo "selftest drc-changed undrawn: passed a change in a window that was not drawn"; failed=1; \
+	   elif grep -q "not drawn FAIL" $(DRC_SELFTEST_DIR)/$$kind.log; then \
+	     echo "selftest drc-changed undrawn: failed as it must: $$(grep -h "not drawn FAIL" $(DRC_SELFTEST_DIR)/$$kind.log | head -n 1)"; \
+	   else echo "selftest drc-changed undrawn: failed for another reason"; tail -n 5 $(DRC_SELFTEST_DIR)/$$kind.log; failed=1; fi; \
+	 done; \
+	 test $$failed -eq 0
 
 # release 1.3 trial: the error interrupt patched into a copy of rtl/, never into rtl/ itself
 
