@@ -289,3 +289,66 @@ made with the router that wrote them.
 The hand-off checks each Liberty view for its corner's name, voltage and temperature, and
 its session's log for the cell libraries and tile views of that corner alone, and fails
 on any mismatch. ``make integration-tables`` rewrites the generated tables alone.
+
+Layers of a metal-only change
+-----------------------------
+
+The base digest covers the cells and their places. The masks of the wiring are held by a
+second digest of each GDS layer, written by ``scripts/layer_digest.py`` from the closing
+build of a release with ``make layer-digest`` and committed as ``signoff/base/LEVEL.layers``;
+those of release 1.2 come from its closing build at commit b1c717c. For every layer (layer
+and datatype, named as in the platform's KLayout layer map, so 20/0 is M2) the shapes of
+each cell are hashed in order of cell name, every shape in its exact integer coordinates
+(0.25 nm) and the shapes of a cell sorted. The vias that a cell places count as shapes on
+their cut and metal layers, so a via added by a change shows on V1, M1 and M2 and not as a
+new placement. Every other placement, a cell and its transformation, forms an entry of its
+own. Each file gives counts and hashes per layer, and the same per hierarchical cell (the
+top and the tile) and for the library cells taken together, so that a report can say where
+a layer differs. Reading the top's GDS takes about a minute and 2 GB.
+
+===================== =================================================== ================================
+target                compares                                            passes when
+===================== =================================================== ================================
+``layer-check``       both levels' ``build/LEVEL/final/LEVEL.gds`` with   every layer and the placements
+                      ``signoff/base/LEVEL.layers``                       are equal
+``eco-layer-check``   ``build/spmv_cluster_irq/final/spmv_cluster.gds``   the placements and every layer
+                      with ``signoff/base/spmv_cluster.layers``           not named in
+                                                                          ``eco/error_irq/layers.txt`` are
+                                                                          equal, and each named layer
+                                                                          differs
+===================== =================================================== ================================
+
+The report has one line per layer, equal or differing, with its shape counts in the release
+and now and the cells in which it differs. ``make signoff`` runs ``layer-check`` beside
+``base-check``. A layer that is named in the change's list and did not change fails, so that
+the list, the ``[frozen]`` ``layers`` key of the changed top (every routing and cut layer
+not in the list) and the masks named in the README agree. A GDS or digest that cannot be
+read, a shape or line that cannot be parsed, a layer name that neither the digest nor the
+layer map knows and an empty list fail. ``make layer-check-selftest`` writes a digest of the
+tile's GDS and moves one wire or one cell in copies of it: an M2 wire passes while M2 may
+change, and an M3 wire or a logic cell moved as well fails.
+
+The sign-off command's DRC runs the deck on windows of the die. The die is cut into the
+fewest windows of 10 um, stretched to fit it from its origin (46 by 34 windows of 9.821 by
+9.839 um on the top, 11 by 7 on the tile), and each window file holds every shape that
+touches its window grown by about 0.6 um. A draw takes a fifth of the top's windows, weighted
+toward the spine's logic, and a further draw with ``--seed N`` takes others.
+``scripts/drc_changed.py`` compares the base GDS with the changed one shape by shape,
+finds the windows that an added or removed shape or placement touches, places each window
+file of the given runs on the same grid from its cuts, and fails while a changed window is
+not drawn, on a marker, on a run of another GDS and on a window count that differs from the
+run's report. ``make drc-changed`` runs it on the changed top with its own sign-off run and
+the draws of ``make irq-drc-draws ECO_DRC_SEEDS="N ..."``. ``make drc-changed-selftest``
+moves one M2 wire in a copy of the tile, in a window that the tile's sign-off draw left out
+(it must fail) and in one that it drew (it must pass).
+
+In DRC run 05 a draw depended on the seed alone. Seed 1 drawn again, on release 1.2's GDS
+and on a copy with one shape added, gave the same 313 windows in the same order, and a draw
+without a seed under the name ``spmv_cluster_irq`` gave the windows of release 1.2's
+sign-off draw. The changed top's own run therefore draws the windows of release 1.2's
+sign-off run, which hold the configuration registers and the five ``cfg_clk`` groups over
+them (columns 0 to 3, rows 13 to 15). A window file is written in the first minutes of a
+draw, long before the deck has run on it, so the windows of a seed can be learned by
+stopping its draw once the files are written (about four minutes), on the changed GDS or the
+base. ``drc_changed.py --preview`` then names the stopped draws that hold a window left out,
+and only those seeds need a full draw (about 40 minutes at three threads).
