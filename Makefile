@@ -207,7 +207,7 @@ eco-layer-check:
 LAYER_SELFTEST_LEVEL ?= spmv_tile
 LAYER_SELFTEST_DIR := build/verify/layer_selftest
 
-layer-check-selftest:
+layer-check-selftest: $(call layer_gds,$(LAYER_SELFTEST_LEVEL))
 	@rm -rf $(LAYER_SELFTEST_DIR)
 	@mkdir -p $(LAYER_SELFTEST_DIR)
 	@$(PYTHON_EXE) scripts/layer_digest.py write $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $(LAYER_SELFTEST_DIR)/base.layers --release selftest
