@@ -295,6 +295,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,mutant-proofs,tools/mutant_equiv.sh tests/mutants/selftest_tile_2.txt $(SELFTEST_DIR)/mutant; status=$$?; grep -q NOT-EQUIVALENT $(SELFTEST_DIR)/mutant/run.log || exit 0; exit $$status) \
 	 $(call expect_fail,tile-equiv,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-equiv TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
 	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory base-check-selftest || failed=1; \
+	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory layer-check-selftest || failed=1; \
 	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
 
 # flat timing of the top with every tile copy linked from the tile's netlist and parasitics,
