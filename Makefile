@@ -259,10 +259,29 @@ irq-drc-draws: $(foreach seed,$(ECO_DRC_SEEDS),irq-drc-seed-$(seed))
 irq-drc-seed-%:
 	signoff run signoff/spmv_cluster_irq.toml --only drc --seed $* --out build/signoff/irq-drc-seed$* -j $(DRC_THREADS)
 
+# DRC_PREVIEWS may name stopped draws, whose windows are then listed against each window left out
+DRC_PREVIEWS ?= $(wildcard build/signoff/preview-seed*)
+
 drc-changed:
 	@mkdir -p $(LAYER_REPORT_DIR)
-	@$(PYTHON_EXE) scripts/drc_changed.py $(DRC_CHANGED_BASE) $(ECO_GDS) $(ECO_DRC_RUNS) > $(LAYER_REPORT_DIR)/drc_changed.txt 2>&1; \
-	 status=$$?; cat $(LAYER_REPORT_DIR)/drc_changed.txt; exit $$status
+	@$(PYTHON_EXE) scripts/drc_changed.py $(DRC_CHANGED_BASE) $(ECO_GDS) $(ECO_DRC_RUNS) $(if $(DRC_PREVIEWS),--preview $(DRC_PREVIEWS)) \
+	  > $(LAYER_REPORT_DIR)/drc_changed.txt 2>&1; status=$$?; cat $(LAYER_REPORT_DIR)/drc_changed.txt; exit $$status
+
+# the windows of a seed without the deck: a draw cuts all its window files before the deck
+# starts on the first, and its windows follow the seed alone (DRC run 05), so the draw is
+# stopped there, after three to four minutes
+top-drc-preview-%:
+	@rm -rf build/signoff/preview-seed$*
+	@mkdir -p build/signoff
+	@signoff run signoff/spmv_cluster.toml --only drc --seed $* --out build/signoff/preview-seed$* -j 1 \
+	  > build/signoff/preview-seed$*.log 2>&1 & \
+	 run=$$!; \
+	 until ls build/signoff/preview-seed$*/drc/window*.log > /dev/null 2>&1; do \
+	   kill -0 $$run 2> /dev/null || { echo "top-drc-preview-$*: the draw ended before its deck started"; exit 1; }; \
+	   sleep 10; \
+	 done; \
+	 kill $$run; wait $$run; \
+	 echo "top-drc-preview-$*: $$(ls build/signoff/preview-seed$*/drc/window*.gds | wc -l) window files of seed $*"
 
 # on the tile's sign-off draw: a copy with one M2 wire moved in a window that the draw left out
 # must fail, and one moved in a drawn window must pass; the copy is taken as the base, so that

@@ -349,6 +349,8 @@ sign-off draw. The changed top's own run therefore draws the windows of release 
 sign-off run, which hold the configuration registers and the five ``cfg_clk`` groups over
 them (columns 0 to 3, rows 13 to 15). A window file is written in the first minutes of a
 draw, long before the deck has run on it, so the windows of a seed can be learned by
-stopping its draw once the files are written (about four minutes), on the changed GDS or the
-base. ``drc_changed.py --preview`` then names the stopped draws that hold a window left out,
-and only those seeds need a full draw (about 40 minutes at three threads).
+stopping its draw once the files are written (about four minutes, ``make
+top-drc-preview-N``), on the changed GDS or the base. ``make drc-changed`` names, against
+every window left out, the stopped draws that hold it, and only those seeds need a full draw
+(about 40 minutes at three threads). The check reads both GDS files of the top in about two
+minutes and 4 GB.

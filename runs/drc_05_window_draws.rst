@@ -52,6 +52,31 @@ cells                  windows (column, row)    drawn by
                        (2, 15)
 ====================== ======================== ==========================
 
+Seeds 3 to 9 were then drawn in the same way on the rebuilt GDS of base run 02, three at a
+time with one thread each, and stopped when the deck started, about four minutes into each
+(seeds 3 to 8 by a script outside the repository; ``make top-drc-preview-N`` now does the
+same, and did it for seed 9). Their window files stay in ``build/signoff/preview-seedN`` for
+``drc_changed.py --preview``. Each further seed adds fewer windows:
+
+========== ============= ================= =============
+draw       new windows   windows drawn     share of 1,564
+========== ============= ================= =============
+sign-off   313           313               20.0%
+seed 1     147           460               29.4%
+seed 2     122           582               37.2%
+seed 3     94            676               43.2%
+seed 4     72            748               47.8%
+seed 5     68            816               52.2%
+seed 6     61            877               56.1%
+seed 7     52            929               59.4%
+seed 8     45            974               62.3%
+seed 9     41            1,015             64.9%
+========== ============= ================= =============
+
+Of these ten draws, 48 windows are in every one. Over the configuration block (columns 0
+to 4, rows 12 to 16) most windows are in six or more of the first nine, and every window of the
+configuration registers and of groups 00 to 04 is in the sign-off draw.
+
 The check itself was tried on the top with release 1.2's GDS as the changed layout and a
 copy with one short M2 wire moved by 0.144 um as the base. With the wire in window (0, 14)
 it passed against the sign-off draw and seeds 1 and 2 in 2 minutes 14 seconds; with the wire
