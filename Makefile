@@ -260,7 +260,7 @@ irq-drc-seed-%:
 	signoff run signoff/spmv_cluster_irq.toml --only drc --seed $* --out build/signoff/irq-drc-seed$* -j $(DRC_THREADS)
 
 # DRC_PREVIEWS may name stopped draws, whose windows are then listed against each window left out
-DRC_PREVIEWS ?= $(wildcard build/signoff/preview-seed*)
+DRC_PREVIEWS ?= $(patsubst %/drc,%,$(wildcard build/signoff/preview-seed*/drc))
 
 drc-changed:
 	@mkdir -p $(LAYER_REPORT_DIR)
