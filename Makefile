@@ -202,8 +202,8 @@ eco-layer-check:
 
 # on a level's GDS and a digest written from it here: the GDS as it is must pass, and so must a
 # copy with one M2 wire moved while M2 may change; that copy with one M3 wire or one logic cell
-# moved as well, M2 listed but unchanged, an unknown layer, an empty list and a missing digest
-# must fail, each for its own reason
+# moved as well, M2 listed but unchanged, an unknown layer, an empty list, a cut GDS, a digest
+# line it cannot read and a missing digest must fail, each for its own reason
 LAYER_SELFTEST_LEVEL ?= spmv_tile
 LAYER_SELFTEST_DIR := build/verify/layer_selftest
 
@@ -215,6 +215,8 @@ layer-check-selftest: $(call layer_gds,$(LAYER_SELFTEST_LEVEL))
 	@$(PYTHON_EXE) scripts/gds_move.py $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/moved_m3.gds --wire M3
 	@$(PYTHON_EXE) scripts/gds_move.py $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/moved_cell.gds --instance --by 0.054,0
 	@printf '# no layer yet\n' > $(LAYER_SELFTEST_DIR)/empty.txt
+	@head -c 1000000 $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) > $(LAYER_SELFTEST_DIR)/cut.gds
+	@sed '0,/^layer /s/ shapes / shape /' $(LAYER_SELFTEST_DIR)/base.layers > $(LAYER_SELFTEST_DIR)/unparsed.layers
 	@failed=0; \
 	 pass() { \
 	   name=$$1; shift; \
@@ -241,6 +243,10 @@ layer-check-selftest: $(call layer_gds,$(LAYER_SELFTEST_LEVEL))
 	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed M10; \
 	 check empty_list "FAIL (.*names no layer" \
 	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed-file $(LAYER_SELFTEST_DIR)/empty.txt; \
+	 check cut_gds "FAIL (cannot read" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/cut.gds $$digest; \
+	 check unparsed_digest "FAIL (unparsed digest line" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/unparsed.layers --changed M2; \
 	 check missing_digest "FAIL (no digest" \
 	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/absent.layers; \
 	 test $$failed -eq 0 && echo "layer-check-selftest: every bad input failed and every good one passed"

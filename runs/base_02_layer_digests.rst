@@ -44,5 +44,6 @@ and the same copy with an M3 wire or a buffer moved as well failed, each on that
   layer check base.layers: instances: differ, 411916 placements in release selftest, 411916 now (in spmv_cluster 324467 to 324467) FAIL
 
 M2 listed but unchanged, an unknown layer name, an empty list and a missing digest failed as
-well. ``make eco-layer-check`` was not run, since the changed top does not exist yet, and
+well. Two cases were added after that run and tried on the tile alone: a GDS cut short and a
+digest with a line it cannot read both fail. ``make eco-layer-check`` was not run, since the changed top does not exist yet, and
 ``eco/error_irq/layers.txt`` is a placeholder that names no layer, which fails.
