@@ -184,7 +184,10 @@ def die_box(layout):
 def window_of(path, grid, dbu):
     """The grid window that a window file was cut from, or None where its shapes leave two."""
     layout = db.Layout()
-    layout.read(path)
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        raise CheckError(f"cannot read {path}: {error}")
     top = layout.top_cell()
     grow = HALO / dbu
     candidates = None
@@ -229,11 +232,12 @@ def drawn_windows(run, grid, dbu, gds_hash, top):
     drc = report.get("checks", {}).get("drc")
     if not drc:
         raise CheckError(f"{run} did not run drc")
+    # the changed top's configuration may name the base's GDS beside its own
     inputs = [value for key, value in report.get("inputs", {}).items() if key.endswith(f"/{top}.gds")]
-    if len(inputs) != 1:
-        raise CheckError(f"{run} names {len(inputs)} GDS files of {top}")
-    if gds_hash and inputs[0] != gds_hash:
-        raise CheckError(f"{run} checked another GDS ({inputs[0][:12]}, not {gds_hash[:12]})")
+    if not inputs:
+        raise CheckError(f"{run} names no GDS file of {top}")
+    if gds_hash not in inputs:
+        raise CheckError(f"{run} checked another GDS ({', '.join(value[:12] for value in inputs)}, not {gds_hash[:12]})")
     markers = drc.get("figures", {}).get("drc_violations", {}).get("value")
     if markers is None:
         raise CheckError(f"{run} gives no marker count")
