@@ -343,9 +343,9 @@ moves one M2 wire in a copy of the tile, in a window that the tile's sign-off dr
 (it must fail) and in one that it drew (it must pass).
 
 In DRC run 05 a draw depended on the seed alone. Seed 1 drawn again, on release 1.2's GDS
-and on a copy with one shape added, gave the same 313 windows in the same order, and a draw
-without a seed under the name ``spmv_cluster_irq`` gave the windows of release 1.2's
-sign-off draw. The changed top's own run therefore draws the windows of release 1.2's
+and on a copy with one shape added, gave the same 313 windows in the same order, and draws
+without a seed under the name ``spmv_cluster_irq``, with and without one setting changed,
+gave the windows of release 1.2's sign-off draw. The changed top's own run therefore draws the windows of release 1.2's
 sign-off run, which hold the configuration registers and the five ``cfg_clk`` groups over
 them (columns 0 to 3, rows 13 to 15). A window file is written in the first minutes of a
 draw, long before the deck has run on it, so the windows of a seed can be learned by

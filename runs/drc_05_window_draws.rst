@@ -2,7 +2,7 @@ DRC run 05: how the sign-off command draws its windows
 ======================================================
 
 The changed top must have every DRC window that holds a changed shape drawn, so the choice of
-further draws depends on how the sign-off command picks its windows. Three draws of the top
+further draws depends on how the sign-off command picks its windows. Four draws of the top
 were started on release 1.2's closing GDS and stopped once their window files were written,
 three to four minutes into each; the deck had run on a few windows only, and no marker was
 judged. Each window file was placed on the die's grid by ``scripts/drc_changed.py`` from the
@@ -19,19 +19,22 @@ draw                                                GDS            windows
 no seed, configuration copied as                    ee304a3ced92   the 313 of release 1.2's
 ``spmv_cluster_irq``                                               sign-off draw, in the same
                                                                    order
+no seed, the same with ``power_run`` set to the      ee304a3ced92   the 313 of release 1.2's
+idle run                                                           sign-off draw, in the same
+                                                                   order
 =================================================== ============== ==========================
 
-In these draws the windows depend on the seed alone, not on the GDS file or the
-configuration's name. The window files are cut within the first four minutes of a draw, while
+In these draws the windows depend on the seed alone, not on the GDS file, the
+configuration's name or one of its settings. The window files are cut within the first four minutes of a draw, while
 the deck takes about 40 minutes at three threads, so a seed's windows can be learned by
-stopping its draw. Untested are a configuration whose contents differ (the changed top's
-adds a ``[frozen]`` table) and a die of another size.
+stopping its draw. Untested are a configuration with other tables (the changed top's adds
+a ``[frozen]`` table and names other files) and a die of another size.
 
 The grid is the die cut into the fewest windows of 10 um, stretched to fit it from its
 origin: 46 by 34 windows of 9.821 by 9.839 um on the top, 1,564 in all, as the report
 counts. Every cut in a window file lies within its window grown by 0.618 um at most, and
 whole cells and long wires that touch it come along. Every window file of the three draws
-of release 1.2 (DRC run 04) and of these three found exactly one window of the grid.
+of release 1.2 (DRC run 04) and of these four found exactly one window of the grid.
 
 The draws are weighted. Of the 313 windows of each of release 1.2's three draws, 121 are in
 all three, and the first six windows of every draw are the same, in the same order. The

@@ -66,5 +66,5 @@ verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 o
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
 drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
-drc_05,2026-12-26,spmv_cluster,drc,,,,,,,three top draws stopped after their window files: seed 1 twice (release 1.2 GDS and a copy with a box added) and no seed under another name gave the same windows as before; grid 46 x 34 from the die origin; seeds 3-9 stopped after their windows bring the windows known to 1015 of 1564 (64.9%)
+drc_05,2026-12-26,spmv_cluster,drc,,,,,,,four top draws stopped after their window files: seed 1 twice (release 1.2 GDS and a copy with a box added) and no seed under another name (twice, one setting changed) gave the same windows as before; grid 46 x 34 from the die origin; seeds 3-9 stopped after their windows bring the windows known to 1015 of 1564 (64.9%)
 base_02,2026-12-26,spmv_cluster,layer check,,,,,,,GDS layer digests of release 1.2 written (tile 36 and top 45 layers); both levels rebuilt at three threads came out byte-equal and passed the layer and base checks
