@@ -16,6 +16,9 @@ help:
 	@echo "make handoff     release 1.3 hand-off views in build/handoff, with a manifest (make handoff-1.2: release 1.2)"
 	@echo "make release     the sign-off command's release bars on both levels"
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
+	@echo "make layer-check both levels' GDS layers against the released layer digests in signoff/base"
+	@echo "make eco-layer-check  the changed top's GDS layers against the base top's, but for the change's layers"
+	@echo "make drc-changed every DRC window of the top that the change touches, drawn with no marker"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make eco-copy    release 1.3: the ECO's patches applied to copies in build/eco/error_irq"
@@ -128,7 +131,7 @@ signoff-power-checks: level-power
 signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 3 signoff-top signoff-irq
-	$(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks irq-checks base-check
+	$(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks irq-checks base-check layer-check
 
 # the changed top against the base digest of the top: no cell added, moved, removed or
 # resized, fill included; it stands in for the sign-off command's count of added cells
@@ -180,6 +183,159 @@ drc-coverage-selftest:
 	 elif grep -q "checked another GDS" build/verify/drc_selftest/run.log; then \
 	   echo "selftest drc-coverage: failed as it must: $$(tail -n 1 build/verify/drc_selftest/run.log)"; \
 	 else echo "selftest drc-coverage: failed for another reason"; cat build/verify/drc_selftest/run.log; exit 1; fi
+
+# GDS layers, each a digest of its shapes by cell and the placements apart, against the
+# committed digests of the released base; the ECO's top may differ only on the layers that its
+# list names, and each of those must differ
+
+LAYER_DIGEST_DIR ?= signoff/base
+LAYER_LEVELS := spmv_tile spmv_cluster
+layer_gds = build/$(1)/final/$(1).gds
+ECO_GDS ?= build/spmv_cluster_irq/final/spmv_cluster.gds
+ECO_LAYERS ?= eco/error_irq/layers.txt
+LAYER_REPORT_DIR := build/verify/layers
+
+.PHONY: layer-digest layer-check eco-layer-check layer-check-selftest
+
+# written from the closing build of a release, as
+# make layer-digest BASE_RELEASE=1.2 LAYER_SOURCE="the closing build of release 1.2, commit b1c717c"
+layer-digest:
+	@test -n "$(BASE_RELEASE)" || { echo "layer-digest: FAIL (no release given, run it as make layer-digest BASE_RELEASE=1.2)"; exit 1; }
+	@for level in $(LAYER_LEVELS); do \
+	   $(PYTHON_EXE) scripts/layer_digest.py write $(call layer_gds,$$level) $(LAYER_DIGEST_DIR)/$$level.layers \
+	    --release $(BASE_RELEASE) --source "$(LAYER_SOURCE)" || exit 1; \
+	 done
+
+layer-check:
+	@mkdir -p $(LAYER_REPORT_DIR)
+	@failed=0; \
+	 for level in $(LAYER_LEVELS); do \
+	   $(PYTHON_EXE) scripts/layer_digest.py check $(call layer_gds,$$level) $(LAYER_DIGEST_DIR)/$$level.layers \
+	    > $(LAYER_REPORT_DIR)/$$level.txt 2>&1 || failed=1; \
+	   cat $(LAYER_REPORT_DIR)/$$level.txt; \
+	 done; \
+	 test $$failed -eq 0
+
+eco-layer-check:
+	@mkdir -p $(LAYER_REPORT_DIR)
+	@$(PYTHON_EXE) scripts/layer_digest.py check $(ECO_GDS) $(LAYER_DIGEST_DIR)/spmv_cluster.layers --changed-file $(ECO_LAYERS) \
+	  > $(LAYER_REPORT_DIR)/eco.txt 2>&1; status=$$?; cat $(LAYER_REPORT_DIR)/eco.txt; exit $$status
+
+# on a level's GDS and a digest written from it here: the GDS as it is must pass, and so must a
+# copy with one M2 wire moved while M2 may change; that copy with one M3 wire or one logic cell
+# moved as well, M2 listed but unchanged, an unknown layer, an empty list, a cut GDS, a digest
+# line it cannot read and a missing digest must fail, each for its own reason
+LAYER_SELFTEST_LEVEL ?= spmv_tile
+LAYER_SELFTEST_DIR := build/verify/layer_selftest
+
+layer-check-selftest: $(call layer_gds,$(LAYER_SELFTEST_LEVEL))
+	@rm -rf $(LAYER_SELFTEST_DIR)
+	@mkdir -p $(LAYER_SELFTEST_DIR)
+	@$(PYTHON_EXE) scripts/layer_digest.py write $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $(LAYER_SELFTEST_DIR)/base.layers --release selftest
+	@$(PYTHON_EXE) scripts/gds_move.py $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $(LAYER_SELFTEST_DIR)/moved_m2.gds --wire M2
+	@$(PYTHON_EXE) scripts/gds_move.py $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/moved_m3.gds --wire M3
+	@$(PYTHON_EXE) scripts/gds_move.py $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/moved_cell.gds --instance --by 0.054,0
+	@printf '# no layer yet\n' > $(LAYER_SELFTEST_DIR)/empty.txt
+	@head -c 1000000 $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) > $(LAYER_SELFTEST_DIR)/cut.gds
+	@sed '0,/^layer /s/ shapes / shape /' $(LAYER_SELFTEST_DIR)/base.layers > $(LAYER_SELFTEST_DIR)/unparsed.layers
+	@failed=0; \
+	 pass() { \
+	   name=$$1; shift; \
+	   if "$$@" > $(LAYER_SELFTEST_DIR)/$$name.log 2>&1; then echo "selftest layer-check $$name: passed as it must"; \
+	   else echo "selftest layer-check $$name: failed a good input"; tail -n 5 $(LAYER_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	 }; \
+	 check() { \
+	   name=$$1; reason=$$2; shift 2; \
+	   if "$$@" > $(LAYER_SELFTEST_DIR)/$$name.log 2>&1; then echo "selftest layer-check $$name: passed a bad input"; failed=1; \
+	   elif grep -q "$$reason" $(LAYER_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest layer-check $$name: failed as it must: $$(grep -h "$$reason" $(LAYER_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest layer-check $$name: failed for another reason"; tail -n 3 $(LAYER_SELFTEST_DIR)/$$name.log; failed=1; fi; \
+	 }; \
+	 digest=$(LAYER_SELFTEST_DIR)/base.layers; \
+	 pass unchanged $(PYTHON_EXE) scripts/layer_digest.py check $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $$digest; \
+	 pass moved_m2 $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed M2; \
+	 check moved_m3 "M3 (30/0): differs.*FAIL" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m3.gds $$digest --changed M2; \
+	 check moved_cell "instances: differ.*FAIL" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_cell.gds $$digest --changed M2; \
+	 check unchanged_listed "M2 (20/0): equal.*listed as changed" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(call layer_gds,$(LAYER_SELFTEST_LEVEL)) $$digest --changed M2; \
+	 check unknown_layer "FAIL (no layer named M10" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed M10; \
+	 check empty_list "FAIL (.*names no layer" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $$digest --changed-file $(LAYER_SELFTEST_DIR)/empty.txt; \
+	 check cut_gds "FAIL (cannot read" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/cut.gds $$digest; \
+	 check unparsed_digest "FAIL (unparsed digest line" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/unparsed.layers --changed M2; \
+	 check missing_digest "FAIL (no digest" \
+	  $(PYTHON_EXE) scripts/layer_digest.py check $(LAYER_SELFTEST_DIR)/moved_m2.gds $(LAYER_SELFTEST_DIR)/absent.layers; \
+	 test $$failed -eq 0 && echo "layer-check-selftest: every bad input failed and every good one passed"
+
+# the DRC windows of the top that hold a shape of the change, each of which must have been drawn
+# with no marker, by the changed top's sign-off run or by further draws as
+# make irq-drc-draws ECO_DRC_SEEDS="3 7"
+ECO_DRC_SEEDS ?=
+ECO_DRC_RUNS ?= build/signoff/spmv_cluster_irq $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/irq-drc-seed$(seed))
+DRC_CHANGED_BASE ?= $(call layer_gds,spmv_cluster)
+
+.PHONY: drc-changed drc-changed-selftest irq-drc-draws
+
+irq-drc-draws: $(foreach seed,$(ECO_DRC_SEEDS),irq-drc-seed-$(seed))
+
+irq-drc-seed-%:
+	signoff run signoff/spmv_cluster_irq.toml --only drc --seed $* --out build/signoff/irq-drc-seed$* -j $(DRC_THREADS)
+
+# DRC_PREVIEWS may name stopped draws, whose windows are then listed against each window left out
+DRC_PREVIEWS ?= $(patsubst %/drc,%,$(wildcard build/signoff/preview-seed*/drc))
+
+drc-changed:
+	@mkdir -p $(LAYER_REPORT_DIR)
+	@$(PYTHON_EXE) scripts/drc_changed.py $(DRC_CHANGED_BASE) $(ECO_GDS) $(ECO_DRC_RUNS) $(if $(DRC_PREVIEWS),--preview $(DRC_PREVIEWS)) \
+	  > $(LAYER_REPORT_DIR)/drc_changed.txt 2>&1; status=$$?; cat $(LAYER_REPORT_DIR)/drc_changed.txt; exit $$status
+
+# the windows of a seed without the deck: a draw cuts all its window files before the deck
+# starts on the first, and its windows follow the seed alone (DRC run 05), so the draw is
+# stopped there, after three to four minutes
+top-drc-preview-%:
+	@rm -rf build/signoff/preview-seed$*
+	@mkdir -p build/signoff
+	@signoff run signoff/spmv_cluster.toml --only drc --seed $* --out build/signoff/preview-seed$* -j 1 \
+	  > build/signoff/preview-seed$*.log 2>&1 & \
+	 run=$$!; \
+	 until ls build/signoff/preview-seed$*/drc/window*.log > /dev/null 2>&1; do \
+	   kill -0 $$run 2> /dev/null || { echo "top-drc-preview-$*: the draw ended before its deck started"; exit 1; }; \
+	   sleep 10; \
+	 done; \
+	 kill $$run; wait $$run; \
+	 echo "top-drc-preview-$*: $$(ls build/signoff/preview-seed$*/drc/window*.gds | wc -l) window files of seed $*"
+
+# on the tile's sign-off draw: a copy with one M2 wire moved in a window that the draw left out
+# must fail, and one moved in a drawn window must pass; the copy is taken as the base, so that
+# the draw's own GDS is the changed one
+DRC_SELFTEST_LEVEL ?= spmv_tile
+DRC_SELFTEST_RUN ?= build/signoff/spmv_tile
+DRC_SELFTEST_DIR := build/verify/drc_changed_selftest
+
+drc-changed-selftest:
+	@rm -rf $(DRC_SELFTEST_DIR)
+	@mkdir -p $(DRC_SELFTEST_DIR)
+	@failed=0; gds=$(call layer_gds,$(DRC_SELFTEST_LEVEL)); \
+	 for kind in drawn undrawn; do \
+	   centre=$$($(PYTHON_EXE) scripts/drc_changed.py $$gds $$gds $(DRC_SELFTEST_RUN) --pick $$kind | sed -n 's/.* centre //p'); \
+	   test -n "$$centre" || { echo "selftest drc-changed: no $$kind window found"; exit 1; }; \
+	   $(PYTHON_EXE) scripts/gds_move.py $$gds $(DRC_SELFTEST_DIR)/$$kind.gds --wire M2 --near $$centre || exit 1; \
+	   $(PYTHON_EXE) scripts/drc_changed.py $(DRC_SELFTEST_DIR)/$$kind.gds $$gds $(DRC_SELFTEST_RUN) > $(DRC_SELFTEST_DIR)/$$kind.log 2>&1; \
+	   status=$$?; \
+	   if [ $$kind = drawn ]; then \
+	     if [ $$status -eq 0 ]; then echo "selftest drc-changed drawn: passed as it must: $$(tail -n 1 $(DRC_SELFTEST_DIR)/$$kind.log)"; \
+	     else echo "selftest drc-changed drawn: failed a change inside a drawn window"; tail -n 5 $(DRC_SELFTEST_DIR)/$$kind.log; failed=1; fi; \
+	   elif [ $$status -eq 0 ]; then echo "selftest drc-changed undrawn: passed a change in a window that was not drawn"; failed=1; \
+	   elif grep -q "not drawn FAIL" $(DRC_SELFTEST_DIR)/$$kind.log; then \
+	     echo "selftest drc-changed undrawn: failed as it must: $$(grep -h "not drawn FAIL" $(DRC_SELFTEST_DIR)/$$kind.log | head -n 1)"; \
+	   else echo "selftest drc-changed undrawn: failed for another reason"; tail -n 5 $(DRC_SELFTEST_DIR)/$$kind.log; failed=1; fi; \
+	 done; \
+	 test $$failed -eq 0
 
 # release 1.3 trial: the error interrupt patched into a copy of rtl/, never into rtl/ itself
 
