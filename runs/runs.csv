@@ -72,3 +72,4 @@ spare_02,2026-12-26,spmv_cluster,spare mapping,,,,,,,release 1.3 mapping table o
 spare_03,2026-12-26,spmv_cluster_irq,spares and constraints,,,,,,,release 1.3 changed top: 22 spares used in cfg groups 01 to 03 as the table says; unused cells reach every cell within 19.9 um (cfg_clk) and 44.9 um (core_clk); near groups hold another change of the same size (NAND2 5 of 5); flops gate and new paths timed with no exception in both modes at SS and FF (worst setup +340.6 ps func SS; hold +43.8 ps FF; rerun with the base layer RC of b31dc6e); OpenSTA with the kit's clock gate leaves both flops untimed
 drc_05,2026-12-26,spmv_cluster,drc,,,,,,,"four top draws stopped after their window files: seed 1 twice (release 1.2 GDS and a copy with a box added) and no seed under another name (twice, one setting changed) gave the same windows as before; grid 46 x 34 from the die origin; seeds 3-9 stopped after their windows bring the windows known to 1015 of 1564 (64.9%)"
 base_02,2026-12-26,spmv_cluster,layer check,,,,,,,GDS layer digests of release 1.2 written (tile 36 and top 45 layers); both levels rebuilt at three threads came out byte-equal and passed the layer and base checks
+top_19,2026-12-26,spmv_cluster_irq,eco and sign-off,41.6,0,4.1,0,0,11408.6,"first layout and sign-off of the release 1.3 change: 42 nets routed clean, layers M1 to M7 and V1 to V6 changed, all others equal; SIGNOFF FAIL 27 passed (rtl without retimed registers, levels on a stale tile report, goals cells_added 1 counted by the tool, record); rtl passed alone with the retimed entry"
