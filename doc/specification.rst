@@ -1130,8 +1130,40 @@ around them written from the RTL as in the trial, and a table whose ERROR clear 
 written data is seen to fail that proof. The table is also applied to release 1.2's final
 netlist, and every run of the testbench must print the same lines on that netlist as on the
 patched RTL, which the netlist with the wrong clear does not. That comparison holds the
-taps in simulation only: the equivalence of that netlist with the patched RTL has not been
-proved (spare run 02).
+taps in simulation only, since the equivalence checker gives no answer on that netlist
+against the patched RTL (spare run 02). The routed change is proved instead: sign-off's
+equivalence compares the changed top's netlist with the patched RTL resynthesized, and its
+``rtl`` check with the patched RTL, the two spare flops listed as retimed because they hold
+their bits inverted under other names.
+
+Layout of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage starts from the final database of the rebuilt release 1.2 top, after its base
+layers have been held to the released digest. It checks the table on that database (a
+missing instance, a spare in use or of the wrong kind, a tap not found, an input left on its
+tie or a net that loses a pin without a row stops it), makes the connections, and saves the
+patched layout. Every net outside the table is then made special in a scratch session, with
+its wires as special wiring, so that the router treats them as fixed and touches the
+table's 42 nets alone. Sound wires of those nets are kept and the router adds the new
+branches, from M2 up, with M1 left to pin access. Only the routing of the 42 nets is taken
+back into the patched layout, which is read again and written by the base's final stage
+inside the patched copy: database, DEF and netlist before extraction, then the SPEF of each
+corner, timing and the views. The GDS is streamed from that DEF.
+
+The detailed router keeps the base's top layer, M7, because a net whose wires reach above
+the router's top layer is routed anew, and 16 tapped nets reach M4 to M7. The router takes
+the new branches onto the layer where it finds room, so the change alters M1 to M7 and V1
+to V6, and V7, M8, V8 and M9 and every base layer stay as in release 1.2. The layer
+comparison holds every other layer of the changed top to release 1.2's digest, and the
+sign-off configuration ``spmv_cluster_irq`` holds the same four and V9 and Pad under
+``[frozen]``. The 10 DRC windows that hold a changed shape are drawn by the sign-off run and
+one further seed.
+
+No hold or slew fault came from the change, so no spare buffer or inverter was added to the
+table. The sign-off command counts the used group's tie-high as an added cell, because its
+start netlist holds that cell without a pin, and the item stays pending with that reason;
+the base digest check of the changed top stands in.
 
 Verification plan
 -----------------
