@@ -7,6 +7,7 @@ export NUM_THREADS
 
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
+	@echo "make eco-bench   release 1.3: the patched bench on the patched RTL; eco-bench-selftest on bad copies"
 	@echo "make model-test  reference model and case tests"
 	@echo "make unit        unit benches of the tile, gather, feeder, collector and control"
 	@echo "make tile-place  tile through placement; make top-place for the top"
@@ -18,7 +19,6 @@ help:
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
-	@echo "make eco-bench   the release 1.3 patches applied to copies in build/eco, and the patched bench on the patched RTL"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 
 include tools/flow.mk
@@ -190,44 +190,19 @@ spare-trial-map-selftest:
 
 spare-trial: spare-trial-lint spare-trial-check spare-trial-equiv spare-trial-selftest spare-trial-map spare-trial-map-selftest
 
-# release 1.3: the error interrupt as patches to copies of rtl/, tb/ and constraints/, never to
-# the released files themselves
+# release 1.3: the patched bench's runs on the copies that make eco-copy patches
+# (tools/eco.mk), as the sign-off command runs them but in the team's simulator
 
-ECO := error_irq
-ECO_DIR := build/eco/$(ECO)
-ECO_PATCHES := eco/$(ECO)
-ECO_FOLDERS := rtl tb constraints
-ECO_RTL_PATCH ?= $(ECO_PATCHES)/rtl.patch
-ECO_BENCH_PATCH ?= $(ECO_PATCHES)/bench.patch
-ECO_CONSTRAINTS_PATCH ?= $(ECO_PATCHES)/constraints.patch
-ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_THREADS ?= 4
-
-.PHONY: eco-copy eco-bench eco-bench-selftest eco-function-ci
-
-eco-copy:
-	@for patch in $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_CONSTRAINTS_PATCH); do \
-	   test -f $$patch || { echo "eco-copy: FAIL (no patch $$patch)"; exit 1; }; \
-	 done
-	@rm -rf $(addprefix $(ECO_DIR)/,$(ECO_FOLDERS)) $(ECO_DESIGN)
-	@mkdir -p $(ECO_DIR)
-	@cp -r $(ECO_FOLDERS) $(ECO_DIR)/
-	@for patch in $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH) $(ECO_CONSTRAINTS_PATCH); do \
-	   patch -s -d $(ECO_DIR) -p1 --no-backup-if-mismatch --forward < $$patch || { echo "eco-copy: FAIL ($$patch does not apply)"; exit 1; }; \
-	 done
-	@python3 scripts/eco_design.py design.json $(ECO_DIR) --output $(ECO_DESIGN) --folders $(ECO_FOLDERS)
-
-# the patched bench's runs on the patched RTL, as the sign-off command runs them but in the
-# team's simulator
 ECO_BENCH_DIR := $(ECO_DIR)/bench
 
 eco-bench: eco-copy
 	@mkdir -p $(ECO_BENCH_DIR)
 	@rm -f $(ECO_BENCH_DIR)/*.log $(ECO_BENCH_DIR)/*.stderr
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  print("\n".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' $(ECO_DESIGN) \
+	  print("\n".join(sys.argv[2:] + design["files"] + design["bench"]["files"]))' $(ECO_DIR)/design.json \
 	  tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv > $(ECO_BENCH_DIR)/files.f
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DESIGN) \
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO_DIR)/design.json \
 	  > $(ECO_BENCH_DIR)/runs.txt
 	@test $$(grep -c . $(ECO_BENCH_DIR)/runs.txt) -gt 0 || { echo "eco-bench: FAIL (no runs)"; exit 1; }
 	@tr '\n' '\0' < $(ECO_BENCH_DIR)/runs.txt | \
@@ -240,36 +215,36 @@ eco-bench: eco-copy
 # the patched bench on five bad copies of the interrupt, each of which must fail for its own
 # reason: ERROR following the error level, a W1C winning over the set at its edge, ERROR set a
 # cycle after the STATUS bit, ERROR cleared by START, and release 1.2's registers
-ECO_SELFTEST_DIR := $(ECO_DIR)/selftest
+ECO_BENCH_SELFTEST_DIR := $(ECO_DIR)/bench_selftest
 ECO_REGISTERS := $(ECO_DIR)/rtl/cfg_regs.sv
 
 eco-bench-selftest: eco-bench
-	@rm -rf $(ECO_SELFTEST_DIR)
-	@mkdir -p $(ECO_SELFTEST_DIR)
-	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/level/cfg_regs.sv \
+	@rm -rf $(ECO_BENCH_SELFTEST_DIR)
+	@mkdir -p $(ECO_BENCH_SELFTEST_DIR)
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_BENCH_SELFTEST_DIR)/level/cfg_regs.sv \
 	  --find "irq_status[1] <= error_event ||" --replace "irq_status[1] <= status_column_error || status_response_error ||" \
-	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/level.f > /dev/null
-	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/clear/cfg_regs.sv \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_BENCH_SELFTEST_DIR)/level.f > /dev/null
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_BENCH_SELFTEST_DIR)/clear/cfg_regs.sv \
 	  --find "irq_status[1] <= error_event || (irq_status[1] && !(irq_status_clear && write_data[1]));" \
 	  --replace "irq_status[1] <= (error_event || irq_status[1]) && !(irq_status_clear && write_data[1]);" \
-	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/clear.f > /dev/null
-	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/start/cfg_regs.sv \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_BENCH_SELFTEST_DIR)/clear.f > /dev/null
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_BENCH_SELFTEST_DIR)/start/cfg_regs.sv \
 	  --find "(irq_status[1] && !(irq_status_clear && write_data[1]))" \
 	  --replace "(irq_status[1] && !(irq_status_clear && write_data[1]) && !start_accept)" \
-	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/start.f > /dev/null
-	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_SELFTEST_DIR)/late/cfg_regs.sv --find "  assign error_event = " \
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_BENCH_SELFTEST_DIR)/start.f > /dev/null
+	@python3 scripts/edit_copy.py $(ECO_REGISTERS) $(ECO_BENCH_SELFTEST_DIR)/late/cfg_regs.sv --find "  assign error_event = " \
 	  --replace "  logic error_now;\n  logic error_late;\n  always_ff @(posedge clk) error_late <= error_now;\n  assign error_event = error_late;\n  assign error_now = " \
-	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_SELFTEST_DIR)/late.f > /dev/null
-	@sed 's#^$(ECO_REGISTERS)$$#rtl/cfg_regs.sv#' $(ECO_BENCH_DIR)/files.f > $(ECO_SELFTEST_DIR)/release_1_2.f
-	@! cmp -s $(ECO_BENCH_DIR)/files.f $(ECO_SELFTEST_DIR)/release_1_2.f
+	  --file-list $(ECO_BENCH_DIR)/files.f --file-list-out $(ECO_BENCH_SELFTEST_DIR)/late.f > /dev/null
+	@sed 's#^$(ECO_REGISTERS)$$#rtl/cfg_regs.sv#' $(ECO_BENCH_DIR)/files.f > $(ECO_BENCH_SELFTEST_DIR)/release_1_2.f
+	@! cmp -s $(ECO_BENCH_DIR)/files.f $(ECO_BENCH_SELFTEST_DIR)/release_1_2.f
 	@failed=0; \
 	 check() { \
 	   name=$$1; run=$$2; reason=$$3; \
-	   if tools/run_bench.sh $(ECO_SELFTEST_DIR)/$$name.log $(ECO_SELFTEST_DIR)/$$name.f spmv_cluster_tb +test=$$run > /dev/null; then \
+	   if tools/run_bench.sh $(ECO_BENCH_SELFTEST_DIR)/$$name.log $(ECO_BENCH_SELFTEST_DIR)/$$name.f spmv_cluster_tb +test=$$run > /dev/null; then \
 	     echo "selftest eco-bench $$name: the bench passed a bad copy"; failed=1; \
-	   elif grep -q "^BENCH FAIL: .*$$reason" $(ECO_SELFTEST_DIR)/$$name.log; then \
-	     echo "selftest eco-bench $$name: failed as it must: $$(grep -h "^BENCH FAIL: .*$$reason" $(ECO_SELFTEST_DIR)/$$name.log | head -n 1)"; \
-	   else echo "selftest eco-bench $$name: failed for another reason"; grep -h "^BENCH FAIL" $(ECO_SELFTEST_DIR)/$$name.log | head -n 3; failed=1; fi; \
+	   elif grep -q "^BENCH FAIL: .*$$reason" $(ECO_BENCH_SELFTEST_DIR)/$$name.log; then \
+	     echo "selftest eco-bench $$name: failed as it must: $$(grep -h "^BENCH FAIL: .*$$reason" $(ECO_BENCH_SELFTEST_DIR)/$$name.log | head -n 1)"; \
+	   else echo "selftest eco-bench $$name: failed for another reason"; grep -h "^BENCH FAIL" $(ECO_BENCH_SELFTEST_DIR)/$$name.log | head -n 3; failed=1; fi; \
 	 }; \
 	 check level backpressure "ERROR cleared, both IRQ_ENABLE bits"; \
 	 check clear backpressure "cfg_irq never rose"; \
