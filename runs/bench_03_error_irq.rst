@@ -5,10 +5,12 @@ Release 1.3 adds bit 1 (ERROR) to IRQ_ENABLE and IRQ_STATUS. The locked bench re
 registers as one bit and expects IRQ_STATUS to read exactly 1 at every job's end, so it fails
 on the patched RTL at its first job with a column or response error. The bench patch
 (``eco/error_irq/bench.patch``) reads both bits and puts the interrupt cases into the
-bench's existing twelve runs, and make applies it with the RTL and constraints patches to
-copies under ``build/eco/error_irq``. The RTL and constraints patches were those of commit
-d39ddc5, taken from their branch before the merge (``make eco-copy ECO_RTL_PATCH=...
-ECO_CONSTRAINTS_PATCH=...``), and the bench patch that of commit 37a8caa.
+bench's existing twelve runs, and ``make eco-copy`` applies it with the RTL and
+constraints patches to copies under ``build/eco/error_irq``. The runs below were made before
+the branches were merged, with the bench patch of commit 37a8caa and the RTL and constraints
+patches of commit d39ddc5 applied to the copies by a make target of the bench's branch that
+has since given way to the RTL branch's ``eco-copy``. ``make eco-bench-selftest`` and
+``eco-function-ci`` passed again on a trial merge with that branch at commit 78dc338.
 
 The edges of the new logic are checked from the ports alone. The bench counts ``cfg_clk``
 edges and notes the edge of each B and R response and each rise of ``cfg_irq``. A short job
@@ -105,6 +107,15 @@ of the job registers and of the x-address sum (13, 14, 93, 108). By reading the 
 last four change when a register is clocked and not its value. None of the eleven was proved
 or analysed further.
 
+On the trial merge, ``make eco-netlist-sim`` ran the patched bench on release 1.2's final
+top netlist with the mapping table applied (22 spare cells of ``spare_cfg_01`` to ``_03``, 42
+nets), in the team's simulator without delays, and on the patched RTL. Every run passed on
+both and printed the same lines, the edge cases' figures among them (2 to 26 s a run on the
+netlist)::
+
+  +test=backpressure: same 9 lines, BENCH PASS
+  eco-netlist-sim: PASS, every bench run prints the same lines on the netlist as on the patched RTL
+
 Every fault of the new logic that was written by hand failed the patched bench in at least
 one run (``make eco-bench-selftest`` holds four of them with their messages, and release 1.2's
 registers):
@@ -134,10 +145,11 @@ a W1C of any register clears STATUS                    backpressure, rows, speci
 Not run
 -------
 
-The patched bench was not run on a netlist: the resynthesized patched RTL and the ECO
-netlist did not exist yet, so gatesim, and with it the edge cases on gates, are still to be
-seen. The lock check was not applicable in the worktree. CI was not run as a whole, and its
-new steps need the RTL and constraints patches in ``eco/error_irq``. The mid-job latency
+The sign-off command's gatesim was not run: the resynthesized patched RTL and the routed
+ECO netlist did not exist yet. The patched bench ran only on the unrouted netlist with the
+table applied, from the simulator's own start state and not from random starts. The lock check was not applicable in the worktree. CI was not run as a whole. Its new
+steps (``eco-bench-selftest`` and ``eco-function-ci``) need the RTL branch's ``eco-copy`` and
+patches, and took 38 s together on the trial merge. The mid-job latency
 from the error response to ``cfg_irq`` (7 core cycles) is printed, not bounded, because the
 interface gives no bound for it. The eleven survivors of the second draw are release 1.2's
 and are not answered here.

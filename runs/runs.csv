@@ -66,4 +66,4 @@ verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 o
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
 drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
-bench_03,2026-12-26,spmv_cluster_irq,rtl bench,,,,,,,release 1.3 bench patch on the patched RTL: 12 runs pass in 5.92 s (5.89 s before); interrupt cases in the existing runs; mutants 28/30 and 18/20 as in 1.2 with none in the new logic; cfg_regs-only draw 23/30 and 16/20 with 11 survivors in 1.2 logic; 17 hand faults of the new logic all caught
+bench_03,2026-12-26,spmv_cluster_irq,rtl bench,,,,,,,release 1.3 bench patch: 12 runs pass on the patched RTL in 5.92 s (5.89 s before) and on the 1.2 netlist with the mapping table; mutants 28/30 and 18/20 as in 1.2 with none in the new logic; cfg_regs-only draw 23/30 and 16/20 with 11 survivors in 1.2 logic; 17 hand faults of the new logic all caught
