@@ -2,8 +2,9 @@ Bench run 03: the release 1.3 bench patch on the patched RTL
 ============================================================
 
 Release 1.3 adds bit 1 (ERROR) to IRQ_ENABLE and IRQ_STATUS. The locked bench reads both
-registers as one bit and expects IRQ_STATUS to read exactly 1 at every job's end, so it fails
-on the patched RTL at its first job with a column or response error. The bench patch
+registers as one bit and expects IRQ_STATUS to read exactly 1 at every job's end and
+IRQ_ENABLE to read 1 after a write of ones, so four of its runs fail on the patched RTL
+(``rows``, ``special``, ``sizes`` and ``backpressure``). The bench patch
 (``eco/error_irq/bench.patch``) reads both bits and puts the interrupt cases into the
 bench's existing twelve runs, and ``make eco-copy`` applies it with the RTL and
 constraints patches to copies under ``build/eco/error_irq``. The runs below were made before
@@ -145,11 +146,12 @@ a W1C of any register clears STATUS                    backpressure, rows, speci
 Not run
 -------
 
-The sign-off command's gatesim was not run: the resynthesized patched RTL and the routed
-ECO netlist did not exist yet. The patched bench ran only on the unrouted netlist with the
-table applied, from the simulator's own start state and not from random starts. The lock check was not applicable in the worktree. CI was not run as a whole. Its new
-steps (``eco-bench-selftest`` and ``eco-function-ci``) need the RTL branch's ``eco-copy`` and
-patches, and took 38 s together on the trial merge. The mid-job latency
-from the error response to ``cfg_irq`` (7 core cycles) is printed, not bounded, because the
-interface gives no bound for it. The eleven survivors of the second draw are release 1.2's
-and are not answered here.
+The sign-off command's gatesim was not run, because the resynthesized patched RTL and the
+routed ECO netlist did not exist yet. The patched bench ran only on the unrouted netlist with
+the table applied, from the simulator's own start state and not from random starts. The lock
+check was not applicable in the worktree. CI was not run as a whole. Its new steps
+(``eco-bench-selftest`` and ``eco-function-ci``) need the RTL branch's ``eco-copy`` and
+patches, and took 38 s together on the trial merge. The mid-job latency from the error
+response to ``cfg_irq`` (7 core cycles) is printed and not bounded, because the interface
+gives no bound for it. The eleven survivors of the second draw are release 1.2's and are not
+answered here.
