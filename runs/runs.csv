@@ -73,3 +73,4 @@ spare_03,2026-12-26,spmv_cluster_irq,spares and constraints,,,,,,,release 1.3 ch
 drc_05,2026-12-26,spmv_cluster,drc,,,,,,,"four top draws stopped after their window files: seed 1 twice (release 1.2 GDS and a copy with a box added) and no seed under another name (twice, one setting changed) gave the same windows as before; grid 46 x 34 from the die origin; seeds 3-9 stopped after their windows bring the windows known to 1015 of 1564 (64.9%)"
 base_02,2026-12-26,spmv_cluster,layer check,,,,,,,GDS layer digests of release 1.2 written (tile 36 and top 45 layers); both levels rebuilt at three threads came out byte-equal and passed the layer and base checks
 top_19,2026-12-26,spmv_cluster_irq,eco and sign-off,41.6,0,4.1,0,0,11408.6,"first layout and sign-off of the release 1.3 change: 42 nets routed clean, layers M1 to M7 and V1 to V6 changed, all others equal; SIGNOFF FAIL 27 passed (rtl without retimed registers, levels on a stale tile report, goals cells_added 1 counted by the tool, record); rtl passed alone with the retimed entry"
+bench_03,2026-12-26,spmv_cluster_irq,rtl bench,,,,,,,release 1.3 bench patch: 12 runs pass on the patched RTL in 5.92 s (5.89 s before) and on the 1.2 netlist with the mapping table; mutants 28/30 and 18/20 as in 1.2 with none in the new logic; cfg_regs-only draw 23/30 and 16/20 with 11 survivors in 1.2 logic; 17 hand faults of the new logic all caught
