@@ -87,7 +87,7 @@ reason = "the scan flops are swapped in after the floorplan and the four top cha
 hold = { "spare_*_gate/SE" = 1 }
 ports = []
 stage = "layout"
-reason = "the spare flops feed nothing in function, and with their gates closed by the tied enables the comparison cannot decide the state that they hold; with the spare gates' test enables held open each spare flop loads its tied-low D"
+reason = "the unused spare flops feed nothing in function, and with their gates closed by the tied enables the comparison cannot decide the state that they hold; with the spare gates' test enables held open each unused spare flop loads its tied-low D. The gate of the used group, spare_cfg_03_gate, has its enable tied high, so holding its test enable open changes nothing"
 
 # the change keeps IRQ_ENABLE bit 1 and ERROR in the spare flops of one group, stored inverted,
 # so that no register of the changed netlist has the RTL's name or polarity for them
