@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq irq-base-check level-power \
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq irq-base-check irq-own-checks level-power \
   signoff-timing-checks signoff-power-checks model handoff integration-tables release
 
 help:
@@ -132,7 +132,20 @@ signoff-power-checks: level-power
 signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 3 signoff-top signoff-irq
-	$(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks irq-checks base-check layer-check
+	@status=0; \
+	 $(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks base-check layer-check irq-drc-draws \
+	   ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
+	 $(MAKE) -j 2 -k irq-checks irq-own-checks || status=1; \
+	 $(MAKE) drc-changed ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
+	 exit $$status
+
+# the changed top's own checks: its instances and layers against release 1.2's digests, the
+# ECO stage's and the table's selftests, the mapping's proofs, the spares left and the
+# constraint report. Seed 1's DRC draw holds the one changed window that the sign-off draw
+# leaves out (top run 19).
+IRQ_DRC_SEEDS ?= 1
+irq-own-checks: irq-base-check eco-layer-check eco-table-selftest eco-checks spare-table-irq spare-table-irq-selftest \
+  spare-reach-irq-selftest eco-constraints eco-constraints-selftest
 
 # the changed top against the base digest of the top: no cell added, moved, removed or
 # resized, fill included; it stands in for the sign-off command's count of added cells
