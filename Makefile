@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq irq-base-check irq-own-checks level-power \
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq irq-base-check irq-own-checks release-tile release-top release-irq level-power \
   signoff-timing-checks signoff-power-checks model handoff integration-tables release
 
 help:
@@ -152,11 +152,21 @@ irq-own-checks: irq-base-check eco-layer-check eco-table-selftest eco-checks spa
 irq-base-check:
 	@python3 scripts/base_digest.py check build/spmv_cluster_irq/final/spmv_cluster.def signoff/base/spmv_cluster.digest
 
-# the release bars on the build that make signoff left, the tile first
+# the release bars of the three configurations
+# on the build that make signoff left, the three runs side by side at five threads each
+RELEASE_THREADS ?= 5
+
 release:
-	signoff run signoff/spmv_tile.toml --release --out build/signoff/release-tile -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_cluster.toml --release --out build/signoff/release-top -j $(SIGNOFF_THREADS)
-	signoff run signoff/spmv_cluster_irq.toml --release --out build/signoff/release-irq -j $(SIGNOFF_THREADS)
+	$(MAKE) -j 3 -k release-tile release-top release-irq
+
+release-tile:
+	signoff run signoff/spmv_tile.toml --release --out build/signoff/release-tile -j $(RELEASE_THREADS)
+
+release-top:
+	signoff run signoff/spmv_cluster.toml --release --out build/signoff/release-top -j $(RELEASE_THREADS)
+
+release-irq:
+	signoff run signoff/spmv_cluster_irq.toml --release --out build/signoff/release-irq -j $(RELEASE_THREADS)
 
 # further DRC draws of the top on the final GDS, and the share of the die's windows that the
 # sign-off run's draw and these cover together
