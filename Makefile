@@ -15,7 +15,7 @@ help:
 	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
 	@echo "make tile-drc-draws tile-drc-coverage  the same for the tile"
 	@echo "make handoff     release 1.3 hand-off views in build/handoff, with a manifest (make handoff-1.2: release 1.2)"
-	@echo "make release     the sign-off command's release bars on both levels"
+	@echo "make release     the sign-off command's release bars on the tile, the base top and the changed top"
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"
 	@echo "make layer-check both levels' GDS layers against the released layer digests in signoff/base"
 	@echo "make eco-layer-check  the changed top's GDS layers against the base top's, but for the change's layers"
