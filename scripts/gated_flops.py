@@ -9,6 +9,8 @@ from netlist import NetlistError, default_lefs, read_instances, read_output_pins
 FLOP = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB\d|CKINV|CKBUF)")
+TIE_HIGH = re.compile(r"^TIEHI")
+CONSTANT_HIGH = re.compile(r"^1'[bh]1$")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist")
@@ -33,6 +35,30 @@ for master, name, pins in instances:
             driver[pins[pin]] = (master, name, pins)
 
 
+def tied_high(net):
+    """True where an enable is a constant 1: a tie-high cell, through buffers and an even number of inverters."""
+    inversions = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if CONSTANT_HIGH.match(net):
+            return inversions % 2 == 0
+        if net not in driver:
+            return False
+        master, name, pins = driver[net]
+        if TIE_HIGH.match(master):
+            return inversions % 2 == 0
+        if not BUFFER.match(master):
+            return False
+        if master.startswith(("INV", "CKINV")):
+            inversions += 1
+        inputs = [pins[pin] for pin in pins if pin not in outputs.get(master, ())]
+        if len(inputs) != 1:
+            return False
+        net = inputs[0]
+    return False
+
+
 def clock_source(net):
     """Follows a clock net back through buffers and inverters to the first other driver."""
     seen = set()
@@ -41,7 +67,10 @@ def clock_source(net):
         if net not in driver:
             return "port or undriven", net
         master, name, pins = driver[net]
+        # a gate whose enable is tied high passes every edge, so it gates nothing
         if CLOCK_GATE.match(master):
+            if tied_high(pins.get("ENA", "")):
+                return "clock gate with its enable tied high", name
             return "clock gate", name
         if BUFFER.match(master):
             inputs = [pins[pin] for pin in pins if pin not in outputs.get(master, ())]
