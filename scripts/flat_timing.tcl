@@ -384,6 +384,64 @@ if {[llength $spare_clocks]} {
 }
 note "$label: paths at the spare flops searched after [expr {[clock seconds] - $started}] s"
 
+# cells of a metal change, as its table names them (cell,kind,instance): the worst paths
+# through their outputs and from and into their flops. The clock gate and tie cells carry
+# no data path.
+if {[info exists ::env(CHANGE_CELLS)] && $::env(CHANGE_CELLS) ne ""} {
+  lappend groups change
+  set change_outputs {}
+  set change_flops {}
+  set change_inputs {}
+  set change_count 0
+  if {![file isfile $::env(CHANGE_CELLS)]} {
+    fail "missing change table $::env(CHANGE_CELLS)"
+  } else {
+    set handle [open $::env(CHANGE_CELLS)]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {[string trim [lindex $lines 0]] ne "cell,kind,instance"} {
+      fail "unparsed header of the change table: [lindex $lines 0]"
+    }
+    foreach line [lrange $lines 1 end] {
+      set fields [split [string trim $line] ,]
+      if {[llength $fields] != 3} {
+        fail "unparsed line of the change table: $line"
+        continue
+      }
+      lassign $fields cell kind instance
+      set found [get_cells -quiet $instance]
+      if {[llength $found] != 1} {
+        fail "change cell $cell: no instance $instance"
+        continue
+      }
+      incr change_count
+      set master [get_property $found ref_name]
+      if {[regexp {^(ICG|TIEHI|TIELO)} $master]} continue
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend change_flops $found
+        lappend change_inputs [get_pins -of_objects $found -filter "lib_pin_name == D"]
+        continue
+      }
+      lappend change_outputs {*}[get_pins -of_objects $found -filter "direction == output"]
+    }
+  }
+  note "$label: change of $change_count cells, [llength $change_outputs] gate outputs and [llength $change_flops] flops searched"
+  if {[llength $change_outputs]} {
+    foreach path_end [find_timing_paths -path_delay min_max -through $change_outputs -group_path_count 1 -sort_by_slack] {
+      keep change $path_end
+    }
+  }
+  if {[llength $change_flops]} {
+    foreach path_end [find_timing_paths -path_delay min_max -from $change_flops -group_path_count 1 -sort_by_slack] {
+      keep change $path_end
+    }
+    foreach path_end [find_timing_paths -path_delay min_max -to $change_inputs -group_path_count 1 -sort_by_slack] {
+      keep change $path_end
+    }
+  }
+  note "$label: paths through the change searched after [expr {[clock seconds] - $started}] s"
+}
+
 # Inside the tiles, an endpoint whose worst path comes over a link from the previous tile
 # hides its paths from its own tile. Where such an endpoint is worse than the worst path
 # found inside, its own tile is searched again for it alone.
