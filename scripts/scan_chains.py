@@ -16,6 +16,7 @@ parser.add_argument("netlist")
 parser.add_argument("--chains", type=int, required=True, help="number of chains, scan_in[k] to scan_out[k]")
 parser.add_argument("--first", type=int, default=0, help="index of the first chain")
 parser.add_argument("--plusargs", help="file for the simulator's plusargs: each chain's length and inversion")
+parser.add_argument("--listing", help="file for every chain's flops in shift order, one a line after its chain's name")
 parser.add_argument("--test-mode", default="test_mode", help="port that must reach every clock gate's test enable")
 parser.add_argument("--scan-enable", default="scan_en", help="port that must reach every scan flop's scan enable")
 parser.add_argument("--lef", action="append")
@@ -69,9 +70,11 @@ if not scan_flops:
 
 on_chains = set()
 lines = []
+listing = []
 for chain in range(arguments.first, arguments.first + arguments.chains):
     scan_in = f"scan_in[{chain}]"
     scan_out = f"scan_out[{chain}]"
+    listing.append(f"chain {chain}")
     net = scan_in
     length = 0
     inversions = 0
@@ -87,6 +90,7 @@ for chain in range(arguments.first, arguments.first + arguments.chains):
         if name in on_chains:
             fail(f"chain {chain} passes {name} twice or shares it")
         on_chains.add(name)
+        listing.append(f"  {name}")
         length += 1
         # SDFH drives the chain from QN, so each flop inverts
         inversions += 1
@@ -103,6 +107,9 @@ print(f"scan chains: all {len(scan_flops)} scan flops on {arguments.chains} chai
 if arguments.plusargs:
     with open(arguments.plusargs, "w") as plusargs:
         plusargs.write(" ".join(lines) + "\n")
+if arguments.listing:
+    with open(arguments.listing, "w") as listing_file:
+        listing_file.write("\n".join(listing) + "\n")
 
 # a clock gate whose test enable is not test_mode stops its flops in shift mode
 driver = {}
