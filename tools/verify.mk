@@ -269,6 +269,9 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	  $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_chain_cut.v
 	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_all_slvt.v
 	@sed 's/ICGx1_ASAP7_75t_R/BUFx2_ASAP7_75t_R/; s/\.GCLK(/.Y(/' $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_gates_as_buffers.v
+	@awk '/^ ICG/ && /\.ENA\(/ {sub(/\.ENA\([^)]*\)/, ".ENA(selftest_high)")} \
+	      /^endmodule/ && !done {print " TIEHIx1_ASAP7_75t_R selftest_tiehi (.H(selftest_high));"; done = 1} {print}' \
+	  $(TILE_CHECK_NETLIST) > $(SELFTEST_DIR)/tile_gates_tied_high.v
 	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 110000 65340 ) ;/' $(TILE_CHECK_DEF) > $(SELFTEST_DIR)/tile_wide_die.def
 	@for load in full partial idle; do \
 	   echo '{"figures": {"power_mw": 10.0, "macro_power_mw": 1.0, "pad_power_mw": 0.0}}' > $(SELFTEST_DIR)/power/$$load/report.json; \
@@ -286,6 +289,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,vt-share,python3 scripts/vt_share.py $(SELFTEST_DIR)/tile_all_slvt.v) \
 	 $(call expect_fail,vt-share-missing,python3 scripts/vt_share.py $(SELFTEST_DIR)/missing.v) \
 	 $(call expect_fail,gated-flops,python3 scripts/gated_flops.py $(SELFTEST_DIR)/tile_gates_as_buffers.v) \
+	 $(call expect_fail,gated-flops-tied-high,python3 scripts/gated_flops.py $(SELFTEST_DIR)/tile_gates_tied_high.v) \
 	 $(call expect_fail,utilization,python3 scripts/utilization.py $(SELFTEST_DIR)/tile_wide_die.def --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION)) \
 	 $(call expect_fail,utilization-missing,python3 scripts/utilization.py $(SELFTEST_DIR)/missing.def --synth $(TILE_DIR)/synth.v --level spmv_tile $(TILE_UTILIZATION)) \
 	 $(call expect_fail,power-ratio,python3 scripts/power_ratio.py $(foreach load,full partial idle,--$(load) $(SELFTEST_DIR)/power/$(load) --levels-$(load) $(SELFTEST_DIR)/power/$(load) --tile-$(load) $(SELFTEST_DIR)/power/$(load))) \
@@ -317,6 +321,10 @@ flat_spef = $(subst CODE,$(if $(filter slow,$(2)),SS,$(if $(filter fast,$(2)),FF
 FLAT_RUNS ?= func:slow func:fast shift:slow shift:fast
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/final/spmv_cluster.v
 FLAT_TILE_NETLIST ?= $(TILE_DIR)/final/spmv_tile.v
+FLAT_TOP_FLOW_LOG ?= $(TOP_DIR)/final.log
+FLAT_TILE_FLOW_LOG ?= $(TILE_DIR)/final.log
+# the table of a metal change, whose cells' worst paths are reported apart
+FLAT_CHANGE_CELLS ?=
 STA ?= sta
 
 # $(call flat_session,MODE,CORNER,OUT_DIR)
@@ -324,7 +332,7 @@ flat_session = SIGNOFF_MODE=$(1) CORNER=$(2) OUT_DIR=$(3) FLAT_SDC=$(FLAT_SDC) \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
   TOP_SPEF=$(call flat_spef,$(FLAT_TOP_SPEF),$(2)) TILE_SPEF=$(call flat_spef,$(FLAT_TILE_SPEF),$(2)) \
   TOP_REFERENCE=$(FLAT_TOP_REFERENCE) TILE_REFERENCE=$(FLAT_TILE_REFERENCE) \
-  TOP_FLOW_LOG=$(TOP_DIR)/final.log TILE_FLOW_LOG=$(TILE_DIR)/final.log \
+  TOP_FLOW_LOG=$(FLAT_TOP_FLOW_LOG) TILE_FLOW_LOG=$(FLAT_TILE_FLOW_LOG) CHANGE_CELLS=$(FLAT_CHANGE_CELLS) \
   $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(3)/sta.log 2>&1
 
 .PHONY: flat-timing flat-timing-selftest
@@ -432,13 +440,19 @@ flat-timing-selftest: $(addprefix flat-selftest-case-,$(FLAT_SELFTEST_CASES))
 
 .PHONY: flat-power flat-power-selftest
 
-FLAT_POWER_DIR := build/power/flat
+FLAT_POWER_DIR ?= build/power/flat
 FLAT_POWER_THREADS ?= 6
 FLAT_POWER_TIMEOUT ?= 1800
 FLAT_POWER_LOADS := full partial idle
 FLAT_POWER_PINS_PCT ?= 1
 FLAT_POWER_DRIVERS_PCT ?= 0.1
 FLAT_POWER_TILE_SPEF ?= $(TILE_DIR)/final/spmv_tile_typical.spef
+FLAT_POWER_TOP_NETLIST ?= $(TOP_DIR)/final/spmv_cluster.v
+FLAT_POWER_TILE_NETLIST ?= $(TILE_DIR)/final/spmv_tile.v
+FLAT_POWER_TOP_SPEF ?= $(TOP_DIR)/final/spmv_cluster_typical.spef
+# the design whose bench gives the activity, and the folder of its SRAM models
+FLAT_POWER_DESIGN ?= design.json
+FLAT_POWER_BENCH_DIR ?= tb
 FLAT_POWER_SCOPE := spmv_cluster_tb.dut
 FLAT_POWER_FILES := $(FLAT_POWER_DIR)/files.f
 flat_power_test_full := workload
@@ -453,21 +467,21 @@ flat_power_window_idle := the 2,000 core cycles without a job after the register
 
 # $(call flat_power_session,LOAD,ACTIVITY,OUT_DIR)
 flat_power_session = LOAD=$(1) ACTIVITY=$(2) OUT_DIR=$(3) ACTIVITY_SCOPE=$(FLAT_POWER_SCOPE) FLAT_SDC=$(FLAT_SDC) \
-  TOP_NETLIST=$(TOP_DIR)/final/spmv_cluster.v TILE_NETLIST=$(TILE_DIR)/final/spmv_tile.v \
-  TOP_SPEF=$(TOP_DIR)/final/spmv_cluster_typical.spef TILE_SPEF=$(FLAT_POWER_TILE_SPEF) \
+  TOP_NETLIST=$(FLAT_POWER_TOP_NETLIST) TILE_NETLIST=$(FLAT_POWER_TILE_NETLIST) \
+  TOP_SPEF=$(FLAT_POWER_TOP_SPEF) TILE_SPEF=$(FLAT_POWER_TILE_SPEF) \
   UNANNOTATED_PINS_PCT=$(FLAT_POWER_PINS_PCT) UNANNOTATED_DRIVERS_PCT=$(FLAT_POWER_DRIVERS_PCT) \
   $(LAYPNR) -no_init -no_splash -threads $(FLAT_POWER_THREADS) -exit scripts/flat_power.tcl > $(3)/power.log 2>&1
 
 # the final netlists are read as they stand, so that this never starts a layout run
-$(FLAT_POWER_FILES): design.json FORCE
+$(FLAT_POWER_FILES): $(FLAT_POWER_DESIGN) FORCE
 	@mkdir -p $(FLAT_POWER_DIR)
-	@for netlist in $(TILE_DIR)/final/spmv_tile.v $(TOP_DIR)/final/spmv_cluster.v; do \
+	@for netlist in $(FLAT_POWER_TILE_NETLIST) $(FLAT_POWER_TOP_NETLIST); do \
 	   test -f $$netlist || { echo "flat power: FAIL (missing netlist $$netlist)"; exit 1; }; \
 	 done
 	@python3 scripts/cell_models.py $(FLAT_POWER_DIR)/cells.v > /dev/null
-	@{ printf '%s\n' $(FLAT_POWER_DIR)/cells.v tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv \
-	     $(TILE_DIR)/final/spmv_tile.v $(TOP_DIR)/final/spmv_cluster.v; \
-	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; } > $@
+	@{ printf '%s\n' $(FLAT_POWER_DIR)/cells.v $(FLAT_POWER_BENCH_DIR)/models/fakeram_256x64.sv \
+	     $(FLAT_POWER_BENCH_DIR)/models/fakeram_256x128.sv $(FLAT_POWER_TILE_NETLIST) $(FLAT_POWER_TOP_NETLIST); \
+	   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(FLAT_POWER_DESIGN); } > $@
 
 # The simulator writes activity from a given time to the end of its run, and the window is
 # known only once the bench has printed it. Each load is therefore run twice with the same
@@ -499,7 +513,7 @@ flat-power-load-%: $(FLAT_POWER_FILES)
 	    || { echo "activity of $* over $$duration ps, not the window of $$(( (to - from) * 1000 )) ps"; return 1; }; \
 	   commit=$$(git rev-parse HEAD); git diff --quiet HEAD || commit="$$commit with local changes"; \
 	   { echo "load: $*"; \
-	     echo "bench run: spmv_cluster_tb +test=$$test, seed $$seed, gate level ($(TOP_DIR)/final/spmv_cluster.v with every tile from $(TILE_DIR)/final/spmv_tile.v, SRAMs from tb/models), BENCH PASS"; \
+	     echo "bench run: spmv_cluster_tb +test=$$test, seed $$seed, gate level ($(FLAT_POWER_TOP_NETLIST) with every tile from $(FLAT_POWER_TILE_NETLIST), SRAMs from $(FLAT_POWER_BENCH_DIR)/models), BENCH PASS"; \
 	     echo "window: $$from ns to $$to ns, $(flat_power_window_$*), as the run printed it (FIGURE activity_from_ns and activity_to_ns)"; \
 	     echo "activity: activity.saif, scope $(FLAT_POWER_SCOPE), $$duration ps"; \
 	     echo "simulation: $$(( $$(date +%s) - start )) s for both runs"; \
@@ -547,7 +561,7 @@ flat-power-selftest:
 	@! cmp -s $(FLAT_POWER_DIR)/full/activity.saif $(FLAT_POWER_SELFTEST_DIR)/half_activity.saif
 	@sed '/^split$$/,/^end split$$/d' $(FLAT_POWER_DIR)/full/power.rpt > $(FLAT_POWER_SELFTEST_DIR)/no_split.rpt
 	@mkdir -p $(FLAT_POWER_SELFTEST_DIR)/spare_wired
-	@python3 scripts/spare_copy.py $(TILE_DIR)/final/spmv_tile.v $(FLAT_POWER_TILE_SPEF) --module spmv_tile \
+	@python3 scripts/spare_copy.py $(FLAT_POWER_TILE_NETLIST) $(FLAT_POWER_TILE_SPEF) --module spmv_tile \
 	  --netlist-out $(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.v --spef-out $(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.spef \
 	  --rename-driver spare_selftest_wired > $(FLAT_POWER_SELFTEST_DIR)/spare_wired/copy.log
 	@failed=0; \
@@ -563,7 +577,7 @@ flat-power-selftest:
 	 ( $(subst $(FLAT_POWER_TILE_SPEF),$(FLAT_POWER_SELFTEST_DIR)/absent.spef,$(subst -threads $(FLAT_POWER_THREADS),-threads $$threads,$(call flat_power_session,full,$(FLAT_POWER_DIR)/full/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/missing_spef))); \
 	   echo $$? > $(FLAT_POWER_SELFTEST_DIR)/missing_spef/status.txt ) & \
 	 wait; \
-	 ( $(subst $(TILE_DIR)/final/spmv_tile.v,$(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.v,$(subst $(FLAT_POWER_TILE_SPEF),$(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.spef,$(call flat_power_session,full,$(FLAT_POWER_DIR)/full/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/spare_wired))); \
+	 ( $(subst $(FLAT_POWER_TILE_NETLIST),$(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.v,$(subst $(FLAT_POWER_TILE_SPEF),$(FLAT_POWER_SELFTEST_DIR)/spare_wired/tile.spef,$(call flat_power_session,full,$(FLAT_POWER_DIR)/full/activity.saif,$(FLAT_POWER_SELFTEST_DIR)/spare_wired))); \
 	   echo $$? > $(FLAT_POWER_SELFTEST_DIR)/spare_wired/status.txt ); \
 	 check spare_wired $$(cat $(FLAT_POWER_SELFTEST_DIR)/spare_wired/status.txt) "spare cell output .* wired to other pins" $(FLAT_POWER_SELFTEST_DIR)/spare_wired/power.log; \
 	 $(subst $(FLAT_POWER_DIR)/full/power.rpt,$(FLAT_POWER_SELFTEST_DIR)/swapped/power.rpt,$(power_ratio_command)) \
