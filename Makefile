@@ -19,12 +19,14 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make spare-trial the release 1.3 interrupt on a patched copy and its spare-cell mapping"
 	@echo "make eco-bench   the release 1.3 patches applied to copies in build/eco, and the patched bench on the patched RTL"
+	@echo "make irq-checks  the own checks, flat timing and flat power of the release 1.3 top on the ECO stage's build"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 
 include tools/flow.mk
 include tools/verify.mk
 include tools/spare_trial.mk
 include tools/eco_layout.mk
+include tools/eco_checks.mk
 include model/murphi/model.mk
 
 # reference model and cases
