@@ -102,6 +102,44 @@ foreach tile $tiles {
 }
 note "$label: [llength [get_cells -hierarchical *]] instances, tiles [join $tiles { }]"
 
+# cells of a metal change, as its table names them (cell,kind,instance), found before the
+# parasitics are read, so that a bad table fails at once
+set change_table [expr {[info exists ::env(CHANGE_CELLS)] ? $::env(CHANGE_CELLS) : ""}]
+set change_cells {}
+if {$change_table ne ""} {
+  if {![file isfile $change_table]} {
+    fail "missing change table $change_table"
+    finish
+  }
+  set handle [open $change_table]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  if {[string trim [lindex $lines 0]] ne "cell,kind,instance"} {
+    fail "unparsed header of the change table: [lindex $lines 0]"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split [string trim $line] ,]
+    if {[llength $fields] != 3} {
+      fail "unparsed line of the change table: $line"
+      continue
+    }
+    lassign $fields cell kind instance
+    set found [get_cells -quiet $instance]
+    if {[llength $found] != 1} {
+      fail "change cell $cell: no instance $instance"
+      continue
+    }
+    lappend change_cells $found
+  }
+  if {![llength $change_cells]} {
+    fail "no cells in the change table $change_table"
+  }
+  if {[llength $failures]} {
+    finish
+  }
+  note "$label: [llength $change_cells] cells of the change from $change_table"
+}
+
 # parasitics of the top, then of each tile copy
 read_spef [dict get $inputs top_spef]
 foreach tile $tiles {
@@ -384,48 +422,24 @@ if {[llength $spare_clocks]} {
 }
 note "$label: paths at the spare flops searched after [expr {[clock seconds] - $started}] s"
 
-# cells of a metal change, as its table names them (cell,kind,instance): the worst paths
-# through their outputs and from and into their flops. The clock gate and tie cells carry
-# no data path.
-if {[info exists ::env(CHANGE_CELLS)] && $::env(CHANGE_CELLS) ne ""} {
+# worst paths through the change's gate outputs and from and into its flops; the clock
+# gate and tie cells carry no data path
+if {$change_table ne ""} {
   lappend groups change
   set change_outputs {}
   set change_flops {}
   set change_inputs {}
-  set change_count 0
-  if {![file isfile $::env(CHANGE_CELLS)]} {
-    fail "missing change table $::env(CHANGE_CELLS)"
-  } else {
-    set handle [open $::env(CHANGE_CELLS)]
-    set lines [split [string trim [read $handle]] \n]
-    close $handle
-    if {[string trim [lindex $lines 0]] ne "cell,kind,instance"} {
-      fail "unparsed header of the change table: [lindex $lines 0]"
+  foreach cell $change_cells {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(ICG|TIEHI|TIELO)} $master]} continue
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend change_flops $cell
+      lappend change_inputs [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+      continue
     }
-    foreach line [lrange $lines 1 end] {
-      set fields [split [string trim $line] ,]
-      if {[llength $fields] != 3} {
-        fail "unparsed line of the change table: $line"
-        continue
-      }
-      lassign $fields cell kind instance
-      set found [get_cells -quiet $instance]
-      if {[llength $found] != 1} {
-        fail "change cell $cell: no instance $instance"
-        continue
-      }
-      incr change_count
-      set master [get_property $found ref_name]
-      if {[regexp {^(ICG|TIEHI|TIELO)} $master]} continue
-      if {[regexp {^(SDF|DFF)} $master]} {
-        lappend change_flops $found
-        lappend change_inputs [get_pins -of_objects $found -filter "lib_pin_name == D"]
-        continue
-      }
-      lappend change_outputs {*}[get_pins -of_objects $found -filter "direction == output"]
-    }
+    lappend change_outputs {*}[get_pins -of_objects $cell -filter "direction == output"]
   }
-  note "$label: change of $change_count cells, [llength $change_outputs] gate outputs and [llength $change_flops] flops searched"
+  note "$label: change of [llength $change_cells] cells, [llength $change_outputs] gate outputs and [llength $change_flops] flops searched"
   if {[llength $change_outputs]} {
     foreach path_end [find_timing_paths -path_delay min_max -through $change_outputs -group_path_count 1 -sort_by_slack] {
       keep change $path_end
