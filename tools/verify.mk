@@ -361,11 +361,13 @@ flat-session-%:
 # flat timing on bad inputs, each of which must fail for its own reason: a missing tile SPEF,
 # a tile SPEF with half of its nets left out, a tile SPEF without one net that a register
 # drives, a top SPEF without the net of an input port that is read, a core clock period cut
-# to 1,000 ps, and a tile in which a buffer that drives a pin is renamed as a spare and its
-# net left out, beside a spare group with open outputs at each level that must pass. Each
-# case is a session with one thread of about 10 GB; make -j 2 runs two side by side.
+# to 1,000 ps, a tile in which a buffer that drives a pin is renamed as a spare and its
+# net left out, beside a spare group with open outputs at each level that must pass, and a
+# change table that names an instance not in the netlist. Each case is a session with one
+# thread of about 10 GB; make -j 2 runs two side by side.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
-FLAT_SELFTEST_CASES ?= missing half_spef one_net port_net period_cut spare_wired
+FLAT_SELFTEST_CASES ?= missing half_spef one_net port_net period_cut spare_wired change_table
+FLAT_SELFTEST_CHANGE_CELLS ?= eco/error_irq/cells.csv
 
 # for each case: the commands that write its inputs, the session's settings, and the text
 # of the failure that it must give
@@ -414,6 +416,12 @@ flat_case_session_spare_wired = \
 # only the eight copies of the wired spare may fail; the open outputs of both levels pass
 flat_case_failure_spare_wired = 8 drivers without parasitics, though wired to other pins (spare cell open output), first u_tile_0/spare_selftest_wired/
 flat_case_only_spare_wired = FAIL, 1 faults
+
+flat_case_inputs_change_table = \
+  sed '2s/,\([^,]*\)$$/,\1_absent/' $(FLAT_SELFTEST_CHANGE_CELLS) > $(FLAT_SELFTEST_DIR)/change_table/cells.csv && \
+  ! cmp -s $(FLAT_SELFTEST_CHANGE_CELLS) $(FLAT_SELFTEST_DIR)/change_table/cells.csv
+flat_case_session_change_table = FLAT_CHANGE_CELLS=$(FLAT_SELFTEST_DIR)/change_table/cells.csv
+flat_case_failure_change_table = no instance
 
 flat-selftest-case-%:
 	@rm -rf $(FLAT_SELFTEST_DIR)/$*
