@@ -66,3 +66,4 @@ verify_16,2026-12-26,spmv_cluster,own checks,,,,,,,closing run of 1.2: unit 41 o
 power_07,2026-12-26,spmv_cluster,power,,,,,,,closing run of 1.2 flat power: idle 2.7% and two tiles 29.4% of 96.8 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW
 release_03,2026-12-26,spmv_cluster,release,41.7,0,4.1,0,0,11408.6,release bars on the closing run's build of 1.2: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed
 drc_04,2026-12-26,spmv_cluster,drc,,,,,0,,release 1.2 GDS: top 582 of 1564 windows (37.2%) in 3 draws, tile 72 of 77 (93.5%) in 5 draws, no marker
+verify_17,2026-12-26,spmv_cluster_irq,own checks,20.6,0,6.8,,,,first make irq-checks on the ECO stage's build: flat timing passes at SS and FF in both modes with no unlisted driver kind; worst new path 330.6 ps func SS into spare_cfg_03_dff_0; flat power idle 2.7% and two tiles 29.4% of 96.85 mW; 20 chains shifted; chains as 1.2; gated 12635 of 12769; final extraction of unchanged nets differs from the base's
