@@ -27,6 +27,7 @@ help:
 	@echo "make eco-checks  release 1.3: lint, the mapping table's checks and proofs, with their selftests"
 	@echo "make spare-table-irq  spare cells used and left on the changed top, their reach and the room for another change"
 	@echo "make eco-constraints  the change's flops, gate and new paths timed with no exception, in both modes"
+	@echo "make irq-checks  the own checks, flat timing and flat power of the release 1.3 top on the ECO stage's build"
 	@echo "make mutant-proofs mutant-bounded  proofs and bounded checks of surviving mutants"
 	@echo "make spare-clock-power  power of the spare clock gates and their tree branches, by instance"
 
@@ -36,6 +37,7 @@ include tools/spare_trial.mk
 include tools/eco.mk
 include tools/eco_layout.mk
 include tools/eco_spares.mk
+include tools/eco_checks.mk
 include model/murphi/model.mk
 
 # reference model and cases

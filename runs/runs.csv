@@ -74,3 +74,4 @@ drc_05,2026-12-26,spmv_cluster,drc,,,,,,,"four top draws stopped after their win
 base_02,2026-12-26,spmv_cluster,layer check,,,,,,,GDS layer digests of release 1.2 written (tile 36 and top 45 layers); both levels rebuilt at three threads came out byte-equal and passed the layer and base checks
 top_19,2026-12-26,spmv_cluster_irq,eco and sign-off,41.6,0,4.1,0,0,11408.6,"first layout and sign-off of the release 1.3 change: 42 nets routed clean, layers M1 to M7 and V1 to V6 changed, all others equal; SIGNOFF FAIL 27 passed (rtl without retimed registers, levels on a stale tile report, goals cells_added 1 counted by the tool, record); rtl passed alone with the retimed entry"
 bench_03,2026-12-26,spmv_cluster_irq,rtl bench,,,,,,,release 1.3 bench patch: 12 runs pass on the patched RTL in 5.92 s (5.89 s before) and on the 1.2 netlist with the mapping table; mutants 28/30 and 18/20 as in 1.2 with none in the new logic; cfg_regs-only draw 23/30 and 16/20 with 11 survivors in 1.2 logic; 17 hand faults of the new logic all caught
+verify_18,2026-12-26,spmv_cluster_irq,own checks,20.6,0,6.8,,,,first make irq-checks on the ECO stage's build: flat timing passes at SS and FF in both modes with no unlisted driver kind; worst new path 330.6 ps func SS into spare_cfg_03_dff_0; flat power idle 2.7% and two tiles 29.4% of 96.85 mW; 20 chains shifted; chains as 1.2; gated 12635 of 12769; final extraction of unchanged nets differs from the base's
