@@ -14,14 +14,15 @@ IRQ_OLD_FILES = -o $(IRQ_NETLIST) -o $(IRQ_TILE_NETLIST)
 .PHONY: irq-checks irq-flat-timing irq-flat-power irq-level-power irq-top-scan-sim irq-scan-chains irq-gated-flops \
         irq-vt-share irq-utilization
 
-# flat timing at SS and FF in both modes with the patched constraints; the top's parasitics
-# are sign-off's extraction where its run left them, as for the base
+# flat timing at SS and FF in both modes with the patched constraints, two sessions at a
+# time; the top's parasitics are sign-off's extraction where its run left them, as for the base
 IRQ_FLAT_DIR = build/flat_irq
-IRQ_FLAT_THREADS ?= 4
+IRQ_FLAT_THREADS ?= 3
+IRQ_FLAT_SESSIONS ?= 2
 IRQ_FLAT_TOP_SPEF = $(if $(wildcard $(IRQ_SIGNOFF)/parasitics/SS.spef),$(IRQ_SIGNOFF)/parasitics/CODE.spef,$(IRQ_FINAL)/spmv_cluster_CORNER.spef)
 
 irq-flat-timing:
-	@$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(IRQ_FLAT_DIR) FLAT_THREADS=$(IRQ_FLAT_THREADS) FLAT_SDC=$(IRQ_SDC) \
+	@$(MAKE) --no-print-directory -j $(IRQ_FLAT_SESSIONS) flat-timing FLAT_DIR=$(IRQ_FLAT_DIR) FLAT_THREADS=$(IRQ_FLAT_THREADS) FLAT_SDC=$(IRQ_SDC) \
 	  FLAT_TOP_NETLIST=$(IRQ_NETLIST) FLAT_TOP_SPEF=$(IRQ_FLAT_TOP_SPEF) FLAT_TOP_REFERENCE=$(IRQ_SIGNOFF)/timing \
 	  FLAT_TOP_FLOW_LOG=$(IRQ_DIR)/final.log FLAT_CHANGE_CELLS=$(IRQ_CHANGE_CELLS)
 
