@@ -2,7 +2,7 @@ NUM_THREADS ?= 4
 export NUM_THREADS
 
 .DEFAULT_GOAL := help
-.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq irq-base-check irq-own-checks release-tile release-top release-irq level-power \
+.PHONY: help ci model-test cases unit function-ci tile-function-ci early-ci signoff signoff-tile signoff-top signoff-irq signoff-base-checks irq-power-checks irq-base-check irq-own-checks release-tile release-top release-irq level-power \
   signoff-timing-checks signoff-power-checks model handoff integration-tables release
 
 help:
@@ -129,17 +129,33 @@ signoff-power-checks: level-power
 	$(MAKE) flat-power FLAT_POWER_THREADS=4
 
 # the tile is built first in a make of its own, so that the top's make reads the routed
-# tile's views and not the placed tile's; the base layers of both are then held to the
-# released base's digests beside the other checks
+# tile's views and not the placed tile's. Both tops' sign-off runs go side by side, the
+# changed top's after the base check and its ECO stage. Then release 1.2's own checks of the
+# final netlists and its base and layer checks run beside the changed top's own checks, its
+# power runs, flat power and flat timing, and the DRC draw of seed 1; the draws of the
+# changed windows are checked last. Every stage runs even when one before it failed. The
+# base's flat timing and flat power are not run again, since base-check and layer-check hold
+# its instances and every layer to release 1.2's, whose closing run measured them (flat
+# run 08, power run 07); make signoff-timing-checks signoff-power-checks runs them.
 signoff:
 	$(MAKE) tile-all
 	$(MAKE) -j 3 signoff-top signoff-irq
 	@status=0; \
-	 $(MAKE) -j 3 -k signoff-timing-checks signoff-power-checks base-check layer-check irq-drc-draws \
+	 $(MAKE) -j 4 -k signoff-base-checks irq-own-checks irq-power-checks irq-drc-draws \
 	   ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
-	 $(MAKE) -j 2 -k irq-checks irq-own-checks || status=1; \
 	 $(MAKE) drc-changed ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
 	 exit $$status
+
+signoff-base-checks:
+	@status=0; \
+	 $(MAKE) -k verify $(FINAL_CHECKS) || status=1; \
+	 $(MAKE) base-check layer-check || status=1; \
+	 exit $$status
+
+# the changed top's power runs at two tiles and idle, then its flat checks, which read them
+irq-power-checks:
+	$(MAKE) irq-level-power
+	$(MAKE) irq-checks
 
 # the changed top's own checks: its instances and layers against release 1.2's digests, the
 # ECO stage's and the table's selftests, the mapping's proofs, the spares left and the
@@ -397,6 +413,7 @@ spare-trial: spare-trial-lint spare-trial-check spare-trial-equiv spare-trial-se
 # runs them but in the team's simulator
 
 ECO_DIR := build/eco/error_irq
+ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_PATCH_DIR := eco/error_irq
 
 eco-copy:
