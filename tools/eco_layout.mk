@@ -35,6 +35,8 @@ $(IRQ_DIR)/eco.def: $(IRQ_DIR)/route.inputs | base-check
 	  --routed $(IRQ_DIR)/routed_nets.def --nets $(IRQ_DIR)/nets.txt --out $@)
 	@cat $(IRQ_DIR)/splice.log
 
+$(IRQ_DIR)/nets.txt $(IRQ_DIR)/core.txt: $(IRQ_DIR)/eco.def
+
 # the spliced layout read back, then the base's final stage in the patched copy: database,
 # DEF and netlist before extraction, SPEF, and timing at every corner
 $(eval $(call stage_inputs,$(IRQ_DIR)/read.inputs,$(IRQ_DIR)/eco.def $(LAYOUT_COMMON) flow/eco_read.tcl,))
