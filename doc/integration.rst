@@ -268,6 +268,13 @@ release 1.2's. The change's two flops were spare flops in release 1.2's scan cha
 keep their clock, scan enable and scan input, so the chains' lengths and order do not
 change. The generated tables in these notes are written from release 1.2's top.
 
+The ERROR and IRQ_ENABLE bit 1 flops stand behind a clock gate whose enable is tied high.
+OpenSTA with the kit's clock-gate Liberty as shipped passes no rising edge through such a
+gate, so a flat timing run of the changed netlist in it leaves both flops untimed (their
+clock pins still show ``cfg_clk``). The project's flat timing and constraint report read
+that Liberty with the clock gate's falling-arc condition taken out, which times them, and
+the top's timing views are written by the layout tool's timer, which times them too.
+
 The change alters the layers below, so only their masks are new. Every other layer of both
 levels, M8 and M9 and every cell layer among them, must be release 1.2's, and ``make
 signoff`` compares them with release 1.2's digest of each GDS layer. The list is committed
