@@ -129,20 +129,24 @@ signoff-power-checks: level-power
 	$(MAKE) flat-power FLAT_POWER_THREADS=4
 
 # the tile is built first in a make of its own, so that the top's make reads the routed
-# tile's views and not the placed tile's. Both tops' sign-off runs go side by side, the
-# changed top's after the base check and its ECO stage. Then release 1.2's own checks of the
-# final netlists and its base and layer checks run beside the changed top's own checks, its
-# power runs, flat power and flat timing, and the DRC draw of seed 1; the draws of the
-# changed windows are checked last. Every stage runs even when one before it failed. The
+# tile's views and not the placed tile's. The two tops' sign-off runs go one after the other,
+# since the command's own process holds 10 to 15 GB on a top and two of them side by side
+# ran out of memory on 48 GB; the changed top's comes after the base check and its ECO
+# stage, beside release 1.2's own checks of the final netlists, its base and layer checks
+# and the changed top's own checks. Then the changed top's power runs, flat power and flat
+# timing go beside the DRC draw of seed 1, and the draws of the changed windows are checked
+# last. Every stage runs even when one before it failed. The
 # base's flat timing and flat power are not run again, since base-check and layer-check hold
 # its instances and every layer to release 1.2's, whose closing run measured them (flat
 # run 08, power run 07); make signoff-timing-checks signoff-power-checks runs them.
 signoff:
 	$(MAKE) tile-all
-	$(MAKE) -j 3 signoff-top signoff-irq
+	$(MAKE) -j 2 signoff-top
+	$(MAKE) base-check
+	$(MAKE) irq-all
 	@status=0; \
-	 $(MAKE) -j 4 -k signoff-base-checks irq-own-checks irq-power-checks irq-drc-draws \
-	   ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
+	 $(MAKE) -j 3 -k signoff-irq signoff-base-checks irq-own-checks || status=1; \
+	 $(MAKE) -j 2 -k irq-power-checks irq-drc-draws ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
 	 $(MAKE) drc-changed ECO_DRC_SEEDS="$(IRQ_DRC_SEEDS)" || status=1; \
 	 exit $$status
 
@@ -171,11 +175,15 @@ irq-base-check:
 	@python3 scripts/base_digest.py check build/spmv_cluster_irq/final/spmv_cluster.def signoff/base/spmv_cluster.digest
 
 # the release bars of the three configurations
-# on the build that make signoff left, the three runs side by side at five threads each
-RELEASE_THREADS ?= 5
+# on the build that make signoff left: the tile beside the base top, then the changed top,
+# since two runs of a top do not fit in memory together
+RELEASE_THREADS ?= 7
 
 release:
-	$(MAKE) -j 3 -k release-tile release-top release-irq
+	@status=0; \
+	 $(MAKE) -j 2 -k release-tile release-top || status=1; \
+	 $(MAKE) release-irq || status=1; \
+	 exit $$status
 
 release-tile:
 	signoff run signoff/spmv_tile.toml --release --out build/signoff/release-tile -j $(RELEASE_THREADS)
