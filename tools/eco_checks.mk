@@ -27,7 +27,8 @@ irq-flat-timing:
 	  FLAT_TOP_FLOW_LOG=$(IRQ_DIR)/final.log FLAT_CHANGE_CELLS=$(IRQ_CHANGE_CELLS)
 
 # flat power at the three loads from the patched bench's gate-level runs; the sum of levels
-# beside it is the changed top's own power runs and the tile's, which is not changed
+# beside it is the changed top's own power runs and the tile's, which is not changed, so
+# the power runs at two tiles and idle are those of the changed top and of the tile
 IRQ_POWER_DIR = build/power/flat_irq
 IRQ_POWER_THREADS ?= 4
 IRQ_POWER_FULL ?= $(IRQ_SIGNOFF)
@@ -43,6 +44,8 @@ irq-flat-power:
 irq-level-power:
 	signoff run signoff/spmv_cluster_irq.toml --only power -D power_run=test=partial --out $(IRQ_POWER_PARTIAL) -j 4
 	signoff run signoff/spmv_cluster_irq.toml --only power -D power_run=test=idle --out $(IRQ_POWER_IDLE) -j 4
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=partial --out $(TILE_POWER_PARTIAL) -j 4
+	signoff run signoff/spmv_tile.toml --only power -D power_run=test=idle --out $(TILE_POWER_IDLE) -j 4
 
 # scan shift through all twenty chains of the changed top
 irq-top-scan-sim:
