@@ -16,6 +16,23 @@ spmv_cluster,setup_slack_ns,0.041656
 spmv_cluster,synth_cells,40702
 spmv_cluster,timed_endpoints,58325
 spmv_cluster,wire_length_um,977581
+spmv_cluster_irq,bench_activity_from_ns,903
+spmv_cluster_irq,bench_activity_to_ns,10605
+spmv_cluster_irq,bench_cycles,8688
+spmv_cluster_irq,bench_nnz_per_kcycle,7751
+spmv_cluster_irq,cell_area_um2,11408.6
+spmv_cluster_irq,core_area_um2,90437.8
+spmv_cluster_irq,die_area_um2,151129
+spmv_cluster_irq,excepted_endpoints,8
+spmv_cluster_irq,exceptions,6
+spmv_cluster_irq,hold_slack_ns,0.004094
+spmv_cluster_irq,max_delays_ns,11.176
+spmv_cluster_irq,period_ns,1.176
+spmv_cluster_irq,power_mw,213.907
+spmv_cluster_irq,setup_slack_ns,0.041638
+spmv_cluster_irq,synth_cells,40618
+spmv_cluster_irq,timed_endpoints,58333
+spmv_cluster_irq,wire_length_um,977925
 spmv_tile,bench_activity_from_ns,903
 spmv_tile,bench_activity_to_ns,10605
 spmv_tile,bench_cycles,8688
