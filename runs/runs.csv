@@ -75,3 +75,10 @@ base_02,2026-12-26,spmv_cluster,layer check,,,,,,,GDS layer digests of release 1
 top_19,2026-12-26,spmv_cluster_irq,eco and sign-off,41.6,0,4.1,0,0,11408.6,"first layout and sign-off of the release 1.3 change: 42 nets routed clean, layers M1 to M7 and V1 to V6 changed, all others equal; SIGNOFF FAIL 27 passed (rtl without retimed registers, levels on a stale tile report, goals cells_added 1 counted by the tool, record); rtl passed alone with the retimed entry"
 bench_03,2026-12-26,spmv_cluster_irq,rtl bench,,,,,,,release 1.3 bench patch: 12 runs pass on the patched RTL in 5.92 s (5.89 s before) and on the 1.2 netlist with the mapping table; mutants 28/30 and 18/20 as in 1.2 with none in the new logic; cfg_regs-only draw 23/30 and 16/20 with 11 survivors in 1.2 logic; 17 hand faults of the new logic all caught
 verify_18,2026-12-26,spmv_cluster_irq,own checks,20.6,0,6.8,,,,first make irq-checks on the ECO stage's build: flat timing passes at SS and FF in both modes with no unlisted driver kind; worst new path 330.6 ps func SS into spare_cfg_03_dff_0; flat power idle 2.7% and two tiles 29.4% of 96.85 mW; 20 chains shifted; chains as 1.2; gated 12635 of 12769; final extraction of unchanged nets differs from the base's
+tile_16,2026-12-26,spmv_tile,closing,37.4,0,10.4,0,0,5005.3,"closing run of release 1.3 at 6440658: SIGNOFF PASS 27 passed, every figure equal to tile run 15; base and layer digests equal release 1.2"
+top_20,2026-12-26,spmv_cluster,closing,41.7,0,4.1,0,0,11408.6,"release 1.2 top in the closing run of release 1.3: SIGNOFF PASS 29 passed, every figure equal to top run 18; base and 45 GDS layers equal release 1.2"
+top_21,2026-12-26,spmv_cluster_irq,closing,41.6,0,4.1,0,0,11408.6,"changed top in the closing run of release 1.3: killed for memory beside top run 20, then run alone on the same build: SIGNOFF OPEN 29 passed, goals cells_added 1 pending as a tool fault; nets_rerouted 42"
+flat_09,2026-12-26,spmv_cluster_irq,flat timing,37.4,0,4.1,,,,"changed top flat at SS and FF in both modes: setup +37.4 ps func SS, hold +9.6 func FF and +4.1 shift FF; through the change setup +344.5 ps, hold +42.1 ps; only listed driver kinds"
+power_09,2026-12-26,spmv_cluster_irq,power,,,,,,,"changed top flat at three loads: 96.835, 28.450 (29.4%), 2.633 mW (2.7%), each 0.002 mW over release 1.2; first ratio step failed on missing level runs and ran again"
+verify_19,2026-12-26,spmv_cluster_irq,own checks,,,,,,,"closing build of release 1.3: release 1.2 verify, base and layer checks, and every own check of the changed top passed (layers M1 to M7 and V1 to V6 changed, all others equal)"
+drc_06,2026-12-26,spmv_cluster_irq,drc,,,,,0,,"10 windows with changed shapes, all drawn by the sign-off draw and seed 1, no marker"
