@@ -82,3 +82,4 @@ flat_09,2026-12-26,spmv_cluster_irq,flat timing,37.4,0,4.1,,,,"changed top flat 
 power_09,2026-12-26,spmv_cluster_irq,power,,,,,,,"changed top flat at three loads: 96.835, 28.450 (29.4%), 2.633 mW (2.7%), each 0.002 mW over release 1.2; first ratio step failed on missing level runs and ran again"
 verify_19,2026-12-26,spmv_cluster_irq,own checks,,,,,,,"closing build of release 1.3: release 1.2 verify, base and layer checks, and every own check of the changed top passed (layers M1 to M7 and V1 to V6 changed, all others equal)"
 drc_06,2026-12-26,spmv_cluster_irq,drc,,,,,0,,"10 windows with changed shapes, all drawn by the sign-off draw and seed 1, no marker"
+release_04,2026-12-26,spmv_cluster_irq,release,41.6,0,4.1,0,0,11408.6,"release bars on the closing build of 1.3: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed; spmv_cluster_irq SIGNOFF FAIL 30 passed, goals cells_added pending as a tool fault; hand-off 49 files 977.3 MB at 8b1e982"
