@@ -162,9 +162,10 @@ signoff-top-runs:
 	 $(MAKE) signoff-drc-draws || status=1; \
 	 exit $$status
 
-# the first seed of the further draws is drawn in make signoff, the others in sessions of
-# their own on the kept GDS
-SIGNOFF_DRC_SEEDS ?= $(firstword $(DRC_SEEDS))
+# make signoff draws seed 1 beside the draw with no seed on every GDS of the top, since no
+# preview of a new GDS exists before it; the greedy choice of the further draws, made in
+# sessions of their own on the kept GDS, starts from both
+SIGNOFF_DRC_SEEDS ?= 1
 
 signoff-drc-draws:
 	$(MAKE) top-drc-draws DRC_SEEDS="$(SIGNOFF_DRC_SEEDS)"
@@ -189,7 +190,7 @@ DRC_SEEDS ?= 37 43 4 94 75 79 23 98 61 80 120 70 28 82 22 65 29 76 3 114 6 21 45
 TILE_DRC_SEEDS ?= 26 25 3 1
 DRC_MOST_SEEDS := 24
 DRC_THREADS ?= 4
-DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
+DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(SIGNOFF_DRC_SEEDS) $(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
 TILE_DRC_RUNS ?= build/signoff/spmv_tile $(foreach seed,$(TILE_DRC_SEEDS),build/signoff/tile-drc-seed$(seed))
 DRC_TARGET ?= 80
 TILE_DRC_TARGET ?= 100
@@ -279,13 +280,14 @@ drc-seed-tables: $(TOP_SEED_PARTS) $(TILE_SEED_PARTS)
 drc-seed-choice:
 	@status=0; \
 	 $(PYTHON_EXE) scripts/drc_seeds.py choose $(DRC_SEED_TABLES)/spmv_cluster.txt --level spmv_cluster \
-	   --most $(DRC_MOST_SEEDS) --goal $(DRC_TARGET) --expect "$(DRC_SEEDS)" --gds $(call layer_gds,spmv_cluster) || status=1; \
+	   --most $(DRC_MOST_SEEDS) --goal $(DRC_TARGET) --drawn "$(SIGNOFF_DRC_SEEDS)" --expect "$(DRC_SEEDS)" --gds $(call layer_gds,spmv_cluster) || status=1; \
 	 $(PYTHON_EXE) scripts/drc_seeds.py choose $(DRC_SEED_TABLES)/spmv_tile.txt --level spmv_tile \
 	   --all --expect "$(TILE_DRC_SEEDS)" --gds $(call layer_gds,spmv_tile) || status=1; \
 	 exit $$status
 
 # the choice on bad inputs: seeds that differ from the choice, a table of another GDS, a tile
-# table whose previews leave windows out, and a line that cannot be parsed
+# table whose previews leave windows out, a seed drawn already that was not previewed, and a
+# line that cannot be parsed
 SEED_SELFTEST_DIR := build/verify/drc_seed_selftest
 
 drc-seed-choice-selftest:
@@ -305,6 +307,8 @@ drc-seed-choice-selftest:
 	   $(PYTHON_EXE) scripts/drc_seeds.py choose $(DRC_SEED_TABLES)/spmv_tile.txt --level spmv_tile --all --expect "1 2 3"; \
 	 check other_gds "was previewed on GDS .*, not on" \
 	   $(PYTHON_EXE) scripts/drc_seeds.py choose $(DRC_SEED_TABLES)/spmv_tile.txt --level spmv_tile --all --gds $(call layer_gds,spmv_cluster); \
+	 check drawn_unknown "seed 999, drawn already, was not previewed" \
+	   $(PYTHON_EXE) scripts/drc_seeds.py choose $(DRC_SEED_TABLES)/spmv_tile.txt --level spmv_tile --all --drawn 999; \
 	 check windows_never "windows in no previewed draw" \
 	   $(PYTHON_EXE) scripts/drc_seeds.py choose $$dir/signoff_only.txt --level spmv_tile --all; \
 	 check unparsed "line [0-9]*: unparsed line" \
@@ -314,7 +318,7 @@ drc-seed-choice-selftest:
 # the top's windows that the chosen draws leave, with what each holds on the final layout;
 # made again whenever the top's layout or the seeds change
 drc-windows-left:
-	@$(PYTHON_EXE) scripts/drc_seeds.py left $(DRC_SEED_TABLES)/spmv_cluster.txt --level spmv_cluster --seeds "$(DRC_SEEDS)" \
+	@$(PYTHON_EXE) scripts/drc_seeds.py left $(DRC_SEED_TABLES)/spmv_cluster.txt --level spmv_cluster --seeds "$(SIGNOFF_DRC_SEEDS) $(DRC_SEEDS)" \
 	  --tile-table $(DRC_SEED_TABLES)/spmv_tile.txt --tile-seeds "$(TILE_DRC_SEEDS)" \
 	  --def $(TOP_FINAL_DEF) --gds $(call layer_gds,spmv_cluster) --tile-def $(TILE_FINAL_DEF) --tile-gds $(call layer_gds,spmv_tile) \
 	  --lef $(TOP_LEFS) \
@@ -325,7 +329,7 @@ drc-windows-left:
 # bad inputs to the coverage check, each of which must fail with its own message: a draw of
 # another GDS, a draw with a marker, a window left out of the list, and a list made on another
 # GDS; the list is made for the chosen draws that are present, so the check runs before all are
-COVERAGE_SELFTEST_SEEDS = $(foreach seed,$(DRC_SEEDS),$(if $(wildcard build/signoff/top-drc-seed$(seed)/report.json),$(seed)))
+COVERAGE_SELFTEST_SEEDS = $(foreach seed,$(SIGNOFF_DRC_SEEDS) $(DRC_SEEDS),$(if $(wildcard build/signoff/top-drc-seed$(seed)/report.json),$(seed)))
 COVERAGE_SELFTEST_RUNS = build/signoff/spmv_cluster $(foreach seed,$(COVERAGE_SELFTEST_SEEDS),build/signoff/top-drc-seed$(seed))
 COVERAGE_SELFTEST_DIR := build/verify/drc_selftest
 

@@ -182,11 +182,12 @@ def table(arguments):
         print(lines[seed])
 
 
-def greedy(draws, most=None):
-    """Seeds in the order of the greedy choice from the draw with no seed, each with the windows it adds."""
-    covered = set(draws[SIGNOFF])
+def greedy(draws, most=None, drawn=()):
+    """Seeds in the order of the greedy choice from the draw with no seed and the seeds drawn already,
+    each with the windows it adds."""
+    covered = set(draws[SIGNOFF]).union(*(draws[seed] for seed in drawn))
     steps = []
-    pool = sorted((seed for seed in draws if seed != SIGNOFF), key=seed_key)
+    pool = sorted((seed for seed in draws if seed != SIGNOFF and seed not in drawn), key=seed_key)
     while pool and (most is None or len(steps) < most):
         # ties go to the lowest seed
         best = max(pool, key=lambda seed: (len(draws[seed] - covered), -int(seed)))
@@ -203,10 +204,18 @@ def choose(arguments):
     (columns, rows), draws, table_gds = read_table(arguments.table, file_hash(arguments.gds) if arguments.gds else None)
     total = columns * rows
     label = f"drc seeds: {arguments.level}"
-    steps, covered = greedy(draws, None if arguments.all else arguments.most)
+    drawn = arguments.drawn.split() if arguments.drawn else []
+    for seed in drawn:
+        if seed not in draws:
+            raise CheckError(f"seed {seed}, drawn already, was not previewed")
+    steps, covered = greedy(draws, None if arguments.all else arguments.most, drawn)
     print(f"{label}: {len(draws) - 1} seeds previewed on GDS {table_gds[:12]}, {total} windows")
     print(f"{label}: draw with no seed, {len(draws[SIGNOFF])} windows, {len(draws[SIGNOFF])} of {total} "
           f"({100.0 * len(draws[SIGNOFF]) / total:.1f}%)")
+    start = set(draws[SIGNOFF])
+    for seed in drawn:
+        start |= draws[seed]
+        print(f"{label}: seed {seed}, drawn already, reaches {len(start)} of {total} ({100.0 * len(start) / total:.1f}%)")
     for count, (seed, added, reached) in enumerate(steps, 1):
         print(f"{label}: {count:2d} seed {seed} adds {added}, {reached} of {total} ({100.0 * reached / total:.1f}%)")
     chosen = [seed for seed, _, _ in steps]
@@ -221,7 +230,8 @@ def choose(arguments):
         failures.append(f"the draws' seeds are {arguments.expect or 'none'}, the choice {' '.join(chosen)}")
     verdict = "FAIL" if failures else "PASS"
     goal = f", goal {arguments.goal:.0f}% {'reached' if share >= arguments.goal else 'not reached'}" if arguments.goal else ""
-    print(f"{label}: {len(chosen)} seeds and the draw with no seed reach {len(covered)} of {total} windows ({share:.1f}%)"
+    already = f", seeds {' '.join(drawn)} drawn already" if drawn else ""
+    print(f"{label}: {len(chosen)} seeds and the draw with no seed{already} reach {len(covered)} of {total} windows ({share:.1f}%)"
           f"{goal}, {len(covered)} drawn and {total - len(covered)} left {verdict}" + (f" ({'; '.join(failures)})" if failures else ""))
     return 1 if failures else 0
 
@@ -571,6 +581,7 @@ def main():
     command.add_argument("--level", required=True)
     command.add_argument("--most", type=int, help="seeds chosen at most")
     command.add_argument("--all", action="store_true", help="choose until every window is drawn")
+    command.add_argument("--drawn", help="seeds drawn already, whose windows the choice starts from")
     command.add_argument("--goal", type=float, help="share of the windows to reach, in percent, reported")
     command.add_argument("--expect", help="the seeds that the draws' make variable holds, which must be the choice")
     command.add_argument("--gds", help="the level's GDS that the draws will check, on which the table must have been previewed")
