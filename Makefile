@@ -186,7 +186,7 @@ release-top:
 # (make drc-seed-choice), and the share of the die's windows that they and the sign-off run's
 # draw cover together; every window of the top that is not drawn must be in the list of
 # windows left, and every window of the tile must be drawn
-DRC_SEEDS ?= 37 43 4 94 75 79 23 98 61 80 120 70 28 82 22 65 29 76 3 114 6 21 45 10
+DRC_SEEDS ?= 155 43 37 64 68 149 85 94 153 26 168 106 128 10 63 86 90 45 91 208 202 78 121 12
 TILE_DRC_SEEDS ?= 26 25 3 1
 DRC_MOST_SEEDS := 24
 DRC_THREADS ?= 4
