@@ -408,8 +408,10 @@ The whole die is covered in the same way. ``make -j 3 drc-seed-tables`` previews
 with no seed and seeds 1 to 220 of the top and 1 to 60 of the tile on the final GDS, three at
 a time with one thread each, and keeps the windows of each draw as a line of
 ``tests/cases/drc_seeds`` with the digest of that GDS. ``make drc-seed-choice`` starts from
-the windows of the draw with no seed, which the sign-off run makes anyway, and then takes one
-seed at a time, the one that adds the most windows not yet drawn. The top gets at most 24
+the windows of the draw with no seed, which the sign-off run makes anyway, and on the top
+from those of seed 1 as well, which ``make signoff`` draws on every GDS before any preview of
+it exists (``SIGNOFF_DRC_SEEDS``). It then takes one seed at a time, the one that adds the
+most windows not yet drawn. The top gets at most 24
 seeds, and the tile as many as it takes to draw all its windows. The choice stands in
 ``DRC_SEEDS`` and ``TILE_DRC_SEEDS``, and ``make top-drc-draws tile-drc-draws`` draws it on
 the final GDS.
