@@ -185,13 +185,10 @@ release-top:
 # further DRC draws on the final GDS, chosen greedily from the previews in tests/cases/drc_seeds
 # (make drc-seed-choice), and the share of the die's windows that they and the sign-off run's
 # draw cover together; every window of the top that is not drawn must be in the list of
-# windows left, and every window of the tile must be drawn. The top gets at most 24 draws;
-# release 1.4's closing GDS has 20, since a top draw took about 52 minutes at four threads
-# with four side by side and a session held five such rounds (DRC run 09). The 20 are the
-# greedy choice's first 20, and the four after them would add 14, 13, 11 and 10 windows.
-DRC_SEEDS ?= 155 43 37 64 68 149 85 94 153 26 168 106 128 10 63 86 90 45 91 208
+# windows left, and every window of the tile must be drawn
+DRC_SEEDS ?= 155 43 37 64 68 149 85 94 153 26 168 106 128 10 63 86 90 45 91 208 202 78 121 12
 TILE_DRC_SEEDS ?= 26 25 3 1
-DRC_MOST_SEEDS := 20
+DRC_MOST_SEEDS := 24
 DRC_THREADS ?= 4
 DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(SIGNOFF_DRC_SEEDS) $(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
 TILE_DRC_RUNS ?= build/signoff/spmv_tile $(foreach seed,$(TILE_DRC_SEEDS),build/signoff/tile-drc-seed$(seed))
