@@ -185,7 +185,9 @@ release-top:
 # further DRC draws on the final GDS, chosen greedily from the previews in tests/cases/drc_seeds
 # (make drc-seed-choice), and the share of the die's windows that they and the sign-off run's
 # draw cover together; every window of the top that is not drawn must be in the list of
-# windows left, and every window of the tile must be drawn
+# windows left, and every window of the tile must be drawn. A top draw takes about 40
+# minutes at four threads with four side by side and keeps 2.3 GB of window files, which the
+# coverage check reads, so the 24 need about 55 GB of disk beside the build (DRC run 09)
 DRC_SEEDS ?= 155 43 37 64 68 149 85 94 153 26 168 106 128 10 63 86 90 45 91 208 202 78 121 12
 TILE_DRC_SEEDS ?= 26 25 3 1
 DRC_MOST_SEEDS := 24
