@@ -1,9 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 61,500 cells of its own, as synthesized from the frozen RTL
-# (the first estimate of about 18,000 left out the collector's searched buffers)
-cells = 123000
+# planned size about 18,000 cells of its own
+cells = 18000
 
 # the 3% per rail is shared with spmv_tile (0.8%)
 [limits]

@@ -2,7 +2,7 @@ kind = "block"
 kit = "asap7"
 
 # planned size about 23,000 cells
-cells = 46000
+cells = 23000
 
 # the 3% per rail is shared with spmv_cluster (2.2%)
 [limits]
