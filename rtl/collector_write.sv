@@ -68,11 +68,15 @@ module collector_write (
   logic [39:0] address_next;
   logic [4:0]  address_length;
   logic        address_due;
+  logic [22:0] address_lead;
   logic [21:0] data_beat;
   logic [15:0] bursts_sent;
 
+  // the lead counts the new burst and only W beats past their handshake, and goes negative
+  // when the slave takes W ahead of AW
   assign address_length = burst_beats(address_beat, address_next[11:5], job_beats);
-  assign address_due = (address_beat != job_beats) && (address_beat - data_beat < 22'd32);
+  assign address_lead = {1'b0, address_beat} + 23'(address_length) - {1'b0, data_beat} + 23'(wr_axi_wvalid);
+  assign address_due = (address_beat != job_beats) && ($signed(address_lead) <= 23'sd32);
 
   always_ff @(posedge clk) begin
     if (reset) begin
