@@ -108,9 +108,11 @@ module cfg_regs #(
   logic        abort_event;
   logic        error_event;
   logic        irq_status_clear;
-  logic        busy_seen;
-  logic        column_error_seen;
-  logic        response_error_seen;
+  logic        job_open;
+  logic        column_error_left;
+  logic        response_error_left;
+  logic        column_error_event;
+  logic        response_error_event;
   logic        register_clock;
   logic        read_clock;
 
@@ -286,25 +288,23 @@ module cfg_regs #(
 
   // core status, read without a synchronizer: cfg_clk is core_clk divided by two with aligned
   // edges, so these paths are timed as one-cycle paths of core_clk
-  assign busy = core_busy || cfg_start;
+  assign busy = job_open || core_busy || core_done;
   assign start_accept = write_fire && write_word == CONTROL && write_strobe[0] && write_data[0] && !busy && !core_in_reset;
-  assign job_ended = core_done;
-  assign abort_event = core_in_reset && busy_seen;
 
-  // core_done lasts two core cycles, exactly one cfg cycle, so it is seen once
-  always_ff @(posedge clk) begin
-    column_error_seen <= core_column_error;
-    response_error_seen <= core_response_error;
-  end
+  // core_done lasts two core cycles, exactly one cfg cycle, so it is seen once. A job that the
+  // core holds neither busy nor done was lost to a core reset, also one accepted as the reset
+  // began, and ends as aborted.
+  assign job_ended = core_done;
+  assign abort_event = job_open && !core_busy && !core_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_start <= 1'b0;
-      busy_seen <= 1'b0;
+      job_open <= 1'b0;
     end
     else begin
       cfg_start <= start_accept;
-      busy_seen <= busy && !core_in_reset;
+      job_open <= start_accept || (core_busy && !core_done) || (job_open && !job_ended && !abort_event);
     end
   end
 
@@ -312,8 +312,12 @@ module cfg_regs #(
   assign status_clear = write_fire && write_word == STATUS && write_strobe[0];
   assign irq_status_clear = write_fire && write_word == IRQ_STATUS && write_strobe[0];
 
-  // the error interrupt takes the cycle in which an error bit of STATUS rises, not its level
-  assign error_event = !start_accept && ((core_column_error && !column_error_seen && !status_column_error) || (core_response_error && !response_error_seen && !status_response_error));
+  // an error sets ERROR when its STATUS bit is 0 or cleared in the same cycle
+  assign column_error_left = status_column_error && !(status_clear && write_data[2]);
+  assign response_error_left = status_response_error && !(status_clear && write_data[3]);
+  assign column_error_event = core_column_error && !column_error_left;
+  assign response_error_event = core_response_error && !response_error_left;
+  assign error_event = !start_accept && (column_error_event || response_error_event);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,8 +337,8 @@ module cfg_regs #(
       end
       else begin
         status_done <= job_ended || (status_done && !(status_clear && write_data[1]));
-        status_column_error <= (core_column_error && !column_error_seen) || (status_column_error && !(status_clear && write_data[2]));
-        status_response_error <= (core_response_error && !response_error_seen) || (status_response_error && !(status_clear && write_data[3]));
+        status_column_error <= core_column_error || column_error_left;
+        status_response_error <= core_response_error || response_error_left;
         status_abort <= abort_event || (status_abort && !(status_clear && write_data[4]));
       end
       irq_status[0] <= job_ended || abort_event || (irq_status[0] && !(irq_status_clear && write_data[0]));
@@ -343,12 +347,26 @@ module cfg_regs #(
     end
   end
 
-  // ERROR takes the rise of a STATUS error bit, so it loses no error only while a set term
-  // never fires on a bit that is already 1. The core's error bits stay high until START.
+  // every error of the core leaves its STATUS bit set, and ERROR set when that bit rose
+  logic [1:0] errors_taken;
+  logic [1:0] errors_rising;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      errors_taken <= 2'b00;
+      errors_rising <= 2'b00;
+    end
+    else begin
+      errors_taken <= {core_response_error, core_column_error} & {2{!start_accept}};
+      errors_rising <= {response_error_event, column_error_event} & {2{!start_accept}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(core_column_error && !column_error_seen && status_column_error)) else $error("column error set while STATUS.COLUMN_ERROR is 1");
-      assert (!(core_response_error && !response_error_seen && status_response_error)) else $error("response error set while STATUS.RESPONSE_ERROR is 1");
+      assert (!(errors_taken[0] && !status_column_error)) else $error("column error lost from STATUS.COLUMN_ERROR");
+      assert (!(errors_taken[1] && !status_response_error)) else $error("response error lost from STATUS.RESPONSE_ERROR");
+      assert (!(errors_rising != 2'b00 && !irq_status[1])) else $error("STATUS error bit rose without IRQ_STATUS.ERROR");
     end
   end
 

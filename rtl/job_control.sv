@@ -45,6 +45,10 @@ module job_control (
   logic done_second;
   logic capture_clock;
   logic count_clock;
+  logic column_error_now;
+  logic response_error_now;
+  logic column_error_last;
+  logic response_error_last;
 
   // start edge, sampled through reset as well so that a start inside the reset is lost
   always_ff @(posedge clk) begin
@@ -133,7 +137,10 @@ module job_control (
     end
   end
 
-  // counters and sticky errors of the running job
+  assign column_error_now = core_busy && feeder_column_error;
+  assign response_error_now = core_busy && (feeder_response_error || collector_response_error);
+
+  // counters of the running job
   clock_gate u_count_gate (
     .clk(clk),
     .enable(core_busy || start_edge || !rst_n),
@@ -147,20 +154,29 @@ module job_control (
       core_nonzero_count <= 32'd0;
       core_replay_count <= 32'd0;
       core_stall_count <= 32'd0;
-      core_column_error <= 1'b0;
-      core_response_error <= 1'b0;
     end
     else if (core_busy) begin
       core_cycle_count <= core_cycle_count + 32'd1;
       core_nonzero_count <= core_nonzero_count + {28'd0, feeder_nonzero_count_inc};
       core_replay_count <= core_replay_count + {28'd0, gather_replay_inc};
       core_stall_count <= core_stall_count + {31'd0, feeder_stall};
-      if (feeder_column_error) begin
-        core_column_error <= 1'b1;
-      end
-      if (feeder_response_error || collector_response_error) begin
-        core_response_error <= 1'b1;
-      end
+    end
+  end
+
+  // error events of the running job, each held for two core cycles so that the next cfg_clk
+  // edge samples it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_error_last <= 1'b0;
+      response_error_last <= 1'b0;
+      core_column_error <= 1'b0;
+      core_response_error <= 1'b0;
+    end
+    else begin
+      column_error_last <= column_error_now;
+      response_error_last <= response_error_now;
+      core_column_error <= column_error_now || column_error_last;
+      core_response_error <= response_error_now || response_error_last;
     end
   end
 
