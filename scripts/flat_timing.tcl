@@ -422,6 +422,22 @@ if {[llength $spare_clocks]} {
 }
 note "$label: paths at the spare flops searched after [expr {[clock seconds] - $started}] s"
 
+# between the two clocks, whose pins the constraints take as free of skew; the slacks bound
+# the skew that the block tolerates in each direction
+foreach {group from to} {cfg_to_core cfg_clk core_clk core_to_cfg core_clk cfg_clk} {
+  lappend groups $group
+  foreach path_end [find_timing_paths -path_delay min_max -from [get_clocks $from] -to [get_clocks $to] \
+                      -group_path_count 1 -sort_by_slack] {
+    keep $group $path_end
+  }
+  foreach side {setup hold} {
+    if {$mode eq "func" && ![info exists worst($group,$side)]} {
+      fail "no $side path from $from to $to"
+    }
+  }
+}
+note "$label: paths between the clocks searched after [expr {[clock seconds] - $started}] s"
+
 # worst paths through the change's gate outputs and from and into its flops; the clock
 # gate and tie cells carry no data path
 if {$change_table ne ""} {
