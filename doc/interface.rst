@@ -24,8 +24,9 @@ port                dir width notes
                               cycles
 ``cfg_rst_n``       in  1     active low, asserted asynchronously, at least 8 ``cfg_clk``
                               cycles
-``test_mode``       in  1     1 in shift mode, opens every clock gate, bypasses the reset
-                              synchronizers
+``test_mode``       in  1     1 in shift mode, opens every clock gate and holds both internal
+                              resets inactive, so ``core_rst_n`` and ``cfg_rst_n`` have no
+                              effect. A functional reset must follow its fall.
 ``scan_en``         in  1     1 in shift mode
 ``scan_in``         in  20    [15:0] tile chains (tile t chain k at bit 2t+k), [19:16] top chains
 ``scan_out``        out 20    same numbering, 0 until the chains are stitched
@@ -71,7 +72,7 @@ port                dir width notes
 ``wr_axi_wstrb``    out 32    set only for rows below ROW_COUNT
 ``wr_axi_wlast``    out 1
 ``wr_axi_bvalid``   in  1
-``wr_axi_bready``   out 1     1 outside reset
+``wr_axi_bready``   out 1     0 in reset and until the next job starts, then 1
 ``wr_axi_bid``      in  4     captured, not checked
 ``wr_axi_bresp``    in  2     nonzero sets STATUS.RESPONSE_ERROR
 =================== === ===== ==================================================================
@@ -94,7 +95,7 @@ port                dir width notes
 ``cfg_axi_bresp``   out 2     always OKAY
 ``cfg_axi_arvalid`` in  1
 ``cfg_axi_arready`` out 1
-``cfg_axi_araddr``  in  12
+``cfg_axi_araddr``  in  12    byte address, bits 1:0 ignored
 ``cfg_axi_rvalid``  out 1
 ``cfg_axi_rready``  in  1
 ``cfg_axi_rdata``   out 32
@@ -106,13 +107,15 @@ AXI rules
 ~~~~~~~~~
 
 * Reads are INCR bursts of 64-byte beats, 1 to 16 beats, with ID 0. A burst ends at the
-  next 4 KB boundary or at the last beat the job needs, whichever comes first, so no read
-  crosses 4 KB or reads past the x block or the last record beat.
+  next 4 KB boundary, at the last x load beat or at the last record beat, whichever comes
+  first, so no read crosses 4 KB or reads past the x block or the last record beat. Every
+  burst is 16 beats unless one of these ends it sooner.
 * A read is issued only when stream-buffer or x-load space is reserved for all its beats,
   so ``rd_axi_rready`` stays 1 outside reset.
 * Writes are INCR bursts of 32-byte beats, 1 to 16 beats, with ID 0. A burst ends at the
   next 4 KB boundary, at the end of a 512-row y window (every 2 KB from Y_BASE) or at the
-  job's last beat, whichever comes first. The W beats of a burst may be sent before, with
+  job's last beat, whichever comes first. Every burst is 16 beats unless one of these ends
+  it sooner. The W beats of a burst may be sent before, with
   or after its AW, and the slave must accept any of these orders. AW runs at most 32 beats
   ahead of W. Several write bursts may be outstanding. B responses arrive in order (one
   ID).
@@ -156,7 +159,9 @@ addr  name           access fields
 0x030 COLUMN_BASE    RW     [31:4], bits 3:0 read 0
 0x034 X_LOAD_BEATS   RW     [8:0], 0 keeps the x banks, values above 256 load 256 beats
 0x038 TILE_COUNT     RW     [3:0], 1 or 2 select that many tiles, any other value selects 8
-0x040 CYCLE_COUNT    R      core cycles from START to the job's end
+0x040 CYCLE_COUNT    R      ``core_clk`` cycles from the edge after the START write's
+                            ``cfg_axi_bvalid`` edge to the edge that ends the job, 1 or 2
+                            cycles before DONE is set
 0x044 NONZERO_COUNT  R      valid nonzero records dealt
 0x048 REPLAY_COUNT   R      gather request-cycles lost to bank arbitration
 0x04C STALL_COUNT    R      cycles the dealer held a ready wave for lack of stream credit
@@ -170,9 +175,9 @@ write to it, so software can tell release 1.2 from the later ones by writing 1 t
 bit 1 and reading it back. Both IRQ_STATUS bits are cleared by writing 1, a set wins over a
 clear in the same cycle, ``cfg_rst_n`` clears them and an accepted START does not.
 
-Counters are cleared by an accepted START and hold their values after the job. REPLAY_COUNT
-adds one for every queue head that asks a bank and is not granted in a cycle, and nothing
-for cycles in which an x load holds the banks.
+Counters are cleared by an accepted START and hold their values after the job. A core
+reset clears them. REPLAY_COUNT adds one for every queue head that asks a bank and is not
+granted in a cycle, and nothing for cycles in which an x load holds the banks.
 
 Job sequence
 ------------
@@ -181,8 +186,8 @@ Job sequence
 #. If no job is busy and the core is out of reset, START is accepted: STATUS bits 1 to 4
    and the counters are cleared, BUSY reads 1 from the next register read on, and the core
    captures the job registers at the ``core_clk`` edge that sees the start.
-#. The x load reads X_LOAD_BEATS beats (clamped to 256) from X_BASE + 4 x COLUMN_BASE and
-   writes beat k to x bank word k.
+#. The x load reads X_LOAD_BEATS beats (clamped to 256) from X_BASE + 4 x COLUMN_BASE,
+   taken modulo 2^40, and writes beat k to x bank word k.
 #. The record beats, ceil(RECORD_COUNT / 8) of them, are read from MATRIX_BASE and dealt.
    Dealing starts after the last x load beat has been written.
 #. y[row] for rows 0 to ROW_COUNT-1 is written at Y_BASE + 4 x row. Memory outside the y
@@ -364,12 +369,21 @@ reset                          seen at the ports
                                ``core_clk`` edge after assertion at the latest until the
                                reset has left the distribution register. A busy job is aborted: BUSY
                                falls, STATUS.ABORT and IRQ_STATUS bit 0 are set (STATUS.DONE is
-                               not). A START is ignored until ``core_in_reset`` falls.
+                               not). After release, ``rd_axi_rready`` is 1 from the third
+                               ``core_clk`` edge after the first edge that samples
+                               ``core_rst_n`` high. A START whose write raises
+                               ``cfg_axi_bvalid`` 4 or more ``core_clk`` cycles after that
+                               edge is accepted, and an earlier one is ignored.
 ``cfg_rst_n`` low              ``cfg_axi_awready``, ``cfg_axi_wready``, ``cfg_axi_arready``,
-                               ``cfg_axi_bvalid``, ``cfg_axi_rvalid`` and ``cfg_irq`` are 0,
-                               and every register takes its reset value. A running job goes
-                               on. Its end sets DONE and IRQ_STATUS bit 0 if it comes after
-                               the reset, and is lost if it comes during it.
+                               ``cfg_axi_bvalid``, ``cfg_axi_rvalid`` and ``cfg_irq`` are 0
+                               from the fifth ``cfg_clk`` edge after assertion at the latest
+                               until the reset has left the distribution register. The
+                               configuration registers, STATUS bits 1 to 4 and IRQ_STATUS
+                               take their reset values. BUSY and the counters belong to the
+                               core and follow it, so a running job goes on with BUSY at 1
+                               and its counters counting. Its end sets DONE and IRQ_STATUS
+                               bit 0 if it comes after the reset, and is lost if it comes
+                               during it.
 both low                       both of the above. STATUS and IRQ_STATUS read 0 afterwards.
 ============================== ==============================================================
 
