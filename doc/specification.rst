@@ -14,13 +14,13 @@ integration notes.
 Function and data flow
 ----------------------
 
-Software writes the job registers over AXI4-Lite and sets START. The core captures the
-job registers into its own flops at the core clock edge that sees the start pulse, so a
-job always runs on its own copy. A register write takes effect at the ``cfg_clk`` edge that
-raises its ``bvalid``. The x load address X_BASE + 4 x COLUMN_BASE is added in the
-``cfg_clk`` cycle after a write to X_BASE_LO, X_BASE_HI or COLUMN_BASE and held in a
-register, which the core captures. A write's response comes no earlier than that cycle,
-so the sum is ready before any later write can set START. A job has three phases:
+Software writes the job registers over AXI4-Lite and sets START. The core captures the job
+registers into its own flops at the core clock edge that sees the start pulse, so a job
+always runs on its own copy. A register write takes effect at the ``cfg_clk`` edge that
+raises its ``bvalid``. The x load address X_BASE + 4 x COLUMN_BASE, taken modulo 2^40, is
+added in the ``cfg_clk`` cycle after a write to X_BASE_LO, X_BASE_HI or COLUMN_BASE and
+held in a register, which the core captures. A write's response comes no earlier than that
+cycle, so the sum is ready before any later write can set START. A job has three phases:
 
 #. The x load. X_LOAD_BEATS beats (at most 256) are read from X_BASE + 4 x COLUMN_BASE.
    Beat k is written to word k of all eight x banks at once. A value of 0 keeps the x
@@ -105,9 +105,10 @@ valid     row-end slot
 An empty-row record counts as a row, takes a lane like any record, makes no gather
 request, and its part is +0 (0x00000000). A column offset of 4096 or more sets
 STATUS.COLUMN_ERROR, and the record is processed with x = 0x7fc00000 and no gather
-request, so its row reads as NaN. Rows are numbered from 0 by counting row-end flags, and
-the records of one row are consecutive slots. The outcome of a stream whose last valid
-slot lacks the row-end flag, or whose row-end count differs from ROW_COUNT, is undefined.
+request, so its row reads as NaN. The column field of an empty-row record and of padding
+is ignored. Rows are numbered from 0 by counting row-end flags, and the records of one row
+are consecutive slots. The outcome of a stream whose last valid slot lacks the row-end
+flag, or whose row-end count differs from ROW_COUNT, is undefined.
 
 Arithmetic
 ----------
@@ -772,9 +773,10 @@ reset                            outcome
                                  domain sets STATUS.ABORT and IRQ_STATUS bit 0 when it
                                  sees the core reset. STATUS.DONE is not set by an
                                  abort. Configuration registers keep their values.
-``cfg_rst_n`` alone              Configuration registers, STATUS and IRQ_STATUS take
-                                 their reset values and the AXI4-Lite port goes idle. A
-                                 running job continues on its captured registers. Its
+``cfg_rst_n`` alone              Configuration registers, STATUS bits 1 to 4 and
+                                 IRQ_STATUS take their reset values and the AXI4-Lite
+                                 port goes idle. BUSY and the counters follow the core.
+                                 A running job continues on its captured registers. Its
                                  end sets DONE and IRQ_STATUS if ``cfg_rst_n`` is
                                  inactive by then. An end inside the cfg reset is lost,
                                  and STATUS.BUSY reads 0 afterwards.
@@ -797,8 +799,9 @@ Modes
 
 In ``func`` mode both clocks run at their functional periods. In ``shift`` mode
 ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns, every clock gate is forced
-open through its test enable, and both reset synchronizers are bypassed, so the scan
-chains see neither a gated clock nor an internal reset.
+open through its test enable, and both internal resets are held inactive, so the scan
+chains see neither a gated clock nor an internal reset, and ``core_rst_n`` and
+``cfg_rst_n`` have no effect. A functional reset must follow the fall of ``test_mode``.
 
 Power management
 ----------------
@@ -945,14 +948,15 @@ Tile
 ~~~~
 
 The tile is logic only, at 58% starting utilization and an aspect of 1.6:1 with the long
-edge horizontal. The south edge faces the spine and carries, from west to east, the
-stream group (``str_``), the gather group (``gat_``), the clock with ``core_rst_n``,
-``scan_*``, ``test_mode`` and ``tile_id`` at the middle of the edge, and the result group
-(``res_``), each in front of the unit that uses it. The link pins (``east_``, ``west_``,
-45 pins each way) sit on the east and west edges on M4. The pin of ``east_out_X`` stands at
-the height of ``west_in_X`` and the pin of ``east_in_X`` at that of ``west_out_X``, so
-that the links of neighbouring tiles cross the channel straight in both rows. Signal
-routing uses M2 to M5, with M1 only for pin access. The supply pins are M6 straps.
+edge horizontal. The south edge faces the spine and carries, from west to east, the stream
+group (``str_``), the gather group (``gat_``), the clock with ``core_rst_n``, ``scan_*``,
+``test_mode`` and ``tile_id`` at the middle of the edge, and the result group (``res_``),
+each in front of the unit that uses it. The link pins (``east_``, ``west_``, 33 pins each
+way, 66 on each edge) sit on the east and west edges on M4. The pin of ``east_out_X``
+stands at the height of ``west_in_X`` and the pin of ``east_in_X`` at that of
+``west_out_X``, so that the links of neighbouring tiles cross the channel straight in both
+rows. Signal routing uses M2 to M5, with M1 only for pin access. The supply pins are M6
+straps.
 
 Top
 ~~~
@@ -1069,9 +1073,9 @@ to them. Shift data crosses from ``core_clk`` to ``cfg_clk`` flops only, since t
 ``cfg_clk`` tree ends about 400 ps earlier than the ``core_clk`` tree and the capture
 edge then comes first, which adds to the hold margin. Chains never end on a
 synchronizer's first stage or on a spare flop, and are stitched by location after the
-spare groups are fixed. For ``tile_id`` < 4
-the tile's chains enter on its west side and leave on its east side, otherwise the
-reverse. ``scan_out`` is tied to 0 in the RTL until the chains are stitched.
+spare groups are fixed. One netlist serves all eight tiles, and both of the tile's
+chains start and end at the scan pins in the middle of its south edge. ``scan_out`` is
+tied to 0 in the RTL until the chains are stitched.
 
 ================ ======================== ==========================================
 chains           planned flops a chain    measured
