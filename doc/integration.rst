@@ -109,8 +109,9 @@ reset          minimum length                   clears
 ============== ================================ ==========================================
 ``core_rst_n`` 16 ``core_clk`` cycles           the core, the tiles and the NoC ports, a
                                                 running job is aborted
-``cfg_rst_n``  8 ``cfg_clk`` cycles             the AXI4-Lite slave and the registers, a
-                                                running job goes on
+``cfg_rst_n``  8 ``cfg_clk`` cycles             the AXI4-Lite slave, the configuration
+                                                registers, STATUS bits 1 to 4 and
+                                                IRQ_STATUS, a running job goes on
 ============== ================================ ==========================================
 
 The core reset reaches its last flop within seven ``core_clk`` cycles of the pin, through
@@ -127,14 +128,15 @@ Scan and modes
 --------------
 
 The block has two modes. In ``func`` both clocks run at speed and ``test_mode`` and
-``scan_en`` are 0. In ``shift`` both are 1, both clocks run at 10 ns (100 MHz), every clock
-gate is forced open and both reset synchronizers are bypassed, so the chip's test
-controller owns the resets. ``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains:
-bits 2t and 2t+1 are tile t's two chains and bits 16 to 19 the top's own four. The top's
-own flops of ``core_clk`` are split into four chains of equal length by position, and the
-flops of ``cfg_clk`` close the chain nearest to them. The chains use the ASAP7 SDFH flop,
-whose inverting output makes each chain's output its input inverted once per flop and once
-per inverter on the way, so the tester's expected data must follow the last column of the
+``scan_en`` are 0. In ``shift`` both are 1, both clocks run at 10 ns (100 MHz), every
+clock gate is forced open and both internal resets are held inactive, so ``core_rst_n``
+and ``cfg_rst_n`` have no effect. A functional reset must follow the fall of
+``test_mode``. ``scan_in[19:0]`` and ``scan_out[19:0]`` carry 20 chains: bits 2t and 2t+1
+are tile t's two chains and bits 16 to 19 the top's own four. The top's own flops of
+``core_clk`` are split into four chains of equal length by position, and the flops of
+``cfg_clk`` close the chain nearest to them. The chains use the ASAP7 SDFH flop, whose
+inverting output makes each chain's output its input inverted once per flop and once per
+inverter on the way, so the tester's expected data must follow the last column of the
 generated table. ``scan_en`` fans out to every flop and is buffered inside the block.
 Capture at speed is not part of this block's modes.
 
