@@ -63,7 +63,7 @@ module spmv_cluster (
   // must equal the tile's own CONTEXTS, which the top never overrides
   localparam int CONTEXTS = 27;
 
-  // reset synchronizers, bypassed in test mode
+  // reset synchronizers
   logic core_rst_synced;
   logic cfg_rst_synced;
 
@@ -79,7 +79,7 @@ module spmv_cluster (
     .q(cfg_rst_synced)
   );
 
-  // reset distribution
+  // reset distribution, held inactive in test mode
   logic core_rst_n_spine;
   logic cfg_rst_n_spine;
   logic [TILES-1:0] tile_rst_n;
