@@ -46,7 +46,7 @@ port                dir width notes
 ``rd_axi_arsize``   out 3     always 6 (64 bytes)
 ``rd_axi_arburst``  out 2     always INCR (1)
 ``rd_axi_rvalid``   in  1
-``rd_axi_rready``   out 1     1 outside reset
+``rd_axi_rready``   out 1     0 in reset, then 1 (see Resets)
 ``rd_axi_rdata``    in  512
 ``rd_axi_rid``      in  4     captured, not checked
 ``rd_axi_rresp``    in  2     nonzero sets STATUS.RESPONSE_ERROR, the data is still used
