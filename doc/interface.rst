@@ -115,10 +115,11 @@ AXI rules
 * Writes are INCR bursts of 32-byte beats, 1 to 16 beats, with ID 0. A burst ends at the
   next 4 KB boundary, at the end of a 512-row y window (every 2 KB from Y_BASE) or at the
   job's last beat, whichever comes first. Every burst is 16 beats unless one of these ends
-  it sooner. The W beats of a burst may be sent before, with
-  or after its AW, and the slave must accept any of these orders. AW runs at most 32 beats
-  ahead of W. Several write bursts may be outstanding. B responses arrive in order (one
-  ID).
+  it sooner. The W beats of a burst may be sent before, with or after its AW, and the slave
+  must accept any of these orders. AW runs at most 32 beats ahead of W: an AW is issued only
+  while the beats of every AW issued, its own included, exceed the W beats handshaken by 32
+  or fewer, and W beats that the slave takes ahead of their AW never hold AW back. Several
+  write bursts may be outstanding. B responses arrive in order (one ID).
 * MATRIX_BASE and X_BASE are 64-byte aligned and Y_BASE 32-byte aligned, so every beat is
   aligned to its own size and ``wr_axi_wstrb`` only ever clears the strobes of rows at or
   above ROW_COUNT.
@@ -194,16 +195,20 @@ Job sequence
    rows of the job is never written.
 #. When every row has been written, every B response received and every read burst of the
    job completed, BUSY falls and DONE and IRQ_STATUS bit 0 are set in the same ``cfg_clk``
-   cycle. ``cfg_irq`` follows a cycle later if IRQ_ENABLE bit 0 is set.
+   cycle: a STATUS read whose AR is taken at that edge reads BUSY, and the next one reads
+   DONE. ``cfg_irq`` follows a cycle later if IRQ_ENABLE bit 0 is set.
 
 A column or response error also sets IRQ_STATUS bit 1 in the ``cfg_clk`` cycle in which
 its STATUS bit rises, and ``cfg_irq`` follows a cycle later if IRQ_ENABLE bit 1 is set, so a
-driver that sleeps on ``cfg_irq`` learns of the error before the job ends. An error that
-STATUS already holds sets nothing again, because the core's error flags stay set until the
-next START and STATUS takes only their rise.
+driver that sleeps on ``cfg_irq`` learns of the error before the job ends. Every error of a
+running job sets its STATUS bit, and sets ERROR when that bit is 0 or is cleared by a write
+in the same cycle, so an error after a write of 1 to its STATUS bit, or after a
+``cfg_rst_n`` reset during the job, is reported again. An error whose STATUS bit is 1 sets
+nothing new. Read and write response errors share STATUS.RESPONSE_ERROR, so while that bit
+is 1 an error of either kind raises nothing, whichever kind set it.
 
-The first error of each kind in a job raises ``cfg_irq`` within a bound that is counted from
-a start event at the ports, the ``core_clk`` edge of a handshake. The bound is a number of
+Every error that sets ERROR raises ``cfg_irq`` within a bound that is counted from a start
+event at the ports, the ``core_clk`` edge of a handshake. The bound is a number of
 ``core_clk`` cycles followed by a number of ``cfg_clk`` cycles, because the error passes
 registers in both domains. It holds while both domains are out of reset and IRQ_ENABLE bit 1
 is set. With ``cfg_clk`` at half the rate of ``core_clk``, a bound of N and M cycles is
@@ -347,7 +352,7 @@ head and tail of one row in one cycle            taken together as one join
 results of both rows of one y word in one cycle  taken together into one entry and written as
                                                  one word, order free
 START while a job is busy                        ignored, STATUS and counters unchanged
-START while the core is in reset                 ignored
+START while the core is in reset                 ignored (see Resets for one just before)
 START in the same cycle as a job's end           ignored, the ending job sets DONE
 job registers written during a job               the job runs on its captured copy, the new
                                                  values apply to the next START
@@ -367,9 +372,12 @@ reset                          seen at the ports
 ``core_rst_n`` low             ``rd_axi_arvalid``, ``rd_axi_rready``, ``wr_axi_awvalid``,
                                ``wr_axi_wvalid`` and ``wr_axi_bready`` are 0 from the fifth
                                ``core_clk`` edge after assertion at the latest until the
-                               reset has left the distribution register. A busy job is aborted: BUSY
+                               reset has left the distribution register. A job is aborted if
+                               it is busy, if its end has not yet set DONE, or if its START
+                               raised ``cfg_axi_bvalid`` fewer than 4 ``core_clk`` cycles
+                               after the first edge that samples ``core_rst_n`` low: BUSY
                                falls, STATUS.ABORT and IRQ_STATUS bit 0 are set (STATUS.DONE is
-                               not). After release, ``rd_axi_rready`` is 1 from the third
+                               not). A later START is ignored. After release, ``rd_axi_rready`` is 1 from the third
                                ``core_clk`` edge after the first edge that samples
                                ``core_rst_n`` high. A START whose write raises
                                ``cfg_axi_bvalid`` 4 or more ``core_clk`` cycles after that

@@ -70,11 +70,14 @@ carries and tail carries leave on the tile's result port.
 The configuration block reports a job's end, normal or aborted, in IRQ_STATUS bit 0 and an
 error in bit 1 (ERROR), and ``cfg_irq`` is registered, the OR over both bits of IRQ_STATUS
 and IRQ_ENABLE. ERROR is set in the ``cfg_clk`` cycle in which STATUS.COLUMN_ERROR or
-STATUS.RESPONSE_ERROR rises from 0 to 1, which is the STATUS bit's set term while the bit is
-0 and no START is accepted. The core holds its error flags until the next START, and an
-accepted START clears STATUS, so a STATUS error bit is always 0 when its set term fires and
-taking the rise loses no error. An assertion in ``cfg_regs`` holds that a set term never
-fires while its bit is 1, so that a later change that breaks this fails the RTL runs of the
+STATUS.RESPONSE_ERROR rises from 0 to 1. The core signals each error of the running job as
+an event that lasts two ``core_clk`` cycles, so that a ``cfg_clk`` edge samples it, and
+every sampled event sets its STATUS bit. The event sets ERROR when the bit is 0 or is
+cleared by a write in the same cycle, so no error is lost after software clears the bit or
+after a ``cfg_rst_n`` reset during the job. An accepted START clears STATUS and wins over an
+event in the same cycle. Assertions in ``cfg_regs``
+hold that every sampled event leaves its STATUS bit at 1 and that every rise of a STATUS
+error bit sets ERROR, so that a later change that breaks either fails the RTL runs of the
 testbench. ERROR is cleared by writing 1, a set wins over a clear in the same cycle, and
 ``cfg_rst_n`` clears it while an accepted START does not, as for bit 0.
 
@@ -620,21 +623,21 @@ Delay to the error interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An error reaches ``cfg_irq`` through registers in both clock domains. In ``core_clk`` it
-passes the port's edge registers and the unit that finds it, and sets the job's sticky flag
-(``core_response_error`` or ``core_column_error``). The flag is set a fixed number of
-``core_clk`` edges after the port event that starts it, counting the edge of that event as
-edge 0:
+passes the port's edge registers and the unit that finds it, and raises the error event
+(``core_response_error`` or ``core_column_error``) for two ``core_clk`` cycles. The event
+rises a fixed number of ``core_clk`` edges after the port event that starts it, counting the
+edge of that event as edge 0:
 
 ============================= ========================================================== =====
 error kind                    registers, from the start event's edge                     edges
 ============================= ========================================================== =====
-read response error           R edge registers, the read master's error pulse, the flag  2
+read response error           R edge registers, the read master's error pulse, the event 2
 write response error          B edge registers, the write master's error pulse, the      3
-                              collector's output register, the flag
+                              collector's output register, the event
 column error                  R edge registers of the next record beat, the unpacker's   2
-                              error pulse as it writes the held beat, the flag
+                              error pulse as it writes the held beat, the event
 column error in the job's     R edge registers, the held beat, the unpacker's error      3
-last record beat              pulse, the flag
+last record beat              pulse, the event
 ============================= ========================================================== =====
 
 The unpacker holds each record beat until the next one arrives, so that it can see the
@@ -645,15 +648,16 @@ the last beat of a burst, the next beat comes when the NoC answers the next read
 read is issued only when stream-buffer rows are free, which waits on the tiles and in the
 end on the write channel. The start event of a column error is the next record beat.
 
-The configuration block reads the flags without a synchronizer, because both clocks come
+The configuration block reads the events without a synchronizer, because both clocks come
 from one source (see Clocks and resets). A ``cfg_clk`` edge that falls on the ``core_clk``
-edge that sets a flag still sees it low, so the flag is first seen at most one ``cfg_clk``
-cycle after it is set. That edge sets the STATUS error bit and IRQ_STATUS bit 1, and
-``cfg_irq`` is registered from IRQ_STATUS and IRQ_ENABLE at the next one. The bound on the
-delay to ``cfg_irq`` is therefore the table's edges in ``core_clk`` cycles and two
-``cfg_clk`` cycles. It is reached when the flag is set on an edge of both clocks, and it
-holds only for the first error of each kind in a job, since STATUS takes the rise of the
-flags. The interface specification states the bounds, and the ``irq_delay`` unit bench
+edge that raises an event still sees it low, so the event is first seen at most one
+``cfg_clk`` cycle after it rises, and its two cycles reach that edge. That edge sets the
+STATUS error bit, and IRQ_STATUS bit 1 if the STATUS bit was 0, and ``cfg_irq`` is
+registered from IRQ_STATUS and IRQ_ENABLE at the next one. The bound on the delay to
+``cfg_irq`` is therefore the table's edges in ``core_clk`` cycles and two ``cfg_clk``
+cycles. It is reached when the event rises on an edge of both clocks, and it holds for every
+error that finds its STATUS bit at 0. Read and write response errors share one STATUS bit,
+so one that finds the bit set by the other kind raises nothing. The interface specification states the bounds, and the ``irq_delay`` unit bench
 checks them.
 
 SRAM derates
