@@ -159,6 +159,10 @@ module collector_tb;
   int     aw_busy_share = 20;
   int     w_busy_share = 20;
   int     b_delay_max = 20;
+  int     b_delay_min = 0;
+  int     aw_after_w_beats = -1;
+  int     w_ahead_beats = 0;
+  bit     lead_check = 0;
   int     stall_from = -1;
   int     stall_cycles = 0;
   int     error_burst = -1;
@@ -329,6 +333,31 @@ module collector_tb;
     reset_cycles <= rst_n ? 0 : reset_cycles + 1;
   end
 
+  // W beats taken ahead of their AW: none until a number of W beats has come, or each AW only
+  // once W has run a number of beats past its burst (or to the job's last beat)
+  int w_beats_taken = 0;
+  int aw_beats_taken = 0;
+  int lead_most = 0;
+  int lead_failures = 0;
+
+  function automatic bit address_allowed();
+    int needed;
+    if (aw_after_w_beats >= 0 && w_beats_taken < aw_after_w_beats) begin
+      return 1'b0;
+    end
+    if (w_ahead_beats == 0) begin
+      return 1'b1;
+    end
+    if (wr_axi_awready || !wr_axi_awvalid) begin
+      return 1'b0;
+    end
+    needed = aw_beats_taken + int'(wr_axi_awlen) + 1 + w_ahead_beats;
+    if (needed > (row_count + 7) / 8) begin
+      needed = (row_count + 7) / 8;
+    end
+    return w_beats_taken >= needed;
+  endfunction
+
   function automatic bit stalled();
     return stall_from >= 0 && cycle >= stall_from && cycle < stall_from + stall_cycles;
   endfunction
@@ -338,6 +367,9 @@ module collector_tb;
       wr_axi_awready <= 1'b0;
       wr_axi_wready <= 1'b0;
       wr_axi_bvalid <= 1'b0;
+      w_beats_taken = 0;
+      aw_beats_taken = 0;
+      lead_most = 0;
       if (wr_axi_bready && reset_cycles > 1) begin
         fail("bready high in reset");
       end
@@ -345,6 +377,7 @@ module collector_tb;
         fail("write valid in reset");
       end
     end else begin
+      count_lead();
       if (wr_axi_awvalid && wr_axi_awready) begin
         burst_t burst;
         burst.address = longint'(wr_axi_awaddr);
@@ -393,7 +426,7 @@ module collector_tb;
           beats_written++;
         end
         bursts_accepted++;
-        response_due.push_back(cycle + $urandom_range(b_delay_max));
+        response_due.push_back(cycle + $urandom_range(b_delay_max, b_delay_min));
       end
       if (wr_axi_bvalid && wr_axi_bready) begin
         responses_sent++;
@@ -412,11 +445,33 @@ module collector_tb;
       end else if (wr_axi_bvalid && wr_axi_bready) begin
         wr_axi_bvalid <= 1'b0;
       end
-      wr_axi_awready <= !stalled() && ($urandom_range(99) >= aw_busy_share);
+      wr_axi_awready <= !stalled() && ($urandom_range(99) >= aw_busy_share) && address_allowed();
       wr_axi_wready <= !stalled() && ($urandom_range(99) >= w_busy_share);
     end
   end
 
+  // AW lead at the ports, beats of taken bursts minus W beats taken
+  function automatic void count_lead();
+    if (job_start) begin
+      w_beats_taken = 0;
+      aw_beats_taken = 0;
+      lead_most = 0;
+    end
+    if (wr_axi_awvalid && wr_axi_awready) begin
+      aw_beats_taken += int'(wr_axi_awlen) + 1;
+    end
+    if (wr_axi_wvalid && wr_axi_wready) begin
+      w_beats_taken++;
+    end
+    if (aw_beats_taken - w_beats_taken > lead_most) begin
+      lead_most = aw_beats_taken - w_beats_taken;
+      if (lead_check && lead_most > 32 && lead_failures < 5) begin
+        lead_failures++;
+        fail($sformatf("AW leads W by %0d beats at the ports (%0d AW beats, %0d W beats), limit 32",
+          lead_most, aw_beats_taken, w_beats_taken));
+      end
+    end
+  endfunction
 
   // checks
   int done_pulses = 0;
@@ -479,7 +534,8 @@ module collector_tb;
       @(posedge clk);
     end
     if (done_pulses == first_done) begin
-      fail($sformatf("job of %0d rows never ended", rows));
+      fail($sformatf("job of %0d rows never ended: %0d AW beats and %0d W beats of %0d taken", rows,
+        aw_beats_taken, w_beats_taken, (rows + 7) / 8));
       $display("drain window %0d word %0d complete %b join free %0d pair free %0d words %0d aw %0d w %0d beats %0d sent %0d done %0d",
         dut.drain_window, dut.u_ybanks.drain_word, dut.u_ybanks.drain_complete,
         dut.u_join.tail_free_count, 64 - $countones(dut.u_pairs.entry_valid), dut.u_ybanks.queue_count, dut.u_write.address_beat, dut.u_write.data_beat,
@@ -520,8 +576,8 @@ module collector_tb;
       end
     end
     last_job_cycles = cycle - start;
-    $display("job of %0d rows at %h: %0d cycles, least free entries %0d join %0d pair", rows, base, cycle - start,
-      join_free_least, pair_free_least);
+    $display("job of %0d rows at %h: %0d cycles, least free entries %0d join %0d pair, AW lead up to %0d beats", rows, base,
+      cycle - start, join_free_least, pair_free_least, lead_most);
   endtask
 
   task automatic reset_dut();
@@ -666,6 +722,51 @@ module collector_tb;
         bursts_accepted = 0;
         responses_sent = 0;
         run_job(700, 40'h5_0000);
+      end
+      "lead": begin
+        // three bursts of 16, 10 and 16 beats open the job, the second ending at 4 KB
+        lead_check = 1;
+        aw_busy_share = 0;
+        w_busy_share = 0;
+        b_delay_min = 2;
+        b_delay_max = 10;
+        tile_gap_share = 0;
+        job_limit = 20000;
+        run_job(3000, 40'h3_0cc0);
+        run_job(3000, 40'h5_0fe0);
+        for (int j = 0; j < 4; j++) begin
+          rows_per_cycle_x2 = 1 + $urandom_range(5);
+          run_job(200 + $urandom_range(2000), random_base());
+        end
+      end
+      "w_first": begin
+        // the slave takes 17 W beats before any AW, then every AW at once; 16 is shown too
+        lead_check = 1;
+        aw_busy_share = 0;
+        w_busy_share = 0;
+        b_delay_min = 2;
+        b_delay_max = 10;
+        job_limit = 20000;
+        aw_after_w_beats = 16;
+        run_job(600, 40'h20_ffff_e940);
+        restart();
+        aw_after_w_beats = 17;
+        run_job(600, 40'h20_ffff_e940);
+      end
+      "w_first_random": begin
+        // every AW taken only after W has run one to seventeen beats past its burst, with random
+        // ready on both channels
+        lead_check = 1;
+        job_limit = 20000;
+        for (int j = 0; j < 8; j++) begin
+          w_ahead_beats = (j == 0) ? 1 : 1 + $urandom_range(16);
+          aw_busy_share = $urandom_range(40);
+          w_busy_share = $urandom_range(40);
+          rows_per_cycle_x2 = 1 + $urandom_range(5);
+          join_share = 0.1 * $urandom_range(6);
+          run_job(1 + $urandom_range(1500), random_base());
+          restart();
+        end
       end
       default: begin
         fail({"unknown test ", test_name});

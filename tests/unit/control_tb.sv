@@ -120,7 +120,10 @@ module control_tb;
     if (job_start) begin
       job_starts++;
     end
-    if (core_done) begin
+    if (!core_rst_n) begin
+      done_cycles = 0;
+    end
+    else if (core_done) begin
       done_cycles++;
     end
     else if (done_cycles != 0) begin
@@ -305,6 +308,273 @@ module control_tb;
     axi_write(12'h038, {28'd0, tiles});
   endtask
 
+
+  // edges of cfg_clk, and the edges at which bvalid and cfg_irq rose last
+  int cfg_edge = 0;
+  int bvalid_edge = -1;
+  int irq_edge = -1;
+  logic bvalid_before = 1'b0;
+  logic irq_before = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edge++;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_axi_bvalid && !bvalid_before) begin
+      bvalid_edge = cfg_edge;
+    end
+    if (cfg_irq && !irq_before) begin
+      irq_edge = cfg_edge;
+    end
+    bvalid_before = cfg_axi_bvalid;
+    irq_before = cfg_irq;
+  end
+
+  // core_clk edge at which core_rst_n was last asserted, and at which bvalid rose
+  int core_edge = 0;
+  int reset_edge = -1;
+  int bvalid_core_edge = -1;
+  logic reset_before = 1'b1;
+  logic bvalid_core_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    if (!core_rst_n && reset_before) begin
+      reset_edge = core_edge;
+    end
+    if (cfg_axi_bvalid && !bvalid_core_before) begin
+      bvalid_core_edge = core_edge - 1;
+    end
+    reset_before = core_rst_n;
+    bvalid_core_before = cfg_axi_bvalid;
+  end
+
+  task automatic pulse(ref logic signal);
+    @(negedge core_clk);
+    signal = 1'b1;
+    @(negedge core_clk);
+    signal = 1'b0;
+  endtask
+
+  task automatic clear_all();
+    axi_write(12'h004, 32'h1f);
+    axi_write(12'h00c, 32'h3);
+  endtask
+
+  // STATUS read back to back while the job ends, at every phase of the reads against the end
+  task automatic test_done_read();
+    logic [31:0] data;
+    for (int delay = 0; delay < 24; delay++) begin
+      bit busy_seen;
+      bit done_seen;
+      clear_all();
+      axi_write(12'h000, 32'd1);
+      busy_seen = 1'b0;
+      done_seen = 1'b0;
+      fork
+        begin
+          repeat (12 + delay) @(negedge core_clk);
+          collector_done = 1'b1;
+          @(negedge core_clk);
+          collector_done = 1'b0;
+        end
+        begin
+          for (int read = 0; read < 16; read++) begin
+            axi_read(12'h004, data);
+            if (data == 32'h1) begin
+              check(!done_seen, $sformatf("end %0d core cycles on: STATUS read BUSY after DONE", delay));
+              busy_seen = 1'b1;
+            end else if (data == 32'h2) begin
+              done_seen = 1'b1;
+            end else begin
+              check(1'b0, $sformatf("end %0d core cycles on, read %0d: STATUS read %h across the job's end, expected BUSY or DONE",
+                delay, read, data));
+            end
+          end
+        end
+      join
+      check(busy_seen && done_seen, $sformatf("end %0d core cycles on: the reads saw BUSY %0d and DONE %0d", delay,
+        busy_seen, done_seen));
+    end
+  endtask
+
+  // START written so that bvalid rises near the edge that sets DONE; the DONE edge is the one
+  // before cfg_irq rises
+  task automatic test_done_start();
+    bit at_edge_seen = 1'b0;
+    bit before_edge_seen = 1'b0;
+    axi_write(12'h008, 32'd1);
+    for (int delay = 0; delay < 24; delay++) begin
+      int starts;
+      int done_edge;
+      clear_all();
+      axi_write(12'h000, 32'd1);
+      repeat (4) @(negedge cfg_clk);
+      starts = job_starts;
+      irq_edge = -1;
+      fork
+        axi_write(12'h000, 32'd1);
+        begin
+          repeat (delay) @(negedge core_clk);
+          pulse(collector_done);
+        end
+      join
+      repeat (6) @(negedge cfg_clk);
+      check(irq_edge >= 0, $sformatf("end %0d core cycles on: no cfg_irq", delay));
+      done_edge = irq_edge - 1;
+      $display("end %0d core cycles on: bvalid at cfg edge %0d, DONE edge %0d", delay, bvalid_edge, done_edge);
+      if (bvalid_edge <= done_edge) begin
+        if (bvalid_edge == done_edge) at_edge_seen = 1'b1;
+        if (bvalid_edge == done_edge - 1) before_edge_seen = 1'b1;
+        check(job_starts == starts, $sformatf("START with bvalid %0d cfg cycles before the DONE edge started a job",
+          done_edge - bvalid_edge));
+        expect_read(12'h004, 32'h2, $sformatf("STATUS after a START %0d cfg cycles before the DONE edge", done_edge - bvalid_edge));
+      end else begin
+        check(job_starts == starts + 1, $sformatf("START %0d cfg cycles after the DONE edge was lost", bvalid_edge - done_edge));
+        expect_read(12'h004, 32'h1, $sformatf("STATUS after a START %0d cfg cycles after the DONE edge", bvalid_edge - done_edge));
+        finish_job();
+      end
+    end
+    check(at_edge_seen && before_edge_seen, "no START met the DONE edge or the cycle before it");
+  endtask
+
+  // START against a core reset asserted 8 core cycles before to 8 after the edge at which bvalid
+  // rises; the reset's length is the interface's 16 core cycles
+  task automatic test_start_reset();
+    int latency;
+    int start_edge;
+    axi_write(12'h008, 32'd3);
+    start_edge = core_edge;
+    axi_write(12'h038, 32'd8);
+    latency = bvalid_core_edge - start_edge;
+    for (int offset = -8; offset <= 8; offset++) begin
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      int reset_at;
+      int write_at;
+      clear_all();
+      axi_write(12'h000, 32'd1);
+      finish_job();
+      axi_write(12'h00c, 32'h1);
+      reset_at = (latency + offset > 0) ? latency + offset : 0;
+      write_at = (latency + offset > 0) ? 0 : -(latency + offset);
+      @(negedge cfg_clk);
+      fork
+        begin
+          repeat (write_at) @(negedge core_clk);
+          axi_write(12'h000, 32'd1);
+        end
+        begin
+          repeat (reset_at) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (16) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      repeat (8) @(negedge cfg_clk);
+      axi_read(12'h004, status);
+      axi_read(12'h00c, irq_status);
+      if (status == 32'h2) begin
+        check(irq_status == 32'h0 && !cfg_irq, $sformatf("reset %0d core cycles from bvalid: START ignored, but IRQ_STATUS %h",
+          reset_edge - bvalid_core_edge, irq_status));
+      end else begin
+        check(status == 32'h10 && irq_status == 32'h1 && cfg_irq,
+          $sformatf("reset %0d core cycles from bvalid: STATUS %h IRQ_STATUS %h cfg_irq %0d, expected DONE kept or an abort",
+            reset_edge - bvalid_core_edge, status, irq_status, cfg_irq));
+      end
+    end
+  endtask
+
+  // core reset at every core cycle around a job's end: the job reports DONE or ABORT, once
+  task automatic test_end_reset();
+    axi_write(12'h008, 32'd1);
+    for (int offset = -8; offset <= 8; offset++) begin
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      clear_all();
+      axi_write(12'h000, 32'd1);
+      fork
+        begin
+          repeat (10) @(negedge core_clk);
+          collector_done = 1'b1;
+          @(negedge core_clk);
+          collector_done = 1'b0;
+        end
+        begin
+          repeat (10 + offset) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (16) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      repeat (8) @(negedge cfg_clk);
+      axi_read(12'h004, status);
+      axi_read(12'h00c, irq_status);
+      check((status == 32'h2 || status == 32'h10) && irq_status == 32'h1 && cfg_irq,
+        $sformatf("reset %0d core cycles from the job's end: STATUS %h IRQ_STATUS %h cfg_irq %0d, expected one of DONE and ABORT",
+          offset, status, irq_status, cfg_irq));
+    end
+  endtask
+
+  // an error of a running job after its STATUS bit was cleared by writing 1, or after a cfg reset
+  task automatic raise(int kind);
+    case (kind)
+      0: pulse(feeder_column_error);
+      1: pulse(feeder_response_error);
+      default: pulse(collector_response_error);
+    endcase
+    repeat (6) @(negedge cfg_clk);
+  endtask
+
+  task automatic expect_error(int kind, string what);
+    logic [31:0] bit_mask;
+    bit_mask = (kind == 0) ? 32'h4 : 32'h8;
+    expect_read(12'h004, 32'h1 | bit_mask, {what, ": STATUS"});
+    expect_read(12'h00c, 32'h2, {what, ": IRQ_STATUS"});
+    check(cfg_irq, {what, ": no cfg_irq"});
+  endtask
+
+  task automatic test_error_clear();
+    string names [3] = '{"column error", "read response error", "write response error"};
+    for (int first = 0; first < 3; first++) begin
+      for (int second = 0; second < 3; second++) begin
+        logic [31:0] bit_mask;
+        if ((first == 0) != (second == 0)) continue;
+        bit_mask = (first == 0) ? 32'h4 : 32'h8;
+        clear_all();
+        axi_write(12'h008, 32'd2);
+        axi_write(12'h000, 32'd1);
+        raise(first);
+        expect_error(first, names[first]);
+        axi_write(12'h004, bit_mask);
+        axi_write(12'h00c, 32'h2);
+        repeat (2) @(negedge cfg_clk);
+        check(!cfg_irq, "cfg_irq after the error was acknowledged");
+        expect_read(12'h004, 32'h1, "STATUS after the error was acknowledged");
+        raise(second);
+        expect_error(second, $sformatf("%s after a write of 1 that cleared the %s", names[second], names[first]));
+        finish_job();
+      end
+      clear_all();
+      axi_write(12'h000, 32'd1);
+      raise(first);
+      expect_error(first, names[first]);
+      @(negedge cfg_clk);
+      cfg_rst_n = 1'b0;
+      repeat (8) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      @(negedge cfg_clk);
+      axi_write(12'h008, 32'd3);
+      expect_read(12'h004, 32'h1, "STATUS after the cfg reset");
+      raise(first);
+      expect_error(first, $sformatf("%s after a cfg reset in the job", names[first]));
+      finish_job();
+    end
+  endtask
+
+  string test_name = "";
+
   initial begin
     logic [31:0] data;
     int starts_before;
@@ -321,6 +591,29 @@ module control_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     @(negedge cfg_clk);
+
+    // runs of one rule each; without +test the whole sequence below
+    if ($value$plusargs("test=%s", test_name)) begin
+      response_delay = 0;
+      program_job(40'h00_0000_1000, 32'h0000_0000, 9'd0, 4'd8);
+      case (test_name)
+        "done_read": test_done_read();
+        "done_start": test_done_start();
+        "start_reset": begin
+          test_start_reset();
+          test_end_reset();
+        end
+        "error_clear": test_error_clear();
+        default: check(1'b0, {"unknown test ", test_name});
+      endcase
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end
+      else begin
+        $display("BENCH FAIL %0d errors", errors);
+      end
+      $finish;
+    end
 
     // reset values, counters, contexts and holes
     for (int i = 0; i < 12; i++) image[i] = 32'd0;
