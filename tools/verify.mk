@@ -40,6 +40,10 @@ tile_unit +case=tests/cases/tile_unit/mixed +credit_lag=12
 gather
 gather_latency
 control
+control +test=done_read
+control +test=done_start
+control +test=start_reset
+control +test=error_clear
 cfg_regs +test=strobes
 cfg_regs +test=orders
 cfg_regs +test=overlaps
@@ -52,6 +56,9 @@ collector +test=stall
 collector +test=throughput
 collector +test=reset
 collector +test=late
+collector +test=lead
+collector +test=w_first
+collector +test=w_first_random
 collector_span +test=span
 collector_span +test=windows
 collector_span +test=wrap
