@@ -19,7 +19,7 @@ tools-present:
 	 test $$missing -eq 0
 
 verify: unit mutant-proofs mutant-kills tile-equiv top-equiv reset-xcheck gather-latency vt-share gated-flops utilization scan-chains \
-        top-scan-sim tile-scan-sim spare-reach
+        top-scan-sim tile-scan-sim spare-reach port-defects-gates
 	@echo "verify: all checks passed"
 
 # unit benches
@@ -98,6 +98,98 @@ unit: $(UNIT_DIR)/runs.txt
 	 status=$$?; sort $(UNIT_DIR)/summary.txt; \
 	 echo "unit: $$(grep -c '^PASS' $(UNIT_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(UNIT_DIR)/summary.txt) failed"; \
 	 python3 scripts/listed_misses.py $(UNIT_DIR)/summary.txt tests/unit/misses.txt
+
+# the cluster's defect cases at its ports, one run each; runs that fail on the present RTL are
+# listed in tests/ports/misses.txt
+PORT_RUNS := lead w_first done core_reset error_clear error_cfg_reset
+PORT_DIR := $(VERIFY_DIR)/ports
+PORT_BENCH_FILES := tb/bench_report.sv tb/noc_memory.sv tb/noc_read_slave.sv tb/axi_lite_master.sv tests/ports/port_defects_tb.sv
+PORT_SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+
+.PHONY: port-defects port-defects-gates
+
+# $(call port_runs,DIR,FILE_LIST,OPTIONS): every run side by side, then the summary against the misses
+define port_runs
+	@rm -f $(1)/*.log $(1)/*.stderr
+	@printf '%s\n' $(PORT_RUNS) | xargs -P $(NUM_THREADS) -I NAME \
+	  tools/run_bench.sh $(1)/NAME.log $(2) port_defects_tb $(3) +test=NAME > $(1)/summary.txt; \
+	 sort $(1)/summary.txt; \
+	 echo "ports: $$(grep -c '^PASS' $(1)/summary.txt) passed, $$(grep -c '^FAIL' $(1)/summary.txt) failed"; \
+	 sed 's/ $(3) / /' $(1)/summary.txt > $(1)/runs.txt; \
+	 python3 scripts/listed_misses.py $(1)/runs.txt tests/ports/misses.txt
+endef
+
+$(PORT_DIR)/rtl.f: design.json FORCE | $(PORT_DIR)/
+	@{ printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.sv $(PORT_SRAM_MODELS); \
+	   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+	   printf '%s\n' $(PORT_BENCH_FILES); } > $@
+
+PORT_SIM_OPTIONS := --threads 1 --build-threads 1
+
+port-defects: $(PORT_DIR)/rtl.f
+	$(call port_runs,$(PORT_DIR),$(PORT_DIR)/rtl.f,$(PORT_SIM_OPTIONS))
+
+# the same runs on the final netlists, every tile from the tile's netlist, with the kit's cell
+# models and the SRAM models; the netlists are read as they stand, so that this never starts a
+# layout run
+PORT_GATES_DIR := $(VERIFY_DIR)/ports_gates
+PORT_GATES_TOP_NETLIST ?= $(TOP_DIR)/final/spmv_cluster.v
+PORT_GATES_TILE_NETLIST ?= $(TILE_DIR)/final/spmv_tile.v
+
+$(PORT_GATES_DIR)/files.f: FORCE | $(PORT_GATES_DIR)/
+	@for netlist in $(PORT_GATES_TILE_NETLIST) $(PORT_GATES_TOP_NETLIST); do \
+	   test -f $$netlist || { echo "port-defects-gates: FAIL (missing netlist $$netlist)"; exit 1; }; \
+	 done
+	@python3 scripts/cell_models.py $(PORT_GATES_DIR)/cells.v > /dev/null
+	@printf '%s\n' $(PORT_GATES_DIR)/cells.v $(PORT_SRAM_MODELS) $(PORT_GATES_TILE_NETLIST) $(PORT_GATES_TOP_NETLIST) \
+	  $(PORT_BENCH_FILES) > $@
+
+port-defects-gates: $(PORT_GATES_DIR)/files.f
+	$(call port_runs,$(PORT_GATES_DIR),$(PORT_GATES_DIR)/files.f,-nospecify $(PORT_SIM_OPTIONS))
+
+# the checks of these runs that pass on the present RTL, each on a copy of cfg_regs that must
+# fail them: ABORT never read back fails the core reset around a job's end, and a START taken
+# only while DONE is clear fails the START after the DONE edge
+PORT_SELFTEST_DIR := $(VERIFY_DIR)/ports_selftest
+
+.PHONY: port-defects-selftest
+
+port-defects-selftest: $(PORT_DIR)/rtl.f
+	@rm -rf $(PORT_SELFTEST_DIR)
+	@mkdir -p $(PORT_SELFTEST_DIR)
+	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(PORT_SELFTEST_DIR)/no_abort/cfg_regs.sv \
+	  --find "{27'd0, status_abort," --replace "{27'd0, 1'b0," \
+	  --file-list $(PORT_DIR)/rtl.f --file-list-out $(PORT_SELFTEST_DIR)/no_abort.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(PORT_SELFTEST_DIR)/no_abort/cfg_regs.sv \
+	  --find "{27'd0, status_abort," --replace "{27'd0, 1'b0," \
+	  --file-list tests/unit/control.f --file-list-out $(PORT_SELFTEST_DIR)/no_abort_unit.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(PORT_SELFTEST_DIR)/done_blocks/cfg_regs.sv \
+	  --find "write_word == CONTROL && write_strobe[0] && write_data[0]" \
+	  --replace "write_word == CONTROL && write_strobe[0] && write_data[0] && !status_done" \
+	  --file-list $(PORT_DIR)/rtl.f --file-list-out $(PORT_SELFTEST_DIR)/done_blocks.f > /dev/null
+	@python3 scripts/edit_copy.py rtl/cfg_regs.sv $(PORT_SELFTEST_DIR)/done_blocks/cfg_regs.sv \
+	  --find "write_word == CONTROL && write_strobe[0] && write_data[0]" \
+	  --replace "write_word == CONTROL && write_strobe[0] && write_data[0] && !status_done" \
+	  --file-list tests/unit/control.f --file-list-out $(PORT_SELFTEST_DIR)/done_blocks_unit.f > /dev/null
+	@failed=0; \
+	 check() { \
+	   name=$$1; message=$$2; shift 2; \
+	   if "$$@" > $(PORT_SELFTEST_DIR)/$$name.txt 2>&1; then echo "selftest $$name: the check passed a bad input"; failed=1; \
+	   elif found=$$(grep -h -m 1 -e "$$message" $(PORT_SELFTEST_DIR)/$$name.log); then \
+	     echo "selftest $$name: failed as it must: $$found"; \
+	   else echo "selftest $$name: failed for another reason, without '$$message'"; cat $(PORT_SELFTEST_DIR)/$$name.txt; failed=1; fi; \
+	 }; \
+	 check port-end-reset "from cfg_irq's rise: .*expected one of DONE and ABORT" \
+	  tools/run_bench.sh $(PORT_SELFTEST_DIR)/port-end-reset.log $(PORT_SELFTEST_DIR)/no_abort.f port_defects_tb \
+	  $(PORT_SIM_OPTIONS) +test=core_reset; \
+	 check unit-end-reset "from the job's end: .*expected one of DONE and ABORT" \
+	  tools/run_bench.sh $(PORT_SELFTEST_DIR)/unit-end-reset.log $(PORT_SELFTEST_DIR)/no_abort_unit.f control_tb +test=start_reset; \
+	 check port-start-after-done "cfg cycles after the DONE edge was ignored" \
+	  tools/run_bench.sh $(PORT_SELFTEST_DIR)/port-start-after-done.log $(PORT_SELFTEST_DIR)/done_blocks.f port_defects_tb \
+	  $(PORT_SIM_OPTIONS) +test=done; \
+	 check unit-start-after-done "cfg cycles after the DONE edge was lost" \
+	  tools/run_bench.sh $(PORT_SELFTEST_DIR)/unit-start-after-done.log $(PORT_SELFTEST_DIR)/done_blocks_unit.f control_tb +test=done_start; \
+	 test $$failed -eq 0 && echo "port-defects-selftest: every bad input failed"
 
 # gather latency from the tile's request register to its FMA operand register, limit 7 cycles
 gather-latency:
@@ -376,6 +468,7 @@ verify-selftest: $(TILE_CHECK_NETLIST) $(TILE_CHECK_DEF) $(TILE_DIR)/synth.v $(R
 	 $(call expect_fail,mutant-kills,FAIL .survives cfg_regs +test=orders,python3 scripts/mutant_kill.py tests/mutants/cfg_regs_108.txt $(SELFTEST_DIR)/kill --bench "cfg_regs +test=orders" --fails "cfg_") \
 	 $(call expect_fail,tile-equiv,^NOT-EQUIVALENT,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory tile-equiv TILE_CHECK_NETLIST=$(SELFTEST_DIR)/tile_and_to_or.v VERIFY_DIR=$(SELFTEST_DIR)) \
 	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory irq-delay-selftest || failed=1; \
+	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory port-defects-selftest || failed=1; \
 	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory base-check-selftest || failed=1; \
 	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory layer-check-selftest || failed=1; \
 	 test $$failed -eq 0 && echo "verify-selftest: every check failed on its bad input"
