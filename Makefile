@@ -9,6 +9,7 @@ help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
 	@echo "make model-test  reference model and case tests"
 	@echo "make unit        unit benches of the tile, gather, feeder, collector, control and configuration registers"
+	@echo "make port-defects  the cluster's defect cases at its ports; make port-defects-gates on the final netlists"
 	@echo "make tile-place  tile through placement; make top-place for the top"
 	@echo "make signoff     both levels from RTL to GDS, their sign-off runs and the own checks"
 	@echo "make release     the sign-off command's release bars on the tile and the top"
@@ -92,7 +93,7 @@ early-ci: tile-place top-synth
 	signoff run signoff/spmv_tile.toml --early build/spmv_tile/placed.def --out build/ci/tile-early
 	signoff run signoff/spmv_cluster.toml --early build/spmv_cluster/synth.v --out build/ci/cluster-early
 
-ci: model-test unit mutant-kills sram-derate-check function-ci tile-function-ci tile-place tile-check tile-equiv early-ci
+ci: model-test unit port-defects mutant-kills sram-derate-check function-ci tile-function-ci tile-place tile-check tile-equiv early-ci
 	@echo "ci: all steps passed"
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
