@@ -99,3 +99,4 @@ drc_08,2026-12-26,spmv_cluster,drc,,,,,0,,"closing run of 1.4: sign-off draw and
 drc_07,2026-12-26,spmv_cluster,drc,,,,,,,"previews on release 1.3's GDS: top no seed and seeds 1-121 (not the 200 planned), tile seeds 1-60; greedy 24 top seeds reach 1441 of 1564 (92.1%, 80% at 14) and 4 tile seeds all 77; 123 windows left listed (90 over a tile); the same seeds on release 1.4's GDS keep 282-292 of 313 windows; no full draw run"
 release_05,2026-12-26,spmv_cluster,release,33.5,0,9.9,0,0,11652.9,"release bars on the closing build of 1.4: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed; hand-off 48 files 1058.0 MB at 64fd0ce, base release 1.4"
 drc_09,2026-12-26,spmv_cluster,drc,,,,,0,,"release 1.4 closing GDS: 220 top previews; greedy 24 seeds after the sign-off draw and seed 1 reach 1465 of 1564 top windows (93.7%), tile 4 seeds 77 of 77, no marker; 99 windows listed; disk filled in round 5, 4 draws redone"
+bench_05,2026-12-27,spmv_cluster,unit and port bench,,,,,,,"port defects of release 1.4: 7 new unit runs and 6 port runs all fail on its RTL as listed misses (AW lead 42 and 47 beats, hang with 16 of 75 AW beats after 17 W beats ahead, STATUS 0x00 and a START taken at the DONE edge, START lost 4 or 5 core cycles after a core reset, STATUS 0x02 and IRQ_STATUS 0x1 after a later column error); same lines on the synthesized netlists; port runs 2.1 s on RTL and 20.6 s on netlists at four threads; mended RTL to be run"
