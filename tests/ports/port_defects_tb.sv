@@ -499,7 +499,7 @@ module port_defects_tb;
   task automatic test_done();
     int done_from_start;
     int write_cfg_cycles;
-    int issue;
+    int issued_at;
     bit at_edge_seen;
     bit before_edge_seen;
     logic [31:0] status;
@@ -517,9 +517,9 @@ module port_defects_tb;
       wait_end(20000, status);
       repeat (4) @(posedge cfg_clk);
       done_from_start = irq_cfg - 1 - bvalid_cfg;
-      issue = cfg_cycle;
+      issued_at = cfg_cycle;
       reg_write(12'h008, 32'd1);
-      write_cfg_cycles = bvalid_cfg - issue;
+      write_cfg_cycles = bvalid_cfg - issued_at;
       $display("B delay +%0d: DONE edge %0d cfg cycles after START's bvalid, a write takes %0d cfg cycles to bvalid", shift,
         done_from_start, write_cfg_cycles);
 
@@ -600,7 +600,7 @@ module port_defects_tb;
   // job that left DONE; then at every core cycle around a job's end
   task automatic test_core_reset();
     int write_core_cycles;
-    longint issue;
+    longint issued_at;
     longint done_from_start;
     logic [31:0] status;
     logic [31:0] irq_status;
@@ -609,9 +609,9 @@ module port_defects_tb;
     place_job(64, 4, 4, 0, 0, 40'h03_0000_0000, 1'b0);
     program_job(2'd3);
     @(posedge cfg_clk);
-    issue = core_cycle;
+    issued_at = core_cycle;
     reg_write(12'h008, 32'd3);
-    write_core_cycles = int'(bvalid_core - issue);
+    write_core_cycles = int'(bvalid_core - issued_at);
 
     for (int offset = -8; offset <= 8; offset++) begin
       int write_at;
@@ -625,7 +625,7 @@ module port_defects_tb;
       write_at = (write_core_cycles + offset < 0) ? -(write_core_cycles + offset) : 0;
       reset_at = write_at + write_core_cycles + offset;
       @(posedge cfg_clk);
-      issue = core_cycle;
+      issued_at = core_cycle;
       bursts = read_bursts;
       fork
         begin
