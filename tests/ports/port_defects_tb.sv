@@ -641,6 +641,8 @@ module port_defects_tb;
       repeat (10) @(posedge cfg_clk);
       reg_read(12'h004, status);
       reg_read(12'h00c, irq_status);
+      $display("reset %0d core cycles from START's bvalid: %s", reset_core - bvalid_core,
+        status == 32'h2 ? "START ignored" : status == 32'h10 ? "job aborted" : "neither");
       if (status == 32'h2) begin
         if (irq_status != 32'h0 || cfg_irq !== 1'b0 || read_bursts != bursts) begin
           fail($sformatf("reset %0d core cycles from START's bvalid: START ignored, but IRQ_STATUS %h, cfg_irq %b, %0d read bursts",
