@@ -8,6 +8,7 @@ export NUM_THREADS
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
 	@echo "make model-test  reference model and case tests"
+	@echo "make throughput  nonzeros per thousand cycles on the short-row mixes and the workload mix"
 	@echo "make unit        unit benches of the tile, gather, feeder, collector, control and configuration registers"
 	@echo "make tile-place  tile through placement; make top-place for the top"
 	@echo "make signoff     both levels from RTL to GDS, their sign-off runs and the own checks"
