@@ -900,3 +900,49 @@ base-check-selftest:
 	 check missing_digest "FAIL.*no digest" \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory base-check BASE_DIR=$(BASE_SELFTEST_DIR)/empty; \
 	 test $$failed -eq 0 && echo "base-check-selftest: every bad input failed"
+
+# throughput of the cluster on the mixes of tests/cases/throughput: each mix runs after a job
+# that loads the x block, and fails below THROUGHPUT_FLOOR nonzeros per thousand cycles
+THROUGHPUT_DIR := $(VERIFY_DIR)/throughput
+THROUGHPUT_MIXES ?= mix_a mix_b mix_workload
+THROUGHPUT_FLOOR ?= 7600
+THROUGHPUT_OPTIONS ?=
+
+.PHONY: throughput throughput-selftest
+
+throughput:
+	@rm -rf $(THROUGHPUT_DIR)
+	@mkdir -p $(THROUGHPUT_DIR)
+	@echo $(THROUGHPUT_MIXES) | tr ' ' '\n' | \
+	 xargs -P $(NUM_THREADS) -I MIX tools/run_bench.sh $(THROUGHPUT_DIR)/MIX.log tests/throughput/throughput.f throughput_tb \
+	   --threads 1 --build-threads 1 +mix=MIX +floor=$(THROUGHPUT_FLOOR) $(THROUGHPUT_OPTIONS) > $(THROUGHPUT_DIR)/summary.txt; \
+	 status=$$?; \
+	 for mix in $(THROUGHPUT_MIXES); do \
+	   grep -h "^case $$mix\|^FIGURE\|^PROBE\|^BENCH FAIL:" $(THROUGHPUT_DIR)/$$mix.log; \
+	 done; \
+	 sort $(THROUGHPUT_DIR)/summary.txt; exit $$status
+
+# the bench must fail on a y word that differs from the model and on a rate below its floor
+THROUGHPUT_SELFTEST_DIR := $(VERIFY_DIR)/throughput_selftest
+
+throughput-selftest:
+	@rm -rf $(THROUGHPUT_SELFTEST_DIR)
+	@mkdir -p $(THROUGHPUT_SELFTEST_DIR)
+	@cp -r tests/cases/throughput $(THROUGHPUT_SELFTEST_DIR)/cases
+	@python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().split(); lines[4999] = "%08x" % (int(lines[4999], 16) ^ 1); open(path, "w").write("\n".join(lines) + "\n")' \
+	   $(THROUGHPUT_SELFTEST_DIR)/cases/mix_a/y.hex
+	@failed=0; \
+	 if tools/run_bench.sh $(THROUGHPUT_SELFTEST_DIR)/wrong_y.log tests/throughput/throughput.f throughput_tb \
+	      --threads 1 --build-threads 1 +mix=mix_a +floor=0 +cases=$(THROUGHPUT_SELFTEST_DIR)/cases > /dev/null; then \
+	   echo "selftest throughput: passed with a wrong y word"; failed=1; \
+	 elif grep -q "BENCH FAIL: mix_a: 1 of 12000 rows of y differ from the model" $(THROUGHPUT_SELFTEST_DIR)/wrong_y.log; then \
+	   echo "selftest throughput: failed as it must on one wrong y word"; \
+	 else echo "selftest throughput: failed for another reason on a wrong y word"; failed=1; fi; \
+	 if tools/run_bench.sh $(THROUGHPUT_SELFTEST_DIR)/floor.log tests/throughput/throughput.f throughput_tb \
+	      --threads 1 --build-threads 1 +mix=mix_a +floor=100000 > /dev/null; then \
+	   echo "selftest throughput: passed below its floor"; failed=1; \
+	 elif grep -q "BENCH FAIL: mix_a: [0-9]* nonzeros per thousand cycles, below 100000" $(THROUGHPUT_SELFTEST_DIR)/floor.log \
+	      && [ $$(grep -c "^BENCH FAIL:" $(THROUGHPUT_SELFTEST_DIR)/floor.log) -eq 1 ]; then \
+	   echo "selftest throughput: failed as it must below its floor"; \
+	 else echo "selftest throughput: failed for another reason below its floor"; failed=1; fi; \
+	 test $$failed -eq 0
