@@ -392,6 +392,11 @@ module throughput_tb;
   longint tail_cap_wait [8];
   longint other_wait [8];
   longint no_context [8];
+  longint no_credit [8];
+  longint head_closed_wait;
+  longint head_queue_wait;
+  longint head_window_wait;
+  longint head_fill_sum;
   longint tail_fill_sum;
   int     tail_fill_peak;
 
@@ -407,6 +412,9 @@ module throughput_tb;
   wire [7:0]      span_ok = dut.u_collector.u_inputs.span_ok;
   wire [7:0]      pick_tail = dut.u_collector.u_inputs.pick_tail;
   wire            tail_open = dut.u_collector.u_join.tail_open;
+  wire [7:0]      head_ok = dut.u_collector.u_inputs.head_ok;
+  wire [4:0]      head_free = 5'(dut.u_collector.u_join.head_free_count);
+  int             head_entries = dut.u_collector.u_join.HEAD_ENTRIES;
   wire            queue_open = dut.u_collector.u_join.queue_open;
   wire [6:0]      tail_free = 7'(dut.u_collector.u_join.tail_free_count);
   int             tail_entries = dut.u_collector.u_join.TAIL_ENTRIES;
@@ -432,12 +440,25 @@ module throughput_tb;
       if (fill > tail_fill_peak) begin
         tail_fill_peak = fill;
       end
+      head_fill_sum += head_entries - int'(head_free);
+      if (top_valid[7] && !grant[7] && top_kind[7] == 2'd3) begin
+        if (!(window_ok[7] && span_ok[7])) begin
+          head_window_wait++;
+        end else if (!queue_open) begin
+          head_queue_wait++;
+        end else if (!head_ok[7]) begin
+          head_closed_wait++;
+        end
+      end
       for (int t = 0; t < 8; t++) begin
         if (res_valid[t] && !res_ready[t]) begin
           blocked[t]++;
         end
         if (waiting_context[t]) begin
           no_context[t]++;
+        end
+        if (dut.u_feeder.u_dealer.credit[t] == 4'd0) begin
+          no_credit[t]++;
         end
         if (top_valid[t] && !grant[t]) begin
           if (top_kind[t] == 2'd2 && window_ok[t] && span_ok[t]) begin
@@ -484,11 +505,19 @@ module throughput_tb;
     $display("PROBE %s TAIL at the head, dropped as a fourth pick, by tile:%s (%0d)", name, row_of(tail_cap_wait), sum_of(tail_cap_wait));
     $display("PROBE %s other message waiting, by tile:%s (%0d)", name, row_of(other_wait), sum_of(other_wait));
     $display("PROBE %s operand held for a free context, by tile:%s", name, row_of(no_context));
+    $display("PROBE %s HEAD of tile 7 waiting: head part closed %0d, join queue closed %0d, window or span %0d",
+             name, head_closed_wait, head_queue_wait, head_window_wait);
+    $display("PROBE %s head part fill mean %0.1f", name, real'(head_fill_sum) / real'(probe_cycles));
+    $display("PROBE %s no stream credit, by tile:%s", name, row_of(no_credit));
     $display("PROBE %s tail part fill mean %0.1f peak %0d", name, real'(tail_fill_sum) / real'(probe_cycles), tail_fill_peak);
   endtask
 
   task automatic clear_probes();
     probe_cycles = 0;
+    head_closed_wait = 0;
+    head_queue_wait = 0;
+    head_window_wait = 0;
+    head_fill_sum = 0;
     tail_fill_sum = 0;
     tail_fill_peak = 0;
     for (int t = 0; t < 8; t++) begin
@@ -498,6 +527,7 @@ module throughput_tb;
       tail_cap_wait[t] = 0;
       other_wait[t] = 0;
       no_context[t] = 0;
+      no_credit[t] = 0;
     end
   endtask
 
