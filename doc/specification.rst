@@ -491,12 +491,14 @@ span. In the join buffer the collector keeps them in this form:
   closed and only for a message within the span. It searches the tail part on the HEAD
   slot's port and the head part on the TAIL slot's port, each while that port carries no
   message, and holds the answer until that message is granted.
-* Other HEADs are admitted while at least four entries of the head part will be free,
-  and other TAILs likewise in the tail part, which they thus fill to 30 of its 32 entries
-  (the HEADs fill 6 of 8). A part takes at most one new entry a cycle,
-  so at most two of its entries are owed to messages already granted (one in the message
-  register and one granted in the present cycle), which leaves two entries for the rows
-  of O, one for each row.
+* Other HEADs are admitted while at least three entries of the head part will be free
+  once a message granted in the present cycle has taken its entry, and other TAILs
+  likewise in the tail part, which they thus fill to 30 of its 32 entries (the HEADs fill
+  6 of 8). A part takes at most one new entry a cycle, so the entries owed are one for
+  the grant of the present cycle, where there is one, and one for a grant in the next
+  cycle, which leaves two entries for the rows of O, one for each row. The limit is
+  registered, so it is set from the free count after the present cycle's stores and from
+  whether the arbiter granted a message of that kind in the present cycle.
 
 The oldest row not yet received, R, reaches the heads of its tiles' input buffers,
 because tiles send in row order and every older row has been taken. Its word is O,

@@ -92,6 +92,8 @@ module collector #(
   logic [1:0]       finished_valid;
   logic [1:0][11:0] finished_row;
   logic [1:0][31:0] finished_value;
+  logic             head_granted;
+  logic             tail_granted;
   logic             head_valid;
   logic [11:0]      head_row;
   logic [31:0]      head_value;
@@ -126,6 +128,8 @@ module collector #(
     .finished_valid(finished_valid),
     .finished_row(finished_row),
     .finished_value(finished_value),
+    .head_granted(head_granted),
+    .tail_granted(tail_granted),
     .head_valid(head_valid),
     .head_row(head_row),
     .head_value(head_value),
@@ -147,6 +151,8 @@ module collector #(
     .clk(job_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
+    .head_granted(head_granted),
+    .tail_granted(tail_granted),
     .head_valid(head_valid),
     .head_row(head_row),
     .head_value(head_value),

@@ -26,6 +26,8 @@ module collector_inputs #(
   output logic [1:0]        finished_valid,
   output logic [1:0][11:0]  finished_row,
   output logic [1:0][31:0]  finished_value,
+  output logic              head_granted,
+  output logic              tail_granted,
   output logic              head_valid,
   output logic [11:0]       head_row,
   output logic [31:0]       head_value,
@@ -273,6 +275,8 @@ module collector_inputs #(
   assign pick_tail = rotate_up(first_tail & order_kept, pointer);
 
   assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
+  assign head_granted = |pick_head;
+  assign tail_granted = |pick_tail;
 
   always_ff @(posedge clk) begin
     if (reset) begin

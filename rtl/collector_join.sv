@@ -2,12 +2,14 @@ module collector_join #(
   parameter int TAIL_ENTRIES = 32,
   parameter int HEAD_ENTRIES = 8,
   parameter int TAG_BITS = 7,
-  parameter int RESERVE = 4
+  parameter int KEPT = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
 
+  input  logic        head_granted,
+  input  logic        tail_granted,
   input  logic        head_valid,
   input  logic [11:0] head_row,
   input  logic [31:0] head_value,
@@ -276,9 +278,10 @@ module collector_join #(
       head_free_count <= head_free_count_next;
       // the two grant cycles in flight add up to four joins while two issue
       queue_open <= (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - 2));
-      // grants in flight take at most two entries of each part, so two stay for the rows of the oldest word
-      tail_open <= (tail_free_count_next >= TAIL_BITS'(RESERVE));
-      head_open <= (head_free_count_next >= HEAD_BITS'(RESERVE));
+      // the next cycle's grant and this cycle's, if there is one, are owed an entry each, and
+      // KEPT entries stay for the rows of the oldest word
+      tail_open <= tail_granted ? (tail_free_count_next >= TAIL_BITS'(KEPT + 2)) : (tail_free_count_next >= TAIL_BITS'(KEPT + 1));
+      head_open <= head_granted ? (head_free_count_next >= HEAD_BITS'(KEPT + 2)) : (head_free_count_next >= HEAD_BITS'(KEPT + 1));
     end
   end
 
