@@ -405,8 +405,7 @@ Each tile's result port feeds a two-entry input buffer in the collector. ``res_r
 registered, and is 1 for the next cycle while the buffer will keep a free entry after the
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
 grants up to three messages a cycle, round-robin from the tile after the last one granted:
-at most two FINISHED rows, one HEAD and two TAILs. Where more are picked, the first three
-in round-robin order are kept. Granted messages wait one cycle in a
+at most two FINISHED rows, one HEAD and one TAIL. Granted messages wait one cycle in a
 message register for each grant slot.
 
 Rows are measured against the oldest unwritten y word O, the lowest word of the job not
@@ -427,9 +426,9 @@ each needs one of the join admissions under deadlock freedom.
 buffer             entries  found by
 ================== ======== ========================================================
 input buffer       2 a tile FIFO order
-join buffer, tails 32       searched by tag (row mod 128), written by both TAIL slots
+join buffer, tails 32       searched by tag (row mod 128), written by the TAIL slot
 join buffer, heads 8        searched by tag (row mod 128), written by the HEAD slot
-join queue         7        FIFO order
+join queue         5        FIFO order
 pending-pair       64       indexed by y word mod 64, written by both row slots
 word queue         6        FIFO order
 written-word map   64 bits  indexed by y word mod 64
@@ -437,8 +436,7 @@ written-word map   64 bits  indexed by y word mod 64
 
 **Join.** A HEAD searches the tail part of the join buffer and a TAIL the head part, each
 by the row's tag. A HEAD or TAIL whose other part is found completes a join without a new
-entry. Any other takes a free entry of its own part: the HEAD and the first TAIL slot the
-lowest, the second TAIL slot the highest. When a HEAD and a TAIL of one
+entry. Any other takes the first free entry of its own part. When a HEAD and a TAIL of one
 row are granted together, the TAIL takes an entry of the tail part and the HEAD completes
 the join with it. A completed join enters the join queue with the arriving part's value,
 its row, its kind and the entry number of the waiting part. The join queue issues one join
@@ -450,8 +448,8 @@ to its issue. The span rule keeps that safe, because every row open in the colle
 unwritten and so lies within 128 rows of 2O, where no two rows share a tag.
 
 The join queue's limit is registered, so two cycles of grants are in flight when it
-closes, and they add at most six joins while two leave for the adder. A limit of three
-therefore fills the seven entries exactly. A lower limit leaves the adder idle for a cycle
+closes, and they add at most four joins while two leave for the adder. A limit of three
+therefore fills the five entries exactly. A lower limit leaves the adder idle for a cycle
 after a HEAD and a TAIL both complete joins in one cycle, and at two rows a cycle with
 joins the adder has no idle cycle to spare.
 
@@ -496,12 +494,9 @@ span. In the join buffer the collector keeps them in this form:
 * Other HEADs are admitted while at least three entries of the head part will be free
   once a message granted in the present cycle has taken its entry, and other TAILs
   likewise in the tail part, which they thus fill to 30 of its 32 entries (the HEADs fill
-  6 of 8). The head part takes at most one new entry a cycle, so the entries owed are one
-  for the grant of the present cycle, where there is one, and one for a grant in the next
-  cycle, which leaves two entries for the rows of O, one for each row. The tail part takes
-  up to two a cycle, so its entries owed are those of the present cycle's TAIL grants, and
-  a second TAIL is granted only while one more entry than a single TAIL needs will be
-  free. The limit is
+  6 of 8). A part takes at most one new entry a cycle, so the entries owed are one for
+  the grant of the present cycle, where there is one, and one for a grant in the next
+  cycle, which leaves two entries for the rows of O, one for each row. The limit is
   registered, so it is set from the free count after the present cycle's stores and from
   whether the arbiter granted a message of that kind in the present cycle.
 

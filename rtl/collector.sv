@@ -84,7 +84,6 @@ module collector #(
   logic             queue_open;
   logic             head_open;
   logic             tail_open;
-  logic             tail_pair_open;
   logic             word_allowed;
   logic             sum_due;
   logic             probe_valid;
@@ -94,13 +93,13 @@ module collector #(
   logic [1:0][11:0] finished_row;
   logic [1:0][31:0] finished_value;
   logic             head_granted;
-  logic [1:0]       tail_granted;
+  logic             tail_granted;
   logic             head_valid;
   logic [11:0]      head_row;
   logic [31:0]      head_value;
-  logic [1:0]       tail_valid;
-  logic [1:0][11:0] tail_row;
-  logic [1:0][31:0] tail_value;
+  logic             tail_valid;
+  logic [11:0]      tail_row;
+  logic [31:0]      tail_value;
 
   // a joined row due next cycle takes one of the two pairing lanes
   assign finished_lanes = word_allowed ? (sum_due ? 2'd1 : 2'd2) : 2'd0;
@@ -123,7 +122,6 @@ module collector #(
     .queue_open(queue_open),
     .head_open(head_open),
     .tail_open(tail_open),
-    .tail_pair_open(tail_pair_open),
     .probe_valid(probe_valid),
     .probe_row(probe_row),
     .join_probe_hit(join_probe_hit),
@@ -167,7 +165,6 @@ module collector #(
     .queue_open(queue_open),
     .head_open(head_open),
     .tail_open(tail_open),
-    .tail_pair_open(tail_pair_open),
     .sum_due(sum_due),
     .joined_valid(joined_valid),
     .joined_row(joined_row),

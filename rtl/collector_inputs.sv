@@ -18,7 +18,6 @@ module collector_inputs #(
   input  logic              queue_open,
   input  logic              head_open,
   input  logic              tail_open,
-  input  logic              tail_pair_open,
 
   output logic              probe_valid,
   output logic [11:0]       probe_row,
@@ -28,13 +27,13 @@ module collector_inputs #(
   output logic [1:0][11:0]  finished_row,
   output logic [1:0][31:0]  finished_value,
   output logic              head_granted,
-  output logic [1:0]        tail_granted,
+  output logic              tail_granted,
   output logic              head_valid,
   output logic [11:0]       head_row,
   output logic [31:0]       head_value,
-  output logic [1:0]        tail_valid,
-  output logic [1:0][11:0]  tail_row,
-  output logic [1:0][31:0]  tail_value
+  output logic              tail_valid,
+  output logic [11:0]       tail_row,
+  output logic [31:0]       tail_value
 );
 
   localparam logic [1:0] KIND_FINISHED = 2'd1;
@@ -187,13 +186,11 @@ module collector_inputs #(
   // a head that completes a join, or belongs to the oldest word, passes the join thresholds
   logic [7:0] head_ok;
   logic [7:0] tail_ok;
-  logic [7:0] tail_pair_ok;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       head_ok[t] = queue_open && (head_open || top_oldest[t] || join_partner[t]);
       tail_ok[t] = queue_open && (tail_open || top_oldest[t] || join_partner[t]);
-      tail_pair_ok[t] = queue_open && (tail_pair_open || top_oldest[t] || join_partner[t]);
     end
   end
 
@@ -203,7 +200,6 @@ module collector_inputs #(
   logic [7:0] pick_finished_1;
   logic [7:0] pick_head;
   logic [7:0] pick_tail;
-  logic [7:0] pick_tail_1;
   logic [2:0] pointer_next;
   logic [7:0] finished_request;
   logic [7:0] head_request;
@@ -239,10 +235,11 @@ module collector_inputs #(
   logic [7:0] second_finished;
   logic [7:0] first_head;
   logic [7:0] first_tail;
-  logic [7:0] second_tail;
   logic [7:0] order_picks;
+  logic [7:0] order_last;
   logic [7:0] order_kept;
   logic [2:0] last_place;
+  logic [2:0] pick_count;
 
   assign order_finished = rotate_down(finished_request, pointer);
   assign order_head = rotate_down(head_request, pointer);
@@ -251,20 +248,22 @@ module collector_inputs #(
   assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
   assign first_head = lowest(order_head);
   assign first_tail = lowest(order_tail);
-  assign second_tail = lowest(order_tail & ~first_tail & rotate_down(tail_pair_ok, pointer));
-  assign order_picks = first_finished | second_finished | first_head | first_tail | second_tail;
+  assign order_picks = first_finished | second_finished | first_head | first_tail;
+  assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
 
-  // the first three picks in order are kept, and the pointer moves past the last of them
+  // the fourth pick in order is dropped, and the pointer moves past the last one kept
   always_comb begin
-    logic [1:0] kept;
-    kept = '0;
-    order_kept = '0;
+    order_last = '0;
     last_place = '0;
     for (int i = 0; i < 8; i++) begin
-      if (order_picks[i] && kept != 2'd3) begin
-        order_kept[i] = 1'b1;
+      if (order_picks[i]) begin
+        order_last = 8'd1 << i;
+      end
+    end
+    order_kept = (pick_count == 3'd4) ? (order_picks & ~order_last) : order_picks;
+    for (int i = 0; i < 8; i++) begin
+      if (order_kept[i]) begin
         last_place = 3'(i);
-        kept = kept + 2'd1;
       end
     end
   end
@@ -274,11 +273,10 @@ module collector_inputs #(
   assign pick_finished_1 = rotate_up(second_finished & order_kept, pointer);
   assign pick_head = rotate_up(first_head & order_kept, pointer);
   assign pick_tail = rotate_up(first_tail & order_kept, pointer);
-  assign pick_tail_1 = rotate_up(second_tail & order_kept, pointer);
 
-  assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail | pick_tail_1;
+  assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
   assign head_granted = |pick_head;
-  assign tail_granted = 2'(|pick_tail) + 2'(|pick_tail_1);
+  assign tail_granted = |pick_tail;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -293,8 +291,8 @@ module collector_inputs #(
   logic [1:0][31:0] finished_value_next;
   logic [11:0]      head_row_next;
   logic [31:0]      head_value_next;
-  logic [1:0][11:0] tail_row_next;
-  logic [1:0][31:0] tail_value_next;
+  logic [11:0]      tail_row_next;
+  logic [31:0]      tail_value_next;
 
   always_comb begin
     finished_row_next = '0;
@@ -310,10 +308,8 @@ module collector_inputs #(
       finished_value_next[1] |= {32{pick_finished_1[t]}} & top_value[t];
       head_row_next |= {12{pick_head[t]}} & top_row[t];
       head_value_next |= {32{pick_head[t]}} & top_value[t];
-      tail_row_next[0] |= {12{pick_tail[t]}} & top_row[t];
-      tail_value_next[0] |= {32{pick_tail[t]}} & top_value[t];
-      tail_row_next[1] |= {12{pick_tail_1[t]}} & top_row[t];
-      tail_value_next[1] |= {32{pick_tail_1[t]}} & top_value[t];
+      tail_row_next |= {12{pick_tail[t]}} & top_row[t];
+      tail_value_next |= {32{pick_tail[t]}} & top_value[t];
     end
   end
 
@@ -321,16 +317,16 @@ module collector_inputs #(
     if (reset) begin
       finished_valid <= '0;
       head_valid <= 1'b0;
-      tail_valid <= '0;
+      tail_valid <= 1'b0;
     end else begin
       finished_valid <= {|pick_finished_1, |pick_finished_0};
       head_valid <= |pick_head;
-      tail_valid <= {|pick_tail_1, |pick_tail};
+      tail_valid <= |pick_tail;
     end
   end
 
   // message payload
-  logic [4:0] slot_clk;
+  logic [3:0] slot_clk;
 
   clock_gate u_gate_finished_0 (
     .clk(clk),
@@ -375,21 +371,9 @@ module collector_inputs #(
     head_value <= head_value_next;
   end
 
-  clock_gate u_gate_tail_1 (
-    .clk(clk),
-    .enable(|pick_tail_1),
-    .test_enable(test_mode),
-    .gated_clk(slot_clk[4])
-  );
-
   always_ff @(posedge slot_clk[3]) begin
-    tail_row[0] <= tail_row_next[0];
-    tail_value[0] <= tail_value_next[0];
-  end
-
-  always_ff @(posedge slot_clk[4]) begin
-    tail_row[1] <= tail_row_next[1];
-    tail_value[1] <= tail_value_next[1];
+    tail_row <= tail_row_next;
+    tail_value <= tail_value_next;
   end
 
 endmodule

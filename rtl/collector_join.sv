@@ -9,13 +9,13 @@ module collector_join #(
   input  logic        test_mode,
 
   input  logic        head_granted,
-  input  logic [1:0]  tail_granted,
+  input  logic        tail_granted,
   input  logic        head_valid,
   input  logic [11:0] head_row,
   input  logic [31:0] head_value,
-  input  logic [1:0]        tail_valid,
-  input  logic [1:0][11:0]  tail_row,
-  input  logic [1:0][31:0]  tail_value,
+  input  logic        tail_valid,
+  input  logic [11:0] tail_row,
+  input  logic [31:0] tail_value,
 
   input  logic        probe_valid,
   input  logic [11:0] probe_row,
@@ -24,7 +24,6 @@ module collector_join #(
   output logic        queue_open,
   output logic        head_open,
   output logic        tail_open,
-  output logic        tail_pair_open,
   output logic        sum_due,
   output logic        joined_valid,
   output logic [11:0] joined_row,
@@ -35,7 +34,7 @@ module collector_join #(
   localparam int INDEX_BITS = $clog2(ENTRIES);
   localparam int TAIL_BITS = $clog2(TAIL_ENTRIES + 1);
   localparam int HEAD_BITS = $clog2(HEAD_ENTRIES + 1);
-  localparam int QUEUE_DEPTH = 7;
+  localparam int QUEUE_DEPTH = 5;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
   logic reset;
@@ -47,64 +46,50 @@ module collector_join #(
   logic [ENTRIES-1:0][TAG_BITS-1:0] entry_tag;
   logic [ENTRIES-1:0][31:0]         entry_value;
 
-  // partner search, the HEAD port and the first TAIL port searching for the probe while they
-  // carry no message
+  // partner search, each port searching for the probe while it carries no message
   logic [11:0]        head_key;
   logic [11:0]        tail_key;
   logic [ENTRIES-1:0] found;
-  logic [ENTRIES-1:0] found_second;
   logic [ENTRIES-1:0] head_match;
-  logic [1:0][ENTRIES-1:0] tail_match;
+  logic [ENTRIES-1:0] tail_match;
 
   assign head_key = head_valid ? head_row : probe_row;
-  assign tail_key = tail_valid[0] ? tail_row[0] : probe_row;
+  assign tail_key = tail_valid ? tail_row : probe_row;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (i < TAIL_ENTRIES) begin
         found[i] = entry_valid[i] && (entry_tag[i] == head_key[TAG_BITS-1:0]);
-        found_second[i] = 1'b0;
         head_match[i] = head_valid && found[i];
-        tail_match[0][i] = 1'b0;
-        tail_match[1][i] = 1'b0;
+        tail_match[i] = 1'b0;
       end else begin
         found[i] = entry_valid[i] && (entry_tag[i] == tail_key[TAG_BITS-1:0]);
-        found_second[i] = entry_valid[i] && (entry_tag[i] == tail_row[1][TAG_BITS-1:0]);
         head_match[i] = 1'b0;
-        tail_match[0][i] = tail_valid[0] && found[i];
-        tail_match[1][i] = tail_valid[1] && found_second[i];
+        tail_match[i] = tail_valid && found[i];
       end
     end
   end
 
   // an entry with the probe's tag is the other part of that row
   assign probe_hit = probe_valid
-                  && ((!head_valid && (|found[TAIL_ENTRIES-1:0])) || (!tail_valid[0] && (|found[ENTRIES-1:TAIL_ENTRIES])));
+                  && ((!head_valid && (|found[TAIL_ENTRIES-1:0])) || (!tail_valid && (|found[ENTRIES-1:TAIL_ENTRIES])));
 
-  logic [1:0] same_row;
-  logic       head_joins;
-  logic [1:0] tail_joins;
-  logic       head_stores;
-  logic [1:0] tail_stores;
+  logic same_row;
+  logic head_joins;
+  logic tail_joins;
+  logic head_stores;
+  logic tail_stores;
 
   // the tail of a row whose head comes in the same cycle is stored, so a join reads one entry
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      same_row[k] = head_valid && tail_valid[k] && (head_row == tail_row[k]);
-      tail_joins[k] = tail_valid[k] && !same_row[k] && (|tail_match[k]);
-      tail_stores[k] = tail_valid[k] && !tail_joins[k];
-    end
-  end
-
-  assign head_joins = head_valid && ((|same_row) || (|head_match));
+  assign same_row = head_valid && tail_valid && (head_row == tail_row);
+  assign head_joins = head_valid && (same_row || (|head_match));
+  assign tail_joins = tail_valid && !same_row && (|tail_match);
   assign head_stores = head_valid && !head_joins;
+  assign tail_stores = tail_valid && !tail_joins;
 
-  // free entries: the first TAIL port takes the lowest of the tail part and the second the
-  // highest, so the two need no search of each other
+  // first free entry of each part
   logic [ENTRIES-1:0]    store;
-  logic [ENTRIES-1:0]    store_second;
   logic [INDEX_BITS-1:0] tail_free;
-  logic [INDEX_BITS-1:0] tail_free_second;
   logic [INDEX_BITS-1:0] head_free;
 
   always_comb begin
@@ -118,7 +103,7 @@ module collector_join #(
     for (int i = 0; i < ENTRIES; i++) begin
       if (!entry_valid[i]) begin
         if (i < TAIL_ENTRIES && !tail_found) begin
-          store[i] = tail_stores[0];
+          store[i] = tail_stores;
           tail_free = INDEX_BITS'(i);
           tail_found = 1'b1;
         end
@@ -131,43 +116,22 @@ module collector_join #(
     end
   end
 
-  always_comb begin
-    logic found_free;
-    found_free = 1'b0;
-    tail_free_second = '0;
-    store_second = '0;
-    for (int i = TAIL_ENTRIES - 1; i >= 0; i--) begin
-      if (!entry_valid[i] && !found_free) begin
-        store_second[i] = tail_stores[1];
-        tail_free_second = INDEX_BITS'(i);
-        found_free = 1'b1;
-      end
-    end
-  end
-
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic entry_clk;
 
-    if (i < TAIL_ENTRIES) begin : g_tail
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(store[i] | store_second[i]),
-        .test_enable(test_mode),
-        .gated_clk(entry_clk)
-      );
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(store[i]),
+      .test_enable(test_mode),
+      .gated_clk(entry_clk)
+    );
 
+    if (i < TAIL_ENTRIES) begin : g_tail
       always_ff @(posedge entry_clk) begin
-        entry_tag[i] <= store[i] ? tail_row[0][TAG_BITS-1:0] : tail_row[1][TAG_BITS-1:0];
-        entry_value[i] <= store[i] ? tail_value[0] : tail_value[1];
+        entry_tag[i] <= tail_row[TAG_BITS-1:0];
+        entry_value[i] <= tail_value;
       end
     end else begin : g_head
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(store[i]),
-        .test_enable(test_mode),
-        .gated_clk(entry_clk)
-      );
-
       always_ff @(posedge entry_clk) begin
         entry_tag[i] <= head_row[TAG_BITS-1:0];
         entry_value[i] <= head_value;
@@ -176,16 +140,15 @@ module collector_join #(
   end
 
   // entry numbers of the parts that wait
-  logic [INDEX_BITS-1:0]      head_partner;
-  logic [1:0][INDEX_BITS-1:0] tail_partner;
+  logic [INDEX_BITS-1:0] head_partner;
+  logic [INDEX_BITS-1:0] tail_partner;
 
   always_comb begin
     head_partner = '0;
     tail_partner = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       head_partner |= {INDEX_BITS{head_match[i]}} & INDEX_BITS'(i);
-      tail_partner[0] |= {INDEX_BITS{tail_match[0][i]}} & INDEX_BITS'(i);
-      tail_partner[1] |= {INDEX_BITS{tail_match[1][i]}} & INDEX_BITS'(i);
+      tail_partner |= {INDEX_BITS{tail_match[i]}} & INDEX_BITS'(i);
     end
   end
 
@@ -200,8 +163,7 @@ module collector_join #(
   logic [QUEUE_BITS-1:0]                  queue_count_next;
   logic                                   queue_pop;
   logic [1:0]                             queue_push;
-  logic [QUEUE_BITS-1:0]                  head_place;
-  logic [1:0][QUEUE_BITS-1:0]             tail_place;
+  logic [QUEUE_BITS-1:0]                  second_write;
 
   function automatic logic [QUEUE_BITS-1:0] advance(input logic [QUEUE_BITS-1:0] pointer, input logic [1:0] step);
     logic [QUEUE_BITS:0] sum;
@@ -210,46 +172,37 @@ module collector_join #(
   endfunction
 
   assign queue_pop = (queue_count != '0);
-  assign queue_push = 2'(head_joins) + 2'(tail_joins[0]) + 2'(tail_joins[1]);
+  assign queue_push = 2'(head_joins) + 2'(tail_joins);
   assign queue_count_next = queue_count + QUEUE_BITS'(queue_push) - QUEUE_BITS'(queue_pop);
-
-  // joins of one cycle enter in the order head, first TAIL port, second TAIL port
-  assign head_place = queue_write;
-  assign tail_place[0] = advance(queue_write, 2'(head_joins));
-  assign tail_place[1] = advance(queue_write, 2'(head_joins) + 2'(tail_joins[0]));
+  assign second_write = advance(queue_write, 2'd1);
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
-    logic head_here;
-    logic [1:0] tail_here;
+    logic first_here;
+    logic second_here;
     logic queue_clk;
 
-    assign head_here = head_joins && (head_place == QUEUE_BITS'(q));
-    assign tail_here[0] = tail_joins[0] && (tail_place[0] == QUEUE_BITS'(q));
-    assign tail_here[1] = tail_joins[1] && (tail_place[1] == QUEUE_BITS'(q));
+    assign first_here = (queue_push != 2'd0) && (queue_write == QUEUE_BITS'(q));
+    assign second_here = (queue_push == 2'd2) && (second_write == QUEUE_BITS'(q));
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(head_here | (|tail_here)),
+      .enable(first_here | second_here),
       .test_enable(test_mode),
       .gated_clk(queue_clk)
     );
 
+    // a head join goes first when both join in one cycle
     always_ff @(posedge queue_clk) begin
-      if (head_here) begin
+      if (first_here && head_joins) begin
         queue_value[q] <= head_value;
-        queue_index[q] <= same_row[0] ? tail_free : (same_row[1] ? tail_free_second : head_partner);
+        queue_index[q] <= same_row ? tail_free : head_partner;
         queue_head[q] <= 1'b1;
         queue_row[q] <= head_row;
-      end else if (tail_here[0]) begin
-        queue_value[q] <= tail_value[0];
-        queue_index[q] <= tail_partner[0];
-        queue_head[q] <= 1'b0;
-        queue_row[q] <= tail_row[0];
       end else begin
-        queue_value[q] <= tail_value[1];
-        queue_index[q] <= tail_partner[1];
+        queue_value[q] <= tail_value;
+        queue_index[q] <= tail_partner;
         queue_head[q] <= 1'b0;
-        queue_row[q] <= tail_row[1];
+        queue_row[q] <= tail_row;
       end
     end
   end
@@ -286,7 +239,7 @@ module collector_join #(
       entry_valid <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (store[i] || store_second[i]) begin
+        if (store[i]) begin
           entry_valid[i] <= 1'b1;
         end else if (queue_pop && issue_index == INDEX_BITS'(i)) begin
           entry_valid[i] <= 1'b0;
@@ -304,7 +257,7 @@ module collector_join #(
 
   assign tail_freed = queue_pop && (issue_index < INDEX_BITS'(TAIL_ENTRIES));
   assign head_freed = queue_pop && !(issue_index < INDEX_BITS'(TAIL_ENTRIES));
-  assign tail_free_count_next = tail_free_count - TAIL_BITS'(tail_stores[0]) - TAIL_BITS'(tail_stores[1]) + TAIL_BITS'(tail_freed);
+  assign tail_free_count_next = tail_free_count - TAIL_BITS'(tail_stores) + TAIL_BITS'(tail_freed);
   assign head_free_count_next = head_free_count - HEAD_BITS'(head_stores) + HEAD_BITS'(head_freed);
 
   always_ff @(posedge clk) begin
@@ -315,7 +268,6 @@ module collector_join #(
       queue_open <= 1'b0;
       head_open <= 1'b0;
       tail_open <= 1'b0;
-      tail_pair_open <= 1'b0;
       tail_free_count <= TAIL_BITS'(TAIL_ENTRIES);
       head_free_count <= HEAD_BITS'(HEAD_ENTRIES);
     end else begin
@@ -324,12 +276,11 @@ module collector_join #(
       queue_count <= queue_count_next;
       tail_free_count <= tail_free_count_next;
       head_free_count <= head_free_count_next;
-      // the two grant cycles in flight add up to six joins while two issue
-      queue_open <= (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - 4));
-      // the next cycle's grants and this cycle's are owed an entry each, and KEPT entries stay
-      // for the rows of the oldest word
-      tail_open <= ((TAIL_BITS+1)'(tail_free_count_next) >= (TAIL_BITS+1)'(KEPT + 1) + (TAIL_BITS+1)'(tail_granted));
-      tail_pair_open <= ((TAIL_BITS+1)'(tail_free_count_next) >= (TAIL_BITS+1)'(KEPT + 2) + (TAIL_BITS+1)'(tail_granted));
+      // the two grant cycles in flight add up to four joins while two issue
+      queue_open <= (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH - 2));
+      // the next cycle's grant and this cycle's, if there is one, are owed an entry each, and
+      // KEPT entries stay for the rows of the oldest word
+      tail_open <= tail_granted ? (tail_free_count_next >= TAIL_BITS'(KEPT + 2)) : (tail_free_count_next >= TAIL_BITS'(KEPT + 1));
       head_open <= head_granted ? (head_free_count_next >= HEAD_BITS'(KEPT + 2)) : (head_free_count_next >= HEAD_BITS'(KEPT + 1));
     end
   end
@@ -376,12 +327,11 @@ module collector_join #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (joined_valid == issue_history[3]);
-      assert (TAIL_BITS'(tail_stores[0]) + TAIL_BITS'(tail_stores[1]) <= tail_free_count);
-      assert (!(tail_stores[0] && tail_stores[1] && tail_free == tail_free_second));
+      assert (!(tail_stores && tail_free_count == '0));
       assert (!(head_stores && head_free_count == '0));
       assert (queue_count_next <= QUEUE_BITS'(QUEUE_DEPTH));
       assert (!(queue_pop && !entry_valid[issue_index]));
-      assert ($countones(head_match) <= 1 && $countones(tail_match[0]) <= 1 && $countones(tail_match[1]) <= 1);
+      assert ($countones(head_match) <= 1 && $countones(tail_match) <= 1);
     end
   end
 

@@ -101,8 +101,6 @@ module collector_span_tb;
   logic [11:0]      admit_head_row;
   logic             admit_tail;
   logic [11:0]      admit_tail_row;
-  logic             admit_tail_second;
-  logic [11:0]      admit_tail_second_row;
 
   assign bank_clock[0] = dut.u_ybanks.u_ybank_0.clk;
   assign bank_enable[0] = dut.u_ybanks.u_ybank_0.enable;
@@ -118,10 +116,8 @@ module collector_span_tb;
   assign admit_finished_row = dut.finished_row;
   assign admit_head = dut.head_valid;
   assign admit_head_row = dut.head_row;
-  assign admit_tail = dut.tail_valid[0];
-  assign admit_tail_row = dut.tail_row[0];
-  assign admit_tail_second = dut.tail_valid[1];
-  assign admit_tail_second_row = dut.tail_row[1];
+  assign admit_tail = dut.tail_valid;
+  assign admit_tail_row = dut.tail_row;
 
   real half_period = 0.588;
 
@@ -768,8 +764,6 @@ module collector_span_tb;
     logic [11:0]      head_row;
     logic             tail;
     logic [11:0]      tail_row;
-    logic             tail_second;
-    logic [11:0]      tail_second_row;
     logic [7:0]       pushed;
     logic [95:0]      pushed_row;
     logic [15:0]      pushed_kind;
@@ -779,8 +773,6 @@ module collector_span_tb;
     head_row = admit_head_row;
     tail = admit_tail;
     tail_row = admit_tail_row;
-    tail_second = admit_tail_second;
-    tail_second_row = admit_tail_second_row;
     pushed = res_valid_pin & res_ready;
     pushed_row = res_row_pin;
     pushed_kind = res_kind_pin;
@@ -792,14 +784,7 @@ module collector_span_tb;
       int accepted_span;
       int open;
       int origin;
-      // a HEAD pairs with the TAIL of its own row, on whichever TAIL register it came
-      if (head && tail_second && tail_second_row == head_row) begin
-        join_ledger(head, head_row, tail_second, tail_second_row);
-        join_ledger(1'b0, head_row, tail, tail_row);
-      end else begin
-        join_ledger(head, head_row, tail, tail_row);
-        join_ledger(1'b0, head_row, tail_second, tail_second_row);
-      end
+      join_ledger(head, head_row, tail, tail_row);
       if (finished[0]) begin
         admit(finished_row[0], FINISHED);
       end
@@ -811,9 +796,6 @@ module collector_span_tb;
       end
       if (tail) begin
         admit(tail_row, TAIL);
-      end
-      if (tail_second) begin
-        admit(tail_second_row, TAIL);
       end
       while (accesses.size() > 0) begin
         access_t access;
