@@ -426,7 +426,7 @@ each needs one of the join admissions under deadlock freedom.
 buffer             entries  found by
 ================== ======== ========================================================
 input buffer       2 a tile FIFO order
-join buffer, tails 32       searched by tag (row mod 128), written by the TAIL slot
+join buffer, tails 36       searched by tag (row mod 128), written by the TAIL slot
 join buffer, heads 8        searched by tag (row mod 128), written by the HEAD slot
 join queue         5        FIFO order
 pending-pair       64       indexed by y word mod 64, written by both row slots
@@ -493,7 +493,7 @@ span. In the join buffer the collector keeps them in this form:
   message, and holds the answer until that message is granted.
 * Other HEADs are admitted while at least three entries of the head part will be free
   once a message granted in the present cycle has taken its entry, and other TAILs
-  likewise in the tail part, which they thus fill to 30 of its 32 entries (the HEADs fill
+  likewise in the tail part, which they thus fill to 34 of its 36 entries (the HEADs fill
   6 of 8). A part takes at most one new entry a cycle, so the entries owed are one for
   the grant of the present cycle, where there is one, and one for a grant in the next
   cycle, which leaves two entries for the rows of O, one for each row. The limit is
@@ -570,12 +570,19 @@ a word. The locked bench runs also pass with a span of 32 words (collector run 0
 none of them reaches this bound.
 
 The tail normally arrives first, by up to 7h = 28 cycles, and at most one join opens a
-wave, so at full rate at most 28 tails wait. The tail part holds 28 + 4 = 32 entries, the
-four above the bound being the ones owed to grants in flight and kept for O. A HEAD waits
-only while its tail's tile lags, up to 22 waves, and the head part of 8 entries takes a lag
-of four waves at full rate. A longer lag, or more tails than 28, closes that part, and its
-messages then pass on the probe or as rows of O. The collector asserts that neither part
-takes an entry when it has none free.
+wave, so at full rate at most 28 tails wait while the chain keeps pace. Rows of four to
+nine nonzeros hold a join in about 85% of waves, and their HEADs trail further, because the
+tiles that pass the head carries also wait for free contexts. With the tail part unbounded,
+such rows kept 25 tails waiting on average and up to 40 (throughput run 01). A closed tail
+part holds TAILs back at the input buffers, so their HEADs arrive first, fill the head part
+and close it too. Tile 7 sends a message in every wave, either a HEAD or the row ending in
+lane 7, so every cycle in which its message waits ends as a dealer stall. The tail part
+therefore holds 36 entries, at which rows of four to nine run within 0.1% of the rate of an
+unbounded part, and two of them are kept for O. A HEAD waits only while its tail's tile
+lags, up to 22 waves, and the head part of 8 entries takes a lag of four waves at full rate.
+A longer lag, or more tails than 34, closes that part, and its messages then pass on the
+probe or as rows of O. The collector asserts that neither part takes an entry when it has
+none free.
 
 The workload and ``windows`` runs keep their full figures with 24 entries in the tail
 part, and the workload falls to 5,268 nonzeros per thousand cycles with 16 (collector run

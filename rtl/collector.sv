@@ -1,5 +1,5 @@
 module collector #(
-  parameter int JOIN_TAILS = 32,
+  parameter int JOIN_TAILS = 36,
   parameter int JOIN_HEADS = 8,
   parameter int SPAN_WORDS = 64
 ) (

@@ -587,7 +587,7 @@ module collector_span_tb;
   // join parts waiting for their other part, as the admissions show them
   // A waiting part holds its entry until its join issues, a few cycles after the completing
   // part is admitted, so these counts never exceed the collector's own occupancy.
-  int     tail_entries = 32;
+  int     tail_entries = dut.JOIN_TAILS;
   int     head_entries = 8;
   int     kept_entries = 2;
   int     open_tails;
