@@ -36,7 +36,7 @@ MIXES = [
 ]
 
 
-def all_cases():
+def all_cases(draw=0):
     # one job loads the x block, and every mix then runs on it without an x load
     rng = random.Random(11000)
     stream = Stream(rng, column=lane_column)
@@ -44,8 +44,9 @@ def all_cases():
         stream.row(rng.randint(4, 9))
     cases = [Case("x_block", "x_block", "x load of 256 beats and 64 short rows", stream.slots, random_x(rng))]
 
+    # a further draw of each mix has its seed 1000 higher per draw, on the same x block
     for name, lengths, seed, purpose in MIXES:
-        rng = random.Random(seed)
+        rng = random.Random(seed + 1000 * draw)
         stream = Stream(rng, column=lane_column)
         for _ in range(ROWS):
             stream.row(lengths(rng))
@@ -96,8 +97,8 @@ def case_table(cases, results):
     return "\n".join(lines) + "\n"
 
 
-def write_cases(output):
-    cases = all_cases()
+def write_cases(output, draw=0):
+    cases = all_cases(draw)
     results = expected_results(cases)
     os.makedirs(output, exist_ok=True)
     for case in cases:
@@ -110,8 +111,11 @@ def write_cases(output):
 def main():
     parser = argparse.ArgumentParser(description="write the throughput cases")
     parser.add_argument("--output", default=DEFAULT_OUTPUT)
+    parser.add_argument("--draw", type=int, default=0, help="further draw of the mixes, 0 for the committed one")
     arguments = parser.parse_args()
-    cases, results = write_cases(arguments.output)
+    if arguments.draw != 0 and os.path.abspath(arguments.output) == os.path.abspath(DEFAULT_OUTPUT):
+        parser.error("a further draw goes to a folder of its own (--output)")
+    cases, results = write_cases(arguments.output, arguments.draw)
     for case in cases:
         print(f"{case.name}: {case.registers['row_count']} rows, {results[case.name]['nonzero_count']} nonzeros")
 
