@@ -99,3 +99,4 @@ drc_08,2026-12-26,spmv_cluster,drc,,,,,0,,"closing run of 1.4: sign-off draw and
 drc_07,2026-12-26,spmv_cluster,drc,,,,,,,"previews on release 1.3's GDS: top no seed and seeds 1-121 (not the 200 planned), tile seeds 1-60; greedy 24 top seeds reach 1441 of 1564 (92.1%, 80% at 14) and 4 tile seeds all 77; 123 windows left listed (90 over a tile); the same seeds on release 1.4's GDS keep 282-292 of 313 windows; no full draw run"
 release_05,2026-12-26,spmv_cluster,release,33.5,0,9.9,0,0,11652.9,"release bars on the closing build of 1.4: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed; hand-off 48 files 1058.0 MB at 64fd0ce, base release 1.4"
 drc_09,2026-12-26,spmv_cluster,drc,,,,,0,,"release 1.4 closing GDS: 220 top previews; greedy 24 seeds after the sign-off draw and seed 1 reach 1465 of 1564 top windows (93.7%), tile 4 seeds 77 of 77, no marker; 99 windows listed; disk filled in round 5, 4 draws redone"
+throughput_01,2026-12-27,spmv_cluster,rtl bench,,,,,,,"make throughput over the job on rows of 4 to 9 (A), A with one row in twenty of 48 or 49 (B) and the workload mix (W): release 1.4 6881/7030/7673; exact owed count 7395; second TAIL slot 7243 (+2649 cells, taken out); tail part of 36 7557 (+429 cells); tile 7 first 7592/7030/7673 at 41157 cells against 40847; B held by tile contexts; locked bench and unit runs pass"
