@@ -240,15 +240,14 @@ module collector_inputs #(
   logic [7:0] order_kept;
   logic [2:0] last_place;
   logic [2:0] pick_count;
+  logic [7:0] order_seven;
 
+  // tile 7 sends a message in every wave at full rate, and a cycle in which it waits ends as a
+  // dealer stall, so its FINISHED row takes the first lane and its pick is never dropped
+  assign order_seven = rotate_down(8'h80, pointer);
   assign order_finished = rotate_down(finished_request, pointer);
   assign order_head = rotate_down(head_request, pointer);
   assign order_tail = rotate_down(tail_request, pointer);
-  // Tile 7 sends a message in every wave at full rate, so its FINISHED row takes the first
-  // lane and its pick is never the one dropped; a cycle in which it waits ends as a dealer stall.
-  logic [7:0] order_seven;
-
-  assign order_seven = rotate_down(8'h80, pointer);
   assign first_finished = finished_request[7] ? order_seven : lowest(order_finished);
   assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
   assign first_head = lowest(order_head);
