@@ -409,7 +409,11 @@ Each tile's result port feeds a two-entry input buffer in the collector. ``res_r
 registered, and is 1 for the next cycle while the buffer will keep a free entry after the
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
 grants up to three messages a cycle, round-robin from the tile after the last one granted:
-at most two FINISHED rows, one HEAD and one TAIL. Granted messages wait one cycle in a
+at most two FINISHED rows, one HEAD and one TAIL. Tile 7's message goes first. Its FINISHED
+row takes the first row lane, and where four messages are picked, the one left out is the
+last in round-robin order other than tile 7's. With eight tiles, tile 7 sends a HEAD or the
+row that ends in lane 7 in every wave, so at full rate each cycle in which its message
+waits becomes a dealer stall. Granted messages wait one cycle in a
 message register for each grant slot.
 
 Rows are measured against the oldest unwritten y word O, the lowest word of the job not
@@ -430,7 +434,7 @@ each needs one of the join admissions under deadlock freedom.
 buffer             entries  found by
 ================== ======== ========================================================
 input buffer       2 a tile FIFO order
-join buffer, tails 32       searched by tag (row mod 128), written by the TAIL slot
+join buffer, tails 36       searched by tag (row mod 128), written by the TAIL slot
 join buffer, heads 8        searched by tag (row mod 128), written by the HEAD slot
 join queue         5        FIFO order
 pending-pair       64       indexed by y word mod 64, written by both row slots
@@ -495,12 +499,14 @@ span. In the join buffer the collector keeps them in this form:
   closed and only for a message within the span. It searches the tail part on the HEAD
   slot's port and the head part on the TAIL slot's port, each while that port carries no
   message, and holds the answer until that message is granted.
-* Other HEADs are admitted while at least four entries of the head part will be free,
-  and other TAILs likewise in the tail part, which they thus fill to 30 of its 32 entries
-  (the HEADs fill 6 of 8). A part takes at most one new entry a cycle,
-  so at most two of its entries are owed to messages already granted (one in the message
-  register and one granted in the present cycle), which leaves two entries for the rows
-  of O, one for each row.
+* Other HEADs are admitted while at least three entries of the head part will be free
+  once a message granted in the present cycle has taken its entry, and other TAILs
+  likewise in the tail part, which they thus fill to 34 of its 36 entries (the HEADs fill
+  6 of 8). A part takes at most one new entry a cycle, so the entries owed are one for
+  the grant of the present cycle, where there is one, and one for a grant in the next
+  cycle, which leaves two entries for the rows of O, one for each row. The limit is
+  registered, so it is set from the free count after the present cycle's stores and from
+  whether the arbiter granted a message of that kind in the present cycle.
 
 The oldest row not yet received, R, reaches the heads of its tiles' input buffers,
 because tiles send in row order and every older row has been taken. Its word is O,
@@ -509,12 +515,16 @@ without admission. R's word is within the span, its first part takes a kept entr
 none, and its other part needs none, so R is received and, by induction, every row is.
 If R lies two windows ahead of the drain, every word of the two windows before it is
 written, so the drain reaches R's word without waiting for a row and R is then admitted.
+Tile 7's priority cannot hold R back for ever, because tile 7 sends its rows in order and
+each must lie within the span from O. Once tile 7's head message lies beyond the span, it
+waits and R is granted.
 While a part is closed, its HEADs or TAILs are admitted at about the probe's rate, so a
 case beyond the sizes below is slowed, not stopped.
 
 The chain model, brought up to the indexed pending-pair buffer, the span rule and the
 tagged join buffer before their RTL, passes in all three of its configurations and reports
-every seeded fault (see protocol models). It found these rules:
+every seeded fault (see protocol models). It arbitrates round-robin alone, so the priority
+of tile 7 rests on the argument above. It found these rules:
 
 * Two entries must be kept for O, not one. Both rows of O can be two-run rows. With one
   kept entry, the TAIL of row 2O+1 takes it, and the HEAD and TAIL of row 2O, shown in
@@ -572,12 +582,19 @@ a word. The locked bench runs also pass with a span of 32 words (collector run 0
 none of them reaches this bound.
 
 The tail normally arrives first, by up to 7h = 28 cycles, and at most one join opens a
-wave, so at full rate at most 28 tails wait. The tail part holds 28 + 4 = 32 entries, the
-four above the bound being the ones owed to grants in flight and kept for O. A HEAD waits
-only while its tail's tile lags, up to 22 waves, and the head part of 8 entries takes a lag
-of four waves at full rate. A longer lag, or more tails than 28, closes that part, and its
-messages then pass on the probe or as rows of O. The collector asserts that neither part
-takes an entry when it has none free.
+wave, so at full rate at most 28 tails wait while the chain keeps pace. Rows of four to
+nine nonzeros hold a join in about 85% of waves, and their HEADs trail further, because the
+tiles that pass the head carries also wait for free contexts. With the tail part unbounded,
+such rows kept 25 tails waiting on average and up to 40 (throughput run 01). A closed tail
+part holds TAILs back at the input buffers, so their HEADs arrive first, fill the head part
+and close it too. Tile 7 sends a message in every wave, either a HEAD or the row ending in
+lane 7, so every cycle in which its message waits ends as a dealer stall. The tail part
+therefore holds 36 entries, at which rows of four to nine run within 0.1% of the rate of an
+unbounded part, and two of them are kept for O. A HEAD waits only while its tail's tile
+lags, up to 22 waves, and the head part of 8 entries takes a lag of four waves at full rate.
+A longer lag, or more tails than 34, closes that part, and its messages then pass on the
+probe or as rows of O. The collector asserts that neither part takes an entry when it has
+none free.
 
 The workload and ``windows`` runs keep their full figures with 24 entries in the tail
 part, and the workload falls to 5,268 nonzeros per thousand cycles with 16 (collector run
