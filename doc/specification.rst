@@ -409,11 +409,7 @@ Each tile's result port feeds a two-entry input buffer in the collector. ``res_r
 registered, and is 1 for the next cycle while the buffer will keep a free entry after the
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
 grants up to three messages a cycle, round-robin from the tile after the last one granted:
-at most two FINISHED rows, one HEAD and one TAIL. Tile 7's message goes first. Its FINISHED
-row takes the first row lane, and where four messages are picked, the one left out is the
-last in round-robin order other than tile 7's. With eight tiles, tile 7 sends a HEAD or the
-row that ends in lane 7 in every wave, so at full rate each cycle in which its message
-waits becomes a dealer stall. Granted messages wait one cycle in a
+at most two FINISHED rows, one HEAD and one TAIL. Granted messages wait one cycle in a
 message register for each grant slot.
 
 Rows are measured against the oldest unwritten y word O, the lowest word of the job not
@@ -515,16 +511,12 @@ without admission. R's word is within the span, its first part takes a kept entr
 none, and its other part needs none, so R is received and, by induction, every row is.
 If R lies two windows ahead of the drain, every word of the two windows before it is
 written, so the drain reaches R's word without waiting for a row and R is then admitted.
-Tile 7's priority cannot hold R back for ever, because tile 7 sends its rows in order and
-each must lie within the span from O. Once tile 7's head message lies beyond the span, it
-waits and R is granted.
 While a part is closed, its HEADs or TAILs are admitted at about the probe's rate, so a
 case beyond the sizes below is slowed, not stopped.
 
 The chain model, brought up to the indexed pending-pair buffer, the span rule and the
 tagged join buffer before their RTL, passes in all three of its configurations and reports
-every seeded fault (see protocol models). It arbitrates round-robin alone, so the priority
-of tile 7 rests on the argument above. It found these rules:
+every seeded fault (see protocol models). It found these rules:
 
 * Two entries must be kept for O, not one. Both rows of O can be two-run rows. With one
   kept entry, the TAIL of row 2O+1 takes it, and the HEAD and TAIL of row 2O, shown in

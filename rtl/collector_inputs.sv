@@ -240,28 +240,23 @@ module collector_inputs #(
   logic [7:0] order_kept;
   logic [2:0] last_place;
   logic [2:0] pick_count;
-  logic [7:0] order_seven;
 
-  // tile 7 sends a message in every wave at full rate, and a cycle in which it waits ends as a
-  // dealer stall, so its FINISHED row takes the first lane and its pick is never dropped
-  assign order_seven = rotate_down(8'h80, pointer);
   assign order_finished = rotate_down(finished_request, pointer);
   assign order_head = rotate_down(head_request, pointer);
   assign order_tail = rotate_down(tail_request, pointer);
-  assign first_finished = finished_request[7] ? order_seven : lowest(order_finished);
+  assign first_finished = lowest(order_finished);
   assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
   assign first_head = lowest(order_head);
   assign first_tail = lowest(order_tail);
   assign order_picks = first_finished | second_finished | first_head | first_tail;
   assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
 
-  // the last pick in order other than tile 7's is dropped from four, and the pointer moves
-  // past the last one kept
+  // the fourth pick in order is dropped, and the pointer moves past the last one kept
   always_comb begin
     order_last = '0;
     last_place = '0;
     for (int i = 0; i < 8; i++) begin
-      if (order_picks[i] && !order_seven[i]) begin
+      if (order_picks[i]) begin
         order_last = 8'd1 << i;
       end
     end
