@@ -149,3 +149,13 @@ Result
 Neither mix meets 7,600 over the job. Mix A reaches 7,592 with candidates 1, 3 and 4
 (7,660 over the y beats) for 310 cells more than release 1.4, and misses by the tiles'
 contexts. Mix B stays at 7,030 on every candidate, a miss caused by the tiles' contexts alone.
+
+Choice
+------
+
+Candidates 1 and 3 are taken into the RTL of the next layout: 7,557 on mix A, 7,030 on B and
+7,673 on W. Candidate 4 was taken out again, since its gain of 35 on mix A does not reach
+7,600 and the chain model, which proves the collector's deadlock rules, does not arbitrate
+with a priority. Both mixes stand as listed misses of ``make throughput``
+(``tests/throughput/misses.txt``), which passes while they fail as listed, and ``make ci``
+runs it.
