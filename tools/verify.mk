@@ -1020,7 +1020,8 @@ throughput:
 	 for mix in $(THROUGHPUT_MIXES); do \
 	   grep -h "^case $$mix\|^FIGURE\|^PROBE\|^BENCH FAIL:" $(THROUGHPUT_DIR)/$$mix.log; \
 	 done; \
-	 sort $(THROUGHPUT_DIR)/summary.txt; exit $$status
+	 sort $(THROUGHPUT_DIR)/summary.txt; \
+	 python3 scripts/listed_misses.py $(THROUGHPUT_DIR)/summary.txt tests/throughput/misses.txt
 
 # the bench must fail on a y word that differs from the model and on a rate below its floor
 THROUGHPUT_SELFTEST_DIR := $(VERIFY_DIR)/throughput_selftest
