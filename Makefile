@@ -94,7 +94,7 @@ early-ci: tile-place top-synth
 	signoff run signoff/spmv_tile.toml --early build/spmv_tile/placed.def --out build/ci/tile-early
 	signoff run signoff/spmv_cluster.toml --early build/spmv_cluster/synth.v --out build/ci/cluster-early
 
-ci: model-test unit port-defects mutant-kills sram-derate-check function-ci tile-function-ci tile-place tile-check tile-equiv early-ci
+ci: model-test unit port-defects throughput mutant-kills sram-derate-check function-ci tile-function-ci tile-place tile-check tile-equiv early-ci
 	@echo "ci: all steps passed"
 
 # every level from a clean checkout to GDS, then the sign-off runs and the project's own checks
