@@ -114,12 +114,12 @@ which completes.
 ================= ====================================== ========================================
 case              release 1.4 RTL                        mended RTL
 ================= ====================================== ========================================
-1A lead           47 beats                               to be run (limit 32)
-1B 17 W ahead     hangs, 16 of 75 AW beats               to be run (job ends)
-2 STATUS read     0x00 at the DONE edge                  to be run (BUSY or DONE)
-2 START           taken at the DONE edge                 to be run (ignored, DONE set)
-3 START in reset  STATUS 0x00, no ABORT, no ``cfg_irq``  to be run (ignored or aborted)
-4A, 4B            STATUS 0x02, IRQ_STATUS 0x1            to be run (0x06 and 0x3)
+1A lead           47 beats                               32 beats at most
+1B 17 W ahead     hangs, 16 of 75 AW beats               every AW issued, job ends
+2 STATUS read     0x00 at the DONE edge                  BUSY at the DONE edge, then DONE
+2 START           taken at the DONE edge                 ignored, DONE set
+3 START in reset  STATUS 0x00, no ABORT, no ``cfg_irq``  ABORT, IRQ_STATUS 0x1, ``cfg_irq``
+4A, 4B            STATUS 0x02, IRQ_STATUS 0x1            0x06 and 0x3
 ================= ====================================== ========================================
 
 Run times
@@ -149,8 +149,17 @@ ignored: STATUS 00000002``).
 Not checked
 -----------
 
-The runs on the mended RTL and on its final netlists are still to be run. Their listed misses
-must then be taken off the lists. The AW lead check is active only in the lead and w_first
-runs. The sweeps' own coverage checks (a START at the DONE edge and a cycle before it, and
-reads that see both BUSY and DONE) were not shown failing on a bad input. The port bench does
-not compare y with the reference model.
+The runs were repeated on the mended RTL of release 1.5 (commit e2e0248 and later): all 13
+passed, ``make unit`` gave 56 of 57 with the collector's listed ``late`` run and ``make
+port-defects`` 6 of 6, and the 13 runs left the lists of misses. In the port bench's sweep of
+a core reset around START, a reset that the bench asserts 6 or more of its core cycles
+before the cycle in which it sees ``cfg_axi_bvalid`` leaves the START ignored, and any later
+one ends the job as aborted. The bench sees ``cfg_axi_bvalid`` one edge after the edge that
+raises it, so a START is aborted when its ``cfg_axi_bvalid`` rises fewer than 4 ``core_clk``
+cycles after the first edge that samples the reset, as the interface now states. The runs
+on the final netlists are part of the closing run of release 1.5 (verify run 22).
+
+The AW lead check is active only in the lead and w_first runs. The sweeps' own coverage
+checks (a START at the DONE edge and a cycle before it, and reads that see both BUSY and DONE)
+were not shown failing on a bad input. The port bench does not compare y with the reference
+model.
