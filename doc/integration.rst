@@ -226,7 +226,7 @@ chains. The gate's enable is tied low and its test enable is ``test_mode``, so t
 flops shift and capture in test and never clock in function. The tile holds 16 groups on
 a 4 by 4 grid. The top's groups are placed so that every standard cell lies within 50 um
 (Manhattan) of a group whose flops are on its own clock, so their count follows the
-netlist (60 in release 1.2, seven of them on ``cfg_clk``). Release 1.4 uses no spare. The
+netlist (60 in release 1.2, seven of them on ``cfg_clk``). Release 1.5 uses no spare. The
 table below, generated from the final layouts, lists every group with its place and
 cells.
 
@@ -241,12 +241,12 @@ Error interrupt
 ---------------
 
 Release 1.3 added an error interrupt to the top as a metal-only change on the base layers of
-release 1.2. Release 1.4 holds it in the RTL of the configuration registers, as ordinary
+release 1.2. Releases 1.4 and 1.5 hold it in the RTL of the configuration registers, as ordinary
 registers behind the clock gates that synthesis inserts, with the same register map, pin
 and budget.
 
 ============ === ========================== ===========================================
-register     bit release 1.2                releases 1.3 and 1.4
+register     bit release 1.2                releases 1.3 to 1.5
 ============ === ========================== ===========================================
 IRQ_ENABLE   0   DONE interrupt enable      unchanged
 IRQ_ENABLE   1   reads 0, writes ignored    ERROR interrupt enable
@@ -255,7 +255,10 @@ IRQ_STATUS   1   reads 0, writes ignored    ERROR, W1C
 ============ === ========================== ===========================================
 
 ERROR is set in the ``cfg_clk`` cycle in which STATUS.COLUMN_ERROR or
-STATUS.RESPONSE_ERROR rises from 0 to 1. It is cleared by writing 1 and by ``cfg_rst_n``,
+STATUS.RESPONSE_ERROR rises from 0 to 1. In release 1.5 every error of a running job sets
+its STATUS bit, so an error that comes after software cleared the bit, or after a
+``cfg_rst_n`` reset, sets the bit and ERROR again, where releases 1.3 and 1.4 reported only
+the first error of each kind in a job. ERROR is cleared by writing 1 and by ``cfg_rst_n``,
 but not by START, and a set wins over a clear in the same cycle. The interface
 document's register map gives the whole definition, and it bounds the delay from each
 kind of error to ``cfg_irq``.
@@ -270,7 +273,7 @@ well.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off folder of release 1.4, ``build/handoff/``, from the
+``make handoff`` builds the hand-off folder of release 1.5, ``build/handoff/``, from the
 committed sources and the final databases. The routed databases of both levels are part of
 it, because the next metal-only change starts from them. It runs the flow of both levels as
 far as their sources require (nothing, when the final databases are current), the generated
@@ -287,7 +290,7 @@ folder or file               contents
 ============================ ==================================================================
 ``spmv_cluster/``,           ``LEVEL.odb``: the routed database of the final stage in the
 ``spmv_tile/``               router's own database format (OpenDB, schema revision 0.139). It
-                             holds the base layers of release 1.4, which in the tile are
+                             holds the base layers of release 1.5, which in the tile are
                              those of release 1.2, and is the start of the next metal-only
                              change.
 \                            ``LEVEL.gds``: the top with the eight tiles' layout merged in, and
@@ -308,7 +311,7 @@ folder or file               contents
 ``power/LOAD/``              ``power.rpt``, the activity file and ``run.txt`` (the bench run,
                              its time window and commit) of the full, partial and idle loads,
                              run on the top that is handed off
-``base/``                    the committed digests of release 1.4's base layers, and the
+``base/``                    the committed digests of release 1.5's base layers, and the
                              digests of its GDS layers where they are committed
 ``changed_layers.txt``       a metal-only change only: the layers that it alters
 ``doc/``                     these notes and their generated tables
