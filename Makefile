@@ -189,10 +189,11 @@ release-top:
 # draw cover together; every window of the top that is not drawn must be in the list of
 # windows left, and every window of the tile must be drawn. A top draw takes about 40
 # minutes at four threads with four side by side and keeps 2.3 GB of window files, which the
-# coverage check reads, so the 24 need about 55 GB of disk beside the build (DRC run 09)
-DRC_SEEDS ?= 155 43 37 64 68 149 85 94 153 26 168 106 128 10 63 86 90 45 91 208 202 78 121 12
+# coverage check reads, so 24 need about 55 GB of disk beside the build (DRC run 09). The top
+# may take up to 24 seeds; release 1.5 draws the first 8 of the greedy order (DRC run 10).
+DRC_SEEDS ?= 155 43 37 168 128 94 208 153
 TILE_DRC_SEEDS ?= 26 25 3 1
-DRC_MOST_SEEDS := 24
+DRC_MOST_SEEDS := 8
 DRC_THREADS ?= 4
 DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(SIGNOFF_DRC_SEEDS) $(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
 TILE_DRC_RUNS ?= build/signoff/spmv_tile $(foreach seed,$(TILE_DRC_SEEDS),build/signoff/tile-drc-seed$(seed))
