@@ -50,11 +50,30 @@ clock         func       shift     source
 ``cfg_clk``   2.352 ns   10 ns     the chip divider's half-rate output of the same source
 ============= ========== ========= =======================================================
 
-``cfg_clk`` must have its rising edges on every second rising edge of ``core_clk``, with
-the skew between the two at the block's pins kept within the chip's budget for one
-synchronous clock tree. The block times the two as one family and has no synchronizer
-between them, so they must not be driven from unrelated sources. Uncertainty in the
-block's constraints is 30 ps for setup and 8 ps for hold in both modes.
+``cfg_clk`` must have its rising edges on every second rising edge of ``core_clk``. The
+block times the two as one family from coincident edges at its pins and has no
+synchronizer between them, so they must not be driven from unrelated sources. Uncertainty
+in the block's constraints is 30 ps for setup and 8 ps for hold in both modes.
+
+The skew between the two pins comes out of the slack of the paths between the clocks. A
+``core_clk`` edge that arrives later than its ``cfg_clk`` edge takes hold slack from the
+paths from ``cfg_clk`` to ``core_clk`` and setup slack from those back, and a later
+``cfg_clk`` edge the reverse. The worst slacks in function mode, flat with the tiles in
+place, are these (flat run 11, the closing run of release 1.5):
+
+====================== ============ ============ ============ ============
+paths                  setup at SS  setup at FF  hold at SS   hold at FF
+====================== ============ ============ ============ ============
+``cfg_clk`` to         +170.9 ps    +707.2 ps    +243.2 ps    +70.6 ps
+``core_clk``
+``core_clk`` to        +368.6 ps    +722.1 ps    +370.5 ps    +219.3 ps
+``cfg_clk``
+====================== ============ ============ ============ ============
+
+The block therefore tolerates ``core_clk`` up to 70 ps later than ``cfg_clk`` at its pins,
+limited by hold at FF into the job capture registers, and ``cfg_clk`` up to 170 ps later
+than ``core_clk``, limited by setup at SS into the job counters. These figures are on top
+of the uncertainty above. Shift mode gives the same hold slacks and more setup slack.
 
 Port timing budgets
 -------------------
