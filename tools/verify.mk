@@ -534,11 +534,12 @@ flat-session-%:
 # a tile SPEF with half of its nets left out, a tile SPEF without one net that a register
 # drives, a top SPEF without the net of an input port that is read, a core clock period cut
 # to 1,000 ps, a tile in which a buffer that drives a pin is renamed as a spare and its
-# net left out, beside a spare group with open outputs at each level that must pass, and a
-# change table that names an instance not in the netlist. Each case is a session with one
+# net left out, beside a spare group with open outputs at each level that must pass, a
+# change table that names an instance not in the netlist, and no path from cfg_clk to
+# core_clk. Each case is a session with one
 # thread of about 10 GB; make -j 2 runs two side by side.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
-FLAT_SELFTEST_CASES ?= missing half_spef one_net port_net period_cut spare_wired change_table
+FLAT_SELFTEST_CASES ?= missing half_spef one_net port_net period_cut no_crossing spare_wired change_table
 FLAT_SELFTEST_CHANGE_CELLS ?= tests/cases/eco_table/cells.csv
 
 # for each case: the commands that write its inputs, the session's settings, and the text
@@ -575,6 +576,12 @@ flat_case_session_period_cut = FLAT_SDC=$(FLAT_SELFTEST_DIR)/period_cut/constrai
 flat_case_failure_period_cut = setup slack
 
 # the copies' netlists are written ahead of their SPEF, which must not be older
+flat_case_inputs_no_crossing = \
+  { cat $(FLAT_SDC); echo 'set_false_path -from [get_clocks cfg_clk] -to [get_clocks core_clk]'; } \
+   > $(FLAT_SELFTEST_DIR)/no_crossing/constraints.sdc
+flat_case_session_no_crossing = FLAT_SDC=$(FLAT_SELFTEST_DIR)/no_crossing/constraints.sdc
+flat_case_failure_no_crossing = no setup path from cfg_clk to core_clk
+
 flat_case_inputs_spare_wired = \
   python3 scripts/spare_copy.py $(FLAT_TILE_NETLIST) $(call flat_spef,$(FLAT_TILE_SPEF),slow) --module spmv_tile \
    --netlist-out $(FLAT_SELFTEST_DIR)/spare_wired/tile.v --spef-out $(FLAT_SELFTEST_DIR)/spare_wired/tile_slow.spef \
