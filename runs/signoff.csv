@@ -3,19 +3,19 @@ spmv_cluster,bench_activity_from_ns,903
 spmv_cluster,bench_activity_to_ns,10605
 spmv_cluster,bench_cycles,8688
 spmv_cluster,bench_nnz_per_kcycle,7751
-spmv_cluster,cell_area_um2,11652.9
+spmv_cluster,cell_area_um2,11797.4
 spmv_cluster,core_area_um2,90437.8
 spmv_cluster,die_area_um2,151129
 spmv_cluster,excepted_endpoints,8
 spmv_cluster,exceptions,6
-spmv_cluster,hold_slack_ns,0.009876
+spmv_cluster,hold_slack_ns,0.005416
 spmv_cluster,max_delays_ns,11.176
 spmv_cluster,period_ns,1.176
-spmv_cluster,power_mw,214.613
-spmv_cluster,setup_slack_ns,0.033526
-spmv_cluster,synth_cells,40841
-spmv_cluster,timed_endpoints,58336
-spmv_cluster,wire_length_um,1.01371e+06
+spmv_cluster,power_mw,215.05
+spmv_cluster,setup_slack_ns,0.025969
+spmv_cluster,synth_cells,41242
+spmv_cluster,timed_endpoints,58983
+spmv_cluster,wire_length_um,1.00491e+06
 spmv_cluster_irq,bench_activity_from_ns,903
 spmv_cluster_irq,bench_activity_to_ns,10605
 spmv_cluster_irq,bench_cycles,8688
