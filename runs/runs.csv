@@ -99,5 +99,11 @@ drc_08,2026-12-26,spmv_cluster,drc,,,,,0,,"closing run of 1.4: sign-off draw and
 drc_07,2026-12-26,spmv_cluster,drc,,,,,,,"previews on release 1.3's GDS: top no seed and seeds 1-121 (not the 200 planned), tile seeds 1-60; greedy 24 top seeds reach 1441 of 1564 (92.1%, 80% at 14) and 4 tile seeds all 77; 123 windows left listed (90 over a tile); the same seeds on release 1.4's GDS keep 282-292 of 313 windows; no full draw run"
 release_05,2026-12-26,spmv_cluster,release,33.5,0,9.9,0,0,11652.9,"release bars on the closing build of 1.4: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF PASS 30 passed; hand-off 48 files 1058.0 MB at 64fd0ce, base release 1.4"
 drc_09,2026-12-26,spmv_cluster,drc,,,,,0,,"release 1.4 closing GDS: 220 top previews; greedy 24 seeds after the sign-off draw and seed 1 reach 1465 of 1564 top windows (93.7%), tile 4 seeds 77 of 77, no marker; 99 windows listed; disk filled in round 5, 4 draws redone"
-bench_05,2026-12-27,spmv_cluster,unit and port bench,,,,,,,"port defects of release 1.4: 7 new unit runs and 6 port runs all fail on its RTL as listed misses (AW lead 42 and 47 beats, hang with 16 of 75 AW beats after 17 W beats ahead, STATUS 0x00 and a START taken at the DONE edge, START lost 4 or 5 core cycles after a core reset, STATUS 0x02 and IRQ_STATUS 0x1 after a later column error); same lines on the synthesized netlists; port runs 2.1 s on RTL and 20.6 s on netlists at four threads; mended RTL to be run"
+bench_05,2026-12-27,spmv_cluster,unit and port bench,,,,,,,"port defects of release 1.4: 7 new unit runs and 6 port runs all fail on its RTL as listed misses (AW lead 42 and 47 beats, hang with 16 of 75 AW beats after 17 W beats ahead, STATUS 0x00 and a START taken at the DONE edge, START lost 4 or 5 core cycles after a core reset, STATUS 0x02 and IRQ_STATUS 0x1 after a later column error); same lines on the synthesized netlists; port runs 2.1 s on RTL and 20.6 s on netlists at four threads; all 13 pass on the mended RTL of 1.5 and the 6 port runs on its final netlists (verify run 22)"
 throughput_01,2026-12-27,spmv_cluster,rtl bench,,,,,,,"make throughput over the job on rows of 4 to 9 (A), A with one row in twenty of 48 or 49 (B) and the workload mix (W): release 1.4 6881/7030/7673; exact owed count 7395; second TAIL slot 7243 (+2649 cells, taken out); tail part of 36 7557 (+429 cells); tile 7 first 7592/7030/7673 at 41157 cells against 40847; B held by tile contexts; locked bench and unit runs pass"
+base_04,2026-12-27,spmv_cluster,base digests,,,,,,,"base and layer digests of release 1.5 from a fresh clone of 0d53d37 (325,724 instances, 413,173 placements); the tile matches release 1.4's digests and GDS, the top differs as a new netlist must"
+tile_18,2026-12-27,spmv_tile,signoff,37.4,0,10.4,0,0,5005.3,"closing run of 1.5 at 027a0ac: SIGNOFF PASS 27 passed; size 24,154 of 34,500; figures and GDS equal release 1.4's; digests of release 1.5 match"
+top_23,2026-12-27,spmv_cluster,signoff,26.0,0,5.4,0,0,11797.4,"closing run of 1.5 at 027a0ac: SIGNOFF OPEN 28 passed, open size (41,208 of 27,000, pending); hold 9.9 func and 5.4 shift at FF; IR 1.46%; 61 spare groups; 87,881 cells placed"
+flat_11,2026-12-27,spmv_cluster,flat timing,26.0,0,5.4,,,,"closing run of 1.5: func and shift at SS and FF pass; between the clocks setup +170.9 SS and hold +70.6 FF (cfg to core), +368.6 and +219.3 (core to cfg); tolerated pin skew 70 ps core late, 170 ps cfg late"
+power_11,2026-12-27,spmv_cluster,power,,,,,,,"closing run of 1.5 flat power: idle 2.8% and two tiles 29.4% of 98.0 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW"
+verify_22,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.5: unit 57 of 57, port bench 6 of 6 on the final netlists, 6 mutant proofs, 7 kills, both equivalences, SLVT 11.6%/4.6%, gated 100.0%/99.0%, 20 chains shifted, reach 20.9/22.4/43.3 um, digests of 1.5 match, ECO table selftest, SRAM derate checks"
