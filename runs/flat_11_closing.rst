@@ -40,5 +40,10 @@ both modes end at ``scan_out[16]``, a port whose budget counts from ``core_clk``
 
 The worst setup path of the cluster at SS is now inside the feeder's read master, 7.5 ps
 below release 1.4's, and the worst hold in shift mode is the scan path into a spare flop,
-4.5 ps below. The new check was not run on a netlist without paths between the clocks, so
-its failure on a missing direction was not seen.
+4.5 ps below. The new check was shown failing once on the same build with constraints that add a
+false path from ``cfg_clk`` to ``core_clk`` (``make flat-selftest-case-no_crossing``, a
+case of the flat timing selftest)::
+
+  flat: FAIL no setup path from cfg_clk to core_clk
+  flat: FAIL no hold path from cfg_clk to core_clk
+  flat: func SS: FAIL, 2 faults, 1631 s
