@@ -107,3 +107,5 @@ top_23,2026-12-27,spmv_cluster,signoff,26.0,0,5.4,0,0,11797.4,"closing run of 1.
 flat_11,2026-12-27,spmv_cluster,flat timing,26.0,0,5.4,,,,"closing run of 1.5: func and shift at SS and FF pass; between the clocks setup +170.9 SS and hold +70.6 FF (cfg to core), +368.6 and +219.3 (core to cfg); tolerated pin skew 70 ps core late, 170 ps cfg late"
 power_11,2026-12-27,spmv_cluster,power,,,,,,,"closing run of 1.5 flat power: idle 2.8% and two tiles 29.4% of 98.0 mW (cells and clock tree); SRAMs 40.4/12.1/2.3 mW"
 verify_22,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.5: unit 57 of 57, port bench 6 of 6 on the final netlists, 6 mutant proofs, 7 kills, both equivalences, SLVT 11.6%/4.6%, gated 100.0%/99.0%, 20 chains shifted, reach 20.9/22.4/43.3 um, digests of 1.5 match, ECO table selftest, SRAM derate checks"
+release_06,2026-12-27,spmv_cluster,release,26.0,0,5.4,0,0,11797.4,"release bars on the closing build of 1.5: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF FAIL 29 passed, failed size (41,208 of 27,000); hand-off 48 files 1056.5 MB at a19ed30, base release 1.5"
+drc_10,2026-12-27,spmv_cluster,drc,,,,,0,,"release 1.5 closing GDS f4fae4d6a431: 61 previews; seeds 155 and 43 drawn after the sign-off draw and seed 1: 678 of 1564 top windows (43.4%), below the 80% goal (13 seeds needed), 886 listed; tile 4 seeds 77 of 77 again; no marker"
