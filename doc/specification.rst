@@ -782,10 +782,13 @@ reset                            outcome
                                  running job is aborted. The NoC AXI4 ports go idle
                                  (``rd_axi_arvalid``, ``wr_axi_awvalid``,
                                  ``wr_axi_wvalid`` low, ``rd_axi_rready`` and
-                                 ``wr_axi_bready`` low). If a job was busy, the cfg
-                                 domain sets STATUS.ABORT and IRQ_STATUS bit 0 when it
-                                 sees the core reset. STATUS.DONE is not set by an
-                                 abort. Configuration registers keep their values.
+                                 ``wr_axi_bready`` low). If a job was accepted or busy
+                                 and had not set DONE, the cfg domain sets STATUS.ABORT
+                                 and IRQ_STATUS bit 0 at the first edge that sees the
+                                 core hold it neither busy nor done, which also covers
+                                 a START accepted just before the reset reached the
+                                 core. STATUS.DONE is not set by an abort.
+                                 Configuration registers keep their values.
 ``cfg_rst_n`` alone              Configuration registers, STATUS bits 1 to 4 and
                                  IRQ_STATUS take their reset values and the AXI4-Lite
                                  port goes idle. BUSY and the counters follow the core.
