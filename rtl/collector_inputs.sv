@@ -194,13 +194,12 @@ module collector_inputs #(
     end
   end
 
-  // round-robin pick of up to three, in order from the tile after the last one granted
-  logic [2:0] pointer;
+  // Up to three picks, from tile 7 down. A higher tile's message comes from an older wave,
+  // because the dealer skews lane j by j x h cycles, and tile 7 sends in nearly every wave.
   logic [7:0] pick_finished_0;
   logic [7:0] pick_finished_1;
   logic [7:0] pick_head;
   logic [7:0] pick_tail;
-  logic [2:0] pointer_next;
   logic [7:0] finished_request;
   logic [7:0] head_request;
   logic [7:0] tail_request;
@@ -215,13 +214,11 @@ module collector_inputs #(
     end
   end
 
-  // bit i of a rotated vector is the tile i places after the pointer
-  function automatic logic [7:0] rotate_down(input logic [7:0] value, input logic [2:0] by);
-    rotate_down = 8'({value, value} >> by);
-  endfunction
-
-  function automatic logic [7:0] rotate_up(input logic [7:0] value, input logic [2:0] by);
-    rotate_up = 8'(({value, value} << by) >> 8);
+  // bit i of an ordered vector is tile 7 - i
+  function automatic logic [7:0] reverse(input logic [7:0] value);
+    for (int i = 0; i < 8; i++) begin
+      reverse[i] = value[7-i];
+    end
   endfunction
 
   function automatic logic [7:0] lowest(input logic [7:0] value);
@@ -238,12 +235,11 @@ module collector_inputs #(
   logic [7:0] order_picks;
   logic [7:0] order_last;
   logic [7:0] order_kept;
-  logic [2:0] last_place;
   logic [2:0] pick_count;
 
-  assign order_finished = rotate_down(finished_request, pointer);
-  assign order_head = rotate_down(head_request, pointer);
-  assign order_tail = rotate_down(tail_request, pointer);
+  assign order_finished = reverse(finished_request);
+  assign order_head = reverse(head_request);
+  assign order_tail = reverse(tail_request);
   assign first_finished = lowest(order_finished);
   assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
   assign first_head = lowest(order_head);
@@ -251,40 +247,25 @@ module collector_inputs #(
   assign order_picks = first_finished | second_finished | first_head | first_tail;
   assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
 
-  // the fourth pick in order is dropped, and the pointer moves past the last one kept
+  // the fourth pick in order, from the lowest tile, is dropped
   always_comb begin
     order_last = '0;
-    last_place = '0;
     for (int i = 0; i < 8; i++) begin
       if (order_picks[i]) begin
         order_last = 8'd1 << i;
       end
     end
     order_kept = (pick_count == 3'd4) ? (order_picks & ~order_last) : order_picks;
-    for (int i = 0; i < 8; i++) begin
-      if (order_kept[i]) begin
-        last_place = 3'(i);
-      end
-    end
   end
 
-  assign pointer_next = (order_kept != 8'd0) ? pointer + last_place + 3'd1 : pointer;
-  assign pick_finished_0 = rotate_up(first_finished & order_kept, pointer);
-  assign pick_finished_1 = rotate_up(second_finished & order_kept, pointer);
-  assign pick_head = rotate_up(first_head & order_kept, pointer);
-  assign pick_tail = rotate_up(first_tail & order_kept, pointer);
+  assign pick_finished_0 = reverse(first_finished & order_kept);
+  assign pick_finished_1 = reverse(second_finished & order_kept);
+  assign pick_head = reverse(first_head & order_kept);
+  assign pick_tail = reverse(first_tail & order_kept);
 
   assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
   assign head_granted = |pick_head;
   assign tail_granted = |pick_tail;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pointer <= '0;
-    end else begin
-      pointer <= pointer_next;
-    end
-  end
 
   // accepted messages
   logic [1:0][11:0] finished_row_next;

@@ -61,7 +61,7 @@ module spmv_cluster (
 
   localparam int TILES = 8;
   // must equal the tile's own CONTEXTS, which the top never overrides
-  localparam int CONTEXTS = 27;
+  localparam int CONTEXTS = 32;
 
   // reset synchronizers
   logic core_rst_synced;

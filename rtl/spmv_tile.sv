@@ -1,5 +1,5 @@
 module spmv_tile #(
-  parameter int CONTEXTS = 27
+  parameter int CONTEXTS = 32
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

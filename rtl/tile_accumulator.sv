@@ -214,8 +214,8 @@ module tile_accumulator #(
   assign fold_load = (!fold_valid || fold_taken || final_merged) && fold_found;
 
   // The last fold of the oldest part, where that part has no carry to add, is made its final
-  // pass, which saves the pass that would add -0. A last fold chosen while its part is younger
-  // stays a fold, and the part's final pass adds -0.
+  // pass. A last fold chosen while its part is younger stays a fold, and the part's final pass
+  // then goes round the adder.
   logic head_merges;
 
   assign head_merges = !part_carry_in[head] && part_next[head] == part_phases[head] - 3'd1;
@@ -231,6 +231,8 @@ module tile_accumulator #(
   logic [3:0]             result_reserved;
   logic                   head_ready;
   logic                   final_plain;
+  logic                   final_carried;
+  logic                   final_passed;
   logic                   final_issue;
   logic                   final_to_result;
   logic                   carry_pop;
@@ -247,7 +249,12 @@ module tile_accumulator #(
   assign final_merged = fold_valid && fold_final && head_ready;
   assign final_issue = final_plain || final_merged;
   assign final_to_result = final_issue && part_dest[head] != DEST_LINK;
-  assign fold_taken = fold_valid && !fold_final && !final_plain;
+
+  // A final pass without a carry would add -0, so phase 0 goes round the adder instead, in
+  // the same number of cycles, and the adder takes a fold in that cycle.
+  assign final_carried = final_plain && part_carry_in[head];
+  assign final_passed = final_plain && !part_carry_in[head];
+  assign fold_taken = fold_valid && !fold_final && !final_carried;
   assign carry_pop = final_issue && part_carry_in[head] && !carry_empty;
   assign carry_push = link_valid && !(final_issue && part_carry_in[head] && carry_empty);
 
@@ -285,9 +292,9 @@ module tile_accumulator #(
                       : fold_writeback && writeback_context == head_context ? adder_sum
                       : context_value[head_context];
 
-  assign adder_valid = final_issue || fold_taken;
-  assign adder_a = final_plain ? (part_carry_in[head] ? carry_value : NEGATIVE_ZERO) : fold_sum_value;
-  assign adder_b = final_plain ? head_value : fold_phase_value;
+  assign adder_valid = final_carried || final_merged || fold_taken;
+  assign adder_a = final_carried ? carry_value : fold_sum_value;
+  assign adder_b = final_carried ? head_value : fold_phase_value;
 
   fp32_add u_adder (
     .clk(root_clk),
@@ -299,6 +306,47 @@ module tile_accumulator #(
     .out_valid(adder_out_valid),
     .sum(adder_sum)
   );
+
+  // phase 0 of a final pass without a carry, beside the adder
+  logic [2:0]        passed_valid;
+  logic [2:0][31:0]  passed_value;
+  logic [2:0]        passed_clk;
+  logic [31:0]       final_sum;
+
+  always_ff @(posedge root_clk) begin
+    if (reset) begin
+      passed_valid <= '0;
+    end else begin
+      passed_valid <= {passed_valid[1:0], final_passed};
+    end
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_passed
+    logic enable;
+
+    if (s == 0) begin : g_first
+      assign enable = final_passed;
+    end else begin : g_later
+      assign enable = passed_valid[s-1];
+    end
+
+    clock_gate u_gate (
+      .clk(root_clk),
+      .enable(enable | reset),
+      .test_enable(test_mode),
+      .gated_clk(passed_clk[s])
+    );
+
+    always_ff @(posedge passed_clk[s]) begin
+      if (s == 0) begin
+        passed_value[s] <= head_value;
+      end else begin
+        passed_value[s] <= passed_value[s-1];
+      end
+    end
+  end
+
+  assign final_sum = passed_valid[2] ? passed_value[2] : adder_sum;
 
   // adder tags
   logic [2:0]             tag_fold;
@@ -326,7 +374,7 @@ module tile_accumulator #(
 
   clock_gate u_tag_gate_0 (
     .clk(root_clk),
-    .enable(adder_valid | reset),
+    .enable(adder_valid | final_passed | reset),
     .test_enable(test_mode),
     .gated_clk(tag_clk[0])
   );
@@ -378,10 +426,10 @@ module tile_accumulator #(
     end
   end
 
-  // link output straight from the adder's last register
+  // link output from the adder's last register or the pass register beside it
   assign east_out_valid = tag_east[2];
   assign west_out_valid = tag_west[2];
-  assign link_out_value = adder_sum;
+  assign link_out_value = final_sum;
 
   // result port
   logic result_busy;
@@ -393,7 +441,7 @@ module tile_accumulator #(
     .rst_n(rst_n),
     .test_mode(test_mode),
     .push(tag_result[2]),
-    .push_value(adder_sum),
+    .push_value(final_sum),
     .push_row(tag_row[2]),
     .push_kind(tag_kind[2]),
     .res_valid(res_valid),
@@ -551,7 +599,8 @@ module tile_accumulator #(
       assert (!(issue && record_empty && !(new_part && record_part_end))) else $error("empty-row record inside a part");
       assert (!(fma_out_valid && fold_writeback && fma_out_context == tag_context[2])) else $error("two writes to one context");
       assert (!(issue && new_part && part_valid[tail])) else $error("part table overflow");
-      assert (adder_out_valid == (tag_fold[2] | tag_result[2] | tag_east[2] | tag_west[2])) else $error("adder tags out of step");
+      assert (adder_out_valid == (tag_fold[2] | ((tag_result[2] | tag_east[2] | tag_west[2]) & !passed_valid[2]))) else $error("adder tags out of step");
+      assert (!passed_valid[2] || tag_result[2] || tag_east[2] || tag_west[2]) else $error("passed final without a destination");
       assert (fma_out_valid == $past(fma_stage_valid[2], 2)) else $error("fma tags out of step");
       assert (!fma_out_valid || fma_out_context == $past(fma_stage_context[2], 2)) else $error("fma tags out of step");
     end
