@@ -1444,6 +1444,12 @@ module collector_span_tb;
         lag_tile = 7;
         lag_hold = 600;
         run_job(6000, 40'h64_0000);
+        // tile 3 held for its skew to tile 7, so both rows of each word finish in one cycle
+        shape = "aligned4";
+        lag_tile = 3;
+        lag_from = 100;
+        lag_hold = (7 - 3) * hop;
+        run_job(1024, 40'h65_0000);
         if (joins_in_one_cycle == 0 || words_in_one_cycle == 0) begin
           fail("no join or y word was completed by two messages admitted together");
         end
