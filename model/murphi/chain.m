@@ -106,7 +106,6 @@ type
     delay : array [lane_t] of array [0..LANES-1] of 0..MAX_SLOTS;
     credits : array [lane_t] of stream_count_t;
     tile : array [lane_t] of tile_t;
-    accept_pointer : lane_t;
     join : array [join_index_t] of result_t;
     join_adder : row_sum_t;
     pair : array [pair_index_t] of word_entry_t;
@@ -276,7 +275,6 @@ begin
     clear_result(s.tile[j].result);
     s.tile[j].ready := false;
   endfor;
-  s.accept_pointer := 0;
   for k : join_index_t do
     clear_result(s.join[k]);
   endfor;
@@ -704,8 +702,9 @@ begin
   for j : lane_t do
     n.tile[j].ready := false;
   endfor;
+  -- from the highest lane down, because a higher lane's result belongs to an older wave
   for k : 0..LANES-1 do
-    t := (s.accept_pointer + k) % LANES;
+    t := LANES - 1 - k;
     if s.tile[t].result.valid & !transfer[t] & granted < ACCEPTS then
       r := s.tile[t].result;
       if r.sum.row / 2 >= n.drained + 2 then
@@ -734,10 +733,6 @@ begin
       endif;
     endif;
   endfor;
-  -- the pointer moves only with a grant, so a stuck collector leaves the state unchanged
-  if granted > 0 then
-    n.accept_pointer := (s.accept_pointer + 1) % LANES;
-  endif;
 
   s := n;
   if s.drained = PAIRS then
