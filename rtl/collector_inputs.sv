@@ -194,8 +194,7 @@ module collector_inputs #(
     end
   end
 
-  // Up to three picks, from tile 7 down. A higher tile's message comes from an older wave,
-  // because the dealer skews lane j by j x h cycles, and tile 7 sends in nearly every wave.
+  // up to three picks: two FINISHED rows, one HEAD, one TAIL
   logic [7:0] pick_finished_0;
   logic [7:0] pick_finished_1;
   logic [7:0] pick_head;
@@ -214,54 +213,57 @@ module collector_inputs #(
     end
   end
 
-  // bit i of an ordered vector is tile 7 - i
-  function automatic logic [7:0] reverse(input logic [7:0] value);
-    for (int i = 0; i < 8; i++) begin
-      reverse[i] = value[7-i];
-    end
-  endfunction
+  // FINISHED rows oldest first. Every row granted lies within 128 rows of the oldest word's
+  // first row, so its distance from that row fits in seven bits.
+  logic [7:0][6:0] row_age;
+  logic [7:0][7:0] goes_before;
+  logic [7:0]      first_finished;
+  logic [7:0]      second_finished;
 
-  function automatic logic [7:0] lowest(input logic [7:0] value);
-    lowest = value & (~value + 8'd1);
-  endfunction
-
-  logic [7:0] order_finished;
-  logic [7:0] order_head;
-  logic [7:0] order_tail;
-  logic [7:0] first_finished;
-  logic [7:0] second_finished;
-  logic [7:0] first_head;
-  logic [7:0] first_tail;
-  logic [7:0] order_picks;
-  logic [7:0] order_last;
-  logic [7:0] order_kept;
-  logic [2:0] pick_count;
-
-  assign order_finished = reverse(finished_request);
-  assign order_head = reverse(head_request);
-  assign order_tail = reverse(tail_request);
-  assign first_finished = lowest(order_finished);
-  assign second_finished = (finished_lanes == 2'd2) ? lowest(order_finished & ~first_finished) : 8'd0;
-  assign first_head = lowest(order_head);
-  assign first_tail = lowest(order_tail);
-  assign order_picks = first_finished | second_finished | first_head | first_tail;
-  assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
-
-  // the fourth pick in order, from the lowest tile, is dropped
   always_comb begin
-    order_last = '0;
+    for (int t = 0; t < 8; t++) begin
+      row_age[t] = top_row[t][6:0] - {oldest_pair[5:0], 1'b0};
+    end
     for (int i = 0; i < 8; i++) begin
-      if (order_picks[i]) begin
-        order_last = 8'd1 << i;
+      for (int j = 0; j < 8; j++) begin
+        goes_before[i][j] = (i != j) && ((row_age[i] < row_age[j]) || ((row_age[i] == row_age[j]) && (i > j)));
       end
     end
-    order_kept = (pick_count == 3'd4) ? (order_picks & ~order_last) : order_picks;
+    for (int t = 0; t < 8; t++) begin
+      logic [3:0] ahead;
+      ahead = '0;
+      for (int j = 0; j < 8; j++) begin
+        ahead += 4'(finished_request[j] && goes_before[j][t]);
+      end
+      first_finished[t] = finished_request[t] && (ahead == 4'd0);
+      second_finished[t] = finished_request[t] && (ahead == 4'd1) && (finished_lanes == 2'd2);
+    end
   end
 
-  assign pick_finished_0 = reverse(first_finished & order_kept);
-  assign pick_finished_1 = reverse(second_finished & order_kept);
-  assign pick_head = reverse(first_head & order_kept);
-  assign pick_tail = reverse(first_tail & order_kept);
+  // HEADs and TAILs from tile 7 down, since the dealer skews lane j by j x h cycles and a
+  // higher tile's message thus comes from an older wave
+  function automatic logic [7:0] highest(input logic [7:0] value);
+    highest = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (value[i]) begin
+        highest = 8'd1 << i;
+      end
+    end
+  endfunction
+
+  logic [7:0] first_head;
+  logic [7:0] first_tail;
+  logic [2:0] pick_count;
+
+  assign first_head = highest(head_request);
+  assign first_tail = highest(tail_request);
+  assign pick_count = 3'(|first_finished) + 3'(|second_finished) + 3'(|first_head) + 3'(|first_tail);
+
+  // of four picks, the younger FINISHED row waits
+  assign pick_finished_0 = first_finished;
+  assign pick_finished_1 = (pick_count == 3'd4) ? 8'd0 : second_finished;
+  assign pick_head = first_head;
+  assign pick_tail = first_tail;
 
   assign grant = pick_finished_0 | pick_finished_1 | pick_head | pick_tail;
   assign head_granted = |pick_head;
