@@ -86,8 +86,9 @@ module collector_span_tb;
 
   // probes inside the collector
   // The y bank ports show which word is written or read in a cycle, and the message registers
-  // behind the arbiter show which messages were admitted, one cycle after their grant. These
-  // are the only internal names that the bench uses.
+  // behind the arbiter show which messages were admitted, one cycle after their grant. The
+  // arbiter's grants, input buffer heads and join thresholds show the choice in the grant cycle.
+  // These are the only internal names that the bench uses.
   localparam int ADMIT_DELAY = 1;
 
   logic             bank_clock [2];
@@ -101,6 +102,12 @@ module collector_span_tb;
   logic [11:0]      admit_head_row;
   logic             admit_tail;
   logic [11:0]      admit_tail_row;
+  logic [7:0]       buffer_grant;
+  logic [7:0]       buffer_valid;
+  logic [7:0][1:0]  buffer_kind;
+  logic [7:0][11:0] buffer_row;
+  logic             head_part_open;
+  logic             tail_part_open;
 
   assign bank_clock[0] = dut.u_ybanks.u_ybank_0.clk;
   assign bank_enable[0] = dut.u_ybanks.u_ybank_0.enable;
@@ -118,6 +125,12 @@ module collector_span_tb;
   assign admit_head_row = dut.head_row;
   assign admit_tail = dut.tail_valid;
   assign admit_tail_row = dut.tail_row;
+  assign buffer_grant = dut.u_inputs.grant;
+  assign buffer_valid = dut.u_inputs.top_valid;
+  assign buffer_kind = dut.u_inputs.top_kind;
+  assign buffer_row = dut.u_inputs.top_row;
+  assign head_part_open = dut.u_inputs.head_open;
+  assign tail_part_open = dut.u_inputs.tail_open;
 
   real half_period = 0.588;
 
@@ -907,6 +920,49 @@ module collector_span_tb;
     end
   end
 
+  // grant order
+  // A FINISHED row older than a granted one is eligible as well, since its window and span are
+  // no later and both share the row lanes. A HEAD or TAIL on a higher tile is held to the rule
+  // only when it is older and its join part is open, because a younger one can lie outside the
+  // window or span and a closed part takes only completing messages and those of the oldest word.
+  longint finished_competing = 0;
+  longint heads_competing = 0;
+  longint tails_competing = 0;
+
+  task automatic check_order(input logic [7:0] granted, input logic [7:0] shown, input logic [7:0][1:0] kind,
+                             input logic [7:0][11:0] tag, input bit head_open, input bit tail_open);
+    int row [8];
+    bit competing [4];
+    for (int t = 0; t < 8; t++) begin
+      row[t] = unwrap(tag[t], 2 * oldest_word);
+    end
+    competing = '{default: 1'b0};
+    for (int g = 0; g < 8; g++) begin
+      for (int w = 0; w < 8; w++) begin
+        if (granted[g] && shown[w] && !granted[w] && kind[w] == kind[g] && kind[g] != LINK) begin
+          competing[kind[g]] = 1'b1;
+          if (kind[g] == FINISHED && row[w] < row[g]) begin
+            fail($sformatf("cycle %0d: FINISHED row %0d granted from tile %0d while the older FINISHED row %0d waited at the head of tile %0d",
+              cycle - job_begin, row[g], g, row[w], w));
+          end
+          if (kind[g] != FINISHED && w > g && row[w] < row[g] && ((kind[g] == HEAD) ? head_open : tail_open)) begin
+            fail($sformatf("cycle %0d: %s of row %0d granted from tile %0d while the older %s of row %0d waited at the head of tile %0d",
+              cycle - job_begin, kind_name(kind[g]), row[g], g, kind_name(kind[g]), row[w], w));
+          end
+        end
+      end
+    end
+    finished_competing += competing[FINISHED];
+    heads_competing += competing[HEAD];
+    tails_competing += competing[TAIL];
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && dealing) begin
+      check_order(buffer_grant, buffer_valid, buffer_kind, buffer_row, head_part_open, tail_part_open);
+    end
+  end
+
   // jobs
   localparam logic [7:0] FILL = 8'ha5;
 
@@ -1421,6 +1477,9 @@ module collector_span_tb;
         run_job(3001, 40'hc1_0000);
         w_busy_share = 60;
         run_job(2049, 40'hc2_0fe0);
+        if (finished_competing == 0) begin
+          fail("no FINISHED row was granted while another waited, so the grant order went unchecked");
+        end
       end
       "oldest": begin
         shape = "aligned4";
@@ -1546,6 +1605,9 @@ module collector_span_tb;
     $display("FIGURE rows_two_windows_ahead %0d", early_admissions);
     $display("FIGURE joins_in_one_cycle %0d", joins_in_one_cycle);
     $display("FIGURE words_in_one_cycle %0d", words_in_one_cycle);
+    $display("FIGURE finished_rows_competing %0d", finished_competing);
+    $display("FIGURE heads_competing %0d", heads_competing);
+    $display("FIGURE tails_competing %0d", tails_competing);
     repeat (10) @(posedge clk);
     if (errors == 0) begin
       $display("BENCH PASS");
