@@ -426,6 +426,11 @@ var
   drain_bank : bank_t;
   bank_written : array [bank_t] of boolean;
   matched : boolean;
+  oldest : pair_count_t;
+  finished_result : array [lane_t] of boolean;
+  age : array [lane_t] of 0..2*PAIRS-1;
+  place : 0..LANES-1;
+  order : array [0..LANES-1] of lane_t;
 begin
   n := s;
 
@@ -702,9 +707,36 @@ begin
   for j : lane_t do
     n.tile[j].ready := false;
   endfor;
-  -- from the highest lane down, because a higher lane's result belongs to an older wave
+
+  -- FINISHED rows nearest the oldest unwritten word first, then the rest from the highest lane
+  -- down, because a higher lane's result belongs to an older wave
+  oldest := oldest_word(n);
+  for j : lane_t do
+    finished_result[j] := false;
+    age[j] := 0;
+    if s.tile[j].result.valid & !transfer[j] then
+      if s.tile[j].result.kind = FINISHED then
+        finished_result[j] := true;
+        age[j] := (s.tile[j].result.sum.row + 2 * PAIRS - 2 * oldest) % (2 * PAIRS);
+      endif;
+    endif;
+  endfor;
+  for j : lane_t do
+    place := 0;
+    for i : lane_t do
+      if i != j then
+        if finished_result[i] & finished_result[j] then
+          if age[i] < age[j] | (age[i] = age[j] & i > j) then place := place + 1; endif;
+        elsif finished_result[i] | (!finished_result[j] & i > j) then
+          place := place + 1;
+        endif;
+      endif;
+    endfor;
+    order[place] := j;
+  endfor;
+
   for k : 0..LANES-1 do
-    t := LANES - 1 - k;
+    t := order[k];
     if s.tile[t].result.valid & !transfer[t] & granted < ACCEPTS then
       r := s.tile[t].result;
       if r.sum.row / 2 >= n.drained + 2 then
