@@ -28,7 +28,8 @@ if {$level eq "spmv_tile"} {
   set outline_die {103.896 65.340}
   set outline_kind frozen
   set start_utilization 58
-  set placed_utilization_limit 75
+  # 32 contexts fill the frozen core to 80% placed, and the tile routes and signs off there
+  set placed_utilization_limit 85
   set top_routing_layer M5
   set supply_pin_layer M6
   set chains {{scan_in[0]} {scan_out[0]} {scan_in[1]} {scan_out[1]}}
