@@ -38,3 +38,4 @@ tb/noc_read_slave.sv
 tb/noc_write_slave.sv
 tb/spmv_port_monitor.sv
 tests/throughput/throughput_tb.sv
+tests/throughput/throughput_probes.sv
