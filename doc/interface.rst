@@ -166,7 +166,7 @@ addr  name           access fields
 0x044 NONZERO_COUNT  R      valid nonzero records dealt
 0x048 REPLAY_COUNT   R      gather request-cycles lost to bank arbitration
 0x04C STALL_COUNT    R      cycles the dealer held a ready wave for lack of stream credit
-0x050 CONTEXTS       R      the tile's CONTEXTS parameter (27)
+0x050 CONTEXTS       R      the tile's CONTEXTS parameter (32)
 ===== ============== ====== ===================================================================
 
 Bit 1 of IRQ_ENABLE and IRQ_STATUS (ERROR) was added in release 1.3 as a change in the metal

@@ -210,9 +210,9 @@ stream queue          8        records in arrival order (S = 8, one per stream c
 operand queue         8        records from their gather request to their FMA issue
                                (O = 8)
 x queue               8        gather responses not yet used, bypassed when empty
-contexts              C = 27   phase sums of open parts
-part table            C = 27   parts from their first FMA issue to their final pass
-carry queue           54       carries that arrived before their part was ready
+contexts              C = 32   phase sums of open parts
+part table            C = 32   parts from their first FMA issue to their final pass
+carry queue           59       carries that arrived before their part was ready
 result queue          6        results for the result port, the oldest driving ``res_*``
 link input register   1        the carry on the chain-side link input
 ===================== ======== ==========================================================
@@ -235,15 +235,17 @@ first), frees phase 0's context and the part's table entry, and sends the sum to
 output or the result queue. A part whose ``carry_in`` is 0 has no carry to add. If its
 last fold is chosen while it is the oldest part, that fold is its final pass, which frees
 both contexts and sends the sum on, so the part takes one pass per phase. Otherwise, and
-for a part of one phase, the final pass adds -0 to phase 0. Both give the same bits,
-because the part is already an adder or FMA result and -0 is the adder's identity. Final
-passes are made strictly in part order, so carries on the link and results on the result
-port leave in row order.
+for a part of one phase, the final pass would add -0 to phase 0, so it skips the adder.
+Phase 0 then passes through three registers beside the adder and leaves in the cycle in
+which an adder pass issued with it would leave, and the adder is free for a fold in that
+cycle. Both give the bits of the adder, because the part is already an adder or FMA
+result and -0 is the adder's identity. Final passes are made strictly in part order, one
+a cycle, so carries on the link and results on the result port leave in row order.
 Folds go to the oldest part that has one ready. A fold is chosen a cycle before its
 operands are written and takes them from the write-back, a final pass may enter in the
-cycle its sum is written, and a final pass has priority over a fold. A final pass to the
-result port is made only while fewer than six results are held in the adder and the
-result queue, so the adder never stalls.
+cycle its sum is written, and a final pass with a carry has priority over a fold. A final
+pass to the result port is made only while fewer than six results are held in the adder,
+the registers beside it and the result queue, so the adder never stalls.
 
 A part waits for its carry when the carry is late, and a carry waits in the carry queue
 when its part is late. The hop latency h, from a carry entering tile j's link input
@@ -334,12 +336,13 @@ up to three cycles after its part is ready holds phase 0 for three more cycles. 
 minimum for full rate is therefore 105 / 7 = 15 contexts.
 
 The table assumes that every pass enters the adder as soon as its operands are written,
-and that the parts in a tile are of one length. In the workload, rows of four to twelve
-nonzeros give parts of one or two records, every record costs one adder pass, and the
-adder is busy about 95% of the cycles at the goal. A pass then waits for the adder, a
-final pass waits in part order behind an older part whose carry is late, and a late final
-pass makes the next tile's carry late in turn. Contexts are therefore held longer than the
-table gives.
+and that the parts in a tile are of one length. Rows of four to twelve nonzeros give parts
+of one or two records. A part needs an adder pass only to add a carry or to fold a phase,
+and the first part of every run has no carry, so tiles 1 to 7 take about 0.85 adder
+passes per record on rows of four to nine and 0.88 on the workload, and tile 0 almost
+none. The spare adder cycles let a tile catch up after its final passes wait in part order
+behind an older part whose carry is late. A late final pass makes the next tile's carry
+late in turn, so contexts are held longer than the table gives.
 
 The largest demand comes from long rows among short ones. A row of 48 or 49 nonzeros
 gives every tile a part of six or seven records, and the short rows around it give parts
@@ -347,46 +350,32 @@ of one or two. A part of seven records with an incoming carry reaches its final 
 20 cycles after its last record issues: its phase 0 takes that record and is written 5
 cycles later, and its five folds follow one another at the adder's 3 cycles. Every record
 that issues in those 20 cycles takes a context, and each part behind the long one keeps
-its context until its own final pass. A part of up to six records takes one adder pass
-per record, so at one record a cycle the adder has no spare cycle, and the queue of
-waiting parts stays about L long until the stream pauses. The next long part then has its
-six phases open while the queue is full, so the tile holds up to L + P + 1 = 20 + 6 + 1 =
-27 contexts, one for each waiting part, the P phases of the next long part and phase 0 of
-the part at the head. A shortage of one or two contexts for a few cycles is taken up by
-the operand queue and the stream credits, and a longer one stalls the dealer.
+its context until its own final pass, which follows the long part's in part order. The
+next long part then has its six phases open while the queue is still long, so a tile holds
+at least L + P + 1 = 20 + 6 + 1 = 27 contexts, one for each waiting part, the P phases of
+the next long part and phase 0 of the part at the head. The queue behind each long part
+drains at the final passes' spare rate, one a cycle against about 0.75 parts a cycle
+arriving, so long rows that come every 130 records or so find part of the last queue still
+waiting. A shortage of one or two contexts for a few cycles is taken up by the operand
+queue and the stream credits, and a longer one stalls the dealer.
 
-With C = 25 this bound was exceeded in the tile unit bench's ``rate_long`` run (rows of 4
-to 9, 16, 17, 48 and 49 nonzeros at one wave a cycle), and the dealer stalled for 3
-cycles in 1,506 waves. In the cycles before each stall, tiles held their operand queue
-head for lack of a context, with all 25 contexts taken and 13 to 19 parts in the part
-table. At tile 4's context shortages the oldest part was a six-phase part at the end of
-its folds, with 15 to 17 younger parts behind it, most of them of one or two records. The
-carry queues held at most 6 carries, and the part table never filled.
+The throughput bench's three mixes (see throughput cases) gave these figures over the job,
+in nonzeros per thousand cycles (throughput run 02). On mix B tiles 1 to 7 held all their
+contexts at C = 32, and the dealer stalled 368 cycles of 13,208.
 
-Tile 0 starts every tail run and has no carry to add, so the merged final pass takes
-about a tenth of its passes away (1,502 to 1,367 in ``rate_long``) and about one percent
-of the other tiles' passes. Without it, tile 0 was loaded like the others and the chain
-needed 29 contexts in the streams below. Stall cycles of the dealer in ``rate_long`` and
-in six longer streams of the same mix (23,000 to 24,600 records each) were:
+==== ======================== ========================== ====================
+C    A: rows of 4 to 9        B: A with one row in 20    workload mix
+                              of 48 or 49
+==== ======================== ========================== ====================
+27   7,833                    7,421                      7,928
+28   7,833                    7,481                      7,927
+30   7,833                    7,600                      7,931
+32   7,833                    7,697                      7,930
+==== ======================== ========================== ====================
 
-==== ================ ==================== ====================
-C    merged final     ``rate_long``        longer streams
-==== ================ ==================== ====================
-25   no               3                    9 to 22
-27   no               0                    0 to 5
-29   no               0                    0
-25   yes              0                    3 to 10
-26   yes              0                    0 to 2
-27   yes              0                    0
-==== ================ ==================== ====================
-
-With 32 contexts and the merged final pass, the largest number a tile held in one of
-these streams was 27 to 31. C is 27, which meets the bound and gives 24,338 synthesized
-cells (4,069 um2, 61.6% of the frozen tile core). The workload figure at C = 27 is 7,743
-``nnz_per_kcycle``. Earlier tiles without the merged final pass gave 7,332 at C = 16,
-7,683 at C = 24 and 7,708 at C = 25 (bench run 01). The RTL accepts CONTEXTS from 8 to
-32. Values below 27 can stall the dealer on long rows among short ones, and values below
-15 cost throughput on parts of six to eight records alone.
+C is 32, the largest value that the requirements accept. The RTL accepts CONTEXTS from 8
+to 32. Values below 32 lower mix B's figure, values below 27 can stall the dealer on the
+workload, and values below 15 cost throughput on parts of six to eight records alone.
 
 Carry buffer
 ~~~~~~~~~~~~
@@ -396,7 +385,7 @@ its part has not reached its final pass. Every held carry belongs to a distinct 
 part in this tile is in one of: the dealer's skew stage between lanes j-1 and j (h waves
 plus two register stages), the stream input register and queue (S), the operand queue
 (O), or the part table (C). The queue therefore needs at most
-h + 2 + S + O + C = 4 + 2 + 8 + 8 + 27 = 49 entries. It has C + O + S + 11 = 54, and the
+h + 2 + S + O + C = 4 + 2 + 8 + 8 + 32 = 54 entries. It has C + O + S + 11 = 59, and the
 tile asserts that it never overflows. The chain model found the overflow of a smaller
 buffer: with rows of two records in lanes 0 and 1 alternating with empty rows, and tile
 1's gathers answered late for five cycles, tile 0 sends three carries before tile 1's
@@ -408,9 +397,14 @@ Collector
 Each tile's result port feeds a two-entry input buffer in the collector. ``res_ready`` is
 registered, and is 1 for the next cycle while the buffer will keep a free entry after the
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
-grants up to three messages a cycle, round-robin from the tile after the last one granted:
-at most two FINISHED rows, one HEAD and one TAIL. Granted messages wait one cycle in a
-message register for each grant slot.
+grants up to three messages a cycle, at most two FINISHED rows, one HEAD and one TAIL. It
+takes the tiles in a fixed order from tile 7 down to tile 0, and where four messages qualify
+the one of the lowest tile waits. The dealer skews lane j by jh cycles, so a higher tile's
+message comes from an older wave, and tile 7 sends a message in nearly every wave with no
+cycle to spare. Granted messages wait one cycle in a message register for each grant
+slot. The order is not needed for deadlock freedom, and a low tile that keeps losing holds
+its own results until the dealer stalls for its stream credits, after which the higher
+tiles run dry and it is granted.
 
 Rows are measured against the oldest unwritten y word O, the lowest word of the job not
 yet written to its bank. Every message, of any kind, is granted only if both hold:
@@ -959,6 +953,10 @@ Changes after the freeze:
   change is folded into ``cfg_regs`` with the same register map and the same assertion on the
   STATUS error bits. Its two flops are ordinary registers behind the clock gates that
   synthesis inserts, and the spare groups stay unused.
+* Release 1.6 takes the final passes without a carry round the merge adder, raises C to 32
+  and grants the collector's messages oldest first (see Tile, Contexts and Collector). The
+  tile grew from 24,190 to 26,901 synthesized cells, which fill 68.6% of the frozen core at
+  the start, and the top's own logic fell from 41,242 to 40,905 cells.
 
 Tile
 ~~~~
@@ -1040,8 +1038,9 @@ ports                                     spine part at the longest wire        
 The longest spine part is 295 ps, or 25% of the period, so the 40% input budget leaves
 175 ps of margin for the spine, and the output budget leaves over 400 ps. Inside the tile
 an input has 1,176 - 470 - 30 = 676 ps to its first register, and an output 440 ps from
-the clock edge. Every tile output comes straight from a register and every input goes to a
-register after at most the logic of a queue write, so both fit with margin. The larger
+the clock edge. Every tile output comes from a register, the link outputs through one 2:1
+multiplexer that selects the adder's sum or the register beside it, and every input goes to
+a register after at most the logic of a queue write, so both fit with margin. The larger
 top measured at place_02, and that of the present netlists, lengthen the longest wires by
 less than 100 um, or 50 ps, which the margin covers. ``tile_id`` is tied at the top and needs no exception.
 
