@@ -10,14 +10,14 @@ import spmv_model as model  # noqa: E402
 LANES = 8
 
 
-def random_value(rng):
+def random_value(rng, exponents):
     if rng.random() < 0.02:
         return rng.choice([0x00000000, 0x80000000, 0x7F800000, 0xFF800000, 0x00400000, 0x7F7FFFFF])
     sign = rng.getrandbits(1) << 31
-    return sign | (rng.randint(110, 140) << 23) | rng.getrandbits(23)
+    return sign | (rng.randint(*exponents) << 23) | rng.getrandbits(23)
 
 
-def make_slots(rng, rows, lengths, xnan_rate, empty_rate):
+def make_slots(rng, rows, lengths, xnan_rate, empty_rate, exponents):
     slots = []
     for _ in range(rows):
         if rng.random() < empty_rate:
@@ -28,7 +28,7 @@ def make_slots(rng, rows, lengths, xnan_rate, empty_rate):
             column = rng.randrange(model.X_ENTRIES)
             if rng.random() < xnan_rate:
                 column = rng.randrange(model.X_ENTRIES, 1 << 16)
-            slots.append(model.make_slot(random_value(rng), column, k == length - 1))
+            slots.append(model.make_slot(random_value(rng, exponents), column, k == length - 1))
     return slots
 
 
@@ -57,11 +57,14 @@ def main():
     parser.add_argument("--xnan-rate", type=float, default=0.003)
     parser.add_argument("--empty-rate", type=float, default=0.05)
     parser.add_argument("--seed", type=int, default=1)
+    # biased exponents of the random values; a narrow range keeps every product in the sum
+    parser.add_argument("--exponents", default="110,140")
     options = parser.parse_args()
     rng = random.Random(options.seed)
     lengths = [int(length) for length in options.lengths.split(",")]
-    slots = make_slots(rng, options.rows, lengths, options.xnan_rate, options.empty_rate)
-    x_entries = [random_value(rng) for _ in range(model.X_ENTRIES)]
+    exponents = [int(exponent) for exponent in options.exponents.split(",")]
+    slots = make_slots(rng, options.rows, lengths, options.xnan_rate, options.empty_rate, exponents)
+    x_entries = [random_value(rng, exponents) for _ in range(model.X_ENTRIES)]
     x_block = model.load_x(model.new_x_block(), x_entries, 256)
     roles = model.record_roles(slots, 8)
     messages = expected_messages(slots, x_block)
