@@ -37,6 +37,7 @@ tile_unit +case=tests/cases/tile_unit/rate_long +rate
 tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=1 +lag=12
 tile_unit +case=tests/cases/tile_unit/mixed +lag_lane=6 +lag=20
 tile_unit +case=tests/cases/tile_unit/mixed +credit_lag=12
+tile_unit +case=tests/cases/tile_unit/long_close +ready=100 +replay=0 +lag_lane=1 +lag=30
 gather
 gather_latency
 control
@@ -259,11 +260,11 @@ top-equiv: $(TOP_CHECK_NETLIST) $(TOP_DIR)/synth.v
 # MUTANT_OPEN are not proved, and their jobs must still end without a proof.
 MUTANT_DIR := $(VERIFY_DIR)/mutants
 MUTANT_PROOFS := top_110 tile_14_valid tile_24_valid cfg_regs_13 cfg_regs_14 cfg_regs_108
-MUTANT_OPEN := top_10 top_10_pointer top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110
+MUTANT_OPEN := top_10 top_10_pointer top_17 top_103 tile_1 tile_9 tile_14 tile_24 tile_106 tile_106_tile tile_110 tile16_10
 
 # survivors caught by a unit run, each shown failing on a copy of its bench's files with the
 # mutant's edit and its own message
-MUTANT_KILLS := cfg_regs_3 cfg_regs_7 cfg_regs_19 cfg_regs_22 cfg_regs_26 cfg_regs_94 cfg_regs_96
+MUTANT_KILLS := cfg_regs_3 cfg_regs_7 cfg_regs_19 cfg_regs_22 cfg_regs_26 cfg_regs_94 cfg_regs_96 tile16_102 top16_1 top16_4 top16_12
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-kills
 
