@@ -397,14 +397,17 @@ Collector
 Each tile's result port feeds a two-entry input buffer in the collector. ``res_ready`` is
 registered, and is 1 for the next cycle while the buffer will keep a free entry after the
 present cycle's transfer and grant. An arbiter looks at the head of every input buffer and
-grants up to three messages a cycle, at most two FINISHED rows, one HEAD and one TAIL. It
-takes the tiles in a fixed order from tile 7 down to tile 0, and where four messages qualify
-the one of the lowest tile waits. The dealer skews lane j by jh cycles, so a higher tile's
-message comes from an older wave, and tile 7 sends a message in nearly every wave with no
-cycle to spare. Granted messages wait one cycle in a message register for each grant
-slot. The order is not needed for deadlock freedom, and a low tile that keeps losing holds
-its own results until the dealer stalls for its stream credits, after which the higher
-tiles run dry and it is granted.
+grants up to three messages a cycle, at most two FINISHED rows, one HEAD and one TAIL.
+FINISHED rows go oldest first, by the distance of their row from the first row of the
+oldest unwritten word O, which the span rule keeps within seven bits. HEADs and TAILs go
+in a fixed order from tile 7 down to tile 0: the dealer skews lane j by jh cycles, so a
+higher tile's message comes from an older wave, and tile 7 sends a message in nearly every
+wave with no cycle to spare. Where four messages qualify, the younger FINISHED row waits.
+Granted messages wait one cycle in a message register for each grant slot. The order is not
+needed for deadlock freedom. A tile whose HEAD or TAIL keeps losing holds its own results
+until the dealer stalls for its stream credits, after which the higher tiles run dry and it
+is granted. Taking FINISHED rows in tile order as well starved the low tiles where the two
+FINISHED slots are the limit, on rows of two and three nonzeros (throughput run 02).
 
 Rows are measured against the oldest unwritten y word O, the lowest word of the job not
 yet written to its bank. Every message, of any kind, is granted only if both hold:
