@@ -406,8 +406,7 @@ wave with no cycle to spare. Where four messages qualify, the younger FINISHED r
 Granted messages wait one cycle in a message register for each grant slot. The order is not
 needed for deadlock freedom. A tile whose HEAD or TAIL keeps losing holds its own results
 until the dealer stalls for its stream credits, after which the higher tiles run dry and it
-is granted. Taking FINISHED rows in tile order as well starved the low tiles where the two
-FINISHED slots are the limit, on rows of two and three nonzeros (throughput run 02).
+is granted.
 
 Rows are measured against the oldest unwritten y word O, the lowest word of the job not
 yet written to its bank. Every message, of any kind, is granted only if both hold:
