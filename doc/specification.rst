@@ -374,8 +374,8 @@ C    A: rows of 4 to 9        B: A with one row in 20    workload mix
 ==== ======================== ========================== ====================
 
 C is 32, the largest value that the requirements accept. The RTL accepts CONTEXTS from 8
-to 32. Values below 32 lower mix B's figure, values below 27 can stall the dealer on the
-workload, and values below 15 cost throughput on parts of six to eight records alone.
+to 32. Values below 32 lower mix B's figure, and values below 15 cost throughput on parts
+of six to eight records alone.
 
 Carry buffer
 ~~~~~~~~~~~~
