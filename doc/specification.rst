@@ -958,7 +958,7 @@ Changes after the freeze:
 * Release 1.6 takes the final passes without a carry round the merge adder, raises C to 32
   and grants the collector's messages oldest first (see Tile, Contexts and Collector). The
   tile grew from 24,190 to 26,901 synthesized cells, which fill 68.6% of the frozen core at
-  the start, and the top's own logic fell from 41,242 to 40,905 cells.
+  the start, and the top's own logic grew from 41,242 to 41,378 synthesized cells.
 
 Tile
 ~~~~
