@@ -8,7 +8,7 @@ export NUM_THREADS
 help:
 	@echo "make ci          checks run on every landing (about 20 minutes)"
 	@echo "make model-test  reference model and case tests"
-	@echo "make throughput  nonzeros per thousand cycles on the short-row mixes and the workload mix"
+	@echo "make throughput  nonzeros per thousand cycles on the short-row mixes, with and without long rows, and the workload mix"
 	@echo "make unit        unit benches of the tile, gather, feeder, collector, control and configuration registers"
 	@echo "make port-defects  the cluster's defect cases at its ports; make port-defects-gates on the final netlists"
 	@echo "make tile-place  tile through placement; make top-place for the top"

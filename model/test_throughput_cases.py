@@ -35,7 +35,6 @@ class ThroughputCases(unittest.TestCase):
                 registers, slots, entries, status = read_case(os.path.join(CASES, name))
                 self.assertEqual(registers["x_load_beats"], 0)
                 self.assertEqual(registers["tile_count"], 8)
-                self.assertEqual(registers["row_count"], make_throughput_cases.ROWS)
                 result = model.run_job(registers, slots, entries, loaded["x_block"])
                 self.assertEqual(read_hex(os.path.join(CASES, name, "y.hex")), result["y"])
                 self.assertEqual(status, model.STATUS_DONE)
@@ -44,10 +43,22 @@ class ThroughputCases(unittest.TestCase):
                     self.assertEqual(model.slot_fields(slot)["column"] % 8, index % 8)
                 lengths = [last - first + 1 for first, last in model.split_rows(slots)]
                 self.assertGreaterEqual(min(lengths), 4)
-                if name == "mix_a":
-                    self.assertEqual(set(lengths), set(range(4, 10)))
-                if name == "mix_b":
-                    self.assertEqual(set(lengths), set(range(4, 10)) | {48, 49})
+                if name in make_throughput_cases.FIXED_ROWS:
+                    self.assertEqual(registers["row_count"], make_throughput_cases.ROWS)
+                else:
+                    self.assertGreaterEqual(sum(lengths), make_throughput_cases.NONZEROS)
+                    self.assertLess(sum(lengths) - lengths[-1], make_throughput_cases.NONZEROS)
+                expected = {
+                    "mix_a": set(range(4, 10)),
+                    "mix_b": set(range(4, 10)) | {48, 49},
+                    "mix_c": {4, 48, 49},
+                    "mix_d": {4, 48, 49},
+                    "mix_e": {4, 16, 17},
+                    "mix_f": set(range(6, 10)) | {48, 49},
+                    "mix_g": set(range(4, 10)) | {48, 49},
+                }
+                if name in expected:
+                    self.assertEqual(set(lengths), expected[name])
 
 
 if __name__ == "__main__":

@@ -1,7 +1,7 @@
 module tile_accumulator #(
   parameter int CONTEXTS = 16,
   parameter int CARRY_DEPTH = 43,
-  parameter int RESULT_DEPTH = 6
+  parameter int RESULT_DEPTH = 12
 ) (
   input  logic        root_clk,
   input  logic        rst_n,
@@ -202,6 +202,7 @@ module tile_accumulator #(
   // fold request register
   logic                   fold_valid;
   logic                   fold_final;
+  logic                   fold_long;
   logic                   final_merged;
   logic [INDEX_WIDTH-1:0] fold_sum_context;
   logic [INDEX_WIDTH-1:0] fold_phase_context;
@@ -230,6 +231,7 @@ module tile_accumulator #(
   logic [31:0]            carry_value;
   logic [3:0]             result_reserved;
   logic                   head_ready;
+  logic                   final_ready;
   logic                   final_plain;
   logic                   final_carried;
   logic                   final_passed;
@@ -242,7 +244,7 @@ module tile_accumulator #(
   assign carry_available = !carry_empty || link_valid;
   assign carry_value = carry_empty ? link_value : carry_head;
   assign head_ready = part_dest[head] == DEST_LINK || result_reserved < 4'(RESULT_DEPTH);
-  assign final_plain = part_valid[head] && part_closed[head] && part_next[head] == part_phases[head]
+  assign final_ready = part_valid[head] && part_closed[head] && part_next[head] == part_phases[head]
                        && !(context_busy[head_context] && !context_released[head_context])
                        && (!part_carry_in[head] || carry_available)
                        && head_ready;
@@ -252,8 +254,13 @@ module tile_accumulator #(
 
   // A final pass without a carry would add -0, so phase 0 goes round the adder instead, in
   // the same number of cycles, and the adder takes a fold in that cycle.
-  assign final_carried = final_plain && part_carry_in[head];
-  assign final_passed = final_plain && !part_carry_in[head];
+  assign final_passed = final_ready && !part_carry_in[head];
+
+  // A fold of a part of four or more phases goes ahead of a final pass with a carry. Its folds
+  // follow one another on the adder, and every part behind it keeps its context until the
+  // long part's final pass, so a fold that waits for the adder stalls the whole queue.
+  assign final_carried = final_ready && part_carry_in[head] && !(fold_valid && !fold_final && fold_long);
+  assign final_plain = final_carried || final_passed;
   assign fold_taken = fold_valid && !fold_final && !final_carried;
   assign carry_pop = final_issue && part_carry_in[head] && !carry_empty;
   assign carry_push = link_valid && !(final_issue && part_carry_in[head] && carry_empty);
@@ -558,6 +565,7 @@ module tile_accumulator #(
 
   always_ff @(posedge root_clk) begin
     if (fold_load) begin
+      fold_long <= part_phases[fold_select] >= 3'd4;
       fold_sum_context <= part_context[fold_select][0];
       fold_phase_context <= part_context[fold_select][part_next[fold_select]];
     end

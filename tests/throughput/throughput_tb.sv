@@ -3,7 +3,7 @@
 module throughput_tb;
 
   localparam int MAX_BEATS = 16384;
-  localparam int MAX_ROWS = 16384;
+  localparam int MAX_ROWS = 20480;
 
   // register map
   localparam logic [11:0] CONTROL = 12'h000;
