@@ -1012,7 +1012,7 @@ base-check-selftest:
 # throughput of the cluster on the mixes of tests/cases/throughput: each mix runs after a job
 # that loads the x block, and fails below THROUGHPUT_FLOOR nonzeros per thousand cycles
 THROUGHPUT_DIR := $(VERIFY_DIR)/throughput
-THROUGHPUT_MIXES ?= mix_a mix_b mix_workload
+THROUGHPUT_MIXES ?= mix_a mix_b mix_workload mix_c mix_d mix_e mix_f mix_g
 THROUGHPUT_FLOOR ?= 7600
 THROUGHPUT_OPTIONS ?=
 
