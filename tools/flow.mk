@@ -369,7 +369,7 @@ top-all: top-gds top-views top-picture
 # databases, the flat power runs and the notes copied into build/handoff with a manifest
 
 INTEGRATION_DIR := build/integration
-HANDOFF_RELEASE ?= 1.6
+HANDOFF_RELEASE ?= 1.7
 HANDOFF_DIR := build/handoff
 FLAT_POWER_DIR ?= build/power/flat
 # the target that writes FLAT_POWER_DIR; empty takes the folder as it stands
