@@ -14,7 +14,7 @@ help:
 	@echo "make tile-place  tile through placement; make top-place for the top"
 	@echo "make signoff     both levels from RTL to GDS, their sign-off runs and the own checks"
 	@echo "make release     the sign-off command's release bars on the tile and the top"
-	@echo "make handoff     release 1.6 hand-off views in build/handoff, with a manifest"
+	@echo "make handoff     release 1.7 hand-off views in build/handoff, with a manifest"
 	@echo "make top-drc-draws drc-coverage  further DRC draws of the top and their coverage"
 	@echo "make tile-drc-draws tile-drc-coverage  the same for the tile"
 	@echo "make base-check  both levels' final base layers against the released digests in signoff/base"

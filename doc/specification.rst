@@ -213,7 +213,7 @@ x queue               8        gather responses not yet used, bypassed when empt
 contexts              C = 32   phase sums of open parts
 part table            C = 32   parts from their first FMA issue to their final pass
 carry queue           59       carries that arrived before their part was ready
-result queue          6        results for the result port, the oldest driving ``res_*``
+result queue          12       results for the result port, the oldest driving ``res_*``
 link input register   1        the carry on the chain-side link input
 ===================== ======== ==========================================================
 
@@ -242,10 +242,11 @@ cycle. Both give the bits of the adder, because the part is already an adder or 
 result and -0 is the adder's identity. Final passes are made strictly in part order, one
 a cycle, so carries on the link and results on the result port leave in row order.
 Folds go to the oldest part that has one ready. A fold is chosen a cycle before its
-operands are written and takes them from the write-back, a final pass may enter in the
-cycle its sum is written, and a final pass with a carry has priority over a fold. A final
-pass to the result port is made only while fewer than six results are held in the adder,
-the registers beside it and the result queue, so the adder never stalls.
+operands are written and takes them from the write-back, and a final pass may enter in the
+cycle its sum is written. A final pass with a carry has priority over a fold, except over a
+fold of a part of four or more phases, which goes first (see Contexts). A final pass to the
+result port is made only while fewer than twelve results are held in the adder, the
+registers beside it and the result queue, so the adder never stalls.
 
 A part waits for its carry when the carry is late, and a carry waits in the carry queue
 when its part is late. The hop latency h, from a carry entering tile j's link input
@@ -353,29 +354,43 @@ that issues in those 20 cycles takes a context, and each part behind the long on
 its context until its own final pass, which follows the long part's in part order. The
 next long part then has its six phases open while the queue is still long, so a tile holds
 at least L + P + 1 = 20 + 6 + 1 = 27 contexts, one for each waiting part, the P phases of
-the next long part and phase 0 of the part at the head. The queue behind each long part
-drains at the final passes' spare rate, one a cycle against about 0.75 parts a cycle
-arriving, so long rows that come every 130 records or so find part of the last queue still
-waiting. A shortage of one or two contexts for a few cycles is taken up by the operand
-queue and the stream credits, and a longer one stalls the dealer.
+the next long part and phase 0 of the part at the head.
 
-The throughput bench's three mixes (see throughput cases) gave these figures over the job,
-in nonzeros per thousand cycles (throughput run 02). On mix B tiles 1 to 7 held all their
-contexts at C = 32, and the dealer stalled 368 cycles of 13,208.
+On rows of four every record is a part of its own, so the final passes have no spare rate
+and the queue behind a long part does not drain while the short rows last. Two rules keep
+it short:
 
-==== ======================== ========================== ====================
-C    A: rows of 4 to 9        B: A with one row in 20    workload mix
-                              of 48 or 49
-==== ======================== ========================== ====================
-27   7,833                    7,421                      7,928
-28   7,833                    7,481                      7,927
-30   7,833                    7,600                      7,931
-32   7,833                    7,697                      7,930
-==== ======================== ========================== ====================
+* A fold of a part of four or more phases takes the adder ahead of a final pass with a
+  carry. Its folds then follow one another at the adder's latency, where they would
+  otherwise wait for the cycles that the carried final passes of the parts ahead leave
+  free. A part of two or three phases has one or two folds, and its fold waits, because
+  taking a final pass's cycle costs a cycle of the final passes.
+* A tile holds up to twelve results for its result port, counted from the adder's first
+  stage. The collector takes at most two rows a cycle into its word pairs, which rows of
+  four fill, so a tile whose rows are taken late would otherwise stop its final passes and
+  keep its contexts.
+
+A shortage of one or two contexts for a few cycles is taken up by the operand queue and
+the stream credits, and a longer one stalls the dealer. The throughput bench's mixes (see
+throughput cases) gave these figures over the job at each C, in nonzeros per thousand
+cycles (throughput run 03):
+
+============================================ ====== ====== ====== ======
+mix                                          C = 27 C = 28 C = 30 C = 32
+============================================ ====== ====== ====== ======
+A: rows of 4 to 9                            7,833  7,833  7,833  7,833
+B: A with one row in 20 of 48 or 49          7,920  7,918  7,924  7,924
+workload mix                                 7,935  7,934  7,934  7,934
+C: rows of 4, one in 50 of 48 or 49          7,742  7,742  7,742  7,742
+D: rows of 4, one in 20 of 48 or 49          7,814  7,814  7,814  7,814
+E: rows of 4, one in 20 of 16 or 17          7,647  7,655  7,679  7,683
+F: rows of 6 to 9, one in 50 of 48 or 49     7,865  7,875  7,884  7,899
+G: rows of 4 to 9, one in 50 of 48 or 49     7,854  7,856  7,856  7,857
+============================================ ====== ====== ====== ======
 
 C is 32, the largest value that the requirements accept. The RTL accepts CONTEXTS from 8
-to 32. Values below 32 lower mix B's figure, and values below 15 cost throughput on parts
-of six to eight records alone.
+to 32. Values below 32 lower the figures of mixes E and F, and values below 15 cost
+throughput on parts of six to eight records alone.
 
 Carry buffer
 ~~~~~~~~~~~~

@@ -110,6 +110,7 @@ verify_22,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.5: unit 57 
 release_06,2026-12-27,spmv_cluster,release,26.0,0,5.4,0,0,11797.4,"release bars on the closing build of 1.5: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF FAIL 29 passed, failed size (41,208 of 27,000); hand-off 48 files 1056.5 MB at a19ed30, base release 1.5"
 drc_10,2026-12-27,spmv_cluster,drc,,,,,0,,"release 1.5 closing GDS f4fae4d6a431: 61 previews; seeds 155 and 43 drawn after the sign-off draw and seed 1: 678 of 1564 top windows (43.4%), below the 80% goal (13 seeds needed), 886 listed; tile 4 seeds 77 of 77 again; no marker"
 throughput_02,2026-12-27,spmv_cluster,rtl bench,,,,,,,"make throughput over the job (A/B/W): release 1.5 7557/7030/7673; tile 7 first alone 7584/7030/7673; final pass round the adder alone 7702/7417/7923; both at C 27 7833/7421/7928, C 28 7833/7481, C 30 7833/7600, C 32 7833/7697/7930; FINISHED oldest first the same, rows of 2 and 3 4315 against 3892 for tile order and 4135 for round-robin; draws 1 to 5 A 7825-7837 B 7679-7744"
+throughput_03,2026-12-27,spmv_cluster,rtl bench,,,,,,,"make throughput over the job, mixes A/B/W/C/D/E/F/G: release 1.6 7833/7697/7930/7025/7494/7449/7541/7551; results 12 alone C 7073 E 7683; long folds first alone C 7657 E 7449; both 7833/7924/7934/7742/7814/7683/7899/7857; ten draws lowest C 7723 D 7786 E 7633 F 7889 G 7847; tile synthesis 27791 cells 70.7% start 82.9% placed"
 base_05,2026-12-27,spmv_cluster,base digests,,,,,,,"base and layer digests of release 1.6 from fresh clones of 939bfa8 and b5f0016: tile 71,296 instances, top 332,684 instances and 403,980 placements; both levels differ from release 1.5's as new netlists must"
 tile_19,2026-12-27,spmv_tile,signoff,37.1,0,6.7,0,0,5537.2,"closing run of 1.6 at a9655bb: SIGNOFF PASS 27 passed; 32 contexts, size 26,792 of 34,500; 84.2% of the frozen core after routing; IR 0.27%; digests of release 1.6 match"
 top_24,2026-12-27,spmv_cluster,signoff,29.6,0,4.9,0,0,12267.8,"closing run of 1.6 at a9655bb: SIGNOFF OPEN 28 passed, open size (41,344 of 27,000, pending); mutants 27 of 30 with the throughput bench as extra bench, 25 with the locked bench alone; hold 8.9 func and 4.9 shift at FF; IR 1.33%; 56 spare groups; 91,781 cells placed"
