@@ -264,7 +264,7 @@ MUTANT_OPEN := top_10 top_10_pointer top_17 top_103 tile_1 tile_9 tile_14 tile_2
 
 # survivors caught by a unit run, each shown failing on a copy of its bench's files with the
 # mutant's edit and its own message
-MUTANT_KILLS := cfg_regs_3 cfg_regs_7 cfg_regs_19 cfg_regs_22 cfg_regs_26 cfg_regs_94 cfg_regs_96 tile16_102 top16_1 top16_4 top16_12
+MUTANT_KILLS := cfg_regs_3 cfg_regs_7 cfg_regs_19 cfg_regs_22 cfg_regs_26 cfg_regs_94 cfg_regs_96 tile16_102 tile17_9 top16_1 top16_4 top16_12
 
 .PHONY: mutant-proofs mutant-proofs-open mutant-kills
 
