@@ -18,7 +18,9 @@ module tile_result_valid_fields (
   logic [11:0] row;
   logic [1:0]  kind;
 
-  tile_result u_result (
+  tile_result #(
+    .DEPTH(12)
+  ) u_result (
     .root_clk(root_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
