@@ -6,14 +6,15 @@ related_clocks = [["core_clk", "cfg_clk"]]
 [vars]
 power_run = "test=workload"
 
-# the short-row mixes of the throughput bench, without its probes: their stalls hold results in
+# the mixes of the throughput bench, without its probes: their stalls and long rows hold results in
 # the tiles' queues long enough to catch mutants of the queue counts and the join queue that
 # the locked bench's runs never reach
 [[extra_bench]]
 top = "throughput_tb"
 files = ["tb/bench_report.sv", "tb/noc_memory.sv", "tb/axi_lite_master.sv", "tb/noc_read_slave.sv",
          "tb/noc_write_slave.sv", "tb/spmv_port_monitor.sv", "tests/throughput/throughput_tb.sv"]
-plusargs = ["+mix=mix_a +floor=7600", "+mix=mix_b +floor=7600"]
+plusargs = ["+mix=mix_a +floor=7600", "+mix=mix_b +floor=7600", "+mix=mix_c +floor=7600", "+mix=mix_d +floor=7600",
+            "+mix=mix_e +floor=7600", "+mix=mix_f +floor=7600", "+mix=mix_g +floor=7600"]
 
 [files]
 synth = "build/spmv_cluster/synth.v"
