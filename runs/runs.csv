@@ -119,3 +119,4 @@ power_12,2026-12-27,spmv_cluster,power,,,,,,,"closing run of 1.6 flat power: idl
 verify_23,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.6: unit 57 of 57, port bench 6 of 6 on the final netlists, 6 mutant proofs, 7 kills, both equivalences, SLVT 10.5%/6.0%, gated 100.0%/99.0%, 20 chains shifted, reach 20.8/20.0/44.9 um, digests of 1.6 match; after it on 4107f5e unit 58 of 58 and 11 kills"
 drc_11,2026-12-27,spmv_cluster,drc,,,,,0,,"release 1.6 closing GDS 892df448804b: 20 top and 60 tile previews; seeds 2, 14, 10 and 12 drawn after the sign-off draw and seed 1: 788 of 1564 top windows (50.4%), below the 80% goal, 776 listed; tile seeds 12 9 25 3 reach 77 of 77; no marker"
 release_07,2026-12-27,spmv_cluster,release,29.6,0,4.9,0,0,12267.8,"release bars on the closing build of 1.6: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF FAIL 28 passed, failed size (41,344 of 27,000) and mutants (25 of 30 with the locked bench alone); hand-off 48 files 1110.6 MB at 049a114, base release 1.6"
+base_06,2026-12-27,spmv_cluster,base digests,,,,,,,"base and layer digests of release 1.7 from a fresh clone of eaf0906: tile 65,632 instances, top 326,234 instances and 391,866 placements; the top differs from release 1.6 as a new layout must"
