@@ -974,6 +974,10 @@ Changes after the freeze:
   and grants the collector's messages oldest first (see Tile, Contexts and Collector). The
   tile grew from 24,190 to 26,901 synthesized cells, which fill 68.6% of the frozen core at
   the start, and the top's own logic grew from 41,242 to 41,378 synthesized cells.
+* Release 1.7 lets a long part's folds go ahead of final passes with a carry and holds
+  twelve results in each tile (see Tile and Contexts). The tile grew from 26,901 to 27,791
+  synthesized cells, which fill 70.7% of the frozen core at the start, and the top's own
+  logic from 41,378 to 41,437 synthesized cells, with the top's own RTL unchanged.
 
 Tile
 ~~~~
