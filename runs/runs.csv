@@ -120,3 +120,8 @@ verify_23,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.6: unit 57 
 drc_11,2026-12-27,spmv_cluster,drc,,,,,0,,"release 1.6 closing GDS 892df448804b: 20 top and 60 tile previews; seeds 2, 14, 10 and 12 drawn after the sign-off draw and seed 1: 788 of 1564 top windows (50.4%), below the 80% goal, 776 listed; tile seeds 12 9 25 3 reach 77 of 77; no marker"
 release_07,2026-12-27,spmv_cluster,release,29.6,0,4.9,0,0,12267.8,"release bars on the closing build of 1.6: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF FAIL 28 passed, failed size (41,344 of 27,000) and mutants (25 of 30 with the locked bench alone); hand-off 48 files 1110.6 MB at 049a114, base release 1.6"
 base_06,2026-12-27,spmv_cluster,base digests,,,,,,,"base and layer digests of release 1.7 from a fresh clone of eaf0906: tile 65,632 instances, top 326,234 instances and 391,866 placements; the top differs from release 1.6 as a new layout must"
+tile_20,2026-12-27,spmv_tile,signoff,34.7,0,7.4,0,0,5719.9,"closing run of 1.7 at 6a04c15: SIGNOFF PASS 27 passed; long folds first and 12 results, size 27,713 of 34,500; 87.0% of the frozen core after routing; IR 0.22%; digests of release 1.7 match, GDS be308ce3aaad"
+top_25,2026-12-27,spmv_cluster,signoff,36.7,0,7.8,0,0,11808.7,"closing run of 1.7 at 6a04c15: SIGNOFF OPEN 28 passed, open size (41,403 of 27,000, pending); mutants 27 of 30 with the throughput mixes A to G as extra bench (4 by mix G, 12 by mix F), 25 with the locked bench alone; hold 9.8 func and 7.8 shift at FF; IR 1.47%; 61 spare groups; 88,215 cells placed; GDS dc66abee697e"
+flat_13,2026-12-27,spmv_cluster,flat timing,34.7,0,7.4,,,,"closing run of 1.7: func and shift at SS and FF pass; worst setup inside tile 6's FMA; between the clocks setup +197.5 SS and hold +81.0 FF (cfg to core), +366.6 and +232.3 (core to cfg); links +172.9 setup SS, +102.8 hold FF"
+power_13,2026-12-27,spmv_cluster,power,,,,,,,"closing run of 1.7 flat power: idle 2.6% and two tiles 29.0% of 101.8 mW (cells and clock tree); SRAMs 41.7/12.1/2.3 mW"
+verify_24,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.7: unit 58 of 58, port bench 6 of 6 on the final netlists, 6 mutant proofs, 12 kills, both equivalences, SLVT 7.5%/5.2%, gated 100.0%/99.0%, 20 chains shifted, reach 20.8/14.9/46.2 um, digests of 1.7 match; SRAM derate report failed, its SS session killed out of memory beside the release bars, FF passed; run again alone on the build, both passed"
