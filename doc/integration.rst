@@ -59,20 +59,20 @@ The skew between the two pins comes out of the slack of the paths between the cl
 ``core_clk`` edge that arrives later than its ``cfg_clk`` edge takes hold slack from the
 paths from ``cfg_clk`` to ``core_clk`` and setup slack from those back, and a later
 ``cfg_clk`` edge the reverse. The worst slacks in function mode, flat with the tiles in
-place, are these (flat run 12, the closing run of release 1.6):
+place, are these (flat run 13, the closing run of release 1.7):
 
 ====================== ============ ============ ============ ============
 paths                  setup at SS  setup at FF  hold at SS   hold at FF
 ====================== ============ ============ ============ ============
-``cfg_clk`` to         +160.5 ps    +688.2 ps    +237.3 ps    +80.2 ps
+``cfg_clk`` to         +197.5 ps    +673.7 ps    +250.5 ps    +81.0 ps
 ``core_clk``
-``core_clk`` to        +346.3 ps    +717.3 ps    +371.8 ps    +208.9 ps
+``core_clk`` to        +366.6 ps    +722.1 ps    +403.4 ps    +232.3 ps
 ``cfg_clk``
 ====================== ============ ============ ============ ============
 
 The block therefore tolerates ``core_clk`` up to 80 ps later than ``cfg_clk`` at its pins,
-limited by hold at FF into the job capture registers, and ``cfg_clk`` up to 160 ps later
-than ``core_clk``, limited by setup at SS into the job counters. These figures are on top
+limited by hold at FF into the job capture registers, and ``cfg_clk`` up to 190 ps later
+than ``core_clk``, limited by setup at SS into the same registers. These figures are on top
 of the uncertainty above. Shift mode gives the same hold slacks and more setup slack.
 
 Port timing budgets
@@ -245,7 +245,7 @@ chains. The gate's enable is tied low and its test enable is ``test_mode``, so t
 flops shift and capture in test and never clock in function. The tile holds 16 groups on
 a 4 by 4 grid. The top's groups are placed so that every standard cell lies within 50 um
 (Manhattan) of a group whose flops are on its own clock, so their count follows the
-netlist (60 in release 1.2, seven of them on ``cfg_clk``). Release 1.6 uses no spare. The
+netlist (60 in release 1.2, seven of them on ``cfg_clk``). Release 1.7 uses no spare. The
 table below, generated from the final layouts, lists every group with its place and
 cells.
 
@@ -260,12 +260,12 @@ Error interrupt
 ---------------
 
 Release 1.3 added an error interrupt to the top as a metal-only change on the base layers of
-release 1.2. Releases 1.4 to 1.6 hold it in the RTL of the configuration registers, as ordinary
+release 1.2. Releases 1.4 to 1.7 hold it in the RTL of the configuration registers, as ordinary
 registers behind the clock gates that synthesis inserts, with the same register map, pin
 and budget.
 
 ============ === ========================== ===========================================
-register     bit release 1.2                releases 1.3 to 1.6
+register     bit release 1.2                releases 1.3 to 1.7
 ============ === ========================== ===========================================
 IRQ_ENABLE   0   DONE interrupt enable      unchanged
 IRQ_ENABLE   1   reads 0, writes ignored    ERROR interrupt enable
@@ -292,7 +292,7 @@ well.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off folder of release 1.6, ``build/handoff/``, from the
+``make handoff`` builds the hand-off folder of release 1.7, ``build/handoff/``, from the
 committed sources and the final databases. The routed databases of both levels are part of
 it, because the next metal-only change starts from them. It runs the flow of both levels as
 far as their sources require (nothing, when the final databases are current), the generated
@@ -309,7 +309,7 @@ folder or file               contents
 ============================ ==================================================================
 ``spmv_cluster/``,           ``LEVEL.odb``: the routed database of the final stage in the
 ``spmv_tile/``               router's own database format (OpenDB, schema revision 0.139). It
-                             holds the base layers of release 1.6 and is the start of the
+                             holds the base layers of release 1.7 and is the start of the
                              next metal-only change.
 \                            ``LEVEL.gds``: the top with the eight tiles' layout merged in, and
                              the tile. The SRAMs appear in the top as empty cells of the kit's
@@ -329,7 +329,7 @@ folder or file               contents
 ``power/LOAD/``              ``power.rpt``, the activity file and ``run.txt`` (the bench run,
                              its time window and commit) of the full, partial and idle loads,
                              run on the top that is handed off
-``base/``                    the committed digests of release 1.6's base layers, and the
+``base/``                    the committed digests of release 1.7's base layers, and the
                              digests of its GDS layers where they are committed
 ``changed_layers.txt``       a metal-only change only: the layers that it alters
 ``doc/``                     these notes and their generated tables
@@ -435,7 +435,7 @@ the windows of the draw with no seed, which the sign-off run makes anyway, and o
 from those of seed 1 as well, which ``make signoff`` draws on every GDS before any preview of
 it exists (``SIGNOFF_DRC_SEEDS``). It then takes one seed at a time, the one that adds the
 most windows not yet drawn. The top may take up to 24 seeds, of which ``DRC_MOST_SEEDS``
-holds the number drawn for a release (4 for release 1.6), and the tile as many as it takes
+holds the number drawn for a release (@@DRCN@@ for release 1.7), and the tile as many as it takes
 to draw all its windows. The choice stands in
 ``DRC_SEEDS`` and ``TILE_DRC_SEEDS``, and ``make top-drc-draws tile-drc-draws`` draws it on
 the final GDS.
