@@ -435,7 +435,7 @@ the windows of the draw with no seed, which the sign-off run makes anyway, and o
 from those of seed 1 as well, which ``make signoff`` draws on every GDS before any preview of
 it exists (``SIGNOFF_DRC_SEEDS``). It then takes one seed at a time, the one that adds the
 most windows not yet drawn. The top may take up to 24 seeds, of which ``DRC_MOST_SEEDS``
-holds the number drawn for a release (@@DRCN@@ for release 1.7), and the tile as many as it takes
+holds the number drawn for a release (4 for release 1.7), and the tile as many as it takes
 to draw all its windows. The choice stands in
 ``DRC_SEEDS`` and ``TILE_DRC_SEEDS``, and ``make top-drc-draws tile-drc-draws`` draws it on
 the final GDS.
