@@ -190,9 +190,9 @@ release-top:
 # windows left, and every window of the tile must be drawn. A top draw takes about 40
 # minutes at four threads with four side by side and keeps 2.3 GB of window files, which the
 # coverage check reads, so 24 need about 55 GB of disk beside the build (DRC run 09). The top
-# may take up to 24 seeds; release 1.6 draws the first 4 of the greedy order (DRC run 11).
-DRC_SEEDS ?= 2 14 10 12
-TILE_DRC_SEEDS ?= 12 9 25 3
+# may take up to 24 seeds; release 1.7 draws the first 4 of the greedy order (DRC run 12).
+DRC_SEEDS ?= 2 6 11 14
+TILE_DRC_SEEDS ?= 12 24 15 3
 DRC_MOST_SEEDS := 4
 DRC_THREADS ?= 4
 DRC_RUNS ?= build/signoff/spmv_cluster $(foreach seed,$(SIGNOFF_DRC_SEEDS) $(DRC_SEEDS),build/signoff/top-drc-seed$(seed))
