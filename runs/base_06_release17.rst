@@ -1,5 +1,5 @@
 Base run 06: base and layer digests of release 1.7
-=================================================
+==================================================
 
 Release 1.7 changes the tile's RTL (a long part's folds go ahead of carried final passes,
 and the tile holds twelve results), so both levels are laid out again as a full-layer

@@ -1,5 +1,5 @@
 Throughput run 03: rows of four with long rows among them
-========================================================
+=========================================================
 
 Release 1.6 met 7,600 nonzeros per thousand cycles on mixes A and B but not on rows of four,
 or of four to nine, with a long row among every twenty or fifty. Five such mixes (C to G,
