@@ -19,8 +19,9 @@ the survivors 4 and 12, which the throughput bench's mixes catch, are answered b
 as well (verify run 24). Every other check of the top passed, and the record checks found
 the recorded figures of tile run 20 and top run 25 again. Nothing was rebuilt.
 
-Starting the bars killed the closing run's SRAM derate report at SS for memory (verify run
-24), which had not ended. The command's own process holds about 10 GB on the top, and the
+Starting the bars, together with the first start of the top's DRC previews (DRC run 12),
+killed the closing run's SRAM derate report at SS for memory (verify run 24), which had not
+ended. The command's own process holds about 10 GB on the top, and the
 report's two sessions about 9 GB each.
 
 ``make handoff HANDOFF_POWER=`` then wrote release 1.7's hand-off from a checkout of commit

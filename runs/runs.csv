@@ -126,3 +126,4 @@ flat_13,2026-12-27,spmv_cluster,flat timing,34.7,0,7.4,,,,"closing run of 1.7: f
 power_13,2026-12-27,spmv_cluster,power,,,,,,,"closing run of 1.7 flat power: idle 2.6% and two tiles 29.0% of 101.8 mW (cells and clock tree); SRAMs 41.7/12.1/2.3 mW"
 verify_24,2026-12-27,spmv_cluster,own checks,,,,,,,"closing run of 1.7: unit 58 of 58, port bench 6 of 6 on the final netlists, 6 mutant proofs, 12 kills, both equivalences, SLVT 7.5%/5.2%, gated 100.0%/99.0%, 20 chains shifted, reach 20.8/14.9/46.2 um, digests of 1.7 match; SRAM derate report failed, its SS session killed out of memory beside the release bars, FF passed; run again alone on the build, both passed"
 release_08,2026-12-27,spmv_cluster,release,36.7,0,7.8,0,0,11808.7,"release bars on the closing build of 1.7: spmv_tile SIGNOFF PASS 28 passed; spmv_cluster SIGNOFF FAIL 28 passed, failed size (41,403 of 27,000) and mutants (25 of 30 with the locked bench alone); hand-off 48 files 1108.6 MB at ad56715 (clean tree); starting the bars killed the SRAM derate report at SS for memory"
+drc_12,2026-12-27,spmv_cluster,drc,,,,,0,,"release 1.7 closing GDS: previews of the top (no seed, 1 to 20) and tile (no seed, 1 to 60); top seeds 2 6 11 14 drawn at three threads side by side: 812 of 1564 windows (51.9%) in 6 draws, no marker, 752 left and listed; tile seeds 12 24 15 3: 77 of 77; 20 previews with seed 1 reach 82.4%"
